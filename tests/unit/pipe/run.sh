@@ -1,0 +1,95 @@
+#!/bin/bash
+# Pipe partition unit tests
+set -u
+cd "$(dirname "$0")/../../.."
+
+kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
+cells="$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v $kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
+cells="$cells $kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v $kit/asap7sc7p5t_AO_RVT_TT_201020.v"
+rtl="rtl/mmf_pkg.sv rtl/mmf_sync.sv rtl/mmf_reset_sync.sv rtl/mmf_clock_gate.sv rtl/mmf_cdc_fifo.sv"
+rtl="$rtl rtl/mmf_pipe_rx.sv rtl/mmf_pipe_order.sv rtl/mmf_pipe_aligner.sv rtl/mmf_pipe_out.sv"
+rtl="$rtl rtl/mmf_pipe_clock.sv rtl/mmf_pipe_counters.sv rtl/mmf_pipe.sv"
+out=build/pipe_rtl/unit
+mkdir -p $out
+passed=0
+failed=0
+
+# build NAME TOP FILE [verilator options]
+build() {
+  local name=$1 top=$2 file=$3
+  shift 3
+  echo "build $name"
+  if ! verilator --binary --timing -j 2 --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+       -Wno-TIMESCALEMOD --top-module $top --Mdir $out/$name -o sim "$@" $rtl $cells $file \
+       > $out/$name.build.log 2>&1; then
+    echo "  build failed, see $out/$name.build.log"
+    return 1
+  fi
+}
+
+# run NAME EXPECT PLUSARGS: EXPECT is pass, or fail for a run that must be caught
+run() {
+  local name=$1 expect=$2
+  shift 2
+  if [ ! -x $out/$name/sim ]; then
+    failed=$((failed + 1))
+    echo "  FAIL  $name $* (not built)"
+    return
+  fi
+  local log=$out/$name.$(echo "$*" | tr -c 'a-zA-Z0-9=\n' '_').log
+  timeout 600 $out/$name/sim "$@" > $log 2>&1
+  local verdict=fail
+  if grep -q "^TEST PASS" $log && ! grep -q "%Error\|Assertion failed\|ERROR" $log; then
+    verdict=pass
+  fi
+  if [ $verdict = $expect ]; then
+    passed=$((passed + 1))
+    echo "  pass  $name $* ($(grep -h "pipe_word_pct\|ns$\|shortest\|delivered,\|through the FIFO\|Assertion" $log | head -2 | tr '\n' ' '))"
+  else
+    failed=$((failed + 1))
+    echo "  FAIL  $name $* (expected $expect, see $log)"
+  fi
+}
+
+# Clock-crossing FIFO at every allowed depth, and once with a pointer that jumps two codes
+for depth in 8 9 10 11 12; do
+  if build fifo$depth tb_mmf_cdc_fifo tests/unit/pipe/tb_mmf_cdc_fifo.sv -GDEPTH=$depth; then
+    run fifo$depth pass +seed=$depth
+    run fifo$depth pass +seed=$depth +slow_read
+    run fifo$depth pass +seed=$depth +fast_read
+  else
+    failed=$((failed + 1))
+  fi
+done
+run fifo8 fail +seed=1 +bad=1
+
+# Partition at the default depth
+if build pipe tb_mmf_pipe tests/unit/pipe/tb_mmf_pipe.sv; then
+  run pipe pass +test=throughput
+  run pipe pass +test=latency
+  run pipe pass +test=random +seed=1
+  run pipe pass +test=random +seed=2
+  run pipe pass +test=random +seed=3
+  run pipe pass +test=enable +seed=4
+  run pipe pass +test=pipe_reset +seed=5
+  run pipe pass +test=pipe_reset +seed=6
+  run pipe pass +test=fab_reset +seed=7
+  run pipe pass +test=fab_reset +seed=8
+  run pipe pass +test=rate +seed=9
+  run pipe pass +test=rate_reset +seed=10
+  run pipe pass +test=throughput +credit_delay=3
+else
+  failed=$((failed + 1))
+fi
+
+# Partition at the largest depth
+if build pipe12 tb_mmf_pipe tests/unit/pipe/tb_mmf_pipe.sv -GFIFO_DEPTH=12; then
+  run pipe12 pass +test=throughput
+  run pipe12 pass +test=random +seed=11
+  run pipe12 pass +test=pipe_reset +seed=12
+else
+  failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed = 0 ]
