@@ -103,12 +103,24 @@ Port                 Dir   Width    Description
 ``ahb_hrdata``       out   32       Read data
 ==================== ===== ======== ==============================================================
 
-An access starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. A word access to a mapped
-register completes with OKAY in the next cycle, or after one wait state for a counter read or a session commit
-that meets a dispatch read. An access with ``ahb_hsize`` other than 2 gets the two-cycle ERROR response and
-changes nothing. An unmapped address reads 0 and ignores writes, with OKAY. ``ahb_hreadyout`` is low while the
-fabric is in reset. A master that starts an access in the first cycle in which ``ahb_hreadyout`` is high after
-a reset gets the normal response.
+An access starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. The address phase is
+registered, and the data phase of every access has wait states, so that the port's inputs and outputs reach
+flops with no decode or read mux on the way.
+
+================================================ ============ ========
+Access                                           Wait states  Response
+================================================ ============ ========
+Read or write of a register, unmapped address    1            OKAY
+Counter read (``SRC_*`` and ``PIPE_*`` counters) 2            OKAY
+``SESS_COMMIT`` write                            2 or more    OKAY
+Access with ``ahb_hsize`` other than 2           1            ERROR
+================================================ ============ ========
+
+A write takes effect at the end of its last data-phase cycle, so the next access sees it. A session commit
+has two wait states, and one more for each cycle in which it meets a dispatch read. An access with ``ahb_hsize`` other than 2
+gets the two-cycle ERROR response and changes nothing. An unmapped address reads 0 and ignores writes.
+``ahb_hreadyout`` is low while the fabric is in reset and in the first cycle after. A master that starts an
+access in the first cycle in which ``ahb_hreadyout`` is high after a reset gets the normal response.
 
 Pipe buses
 ~~~~~~~~~~
@@ -304,10 +316,13 @@ Where requests meet
 Requests                               Outcome
 ====================================== ======================================================================
 Session commit and dispatch read       The dispatch read goes first. The commit waits one cycle with one
-                                       wait state, so every copy carries exactly the old or the new
+                                       more wait state, so every copy carries exactly the old or the new
                                        template and lengths.
 Commit and staging write               Ordered by the bus. A commit takes the staging values written before it.
-Rate write during a switch             Ignored, ``FLAGS.rate_ignored`` set.
+Rate write during a switch             Any ``PIPE_CTRL`` write while ``switching`` is set has its rate
+                                       bit ignored and sets ``FLAGS.rate_ignored``. Its enable bit is
+                                       written.
+Flag event and W1C of that flag        The event wins and the flag stays set.
 Counter read and counter update        The read returns the fabric-side copy, which lags the event by at most
                                        16 fabric cycles plus 8 pipe cycles and is never torn. Which of two
                                        close events it includes is free.
