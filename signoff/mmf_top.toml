@@ -1,0 +1,42 @@
+# Top-level sign-off configuration
+include = "signoff/mmf_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/mmf_top/1_synth.v"
+odb = "build/mmf_top/6_final.odb"
+gds = "build/mmf_top/6_final.gds"
+
+[[mode]]
+name = "full_rate"
+sdc = ["constraints/mmf_top/full_rate.sdc"]
+
+[[mode]]
+name = "reduced_rate"
+sdc = ["constraints/mmf_top/reduced_rate.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/mmf_top/scan_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "mmf_pipe"
+lef = "build/mmf_pipe/views/mmf_pipe.lef"
+gds = "build/mmf_pipe/6_final.gds"
+lib = { slow = "build/mmf_pipe/views/mmf_pipe_SS.lib", fast = "build/mmf_pipe/views/mmf_pipe_FF.lib", typical = "build/mmf_pipe/views/mmf_pipe_TT.lib" }
+
+# scan chains are stitched by the flow after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains are stitched by location after placement"

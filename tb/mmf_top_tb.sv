@@ -1,0 +1,2388 @@
+// Norrislake-MMF top-level testbench
+
+module mmf_top_tb;
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  // sizes
+  localparam int SOURCES = mmf_pkg::NUM_SOURCES;
+  localparam int PIPES = mmf_pkg::NUM_PIPES;
+  localparam int DEPTH = mmf_pkg::FIFO_DEPTH;
+  localparam int CHAINS = mmf_pkg::SCAN_CHAINS;
+  localparam int SESSIONS = 64;
+  localparam int CLOCKS = 1 + 2 * PIPES;
+  localparam int MESSAGE_LIMIT = 40;
+
+  // latency budget of a packet without contention
+  localparam int LATENCY_FABRIC_CYCLES = 12;
+  localparam int LATENCY_PIPE_CYCLES = 8;
+
+  // pipe cycles that a fabric reset needs to reach a pipe bus
+  localparam int FABRIC_RESET_WORD_LIMIT = 6;
+
+  // register map
+  localparam logic [15:0] REG_ID = 16'h000;
+  localparam logic [15:0] REG_CTRL = 16'h004;
+  localparam logic [15:0] REG_UNDERRUN = 16'h008;
+  localparam logic [15:0] REG_STATUS = 16'h00C;
+  localparam logic [15:0] REG_FLAGS = 16'h010;
+  localparam logic [15:0] REG_SESS_STAGE = 16'h060;
+  localparam logic [15:0] REG_SESS_COMMIT = 16'h064;
+  localparam logic [15:0] REG_SESS_SELECT = 16'h068;
+  localparam logic [15:0] REG_SESS_ENTRY = 16'h06C;
+  localparam int PIPE_CTRL = 'h00;
+  localparam int PIPE_STATUS = 'h04;
+  localparam int PIPE_SENT = 'h08;
+  localparam int PIPE_DROPPED = 'h0C;
+  localparam int PIPE_TRUNCATED = 'h10;
+  localparam int PIPE_ERRORS = 'h14;
+  localparam logic [31:0] ID_VALUE = 32'h4D4D4601;
+
+  // AHB transfer sizes and types
+  localparam logic [2:0] SIZE_BYTE = 3'd0;
+  localparam logic [2:0] SIZE_HALF = 3'd1;
+  localparam logic [2:0] SIZE_WORD = 3'd2;
+  localparam logic [2:0] SIZE_DOUBLE = 3'd3;
+  localparam logic [1:0] TRANS_IDLE = 2'b00;
+  localparam logic [1:0] TRANS_BUSY = 2'b01;
+  localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+
+  // stream length modes
+  localparam int LENGTH_RANGE = 0;
+  localparam int LENGTH_WORKLOAD = 1;
+  localparam int LENGTH_MIXED = 2;
+  localparam int LENGTH_SHORT_LONG = 3;
+
+  // reasons to write a packet off
+  localparam int KEEP = 0;
+  localparam int LOST_TO_RESET = 1;
+  localparam int SESSION_DROP = 2;
+
+  function automatic logic [15:0] reg_src_packets(int source);
+    return 16'(32'h020 + 8 * source);
+  endfunction
+
+  function automatic logic [15:0] reg_src_session_drops(int source);
+    return 16'(32'h024 + 8 * source);
+  endfunction
+
+  function automatic logic [15:0] reg_sess_template(int word);
+    return 16'(32'h040 + 4 * word);
+  endfunction
+
+  function automatic logic [15:0] reg_pipe(int pipe, int offset);
+    return 16'(32'h100 + 32 * pipe + offset);
+  endfunction
+
+  function automatic logic [31:0] stage_value(bit valid, int header_length, int truncate_length);
+    return {valid, 9'd0, 6'(header_length), 2'd0, 14'(truncate_length)};
+  endfunction
+
+  // packet as sent, with what the scoreboard needs to judge it
+  class Packet;
+    int serial;
+    int source;
+    int pipe;
+    int session;
+    int priority_class;
+    bit mirror;
+    byte unsigned payload [];
+    int beat_gap;
+    int stall_beat;
+    int stall_cycles;
+    longint accept_ps;
+    longint first_accept_cycle;
+    longint last_accept_cycle;
+    longint delivered_ps;
+    bit accepted;
+    bit sent_all;
+    bit delivered;
+    bit delivered_error;
+    bit written_off;
+    bit lone;
+    bit may_drop;
+    bit may_error;
+    bit drop_expected;
+  endclass
+
+  // one committed state of a session table entry and its template
+  class SessionVersion;
+    longint start_ps;
+    bit valid;
+    int header_length;
+    int truncate_length;
+    byte unsigned template_bytes [32];
+  endclass
+
+  // Clocks
+
+  real fabric_period_ns = 1.0;
+  longint clock_period_fs [CLOCKS];
+  longint clock_phase_fs [CLOCKS];
+  bit clock_running [CLOCKS];
+  logic [CLOCKS-1:0] clock_level = '0;
+  logic scan_clk = 1'b0;
+  longint fabric_cycle = 0;
+
+  // Keep edge times in femtoseconds and round each edge to the picosecond, so that a clock a few
+  // hundred ppm off the fabric clock drifts against it as it would in silicon.
+  task automatic drive_clock(int index);
+    longint edge_fs;
+    edge_fs = clock_phase_fs[index];
+    forever begin
+      if (!clock_running[index]) begin
+        while (!clock_running[index])
+          #100;
+        edge_fs = $time * 1000 + clock_period_fs[index] / 2;
+      end
+      #((edge_fs + 500) / 1000 - $time);
+      clock_level[index] = 1'b1;
+      edge_fs += clock_period_fs[index] / 2;
+      #((edge_fs + 500) / 1000 - $time);
+      clock_level[index] = 1'b0;
+      edge_fs += clock_period_fs[index] - clock_period_fs[index] / 2;
+    end
+  endtask
+
+  function automatic int fast_index(int pipe);
+    return 1 + pipe;
+  endfunction
+
+  function automatic int slow_index(int pipe);
+    return 1 + PIPES + pipe;
+  endfunction
+
+  wire fab_clk = clock_level[0];
+  wire [PIPES-1:0] pipe_clk_fast = clock_level[PIPES:1];
+  wire [PIPES-1:0] pipe_clk_slow = clock_level[2*PIPES:PIPES+1];
+
+  always @(posedge fab_clk) fabric_cycle <= fabric_cycle + 1;
+
+  // Design under test
+
+  logic fab_rst_n = 1'b0;
+  logic [PIPES-1:0] pipe_rst_n = '0;
+  wire [PIPES-1:0] pipe_clk_out;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire [CHAINS-1:0] scan_out;
+
+  logic [127:0] src_tdata [SOURCES];
+  logic [15:0] src_tkeep [SOURCES];
+  logic [SOURCES-1:0] src_tlast = '0;
+  logic [11:0] src_tuser [SOURCES];
+  logic [SOURCES-1:0] src_tvalid = '0;
+  wire [SOURCES-1:0] src_tready;
+
+  logic [575:0] tm_in_data = '0;
+  logic tm_in_valid = 1'b0;
+  wire [575:0] tm_out_data;
+  wire tm_out_valid;
+
+  logic ahb_hsel = 1'b0;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = TRANS_IDLE;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = SIZE_WORD;
+  logic [31:0] ahb_hwdata = '0;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+
+  wire [255:0] bus_data [PIPES];
+  wire [PIPES-1:0] bus_valid;
+  wire [PIPES-1:0] bus_ready;
+  wire [PIPES-1:0] bus_start;
+  wire [PIPES-1:0] bus_end;
+  wire [4:0] bus_empty [PIPES];
+  wire [PIPES-1:0] bus_error;
+
+  // The block is the only slave, so the bus ready is its own ready.
+  assign ahb_hready = ahb_hreadyout;
+
+  mmf_top dut (
+    .fab_clk(fab_clk),
+    .fab_rst_n(fab_rst_n),
+    .pipe0_clk_fast(pipe_clk_fast[0]),
+    .pipe0_clk_slow(pipe_clk_slow[0]),
+    .pipe0_rst_n(pipe_rst_n[0]),
+    .pipe0_clk_out(pipe_clk_out[0]),
+    .pipe1_clk_fast(pipe_clk_fast[1]),
+    .pipe1_clk_slow(pipe_clk_slow[1]),
+    .pipe1_rst_n(pipe_rst_n[1]),
+    .pipe1_clk_out(pipe_clk_out[1]),
+    .pipe2_clk_fast(pipe_clk_fast[2]),
+    .pipe2_clk_slow(pipe_clk_slow[2]),
+    .pipe2_rst_n(pipe_rst_n[2]),
+    .pipe2_clk_out(pipe_clk_out[2]),
+    .pipe3_clk_fast(pipe_clk_fast[3]),
+    .pipe3_clk_slow(pipe_clk_slow[3]),
+    .pipe3_rst_n(pipe_rst_n[3]),
+    .pipe3_clk_out(pipe_clk_out[3]),
+    .pipe4_clk_fast(pipe_clk_fast[4]),
+    .pipe4_clk_slow(pipe_clk_slow[4]),
+    .pipe4_rst_n(pipe_rst_n[4]),
+    .pipe4_clk_out(pipe_clk_out[4]),
+    .pipe5_clk_fast(pipe_clk_fast[5]),
+    .pipe5_clk_slow(pipe_clk_slow[5]),
+    .pipe5_rst_n(pipe_rst_n[5]),
+    .pipe5_clk_out(pipe_clk_out[5]),
+    .pipe6_clk_fast(pipe_clk_fast[6]),
+    .pipe6_clk_slow(pipe_clk_slow[6]),
+    .pipe6_rst_n(pipe_rst_n[6]),
+    .pipe6_clk_out(pipe_clk_out[6]),
+    .pipe7_clk_fast(pipe_clk_fast[7]),
+    .pipe7_clk_slow(pipe_clk_slow[7]),
+    .pipe7_rst_n(pipe_rst_n[7]),
+    .pipe7_clk_out(pipe_clk_out[7]),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .src0_tdata(src_tdata[0]),
+    .src0_tkeep(src_tkeep[0]),
+    .src0_tlast(src_tlast[0]),
+    .src0_tuser(src_tuser[0]),
+    .src0_tvalid(src_tvalid[0]),
+    .src0_tready(src_tready[0]),
+    .src1_tdata(src_tdata[1]),
+    .src1_tkeep(src_tkeep[1]),
+    .src1_tlast(src_tlast[1]),
+    .src1_tuser(src_tuser[1]),
+    .src1_tvalid(src_tvalid[1]),
+    .src1_tready(src_tready[1]),
+    .src2_tdata(src_tdata[2]),
+    .src2_tkeep(src_tkeep[2]),
+    .src2_tlast(src_tlast[2]),
+    .src2_tuser(src_tuser[2]),
+    .src2_tvalid(src_tvalid[2]),
+    .src2_tready(src_tready[2]),
+    .src3_tdata(src_tdata[3]),
+    .src3_tkeep(src_tkeep[3]),
+    .src3_tlast(src_tlast[3]),
+    .src3_tuser(src_tuser[3]),
+    .src3_tvalid(src_tvalid[3]),
+    .src3_tready(src_tready[3]),
+    .tm_in_data(tm_in_data),
+    .tm_in_valid(tm_in_valid),
+    .tm_out_data(tm_out_data),
+    .tm_out_valid(tm_out_valid),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .pipe0_bus_data(bus_data[0]),
+    .pipe0_bus_valid(bus_valid[0]),
+    .pipe0_bus_ready(bus_ready[0]),
+    .pipe0_bus_start(bus_start[0]),
+    .pipe0_bus_end(bus_end[0]),
+    .pipe0_bus_empty(bus_empty[0]),
+    .pipe0_bus_error(bus_error[0]),
+    .pipe1_bus_data(bus_data[1]),
+    .pipe1_bus_valid(bus_valid[1]),
+    .pipe1_bus_ready(bus_ready[1]),
+    .pipe1_bus_start(bus_start[1]),
+    .pipe1_bus_end(bus_end[1]),
+    .pipe1_bus_empty(bus_empty[1]),
+    .pipe1_bus_error(bus_error[1]),
+    .pipe2_bus_data(bus_data[2]),
+    .pipe2_bus_valid(bus_valid[2]),
+    .pipe2_bus_ready(bus_ready[2]),
+    .pipe2_bus_start(bus_start[2]),
+    .pipe2_bus_end(bus_end[2]),
+    .pipe2_bus_empty(bus_empty[2]),
+    .pipe2_bus_error(bus_error[2]),
+    .pipe3_bus_data(bus_data[3]),
+    .pipe3_bus_valid(bus_valid[3]),
+    .pipe3_bus_ready(bus_ready[3]),
+    .pipe3_bus_start(bus_start[3]),
+    .pipe3_bus_end(bus_end[3]),
+    .pipe3_bus_empty(bus_empty[3]),
+    .pipe3_bus_error(bus_error[3]),
+    .pipe4_bus_data(bus_data[4]),
+    .pipe4_bus_valid(bus_valid[4]),
+    .pipe4_bus_ready(bus_ready[4]),
+    .pipe4_bus_start(bus_start[4]),
+    .pipe4_bus_end(bus_end[4]),
+    .pipe4_bus_empty(bus_empty[4]),
+    .pipe4_bus_error(bus_error[4]),
+    .pipe5_bus_data(bus_data[5]),
+    .pipe5_bus_valid(bus_valid[5]),
+    .pipe5_bus_ready(bus_ready[5]),
+    .pipe5_bus_start(bus_start[5]),
+    .pipe5_bus_end(bus_end[5]),
+    .pipe5_bus_empty(bus_empty[5]),
+    .pipe5_bus_error(bus_error[5]),
+    .pipe6_bus_data(bus_data[6]),
+    .pipe6_bus_valid(bus_valid[6]),
+    .pipe6_bus_ready(bus_ready[6]),
+    .pipe6_bus_start(bus_start[6]),
+    .pipe6_bus_end(bus_end[6]),
+    .pipe6_bus_empty(bus_empty[6]),
+    .pipe6_bus_error(bus_error[6]),
+    .pipe7_bus_data(bus_data[7]),
+    .pipe7_bus_valid(bus_valid[7]),
+    .pipe7_bus_ready(bus_ready[7]),
+    .pipe7_bus_start(bus_start[7]),
+    .pipe7_bus_end(bus_end[7]),
+    .pipe7_bus_empty(bus_empty[7]),
+    .pipe7_bus_error(bus_error[7])
+  );
+
+  // Bench state
+
+  int error_count = 0;
+  bit checks_armed = 1'b0;
+  int serial_next = 0;
+
+  // sources
+  Packet send_queue [SOURCES][$];
+  Packet current_packet [SOURCES];
+  int current_beat [SOURCES];
+  int gap_left [SOURCES];
+  bit presenting [SOURCES];
+  bit beat_taken [SOURCES];
+  longint accepted_beats [SOURCES];
+
+  // traffic streams
+  bit stream_on [SOURCES];
+  int stream_left [SOURCES];
+  logic [PIPES-1:0] stream_pipes [SOURCES];
+  int stream_length_mode [SOURCES];
+  int stream_length_min [SOURCES];
+  int stream_length_max [SOURCES];
+  int stream_mirror_percent [SOURCES];
+  int stream_session_low [SOURCES];
+  int stream_session_high [SOURCES];
+  int stream_beat_gap [SOURCES];
+  int stream_class [SOURCES];
+
+  // scoreboard
+  Packet expected_queue [SOURCES][PIPES][$];
+  int outstanding = 0;
+  longint last_delivery_ps = 0;
+  int delivered_count [SOURCES][PIPES];
+  bit stream_reopened [SOURCES][PIPES];
+  longint stream_reset_ps [SOURCES][PIPES];
+  int source_packets [SOURCES];
+  int session_drops [SOURCES];
+  int pipe_delivered [PIPES];
+  int pipe_error_packets [PIPES];
+  int pipe_truncated [PIPES];
+  int expected_pipe_drops [PIPES];
+  int reset_losses [PIPES];
+  longint drop_until [PIPES];
+  longint fabric_drop_until = 0;
+  longint lone_latency_max_ps = 0;
+  int lone_count = 0;
+  int total_delivered = 0;
+  int total_error_packets = 0;
+  SessionVersion session_history [SESSIONS][$];
+  int commits_with_wait = 0;
+
+  // pipe buses
+  int ready_percent [PIPES];
+  int pipe_reset_hold [PIPES];
+  longint last_rise_ps [PIPES];
+  longint last_edge_ps [PIPES];
+  bit held [PIPES];
+  logic [255:0] held_data [PIPES];
+  logic [7:0] held_flags [PIPES];
+  bit in_packet [PIPES];
+  byte unsigned assembly [PIPES][$];
+  int assembly_prefix [PIPES];
+  longint start_launch_ps [PIPES];
+  longint packet_launch_ps [PIPES];
+  longint pipe_words [PIPES];
+  bit measure_on [PIPES];
+  bit measure_started [PIPES];
+  int measure_target [PIPES];
+  int measure_cycles [PIPES];
+  int measure_words [PIPES];
+  bit pipe_rate [PIPES];
+  bit rate_known [PIPES];
+  int fabric_reset_cycles [PIPES];
+  bit fabric_reset_active = 1'b0;
+  int fabric_reset_hold = 0;
+
+  // Reporting
+
+  int messages_printed = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (messages_printed < MESSAGE_LIMIT)
+      $display("BENCH FAIL at %0d ns: %s", $time / 1000, message);
+    messages_printed++;
+  endfunction
+
+  // Report a fault that repeats on every access once, and count every repeat
+  int fault_repeats [string];
+
+  function automatic void fail_once(string kind, string message);
+    if (fault_repeats.exists(kind)) begin
+      fault_repeats[kind]++;
+      error_count++;
+    end else begin
+      fault_repeats[kind] = 1;
+      fail({message, " (reported once)"});
+    end
+  endfunction
+
+  task automatic finish_run();
+    foreach (fault_repeats[kind])
+      if (fault_repeats[kind] > 1)
+        $display("fault '%s' seen %0d times", kind, fault_repeats[kind]);
+    $display("summary: %0d packets delivered, %0d with bus_error, %0d lone packets, %0d errors", total_delivered,
+             total_error_packets, lone_count, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+  // Reset windows
+
+  // Count fabric edges since the reset pin rose. The synchronized reset holds for two edges after
+  // release, so outputs must be idle while the count is 2 or more and are judged from 0.
+  always @(posedge fab_clk) begin
+    if (fab_rst_n !== 1'b1)
+      fabric_reset_hold <= 4;
+    else if (fabric_reset_hold > 0)
+      fabric_reset_hold <= fabric_reset_hold - 1;
+  end
+
+  // Check the ports that must be closed in reset
+  always @(negedge fab_clk) begin
+    if (checks_armed) begin
+      if (fabric_reset_hold >= 2) begin
+        if (src_tready !== '0)
+          fail($sformatf("TREADY %b high while the fabric is in reset", src_tready));
+        if (ahb_hreadyout !== 1'b0)
+          fail("ahb_hreadyout high while the fabric is in reset");
+        if (tm_out_valid !== 1'b0)
+          fail("tm_out_valid high while the fabric is in reset");
+      end
+      if (fabric_reset_hold == 0) begin
+        if ((^src_tready) === 1'bx || ahb_hreadyout === 1'bx || tm_out_valid === 1'bx)
+          fail("unknown control output after reset");
+      end
+      if (scan_out !== '0)
+        fail("scan_out not low in functional operation");
+    end
+  end
+
+  // Pass-through bus
+
+  logic [575:0] tm_expected_data = '0;
+  bit tm_expected_valid = 1'b0;
+  bit tm_data_known = 1'b0;
+
+  always @(posedge fab_clk) begin
+    #1;
+    tm_expected_valid <= tm_in_valid;
+    if (tm_in_valid) begin
+      tm_expected_data <= tm_in_data;
+      tm_data_known <= 1'b1;
+    end
+    tm_in_valid <= ($urandom_range(0, 3) != 0);
+    for (int word = 0; word < 18; word++)
+      tm_in_data[32 * word +: 32] <= $urandom();
+  end
+
+  always @(negedge fab_clk) begin
+    if (checks_armed && fabric_reset_hold == 0) begin
+      if (tm_out_valid !== tm_expected_valid)
+        fail($sformatf("tm_out_valid %b, expected %b", tm_out_valid, tm_expected_valid));
+      if (tm_data_known && tm_out_data !== tm_expected_data)
+        fail("tm_out_data is not the last valid tm_in_data");
+    end
+  end
+
+  // Packets and streams
+
+  function automatic Packet make_packet(int source, int pipe, int length, bit mirror, int session, int priority_class);
+    Packet packet = new;
+    packet.serial = serial_next;
+    serial_next++;
+    packet.source = source;
+    packet.pipe = pipe;
+    packet.session = session;
+    packet.priority_class = priority_class;
+    packet.mirror = mirror;
+    packet.payload = new[length];
+    for (int index = 0; index < length; index++)
+      packet.payload[index] = 8'($urandom);
+
+    // Tag the first bytes with the source, pipe and serial to tell packets apart in messages
+    packet.payload[0] = 8'(source);
+    if (length > 1)
+      packet.payload[1] = 8'(pipe);
+    if (length > 3) begin
+      packet.payload[2] = 8'(packet.serial);
+      packet.payload[3] = 8'(packet.serial >> 8);
+    end
+    packet.beat_gap = 0;
+    packet.stall_beat = -1;
+    packet.stall_cycles = 0;
+    return packet;
+  endfunction
+
+  function automatic int pick_length(int source);
+    int choice;
+    case (stream_length_mode[source])
+      LENGTH_WORKLOAD:
+        return ($urandom_range(0, 1) == 0) ? 64 : 128;
+      LENGTH_MIXED: begin
+        choice = $urandom_range(0, 99);
+        if (choice < 50)
+          return $urandom_range(1, 128);
+        if (choice < 80)
+          return $urandom_range(129, 512);
+        return $urandom_range(513, 1500);
+      end
+      LENGTH_SHORT_LONG: begin
+        choice = $urandom_range(0, 99);
+        if (choice < 65)
+          return $urandom_range(16, 128);
+        return $urandom_range(800, 1500);
+      end
+      default:
+        return $urandom_range(stream_length_min[source], stream_length_max[source]);
+    endcase
+  endfunction
+
+  function automatic Packet make_stream_packet(int source);
+    int pipe;
+    bit mirror;
+    int session;
+    int priority_class;
+    do
+      pipe = $urandom_range(0, PIPES - 1);
+    while (!stream_pipes[source][pipe]);
+    mirror = ($urandom_range(0, 99) < stream_mirror_percent[source]);
+    session = $urandom_range(stream_session_low[source], stream_session_high[source]);
+    priority_class = (stream_class[source] < 0) ? $urandom_range(0, 3) : stream_class[source];
+    make_stream_packet = make_packet(source, pipe, pick_length(source), mirror, session, priority_class);
+    make_stream_packet.beat_gap = stream_beat_gap[source];
+  endfunction
+
+  function automatic void set_stream(int source, logic [PIPES-1:0] pipes, int length_mode, int length_min, int length_max,
+                                     int count);
+    stream_pipes[source] = pipes;
+    stream_length_mode[source] = length_mode;
+    stream_length_min[source] = length_min;
+    stream_length_max[source] = length_max;
+    stream_left[source] = count;
+    stream_mirror_percent[source] = 0;
+    stream_session_low[source] = 0;
+    stream_session_high[source] = 0;
+    stream_beat_gap[source] = 0;
+    stream_class[source] = -1;
+    stream_on[source] = 1'b1;
+  endfunction
+
+  function automatic void set_stream_mirror(int source, int percent, int session_low, int session_high);
+    stream_mirror_percent[source] = percent;
+    stream_session_low[source] = session_low;
+    stream_session_high[source] = session_high;
+  endfunction
+
+  function automatic void stop_streams();
+    for (int source = 0; source < SOURCES; source++)
+      stream_on[source] = 1'b0;
+  endfunction
+
+  // Stop the streams without a packet count and let counted ones finish
+  function automatic void stop_endless_streams();
+    for (int source = 0; source < SOURCES; source++)
+      if (stream_left[source] < 0)
+        stream_on[source] = 1'b0;
+  endfunction
+
+  // Source ports
+
+  function automatic void record_accept(Packet packet);
+    packet.accept_ps = $time;
+    packet.accepted = 1'b1;
+    packet.first_accept_cycle = fabric_cycle;
+    source_packets[packet.source]++;
+    if (fabric_cycle < fabric_drop_until || fabric_cycle < drop_until[packet.pipe])
+      packet.may_drop = 1'b1;
+    if (packet.drop_expected) begin
+      expected_pipe_drops[packet.pipe]++;
+    end else begin
+      expected_queue[packet.source][packet.pipe].push_back(packet);
+      outstanding++;
+    end
+  endfunction
+
+  function automatic void advance_source(int source);
+    Packet packet = current_packet[source];
+    int beats = (packet.payload.size() + 15) / 16;
+    if (current_beat[source] == 0)
+      record_accept(packet);
+    packet.last_accept_cycle = fabric_cycle;
+    accepted_beats[source]++;
+    current_beat[source]++;
+    if (current_beat[source] == beats) begin
+      packet.sent_all = 1'b1;
+      current_packet[source] = null;
+    end else if (current_beat[source] == packet.stall_beat) begin
+      gap_left[source] = packet.stall_cycles;
+    end else begin
+      gap_left[source] = packet.beat_gap;
+    end
+  endfunction
+
+  function automatic void fetch_packet(int source);
+    if (send_queue[source].size() > 0) begin
+      current_packet[source] = send_queue[source].pop_front();
+    end else if (stream_on[source] && stream_left[source] != 0) begin
+      current_packet[source] = make_stream_packet(source);
+      if (stream_left[source] > 0)
+        stream_left[source]--;
+    end
+    current_beat[source] = 0;
+  endfunction
+
+  // Drive idle cycles with random data, keep and user fields, which the port must ignore
+  function automatic void drive_idle(int source);
+    logic [127:0] data;
+    for (int word = 0; word < 4; word++)
+      data[32 * word +: 32] = $urandom();
+    src_tvalid[source] <= 1'b0;
+    src_tdata[source] <= data;
+    src_tkeep[source] <= 16'($urandom);
+    src_tlast[source] <= 1'($urandom);
+    src_tuser[source] <= 12'($urandom);
+  endfunction
+
+  function automatic void drive_beat(int source);
+    Packet packet = current_packet[source];
+    int beat = current_beat[source];
+    int length = packet.payload.size();
+    int beats = (length + 15) / 16;
+    logic [127:0] data;
+    logic [15:0] keep;
+    logic [11:0] user;
+    for (int lane = 0; lane < 16; lane++) begin
+      int index = 16 * beat + lane;
+      data[8 * lane +: 8] = (index < length) ? packet.payload[index] : 8'($urandom);
+    end
+    keep = (beat == beats - 1) ? 16'((32'd1 << (length - 16 * beat)) - 1) : 16'hFFFF;
+    if (beat == 0)
+      user = {packet.mirror, 2'(packet.priority_class), 6'(packet.session), 3'(packet.pipe)};
+    else
+      user = 12'($urandom);
+    src_tvalid[source] <= 1'b1;
+    src_tdata[source] <= data;
+    src_tkeep[source] <= keep;
+    src_tlast[source] <= (beat == beats - 1);
+    src_tuser[source] <= user;
+  endfunction
+
+  for (genvar source = 0; source < SOURCES; source++) begin : g_source
+    // Sample the handshake half a cycle ahead of the edge that completes it
+    always @(negedge fab_clk)
+      beat_taken[source] = presenting[source] && (src_tvalid[source] === 1'b1) && (src_tready[source] === 1'b1);
+
+    // Change inputs 1 ps after the edge. The design clocks its flops from the output of its root
+    // clock mux, so an input changed at the edge itself could reach them in the same time step.
+    always @(posedge fab_clk) begin
+      #1;
+      if (fab_rst_n !== 1'b1) begin
+        current_packet[source] = null;
+        presenting[source] = 1'b0;
+        gap_left[source] = 0;
+        drive_idle(source);
+      end else begin
+        if (beat_taken[source]) begin
+          presenting[source] = 1'b0;
+          advance_source(source);
+        end
+        if (!presenting[source]) begin
+          if (current_packet[source] == null && gap_left[source] == 0)
+            fetch_packet(source);
+          if (current_packet[source] != null && gap_left[source] == 0) begin
+            drive_beat(source);
+            presenting[source] = 1'b1;
+          end else begin
+            if (gap_left[source] > 0)
+              gap_left[source]--;
+            drive_idle(source);
+          end
+        end
+      end
+    end
+  end
+
+  // Scoreboard
+
+  // Find every version of a session that can have been in the table between the copy's first beat
+  // and now. The margin covers a commit whose address phase the bench records a little late.
+  function automatic void session_candidates(Packet packet, longint now_ps, ref SessionVersion found [$]);
+    int count = session_history[packet.session].size();
+    longint margin_ps = 20 * longint'(fabric_period_ns * 1000.0);
+    found.delete();
+    for (int index = 0; index < count; index++) begin
+      longint start_ps = session_history[packet.session][index].start_ps;
+      longint stop_ps = (index + 1 < count) ? session_history[packet.session][index + 1].start_ps : now_ps + 1;
+      if (stop_ps > packet.accept_ps - margin_ps && start_ps <= now_ps)
+        found.push_back(session_history[packet.session][index]);
+    end
+  endfunction
+
+  function automatic int skip_reason(Packet packet);
+    SessionVersion found [$];
+    if (packet.may_drop && !stream_reopened[packet.source][packet.pipe])
+      return LOST_TO_RESET;
+    if (packet.mirror) begin
+      session_candidates(packet, $time, found);
+      foreach (found[index])
+        if (!found[index].valid)
+          return SESSION_DROP;
+    end
+    return KEEP;
+  endfunction
+
+  // Compare the assembled packet with a packet as sent, given the session version for a copy.
+  // A packet ended with bus_error is compared only up to its last word.
+  function automatic bit compare_packet(Packet packet, SessionVersion version, int pipe, bit error);
+    int header = (version == null) ? 0 : version.header_length;
+    int body = packet.payload.size();
+    int total;
+    int limit;
+    if (version != null && version.truncate_length != 0 && body > version.truncate_length)
+      body = version.truncate_length;
+    total = header + body;
+    limit = error ? assembly_prefix[pipe] : assembly[pipe].size();
+    if (!error && assembly[pipe].size() != total)
+      return 1'b0;
+    if (error && limit > total)
+      return 1'b0;
+    for (int index = 0; index < limit; index++) begin
+      byte unsigned expected = (index < header) ? version.template_bytes[index] : packet.payload[index - header];
+      if (assembly[pipe][index] != expected)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Return 0 for no match, 1 for a match and 2 for a match as a truncated copy
+  function automatic int match_packet(Packet packet, int pipe, bit error);
+    SessionVersion found [$];
+    if (error && !packet.may_error)
+      return 0;
+    if (!packet.mirror)
+      return compare_packet(packet, null, pipe, error) ? 1 : 0;
+    session_candidates(packet, $time, found);
+    foreach (found[index]) begin
+      if (found[index].valid && compare_packet(packet, found[index], pipe, error)) begin
+        if (found[index].truncate_length != 0 && packet.payload.size() > found[index].truncate_length)
+          return 2;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void write_off(Packet packet, int reason);
+    packet.written_off = 1'b1;
+    outstanding--;
+    if (reason == SESSION_DROP)
+      session_drops[packet.source]++;
+    else
+      reset_losses[packet.pipe]++;
+  endfunction
+
+  function automatic string describe(Packet packet);
+    string text = $sformatf("serial %0d (source %0d, pipe %0d, %0d bytes", packet.serial, packet.source, packet.pipe,
+                            packet.payload.size());
+    if (packet.mirror)
+      text = {text, $sformatf(", copy of session %0d", packet.session)};
+    return {text, ")"};
+  endfunction
+
+  function automatic void report_unexpected(int pipe, bit error);
+    string text;
+    text = $sformatf("pipe %0d: packet of %0d bytes", pipe, assembly[pipe].size());
+    if (error)
+      text = {text, " with bus_error"};
+    text = {text, " matches no source in order; bytes"};
+    for (int index = 0; index < 8 && index < assembly[pipe].size(); index++)
+      text = {text, $sformatf(" %02x", assembly[pipe][index])};
+    for (int source = 0; source < SOURCES; source++)
+      if (expected_queue[source][pipe].size() > 0)
+        text = {text, $sformatf("; next of source %0d is %s", source, describe(expected_queue[source][pipe][0]))};
+    fail(text);
+  endfunction
+
+  function automatic void check_latency(Packet packet, int pipe);
+    longint latency_ps = packet_launch_ps[pipe] - packet.accept_ps;
+    longint pipe_period_ps = clock_period_fs[pipe_rate[pipe] ? slow_index(pipe) : fast_index(pipe)] / 1000;
+    longint bound_ps = LATENCY_FABRIC_CYCLES * clock_period_fs[0] / 1000 + LATENCY_PIPE_CYCLES * pipe_period_ps;
+    lone_count++;
+    if (latency_ps > lone_latency_max_ps)
+      lone_latency_max_ps = latency_ps;
+    $display("lone packet %s: first word %0d ps after its first beat, bound %0d ps", describe(packet), latency_ps,
+             bound_ps);
+    if (latency_ps > bound_ps)
+      fail($sformatf("latency %0d ps of lone packet %s exceeds %0d ps", latency_ps, describe(packet), bound_ps));
+  endfunction
+
+  function automatic void deliver(int pipe, bit error);
+    int found_source = -1;
+    int position = 0;
+    int verdict = 0;
+    Packet packet;
+    for (int source = 0; source < SOURCES && found_source < 0; source++) begin
+      for (int index = 0; index < expected_queue[source][pipe].size(); index++) begin
+        verdict = match_packet(expected_queue[source][pipe][index], pipe, error);
+        if (verdict != 0) begin
+          found_source = source;
+          position = index;
+          break;
+        end
+        if (skip_reason(expected_queue[source][pipe][index]) == KEEP)
+          break;
+      end
+    end
+    if (found_source < 0) begin
+      report_unexpected(pipe, error);
+      return;
+    end
+
+    // Write off the packets that the design may have dropped ahead of this one
+    for (int index = 0; index < position; index++) begin
+      Packet skipped = expected_queue[found_source][pipe].pop_front();
+      write_off(skipped, skip_reason(skipped));
+    end
+    packet = expected_queue[found_source][pipe].pop_front();
+    outstanding--;
+    packet.delivered = 1'b1;
+    packet.delivered_error = error;
+    packet.delivered_ps = $time;
+    last_delivery_ps = $time;
+    if (packet.accept_ps > stream_reset_ps[found_source][pipe])
+      stream_reopened[found_source][pipe] = 1'b1;
+    delivered_count[found_source][pipe]++;
+    pipe_delivered[pipe]++;
+    total_delivered++;
+    if (error) begin
+      pipe_error_packets[pipe]++;
+      total_error_packets++;
+    end
+    if (verdict == 2)
+      pipe_truncated[pipe]++;
+    if (packet.lone)
+      check_latency(packet, pipe);
+  endfunction
+
+  // Pipe buses
+
+  function automatic void take_word(int pipe);
+    int count;
+    pipe_words[pipe]++;
+    if (fabric_reset_active && fabric_reset_cycles[pipe] > FABRIC_RESET_WORD_LIMIT)
+      fail($sformatf("pipe %0d: word %0d pipe cycles into a fabric reset", pipe, fabric_reset_cycles[pipe]));
+    if (bus_start[pipe]) begin
+      if (in_packet[pipe])
+        fail($sformatf("pipe %0d: bus_start inside a packet", pipe));
+      in_packet[pipe] = 1'b1;
+      assembly[pipe].delete();
+      packet_launch_ps[pipe] = start_launch_ps[pipe];
+    end else if (!in_packet[pipe]) begin
+      fail($sformatf("pipe %0d: word without bus_start outside a packet", pipe));
+      return;
+    end
+    if (!bus_end[pipe] && (bus_empty[pipe] != 0 || bus_error[pipe]))
+      fail($sformatf("pipe %0d: bus_empty %0d or bus_error %b without bus_end", pipe, bus_empty[pipe], bus_error[pipe]));
+    assembly_prefix[pipe] = assembly[pipe].size();
+    count = bus_end[pipe] ? 32 - int'(bus_empty[pipe]) : 32;
+    for (int lane = 0; lane < count; lane++)
+      assembly[pipe].push_back(bus_data[pipe][8 * lane +: 8]);
+    if (bus_end[pipe]) begin
+      in_packet[pipe] = 1'b0;
+      deliver(pipe, bus_error[pipe]);
+    end
+  endfunction
+
+  // Judge the bus half a cycle ahead of the edge that moves the word: the bench drives ready just
+  // after the rising edge and reads valid and data in the middle of the cycle.
+  function automatic void sample_bus(int pipe);
+    logic valid = bus_valid[pipe];
+    logic [7:0] flags = {bus_start[pipe], bus_end[pipe], bus_error[pipe], bus_empty[pipe]};
+    if (!checks_armed)
+      return;
+    if (fabric_reset_active)
+      fabric_reset_cycles[pipe]++;
+    if (pipe_reset_hold[pipe] >= 2 && valid !== 1'b0)
+      fail($sformatf("pipe %0d: bus valid while the pipe is in reset", pipe));
+    if (pipe_reset_hold[pipe] > 0) begin
+      held[pipe] = 1'b0;
+      in_packet[pipe] = 1'b0;
+      assembly[pipe].delete();
+      return;
+    end
+    if (valid !== 1'b0 && valid !== 1'b1)
+      fail($sformatf("pipe %0d: bus valid unknown", pipe));
+    if (held[pipe] && (valid !== 1'b1 || bus_data[pipe] !== held_data[pipe] || flags !== held_flags[pipe]))
+      fail($sformatf("pipe %0d: bus outputs changed while valid and not ready", pipe));
+    if (measure_on[pipe]) begin
+      if (valid === 1'b1)
+        measure_started[pipe] = 1'b1;
+      if (measure_started[pipe] && measure_cycles[pipe] < measure_target[pipe]) begin
+        measure_cycles[pipe]++;
+        if (valid === 1'b1)
+          measure_words[pipe]++;
+      end
+    end
+    if (valid === 1'b1) begin
+      if (!held[pipe] && bus_start[pipe])
+        start_launch_ps[pipe] = last_rise_ps[pipe];
+      if (bus_ready[pipe])
+        take_word(pipe);
+      held[pipe] = !bus_ready[pipe];
+      held_data[pipe] = bus_data[pipe];
+      held_flags[pipe] = flags;
+    end else begin
+      held[pipe] = 1'b0;
+    end
+  endfunction
+
+  // Judge each phase of the selected pipe clock: never shorter than the fast clock's half period,
+  // and at the expected rate once the bench knows it.
+  function automatic void check_phase(int pipe);
+    longint phase_ps = $time - last_edge_ps[pipe];
+    longint fast_half_ps = clock_period_fs[fast_index(pipe)] / 2000;
+    longint expected_ps = clock_period_fs[pipe_rate[pipe] ? slow_index(pipe) : fast_index(pipe)] / 2000;
+    if (checks_armed && last_edge_ps[pipe] > 0) begin
+      if (phase_ps < fast_half_ps - 1)
+        fail($sformatf("pipe %0d: pipe_clk_out phase of %0d ps", pipe, phase_ps));
+      if (rate_known[pipe] && (phase_ps < expected_ps - 2 || phase_ps > expected_ps + 2))
+        fail($sformatf("pipe %0d: pipe_clk_out phase of %0d ps at a rate of %0d ps", pipe, phase_ps, 2 * expected_ps));
+    end
+    last_edge_ps[pipe] = $time;
+  endfunction
+
+  for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_pipe
+    logic ready = 1'b0;
+
+    assign bus_ready[pipe] = ready;
+
+    always @(posedge pipe_clk_out[pipe]) begin
+      check_phase(pipe);
+      last_rise_ps[pipe] = $time;
+      if (pipe_rst_n[pipe] !== 1'b1)
+        pipe_reset_hold[pipe] = 4;
+      else if (pipe_reset_hold[pipe] > 0)
+        pipe_reset_hold[pipe]--;
+      #1;
+      ready <= ($urandom_range(1, 100) <= ready_percent[pipe]);
+    end
+
+    always @(negedge pipe_clk_out[pipe]) begin
+      check_phase(pipe);
+      sample_bus(pipe);
+    end
+  end
+
+  // AHB-Lite master
+
+  bit ahb_busy = 1'b0;
+
+  function automatic bit is_pipe_counter(logic [15:0] address);
+    int offset = int'(address) - 'h100;
+    return address >= 16'h100 && address < 16'h200 && (offset % 32) >= PIPE_SENT && (offset % 32) <= PIPE_ERRORS;
+  endfunction
+
+  function automatic bit is_source_counter(logic [15:0] address);
+    return address >= 16'h020 && address < 16'h040;
+  endfunction
+
+  // Run one transfer. The address phase is presented until the slave is ready, so a transfer
+  // started in reset goes out in the first cycle in which ahb_hreadyout is high. One process runs
+  // every transfer, and the tasks below only hand requests to it.
+  bit ahb_request = 1'b0;
+  bit request_write;
+  logic [15:0] request_address;
+  logic [2:0] request_size;
+  logic [31:0] request_data;
+  logic [31:0] response_data;
+  bit response_error;
+  int response_waits;
+
+  initial begin
+    bit first_response;
+    forever begin
+      wait (ahb_request);
+      @(posedge fab_clk);
+      #1;
+      ahb_hsel = 1'b1;
+      ahb_htrans = TRANS_NONSEQ;
+      ahb_haddr = request_address;
+      ahb_hwrite = request_write;
+      ahb_hsize = request_size;
+      do
+        @(negedge fab_clk);
+      while (ahb_hreadyout !== 1'b1);
+      @(posedge fab_clk);
+      #1;
+      ahb_hsel = 1'b0;
+      ahb_htrans = TRANS_IDLE;
+      ahb_hwrite = 1'($urandom);
+      ahb_haddr = 16'($urandom);
+      ahb_hsize = SIZE_WORD;
+      ahb_hwdata = request_data;
+      response_waits = 0;
+      first_response = 1'b0;
+      forever begin
+        @(negedge fab_clk);
+        if (ahb_hreadyout === 1'b1)
+          break;
+        if (response_waits == 0)
+          first_response = ahb_hresp;
+        response_waits++;
+        if (response_waits > 64) begin
+          fail($sformatf("AHB transfer to 0x%03x never completes", request_address));
+          break;
+        end
+      end
+      response_data = ahb_hrdata;
+      response_error = ahb_hresp;
+      judge_response(first_response);
+      @(posedge fab_clk);
+      #1;
+      ahb_hwdata = $urandom();
+      ahb_request = 1'b0;
+    end
+  end
+
+  // Judge the response shape and the wait states of a word access to a mapped register
+  function automatic void judge_response(bit first_response);
+    bit counter = is_pipe_counter(request_address) || is_source_counter(request_address);
+    if (response_error && !(response_waits == 1 && first_response))
+      fail($sformatf("AHB ERROR response to 0x%03x is not the two-cycle response", request_address));
+    if (!response_error && first_response)
+      fail($sformatf("AHB response to 0x%03x turns from ERROR to OKAY", request_address));
+    if (request_size != SIZE_WORD)
+      return;
+    if (response_error)
+      fail($sformatf("word access to 0x%03x got ERROR", request_address));
+    if (request_write && request_address == REG_SESS_COMMIT) begin
+      if (response_waits < 2)
+        fail_once("commit wait states", $sformatf("session commit took %0d wait states, not 2 or more",
+                                                  response_waits));
+      if (response_waits > 2)
+        commits_with_wait++;
+      if (response_waits > 3)
+        fail_once("commit wait states", $sformatf("session commit took %0d wait states", response_waits));
+    end else if (!request_write && counter) begin
+      if (response_waits != 2)
+        fail_once("counter wait states", $sformatf("counter read of 0x%03x took %0d wait states, not 2",
+                                                   request_address, response_waits));
+    end else if (response_waits != 1 && request_write) begin
+      fail_once("write wait states", $sformatf("write of 0x%03x took %0d wait states, not 1", request_address,
+                                               response_waits));
+    end else if (response_waits != 1 && !request_write) begin
+      fail_once("read wait states", $sformatf("read of 0x%03x took %0d wait states, not 1", request_address,
+                                              response_waits));
+    end
+  endfunction
+
+  task automatic ahb_access(input bit write, input logic [15:0] address, input logic [2:0] size,
+                            input logic [31:0] write_data, output logic [31:0] read_data, output bit error,
+                            output int waits);
+    wait (!ahb_busy);
+    ahb_busy = 1'b1;
+    request_write = write;
+    request_address = address;
+    request_size = size;
+    request_data = write_data;
+    ahb_request = 1'b1;
+    wait (!ahb_request);
+    read_data = response_data;
+    error = response_error;
+    waits = response_waits;
+    ahb_busy = 1'b0;
+  endtask
+
+  task automatic ahb_read(input logic [15:0] address, output logic [31:0] data);
+    bit error;
+    int waits;
+    ahb_access(1'b0, address, SIZE_WORD, 32'd0, data, error, waits);
+  endtask
+
+  task automatic ahb_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    int waits;
+    ahb_access(1'b1, address, SIZE_WORD, data, unused, error, waits);
+  endtask
+
+  task automatic check_register(input logic [15:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    ahb_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s (0x%03x) reads 0x%08x, expected 0x%08x", name, address, value, expected));
+  endtask
+
+  // Common steps
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge fab_clk);
+  endtask
+
+  function automatic bit sources_idle();
+    for (int source = 0; source < SOURCES; source++)
+      if (send_queue[source].size() != 0 || current_packet[source] != null || (stream_on[source] && stream_left[source] != 0))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit rest_skippable();
+    for (int source = 0; source < SOURCES; source++)
+      for (int pipe = 0; pipe < PIPES; pipe++)
+        foreach (expected_queue[source][pipe][index])
+          if (skip_reason(expected_queue[source][pipe][index]) == KEEP)
+            return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Wait until every packet is sent and judged. What the design may drop is written off; anything
+  // else still missing after a long quiet time is lost. One process runs every drain.
+  bit drain_request = 1'b0;
+  string drain_label;
+
+  initial begin
+    longint quiet_ps;
+    longint start_cycle;
+    forever begin
+      wait (drain_request);
+      start_cycle = fabric_cycle;
+      stop_endless_streams();
+      while (!sources_idle()) begin
+        @(posedge fab_clk);
+        if (fabric_cycle - start_cycle > 40000) begin
+          fail($sformatf("%s: sources still busy after 40000 cycles", drain_label));
+          break;
+        end
+      end
+      forever begin
+        @(posedge fab_clk);
+        if (outstanding == 0)
+          break;
+        quiet_ps = $time - last_delivery_ps;
+        if (quiet_ps > 400000 && (quiet_ps > 4000000 || rest_skippable()))
+          break;
+      end
+      write_off_rest();
+
+      // Let the fabric-side counter copies catch up
+      wait_cycles(60);
+      $display("%s: drained at cycle %0d, %0d packets delivered so far", drain_label, fabric_cycle, total_delivered);
+      drain_request = 1'b0;
+    end
+  end
+
+  function automatic void write_off_rest();
+    for (int source = 0; source < SOURCES; source++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        while (expected_queue[source][pipe].size() > 0) begin
+          Packet packet = expected_queue[source][pipe].pop_front();
+          int reason = skip_reason(packet);
+          if (reason == KEEP)
+            fail($sformatf("%s: packet %s never left its pipe", drain_label, describe(packet)));
+          write_off(packet, reason == KEEP ? LOST_TO_RESET : reason);
+        end
+      end
+    end
+  endfunction
+
+  task automatic drain(string label);
+    drain_label = label;
+    drain_request = 1'b1;
+    wait (!drain_request);
+  endtask
+
+  task automatic send_lone(int source, int pipe, int length, bit mirror, int session);
+    Packet packet;
+    int saved_ready = ready_percent[pipe];
+    longint start_cycle;
+    drain("before a lone packet");
+    ready_percent[pipe] = 100;
+    wait_cycles(20);
+    packet = make_packet(source, pipe, length, mirror, session, $urandom_range(0, 3));
+    packet.lone = 1'b1;
+    send_queue[source].push_back(packet);
+    start_cycle = fabric_cycle;
+    while (!packet.delivered && fabric_cycle - start_cycle < 3000)
+      @(posedge fab_clk);
+    if (!packet.delivered)
+      fail($sformatf("lone packet %s not delivered", describe(packet)));
+    ready_percent[pipe] = saved_ready;
+  endtask
+
+  task automatic wait_sent(Packet packet, int limit);
+    longint start_cycle = fabric_cycle;
+    while (!packet.sent_all && fabric_cycle - start_cycle < limit)
+      @(posedge fab_clk);
+    if (!packet.sent_all)
+      fail($sformatf("packet %s not accepted within %0d cycles", describe(packet), limit));
+  endtask
+
+  task automatic wait_delivered(Packet packet, int limit);
+    longint start_cycle = fabric_cycle;
+    while (!packet.delivered && !packet.written_off && fabric_cycle - start_cycle < limit)
+      @(posedge fab_clk);
+    if (!packet.delivered)
+      fail($sformatf("packet %s not delivered within %0d cycles", describe(packet), limit));
+  endtask
+
+  task automatic measure_rate(logic [PIPES-1:0] pipes, int cycles, string label, output int lowest);
+    longint start_cycle = fabric_cycle;
+    bit done;
+    lowest = 100;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      measure_on[pipe] = pipes[pipe];
+      measure_started[pipe] = 1'b0;
+      measure_target[pipe] = cycles;
+      measure_cycles[pipe] = 0;
+      measure_words[pipe] = 0;
+    end
+    do begin
+      @(posedge fab_clk);
+      done = 1'b1;
+      for (int pipe = 0; pipe < PIPES; pipe++)
+        if (pipes[pipe] && measure_cycles[pipe] < cycles)
+          done = 1'b0;
+    end while (!done && fabric_cycle - start_cycle < 4 * cycles + 2000);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (pipes[pipe]) begin
+        int percent = (measure_cycles[pipe] == 0) ? 0 : 100 * measure_words[pipe] / measure_cycles[pipe];
+        $display("%s: pipe %0d carried a word in %0d of %0d pipe cycles (%0d%%)", label, pipe, measure_words[pipe],
+                 measure_cycles[pipe], percent);
+        if (measure_cycles[pipe] < cycles)
+          fail($sformatf("%s: pipe %0d measured only %0d pipe cycles", label, pipe, measure_cycles[pipe]));
+        if (percent < lowest)
+          lowest = percent;
+      end
+      measure_on[pipe] = 1'b0;
+    end
+  endtask
+
+  task automatic wait_delivered_per_stream(int count, logic [PIPES-1:0] pipes, int limit);
+    longint start_cycle = fabric_cycle;
+    bit done;
+    do begin
+      @(posedge fab_clk);
+      done = 1'b1;
+      for (int source = 0; source < SOURCES; source++)
+        for (int pipe = 0; pipe < PIPES; pipe++)
+          if (pipes[pipe] && delivered_count[source][pipe] < count)
+            done = 1'b0;
+    end while (!done && fabric_cycle - start_cycle < limit);
+    if (!done)
+      fail($sformatf("fewer than %0d packets per source and pipe after %0d cycles", count, limit));
+    else
+      $display("every source has %0d packets delivered on every pipe at cycle %0d", count, fabric_cycle);
+  endtask
+
+  task automatic program_session(int session, bit valid, int header_length, int truncate_length);
+    SessionVersion version = new;
+    for (int index = 0; index < 32; index++)
+      version.template_bytes[index] = 8'($urandom);
+    version.valid = valid;
+    version.header_length = (header_length > 32) ? 32 : header_length;
+    version.truncate_length = truncate_length;
+    for (int word = 0; word < 8; word++)
+      ahb_write(reg_sess_template(word), {version.template_bytes[4 * word + 3], version.template_bytes[4 * word + 2],
+                                          version.template_bytes[4 * word + 1], version.template_bytes[4 * word]});
+    ahb_write(REG_SESS_STAGE, stage_value(valid, header_length, truncate_length));
+    version.start_ps = $time;
+    session_history[session].push_back(version);
+    ahb_write(REG_SESS_COMMIT, 32'(session));
+  endtask
+
+  // Count an in-progress packet's words still to come, from the source packet it starts like
+  function automatic int words_to_come(int pipe);
+    for (int source = 0; source < SOURCES; source++) begin
+      if (expected_queue[source][pipe].size() > 0) begin
+        Packet packet = expected_queue[source][pipe][0];
+        bit same = !packet.mirror && packet.payload.size() > assembly[pipe].size();
+        for (int index = 0; same && index < assembly[pipe].size(); index++)
+          if (assembly[pipe][index] != packet.payload[index])
+            same = 1'b0;
+        if (same)
+          return (packet.payload.size() + 31) / 32 - assembly[pipe].size() / 32;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Resets
+
+  function automatic void mark_fabric_reset();
+    for (int source = 0; source < SOURCES; source++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        foreach (expected_queue[source][pipe][index]) begin
+          expected_queue[source][pipe][index].may_drop = 1'b1;
+          expected_queue[source][pipe][index].may_error = 1'b1;
+        end
+        stream_reopened[source][pipe] = 1'b0;
+        stream_reset_ps[source][pipe] = $time;
+      end
+      source_packets[source] = 0;
+      session_drops[source] = 0;
+    end
+    for (int session = 0; session < SESSIONS; session++) begin
+      SessionVersion version = new;
+      version.start_ps = $time;
+      version.valid = 1'b0;
+      session_history[session].push_back(version);
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      fabric_reset_cycles[pipe] = 0;
+    fabric_drop_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    fabric_reset_active = 1'b1;
+  endfunction
+
+  // A packet accepted up to 150 cycles after a reset ends may still meet the closed link
+  task automatic fabric_reset(int cycles);
+    @(negedge fab_clk);
+    #100;
+    mark_fabric_reset();
+    fab_rst_n = 1'b0;
+    $display("fabric reset asserted at cycle %0d", fabric_cycle);
+    wait_cycles(cycles);
+    #300;
+    fab_rst_n = 1'b1;
+    fabric_reset_active = 1'b0;
+    fabric_drop_until = fabric_cycle + 150;
+    $display("fabric reset released at cycle %0d", fabric_cycle);
+  endtask
+
+  task automatic pipe_reset_begin(int pipe);
+    for (int source = 0; source < SOURCES; source++) begin
+      foreach (expected_queue[source][pipe][index])
+        expected_queue[source][pipe][index].may_drop = 1'b1;
+      stream_reopened[source][pipe] = 1'b0;
+      stream_reset_ps[source][pipe] = $time;
+    end
+    drop_until[pipe] = 64'h7FFF_FFFF_FFFF_FFFF;
+    pipe_rst_n[pipe] = 1'b0;
+    pipe_delivered[pipe] = 0;
+    pipe_error_packets[pipe] = 0;
+    $display("pipe %0d reset asserted at cycle %0d", pipe, fabric_cycle);
+  endtask
+
+  task automatic pipe_reset_end(int pipe);
+    pipe_rst_n[pipe] = 1'b1;
+    drop_until[pipe] = fabric_cycle + 150;
+    $display("pipe %0d reset released at cycle %0d", pipe, fabric_cycle);
+  endtask
+
+  // Rate switching
+
+  task automatic request_rate(int pipe, bit rate);
+    rate_known[pipe] = 1'b0;
+    ahb_write(reg_pipe(pipe, PIPE_CTRL), {30'd0, rate, 1'b1});
+  endtask
+
+  task automatic wait_switch(int pipe, bit rate, int limit);
+    logic [31:0] status;
+    longint start_cycle = fabric_cycle;
+    do begin
+      wait_cycles(8);
+      ahb_read(reg_pipe(pipe, PIPE_STATUS), status);
+    end while (status[0] && fabric_cycle - start_cycle < limit);
+    if (status[0]) begin
+      fail($sformatf("pipe %0d: rate switch still in progress after %0d cycles", pipe, limit));
+      return;
+    end
+    if (status[3] !== rate)
+      fail($sformatf("pipe %0d: current rate %b after the switch, expected %b", pipe, status[3], rate));
+    check_register(reg_pipe(pipe, PIPE_CTRL), {30'd0, rate, 1'b1}, $sformatf("PIPE_CTRL of pipe %0d", pipe));
+    pipe_rate[pipe] = rate;
+
+    // Let the clock settle on its new input before its phases are judged
+    wait_cycles(4);
+    rate_known[pipe] = 1'b1;
+    if (rate)
+      $display("pipe %0d now at reduced rate, cycle %0d", pipe, fabric_cycle);
+    else
+      $display("pipe %0d now at full rate, cycle %0d", pipe, fabric_cycle);
+  endtask
+
+  task automatic switch_rate(int pipe, bit rate);
+    request_rate(pipe, rate);
+    wait_switch(pipe, rate, 4000);
+  endtask
+
+  // Counters
+
+  // Compare every counter with the scoreboard. Receive-side counters (dropped, truncated) are
+  // compared only when no reset has cleared part of the state since the start.
+  task automatic check_counters(bit receive_side);
+    logic [31:0] value;
+    for (int source = 0; source < SOURCES; source++) begin
+      ahb_read(reg_src_packets(source), value);
+      if (value != 32'(source_packets[source]))
+        fail($sformatf("SRC_PACKETS of source %0d reads %0d, expected %0d", source, value, source_packets[source]));
+      ahb_read(reg_src_session_drops(source), value);
+      if (value != 32'(session_drops[source]))
+        fail($sformatf("SRC_SESSION_DROPS of source %0d reads %0d, expected %0d", source, value, session_drops[source]));
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      ahb_read(reg_pipe(pipe, PIPE_SENT), value);
+      if (value != 32'(pipe_delivered[pipe]))
+        fail($sformatf("PIPE_SENT of pipe %0d reads %0d, expected %0d", pipe, value, pipe_delivered[pipe]));
+      ahb_read(reg_pipe(pipe, PIPE_ERRORS), value);
+      if (value != 32'(pipe_error_packets[pipe]))
+        fail($sformatf("PIPE_ERRORS of pipe %0d reads %0d, expected %0d", pipe, value, pipe_error_packets[pipe]));
+      if (receive_side) begin
+        ahb_read(reg_pipe(pipe, PIPE_TRUNCATED), value);
+        if (value != 32'(pipe_truncated[pipe]))
+          fail($sformatf("PIPE_TRUNCATED of pipe %0d reads %0d, expected %0d", pipe, value, pipe_truncated[pipe]));
+        ahb_read(reg_pipe(pipe, PIPE_DROPPED), value);
+        if (value != 32'(expected_pipe_drops[pipe]))
+          fail($sformatf("PIPE_DROPPED of pipe %0d reads %0d, expected %0d", pipe, value, expected_pipe_drops[pipe]));
+      end
+    end
+    $display("counters checked at cycle %0d: %0d sent, %0d session drops on source 1", fabric_cycle, total_delivered,
+             session_drops[1]);
+  endtask
+
+  // Runs
+
+  // Sustained workload: two sources into each of two pipes at full rate
+  task automatic test_workload();
+    int lowest;
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      ready_percent[pipe] = 100;
+    send_lone(0, 0, 64, 1'b0, 0);
+    send_lone(2, 7, 128, 1'b0, 0);
+    drain("warm-up");
+    set_stream(0, 8'h01, LENGTH_WORKLOAD, 0, 0, -1);
+    set_stream(1, 8'h01, LENGTH_WORKLOAD, 0, 0, -1);
+    set_stream(2, 8'h80, LENGTH_WORKLOAD, 0, 0, -1);
+    set_stream(3, 8'h80, LENGTH_WORKLOAD, 0, 0, -1);
+    measure_rate(8'h81, 2500, "workload", lowest);
+    $display("FIGURE pipe_word_pct %0d", lowest);
+    if (lowest < 95)
+      fail($sformatf("workload pipe word rate %0d%% is below 95%%", lowest));
+    drain("workload");
+    check_counters(1'b1);
+  endtask
+
+  // Random traffic, lengths 1 to 1500 bytes, all classes, mirror copies and backpressure everywhere
+  task automatic test_random(bit mixed_rate, int count);
+    for (int session = 0; session < 8; session++)
+      program_session(session, 1'b1, $urandom_range(0, 32), ($urandom_range(0, 2) == 0) ? 0 : $urandom_range(1, 600));
+    if (mixed_rate)
+      for (int pipe = 4; pipe < PIPES; pipe++)
+        switch_rate(pipe, 1'b1);
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      ready_percent[pipe] = $urandom_range(30, 95);
+    for (int source = 0; source < SOURCES; source++) begin
+      set_stream(source, 8'hFF, LENGTH_MIXED, 0, 0, count);
+      set_stream_mirror(source, (source == 1) ? 40 : 10, 0, 7);
+    end
+    drain("random traffic");
+    check_counters(1'b1);
+  endtask
+
+  // Mirror copies: headers, truncation, the long-copy mix and session rewrites
+  task automatic test_mirror();
+    int lowest;
+    int header_lengths [8] = '{0, 1, 7, 16, 17, 31, 32, 45};
+    int truncate_lengths [8] = '{0, 1, 15, 16, 64, 100, 128, 1000};
+
+    // Cover header and truncation lengths against packet lengths around them
+    for (int session = 0; session < 16; session++)
+      program_session(session, session != 15, header_lengths[session % 8], truncate_lengths[(session * 3 + session / 8) % 8]);
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      ready_percent[pipe] = 60;
+    set_stream(0, 8'hFF, LENGTH_RANGE, 1, 300, 30);
+    set_stream(1, 8'hFF, LENGTH_MIXED, 0, 0, 60);
+    set_stream_mirror(1, 100, 0, 15);
+    set_stream(2, 8'hFF, LENGTH_RANGE, 1, 300, 30);
+    set_stream(3, 8'hFF, LENGTH_RANGE, 1, 140, 60);
+    set_stream_mirror(3, 100, 0, 15);
+    drain("mirror lengths");
+
+    // Send the longest packet whole and as a copy cut near the top of the truncation field
+    program_session(16, 1'b1, 9, 16000);
+    send_queue[2].push_back(make_packet(2, 5, 16383, 1'b0, 0, 1));
+    send_queue[1].push_back(make_packet(1, 6, 16383, 1'b1, 16, 2));
+    drain("longest packets");
+    check_counters(1'b1);
+
+    // Mix 1518-byte copies cut to 128 bytes behind a 32-byte header with normal traffic on pipe 2
+    program_session(20, 1'b1, 32, 128);
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      ready_percent[pipe] = 100;
+    set_stream(0, 8'h04, LENGTH_RANGE, 128, 128, -1);
+    set_stream(1, 8'h04, LENGTH_RANGE, 1518, 1518, -1);
+    set_stream_mirror(1, 100, 20, 20);
+    wait_cycles(200);
+    measure_rate(8'h04, 1500, "long copies mixed with normal packets", lowest);
+    $display("FIGURE mirror_mix_word_pct %0d", lowest);
+    if (lowest < 45)
+      fail($sformatf("pipe 2 carried words in only %0d%% of its cycles with long mirror copies", lowest));
+    drain("long copies");
+
+    // Rewrite one session every 200 cycles under copies into a backpressured pipe
+    ready_percent[4] = 40;
+    program_session(30, 1'b1, 32, 64);
+    set_stream(1, 8'h10, LENGTH_RANGE, 16, 300, -1);
+    set_stream_mirror(1, 100, 30, 30);
+    set_stream(3, 8'h10, LENGTH_RANGE, 16, 300, -1);
+    set_stream_mirror(3, 100, 30, 30);
+    set_stream(0, 8'h10, LENGTH_RANGE, 16, 200, -1);
+    for (int round = 0; round < 12; round++) begin
+      longint start_cycle = fabric_cycle;
+      case (round % 3)
+        0: program_session(30, 1'b1, 7, 0);
+        1: program_session(30, 1'b0, 20, 40);
+        default: program_session(30, 1'b1, 32, 100);
+      endcase
+      while (fabric_cycle - start_cycle < 200)
+        @(posedge fab_clk);
+    end
+    drain("session rewrites");
+    $display("session commits that met a dispatch read: %0d", commits_with_wait);
+    if (session_drops[1] + session_drops[3] == 0)
+      fail("no copy met an invalid session during the rewrites");
+    check_counters(1'b1);
+  endtask
+
+  // Rate switch fast, slow, fast under traffic
+  task automatic test_rate();
+    logic [31:0] value;
+    longint first_cycle;
+    bit bus_seen;
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      ready_percent[pipe] = 80;
+    for (int source = 0; source < SOURCES; source++)
+      set_stream(source, 8'hFF, LENGTH_RANGE, 16, 400, -1);
+    wait_cycles(300);
+
+    // Switch every pipe to the reduced rate under traffic
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      request_rate(pipe, 1'b1);
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      wait_switch(pipe, 1'b1, 4000);
+    ahb_read(REG_STATUS, value);
+    if (value[31:24] !== 8'hFF || value[7:0] !== 8'h00)
+      fail($sformatf("STATUS 0x%08x after every pipe switched to reduced rate", value));
+    wait_cycles(600);
+
+    // Ignore a second rate write 10 cycles after the first and flag it
+    first_cycle = fabric_cycle;
+    request_rate(1, 1'b0);
+    while (fabric_cycle - first_cycle < 9)
+      @(posedge fab_clk);
+    ahb_write(reg_pipe(1, PIPE_CTRL), 32'h3);
+    wait_switch(1, 1'b0, 4000);
+    check_register(REG_FLAGS, 32'h2, "FLAGS after an ignored rate write");
+    ahb_write(REG_FLAGS, 32'h2);
+    check_register(REG_FLAGS, 32'h0, "FLAGS after clearing rate_ignored");
+
+    // A write of the current rate does nothing
+    ahb_write(reg_pipe(2, PIPE_CTRL), 32'h3);
+    ahb_read(reg_pipe(2, PIPE_STATUS), value);
+    if (value[0] || !value[3])
+      fail($sformatf("PIPE_STATUS 0x%08x of pipe 2 after a write of its current rate", value));
+
+    // Switch the others back to full rate under traffic
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      if (pipe != 1)
+        request_rate(pipe, 1'b0);
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      if (pipe != 1)
+        wait_switch(pipe, 1'b0, 4000);
+    wait_cycles(400);
+    drain("rate switches");
+
+    // Lone packets at reduced rate
+    switch_rate(5, 1'b1);
+    send_lone(3, 5, 64, 1'b0, 0);
+    send_lone(0, 5, 200, 1'b0, 0);
+    switch_rate(5, 1'b0);
+
+    // A switch towards a stopped clock stays in progress and the bus stays idle
+    clock_running[slow_index(3)] = 1'b0;
+    request_rate(3, 1'b1);
+    set_stream(0, 8'h08, LENGTH_RANGE, 64, 256, 6);
+    wait_cycles(100);
+    bus_seen = 1'b0;
+    for (int cycle = 0; cycle < 500; cycle++) begin
+      @(negedge fab_clk);
+      if (bus_valid[3] !== 1'b0)
+        bus_seen = 1'b1;
+    end
+    if (bus_seen)
+      fail("pipe 3 bus active during a switch towards its stopped clock");
+    ahb_read(reg_pipe(3, PIPE_STATUS), value);
+    if (!value[0])
+      fail("pipe 3 switch towards its stopped clock does not show as in progress");
+    clock_running[slow_index(3)] = 1'b1;
+    wait_switch(3, 1'b1, 4000);
+    drain("switch towards a stopped clock");
+    switch_rate(3, 1'b0);
+    check_counters(1'b1);
+  endtask
+
+  // Fabric reset alone in mid-traffic
+  task automatic test_fabric_reset();
+    logic [31:0] value;
+    logic [31:0] first_data;
+    bit first_error;
+    int first_waits;
+    int lowest;
+    int target_pipe;
+    int errors_before;
+    longint start_cycle;
+    program_session(2, 1'b1, 16, 0);
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      ready_percent[pipe] = 100;
+    for (int source = 0; source < SOURCES; source++) begin
+      set_stream(source, 8'hFF, LENGTH_SHORT_LONG, 0, 0, -1);
+      set_stream_mirror(source, (source == 1) ? 20 : 0, 2, 2);
+    end
+    wait_delivered_per_stream(20, 8'hFF, 30000);
+
+    // Reset while a long packet is early on a pipe bus
+    target_pipe = -1;
+    start_cycle = fabric_cycle;
+    while (target_pipe < 0 && fabric_cycle - start_cycle < 5000) begin
+      @(negedge fab_clk);
+      for (int pipe = 0; pipe < PIPES; pipe++)
+        if (target_pipe < 0 && in_packet[pipe] && words_to_come(pipe) >= 12)
+          target_pipe = pipe;
+    end
+    if (target_pipe < 0)
+      fail("no long packet found in progress for the fabric reset");
+    errors_before = target_pipe < 0 ? 0 : pipe_error_packets[target_pipe];
+    stop_streams();
+    for (int source = 0; source < SOURCES; source++)
+      send_queue[source].delete();
+    fork
+      begin
+        wait (fab_rst_n === 1'b0);
+        ahb_access(1'b0, REG_ID, SIZE_WORD, 32'd0, first_data, first_error, first_waits);
+      end
+      fabric_reset(12);
+    join
+    if (first_data !== ID_VALUE || first_error || first_waits != 1)
+      fail($sformatf("first access after the fabric reset: data 0x%08x, error %b, %0d wait states", first_data,
+                     first_error, first_waits));
+    if (target_pipe >= 0 && pipe_error_packets[target_pipe] != errors_before + 1)
+      fail($sformatf("pipe %0d: packet in progress did not end with bus_error at the fabric reset", target_pipe));
+
+    // Registers are back at their reset values and the sessions are invalid
+    check_register(REG_CTRL, 32'h1, "CTRL after the fabric reset");
+    check_register(REG_UNDERRUN, 32'd512, "UNDERRUN after the fabric reset");
+    check_register(REG_FLAGS, 32'h0, "FLAGS after the fabric reset");
+    ahb_write(REG_SESS_SELECT, 32'd2);
+    ahb_read(REG_SESS_ENTRY, value);
+    if (value[31])
+      fail("session 2 still valid after the fabric reset");
+    drain("fabric reset");
+    check_counters(1'b0);
+
+    // Copies of a session cleared by the reset are dropped and counted
+    for (int count = 0; count < 3; count++)
+      send_queue[1].push_back(make_packet(1, count, 100, 1'b1, 2, 0));
+    drain("copies of a cleared session");
+    if (session_drops[1] != 3)
+      fail($sformatf("%0d copies of the cleared session written off, expected 3", session_drops[1]));
+
+    // Credits are whole again: full rate on two pipes, then random traffic in order
+    set_stream(0, 8'h01, LENGTH_WORKLOAD, 0, 0, -1);
+    set_stream(1, 8'h01, LENGTH_WORKLOAD, 0, 0, -1);
+    set_stream(2, 8'h80, LENGTH_WORKLOAD, 0, 0, -1);
+    set_stream(3, 8'h80, LENGTH_WORKLOAD, 0, 0, -1);
+    measure_rate(8'h81, 1000, "after the fabric reset", lowest);
+    if (lowest < 95)
+      fail($sformatf("word rate %0d%% after the fabric reset is below 95%%", lowest));
+    for (int source = 0; source < SOURCES; source++)
+      set_stream(source, 8'hFF, LENGTH_RANGE, 16, 300, 30);
+    drain("traffic after the fabric reset");
+    check_counters(1'b0);
+  endtask
+
+  // Pipe reset alone in mid-traffic, counter reads of a pipe in reset, a switch across a reset
+  task automatic test_pipe_reset();
+    logic [31:0] value;
+    longint words_before [PIPES];
+    longint beats_before [SOURCES];
+    int losses_before;
+    int lowest;
+    longint start_cycle;
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      ready_percent[pipe] = 100;
+    for (int source = 0; source < SOURCES; source++)
+      set_stream(source, 8'hFF, LENGTH_RANGE, 16, 600, -1);
+    wait_delivered_per_stream(20, 8'hFF, 30000);
+
+    // Reset pipe 3 while a packet is on its bus
+    start_cycle = fabric_cycle;
+    while (!in_packet[3] && fabric_cycle - start_cycle < 5000)
+      @(negedge fab_clk);
+    if (!in_packet[3])
+      fail("no packet in progress on pipe 3 for its reset");
+    words_before = pipe_words;
+    beats_before = accepted_beats;
+    losses_before = reset_losses[3];
+    pipe_reset_begin(3);
+    wait_cycles(100);
+    ahb_read(reg_pipe(3, PIPE_STATUS), value);
+    if (!value[2])
+      fail("PIPE_STATUS of pipe 3 does not show the pipe in reset");
+    ahb_read(REG_STATUS, value);
+    if (!value[11])
+      fail("STATUS does not show pipe 3 in reset");
+    wait_cycles(200);
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      if (pipe != 3 && pipe_words[pipe] - words_before[pipe] < 10)
+        fail($sformatf("pipe %0d carried %0d words while pipe 3 was in reset", pipe, pipe_words[pipe] - words_before[pipe]));
+    for (int source = 0; source < SOURCES; source++)
+      if (accepted_beats[source] - beats_before[source] < 100)
+        fail($sformatf("source %0d took %0d beats while pipe 3 was in reset", source,
+                       accepted_beats[source] - beats_before[source]));
+    @(posedge fab_clk);
+    #100;
+    pipe_reset_end(3);
+    ahb_read(reg_pipe(3, PIPE_SENT), value);
+    drain("pipe 3 reset");
+    ahb_read(reg_pipe(3, PIPE_DROPPED), value);
+    $display("pipe 3 reset: %0d packets lost, %0d counted as dropped", reset_losses[3] - losses_before, value);
+    if (int'(value) > reset_losses[3] - losses_before || reset_losses[3] - losses_before > int'(value) + 2 * DEPTH + 4)
+      fail($sformatf("pipe 3 lost %0d packets in its reset but counts %0d dropped", reset_losses[3] - losses_before, value));
+    check_counters(1'b0);
+
+    // Credits are whole again
+    set_stream(0, 8'h08, LENGTH_WORKLOAD, 0, 0, -1);
+    set_stream(1, 8'h08, LENGTH_WORKLOAD, 0, 0, -1);
+    set_stream(2, 8'h10, LENGTH_WORKLOAD, 0, 0, -1);
+    set_stream(3, 8'h10, LENGTH_WORKLOAD, 0, 0, -1);
+    measure_rate(8'h18, 1000, "after the pipe 3 reset", lowest);
+    if (lowest < 95)
+      fail($sformatf("word rate %0d%% after the pipe reset is below 95%%", lowest));
+    drain("full rate after the pipe reset");
+
+    // Read the counters of pipe 5 held in reset with its clocks stopped
+    for (int source = 0; source < SOURCES; source++)
+      set_stream(source, 8'hFF, LENGTH_RANGE, 16, 200, -1);
+    wait_cycles(200);
+    pipe_reset_begin(5);
+    wait_cycles(20);
+    clock_running[fast_index(5)] = 1'b0;
+    clock_running[slow_index(5)] = 1'b0;
+    rate_known[5] = 1'b0;
+    wait_cycles(20);
+    ahb_read(reg_pipe(5, PIPE_SENT), value);
+    ahb_read(reg_pipe(5, PIPE_DROPPED), value);
+    ahb_read(reg_pipe(5, PIPE_TRUNCATED), value);
+    ahb_read(reg_pipe(5, PIPE_ERRORS), value);
+    ahb_read(reg_pipe(5, PIPE_STATUS), value);
+    if (!value[2])
+      fail("PIPE_STATUS of pipe 5 does not show the pipe in reset with its clocks stopped");
+    wait_cycles(100);
+    clock_running[fast_index(5)] = 1'b1;
+    clock_running[slow_index(5)] = 1'b1;
+    wait_cycles(20);
+    @(posedge fab_clk);
+    #100;
+    pipe_reset_end(5);
+    ahb_read(reg_pipe(5, PIPE_SENT), value);
+    wait_cycles(20);
+    rate_known[5] = 1'b1;
+    wait_cycles(300);
+
+    // Reset pipe 2 again while its link is opening after a first reset
+    for (int delay = 2; delay <= 8; delay += 3) begin
+      pipe_reset_begin(2);
+      wait_cycles(40);
+      pipe_reset_end(2);
+      wait_cycles(delay);
+      pipe_reset_begin(2);
+      wait_cycles(40);
+      pipe_reset_end(2);
+      wait_cycles(100);
+    end
+    wait_cycles(200);
+
+    // A switch requested while the pipe is in reset waits for it and then completes
+    pipe_reset_begin(6);
+    request_rate(6, 1'b1);
+    wait_cycles(300);
+    ahb_read(reg_pipe(6, PIPE_STATUS), value);
+    if (!value[0])
+      fail("pipe 6 switch requested in reset does not wait for the reset");
+    @(posedge fab_clk);
+    #100;
+    pipe_reset_end(6);
+    wait_switch(6, 1'b1, 4000);
+    wait_cycles(300);
+    switch_rate(6, 1'b0);
+    drain("pipe resets");
+    check_counters(1'b0);
+  endtask
+
+  // Register file
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit error;
+    int waits;
+    logic [15:0] unmapped [12] = '{16'h014, 16'h018, 16'h01C, 16'h070, 16'h07C, 16'h0FC, 16'h118, 16'h11C,
+                                    16'h1F8, 16'h200, 16'h400, 16'hFFFC};
+    Packet packet;
+    Packet first;
+    Packet second;
+    Packet low;
+    Packet high;
+
+    // Reset values
+    $display("registers: reset values");
+    check_register(REG_ID, ID_VALUE, "ID");
+    check_register(REG_CTRL, 32'h1, "CTRL");
+    check_register(REG_UNDERRUN, 32'd512, "UNDERRUN");
+    check_register(REG_STATUS, 32'h00FF0000, "STATUS");
+    check_register(REG_FLAGS, 32'h0, "FLAGS");
+    for (int source = 0; source < SOURCES; source++) begin
+      check_register(reg_src_packets(source), 32'h0, "SRC_PACKETS");
+      check_register(reg_src_session_drops(source), 32'h0, "SRC_SESSION_DROPS");
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      check_register(reg_pipe(pipe, PIPE_CTRL), 32'h1, $sformatf("PIPE_CTRL of pipe %0d", pipe));
+      check_register(reg_pipe(pipe, PIPE_STATUS), 32'h2, $sformatf("PIPE_STATUS of pipe %0d", pipe));
+      check_register(reg_pipe(pipe, PIPE_SENT), 32'h0, "PIPE_SENT");
+      check_register(reg_pipe(pipe, PIPE_DROPPED), 32'h0, "PIPE_DROPPED");
+      check_register(reg_pipe(pipe, PIPE_TRUNCATED), 32'h0, "PIPE_TRUNCATED");
+      check_register(reg_pipe(pipe, PIPE_ERRORS), 32'h0, "PIPE_ERRORS");
+    end
+    for (int session = 0; session < SESSIONS; session++) begin
+      ahb_write(REG_SESS_SELECT, 32'(session));
+      ahb_read(REG_SESS_ENTRY, value);
+      if (value[31])
+        fail($sformatf("session %0d valid after reset", session));
+    end
+
+    // Writable fields and reserved bits
+    $display("registers: read and write");
+    ahb_write(REG_CTRL, 32'hFFFF_FFFE);
+    check_register(REG_CTRL, 32'h0, "CTRL");
+    ahb_write(REG_CTRL, 32'hFFFF_FFFF);
+    check_register(REG_CTRL, 32'h1, "CTRL");
+    ahb_write(REG_UNDERRUN, 32'hFFFF_1234);
+    check_register(REG_UNDERRUN, 32'h1234, "UNDERRUN");
+    ahb_write(REG_UNDERRUN, 32'd512);
+    for (int word = 0; word < 8; word++)
+      ahb_write(reg_sess_template(word), 32'h1F2E_3D4C ^ (32'h0101_0101 * word));
+    for (int word = 0; word < 8; word++)
+      check_register(reg_sess_template(word), 32'h1F2E_3D4C ^ (32'h0101_0101 * word), "SESS_TEMPLATE");
+    ahb_write(REG_SESS_STAGE, 32'hFFFF_FFFF);
+    check_register(REG_SESS_STAGE, 32'h8020_3FFF, "SESS_STAGE with header length 63");
+    ahb_write(REG_SESS_STAGE, 32'h0015_1234);
+    check_register(REG_SESS_STAGE, 32'h0015_1234, "SESS_STAGE");
+    ahb_write(REG_SESS_SELECT, 32'hFFFF_FFC5);
+    check_register(REG_SESS_SELECT, 32'h05, "SESS_SELECT");
+    ahb_write(reg_pipe(4, PIPE_CTRL), 32'hFFFF_FFFD);
+    check_register(reg_pipe(4, PIPE_CTRL), 32'h1, "PIPE_CTRL of pipe 4");
+    check_register(reg_pipe(4, PIPE_STATUS), 32'h2, "PIPE_STATUS of pipe 4 after writing its current rate");
+
+    // Read-only registers ignore writes
+    ahb_write(REG_ID, 32'h0);
+    check_register(REG_ID, ID_VALUE, "ID after a write");
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+    check_register(REG_STATUS, 32'h00FF0000, "STATUS after a write");
+    ahb_write(reg_pipe(2, PIPE_STATUS), 32'hFFFF_FFFF);
+    check_register(reg_pipe(2, PIPE_STATUS), 32'h2, "PIPE_STATUS after a write");
+    ahb_write(reg_pipe(1, PIPE_SENT), 32'h55);
+    check_register(reg_pipe(1, PIPE_SENT), 32'h0, "PIPE_SENT after a write");
+    ahb_write(reg_src_packets(2), 32'h55);
+    check_register(reg_src_packets(2), 32'h0, "SRC_PACKETS after a write");
+
+    // Transfers other than words get the ERROR response and change nothing
+    $display("registers: error responses");
+    ahb_access(1'b1, REG_CTRL, SIZE_BYTE, 32'h0, unused, error, waits);
+    if (!error)
+      fail("byte write to CTRL not answered with ERROR");
+    ahb_access(1'b1, REG_UNDERRUN, SIZE_HALF, 32'h77, unused, error, waits);
+    if (!error)
+      fail("halfword write to UNDERRUN not answered with ERROR");
+    ahb_access(1'b0, REG_ID, SIZE_BYTE, 32'h0, unused, error, waits);
+    if (!error)
+      fail("byte read of ID not answered with ERROR");
+    ahb_access(1'b0, REG_ID, SIZE_DOUBLE, 32'h0, unused, error, waits);
+    if (!error)
+      fail("doubleword read of ID not answered with ERROR");
+    ahb_access(1'b1, REG_SESS_COMMIT, SIZE_BYTE, 32'h5, unused, error, waits);
+    if (!error)
+      fail("byte write to SESS_COMMIT not answered with ERROR");
+    check_register(REG_CTRL, 32'h1, "CTRL after a byte write");
+    check_register(REG_UNDERRUN, 32'd512, "UNDERRUN after a halfword write");
+    ahb_write(REG_SESS_SELECT, 32'd5);
+    ahb_read(REG_SESS_ENTRY, value);
+    if (value[31])
+      fail("byte write to SESS_COMMIT committed session 5");
+
+    // Unmapped addresses read 0 and ignore writes
+    $display("registers: unmapped addresses");
+    foreach (unmapped[index]) begin
+      ahb_write(unmapped[index], 32'hFFFF_FFFF);
+      check_register(unmapped[index], 32'h0, "unmapped address");
+    end
+    check_register(REG_CTRL, 32'h1, "CTRL after unmapped writes");
+    check_register(REG_UNDERRUN, 32'd512, "UNDERRUN after unmapped writes");
+    check_register(REG_FLAGS, 32'h0, "FLAGS after unmapped writes");
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      check_register(reg_pipe(pipe, PIPE_CTRL), 32'h1, "PIPE_CTRL after unmapped writes");
+
+    // Transfers that are not selected or not NONSEQ do nothing
+    @(posedge fab_clk);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = TRANS_NONSEQ;
+    ahb_haddr = REG_CTRL;
+    ahb_hwrite = 1'b1;
+    @(posedge fab_clk);
+    #1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = TRANS_IDLE;
+    ahb_hwdata = 32'h0;
+    @(posedge fab_clk);
+    #1;
+    ahb_htrans = TRANS_BUSY;
+    @(posedge fab_clk);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = TRANS_IDLE;
+    @(posedge fab_clk);
+    check_register(REG_CTRL, 32'h1, "CTRL after idle and unselected transfers");
+
+    // Session commit and table entry
+    $display("registers: session table");
+    program_session(9, 1'b1, 20, 100);
+    ahb_write(REG_SESS_SELECT, 32'd9);
+    check_register(REG_SESS_ENTRY, 32'h8014_0064, "SESS_ENTRY of session 9");
+    program_session(10, 1'b1, 45, 0);
+    ahb_write(REG_SESS_SELECT, 32'd10);
+    check_register(REG_SESS_ENTRY, 32'h8020_0000, "SESS_ENTRY of session 10 with header length 45");
+    if (commits_with_wait != 0)
+      fail("a session commit without traffic took more than two wait states");
+    send_lone(1, 3, 300, 1'b1, 9);
+    send_lone(3, 4, 20, 1'b1, 10);
+
+    // Source enable holds every TREADY low, from a few cycles after the write that clears it
+    $display("registers: source enable");
+    ahb_write(REG_CTRL, 32'h0);
+    packet = make_packet(0, 1, 100, 1'b0, 0, 0);
+    send_queue[0].push_back(packet);
+    for (int cycle = 0; cycle < 60; cycle++) begin
+      @(negedge fab_clk);
+      if (cycle >= 3 && src_tready !== '0)
+        fail($sformatf("TREADY %b high %0d cycles after CTRL.src_enable was written 0", src_tready, cycle));
+    end
+    if (packet.accepted)
+      fail("a beat was accepted while CTRL.src_enable was 0");
+    ahb_write(REG_CTRL, 32'h1);
+    wait_delivered(packet, 2000);
+
+    // A disabled pipe drops whole packets and counts them
+    $display("registers: pipe enable");
+    ahb_write(reg_pipe(6, PIPE_CTRL), 32'h0);
+    for (int count = 0; count < 5; count++) begin
+      packet = make_packet(1, 6, 40 + 50 * count, 1'b0, 0, 0);
+      packet.drop_expected = 1'b1;
+      send_queue[1].push_back(packet);
+    end
+    drain("disabled pipe");
+    if (pipe_words[6] != 0)
+      fail("disabled pipe 6 carried words");
+    check_register(reg_pipe(6, PIPE_DROPPED), 32'd5, "PIPE_DROPPED of disabled pipe 6");
+    ahb_write(reg_pipe(6, PIPE_CTRL), 32'h1);
+    for (int count = 0; count < 3; count++)
+      send_queue[1].push_back(make_packet(1, 6, 70, 1'b0, 0, 0));
+    drain("enabled pipe");
+
+    // Underrun time-out of a cut-through packet
+    $display("registers: underrun");
+    ahb_write(REG_UNDERRUN, 32'd24);
+    packet = make_packet(3, 2, 256, 1'b0, 0, 0);
+    packet.stall_beat = 6;
+    packet.stall_cycles = 60;
+    packet.may_error = 1'b1;
+    send_queue[3].push_back(packet);
+    drain("underrun");
+    if (!packet.delivered || !packet.delivered_error)
+      fail("packet stalled past UNDERRUN.cycles did not end with bus_error");
+    if (packet.last_accept_cycle - packet.first_accept_cycle > 16 + 60 + 4)
+      fail("the port did not take the rest of an underrun packet at full rate");
+    check_register(REG_FLAGS, 32'h800, "FLAGS after an underrun of source 3");
+    packet = make_packet(3, 2, 256, 1'b0, 0, 0);
+    packet.stall_beat = 6;
+    packet.stall_cycles = 10;
+    send_queue[3].push_back(packet);
+    drain("short stall");
+    ahb_write(REG_UNDERRUN, 32'd0);
+    packet = make_packet(2, 2, 256, 1'b0, 0, 0);
+    packet.stall_beat = 6;
+    packet.stall_cycles = 60;
+    send_queue[2].push_back(packet);
+    drain("stall with the time-out off");
+    check_register(REG_FLAGS, 32'h800, "FLAGS without a further underrun");
+
+    // Flags clear one by one where 1 is written
+    $display("registers: flags");
+    request_rate(2, 1'b1);
+    wait_cycles(6);
+    ahb_write(reg_pipe(2, PIPE_CTRL), 32'h1);
+    wait_switch(2, 1'b1, 4000);
+    check_register(REG_FLAGS, 32'h804, "FLAGS with rate_ignored and underrun");
+    ahb_write(REG_FLAGS, 32'h800);
+    check_register(REG_FLAGS, 32'h004, "FLAGS after clearing underrun");
+    ahb_write(REG_FLAGS, 32'h004);
+    check_register(REG_FLAGS, 32'h000, "FLAGS after clearing rate_ignored");
+    switch_rate(2, 1'b0);
+
+    // The higher class takes a freed line first
+    $display("registers: class order");
+    ready_percent[5] = 0;
+    first = make_packet(0, 5, 512, 1'b0, 0, 0);
+    second = make_packet(1, 5, 512, 1'b0, 0, 0);
+    send_queue[0].push_back(first);
+    send_queue[1].push_back(second);
+    wait_sent(first, 1000);
+    wait_sent(second, 1000);
+    low = make_packet(2, 5, 64, 1'b0, 0, 0);
+    send_queue[2].push_back(low);
+    wait_sent(low, 1000);
+    high = make_packet(3, 5, 64, 1'b0, 0, 3);
+    send_queue[3].push_back(high);
+    wait_sent(high, 1000);
+    wait_cycles(50);
+    ready_percent[5] = 100;
+    wait_delivered(low, 3000);
+    wait_delivered(high, 3000);
+    if (high.delivered_ps > low.delivered_ps)
+      fail("class 0 packet left pipe 5 before the class 3 packet that waited with it");
+    drain("class order");
+    check_counters(1'b1);
+
+    // A fabric reset returns every register to its reset value; a write goes in the first ready cycle
+    $display("registers: fabric reset");
+    ahb_write(REG_UNDERRUN, 32'd99);
+    ahb_write(reg_pipe(3, PIPE_CTRL), 32'h0);
+    ahb_write(REG_CTRL, 32'h0);
+    fork
+      begin
+        wait (fab_rst_n === 1'b0);
+        ahb_access(1'b1, REG_UNDERRUN, SIZE_WORD, 32'd77, unused, error, waits);
+      end
+      fabric_reset(8);
+    join
+    if (error || waits != 1)
+      fail($sformatf("first write after the fabric reset: error %b, %0d wait states", error, waits));
+    check_register(REG_UNDERRUN, 32'd77, "UNDERRUN written in the first cycle after the reset");
+    check_register(REG_CTRL, 32'h1, "CTRL after the fabric reset");
+    check_register(reg_pipe(3, PIPE_CTRL), 32'h1, "PIPE_CTRL of pipe 3 after the fabric reset");
+    check_register(REG_FLAGS, 32'h0, "FLAGS after the fabric reset");
+    check_register(reg_src_packets(1), 32'h0, "SRC_PACKETS after the fabric reset");
+    ahb_write(REG_SESS_SELECT, 32'd9);
+    ahb_read(REG_SESS_ENTRY, value);
+    if (value[31])
+      fail("session 9 valid after the fabric reset");
+    send_lone(0, 3, 64, 1'b0, 0);
+  endtask
+
+  // Design-review cases: a slow source beside a fast one, a fabric reset at reduced rate
+  task automatic test_review();
+    longint beats_before;
+    longint start_cycle;
+    int percent;
+    int alone;
+    logic [31:0] value;
+
+    // A CPU port at one beat in ten must not hold back the generator: compare the generator's
+    // accepted rate with the slow source against its rate alone
+    $display("review: slow source");
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      ready_percent[pipe] = 100;
+    set_stream(0, 8'hFF, LENGTH_RANGE, 64, 256, -1);
+    wait_cycles(300);
+    beats_before = accepted_beats[0];
+    start_cycle = fabric_cycle;
+    wait_cycles(1500);
+    alone = int'(100 * (accepted_beats[0] - beats_before) / (fabric_cycle - start_cycle));
+    $display("source 0 took a beat in %0d%% of cycles alone", alone);
+
+    // Packets that fit in the ring are stored whole and never hold a line
+    set_stream(2, 8'h01, LENGTH_RANGE, 1000, 1000, 3);
+    stream_beat_gap[2] = 9;
+    wait_cycles(300);
+    beats_before = accepted_beats[0];
+    start_cycle = fabric_cycle;
+    wait_cycles(1500);
+    percent = int'(100 * (accepted_beats[0] - beats_before) / (fabric_cycle - start_cycle));
+    $display("source 0 took a beat in %0d%% of cycles beside 1000-byte packets at one beat in ten", percent);
+    $display("FIGURE src0_accept_pct %0d", percent);
+    if (percent < alone * 9 / 10)
+      fail($sformatf("source 0 took beats in %0d%% of cycles beside a slow source, %0d%% alone", percent, alone));
+    while (stream_left[2] != 0 || current_packet[2] != null)
+      @(posedge fab_clk);
+
+    // A 1500-byte packet fills the ring and then holds a line for its last 476 bytes, about 300
+    // of its 940 cycles, so the generator may lose part of its rate to pipe 0. Require half of
+    // its rate alone, which a slow packet holding the line from its first beat would not leave.
+    set_stream(2, 8'h01, LENGTH_RANGE, 1500, 1500, 4);
+    stream_beat_gap[2] = 9;
+    wait_cycles(300);
+    beats_before = accepted_beats[0];
+    start_cycle = fabric_cycle;
+    wait_cycles(3000);
+    percent = int'(100 * (accepted_beats[0] - beats_before) / (fabric_cycle - start_cycle));
+    $display("source 0 took a beat in %0d%% of cycles beside 1500-byte packets at one beat in ten", percent);
+    $display("FIGURE src0_accept_long_pct %0d", percent);
+    if (percent < alone / 2)
+      fail($sformatf("source 0 took beats in %0d%% of cycles beside 1500-byte slow packets, %0d%% alone", percent,
+                     alone));
+    drain("slow source");
+
+    // A fabric reset alone at reduced rate keeps the pipe clocks and the order
+    $display("review: fabric reset at reduced rate");
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      request_rate(pipe, 1'b1);
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      wait_switch(pipe, 1'b1, 4000);
+    for (int source = 0; source < SOURCES; source++)
+      set_stream(source, 8'hFF, LENGTH_RANGE, 16, 500, -1);
+    wait_delivered_per_stream(5, 8'hFF, 20000);
+    stop_streams();
+    fabric_reset(10);
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      check_register(reg_pipe(pipe, PIPE_CTRL), 32'h3, "PIPE_CTRL after a fabric reset at reduced rate");
+    ahb_read(REG_STATUS, value);
+    if (value[31:24] !== 8'hFF)
+      fail($sformatf("STATUS 0x%08x after a fabric reset at reduced rate", value));
+    drain("fabric reset at reduced rate");
+    for (int source = 0; source < SOURCES; source++)
+      set_stream(source, 8'hFF, LENGTH_RANGE, 16, 500, 25);
+    drain("traffic after the fabric reset at reduced rate");
+    check_counters(1'b0);
+  endtask
+
+  // Lone packets from every source to every pipe
+  task automatic test_latency();
+    int lengths [8] = '{1, 16, 17, 32, 33, 64, 100, 256};
+    logic [31:0] value;
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      ready_percent[pipe] = 100;
+    for (int source = 0; source < SOURCES; source++)
+      for (int pipe = 0; pipe < PIPES; pipe++)
+        send_lone(source, pipe, lengths[(source + pipe) % 8], 1'b0, 0);
+    program_session(3, 1'b1, 32, 0);
+    program_session(4, 1'b1, 0, 16);
+    send_lone(1, 4, 64, 1'b1, 3);
+    send_lone(1, 6, 200, 1'b1, 4);
+    send_lone(3, 0, 1, 1'b1, 3);
+    $display("FIGURE lone_latency_max_ps %0d", lone_latency_max_ps);
+
+    // The fabric-side copy of a counter lags its event by at most 16 fabric plus 8 pipe cycles
+    wait_cycles(16 + 8 + 1);
+    ahb_read(reg_pipe(0, PIPE_SENT), value);
+    if (value != 32'(pipe_delivered[0]))
+      fail($sformatf("PIPE_SENT of pipe 0 reads %0d 25 cycles after a packet left, expected %0d", value,
+                     pipe_delivered[0]));
+    drain("latency");
+    check_counters(1'b1);
+  endtask
+
+  // Start-up
+
+  // Set every clock: pipe clocks a few hundred ppm off the fabric clock, each at its own phase.
+  // The random runs put two pipe clocks 0.8% off, so that a pipe side can free two entries in one
+  // fabric cycle often.
+  task automatic configure_clocks(string test_name);
+    int fast_ppm [8] = '{-300, 200, -150, 250, -200, 100, -250, 300};
+    int slow_ppm [8] = '{150, -100, 200, -250, 100, -150, 250, -200};
+    longint fabric_fs = longint'(fabric_period_ns * 1.0e6);
+    if (test_name == "random") begin
+      fast_ppm[1] = -8000;
+      fast_ppm[6] = 8000;
+    end
+    clock_period_fs[0] = fabric_fs;
+    clock_phase_fs[0] = fabric_fs / 2;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      clock_period_fs[fast_index(pipe)] = fabric_fs + fabric_fs * fast_ppm[pipe % 8] / 1000000;
+      clock_phase_fs[fast_index(pipe)] = 137000 * pipe + 61000;
+      clock_period_fs[slow_index(pipe)] = (4 * fabric_fs) / 3 + (4 * fabric_fs) / 3 * slow_ppm[pipe % 8] / 1000000;
+      clock_phase_fs[slow_index(pipe)] = 211000 * pipe + 97000;
+    end
+    for (int index = 0; index < CLOCKS; index++)
+      clock_running[index] = 1'b1;
+  endtask
+
+  task automatic initialize();
+    for (int source = 0; source < SOURCES; source++) begin
+      current_packet[source] = null;
+      current_beat[source] = 0;
+      gap_left[source] = 0;
+      presenting[source] = 1'b0;
+      beat_taken[source] = 1'b0;
+      accepted_beats[source] = 0;
+      stream_on[source] = 1'b0;
+      stream_left[source] = 0;
+      stream_pipes[source] = '0;
+      stream_length_mode[source] = LENGTH_RANGE;
+      stream_length_min[source] = 1;
+      stream_length_max[source] = 1;
+      stream_mirror_percent[source] = 0;
+      stream_session_low[source] = 0;
+      stream_session_high[source] = 0;
+      stream_beat_gap[source] = 0;
+      stream_class[source] = -1;
+      source_packets[source] = 0;
+      session_drops[source] = 0;
+      src_tdata[source] = '0;
+      src_tkeep[source] = '0;
+      src_tuser[source] = '0;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        delivered_count[source][pipe] = 0;
+        stream_reopened[source][pipe] = 1'b1;
+        stream_reset_ps[source][pipe] = 0;
+      end
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      pipe_delivered[pipe] = 0;
+      pipe_error_packets[pipe] = 0;
+      pipe_truncated[pipe] = 0;
+      expected_pipe_drops[pipe] = 0;
+      reset_losses[pipe] = 0;
+      drop_until[pipe] = 0;
+      ready_percent[pipe] = 100;
+      pipe_reset_hold[pipe] = 0;
+      last_rise_ps[pipe] = 0;
+      last_edge_ps[pipe] = 0;
+      held[pipe] = 1'b0;
+      held_data[pipe] = '0;
+      held_flags[pipe] = '0;
+      in_packet[pipe] = 1'b0;
+      assembly_prefix[pipe] = 0;
+      start_launch_ps[pipe] = 0;
+      packet_launch_ps[pipe] = 0;
+      pipe_words[pipe] = 0;
+      measure_on[pipe] = 1'b0;
+      measure_started[pipe] = 1'b0;
+      measure_target[pipe] = 0;
+      measure_cycles[pipe] = 0;
+      measure_words[pipe] = 0;
+      pipe_rate[pipe] = 1'b0;
+      rate_known[pipe] = 1'b1;
+      fabric_reset_cycles[pipe] = 0;
+    end
+    for (int session = 0; session < SESSIONS; session++) begin
+      SessionVersion version = new;
+      version.start_ps = 0;
+      version.valid = 1'b0;
+      session_history[session].push_back(version);
+    end
+  endtask
+
+  // Stop a run that hangs, at about three times the longest run
+  longint watchdog_ns = 40000;
+  initial begin
+    forever begin
+      #1000000;
+      if ($time / 1000 > watchdog_ns) begin
+        fail($sformatf("watchdog: run still going after %0d ns", watchdog_ns));
+        finish_run();
+      end
+    end
+  end
+
+  always #5000 scan_clk = ~scan_clk;
+
+  initial begin
+    string test_name;
+    int seed;
+    int count;
+    real period;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if ($value$plusargs("period_ns=%f", period))
+      fabric_period_ns = period;
+    void'($urandom(seed));
+    $display("run %s, seed %0d, fabric clock %0.4f ns, FIFO depth %0d", test_name, seed, fabric_period_ns, DEPTH);
+    initialize();
+    configure_clocks(test_name);
+    for (int index = 0; index < CLOCKS; index++) begin
+      fork
+        automatic int clock = index;
+        drive_clock(clock);
+      join_none
+    end
+
+    // Reset every domain together, then release
+    fab_rst_n = 1'b0;
+    pipe_rst_n = '0;
+    wait_cycles(20);
+    #300;
+    fab_rst_n = 1'b1;
+    pipe_rst_n = '1;
+    wait_cycles(1);
+    checks_armed = 1'b1;
+    check_register(REG_ID, ID_VALUE, "ID");
+    $display("reset done at cycle %0d", fabric_cycle);
+
+    // Open every run but the register run with a lone packet, so the latency bound is judged in each
+    if (test_name != "registers")
+      send_lone(seed % SOURCES, (3 * seed + 1) % PIPES, 64, 1'b0, 0);
+
+    case (test_name)
+      "workload":
+        test_workload();
+      "random": begin
+        if (!$value$plusargs("count=%d", count))
+          count = 100;
+        test_random($test$plusargs("mixed"), count);
+      end
+      "mirror":
+        test_mirror();
+      "rate":
+        test_rate();
+      "fabric_reset":
+        test_fabric_reset();
+      "pipe_reset":
+        test_pipe_reset();
+      "registers":
+        test_registers();
+      "review":
+        test_review();
+      "latency":
+        test_latency();
+      default:
+        fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
