@@ -34,11 +34,11 @@ Port                 Dir   Width    Description
 ``scan_clk``         in    1        Tester clock, 100 MHz, shift only
 ``scan_mode``        in    1        Test mode, 0 in functional operation
 ``scan_en``          in    1        Scan shift enable, 0 in functional operation
-``scan_in``          in    46       Scan chain inputs
-``scan_out``         out   46       Scan chain outputs
+``scan_in``          in    50       Scan chain inputs
+``scan_out``         out   50       Scan chain outputs
 ==================== ===== ======== ==============================================================
 
-Chains 0 to 5 are the top's own. Chain 6 + 5 × N + K is chain K of partition N. In the RTL the scan outputs are
+Chains 0 to 9 are the top's own. Chain 10 + 5 × N + K is chain K of partition N. In the RTL the scan outputs are
 driven low, and the flow stitches the chains.
 
 Source ports
@@ -62,13 +62,14 @@ The fields of ``srcN_tuser`` are pipe [2:0], session [8:3], class [10:9] (3 is h
 on the last beat is contiguous from byte 0 and not zero. A packet is 1 to 16,383 bytes long. TVALID must stay
 high from the first beat of a packet to its last. A source that can pause inside a packet buffers it upstream.
 
-The port holds TREADY low while the fabric is in reset, while ``CTRL.src_enable`` is 0, and while the queue of
-the packet that is arriving has no free cell or, at a first beat, no free descriptor. A packet whose first two
-beats arrive without a gap is cut through: its queue requests a line once one beat pair is stored. After a gap
-in TVALID the packet waits until its last beat is stored, or until its ring is full for a packet over 1,024
-bytes. If a packet that already holds a line then gets no beat for ``UNDERRUN.cycles`` fabric cycles, the adapter
-ends it on the line with an error, sets ``FLAGS.underrun`` for the source, and discards the rest of the packet at
-the port up to its TLAST, with TREADY high.
+TREADY comes from a register, so a port can take up to two beats after one of the conditions below arises. They
+wait in the port registers. The port holds TREADY low while the fabric is in reset, while ``CTRL.src_enable`` is
+0, and while the queue of the packet that is arriving has no free cell or, at a first beat, no free descriptor.
+A packet whose first two beats arrive without a gap is cut through: its queue requests a line once one beat pair
+is stored. After a gap in TVALID the packet waits until its last beat is stored, or until its ring is full for a
+packet over 1,024 bytes. If a packet that already holds a line then gets no beat for ``UNDERRUN.cycles`` fabric
+cycles, the adapter ends it on the line with one more beat that carries the error, sets ``FLAGS.underrun`` for
+the source, and discards the rest of the packet at the port up to its TLAST, with TREADY high.
 
 Pass-through bus
 ~~~~~~~~~~~~~~~~

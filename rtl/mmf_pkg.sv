@@ -14,7 +14,7 @@ package mmf_pkg;
 
   // scan chains
   localparam int PIPE_SCAN_CHAINS = 5;
-  localparam int TOP_SCAN_CHAINS = 6;
+  localparam int TOP_SCAN_CHAINS = 10;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + NUM_PIPES * PIPE_SCAN_CHAINS;
 
 endpackage

@@ -40,9 +40,9 @@ module mmf_top (
   input  logic          scan_mode,
   input  logic          scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [45:0]   scan_in,
+  input  logic [mmf_pkg::SCAN_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [45:0]   scan_out,
+  output logic [mmf_pkg::SCAN_CHAINS-1:0] scan_out,
 
   // source ports
   input  logic [127:0]  src0_tdata,
@@ -505,7 +505,7 @@ module mmf_top (
   );
 
   // The flow stitches the top's own chains, so their outputs are low here
-  assign scan_out[5:0] = 6'd0;
+  assign scan_out[mmf_pkg::TOP_SCAN_CHAINS-1:0] = '0;
 
   // Pipe partitions
   mmf_pipe u_pipe0 (
@@ -539,8 +539,8 @@ module mmf_top (
     .cnt_value      (cnt_value[31:0]),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[10:6]),
-    .scan_out       (scan_out[10:6]),
+    .scan_in        (scan_in[14:10]),
+    .scan_out       (scan_out[14:10]),
     .pipe_clk_fast  (pipe0_clk_fast),
     .pipe_clk_slow  (pipe0_clk_slow),
     .pipe_rst_n     (pipe0_rst_n),
@@ -585,8 +585,8 @@ module mmf_top (
     .cnt_value      (cnt_value[63:32]),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[15:11]),
-    .scan_out       (scan_out[15:11]),
+    .scan_in        (scan_in[19:15]),
+    .scan_out       (scan_out[19:15]),
     .pipe_clk_fast  (pipe1_clk_fast),
     .pipe_clk_slow  (pipe1_clk_slow),
     .pipe_rst_n     (pipe1_rst_n),
@@ -631,8 +631,8 @@ module mmf_top (
     .cnt_value      (cnt_value[95:64]),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[20:16]),
-    .scan_out       (scan_out[20:16]),
+    .scan_in        (scan_in[24:20]),
+    .scan_out       (scan_out[24:20]),
     .pipe_clk_fast  (pipe2_clk_fast),
     .pipe_clk_slow  (pipe2_clk_slow),
     .pipe_rst_n     (pipe2_rst_n),
@@ -677,8 +677,8 @@ module mmf_top (
     .cnt_value      (cnt_value[127:96]),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[25:21]),
-    .scan_out       (scan_out[25:21]),
+    .scan_in        (scan_in[29:25]),
+    .scan_out       (scan_out[29:25]),
     .pipe_clk_fast  (pipe3_clk_fast),
     .pipe_clk_slow  (pipe3_clk_slow),
     .pipe_rst_n     (pipe3_rst_n),
@@ -723,8 +723,8 @@ module mmf_top (
     .cnt_value      (cnt_value[159:128]),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[30:26]),
-    .scan_out       (scan_out[30:26]),
+    .scan_in        (scan_in[34:30]),
+    .scan_out       (scan_out[34:30]),
     .pipe_clk_fast  (pipe4_clk_fast),
     .pipe_clk_slow  (pipe4_clk_slow),
     .pipe_rst_n     (pipe4_rst_n),
@@ -769,8 +769,8 @@ module mmf_top (
     .cnt_value      (cnt_value[191:160]),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[35:31]),
-    .scan_out       (scan_out[35:31]),
+    .scan_in        (scan_in[39:35]),
+    .scan_out       (scan_out[39:35]),
     .pipe_clk_fast  (pipe5_clk_fast),
     .pipe_clk_slow  (pipe5_clk_slow),
     .pipe_rst_n     (pipe5_rst_n),
@@ -815,8 +815,8 @@ module mmf_top (
     .cnt_value      (cnt_value[223:192]),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[40:36]),
-    .scan_out       (scan_out[40:36]),
+    .scan_in        (scan_in[44:40]),
+    .scan_out       (scan_out[44:40]),
     .pipe_clk_fast  (pipe6_clk_fast),
     .pipe_clk_slow  (pipe6_clk_slow),
     .pipe_rst_n     (pipe6_rst_n),
@@ -861,8 +861,8 @@ module mmf_top (
     .cnt_value      (cnt_value[255:224]),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[45:41]),
-    .scan_out       (scan_out[45:41]),
+    .scan_in        (scan_in[49:45]),
+    .scan_out       (scan_out[49:45]),
     .pipe_clk_fast  (pipe7_clk_fast),
     .pipe_clk_slow  (pipe7_clk_slow),
     .pipe_rst_n     (pipe7_rst_n),
