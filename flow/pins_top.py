@@ -1,0 +1,113 @@
+# Top pin placement
+import re
+import sys
+
+import odb
+
+source_path, target_path = sys.argv[1], sys.argv[2]
+database = odb.dbDatabase.create()
+odb.read_db(database, source_path)
+block = database.getChip().getBlock()
+tech = database.getTech()
+die = block.getDieArea()
+length = block.micronsToDbu(0.150)
+signal_ports = [b for b in block.getBTerms() if b.getSigType() not in ("POWER", "GROUND")]
+
+
+def bit_order(bterm):
+    match = re.match(r"^(.*?)(?:\[(\d+)\])?$", bterm.getName())
+    return (match.group(1), int(match.group(2) or 0))
+
+
+def select(pattern, low=None, high=None):
+    found = [b for b in signal_ports if re.fullmatch(pattern, bit_order(b)[0])
+             and (low is None or low <= bit_order(b)[1] <= high)]
+    return sorted(found, key=bit_order)
+
+
+def make_pin(bterm, layer, box):
+    for old in list(bterm.getBPins()):
+        odb.dbBPin.destroy(old)
+    pin = odb.dbBPin.create(bterm)
+    odb.dbBox.create(pin, layer, *box)
+    pin.setPlacementStatus("FIRM")
+
+
+# Spread a group of pins evenly over the tracks of a span of the north or south edge
+vertical = tech.findLayer("M5")
+vertical_tracks = block.findTrackGrid(vertical).getGridX()
+half_vertical = vertical.getWidth() // 2
+
+
+def spread_on_edge(bterms, x_low, x_high, edge):
+    tracks = [x for x in vertical_tracks if x_low <= x <= x_high]
+    if len(tracks) < len(bterms):
+        sys.exit(f"pins_top: {len(bterms)} pins do not fit between {x_low} and {x_high}")
+    for index, bterm in enumerate(bterms):
+        x = tracks[(2 * index + 1) * len(tracks) // (2 * len(bterms))]
+        if edge == "north":
+            make_pin(bterm, vertical, (x - half_vertical, die.yMax() - length, x + half_vertical, die.yMax()))
+        else:
+            make_pin(bterm, vertical, (x - half_vertical, die.yMin(), x + half_vertical, die.yMin() + length))
+
+
+# Find the spine between the partition columns
+partitions = [i for i in block.getInsts() if i.getMaster().getName() == "mmf_pipe"]
+west_inner = max(p.getBBox().xMax() for p in partitions if p.getBBox().xMax() < die.xMax() // 2)
+east_inner = min(p.getBBox().xMin() for p in partitions if p.getBBox().xMin() > die.xMax() // 2)
+middle = (west_inner + east_inner) // 2
+
+# Lay the north edge: sources above their adapters, the traffic manager's input over the centre
+north_west = select(r"src0_\w+") + select(r"src2_\w+")
+north_centre = select(r"tm_in_\w+")
+north_east = select(r"src3_\w+") + select(r"src1_\w+")
+per_pin = (east_inner - west_inner) // (len(north_west) + len(north_centre) + len(north_east))
+centre_low = middle - per_pin * len(north_centre) // 2
+centre_high = middle + per_pin * len(north_centre) // 2
+spread_on_edge(north_west, west_inner, centre_low, "north")
+spread_on_edge(north_centre, centre_low, centre_high, "north")
+spread_on_edge(north_east, centre_high, east_inner, "north")
+
+# Lay the south edge: AHB, the traffic manager's output around the clock and test pins at the centre
+south_root = select(r"fab_clk") + select(r"fab_rst_n") + select(r"scan_clk") + select(r"scan_mode") + select(r"scan_en")
+south_west = select(r"ahb_\w+") + select(r"tm_out_data", 0, 287)
+south_east = select(r"tm_out_data", 288, 575) + select(r"tm_out_valid") + select(r"scan_in") + select(r"scan_out")
+per_pin = (east_inner - west_inner) // (len(south_west) + len(south_root) + len(south_east))
+root_low = middle - per_pin * (len(south_root) + 1) // 2
+root_high = middle + per_pin * (len(south_root) + 1) // 2
+spread_on_edge(south_west, west_inner, root_low, "south")
+spread_on_edge(south_root, root_low, root_high, "south")
+spread_on_edge(south_east, root_high, east_inner, "south")
+
+# Put each pipe port on the side edge level with the partition pin it joins
+horizontal = tech.findLayer("M4")
+horizontal_tracks = block.findTrackGrid(horizontal).getGridY()
+half_horizontal = horizontal.getWidth() // 2
+used = {"west": set(), "east": set()}
+side_ports = select(r"pipe\d_\w+")
+for bterm in side_ports:
+    partition_pins = [i for i in bterm.getNet().getITerms() if i.getInst().getMaster().getName() == "mmf_pipe"]
+    if not partition_pins:
+        sys.exit(f"pins_top: {bterm.getName()} reaches no partition pin")
+    box = partition_pins[0].getBBox()
+    target = (box.yMin() + box.yMax()) // 2
+    index = min(range(len(horizontal_tracks)), key=lambda k: abs(horizontal_tracks[k] - target))
+    edge = "west" if int(bterm.getName()[4]) < 4 else "east"
+    while index in used[edge]:
+        index += 1
+    used[edge].add(index)
+    y = horizontal_tracks[index]
+    if edge == "west":
+        make_pin(bterm, horizontal, (die.xMin(), y - half_horizontal, die.xMin() + length, y + half_horizontal))
+    else:
+        make_pin(bterm, horizontal, (die.xMax() - length, y - half_horizontal, die.xMax(), y + half_horizontal))
+
+# Check that every port has exactly one place
+placed = north_west + north_centre + north_east + south_west + south_root + south_east + side_ports
+names = [bterm.getName() for bterm in placed]
+missing = sorted({b.getName() for b in signal_ports} - set(names))
+if missing or len(names) != len(set(names)):
+    sys.exit(f"pins_top: ports without a place {missing[:20]} or placed twice")
+print(f"pins_top: north {len(north_west) + len(north_centre) + len(north_east)}, "
+      f"south {len(south_west) + len(south_root) + len(south_east)}, sides {len(side_ports)} (M5 and M4)")
+odb.write_db(database, target_path)
