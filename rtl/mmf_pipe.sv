@@ -57,6 +57,7 @@ module mmf_pipe #(
   logic pipe_clk;
   logic fab_rst_n_sync;
   logic pipe_rst_n_sync;
+  logic pipe_rst_n_flop;
 
   logic                         link_request;
   logic                         link_request_view;
@@ -120,7 +121,8 @@ module mmf_pipe #(
     .clk        (fab_clk),
     .rst_n      (fab_rst_n),
     .scan_mode  (scan_mode),
-    .rst_n_sync (fab_rst_n_sync)
+    .rst_n_sync (fab_rst_n_sync),
+    .rst_n_flop ()
   );
 
   // Select the pipe clock
@@ -145,7 +147,8 @@ module mmf_pipe #(
     .clk        (pipe_clk),
     .rst_n      (pipe_rst_n),
     .scan_mode  (scan_mode),
-    .rst_n_sync (pipe_rst_n_sync)
+    .rst_n_sync (pipe_rst_n_sync),
+    .rst_n_flop (pipe_rst_n_flop)
   );
 
   // Receive and pair the beats
@@ -319,6 +322,7 @@ module mmf_pipe #(
   mmf_pipe_out u_out (
     .clk        (pipe_clk),
     .rst_n      (pipe_rst_n_sync),
+    .rst_n_flop (pipe_rst_n_flop),
     .word_valid (word_valid),
     .word_data  (word_data),
     .word_start (word_start),

@@ -121,21 +121,20 @@ module mmf_pipe_counters (
     end
   end
 
-  // Answer a read in the next cycle
+  // Answer a read in the next cycle. The value follows cnt_sel in every cycle, so that the request drives
+  // only the acknowledge flop.
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       cnt_ack <= 1'b0;
       cnt_value <= '0;
     end else begin
       cnt_ack <= cnt_req;
-      if (cnt_req) begin
-        case (cnt_sel)
-          2'd0: cnt_value <= sent_copy;
-          2'd1: cnt_value <= dropped_count;
-          2'd2: cnt_value <= truncated_count;
-          default: cnt_value <= error_copy;
-        endcase
-      end
+      case (cnt_sel)
+        2'd0: cnt_value <= sent_copy;
+        2'd1: cnt_value <= dropped_count;
+        2'd2: cnt_value <= truncated_count;
+        default: cnt_value <= error_copy;
+      endcase
     end
   end
 

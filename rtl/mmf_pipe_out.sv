@@ -3,6 +3,7 @@
 module mmf_pipe_out (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_n_flop,
 
   // word from the aligner
   input  logic         word_valid,
@@ -28,7 +29,7 @@ module mmf_pipe_out (
   output logic         idle
 );
 
-  logic         bus_valid_q;
+  logic         bus_free;
   logic         skid_valid;
   logic [255:0] skid_data;
   logic         skid_start;
@@ -38,19 +39,19 @@ module mmf_pipe_out (
   logic         load;
 
   // Load the bus registers when they are empty or taken, from the skid register first
-  assign load = !bus_valid_q || bus_ready;
+  assign load = bus_free || bus_ready;
   assign word_ready = !skid_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bus_valid_q <= 1'b0;
+      bus_free <= 1'b1;
       bus_start <= 1'b0;
       bus_end <= 1'b0;
       bus_empty <= 5'd0;
       bus_error <= 1'b0;
       skid_valid <= 1'b0;
     end else if (load) begin
-      bus_valid_q <= skid_valid || word_valid;
+      bus_free <= !skid_valid && !word_valid;
       bus_start <= skid_valid ? skid_start : word_start;
       bus_end <= skid_valid ? skid_end : word_end;
       bus_empty <= skid_valid ? skid_empty : word_empty;
@@ -74,8 +75,9 @@ module mmf_pipe_out (
     end
   end
 
-  // Drop valid as soon as the pipe reset asserts, ahead of the next clock edge
-  assign bus_valid = bus_valid_q && rst_n;
+  // Drop valid at once on a pipe reset, even with the clock stopped. The register holds the complement of
+  // valid, so that its flop's inverted output and the reset flop meet in the one gate before the pin.
+  assign bus_valid = !bus_free && rst_n_flop;
 
   // Register the packet events for the counters
   always_ff @(posedge clk) begin
@@ -83,11 +85,11 @@ module mmf_pipe_out (
       sent <= 1'b0;
       errored <= 1'b0;
     end else begin
-      sent <= bus_valid_q && bus_ready && bus_end;
-      errored <= bus_valid_q && bus_ready && bus_end && bus_error;
+      sent <= !bus_free && bus_ready && bus_end;
+      errored <= !bus_free && bus_ready && bus_end && bus_error;
     end
   end
 
-  assign idle = !bus_valid_q && !skid_valid;
+  assign idle = bus_free && !skid_valid;
 
 endmodule

@@ -4,7 +4,8 @@ module mmf_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic rst_n_sync
+  output logic rst_n_sync,
+  output logic rst_n_flop
 );
 
   logic first_n;
@@ -29,5 +30,9 @@ module mmf_reset_sync (
 
   // Pass the pin through in test mode
   assign rst_n_sync = scan_mode ? rst_n : second;
+
+  // Bring out the second flop without the test-mode bypass, for a port that must drop at once through a
+  // single gate. It asserts with the pin even while the clock is stopped.
+  assign rst_n_flop = second;
 
 endmodule

@@ -261,7 +261,8 @@ module mmf_top (
     .clk        (clk),
     .rst_n      (fab_rst_n),
     .scan_mode  (scan_mode),
-    .rst_n_sync (rst_n_sync)
+    .rst_n_sync (rst_n_sync),
+    .rst_n_flop ()
   );
 
   assign rst = ~rst_n_sync;

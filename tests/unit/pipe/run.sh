@@ -9,7 +9,7 @@ cells="$cells $kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v $kit/asap7sc7p5t_AO_RVT_TT
 rtl="rtl/mmf_pkg.sv rtl/mmf_sync.sv rtl/mmf_reset_sync.sv rtl/mmf_clock_gate.sv rtl/mmf_cdc_fifo.sv"
 rtl="$rtl rtl/mmf_pipe_rx.sv rtl/mmf_pipe_order.sv rtl/mmf_pipe_aligner.sv rtl/mmf_pipe_out.sv"
 rtl="$rtl rtl/mmf_pipe_clock.sv rtl/mmf_pipe_counters.sv rtl/mmf_pipe.sv"
-out=build/pipe_rtl/unit
+out=${UNIT_OUT:-build/pipe_rtl/unit}
 mkdir -p $out
 passed=0
 failed=0
@@ -73,6 +73,8 @@ if build pipe tb_mmf_pipe tests/unit/pipe/tb_mmf_pipe.sv; then
   run pipe pass +test=enable +seed=4
   run pipe pass +test=pipe_reset +seed=5
   run pipe pass +test=pipe_reset +seed=6
+  run pipe pass +test=stopped_reset +seed=13
+  run pipe pass +test=stopped_reset +seed=14
   run pipe pass +test=fab_reset +seed=7
   run pipe pass +test=fab_reset +seed=8
   run pipe pass +test=rate +seed=9

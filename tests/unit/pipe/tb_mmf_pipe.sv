@@ -15,8 +15,11 @@ module tb_mmf_pipe;
   logic pipe_clk_fast = 1'b0;
   logic pipe_clk_slow = 1'b0;
 
+  // Stop the fast clock low on request
+  bit fast_stopped = 1'b0;
+
   always #(fab_half) fab_clk = !fab_clk;
-  always #(fast_half) pipe_clk_fast = !pipe_clk_fast;
+  always #(fast_half) pipe_clk_fast = !pipe_clk_fast && !fast_stopped;
   always #(slow_half) pipe_clk_slow = !pipe_clk_slow;
 
   logic         fab_rst_n = 1'b0;
@@ -405,12 +408,22 @@ module tb_mmf_pipe;
     end
   end
 
+  // Flag any rise of bus valid while it must stay low
+  bit valid_barred = 1'b0;
+
+  always @(posedge bus_valid) begin
+    if (valid_barred) begin
+      $display("ERROR %0t bus valid rose after a pipe reset with the clock stopped", $time);
+      errors++;
+    end
+  end
+
   // Check that the bus holds its word while ready is low
   logic [255:0] held_data;
   logic         held = 1'b0;
 
   always @(posedge pipe_clk_out) begin
-    if (held && pipe_rst_n && (!bus_valid || bus_data != held_data)) begin
+    if (held && pipe_rst_n && !valid_barred && (!bus_valid || bus_data != held_data)) begin
       $display("ERROR %0t bus word changed while ready was low", $time);
       errors++;
     end
@@ -714,6 +727,46 @@ module tb_mmf_pipe;
           $display("ERROR %0d of 40 packets delivered after the reset", delivered - start_delivered);
           errors++;
         end
+      end
+
+      "stopped_reset": begin
+        // Reset the pipe side while its clock is stopped with a word held on the bus
+        line_gap_percent = 10;
+        queue_random(200);
+        wait_fab(600);
+        relax_expected();
+        @(posedge pipe_clk_out);
+        bus_ready <= 1'b0;
+        repeat (8) @(posedge pipe_clk_out);
+        fast_stopped = 1'b1;
+        wait_fab(10);
+        if (!bus_valid) begin
+          $display("ERROR no word held on the bus when the clock stopped");
+          errors++;
+        end
+        pipe_rst_n = 1'b0;
+        #1;
+        if (bus_valid) begin
+          $display("ERROR bus valid stayed high in a pipe reset with the clock stopped");
+          errors++;
+        end
+
+        // Release the reset before the clock runs again, then restart it
+        valid_barred = 1'b1;
+        wait_fab(20);
+        pipe_rst_n = 1'b1;
+        wait_fab(20);
+        bus_ready <= 1'b1;
+        fast_stopped = 1'b0;
+        repeat (20) @(posedge pipe_clk_out);
+        valid_barred = 1'b0;
+        start_delivered = delivered;
+        wait_fab(300);
+        relaxed = 1'b0;
+        queue_random(100);
+        wait_quiet(60000);
+        $display("%0d packets delivered, %0d cut by the reset", delivered, aborted);
+        check_counters_sent(delivered - start_delivered);
       end
 
       "fab_reset": begin
