@@ -181,7 +181,7 @@ Port                     Dir   Width    Description
 ``ctl_rate_sel``         in    1        Requested rate, 1 for reduced rate
 ``ctl_rate_load``        in    1        One-cycle strobe that loads ``ctl_rate_sel``
 ``ctl_rate_now``         out   1        Rate of the pipe clock now selected
-``ctl_drained``          out   1        Both FIFOs and the order FIFO empty, no packet in progress
+``ctl_drained``          out   1        Link open, both FIFOs and the order FIFO empty, no packet in progress
 ``ctl_pipe_reset``       out   1        Pipe side in reset
 ``cnt_req``              in    1        Counter read request
 ``cnt_sel``              in    2        Counter select
@@ -248,7 +248,9 @@ clears. Packets for the pipe wait in their queues meanwhile. A write of the curr
 does nothing. A rate write during a switch is ignored and sets ``FLAGS.rate_ignored`` for the pipe. A switch to
 a clock that is stopped stays in progress, and the bus stays idle.
 
-The partition's clock mux switches without a pulse shorter than the fast clock's half period. Its select flops
+``ctl_drained`` is low while the link is closed, so a switch that meets a reset of either side waits until the
+link has opened again and the pipe side is empty. A ``ctl_rate_load`` of the select that the mux already holds
+changes nothing. The partition's clock mux switches without a pulse shorter than the fast clock's half period. Its select flops
 are reset only while both ``fab_rst_n`` and ``pipe_rst_n`` are low, so a reset of one domain alone never changes
 the pipe clock. After a fabric reset, ``PIPE_CTRL.rate`` reads back the rate that the partition reports.
 

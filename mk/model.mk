@@ -98,7 +98,7 @@ model-faults: $(MODEL_FAULTS:%=$(MODEL_BUILD)/fault_%.found)
 fault_run = $(firstword $(FAULT_$(1)))
 fault_edit = $(wordlist 2,$(words $(FAULT_$(1))),$(FAULT_$(1)))
 
-.SECONDARY:
+.PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
 .SECONDEXPANSION:
 $(MODEL_BUILD)/fault_%.m: $(MODEL_BUILD)/$$(word 1,$$(subst _, ,$$*))_$$(call fault_run,$$*).m mk/model.mk
 	sed $(call fault_edit,$*) $< > $@

@@ -1,0 +1,7 @@
+run,level,stage,commit,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,note
+P1a,mmf_pipe,placement,a4d7d2c,-123.6,-254000,,,,4296,scan_en timed at 550 ps in the flow SDC
+P1b,mmf_pipe,placement,a4d7d2c,-32.0,-84.2,,,,4287,full_rate; reduced_rate +5.7; scan_shift +733.4
+P2,mmf_pipe,placement,6f6acf1,-3.3,-11.8,,,,4285,full_rate; reduced_rate +11.9; scan_shift +826.1
+T1,mmf_top,placement,a4d7d2c,-189.6,-325174,,,,,full_rate and reduced_rate; scan_shift +87.4
+B1,mmf_top,bench,179a0ea,,,,,,,signoff bench 30 of 30 items; pipe_word_pct 99
+M1,mmf_top,mutants,179a0ea,,,,,,,25 of 30 caught over all modules (bar 26); 15 of 20 in control logic
