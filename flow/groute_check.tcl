@@ -11,7 +11,10 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 set report_dir $build_dir/reports
 file mkdir $report_dir
-global_route -congestion_report_file $report_dir/5_groute_congestion.rpt -allow_congestion -verbose
+
+# Stop after two rounds of rip-up and reroute, because this run only measures where the congestion is
+global_route -congestion_report_file $report_dir/5_groute_congestion.rpt -allow_congestion -verbose \
+  -congestion_iterations 2
 
 # Time the routed estimate
 estimate_parasitics -global_routing

@@ -19,6 +19,48 @@ sdc = ["constraints/mmf_pipe/reduced_rate.sdc"]
 name = "scan_shift"
 sdc = ["constraints/mmf_pipe/scan_shift.sdc"]
 
+# port budgets of the partition, derived in doc/plan.rst (Clocks)
+[[timing.port]]
+name = "bus_*"
+modes = ["full_rate"]
+input_ns = [0.0, 0.27]
+output_ns = [0.0, 0.81]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "bus_*"
+modes = ["reduced_rate"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.91]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["full_rate", "reduced_rate"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# inner edge: 550 ps of the fabric cycle for the top's wires in, 650 ps out
+[[timing.port]]
+name = "*"
+modes = ["full_rate", "reduced_rate"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # scan chains are stitched by the flow after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

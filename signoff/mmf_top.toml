@@ -30,9 +30,34 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "mmf_pipe"
-lef = "build/mmf_pipe/views/mmf_pipe.lef"
+lef = "build/mmf_pipe/abstract/mmf_pipe.lef"
 gds = "build/mmf_pipe/6_final.gds"
-lib = { slow = "build/mmf_pipe/views/mmf_pipe_SS.lib", fast = "build/mmf_pipe/views/mmf_pipe_FF.lib", typical = "build/mmf_pipe/views/mmf_pipe_TT.lib" }
+lib = { slow = "build/mmf_pipe/abstract/mmf_pipe_SS.lib", fast = "build/mmf_pipe/abstract/mmf_pipe_FF.lib" }
+
+# scan ports and the shift mode
+[[timing.port]]
+name = "scan_*"
+modes = ["full_rate", "reduced_rate"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "pipe*_bus_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
 
 # scan chains are stitched by the flow after placement
 [[inserted]]

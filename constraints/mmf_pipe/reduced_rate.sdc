@@ -69,11 +69,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {fab_rst_n pipe_rst_n}
 # Drop hold on the resets, whose release the synchronizers retime
 set_false_path -hold -from [get_ports {fab_rst_n pipe_rst_n}]
 
-# Chain ends on the fabric clock, with no outside delay, because the tester drives and samples them only in
-# scan shift. A chain on the pipe tree crosses and takes the crossing bound below.
-set_input_delay {*}$fabric -max 0 [get_ports scan_in*]
+# Chain ends on the fabric clock get half the cycle, because the tester drives and samples them only in scan
+# shift. A chain on the pipe tree crosses and takes the crossing bound below.
+set_input_delay {*}$fabric -max 500 [get_ports scan_in*]
 set_input_delay {*}$fabric -min 0 [get_ports scan_in*]
-set_output_delay {*}$fabric -max 0 [get_ports scan_out*]
+set_output_delay {*}$fabric -max 500 [get_ports scan_out*]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out*]
 
 # Crossings between the fabric and pipe clocks end in a synchronizer, or in data held while a synchronized
