@@ -10,6 +10,7 @@ all: flow-pipe flow-top
 # stage rules
 include mk/flow.mk
 -include mk/model.mk
+-include mk/checks.mk
 
 # unit benches of the RTL areas
 unit:

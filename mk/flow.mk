@@ -107,16 +107,17 @@ groute-pipe: $(PIPE_DIR)/4_place.odb
 # Early abstract of the placed partition, one session a corner
 $(PIPE_DIR)/stamps/abstract: $(PIPE_DIR)/4_place.odb constraints/mmf_pipe/abstract.sdc flow/kit.tcl \
                              flow/abstract.tcl FORCE
-	$(call stamp_inputs,)
+	$(call stamp_inputs,corners=FF SS TT)
 
 $(PIPE_DIR)/abstract/mmf_pipe.lef: $(PIPE_DIR)/stamps/abstract
 	@mkdir -p $(@D)
-	for corner in FF SS; do \
+	for corner in FF SS TT; do \
 	  $(PIPE_ENV) CORNER=$$corner STAGE_ODB=$(PIPE_DIR)/4_place.odb SDC=constraints/mmf_pipe/abstract.sdc \
 	    OUT_DIR=$(@D) $(OPENROAD) -log $(PIPE_DIR)/logs/abstract_$$corner.log flow/abstract.tcl || exit 1; \
 	done
 
-$(PIPE_DIR)/abstract/mmf_pipe_SS.lib $(PIPE_DIR)/abstract/mmf_pipe_FF.lib: $(PIPE_DIR)/abstract/mmf_pipe.lef
+$(PIPE_DIR)/abstract/mmf_pipe_SS.lib $(PIPE_DIR)/abstract/mmf_pipe_FF.lib $(PIPE_DIR)/abstract/mmf_pipe_TT.lib: \
+  $(PIPE_DIR)/abstract/mmf_pipe.lef
 
 # Top (mmf_top), with the partition as a black box
 TOP_DIR := build/mmf_top

@@ -14,14 +14,14 @@ STEPS = [
     ("unit_pipe", "bash tests/unit/pipe/run.sh"),
     ("unit_ctrl", "bash tests/unit/ctrl/run.sh"),
     ("unit_top", "bash tests/unit/top/run.sh"),
-    ("model", "python3 -m pytest -q tests"),
     ("function_top", "signoff run signoff/mmf_top.toml --only lock,design,bench,mutants --out build/ci/function_top"),
     ("function_pipe", "signoff run signoff/mmf_pipe.toml --only lock,design,bench --out build/ci/function_pipe"),
     ("flow_pipe", "make flow-pipe-place"),
-    ("flow_top_synth", "make build/mmf_top/1_synth.v"),
-    ("early_pipe", "signoff run signoff/mmf_pipe.toml --early build/mmf_pipe/4_place.odb --out build/ci/early_pipe"),
-    ("early_top", "signoff run signoff/mmf_top.toml --early build/mmf_top/1_synth.v --out build/ci/early_top"),
     ("floorplan_pipe", "python3 scripts/check_floorplan.py mmf_pipe"),
+    ("pytest", "python3 -m pytest -q -m 'not flow' tests"),
+    ("early_pipe", "signoff run signoff/mmf_pipe.toml --early build/mmf_pipe/4_place.odb --out build/ci/early_pipe"),
+    ("flow_top_synth", "make build/mmf_top/1_synth.v"),
+    ("early_top", "signoff run signoff/mmf_top.toml --early build/mmf_top/1_synth.v --out build/ci/early_top"),
 ]
 
 

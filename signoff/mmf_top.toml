@@ -32,7 +32,7 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "mmf_pipe"
 lef = "build/mmf_pipe/abstract/mmf_pipe.lef"
 gds = "build/mmf_pipe/6_final.gds"
-lib = { slow = "build/mmf_pipe/abstract/mmf_pipe_SS.lib", fast = "build/mmf_pipe/abstract/mmf_pipe_FF.lib" }
+lib = { slow = "build/mmf_pipe/abstract/mmf_pipe_SS.lib", fast = "build/mmf_pipe/abstract/mmf_pipe_FF.lib", typical = "build/mmf_pipe/abstract/mmf_pipe_TT.lib" }
 
 # scan ports and the shift mode
 [[timing.port]]
