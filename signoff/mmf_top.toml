@@ -61,7 +61,7 @@ load_ff = 10
 
 # scan chains are stitched by the flow after placement
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched by location after placement"

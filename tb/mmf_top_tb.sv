@@ -21,6 +21,10 @@ module mmf_top_tb;
   // pipe cycles that a fabric reset needs to reach a pipe bus
   localparam int FABRIC_RESET_WORD_LIMIT = 6;
 
+  // pipe cycles allowed between the last word of a packet and the first of the next, both already in
+  // the partition on different lines, where the plan asks for no bubble
+  localparam int LINE_SWITCH_CYCLES = 1;
+
   // register map
   localparam logic [15:0] REG_ID = 16'h000;
   localparam logic [15:0] REG_CTRL = 16'h004;
@@ -507,6 +511,25 @@ module mmf_top_tb;
         fail($sformatf("tm_out_valid %b, expected %b", tm_out_valid, tm_expected_valid));
       if (tm_data_known && tm_out_data !== tm_expected_data)
         fail("tm_out_data is not the last valid tm_in_data");
+    end
+  end
+
+  // In scan mode the fabric tree runs on scan_clk, so the pass-through register loads only at its
+  // rising edges. Record what it must hold after each one.
+  bit scan_check = 1'b0;
+  int scan_edges = 0;
+  bit scan_expected_valid;
+  logic [575:0] scan_expected_data;
+  bit scan_data_known = 1'b0;
+
+  always @(posedge scan_clk) begin
+    if (scan_check) begin
+      scan_edges++;
+      scan_expected_valid = tm_in_valid;
+      if (tm_in_valid) begin
+        scan_expected_data = tm_in_data;
+        scan_data_known = 1'b1;
+      end
     end
   end
 
@@ -1644,7 +1667,47 @@ module mmf_top_tb;
     drain("switch towards a stopped clock");
     switch_rate(3, 1'b0);
     check_counters(1'b1);
+    test_scan_clocks();
   endtask
+
+  // Judge the clocks in scan mode with scan_en low: the pass-through register follows scan_clk and
+  // not fab_clk, and every pipe root takes the partition's fabric clock input, which is scan_clk.
+  // The run ends in scan mode, since the mode is static in silicon.
+  task automatic test_scan_clocks();
+    $display("scan mode: fabric tree and pipe roots on scan_clk");
+    checks_armed = 1'b0;
+
+    // Switch while scan_clk and fab_clk are both low
+    @(negedge scan_clk);
+    @(negedge fab_clk);
+    #100;
+    scan_mode = 1'b1;
+    scan_en = 1'b0;
+    scan_check = 1'b1;
+    wait (scan_edges == 1);
+    repeat (40) begin
+      @(posedge fab_clk);
+      #200;
+      judge_scan_clocks();
+      @(negedge fab_clk);
+      #200;
+      judge_scan_clocks();
+    end
+    scan_check = 1'b0;
+    $display("scan mode: judged over %0d scan_clk edges", scan_edges);
+  endtask
+
+  function automatic void judge_scan_clocks();
+    if (tm_out_valid !== scan_expected_valid)
+      fail_once("scan valid", $sformatf("scan mode: tm_out_valid %b, expected %b from the last scan_clk edge",
+                                        tm_out_valid, scan_expected_valid));
+    if (scan_data_known && tm_out_data !== scan_expected_data)
+      fail_once("scan data", "scan mode: tm_out_data is not the last valid tm_in_data at a scan_clk edge");
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      if (pipe_clk_out[pipe] !== scan_clk)
+        fail_once($sformatf("scan clock %0d", pipe), $sformatf("scan mode: pipe%0d_clk_out %b while scan_clk is %b",
+                                                               pipe, pipe_clk_out[pipe], scan_clk));
+  endfunction
 
   // Fabric reset alone in mid-traffic
   task automatic test_fabric_reset();
@@ -1857,6 +1920,12 @@ module mmf_top_tb;
     Packet second;
     Packet low;
     Packet high;
+    Packet stalled [SOURCES];
+    longint words_before [PIPES];
+    int disabled_pipes [3] = '{0, 6, 7};
+    int drop_counts [3] = '{3, 5, 2};
+    int underrun_pipes [SOURCES] = '{0, 1, 4, 2};
+    longint gap_ps;
 
     // Reset values
     $display("registers: reset values");
@@ -2007,35 +2076,53 @@ module mmf_top_tb;
 
     // A disabled pipe drops whole packets and counts them
     $display("registers: pipe enable");
-    ahb_write(reg_pipe(6, PIPE_CTRL), 32'h0);
-    for (int count = 0; count < 5; count++) begin
-      packet = make_packet(1, 6, 40 + 50 * count, 1'b0, 0, 0);
-      packet.drop_expected = 1'b1;
-      send_queue[1].push_back(packet);
+    words_before = pipe_words;
+    foreach (disabled_pipes[index])
+      ahb_write(reg_pipe(disabled_pipes[index], PIPE_CTRL), 32'h0);
+    foreach (disabled_pipes[index]) begin
+      for (int count = 0; count < drop_counts[index]; count++) begin
+        packet = make_packet(index % 2, disabled_pipes[index], 40 + 50 * count, 1'b0, 0, 0);
+        packet.drop_expected = 1'b1;
+        send_queue[index % 2].push_back(packet);
+      end
     end
-    drain("disabled pipe");
-    if (pipe_words[6] != 0)
-      fail("disabled pipe 6 carried words");
-    check_register(reg_pipe(6, PIPE_DROPPED), 32'd5, "PIPE_DROPPED of disabled pipe 6");
-    ahb_write(reg_pipe(6, PIPE_CTRL), 32'h1);
-    for (int count = 0; count < 3; count++)
-      send_queue[1].push_back(make_packet(1, 6, 70, 1'b0, 0, 0));
-    drain("enabled pipe");
+    drain("disabled pipes");
+    foreach (disabled_pipes[index]) begin
+      int pipe = disabled_pipes[index];
+      if (pipe_words[pipe] != words_before[pipe])
+        fail($sformatf("disabled pipe %0d carried words", pipe));
+      check_register(reg_pipe(pipe, PIPE_DROPPED), 32'(drop_counts[index]),
+                     $sformatf("PIPE_DROPPED of disabled pipe %0d", pipe));
+      ahb_write(reg_pipe(pipe, PIPE_CTRL), 32'h1);
+    end
+    foreach (disabled_pipes[index])
+      for (int count = 0; count < 3; count++)
+        send_queue[1].push_back(make_packet(1, disabled_pipes[index], 70, 1'b0, 0, 0));
+    drain("enabled pipes");
 
-    // Underrun time-out of a cut-through packet
+    // Underrun time-out of a cut-through packet on every source. Pipe 0 stays not ready until its
+    // errored packet has left the port, so the errored last word waits behind the first on the bus.
     $display("registers: underrun");
     ahb_write(REG_UNDERRUN, 32'd24);
-    packet = make_packet(3, 2, 256, 1'b0, 0, 0);
-    packet.stall_beat = 6;
-    packet.stall_cycles = 60;
-    packet.may_error = 1'b1;
-    send_queue[3].push_back(packet);
+    ready_percent[0] = 0;
+    for (int source = 0; source < SOURCES; source++) begin
+      stalled[source] = make_packet(source, underrun_pipes[source], 256, 1'b0, 0, 0);
+      stalled[source].stall_beat = (source == 0) ? 2 : 6;
+      stalled[source].stall_cycles = 60;
+      stalled[source].may_error = 1'b1;
+      send_queue[source].push_back(stalled[source]);
+    end
+    wait_sent(stalled[0], 1000);
+    wait_cycles(20);
+    ready_percent[0] = 100;
     drain("underrun");
-    if (!packet.delivered || !packet.delivered_error)
-      fail("packet stalled past UNDERRUN.cycles did not end with bus_error");
-    if (packet.last_accept_cycle - packet.first_accept_cycle > 16 + 60 + 4)
-      fail("the port did not take the rest of an underrun packet at full rate");
-    check_register(REG_FLAGS, 32'h800, "FLAGS after an underrun of source 3");
+    foreach (stalled[source]) begin
+      if (!stalled[source].delivered || !stalled[source].delivered_error)
+        fail($sformatf("packet %s stalled past UNDERRUN.cycles did not end with bus_error", describe(stalled[source])));
+      if (stalled[source].last_accept_cycle - stalled[source].first_accept_cycle > 16 + 60 + 4)
+        fail($sformatf("source %0d did not take the rest of an underrun packet at full rate", source));
+    end
+    check_register(REG_FLAGS, 32'hF00, "FLAGS after an underrun of every source");
     packet = make_packet(3, 2, 256, 1'b0, 0, 0);
     packet.stall_beat = 6;
     packet.stall_cycles = 10;
@@ -2047,7 +2134,26 @@ module mmf_top_tb;
     packet.stall_cycles = 60;
     send_queue[2].push_back(packet);
     drain("stall with the time-out off");
-    check_register(REG_FLAGS, 32'h800, "FLAGS without a further underrun");
+
+    // A packet that finds line 0 of its pipe held by a stalled packet takes line 1 and waits in the
+    // partition, so its words follow the last word of the stalled packet without a gap
+    first = make_packet(0, 0, 256, 1'b0, 0, 0);
+    first.stall_beat = 2;
+    first.stall_cycles = 200;
+    send_queue[0].push_back(first);
+    wait (first.accepted);
+    wait_cycles(20);
+    second = make_packet(3, 0, 128, 1'b0, 0, 0);
+    send_queue[3].push_back(second);
+    wait_delivered(first, 1000);
+    wait_delivered(second, 1000);
+    gap_ps = second.delivered_ps - first.delivered_ps;
+    $display("packet on line 1 ended %0d ps after the stalled packet on line 0", gap_ps);
+    if (gap_ps > (4 + LINE_SWITCH_CYCLES) * clock_period_fs[fast_index(0)] / 1000)
+      fail($sformatf("pipe 0: packet behind a stalled packet ended %0d ps after it, not within %0d pipe cycles",
+                     gap_ps, 4 + LINE_SWITCH_CYCLES));
+    drain("line 1 behind a stalled packet");
+    check_register(REG_FLAGS, 32'hF00, "FLAGS without a further underrun");
 
     // Flags clear one by one where 1 is written
     $display("registers: flags");
@@ -2055,11 +2161,13 @@ module mmf_top_tb;
     wait_cycles(6);
     ahb_write(reg_pipe(2, PIPE_CTRL), 32'h1);
     wait_switch(2, 1'b1, 4000);
-    check_register(REG_FLAGS, 32'h804, "FLAGS with rate_ignored and underrun");
+    check_register(REG_FLAGS, 32'hF04, "FLAGS with rate_ignored and underrun");
     ahb_write(REG_FLAGS, 32'h800);
-    check_register(REG_FLAGS, 32'h004, "FLAGS after clearing underrun");
-    ahb_write(REG_FLAGS, 32'h004);
-    check_register(REG_FLAGS, 32'h000, "FLAGS after clearing rate_ignored");
+    check_register(REG_FLAGS, 32'h704, "FLAGS after clearing underrun of source 3");
+    ahb_write(REG_FLAGS, 32'h104);
+    check_register(REG_FLAGS, 32'h600, "FLAGS after clearing rate_ignored and underrun of source 0");
+    ahb_write(REG_FLAGS, 32'h600);
+    check_register(REG_FLAGS, 32'h000, "FLAGS after clearing every flag");
     switch_rate(2, 1'b0);
 
     // The higher class takes a freed line first
