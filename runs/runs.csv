@@ -5,3 +5,4 @@ P2,mmf_pipe,placement,6f6acf1,-3.3,-11.8,,,,4285,full_rate; reduced_rate +11.9; 
 T1,mmf_top,placement,a4d7d2c,-189.6,-325174,,,,,full_rate and reduced_rate; scan_shift +87.4
 B1,mmf_top,bench,179a0ea,,,,,,,signoff bench 30 of 30 items; pipe_word_pct 99
 M1,mmf_top,mutants,179a0ea,,,,,,,25 of 30 caught over all modules (bar 26); 15 of 20 in control logic
+M2,mmf_top,mutants,6f6acf1,,,,,,,29 of 30 caught over all modules; 18 of 20 in control logic
