@@ -69,16 +69,18 @@ first entry.
 ======== ================ ==========================================================================
 Cycle    Unit             Step
 ======== ================ ==========================================================================
-c1       adapter          Beat 0 in the port register, stored in the pair staging register and its
-                          descriptor written. Beat 1 accepted, so the packet is cut through
-c2       allocator        Request seen by the first stage (each pipe offers to one source)
-c3       allocator        Second stage (each source accepts one offer and takes a line)
-c4       adapter          Grant seen, pair 0 taken from the pair register past the SRAM
-c5       adapter          Credit check, beat 0 in the read register
-c6       crossbar         Line register loads beat 0
-c7       partition        Beat 0 on the line pins, receive input register loads it
-c8       partition        Beat 1 in the input register
-c9       partition        Entry written, write pointer and order record updated
+c1       adapter          Beat 0 in a port register, stored in the pair staging register and its
+                          descriptor written. Beat 1 accepted
+c2       adapter          Beat 1 in a port register without a gap before it, so the packet is cut
+                          through and its queue requests. Pair 0 stored in the pair register
+c3       allocator        Request seen by the first stage (each pipe offers to one source)
+c4       allocator        Second stage (each source accepts one offer and takes a line)
+c5       adapter          Grant seen, pair 0 taken from its copy in the fetch buffer, past the SRAM
+c6       adapter          Credit check, beat 0 in the read register
+c7       crossbar         Line register loads beat 0
+c8       partition        Beat 0 on the line pins, receive input register loads it
+c9       partition        Beat 1 in the input register
+c10      partition        Entry written, write pointer and order record updated
 p-1, p0  partition        Two-flop synchronizer of the write pointer
 p1       order unit       Order choice, FIFO read, entry register
 p2       aligner          Byte rotation
@@ -86,10 +88,21 @@ p3       aligner          Carry merge into a 256-bit word
 p4       output           Bus output register, first word on the bus
 ======== ================ ==========================================================================
 
-The fabric side therefore takes 9 cycles and the pipe side 6, against 12 and 8. A mirror copy starts with its
-header entry, and its first word leaves one pipe cycle after its first data entry is read, which stays inside
-the bound. The bench checks the bound on a lone packet at the start of every run, and the run ``test=latency``
+The fabric side therefore takes 10 cycles and the pipe side 6, against 12 and 8. From the accepted first beat
+to that beat on the partition's line pins the adapter, allocator and crossbar take 8 cycles. A one-beat packet
+requests in c2 as well, because its descriptor is complete from then on. A mirror copy starts with its header
+entry, and its first word leaves one pipe cycle after its first data entry is read, which stays inside the
+bound. The bench checks the bound on a lone packet at the start of every run, and the run ``test=latency``
 sends one from every source to every pipe.
+
+The adapter's port inputs reach flops through at most three gates. Each of the two port registers loads the port
+on every edge while it is free, and only its valid bit depends on TVALID. TREADY is a register. It stays high
+only while the port registers could take both the beat that may arrive now and the next one, so once a condition
+that stops the port arises, the port can still take up to two beats, and the port registers hold them. All
+store, descriptor and cut-through decisions are taken on the registered beats, which costs the cycle c2. By c5
+the pair register of a packet with three or more beats already holds pair 1. While the fetch side is idle, its
+free fetch buffer entry therefore copies the pair register and keeps the copy once it is the next unread pair of
+its queue, and the grant finds pair 0 there.
 
 Power and IR drop
 -----------------

@@ -67,24 +67,30 @@ module mmf_src_adapter (
 
   localparam int QUEUES = 8;
   localparam int DESCS = 4;
-  localparam logic [4:0] RING_CELLS = 5'd16;
 
-  // port skid registers
-  logic [1:0]   skid_count;
+  // port registers, two beats in arrival order
+  logic [1:0]   port_full;
+  logic         port_in;
+  logic         port_out;
+  logic [127:0] port_data [2];
+  logic [15:0]  port_keep [2];
+  logic         port_last [2];
+  logic [11:0]  port_user [2];
+  logic         port_nogap [2];
+  logic         tready_q;
+  logic         run_q;
+
+  // oldest beat of the port registers
+  logic         head_valid;
   logic [127:0] head_data;
   logic [15:0]  head_keep;
   logic         head_last;
   logic [11:0]  head_user;
-  logic [127:0] spare_data;
-  logic [15:0]  spare_keep;
-  logic         spare_last;
-  logic [11:0]  spare_user;
-  logic         spare_nogap;
-  logic         tready_q;
-  logic         run_q;
+  logic         head_nogap;
 
   // writer
   logic         w_open;
+  logic         w_cut;
   logic [2:0]   w_queue;
   logic [9:0]   w_beat;
   logic [5:0]   w_pptr;
@@ -117,8 +123,21 @@ module mmf_src_adapter (
   logic         d_mirror [QUEUES][DESCS];
   logic [5:0]   d_session [QUEUES][DESCS];
   logic         d_complete [QUEUES][DESCS];
-  logic         d_cut [QUEUES][DESCS];
+  logic         d_one_pair [QUEUES][DESCS];
   logic         d_error [QUEUES][DESCS];
+
+  // oldest unread descriptor of each queue
+  logic         oldest_complete [QUEUES];
+  logic [8:0]   oldest_last_pair [QUEUES];
+  logic         oldest_odd_end [QUEUES];
+  logic [3:0]   oldest_bytes [QUEUES];
+  logic         oldest_error [QUEUES];
+  logic [1:0]   oldest_class [QUEUES];
+  logic         oldest_mirror [QUEUES];
+  logic         oldest_one_pair [QUEUES];
+  logic         unread [QUEUES];
+  logic         ring_full [QUEUES];
+  logic         desc_full [QUEUES];
 
   // fetch side
   logic         pend;
@@ -128,6 +147,8 @@ module mmf_src_adapter (
   logic [2:0]   f_queue;
   logic         f_line;
   logic [9:0]   f_pair;
+  logic         f_complete;
+  logic [8:0]   f_last_pair;
   logic         inflight;
   logic [3:0]   rd_line;
   logic         rd_first;
@@ -154,6 +175,11 @@ module mmf_src_adapter (
   logic [1:0]   fb_class [2];
   logic         fb_mirror [2];
 
+  // copy of the pair register in the free fetch buffer entry
+  logic         copy_valid;
+  logic [2:0]   copy_queue;
+  logic [5:0]   copy_ptr;
+
   // emit side
   logic [1:0]   hdr_count;
   logic [3:0]   hdr_line;
@@ -161,9 +187,9 @@ module mmf_src_adapter (
   logic         e_drop;
 
   // next state
-  logic [1:0]   skid_count_n;
   logic         accept;
-  logic         consume_skid;
+  logic         take;
+  logic [1:0]   held;
   logic         consume_store;
   logic         b_first;
   logic         b_last;
@@ -171,19 +197,17 @@ module mmf_src_adapter (
   logic [9:0]   b_beat;
   logic [127:0] b_data;
   logic [3:0]   b_bytes;
-  logic         b_cut;
   logic [5:0]   b_pptr;
   logic         write_now;
   logic         fire;
-  logic         head_load;
-  logic         spare_load;
+  logic         cut_seen;
+  logic         open_cut;
   logic         stage_load;
   logic         pair_load;
-  logic         head_clk;
-  logic         spare_clk;
   logic         stage_clk;
   logic         pair_clk;
   logic         granted_open;
+  logic         store_ends;
 
   logic [2:0]   wptr_n [QUEUES];
   logic [2:0]   gptr_n [QUEUES];
@@ -198,16 +222,28 @@ module mmf_src_adapter (
   logic         c_line;
   logic         c_active;
   logic [9:0]   c_pair;
-  logic [1:0]   c_desc;
-  logic [5:0]   c_ptr;
+  logic [4:0]   c_ptr;
+  logic         c_complete;
+  logic [8:0]   c_last_pair;
   logic         c_mirror;
   logic [1:0]   c_class;
   logic         c_lastpair;
+  logic         c_single;
+  logic [3:0]   c_bytes;
+  logic         c_error;
+  logic         p_head;
+  logic         copy_head;
+  logic         fetch_idle;
+  logic         copy_load;
   logic         p_hit;
+  logic         copy_hit;
   logic         in_sram;
   logic         space_ok;
+  logic         fetch_copy;
   logic         fetch_p;
   logic         fetch_s;
+  logic         fetch;
+  logic         fb_fill;
   logic         pend_n;
   logic         f_active_n;
   logic [9:0]   f_pair_n;
@@ -248,8 +284,50 @@ module mmf_src_adapter (
     return count;
   endfunction
 
-  // Select the beat to store
+  // Load each free port register from the port on every edge, so that no port input meets an enable
   assign accept = tvalid & tready_q;
+
+  for (genvar i = 0; i < 2; i++) begin : g_port
+    logic         port_clk;
+    logic [127:0] data_q;
+    logic [15:0]  keep_q;
+    logic         last_q;
+    logic [11:0]  user_q;
+    logic         nogap_q;
+
+    mmf_clock_gate u_port_gate (
+      .clk         (clk),
+      .enable      (~port_full[i]),
+      .test_enable (scan_en),
+      .gclk        (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      data_q <= tdata;
+      keep_q <= tkeep;
+      last_q <= tlast;
+      user_q <= tuser;
+      nogap_q <= run_q;
+    end
+
+    assign port_data[i] = data_q;
+    assign port_keep[i] = keep_q;
+    assign port_last[i] = last_q;
+    assign port_user[i] = user_q;
+    assign port_nogap[i] = nogap_q;
+  end
+
+  // Select the oldest port register
+  always_comb begin
+    head_valid = port_full[port_out];
+    head_data = port_data[port_out];
+    head_keep = port_keep[port_out];
+    head_last = port_last[port_out];
+    head_user = port_user[port_out];
+    head_nogap = port_nogap[port_out];
+  end
+
+  // Select the beat to store
   assign write_now = p_pend & ~slot_q;
 
   always_comb begin
@@ -259,7 +337,6 @@ module mmf_src_adapter (
     b_beat = b_first ? 10'd0 : w_beat;
     b_data = inject_q ? '0 : head_data;
     b_bytes = inject_q ? 4'd0 : keep_bytes(head_keep);
-    b_cut = ((skid_count == 2'd2) & spare_nogap) | ((skid_count == 2'd1) & accept & run_q);
     if (b_beat[1:0] == 2'd0) begin
       b_pptr = {wcell[b_queue], 1'b0};
     end else if (b_beat[1:0] == 2'd2) begin
@@ -269,51 +346,97 @@ module mmf_src_adapter (
     end
   end
 
-  // Check room for the beat
+  // Find full rings and descriptor FIFOs by comparing pointers, without a subtraction
   always_comb begin
-    logic cell_ok;
-    logic desc_ok;
-    logic pair_ok;
-    logic have_beat;
-    cell_ok = (b_beat[1:0] != 2'd0) | ((wcell[b_queue] - rcell[b_queue]) != RING_CELLS);
-    desc_ok = ~b_first | ((wptr[b_queue] - rptr[b_queue]) != 3'd4);
-    pair_ok = ~(b_beat[0] | b_last) | ~p_pend | write_now;
-    have_beat = inject_q | ((skid_count != 2'd0) & ~discard_q);
-    consume_store = have_beat & cell_ok & desc_ok & pair_ok;
-    consume_skid = ~inject_q & (skid_count != 2'd0) & (discard_q | consume_store);
+    for (int q = 0; q < QUEUES; q++) begin
+      ring_full[q] = (wcell[q][3:0] == rcell[q][3:0]) & (wcell[q][4] != rcell[q][4]);
+      desc_full[q] = (wptr[q][1:0] == rptr[q][1:0]) & (wptr[q][2] != rptr[q][2]);
+    end
   end
 
-  // Time out a granted packet that stops
-  assign skid_count_n = skid_count + {1'b0, accept} - {1'b0, consume_skid};
+  // Check room for the beat
+  always_comb begin
+    logic first_ok;
+    logic next_ok;
+    logic pair_ok;
+    logic have_beat;
+    first_ok = ~ring_full[head_user[2:0]] & ~desc_full[head_user[2:0]];
+    next_ok = (w_beat[1:0] != 2'd0) | ~ring_full[w_queue];
+    pair_ok = ~(b_beat[0] | b_last) | ~p_pend | write_now;
+    have_beat = inject_q | (head_valid & ~discard_q);
+    consume_store = have_beat & (b_first ? first_ok : next_ok) & pair_ok;
+    take = ~inject_q & head_valid & (discard_q | consume_store);
+  end
+
+  // Note a second beat that followed the first without a gap, seen in the port registers
+  assign cut_seen = w_open & (w_beat == 10'd1) & ~inject_q & ~discard_q & head_valid & head_nogap;
+  assign open_cut = w_open & (w_cut | cut_seen);
+
+  // Note the last beat of the open packet, which completes its descriptor
+  assign store_ends = consume_store & b_last & ~b_first;
+
+  // Time out a granted packet whose port registers stay empty
   assign granted_open = w_open & (gptr[w_queue] == wptr[w_queue]);
 
   always_comb begin
-    fire = granted_open & (skid_count == 2'd0) & ~accept & ~inject_q & ~discard_q
-         & (underrun_cycles != 16'd0) & ((idle_count + 16'd1) == underrun_cycles);
+    fire = granted_open & (port_full == 2'b00) & ~inject_q & ~discard_q
+         & (underrun_cycles != 16'd0) & (idle_count == underrun_cycles);
   end
 
-  // Select the packet being fetched
+  // Look up the oldest unread descriptor of each queue
   always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      logic [1:0] e;
+      e = rptr[q][1:0];
+      oldest_complete[q] = d_complete[q][e];
+      oldest_last_pair[q] = d_last_beat[q][e][9:1];
+      oldest_odd_end[q] = d_last_beat[q][e][0];
+      oldest_bytes[q] = d_bytes[q][e];
+      oldest_error[q] = d_error[q][e];
+      oldest_class[q] = d_class[q][e];
+      oldest_mirror[q] = d_mirror[q][e];
+      oldest_one_pair[q] = d_one_pair[q][e];
+      unread[q] = wpp[q] != rpp[q];
+    end
+  end
+
+  // Find whether the pair register and its copy hold the next pair of their queues
+  assign p_head = p_tag & (p_ptr == rpp[p_queue]);
+  assign copy_head = copy_valid & (copy_ptr == rpp[copy_queue]);
+  assign fetch_idle = ~f_active & ~pend & ~inflight & (fb_valid == 2'b00);
+
+  // Select the packet being fetched. A new grant picks among values looked up from registers on both
+  // sides of the selection, so that it passes as few gates as possible.
+  always_comb begin
+    logic [2:0] held_queue;
+    logic       held_line;
+    logic       use_held;
     start = ~f_active & (pend | grant_valid);
     c_active = f_active | start;
-    if (f_active) begin
-      c_queue = f_queue;
-      c_line = f_line;
-    end else if (pend) begin
-      c_queue = pend_queue;
-      c_line = pend_line;
-    end else begin
-      c_queue = grant_pipe;
-      c_line = grant_line;
-    end
+    use_held = f_active | pend;
+    held_queue = f_active ? f_queue : pend_queue;
+    held_line = f_active ? f_line : pend_line;
+    c_queue = use_held ? held_queue : grant_pipe;
+    c_line = use_held ? held_line : grant_line;
     c_pair = f_active ? f_pair : 10'd0;
-    c_desc = rptr[c_queue][1:0];
-    c_ptr = rpp[c_queue];
-    c_mirror = d_mirror[c_queue][c_desc];
-    c_class = d_class[c_queue][c_desc];
-    c_lastpair = d_complete[c_queue][c_desc] & (c_pair == {1'b0, d_last_beat[c_queue][c_desc][9:1]});
-    p_hit = p_tag & (p_queue == c_queue) & (p_ptr == c_ptr);
-    in_sram = wpp[c_queue] != c_ptr;
+    c_ptr = use_held ? rpp[held_queue][4:0] : rpp[grant_pipe][4:0];
+    c_complete = use_held ? oldest_complete[held_queue] : oldest_complete[grant_pipe];
+    c_last_pair = use_held ? oldest_last_pair[held_queue] : oldest_last_pair[grant_pipe];
+    c_mirror = use_held ? oldest_mirror[held_queue] : oldest_mirror[grant_pipe];
+    c_class = use_held ? oldest_class[held_queue] : oldest_class[grant_pipe];
+    if (f_active) begin
+      c_lastpair = f_complete & (f_pair == {1'b0, f_last_pair});
+    end else if (pend) begin
+      c_lastpair = oldest_one_pair[pend_queue];
+    end else begin
+      c_lastpair = oldest_one_pair[grant_pipe];
+    end
+    c_single = c_lastpair & ~(use_held ? oldest_odd_end[held_queue] : oldest_odd_end[grant_pipe]);
+    c_bytes = c_lastpair ? (use_held ? oldest_bytes[held_queue] : oldest_bytes[grant_pipe]) : 4'd0;
+    c_error = c_lastpair & (use_held ? oldest_error[held_queue] : oldest_error[grant_pipe]);
+    p_hit = p_head & (use_held ? (p_queue == held_queue) : (p_queue == grant_pipe));
+    copy_hit = fetch_idle & grant_valid & copy_head & (copy_queue == grant_pipe);
+    in_sram = use_held ? unread[held_queue] : unread[grant_pipe];
   end
 
   // Pick the next beat to emit
@@ -336,17 +459,25 @@ module mmf_src_adapter (
     pop = ~hdr_emit & e_beat_valid & (e_drop | credit_ok) & (fb_half | fb_single[fb_rd]);
   end
 
-  // Fetch a pair from the pair register or the SRAM
+  // Fetch a pair from the copy, the pair register or the SRAM
   always_comb begin
     fb_count = {1'b0, fb_valid[0]} + {1'b0, fb_valid[1]};
     space_ok = ({1'b0, fb_count} + {2'b0, inflight} - {2'b0, pop}) < 3'd2;
-    fetch_p = c_active & p_hit & ~inflight & space_ok;
-    fetch_s = c_active & ~p_hit & in_sram & slot_q & ~inflight & space_ok;
+    fetch_copy = copy_hit;
+    fetch_p = c_active & ~copy_hit & p_hit & ~inflight & space_ok;
+    fetch_s = c_active & ~copy_hit & ~p_hit & in_sram & slot_q & ~inflight & space_ok;
+    fetch = fetch_copy | fetch_p | fetch_s;
+    fb_fill = fetch_copy | fetch_p | inflight;
+    copy_load = fetch_idle & ~grant_valid & ~copy_head;
   end
 
-  // Compute the queue state after this cycle
+  // Compute the queue state after this cycle, each increment prepared ahead of the decision that selects it
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
+      logic store_q;
+      logic fetch_q;
+      store_q = consume_store & (b_queue == 3'(q));
+      fetch_q = fetch & (c_queue == 3'(q));
       wptr_n[q] = wptr[q];
       gptr_n[q] = gptr[q];
       rptr_n[q] = rptr[q];
@@ -354,34 +485,32 @@ module mmf_src_adapter (
       rcell_n[q] = rcell[q];
       wpp_n[q] = wpp[q];
       rpp_n[q] = rpp[q];
-    end
 
-    // store side
-    if (consume_store) begin
-      if (b_first) begin
-        wptr_n[b_queue] = wptr[b_queue] + 3'd1;
+      // store side
+      if (store_q & b_first) begin
+        wptr_n[q] = wptr[q] + 3'd1;
       end
-      if (b_beat[1:0] == 2'd0) begin
-        wcell_n[b_queue] = wcell[b_queue] + 5'd1;
+      if (store_q & (b_beat[1:0] == 2'd0)) begin
+        wcell_n[q] = wcell[q] + 5'd1;
       end
-    end
-    if (write_now) begin
-      wpp_n[p_queue] = p_ptr + 6'd1 + {5'd0, p_last & ~p_ptr[0]};
-    end
+      if (write_now & (p_queue == 3'(q))) begin
+        wpp_n[q] = (p_last & ~p_ptr[0]) ? p_ptr + 6'd2 : p_ptr + 6'd1;
+      end
 
-    // grant
-    if (grant_valid) begin
-      gptr_n[grant_pipe] = gptr[grant_pipe] + 3'd1;
-    end
-
-    // fetch side
-    if (fetch_p | fetch_s) begin
-      rpp_n[c_queue] = c_ptr + 6'd1 + {5'd0, c_lastpair & ~c_ptr[0]};
-      if (c_ptr[0] | c_lastpair) begin
-        rcell_n[c_queue] = rcell[c_queue] + 5'd1;
+      // grant
+      if (grant_valid & (grant_pipe == 3'(q))) begin
+        gptr_n[q] = gptr[q] + 3'd1;
       end
-      if (c_lastpair) begin
-        rptr_n[c_queue] = rptr[c_queue] + 3'd1;
+
+      // fetch side
+      if (fetch_q) begin
+        rpp_n[q] = (c_lastpair & ~rpp[q][0]) ? rpp[q] + 6'd2 : rpp[q] + 6'd1;
+        if (rpp[q][0] | c_lastpair) begin
+          rcell_n[q] = rcell[q] + 5'd1;
+        end
+        if (c_lastpair) begin
+          rptr_n[q] = rptr[q] + 3'd1;
+        end
       end
     end
   end
@@ -394,8 +523,8 @@ module mmf_src_adapter (
     end else if (grant_valid & ~start) begin
       pend_n = 1'b1;
     end
-    f_active_n = c_active & ~((fetch_p | fetch_s) & c_lastpair);
-    f_pair_n = (fetch_p | fetch_s) ? c_pair + 10'd1 : c_pair;
+    f_active_n = c_active & ~(fetch & c_lastpair);
+    f_pair_n = fetch ? c_pair + 10'd1 : c_pair;
   end
 
   // Advance the emit side
@@ -419,40 +548,29 @@ module mmf_src_adapter (
     if (pop) begin
       fb_valid_n[fb_rd] = 1'b0;
     end
-    if (fetch_p | inflight) begin
+    if (fb_fill) begin
       fb_valid_n[fb_wr] = 1'b1;
     end
   end
 
-  // Form the requests from this cycle's state, with a first beat stored now already counted.
-  // A grant clears every request for one cycle, which covers the head that the grant moved.
+  // Form the requests from registered state only. A grant clears every request for one cycle, which covers
+  // the head that the grant moved. Only the open packet can be incomplete, so its cut-through flag may stand
+  // in every queue's term.
   always_comb begin
-    logic [1:0] f_desc;
     logic [9:0] left;
-    f_desc = rptr[f_queue][1:0];
-    left = {1'b0, d_last_beat[f_queue][f_desc][9:1]} - f_pair;
-    near_end = d_complete[f_queue][f_desc] & (left < 10'd3);
+    left = {1'b0, f_last_pair} - f_pair;
+    near_end = f_complete & (left < 10'd3);
     can_take = ~grant_valid & ~pend & (~f_active | near_end);
     idle = ~grant_valid & ~pend & ~f_active & ~inflight & (fb_valid == 2'b00) & (hdr_count == 2'd0) & ~e_drop;
     for (int q = 0; q < QUEUES; q++) begin
       logic [1:0] h;
       logic ready;
-      logic mirror;
       h = gptr[q][1:0];
-      if (consume_store & b_first & (b_queue == 3'(q)) & (gptr[q] == wptr[q])) begin
-        ready = b_last | b_cut;
-        mirror = head_user[11];
-        req_class_n[2*q +: 2] = head_user[10:9];
-        req_session_n[6*q +: 6] = head_user[8:3];
-      end else begin
-        ready = (gptr[q] != wptr[q])
-              & (d_complete[q][h] | d_cut[q][h] | ((wcell[q] - rcell[q]) == RING_CELLS));
-        mirror = d_mirror[q][h];
-        req_class_n[2*q +: 2] = d_class[q][h];
-        req_session_n[6*q +: 6] = d_session[q][h];
-      end
-      req_mirror_n[q] = mirror;
-      req_n[q] = ready & (mirror ? idle : can_take);
+      ready = (gptr[q] != wptr[q]) & (d_complete[q][h] | ring_full[q] | open_cut);
+      req_mirror_n[q] = d_mirror[q][h];
+      req_class_n[2*q +: 2] = d_class[q][h];
+      req_session_n[6*q +: 6] = d_session[q][h];
+      req_n[q] = ready & (d_mirror[q][h] ? idle : can_take);
     end
   end
 
@@ -460,30 +578,48 @@ module mmf_src_adapter (
   always_comb begin
     sram_ce = write_now | fetch_s;
     sram_we = write_now;
-    sram_addr = write_now ? {p_queue, p_ptr[4:0]} : {c_queue, c_ptr[4:0]};
+    sram_addr = write_now ? {p_queue, p_ptr[4:0]} : {c_queue, c_ptr};
     sram_wdata_even = p_even;
     sram_wdata_odd = p_odd;
   end
 
-  // Port and store registers
+  // Count the beats that stay in the port registers after this cycle
+  assign held = {1'b0, port_full[0]} + {1'b0, port_full[1]} - {1'b0, take};
+
+  // Port control. TREADY is a register, so it stays high only while both port registers can still take
+  // the beat that may arrive now and one more.
   always_ff @(posedge clk) begin
     if (rst) begin
-      skid_count <= 2'd0;
+      port_full <= 2'b00;
+      port_in <= 1'b0;
+      port_out <= 1'b0;
       tready_q <= 1'b0;
       run_q <= 1'b0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        port_full[i] <= (port_full[i] & ~(take & (port_out == 1'(i)))) | (accept & (port_in == 1'(i)));
+      end
+      port_in <= port_in ^ accept;
+      port_out <= port_out ^ take;
+      tready_q <= src_enable & ((held == 2'd0) | ((held == 2'd1) & ~tready_q));
+      run_q <= accept | (run_q & tvalid);
+    end
+  end
+
+  // Store registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
       w_open <= 1'b0;
+      w_cut <= 1'b0;
       p_pend <= 1'b0;
       p_tag <= 1'b0;
       inject_q <= 1'b0;
       discard_q <= 1'b0;
-      idle_count <= 16'd0;
+      idle_count <= 16'd1;
       slot_q <= 1'b0;
       packet_event <= 1'b0;
       underrun_event <= 1'b0;
     end else begin
-      skid_count <= skid_count_n;
-      tready_q <= src_enable & (skid_count_n != 2'd2);
-      run_q <= accept | (run_q & tvalid);
       slot_q <= ~slot_q;
 
       // store
@@ -495,6 +631,11 @@ module mmf_src_adapter (
         end
         w_open <= ~b_last;
       end
+      if (consume_store & b_first) begin
+        w_cut <= 1'b0;
+      end else if (cut_seen) begin
+        w_cut <= 1'b1;
+      end
       if (pair_load) begin
         p_pend <= 1'b1;
         p_tag <= 1'b1;
@@ -503,7 +644,7 @@ module mmf_src_adapter (
       end
       packet_event <= consume_store & b_first;
 
-      // underrun
+      // underrun, counting from 1 so that the time-out compares without an adder
       if (fire) begin
         inject_q <= 1'b1;
         discard_q <= 1'b1;
@@ -511,12 +652,12 @@ module mmf_src_adapter (
         if (consume_store & inject_q) begin
           inject_q <= 1'b0;
         end
-        if (consume_skid & discard_q & head_last) begin
+        if (take & discard_q & head_last) begin
           discard_q <= 1'b0;
         end
       end
-      if (~granted_open | accept | (skid_count != 2'd0) | inject_q | discard_q | fire) begin
-        idle_count <= 16'd0;
+      if (~granted_open | (port_full != 2'b00) | inject_q | discard_q | fire) begin
+        idle_count <= 16'd1;
       end else begin
         idle_count <= idle_count + 16'd1;
       end
@@ -524,25 +665,9 @@ module mmf_src_adapter (
     end
   end
 
-  // Gate the wide data registers, which hold their value between loads
-  assign head_load = accept & ((skid_count == 2'd0) | ((skid_count == 2'd1) & consume_skid));
-  assign spare_load = accept & (skid_count == 2'd1) & ~consume_skid;
+  // Gate the staging and pair registers, which hold their value between loads
   assign stage_load = consume_store & ~b_beat[0] & ~b_last;
   assign pair_load = consume_store & (b_beat[0] | b_last);
-
-  mmf_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load | ((skid_count == 2'd2) & consume_skid)),
-    .test_enable (scan_en),
-    .gclk        (head_clk)
-  );
-
-  mmf_clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (spare_load),
-    .test_enable (scan_en),
-    .gclk        (spare_clk)
-  );
 
   mmf_clock_gate u_stage_gate (
     .clk         (clk),
@@ -557,29 +682,6 @@ module mmf_src_adapter (
     .test_enable (scan_en),
     .gclk        (pair_clk)
   );
-
-  // Port registers
-  always_ff @(posedge head_clk) begin
-    if (head_load) begin
-      head_data <= tdata;
-      head_keep <= tkeep;
-      head_last <= tlast;
-      head_user <= tuser;
-    end else begin
-      head_data <= spare_data;
-      head_keep <= spare_keep;
-      head_last <= spare_last;
-      head_user <= spare_user;
-    end
-  end
-
-  always_ff @(posedge spare_clk) begin
-    spare_data <= tdata;
-    spare_keep <= tkeep;
-    spare_last <= tlast;
-    spare_user <= tuser;
-    spare_nogap <= run_q;
-  end
 
   // Staging and pair registers
   always_ff @(posedge stage_clk) begin
@@ -627,7 +729,6 @@ module mmf_src_adapter (
       logic [1:0] class_q;
       logic       mirror_q;
       logic [5:0] session_q;
-      logic       cut_q;
       logic       complete_q;
       logic [9:0] last_beat_q;
       logic [3:0] bytes_q;
@@ -656,7 +757,6 @@ module mmf_src_adapter (
         class_q <= head_user[10:9];
         mirror_q <= head_user[11];
         session_q <= head_user[8:3];
-        cut_q <= b_cut & ~b_last;
       end
 
       always_ff @(posedge length_clk) begin
@@ -669,8 +769,8 @@ module mmf_src_adapter (
       assign d_class[q][e] = class_q;
       assign d_mirror[q][e] = mirror_q;
       assign d_session[q][e] = session_q;
-      assign d_cut[q][e] = cut_q;
       assign d_complete[q][e] = complete_q;
+      assign d_one_pair[q][e] = complete_q & (last_beat_q[9:1] == 9'd0);
       assign d_last_beat[q][e] = last_beat_q;
       assign d_bytes[q][e] = bytes_q;
       assign d_error[q][e] = error_q;
@@ -687,6 +787,7 @@ module mmf_src_adapter (
       fb_wr <= 1'b0;
       fb_rd <= 1'b0;
       fb_half <= 1'b0;
+      copy_valid <= 1'b0;
       hdr_count <= 2'd0;
       e_drop <= 1'b0;
     end else begin
@@ -698,7 +799,7 @@ module mmf_src_adapter (
 
       // buffer pointers, a push into the entry that pops in the same cycle included
       fb_valid <= fb_valid_n;
-      if (fetch_p | inflight) begin
+      if (fb_fill) begin
         fb_wr <= ~fb_wr;
       end
       if (pop) begin
@@ -707,6 +808,18 @@ module mmf_src_adapter (
       end else if (~hdr_emit & e_beat_valid & (e_drop | credit_ok)) begin
         fb_half <= 1'b1;
       end
+
+      // tag of the copy, which holds while it is the next pair of its queue
+      if (copy_load) begin
+        copy_valid <= p_tag;
+      end else if (~fetch_idle | grant_valid) begin
+        copy_valid <= 1'b0;
+      end
+    end
+
+    if (copy_load) begin
+      copy_queue <= p_queue;
+      copy_ptr <= p_ptr;
     end
 
     // pending grant
@@ -724,23 +837,41 @@ module mmf_src_adapter (
     end
     f_pair <= f_pair_n;
 
-    // sideband of a pair
-    if (fetch_p | fetch_s) begin
+    // Keep the current packet's length beside it, written through when the store completes its descriptor.
+    // Only the open packet can be incomplete, so an incomplete descriptor in the store's queue is the one
+    // that the store writes.
+    if (start) begin
+      if (store_ends & (w_queue == c_queue) & ~c_complete) begin
+        f_complete <= 1'b1;
+        f_last_pair <= b_beat[9:1];
+      end else begin
+        f_complete <= c_complete;
+        f_last_pair <= c_last_pair;
+      end
+    end else if (store_ends & (w_queue == f_queue) & ~f_complete) begin
+      f_complete <= 1'b1;
+      f_last_pair <= b_beat[9:1];
+    end
+
+    // sideband of an SRAM read
+    if (fetch_s) begin
       rd_line <= {c_queue, c_line};
       rd_first <= (c_pair == 10'd0) & ~c_mirror;
       rd_last <= c_lastpair;
-      rd_single <= c_lastpair & ~d_last_beat[c_queue][c_desc][0];
-      rd_bytes <= c_lastpair ? d_bytes[c_queue][c_desc] : 4'd0;
-      rd_error <= c_lastpair & d_error[c_queue][c_desc];
+      rd_single <= c_single;
+      rd_bytes <= c_bytes;
+      rd_error <= c_error;
       rd_class <= c_class;
       rd_mirror <= c_mirror;
     end
-
   end
 
-  // Load a fetch buffer entry from the pair register or from the SRAM a cycle after its read
+  // Load a fetch buffer entry from the pair register, or from the SRAM a cycle after its read. While the
+  // fetch side is idle the free entry copies the pair register, so that the first pair of a packet that
+  // arrives on an idle adapter is still at hand when its grant comes.
   for (genvar i = 0; i < 2; i++) begin : g_buffer
-    logic         entry_clk;
+    logic         data_clk;
+    logic         side_clk;
     logic [127:0] even_q;
     logic [127:0] odd_q;
     logic [3:0]   line_q;
@@ -752,28 +883,32 @@ module mmf_src_adapter (
     logic [1:0]   class_q;
     logic         mirror_q;
 
-    mmf_clock_gate u_entry_gate (
+    mmf_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      ((fetch_p | inflight) & (fb_wr == 1'(i))),
+      .enable      ((fetch_p | inflight | copy_load) & (fb_wr == 1'(i))),
       .test_enable (scan_en),
-      .gclk        (entry_clk)
+      .gclk        (data_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      if (fetch_p) begin
-        even_q <= p_even;
-        odd_q <= p_odd;
-        line_q <= {c_queue, c_line};
-        first_q <= (c_pair == 10'd0) & ~c_mirror;
-        last_q <= c_lastpair;
-        single_q <= c_lastpair & ~d_last_beat[c_queue][c_desc][0];
-        bytes_q <= c_lastpair ? d_bytes[c_queue][c_desc] : 4'd0;
-        error_q <= c_lastpair & d_error[c_queue][c_desc];
-        class_q <= c_class;
-        mirror_q <= c_mirror;
-      end else begin
+    mmf_clock_gate u_side_gate (
+      .clk         (clk),
+      .enable      (fb_fill & (fb_wr == 1'(i))),
+      .test_enable (scan_en),
+      .gclk        (side_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      if (inflight) begin
         even_q <= sram_rdata_even;
         odd_q <= sram_rdata_odd;
+      end else begin
+        even_q <= p_even;
+        odd_q <= p_odd;
+      end
+    end
+
+    always_ff @(posedge side_clk) begin
+      if (inflight) begin
         line_q <= rd_line;
         first_q <= rd_first;
         last_q <= rd_last;
@@ -782,6 +917,15 @@ module mmf_src_adapter (
         error_q <= rd_error;
         class_q <= rd_class;
         mirror_q <= rd_mirror;
+      end else begin
+        line_q <= {c_queue, c_line};
+        first_q <= (c_pair == 10'd0) & ~c_mirror;
+        last_q <= c_lastpair;
+        single_q <= c_single;
+        bytes_q <= c_bytes;
+        error_q <= c_error;
+        class_q <= c_class;
+        mirror_q <= c_mirror;
       end
     end
 

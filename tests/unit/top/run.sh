@@ -3,7 +3,8 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/top_rtl/unit
+# build folder, build/top_rtl/unit unless UNIT_BUILD names another
+build=${UNIT_BUILD:-$root/build/top_rtl/unit}
 mkdir -p "$build"
 cd "$root"
 
@@ -64,7 +65,7 @@ if build_bench tb_datapath tests/unit/top/tb_datapath.sv; then
 fi
 
 if build_bench tb_allocator tests/unit/top/tb_allocator.sv; then
-  for test in class round_robin random; do
+  for test in class round_robin own_line random; do
     run_bench tb_allocator "+test=$test"
   done
 fi

@@ -53,10 +53,12 @@ module tb_allocator;
 
   // source model: requests while free, holds its line for a while after a grant, then releases it
   bit  random_mode = 1'b0;
+  bit  auto_release = 1'b1;
   int  hold_left [SOURCES];
   int  held_line [SOURCES];
   bit  busy [SOURCES];
   int  line_owner [LINES];
+  int  line_packets [LINES];
   int  wait_cycles [SOURCES][PIPES];
   int  grants_of [SOURCES];
   int  max_wait = 0;
@@ -136,7 +138,8 @@ module tb_allocator;
     for (int s = 0; s < SOURCES; s++) begin
       if (release_valid[s]) begin
         if (line_owner[int'(release_line[4*s +: 4])] == s) begin
-          line_owner[int'(release_line[4*s +: 4])] = -1;
+          line_packets[int'(release_line[4*s +: 4])]--;
+          if (line_packets[int'(release_line[4*s +: 4])] == 0) line_owner[int'(release_line[4*s +: 4])] = -1;
         end
       end
     end
@@ -151,7 +154,10 @@ module tb_allocator;
         grants_of[s] = 0;
         for (int p = 0; p < PIPES; p++) wait_cycles[s][p] = 0;
       end
-      for (int l = 0; l < LINES; l++) line_owner[l] = -1;
+      for (int l = 0; l < LINES; l++) begin
+        line_owner[l] = -1;
+        line_packets[l] = 0;
+      end
     end else begin
       check_grants();
       free_lines();
@@ -163,10 +169,11 @@ module tb_allocator;
           busy[s] = 1'b1;
           held_line[s] = 2 * p + int'(grant_line[s]);
           line_owner[held_line[s]] = s;
+          line_packets[held_line[s]]++;
           hold_left[s] = 1 + ($urandom % 12);
           req[8*s +: 8] <= '0;
           for (int k = 0; k < PIPES; k++) wait_cycles[s][k] = 0;
-        end else if (busy[s]) begin
+        end else if (busy[s] && auto_release) begin
           hold_left[s]--;
           if (hold_left[s] == 0) begin
             busy[s] = 1'b0;
@@ -240,6 +247,35 @@ module tb_allocator;
     end
   endtask
 
+  task automatic test_own_line();
+    int count;
+    $display("own line: a source that never releases gets at most three packets on its line");
+    auto_release = 1'b0;
+    for (int s = 0; s < SOURCES; s++) grants_of[s] = 0;
+    for (int k = 0; k < 60; k++) begin
+      @(posedge clk);
+      if (!req[8*0+3] && !grant_valid[0]) begin
+        req[8*0+3] <= 1'b1;
+        req_class[16*0+6 +: 2] <= 2'd2;
+      end
+    end
+    count = grants_of[0];
+    $display("grants without a release: %0d", count);
+    if (count != 3) fail($sformatf("%0d packets on one line", count));
+    req <= '0;
+    for (int k = 0; k < 3; k++) begin
+      @(posedge clk);
+      release_valid[0] <= 1'b1;
+      release_line[3:0] <= 4'd6;
+      @(posedge clk);
+      release_valid[0] <= 1'b0;
+    end
+    repeat (4) @(posedge clk);
+    if (line_held[6]) fail("line still held after three releases");
+    for (int s = 0; s < SOURCES; s++) busy[s] = 1'b0;
+    auto_release = 1'b1;
+  endtask
+
   task automatic test_random();
     $display("random: requests, mirror copies, stops, commit blocks and missing credits");
     random_mode = 1'b1;
@@ -274,6 +310,7 @@ module tb_allocator;
     repeat (2) @(posedge clk);
     if (test_name == "class" || test_name == "all") test_class();
     if (test_name == "round_robin" || test_name == "all") test_round_robin();
+    if (test_name == "own_line" || test_name == "all") test_own_line();
     if (test_name == "random" || test_name == "all") test_random();
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -589,19 +589,23 @@ module tb_datapath;
 
   task automatic commit_session(int session, logic [255:0] template, int header, int truncate, bit valid);
     int waited;
-    @(posedge clk);
+
+    // Drive the commit on the falling edge and sample its done pulse just after, because a task resumed on
+    // the rising edge races the clock gates and the SRAM model that sample the commit on that edge
+    @(negedge clk);
     stage_template <= template;
     stage_header_length <= 6'(header);
     stage_truncate <= 14'(truncate);
     stage_valid <= valid;
     commit_index <= 6'(session);
     commit <= 1'b1;
-    @(posedge clk);
     waited = 0;
+    #0.1;
     while (!commit_done) begin
-      @(posedge clk);
+      #1;
       waited++;
     end
+    @(negedge clk);
     if (waited > 1) fail($sformatf("commit waited %0d cycles", waited));
     commit <= 1'b0;
     sess_template_ref[session].push_back(template);
@@ -619,7 +623,7 @@ module tb_datapath;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
-  // helpers
+  // waiting and reset steps
 
   task automatic wait_idle(int limit);
     int waited;
@@ -678,6 +682,8 @@ module tb_datapath;
   // tests
 
   task automatic test_latency();
+    int lengths [8] = '{17, 32, 33, 48, 49, 80, 100, 256};
+    int worst;
     int id;
     $display("latency: one packet at a time on an idle fabric");
     id = add_packet(0, 3, 64, 1, 1'b0, 0, 0);
@@ -692,6 +698,14 @@ module tb_datapath;
     wait_idle(200);
     $display("FIGURE fabric_latency_mirror %0d", latency_last);
     if (latency_last > 8) fail($sformatf("mirror packet latency %0d", latency_last));
+    worst = 0;
+    foreach (lengths[k]) begin
+      id = add_packet(k % SOURCES, (3 * k) % PIPES, lengths[k], k % 4, 1'b0, 0, 0);
+      wait_idle(200);
+      if (latency_last > worst) worst = latency_last;
+      if (latency_last > 8) fail($sformatf("latency %0d of a lone %0d-byte packet", latency_last, lengths[k]));
+    end
+    $display("FIGURE fabric_latency_max %0d", worst);
     id = add_packet(3, 0, 300, 3, 1'b0, 0, 0);
     pk_stall_beat[id] = 1;
     pk_stall_cycles[id] = 5;
@@ -785,6 +799,23 @@ module tb_datapath;
     void'(add_packet(0, 2, 48, 1, 1'b0, 0, 0));
     wait_idle(2000);
     if (underruns_seen - base_count != 2) fail($sformatf("%0d underrun events", underruns_seen - base_count));
+
+    // Stop a granted packet for one cycle less than the time-out, then for exactly the time-out
+    $display("underrun: gaps of UNDERRUN.cycles - 1 and UNDERRUN.cycles");
+    underrun_cycles <= 16'd12;
+    base_count = underruns_seen;
+    id = add_packet(1, 3, 320, 1, 1'b0, 0, 0);
+    pk_stall_beat[id] = 7;
+    pk_stall_cycles[id] = 11;
+    wait_idle(2000);
+    if (underruns_seen != base_count) fail("a gap one cycle shorter than the time-out ended the packet");
+    id = add_packet(1, 3, 320, 1, 1'b0, 0, 0);
+    pk_stall_beat[id] = 7;
+    pk_stall_cycles[id] = 12;
+    pk_underrun[id] = 1'b1;
+    pk_kept_beats[id] = 7;
+    wait_idle(2000);
+    if (underruns_seen - base_count != 1) fail("a gap as long as the time-out did not end the packet");
     underrun_cycles <= 16'd512;
     check_idle_lines();
   endtask
@@ -901,11 +932,9 @@ module tb_datapath;
     check_idle_lines();
   endtask
 
-  // trace of one source, for debugging
-  int trace_source = -1;
+  // line use and the partition model's delays, which a run may change
   int line_busy [LINES];
   initial begin
-    if (!$value$plusargs("trace=%d", trace_source)) trace_source = -1;
     void'($value$plusargs("write_delay=%d", write_delay));
     void'($value$plusargs("read_delay=%d", read_delay));
     void'($value$plusargs("return_delay=%d", return_delay));
@@ -913,20 +942,6 @@ module tb_datapath;
   always @(posedge clk) begin
     for (int l = 0; l < LINES; l++) begin
       if (line_valid[l] && cycle >= measure_from && cycle < measure_to) line_busy[l]++;
-    end
-  end
-  always @(posedge clk) begin
-    if (trace_source == 0) begin
-      $display("%0d acc=%0d cs=%0d fst=%0d q=%0d beat=%0d pptr=%0d | pp=%0d ptag=%0d pq=%0d pptr=%0d | wr=%0d rd=%0d | grant=%0d start=%0d act=%0d cq=%0d cptr=%0d hit=%0d insram=%0d fp=%0d fs=%0d last=%0d | fb=%b emit=%0d pop=%0d hdr=%0d drop=%0d | req=%b",
-        cycle, tvalid[0] & tready[0], g_source[0].u_adapter.consume_store, g_source[0].u_adapter.b_first,
-        g_source[0].u_adapter.b_queue, g_source[0].u_adapter.b_beat, g_source[0].u_adapter.b_pptr,
-        g_source[0].u_adapter.p_pend, g_source[0].u_adapter.p_tag, g_source[0].u_adapter.p_queue, g_source[0].u_adapter.p_ptr,
-        g_source[0].u_adapter.write_now, g_source[0].u_adapter.fetch_s,
-        grant_valid[0], g_source[0].u_adapter.start, g_source[0].u_adapter.c_active, g_source[0].u_adapter.c_queue,
-        g_source[0].u_adapter.c_ptr, g_source[0].u_adapter.p_hit, g_source[0].u_adapter.in_sram,
-        g_source[0].u_adapter.fetch_p, g_source[0].u_adapter.fetch_s, g_source[0].u_adapter.c_lastpair,
-        g_source[0].u_adapter.fb_valid, g_source[0].u_adapter.emit, g_source[0].u_adapter.pop,
-        g_source[0].u_adapter.hdr_count, g_source[0].u_adapter.e_drop, req[7:0]);
     end
   end
 
