@@ -165,8 +165,9 @@ module mmf_top_tb;
 
   // Design under test
 
-  logic fab_rst_n = 1'b0;
-  logic [PIPES-1:0] pipe_rst_n = '0;
+  // Start the resets high, so that driving them low at time 0 is an edge that the reset flops see
+  logic fab_rst_n = 1'b1;
+  logic [PIPES-1:0] pipe_rst_n = '1;
   wire [PIPES-1:0] pipe_clk_out;
   logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
@@ -408,6 +409,8 @@ module mmf_top_tb;
   longint start_launch_ps [PIPES];
   longint packet_launch_ps [PIPES];
   longint pipe_words [PIPES];
+  longint delivered_words [PIPES];
+  longint clock_moved_ps [PIPES];
   bit measure_on [PIPES];
   bit measure_started [PIPES];
   int measure_target [PIPES];
@@ -902,6 +905,7 @@ module mmf_top_tb;
       stream_reopened[found_source][pipe] = 1'b1;
     delivered_count[found_source][pipe]++;
     pipe_delivered[pipe]++;
+    delivered_words[pipe] += (assembly[pipe].size() + 31) / 32;
     total_delivered++;
     if (error) begin
       pipe_error_packets[pipe]++;
@@ -951,6 +955,10 @@ module mmf_top_tb;
       return;
     if (fabric_reset_active)
       fabric_reset_cycles[pipe]++;
+
+    // Count a pipe reset from the moment its pin falls, since it drops the bus valid at once
+    if (pipe_rst_n[pipe] !== 1'b1 && pipe_reset_hold[pipe] == 0)
+      pipe_reset_hold[pipe] = 4;
     if (pipe_reset_hold[pipe] >= 2 && valid !== 1'b0)
       fail($sformatf("pipe %0d: bus valid while the pipe is in reset", pipe));
     if (pipe_reset_hold[pipe] > 0) begin
@@ -996,6 +1004,10 @@ module mmf_top_tb;
         fail($sformatf("pipe %0d: pipe_clk_out phase of %0d ps", pipe, phase_ps));
       if (rate_known[pipe] && (phase_ps < expected_ps - 2 || phase_ps > expected_ps + 2))
         fail($sformatf("pipe %0d: pipe_clk_out phase of %0d ps at a rate of %0d ps", pipe, phase_ps, 2 * expected_ps));
+
+      // Note where the clock first leaves its old rate
+      if (clock_moved_ps[pipe] == 0 && (phase_ps < expected_ps - 2 || phase_ps > expected_ps + 2))
+        clock_moved_ps[pipe] = last_edge_ps[pipe];
     end
     last_edge_ps[pipe] = $time;
   endfunction
@@ -1421,6 +1433,7 @@ module mmf_top_tb;
 
   task automatic request_rate(int pipe, bit rate);
     rate_known[pipe] = 1'b0;
+    clock_moved_ps[pipe] = 0;
     ahb_write(reg_pipe(pipe, PIPE_CTRL), {30'd0, rate, 1'b1});
   endtask
 
@@ -1597,8 +1610,14 @@ module mmf_top_tb;
     logic [31:0] value;
     longint first_cycle;
     bit bus_seen;
+    longint words_before [PIPES];
+    longint packet_words_before [PIPES];
+
+    // Keep ready high on the even pipes, so that a receiver on the wrong clock would take a word twice
     for (int pipe = 0; pipe < PIPES; pipe++)
-      ready_percent[pipe] = 80;
+      ready_percent[pipe] = (pipe % 2 == 0) ? 100 : 80;
+    words_before = pipe_words;
+    packet_words_before = delivered_words;
     for (int source = 0; source < SOURCES; source++)
       set_stream(source, 8'hFF, LENGTH_RANGE, 16, 400, -1);
     wait_cycles(300);
@@ -1640,6 +1659,17 @@ module mmf_top_tb;
     wait_cycles(400);
     drain("rate switches");
 
+    // Every word was taken exactly once across the switches: the handshakes on each bus equal the
+    // words of the packets delivered whole
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      longint taken = pipe_words[pipe] - words_before[pipe];
+      longint expected = delivered_words[pipe] - packet_words_before[pipe];
+      $display("pipe %0d: %0d words taken across its switches, %0d in delivered packets", pipe, taken, expected);
+      if (taken != expected)
+        fail($sformatf("pipe %0d: %0d words taken across its switches, but the delivered packets hold %0d", pipe, taken,
+                       expected));
+    end
+
     // Lone packets at reduced rate
     switch_rate(5, 1'b1);
     send_lone(3, 5, 64, 1'b0, 0);
@@ -1666,8 +1696,91 @@ module mmf_top_tb;
     wait_switch(3, 1'b1, 4000);
     drain("switch towards a stopped clock");
     switch_rate(3, 1'b0);
+    test_switch_granted();
     check_counters(1'b1);
     test_scan_clocks();
+  endtask
+
+  // Follow a requested switch until PIPE_STATUS.switching falls. The packet granted before the
+  // request must have left the bus by then, and the selected clock must keep its rate until it has.
+  task automatic follow_switch(int pipe, bit rate, Packet packet, string label);
+    logic [31:0] status;
+    longint start_cycle = fabric_cycle;
+    longint fall_ps = 0;
+    do begin
+      ahb_read(reg_pipe(pipe, PIPE_STATUS), status);
+      if (!status[0])
+        fall_ps = $time;
+    end while (fall_ps == 0 && fabric_cycle - start_cycle < 4000);
+    if (fall_ps == 0) begin
+      fail($sformatf("%s: switch of pipe %0d still in progress after 4000 cycles", label, pipe));
+      return;
+    end
+    $display("%s: packet's last word at %0d ns, clock left its rate at %0d ns, switching read low at %0d ns", label,
+             packet.delivered_ps / 1000, clock_moved_ps[pipe] / 1000, fall_ps / 1000);
+    if (!packet.delivered || packet.delivered_ps > fall_ps)
+      fail($sformatf("%s: PIPE_STATUS.switching of pipe %0d fell before granted packet %s left", label, pipe,
+                     describe(packet)));
+    else if (clock_moved_ps[pipe] != 0 && clock_moved_ps[pipe] < packet.delivered_ps)
+      fail($sformatf("%s: pipe%0d_clk_out left its rate at %0d ps, before the last word of granted packet %s at %0d ps",
+                     label, pipe, clock_moved_ps[pipe], describe(packet), packet.delivered_ps));
+    wait_switch(pipe, rate, 100);
+  endtask
+
+  // Write pipe 0's rate while a packet granted to it still waits in its source. Source 1 holds the
+  // pipe side of pipe 5 inside a long packet on one line, so source 0's 17-beat packet on the other
+  // line gets exactly FIFO_DEPTH entries and waits with one beat left. That lets the allocator grant
+  // source 0's next packet, for pipe 0, before the write.
+  task automatic test_switch_granted();
+    Packet blocker;
+    Packet stalled;
+    Packet granted;
+    logic [31:0] status;
+    $display("rate: switch of idle pipe 0 with a granted packet stalled in its source");
+    drain("before the switch behind a granted packet");
+    ready_percent[0] = 100;
+    ready_percent[5] = 0;
+    blocker = make_packet(1, 5, 1024, 1'b0, 0, 0);
+    send_queue[1].push_back(blocker);
+    wait_sent(blocker, 1000);
+    wait_cycles(20);
+    stalled = make_packet(0, 5, 32 * DEPTH + 8, 1'b0, 0, 0);
+    granted = make_packet(0, 0, 256, 1'b0, 0, 0);
+    send_queue[0].push_back(stalled);
+    send_queue[0].push_back(granted);
+    wait_sent(granted, 1000);
+    wait_cycles(40);
+    request_rate(0, 1'b1);
+
+    // The switch waits while the granted packet is held in its source
+    for (int poll = 0; poll < 6; poll++) begin
+      wait_cycles(30);
+      ahb_read(reg_pipe(0, PIPE_STATUS), status);
+      if (!status[0]) begin
+        fail("pipe 0: rate switch completed while a packet granted to it waited in its source");
+        break;
+      end
+    end
+    if (granted.delivered)
+      fail($sformatf("packet %s left while source 0 was stalled on pipe 5", describe(granted)));
+    $display("rate: pipe 0 still switching at cycle %0d, releasing pipe 5", fabric_cycle);
+    ready_percent[5] = 100;
+    follow_switch(0, 1'b1, granted, "switch behind a stalled granted packet");
+    drain("switch behind a stalled granted packet");
+
+    // Write the rate just after the grant of a packet that nothing holds back. Issued one cycle or more
+    // after the first beat, the write takes effect after the cycle in which the plan's cycle table
+    // grants the packet, so the grant comes first.
+    for (int delay = 1; delay <= 3; delay++) begin
+      bit rate = (delay % 2 == 0);
+      granted = make_packet(0, 0, 256, 1'b0, 0, 0);
+      send_queue[0].push_back(granted);
+      wait (granted.accepted);
+      wait_cycles(delay);
+      request_rate(0, rate);
+      follow_switch(0, rate, granted, $sformatf("rate write %0d cycles after the first beat", delay));
+      drain("switch just after a grant");
+    end
   endtask
 
   // Judge the clocks in scan mode with scan_en low: the pass-through register follows scan_clk and
@@ -1904,6 +2017,67 @@ module mmf_top_tb;
     wait_cycles(300);
     switch_rate(6, 1'b0);
     drain("pipe resets");
+    check_counters(1'b0);
+    test_reset_without_credits();
+  endtask
+
+  // Reset pipe 0 alone for 20 cycles while source 0's line to it has spent every credit on a
+  // 1,024-byte packet that the bus does not take, with source 0's packets to the other pipes queued
+  // behind it
+  task automatic test_reset_without_credits();
+    Packet cut;
+    Packet behind [PIPES];
+    Packet later [SOURCES][3];
+    int lowest;
+    $display("pipe reset: pipe 0 reset with its line out of credits");
+    ready_percent[0] = 0;
+    cut = make_packet(0, 0, 1024, 1'b0, 0, 0);
+    send_queue[0].push_back(cut);
+    for (int pipe = 1; pipe < PIPES; pipe++) begin
+      behind[pipe] = make_packet(0, pipe, 128, 1'b0, 0, 0);
+      send_queue[0].push_back(behind[pipe]);
+    end
+    wait_sent(cut, 1000);
+    wait_cycles(200);
+
+    // A source sends one packet at a time, so nothing behind the stalled packet has left
+    for (int pipe = 1; pipe < PIPES; pipe++)
+      if (behind[pipe].delivered)
+        fail($sformatf("packet %s left while source 0 had no credit on pipe 0", describe(behind[pipe])));
+    pipe_reset_begin(0);
+    wait_cycles(20);
+    @(posedge fab_clk);
+    #100;
+    pipe_reset_end(0);
+    ready_percent[0] = 100;
+
+    // Source 0 goes on at once: the rest of the cut packet is discarded and the packets behind it leave
+    for (int pipe = 1; pipe < PIPES; pipe++)
+      wait_delivered(behind[pipe], 600);
+    $display("pipe reset: source 0 delivered its packets to pipes 1 to 7 by cycle %0d", fabric_cycle);
+
+    // Packets sent once the link is open arrive whole and in order
+    wait_cycles(150);
+    for (int source = 0; source < SOURCES; source++) begin
+      for (int index = 0; index < 3; index++) begin
+        later[source][index] = make_packet(source, 0, $urandom_range(16, 300), 1'b0, 0, 0);
+        send_queue[source].push_back(later[source][index]);
+      end
+    end
+    for (int source = 0; source < SOURCES; source++)
+      for (int index = 0; index < 3; index++)
+        wait_delivered(later[source][index], 1500);
+    $display("pipe reset: every source delivered 3 packets to pipe 0 after its reset, cycle %0d", fabric_cycle);
+
+    // Every credit is back: full rate on pipe 0, and a switch that waits for full credits completes
+    set_stream(0, 8'h01, LENGTH_WORKLOAD, 0, 0, -1);
+    set_stream(1, 8'h01, LENGTH_WORKLOAD, 0, 0, -1);
+    measure_rate(8'h01, 800, "after the pipe 0 reset without credits", lowest);
+    if (lowest < 95)
+      fail($sformatf("word rate %0d%% after the pipe 0 reset without credits is below 95%%", lowest));
+    drain("pipe 0 reset without credits");
+    switch_rate(0, 1'b1);
+    switch_rate(0, 1'b0);
     check_counters(1'b0);
   endtask
 
@@ -2227,6 +2401,8 @@ module mmf_top_tb;
     int percent;
     int alone;
     logic [31:0] value;
+    Packet starved;
+    Packet long_packet;
 
     // A CPU port at one beat in ten must not hold back the generator: compare the generator's
     // accepted rate with the slow source against its rate alone
@@ -2272,6 +2448,54 @@ module mmf_top_tb;
       fail($sformatf("source 0 took beats in %0d%% of cycles beside 1500-byte slow packets, %0d%% alone", percent,
                      alone));
     drain("slow source");
+
+    // A CPU port that pauses after its grant. Source 2 sends two beats of a 256-byte packet to pipe 0
+    // and then nothing for far longer than UNDERRUN.cycles, while source 0 sends a long packet on pipe
+    // 0's other line and then packets to the other pipes. Until the time-out the pipe side of pipe 0
+    // waits inside the starved packet, so source 0's long packet fills its line and holds source 0.
+    $display("review: source paused after its grant");
+    ahb_write(REG_UNDERRUN, 32'd64);
+    starved = make_packet(2, 0, 256, 1'b0, 0, 0);
+    starved.stall_beat = 2;
+    starved.stall_cycles = 800;
+    starved.may_error = 1'b1;
+    send_queue[2].push_back(starved);
+    wait (starved.accepted);
+    wait_cycles(10);
+    long_packet = make_packet(0, 0, 1024, 1'b0, 0, 0);
+    send_queue[0].push_back(long_packet);
+    set_stream(0, 8'hFE, LENGTH_RANGE, 64, 256, -1);
+    wait_cycles(200);
+    check_register(REG_FLAGS, 32'h400, "FLAGS after source 2 paused past UNDERRUN.cycles");
+
+    // Source 0 takes beats at its full rate again while source 2 is still paused
+    beats_before = accepted_beats[0];
+    start_cycle = fabric_cycle;
+    wait_cycles(400);
+    percent = int'(100 * (accepted_beats[0] - beats_before) / (fabric_cycle - start_cycle));
+    $display("source 0 took a beat in %0d%% of cycles after the underrun of source 2, %0d%% alone", percent, alone);
+    if (percent < alone * 9 / 10)
+      fail($sformatf("source 0 took beats in %0d%% of cycles after the underrun of source 2, %0d%% alone", percent,
+                     alone));
+    wait_delivered(long_packet, 200);
+
+    // Both lines of pipe 0 are free with every credit back, so a switch completes while source 2 is paused
+    request_rate(0, 1'b1);
+    wait_switch(0, 1'b1, 200);
+    if (starved.sent_all)
+      fail("source 2 resumed before pipe 0 was shown free");
+    stop_streams();
+
+    // The rest of the starved packet is taken at full rate and discarded
+    wait_sent(starved, 1000);
+    drain("source paused after its grant");
+    if (!starved.delivered || !starved.delivered_error)
+      fail($sformatf("packet %s paused past UNDERRUN.cycles did not end with bus_error", describe(starved)));
+    if (starved.last_accept_cycle - starved.first_accept_cycle > 16 + starved.stall_cycles + 4)
+      fail("source 2 did not take the rest of its timed-out packet at full rate");
+    ahb_write(REG_FLAGS, 32'h400);
+    check_register(REG_FLAGS, 32'h0, "FLAGS after clearing underrun of source 2");
+    ahb_write(REG_UNDERRUN, 32'd512);
 
     // A fabric reset alone at reduced rate keeps the pipe clocks and the order
     $display("review: fabric reset at reduced rate");
@@ -2396,6 +2620,8 @@ module mmf_top_tb;
       start_launch_ps[pipe] = 0;
       packet_launch_ps[pipe] = 0;
       pipe_words[pipe] = 0;
+      delivered_words[pipe] = 0;
+      clock_moved_ps[pipe] = 0;
       measure_on[pipe] = 1'b0;
       measure_started[pipe] = 1'b0;
       measure_target[pipe] = 0;
