@@ -42,7 +42,7 @@ Findings
      - critical
      - No sequence numbers. The receive side records each packet's line in arrival order, and a reset of
        either side closes the link and clears both sides.
-     - Bench runs ``test=fabric_reset`` and ``test=pipe_reset``, Murphi message model
+     - Bench runs ``test=fabric_reset`` and ``test=pipe_reset``, Murphi link model
    * - R4
      - A counter read that waits for a pipe held in reset, or with its clock stopped, never completes, and
        AHB-Lite has no time-out.
@@ -62,7 +62,7 @@ Findings
      - major
      - Cut-through only for a packet that arrives without a gap. After a gap the packet waits until stored, or
        until its ring is full.
-     - Bench run ``test=review``
+     - Bench run ``test=review`` (source 2 at one beat in ten beside source 0)
    * - R7
      - A template and lengths written at different times give a copy a new template with an old header length.
      - major
@@ -94,32 +94,32 @@ Findings
        partition.
      - major
      - Chains of at most 2,000 flops, their number from the first synthesis, and a larger partition.
-     - CI floorplan and scan check, scan shift simulation
+     - ``scripts/check_floorplan.py`` in CI (chains at most 2,000 flops, 58% utilization), scan shift simulation
    * - C1
      - A pipe reset in mid-packet clears the FIFO while the top's credit count is 0. The line then never gets
        its credits back, and the rest of the packet arrives after the link opens with no order record.
      - critical
      - The link closes and opens by an acknowledged handshake. Every cleared entry's credit is returned before
        the link opens, and a line's beats are discarded, with credits returned, up to its next first beat.
-     - Bench run ``test=pipe_reset``, Murphi message model
+     - Bench run ``test=pipe_reset`` (pipe 0 reset with its line out of credits), Murphi link model
    * - C2
      - The bus changes clock with the rate, but the receiver gets neither the selected clock nor the rate, so a
        receiver on the fast clock takes a word twice.
      - major
      - Each partition's selected clock leaves beside its bus as ``pipeN_clk_out``, and the receiver samples
        on it.
-     - Bench run ``test=rate`` (receiver on ``pipeN_clk_out``)
+     - Bench run ``test=rate`` (receiver on ``pipeN_clk_out``, words taken equal words delivered)
    * - C3
      - An idle pipe reports drained while a packet already granted to it is still stalled in its source, so the
        clock switches under that packet.
      - major
      - After grants stop, the sequencer waits until both lines are free and hold all credits, then for a newly
        synchronized drained.
-     - Bench run ``test=rate``, Murphi message model
+     - Bench run ``test=rate`` (rate write while a granted packet waits in its source), Murphi link model
    * - C4
      - A source that pauses after its grant holds a line and the pipe, and then the other sources' traffic to
        every pipe.
      - major
      - TVALID must stay high within a packet. An underrun time-out ends a starved packet with ``bus_error``,
        discards the rest at the port and frees the line.
-     - Bench run ``test=review``
+     - Bench run ``test=review`` (port paused after its grant) and ``test=registers`` (underrun on every source)
