@@ -13,9 +13,38 @@ repair_design
 
 # Repair setup with ideal clocks
 repair_timing -setup -setup_margin 0 -repair_tns 100
-detailed_placement
+
+# Let each new buffer join the fence whose bounding box holds it, because legalisation would otherwise push a
+# buffer that repair put in a fence or over a fenced adapter's SRAM far out of the fence
+set block [ord::get_db_block]
+set joined 0
+foreach instance [$block getInsts] {
+  if {[$instance getGroup] ne "NULL" || [$instance isFixed] || [[$instance getMaster] isBlock]} {
+    continue
+  }
+  lassign [$instance getLocation] x y
+  foreach region [$block getRegions] {
+    set boxes [$region getBoundaries]
+    set x_low [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set x_high [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y_low [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set y_high [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    if {$x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high} {
+      [lindex [$region getGroups] 0] addInst $instance
+      incr joined
+      break
+    }
+  }
+}
+puts "place_repair: $joined new cells joined a fence"
+
+# Allow moves of half a partition, because repair puts some buffers of long nets over the partitions
+detailed_placement -max_displacement 45
 optimize_mirroring
 check_placement -verbose
+
+# Connect the supply pins of the buffers that repair added
+global_connect
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
