@@ -7,6 +7,15 @@ synth = "build/mmf_pipe/1_synth.v"
 odb = "build/mmf_pipe/6_final.odb"
 gds = "build/mmf_pipe/6_final.gds"
 
+# SRAM models for the top-level bench, which tests the partition where it stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
 [[mode]]
 name = "full_rate"
 sdc = ["constraints/mmf_pipe/full_rate.sdc"]
