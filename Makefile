@@ -11,6 +11,7 @@ all: flow-pipe flow-top
 include mk/flow.mk
 -include mk/model.mk
 -include mk/checks.mk
+-include mk/route.mk
 
 # unit benches of the RTL areas
 unit:

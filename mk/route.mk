@@ -1,0 +1,93 @@
+# Partition clock trees, routing and hand-off views
+
+# These stages run on six threads
+ROUTE_OPENROAD := openroad -no_init -threads 6 -exit
+PIPE_CORNERS := SS FF
+PIPE_VIEW_CORNERS := FF TT SS
+PIPE_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds
+
+.PHONY: route-pipe
+
+route-pipe: $(PIPE_DIR)/5_cts_timing.txt $(PIPE_DIR)/6_final_timing.txt $(PIPE_DIR)/6_final.gds \
+            $(PIPE_DIR)/views/mmf_pipe.lef
+
+# Time every mode at the slow corner for setup and the fast one for hold (stage, parasitics)
+define report_pipe
+	rm -f $(PIPE_DIR)/$(1)_timing.txt.new
+	for mode in $(PIPE_MODES); do \
+	  for corner in $(PIPE_CORNERS); do \
+	    $(PIPE_ENV) MODE=$$mode CORNER=$$corner SDC=constraints/mmf_pipe/$$mode.sdc STAGE_ODB=$(PIPE_DIR)/$(1).odb \
+	      SPEF=$(2) REPORT=$(PIPE_DIR)/$(1)_timing.txt.new \
+	      $(ROUTE_OPENROAD) -log $(PIPE_DIR)/logs/$(1)_report_$${mode}_$$corner.log flow/report_pipe.tcl || exit 1; \
+	  done; \
+	done
+	mv $(PIPE_DIR)/$(1)_timing.txt.new $(PIPE_DIR)/$(1)_timing.txt
+	cat $(PIPE_DIR)/$(1)_timing.txt
+endef
+
+# Clock trees and timing repair
+$(PIPE_DIR)/stamps/5_cts: $(PIPE_DIR)/4_place.odb $(PIPE_SDC) constraints/mmf_pipe/scan_shift.sdc flow/kit.tcl \
+                          flow/corners_pipe.tcl flow/cts_pipe.tcl flow/cts_scan_pipe.tcl FORCE
+	$(call stamp_inputs,threads=6)
+
+$(PIPE_DIR)/5_cts.odb: $(PIPE_DIR)/stamps/5_cts
+	$(PIPE_ENV) FLOW_SDC=constraints/mmf_pipe/flow.sdc \
+	  $(ROUTE_OPENROAD) -log $(@D)/logs/5_1_cts.log flow/cts_pipe.tcl
+	$(PIPE_ENV) SCAN_SDC=constraints/mmf_pipe/scan_shift.sdc \
+	  $(ROUTE_OPENROAD) -log $(@D)/logs/5_2_scan_hold.log flow/cts_scan_pipe.tcl
+
+$(PIPE_DIR)/stamps/5_cts_reports: $(PIPE_DIR)/5_cts.odb $(PIPE_MODES:%=constraints/mmf_pipe/%.sdc) \
+                                  /opt/signoff/sdc.tcl flow/kit.tcl flow/report_pipe.tcl FORCE
+	$(call stamp_inputs,corners=$(PIPE_CORNERS))
+
+$(PIPE_DIR)/5_cts_timing.txt: $(PIPE_DIR)/stamps/5_cts_reports
+	$(call report_pipe,5_cts,)
+
+# Global and detailed routing
+$(PIPE_DIR)/stamps/5_route: $(PIPE_DIR)/5_cts.odb $(PIPE_SDC) flow/kit.tcl flow/corners_pipe.tcl flow/route_pipe.tcl \
+                            FORCE
+	$(call stamp_inputs,threads=6)
+
+$(PIPE_DIR)/5_route.odb: $(PIPE_DIR)/stamps/5_route
+	$(PIPE_ENV) FLOW_SDC=constraints/mmf_pipe/flow.sdc \
+	  $(ROUTE_OPENROAD) -log $(@D)/logs/5_route.log flow/route_pipe.tcl
+
+# Fill, the final database and its extracted parasitics
+$(PIPE_DIR)/stamps/6_final: $(PIPE_DIR)/5_route.odb $(PIPE_SDC) flow/kit.tcl flow/final_pipe.tcl FORCE
+	$(call stamp_inputs,threads=6)
+
+$(PIPE_DIR)/6_final.odb: $(PIPE_DIR)/stamps/6_final
+	$(PIPE_ENV) FLOW_SDC=constraints/mmf_pipe/flow.sdc \
+	  $(ROUTE_OPENROAD) -log $(@D)/logs/6_final.log flow/final_pipe.tcl
+
+$(PIPE_DIR)/6_final.def $(PIPE_DIR)/6_final.spef: $(PIPE_DIR)/6_final.odb
+
+$(PIPE_DIR)/stamps/6_final_reports: $(PIPE_DIR)/6_final.odb $(PIPE_DIR)/6_final.spef \
+                                    $(PIPE_MODES:%=constraints/mmf_pipe/%.sdc) /opt/signoff/sdc.tcl flow/kit.tcl \
+                                    flow/report_pipe.tcl FORCE
+	$(call stamp_inputs,corners=$(PIPE_CORNERS))
+
+$(PIPE_DIR)/6_final_timing.txt: $(PIPE_DIR)/stamps/6_final_reports
+	$(call report_pipe,6_final,$(PIPE_DIR)/6_final.spef)
+
+# Stream-out with the kit's layer map
+$(PIPE_DIR)/stamps/6_gds: $(PIPE_DIR)/6_final.def $(PIPE_GDS) flow/gds.py FORCE
+	$(call stamp_inputs,)
+
+$(PIPE_DIR)/6_final.gds: $(PIPE_DIR)/stamps/6_gds
+	$(PYTHON_EXE) flow/gds.py $(PIPE_DIR)/6_final.def $@ mmf_pipe $(PIPE_GDS) > $(PIPE_DIR)/logs/6_gds.log
+	tail -1 $(PIPE_DIR)/logs/6_gds.log
+
+# Hand-off views, one session a corner
+$(PIPE_DIR)/stamps/views: $(PIPE_DIR)/6_final.odb $(PIPE_DIR)/6_final.spef constraints/mmf_pipe/abstract.sdc \
+                          flow/kit.tcl flow/views_pipe.tcl FORCE
+	$(call stamp_inputs,corners=$(PIPE_VIEW_CORNERS))
+
+$(PIPE_DIR)/views/mmf_pipe.lef: $(PIPE_DIR)/stamps/views
+	for corner in $(PIPE_VIEW_CORNERS); do \
+	  $(PIPE_ENV) CORNER=$$corner SPEF=$(PIPE_DIR)/6_final.spef SDC=constraints/mmf_pipe/abstract.sdc \
+	    OUT_DIR=$(@D) $(ROUTE_OPENROAD) -log $(PIPE_DIR)/logs/views_$$corner.log flow/views_pipe.tcl || exit 1; \
+	done
+
+$(PIPE_DIR)/views/mmf_pipe_SS.lib $(PIPE_DIR)/views/mmf_pipe_FF.lib $(PIPE_DIR)/views/mmf_pipe_TT.lib \
+  $(PIPE_DIR)/views/mmf_pipe.v: $(PIPE_DIR)/views/mmf_pipe.lef
