@@ -6,3 +6,6 @@ T1,mmf_top,placement,a4d7d2c,-189.6,-325174,,,,,full_rate and reduced_rate; scan
 B1,mmf_top,bench,179a0ea,,,,,,,signoff bench 30 of 30 items; pipe_word_pct 99
 M1,mmf_top,mutants,179a0ea,,,,,,,25 of 30 caught over all modules (bar 26); 15 of 20 in control logic
 M2,mmf_top,mutants,6f6acf1,,,,,,,29 of 30 caught over all modules; 18 of 20 in control logic
+T2,mmf_top,placement,45d90a2,-239.1,-2700,,,,,fenced adapters; partitions' scan_out ends and bus_ready left; scan_shift -29.2
+C1,mmf_pipe,clock tree,2a82ea1,-0.5,,3.7,,,,pipe tree 199-221 ps skew 22.0 ps; bus registers 205-213 ps
+R1,mmf_pipe,route,2a82ea1,-1.7,-4.3,2.5,0,0,,extracted; reduced_rate +21.0; scan_shift setup +650 hold +2.0; signoff slack 53 of 54
