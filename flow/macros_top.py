@@ -1,4 +1,4 @@
-# Top macro placement
+# Top macros and fences
 import re
 import sys
 
@@ -64,11 +64,22 @@ west_inner = die.xMin() + edge_side + partition_width + channel
 east_inner = die.xMax() - edge_side - partition_width - channel
 print(f"macros_top: spine from {west_inner / scale:.2f} to {east_inner / scale:.2f} um")
 
-# Keep the spine's logic out of the channels between partitions and the margins beside them, so that they stay
-# free for the lines' wires and port buffers. The blockages are soft, so repair can still buffer there.
-for x_low, x_high in ((die.xMin(), west_inner - channel), (east_inner + channel, die.xMax())):
-    blockage = odb.dbBlockage_create(block, x_low, die.yMin(), x_high, die.yMax())
-    blockage.setSoft()
+# Size the fences from the cells' area with the placer's padding of a site on each side, at a density that
+# leaves room for the buffers that repair adds. The small units get more room, because the placer adds area
+# for their dense pins.
+site_width = block.getRows()[0].getSite().getWidth()
+
+
+def unit_area(prefix):
+    return sum((i.getMaster().getWidth() + 2 * site_width) * i.getMaster().getHeight() for i in block.getInsts()
+               if i.getName().replace("\\", "").startswith(prefix)) / scale / scale
+
+
+fence_density = 0.60
+small_fence_density = 0.45
+halo = dbu(2.0)
+adapter_area = max(unit_area(f"g_source[{source}].u_adapter/") for source in range(4))
+print(f"macros_top: largest adapter {adapter_area:.0f} um2 of cells")
 
 
 # Pair each adapter's two SRAMs and face their pins to the adapter between them
@@ -83,8 +94,19 @@ sram_width = cell_srams[0].getMaster().getWidth()
 sram_height = cell_srams[0].getMaster().getHeight()
 half = (east_inner - west_inner) // 2
 gap = dbu(1.0)
-row_gap = dbu(6.0)
 top_row = die.yMax() - edge_north_south - sram_height
+
+# Hold an adapter in the channel of its pair and in a strip across its half of the spine below the pair
+channel_width = half - 2 * gap - 2 * sram_width - 2 * halo
+channel_area = channel_width * sram_height / scale / scale
+strip_area = max(0.0, adapter_area / fence_density - channel_area)
+strip = dbu(strip_area / (half / scale))
+row_gap = strip + 2 * halo
+print(f"macros_top: adapter channel {channel_area:.0f} um2, strip {strip / scale:.1f} um, "
+      f"SRAM rows {row_gap / scale:.1f} um apart")
+
+fences = {}
+row_low = {}
 for adapter, pair in sorted(pairs.items()):
     pair.sort(key=lambda instance: instance.getName())
     column = adapter % 2
@@ -95,11 +117,51 @@ for adapter, pair in sorted(pairs.items()):
     place(pair[0], "MY", left, y)
     place(pair[1], "R0", right, y)
     print(f"macros_top: adapter {adapter} SRAMs {pair[0].getName()} and {pair[1].getName()}")
+    placed_y = pair[0].getLocation()[1]
+    row_low[row] = placed_y
+    channel = (pair[0].getBBox().xMax() + halo, placed_y - halo, pair[1].getBBox().xMin() - halo,
+               placed_y + sram_height + halo)
+    below = (west_inner + column * half, placed_y - halo - strip, west_inner + (column + 1) * half, placed_y - halo)
+    fences[f"g_source[{adapter}].u_adapter/"] = ([channel, below], pair)
 
-# Put the session SRAM at mid-height on the spine's west side, below the SRAM rows, pins towards the crossbar
+# Put the session SRAM on the spine's west side below the lower adapters, pins towards the crossbar
 session = session_srams[0]
 session_height = session.getMaster().getHeight()
-middle = (die.yMin() + die.yMax()) // 2
-lowest_row = top_row - (max(pairs) // 2) * (sram_height + row_gap)
-place(session, "MY", west_inner + gap, min(middle - session_height // 2, lowest_row - row_gap - session_height))
+middle_top = row_low[max(row_low)] - halo - strip
+place(session, "MY", west_inner + gap, middle_top - halo - session_height)
+
+# Put the allocator beside it in the spine's centre, the point nearest all four adapters below the SRAM rows
+allocator_width = 2 * (sram_width + gap)
+allocator_height = dbu(unit_area("u_allocator/") / small_fence_density / (allocator_width / scale))
+allocator_box = (west_inner + half - allocator_width // 2, middle_top - allocator_height,
+                 west_inner + half + allocator_width // 2, middle_top)
+fences["u_allocator/"] = ([allocator_box], [])
+
+# Put the pass-through register below the allocator, at mid-height between its two 450 ps budgets
+passthrough_height = dbu(unit_area("u_passthrough/") / small_fence_density / (allocator_width / scale))
+fences["u_passthrough/"] = ([(allocator_box[0], allocator_box[1] - passthrough_height, allocator_box[2],
+                              allocator_box[1])], [])
+
+# Put the register file in the south-west corner of the spine, beside the AHB pins
+registers_width = dbu(40.0)
+registers_height = dbu(unit_area("u_regs/") / small_fence_density / 40.0)
+core_low = block.getCoreArea().yMin()
+fences["u_regs/"] = ([(west_inner, core_low, west_inner + registers_width, core_low + registers_height)], [])
+
+# Fence each unit: its cells stay inside, and every other cell stays out. An adapter's SRAM pair joins its
+# group, because the global placer sees only the fixed cells of a group inside the fence's bounding box. The
+# partition columns get no placement blockage, because the global placer counts every blockage against the
+# free area of each fence.
+for prefix, (boxes, srams) in fences.items():
+    name = re.sub(r"[^A-Za-z0-9]+", "_", prefix).strip("_")
+    region = odb.dbRegion_create(block, name)
+    region.setRegionType("EXCLUSIVE")
+    for box in boxes:
+        odb.dbBox_create(region, *box)
+    group = odb.dbGroup_create(region, name)
+    members = [i for i in block.getInsts() if i.getName().replace("\\", "").startswith(prefix)]
+    for instance in members + srams:
+        group.addInst(instance)
+    area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in boxes) / scale / scale
+    print(f"macros_top: fence {name}, {len(members)} cells in {area:.0f} um2")
 odb.write_db(database, target_path)

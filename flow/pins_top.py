@@ -57,27 +57,59 @@ west_inner = max(p.getBBox().xMax() for p in partitions if p.getBBox().xMax() < 
 east_inner = min(p.getBBox().xMin() for p in partitions if p.getBBox().xMin() > die.xMax() // 2)
 middle = (west_inner + east_inner) // 2
 
-# Lay the north edge: sources above their adapters, the traffic manager's input over the centre
-north_west = select(r"src0_\w+") + select(r"src2_\w+")
+# Find each adapter's SRAM pair
+pairs = {}
+for instance in block.getInsts():
+    if instance.getMaster().getName() == "fakeram_256x128":
+        source = int(re.search(r"source\[(\d+)", instance.getName().replace("\\", "")).group(1))
+        pairs.setdefault(source, []).append(instance.getBBox())
+
+# Lay the north edge: each upper adapter's source over its channel, each lower adapter's source over the outer
+# SRAM of the same pair column, whose top is free for wires down to the lower channel, and the traffic
+# manager's input over the centre
+for column in (0, 1):
+    upper = sorted(pairs[column], key=lambda box: box.xMin())
+    spread_on_edge(select(rf"src{column}_\w+"), upper[0].xMax(), upper[1].xMin(), "north")
+    outer = upper[0] if column == 0 else upper[1]
+    spread_on_edge(select(rf"src{column + 2}_\w+"), outer.xMin(), outer.xMax(), "north")
+north_sources = select(r"src[0-3]_\w+")
 north_centre = select(r"tm_in_\w+")
-north_east = select(r"src3_\w+") + select(r"src1_\w+")
-per_pin = (east_inner - west_inner) // (len(north_west) + len(north_centre) + len(north_east))
-centre_low = middle - per_pin * len(north_centre) // 2
-centre_high = middle + per_pin * len(north_centre) // 2
-spread_on_edge(north_west, west_inner, centre_low, "north")
-spread_on_edge(north_centre, centre_low, centre_high, "north")
-spread_on_edge(north_east, centre_high, east_inner, "north")
+spread_on_edge(north_centre, max(box.xMin() for box in pairs[0]), min(box.xMax() for box in pairs[1]), "north")
 
 # Lay the south edge: AHB, the traffic manager's output around the clock and test pins at the centre
 south_root = select(r"fab_clk") + select(r"fab_rst_n") + select(r"scan_clk") + select(r"scan_mode") + select(r"scan_en")
 south_west = select(r"ahb_\w+") + select(r"tm_out_data", 0, 287)
-south_east = select(r"tm_out_data", 288, 575) + select(r"tm_out_valid") + select(r"scan_in") + select(r"scan_out")
+south_east = select(r"tm_out_data", 288, 575) + select(r"tm_out_valid")
+
+
+# Find the partition that a port's net reaches, if any
+def partition_of(bterm):
+    for iterm in bterm.getNet().getITerms():
+        if iterm.getInst().getMaster().getName() == "mmf_pipe":
+            return iterm.getInst()
+    return None
+
+
+# Keep the top's own chain ends beside the root, and put each partition's chain ends under the inner half of its
+# column, because the chain ends have only half a cycle outside the partition in the functional modes
+scan_ports = select(r"scan_in") + select(r"scan_out")
+partition_scan = {"west": [], "east": []}
+for bterm in scan_ports:
+    partition = partition_of(bterm)
+    if partition is None:
+        south_east.append(bterm)
+    else:
+        side = "west" if partition.getBBox().xMax() < middle else "east"
+        partition_scan[side].append(bterm)
 per_pin = (east_inner - west_inner) // (len(south_west) + len(south_root) + len(south_east))
 root_low = middle - per_pin * (len(south_root) + 1) // 2
 root_high = middle + per_pin * (len(south_root) + 1) // 2
 spread_on_edge(south_west, west_inner, root_low, "south")
 spread_on_edge(south_root, root_low, root_high, "south")
 spread_on_edge(south_east, root_high, east_inner, "south")
+column_width = partitions[0].getBBox().xMax() - partitions[0].getBBox().xMin()
+spread_on_edge(partition_scan["west"], west_inner - column_width // 2, west_inner, "south")
+spread_on_edge(partition_scan["east"], east_inner, east_inner + column_width // 2, "south")
 
 # Put each pipe port on the side edge level with the partition pin it joins
 horizontal = tech.findLayer("M4")
@@ -103,11 +135,13 @@ for bterm in side_ports:
         make_pin(bterm, horizontal, (die.xMax() - length, y - half_horizontal, die.xMax(), y + half_horizontal))
 
 # Check that every port has exactly one place
-placed = north_west + north_centre + north_east + south_west + south_root + south_east + side_ports
+placed = north_sources + north_centre + south_west + south_root + south_east + partition_scan["west"] + \
+    partition_scan["east"] + side_ports
 names = [bterm.getName() for bterm in placed]
 missing = sorted({b.getName() for b in signal_ports} - set(names))
 if missing or len(names) != len(set(names)):
     sys.exit(f"pins_top: ports without a place {missing[:20]} or placed twice")
-print(f"pins_top: north {len(north_west) + len(north_centre) + len(north_east)}, "
-      f"south {len(south_west) + len(south_root) + len(south_east)}, sides {len(side_ports)} (M5 and M4)")
+south = south_west + south_root + south_east + partition_scan["west"] + partition_scan["east"]
+print(f"pins_top: north {len(north_sources) + len(north_centre)}, south {len(south)}, sides {len(side_ports)} "
+      f"(M5 and M4)")
 odb.write_db(database, target_path)

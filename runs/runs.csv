@@ -2,10 +2,11 @@ run,level,stage,commit,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 P1a,mmf_pipe,placement,a4d7d2c,-123.6,-254000,,,,4296,scan_en timed at 550 ps in the flow SDC
 P1b,mmf_pipe,placement,a4d7d2c,-32.0,-84.2,,,,4287,full_rate; reduced_rate +5.7; scan_shift +733.4
 P2,mmf_pipe,placement,6f6acf1,-3.3,-11.8,,,,4285,full_rate; reduced_rate +11.9; scan_shift +826.1
-T1,mmf_top,placement,a4d7d2c,-189.6,-325174,,,,,full_rate and reduced_rate; scan_shift +87.4
+T1,mmf_top,placement,a4d7d2c,-189.6,-325174,,487,,,full_rate and reduced_rate; scan_shift +87.4
 B1,mmf_top,bench,179a0ea,,,,,,,signoff bench 30 of 30 items; pipe_word_pct 99
 M1,mmf_top,mutants,179a0ea,,,,,,,25 of 30 caught over all modules (bar 26); 15 of 20 in control logic
 M2,mmf_top,mutants,6f6acf1,,,,,,,29 of 30 caught over all modules; 18 of 20 in control logic
-T2,mmf_top,placement,45d90a2,-239.1,-2700,,,,,fenced adapters; partitions' scan_out ends and bus_ready left; scan_shift -29.2
+T2,mmf_top,placement,45d90a2,-239.1,-2700,,1728,,,fenced adapters; partitions' scan_out ends and bus_ready left; scan_shift -29.2
 C1,mmf_pipe,clock tree,2a82ea1,-0.5,,3.7,,,,pipe tree 199-221 ps skew 22.0 ps; bus registers 205-213 ps
 R1,mmf_pipe,route,2a82ea1,-1.7,-4.3,2.5,0,0,,extracted; reduced_rate +21.0; scan_shift setup +650 hold +2.0; signoff slack 53 of 54
+T3,mmf_top,placement,THIS,-244.2,-3639,,1825,,,chain ends under their column; scan_shift -29.2

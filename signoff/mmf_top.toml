@@ -38,8 +38,8 @@ lib = { slow = "build/mmf_pipe/abstract/mmf_pipe_SS.lib", fast = "build/mmf_pipe
 [[timing.port]]
 name = "scan_*"
 modes = ["full_rate", "reduced_rate"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
