@@ -9,4 +9,4 @@ M2,mmf_top,mutants,6f6acf1,,,,,,,29 of 30 caught over all modules; 18 of 20 in c
 T2,mmf_top,placement,45d90a2,-239.1,-2700,,1728,,,fenced adapters; partitions' scan_out ends and bus_ready left; scan_shift -29.2
 C1,mmf_pipe,clock tree,2a82ea1,-0.5,,3.7,,,,pipe tree 199-221 ps skew 22.0 ps; bus registers 205-213 ps
 R1,mmf_pipe,route,2a82ea1,-1.7,-4.3,2.5,0,0,,extracted; reduced_rate +21.0; scan_shift setup +650 hold +2.0; signoff slack 53 of 54
-T3,mmf_top,placement,THIS,-244.2,-3639,,1825,,,chain ends under their column; scan_shift -29.2
+T3,mmf_top,placement,70fc20d,-244.2,-3639,,1825,,,chain ends under their column; scan_shift -29.2
