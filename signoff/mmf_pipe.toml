@@ -76,3 +76,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched by location after placement"
+
+# bit 14 of a line's meta is reserved in the line protocol
+[[allow]]
+what = "unread_input"
+names = ["line0_meta[14]", "line1_meta[14]"]
+reason = "meta bit 14 is reserved on every beat of the line protocol, so the partition reads nothing from it"
+
+# clock-domain crossings between the fabric and pipe sides
+[[crossing]]
+scheme = "synchroniser"
+from = ["drained", "g_line[*].u_fifo.g_read_back.u_read_sync.d", "g_line[*].u_fifo.u_write_sync.d", "u_clock.u_select", "u_counters.copy_ack", "u_counters.copy_request", "u_order.link_ack", "u_order.link_alive", "u_order_fifo.u_write_sync.d", "u_rx.link_request"]
+reason = "Gray pointers of the three FIFOs, the link handshake, the drained and rate levels and the counter copy handshake, each into a two-flop mmf_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_pipe_reset.u_second"]
+reason = "the pipe side's synchronized reset, reported to the fabric side through a two-flop mmf_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_order_fifo.g_lane[*].g_entry[*].value", "g_line[*].u_fifo.g_lane[*].g_entry[*].value"]
+reason = "FIFO entries and order records are read only after the write pointer that covers them has passed its two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.sent_snapshot", "u_counters.error_snapshot"]
+reason = "the counter snapshots are loaded while the copy handshake holds them still and taken after its acknowledge is synchronized"
+
+[[crossing]]
+scheme = "other"
+from = ["fab_rst_n", "pipe_rst_n"]
+to = ["u_clock.*"]
+reason = "the select and enable flops of the glitch-free mux are reset asynchronously only while both resets are low, and the enable chains on each clock's falling edge retime the release"
+
+[[crossing]]
+scheme = "other"
+from = ["u_aligner.carry[6]", "u_order.entry_data[167]"]
+to = ["scan_out"]
+reason = "the pipe-tree scan chains end at scan_out ports, which the tester samples only in scan shift, when both trees run on scan_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n", "pipe_rst_n"]
+to = ["u_fab_reset.u_first", "u_fab_reset.u_second", "u_pipe_reset.u_first", "u_pipe_reset.u_second"]
+reason = "each reset asserts asynchronously and is released through its own domain's two-flop reset synchronizer"
