@@ -9,11 +9,15 @@ its pipe clock and restores packet order; it is hardened once and placed eight t
 
 ![Placed top level](doc/images/mmf_top_place.png)
 
+The picture is the placed top of run T3, drawn by flow/image.py (make flow-top writes build/mmf_top/4_place.png);
+the partitions and SRAMs are grey and each unit of the top has a colour of its own.
+
 ## Status
 
 The figures below come from the runs named in runs/runs.csv, on the commits given there. The design is not
-signed off: no level has a clock tree, routing or a GDS yet, and `signoff` has run only its lock, design, bench,
-mutants and early checks.
+signed off. The partition is routed to a GDS with its views, and `signoff` has run its timing, layout, structure,
+crossings and deck checks on it. The top is placed only, and `signoff` has run its lock, design, bench, mutants
+and early checks there.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -21,30 +25,41 @@ mutants and early checks.
 | Latency, first beat to first word | 12 fabric + 8 pipe cycles (19,992 ps) | at most 16,470 ps, 10 fabric + 6 pipe cycles by design | B1, doc/plan.rst |
 | Testbench | ten runs pass, under 40 s | 30 of 30 items, about 35 s | B1 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | M2 |
-| Partition placed at SS, full rate | WNS at least -50 ps | -3.3 ps (TNS -11.8 ps) | P2 |
-| Partition placed at SS, reduced rate | WNS at least -67 ps | +11.9 ps | P2 |
-| Partition placed, scan shift | met | +826 ps | P2 |
-| Top placed at SS, full and reduced rate | WNS at least -50 / -67 ps | -189.6 ps, TNS -325 ns (open) | T1 |
-| Cells | about 227,000 placed | 280,754 synthesized (8 x 25,883 + 72,330, open) | P1, T1 |
-| Partition utilization | 58% | 57.9% at floorplan, 60.9% placed | P2, check_floorplan |
-| Channels between partitions | at most 12 um | 10 um | T1, check_floorplan |
-| Outline | about 1.3 to 1 | 310.4 x 404.2 um | T1 |
+| Partition placed at SS | WNS at least -50 / -67 ps | -3.3 / +11.9 ps, scan shift +826 ps | P2 |
+| Partition routed, extracted, SS setup | slack not negative | -1.7 ps full rate, +21.0 reduced, +650 scan shift | R1 |
+| Partition routed, FF hold | slack not negative | +2.5 ps in the functional modes, -2.5 ps in scan shift (open) | R1 |
+| Pipe clock insertion and skew | 420 ps, 80 ps | 199 to 228 ps, 26.4 ps, in both rate modes | R1 |
+| Pipe bus output branch | at most 240 ps at SS | 205 to 224 ps | R1 |
+| Partition route | no violation | 0 violations, 0 antenna faults | R1 |
+| Partition DRC and LVS | clean | fail: the GDS places cells apart from the database (open) | R1 |
+| Top placed at SS, full and reduced rate | WNS at least -50 / -67 ps | -244.2 ps, TNS -3.6 ns (open) | T3 |
+| Top global route | no overflow | 1,825 (open) | T3 |
+| Cells | about 227,000 placed | 279,394 synthesized (8 x 25,883 + 72,330, open) | R1, T1 |
+| Partition utilization | 58% | 57.9% at floorplan, 72% after hold repair | P2, R1 |
+| Channels between partitions | at most 12 um | 10 um | T3 |
+| Outline | about 1.3 to 1 | 310.4 x 404.2 um | T3 |
 | SLVT share | at most 35% | 0% (LVT and RVT only) | P2 |
 | Scan chains | at most 2,000 flops | partition 3 x 1,633 and 2 x 905, top 10 x 1,657 | P2, T1 |
-| Clock skew, insertion, hold, IR drop, DRC, LVS | see doc/plan.rst | not run yet | |
+| Fabric skew across levels, IR drop, power, flat timing | see doc/plan.rst | not run yet | |
 
 Closed: the specification and review table, the Murphi models and reference model, the RTL of every unit at full
 size, the testbench with its ten runs and the mutant bar, the per-mode constraints with port budgets, the flow
-from synthesis to placement at both levels, the CI checks, and partition placement within 5% of the period in
-every mode.
+from synthesis to placement at both levels, the partition's clock trees, routing, GDS stream-out and views, the
+CI checks, and partition placement within 5% of the period in every mode.
 
 Open, each listed in signoff/pending where a check shows it:
 
-- The top misses its placed timing by up to 190 ps on the source-port paths into the adapters (run T1). The
-  adapters' ports now reach flops through at most two logic cells, and the top has not been placed again since.
+- The top misses its placed timing by up to 244 ps (run T3). The source-port paths pass since the adapters
+  register their port inputs. What is left is the partitions' scan chain ends (their functional-mode budget at
+  the top is now 100 ps, not yet placed), `bus_ready` at -29 ps against the partition's early view, and crossbar
+  line registers at -46 to -72 ps. Global route overflows by 1,825 in the inner channels beside the SRAM stack,
+  and the pass-through register sits about a third of the height from the north edge instead of at mid-height.
 - The top has 72,330 cells at synthesis against the 57,000 that `signoff`'s size check allows, so the block is
-  about 24% above its estimate of 227,000 cells at `FIFO_DEPTH` 8, the smallest depth.
-- Clock trees, routing, GDS, views, flat timing, IR drop and the deck checks have not run at either level.
+  about 23% above its estimate of 227,000 cells at `FIFO_DEPTH` 8, the smallest depth.
+- The partition misses scan-shift hold at FF by 2.5 ps on two chain heads, and its GDS does not match its
+  database, so DRC and LVS fail.
+- The top has no clock tree, routing or GDS, and flat timing, IR drop, the gate-level switching simulation, the
+  scan shift simulation, the four-state run and coverage have not run.
 - The Gray-pointer assertions of `mmf_cdc_fifo` can fire in the first pipe cycle of a simulation that starts from
   random register values, because the kit's reset-flop models clear only on a clock edge when the reset pin
   starts low. `signoff` starts its RTL bench runs from zeros, where they pass.
@@ -56,6 +71,7 @@ Open, each listed in signoff/pending where a check shows it:
 | `make test` | The CI checks, ending with a line `N passed, N failed` |
 | `make flow-pipe` | Partition from synthesis to placement, with its early views |
 | `make flow-top` | Top from synthesis to placement |
+| `make route-pipe` | Partition clock trees, routing, GDS and views after its placement |
 | `make model` | The two Murphi models (outside CI; needs Debian's `rumur`) |
 | `make unit`, `make pytest`, `make bench` | Unit benches, reference model tests, signoff's bench at both levels |
 
