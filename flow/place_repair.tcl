@@ -9,7 +9,11 @@ estimate_parasitics -placement
 
 # Buffer the ports and repair slew, capacitance and fanout
 buffer_ports
-repair_design
+
+# Split wires longer than 150 um, because repair otherwise leaves a long net on one large buffer. With the
+# kit's signal wire RC (32 ohm and 0.17 fF per um) a 150 um segment is about 26 fF and 65 ps of wire, within
+# a tenth of the best delay per um for a 25 ps buffer stage, with a third fewer buffers than at 95 um
+repair_design -max_wire_length 150
 
 # Repair setup with ideal clocks
 repair_timing -setup -setup_margin 0 -repair_tns 100
