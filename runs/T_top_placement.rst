@@ -13,6 +13,8 @@ T2      Registered source ports (45d90a2),       −239.1 ps  −239.1 ps  −29
         adapters fenced to their SRAM pairs
 T3      Partitions' chain ends moved under their −244.2 ps  −244.2 ps  −29.2 ps   1,825
         own column on the south edge
+T4      Scan ends at 100 ps in the functional    −29.2 ps   −4.1 ps    −29.2 ps   794
+        modes, wires over 150 µm split by repair
 ======= ======================================== ========== ========== ========== =========
 
 In T1 all 325 ns of TNS lay on the fabric side into the adapters. ``srcN_tvalid`` reached the port skid
@@ -43,3 +45,20 @@ What is left in T3:
 
 Trial C (upper adapters' strips at the north edge, allocator between the SRAM rows) read −195.1 ps with an
 overflow of 1,718 and was not carried on.
+
+Run T4 carried the two fixes that T3 called for. The scan ends' functional-mode budget at the top is 100 ps, and
+repair_design splits wires over 150 µm (with the kit's signal RC a 150 µm segment is about 26 fF and 65 ps).
+Repair split 223 long wires with 391 buffers. Every chain end passes (scan_out[13] +56.5 ps, scan_out[33]
++74.4 ps), and no crossbar path is among the worst. The top is now placed within 5% of the period in every mode:
+
+============ ========== ========== ==================================================
+Mode         WNS        TNS        Worst path
+============ ========== ========== ==================================================
+full_rate    −29.2 ps   −237 ps    pipeN_bus_ready into each partition
+reduced_rate −4.1 ps    −4.1 ps    u_regs/sess_commit to the allocator
+scan_shift   −29.2 ps   −233 ps    pipeN_bus_ready into each partition
+============ ========== ========== ==================================================
+
+bus_ready fails by 29 ps on all eight partitions against the early view, which asks 392.6 ps of the
+partition's clock tree. Global route overflow fell to 794 (M3 204, M5 208, M6 159, M7 128), still in the west
+inner channel and around the crossbar, and with global-route parasitics the flow SDC reads −50.4 ps.

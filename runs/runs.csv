@@ -10,3 +10,4 @@ T2,mmf_top,placement,45d90a2,-239.1,-2700,,1728,,,fenced adapters; partitions' s
 C1,mmf_pipe,clock tree,2a82ea1,-0.5,,3.7,,,,pipe tree 199-221 ps skew 22.0 ps; bus registers 205-213 ps
 R1,mmf_pipe,route,2a82ea1,-1.7,-4.3,2.5,0,0,,extracted; reduced_rate +21.0; scan_shift setup +650 hold +2.0; signoff slack 53 of 54
 T3,mmf_top,placement,70fc20d,-244.2,-3639,,1825,,,chain ends under their column; scan_shift -29.2
+T4,mmf_top,placement,825587f,-29.2,-237.2,,794,,,reduced_rate -4.1; scan_shift -29.2; worst is bus_ready against the partition's early view
