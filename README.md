@@ -9,7 +9,7 @@ its pipe clock and restores packet order; it is hardened once and placed eight t
 
 ![Placed top level](doc/images/mmf_top_place.png)
 
-The picture is the placed top of run T3, drawn by flow/image.py (make flow-top writes build/mmf_top/4_place.png);
+The picture is the placed top of run T4, drawn by flow/image.py (make flow-top writes build/mmf_top/4_place.png);
 the partitions and SRAMs are grey and each unit of the top has a colour of its own.
 
 ## Status
@@ -32,12 +32,12 @@ and early checks there.
 | Pipe bus output branch | at most 240 ps at SS | 205 to 224 ps | R1 |
 | Partition route | no violation | 0 violations, 0 antenna faults | R1 |
 | Partition DRC and LVS | clean | fail: the GDS places cells apart from the database (open) | R1 |
-| Top placed at SS, full and reduced rate | WNS at least -50 / -67 ps | -244.2 ps, TNS -3.6 ns (open) | T3 |
-| Top global route | no overflow | 1,825 (open) | T3 |
+| Top placed at SS | WNS at least -50 / -67 ps | -29.2 ps full rate, -4.1 ps reduced, -29.2 ps scan shift | T4 |
+| Top global route | no overflow | 794 (open) | T4 |
 | Cells | about 227,000 placed | 279,394 synthesized (8 x 25,883 + 72,330, open) | R1, T1 |
 | Partition utilization | 58% | 57.9% at floorplan, 72% after hold repair | P2, R1 |
-| Channels between partitions | at most 12 um | 10 um | T3 |
-| Outline | about 1.3 to 1 | 310.4 x 404.2 um | T3 |
+| Channels between partitions | at most 12 um | 10 um | T4 |
+| Outline | about 1.3 to 1 | 310.4 x 404.2 um | T4 |
 | SLVT share | at most 35% | 0% (LVT and RVT only) | P2 |
 | Scan chains | at most 2,000 flops | partition 3 x 1,633 and 2 x 905, top 10 x 1,657 | P2, T1 |
 | Fabric skew across levels, IR drop, power, flat timing | see doc/plan.rst | not run yet | |
@@ -45,15 +45,14 @@ and early checks there.
 Closed: the specification and review table, the Murphi models and reference model, the RTL of every unit at full
 size, the testbench with its ten runs and the mutant bar, the per-mode constraints with port budgets, the flow
 from synthesis to placement at both levels, the partition's clock trees, routing, GDS stream-out and views, the
-CI checks, and partition placement within 5% of the period in every mode.
+CI checks, and placement of both levels within 5% of the period in every mode.
 
 Open, each listed in signoff/pending where a check shows it:
 
-- The top misses its placed timing by up to 244 ps (run T3). The source-port paths pass since the adapters
-  register their port inputs. What is left is the partitions' scan chain ends (their functional-mode budget at
-  the top is now 100 ps, not yet placed), `bus_ready` at -29 ps against the partition's early view, and crossbar
-  line registers at -46 to -72 ps. Global route overflows by 1,825 in the inner channels beside the SRAM stack,
-  and the pass-through register sits about a third of the height from the north edge instead of at mid-height.
+- The top's placement leaves `bus_ready` at -29 ps into every partition against the partition's early view,
+  which asks 392.6 ps of clock tree where the routed partition has 199 to 228 ps (run T4). Global route overflows
+  by 794 in the inner channels beside the SRAM stack, and the pass-through register sits about a third of the
+  height from the north edge instead of at mid-height.
 - The top has 72,330 cells at synthesis against the 57,000 that `signoff`'s size check allows, so the block is
   about 23% above its estimate of 227,000 cells at `FIFO_DEPTH` 8, the smallest depth.
 - The partition misses scan-shift hold at FF by 2.5 ps on two chain heads, and its GDS does not match its
