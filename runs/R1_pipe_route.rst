@@ -39,3 +39,17 @@ These two paths are crossings in the functional modes, so only the scan-shift ho
 4.3 ps on the placement estimate, and routing took 6.8 ps. The next run raises that pass's margin to about 15 ps.
 Power and IR did not run, because the partition's configuration lacked the SRAM models that its bench needs;
 that is fixed in commit c8a46bd. DRC and LVS were not run.
+
+Run R2 raised the scan-shift hold margin to 15 ps and rebuilt from the clock tree stage. The pass took
+scan-shift hold at FF from −31.9 to +14.1 ps on the placement estimate and added 695 hold buffers. After route
+(0 violations, 147,309 µm, 316,364 vias), extracted, one mode and corner a session:
+
+============ ============ ===========
+Mode         SS setup     FF hold
+============ ============ ===========
+full_rate    +0.2 ps      +4.9 ps
+reduced_rate +21.1 ps     +4.9 ps
+scan_shift   +637.5 ps    +6.7 ps
+============ ============ ===========
+
+``signoff``'s timing group had not been run on R2 when these figures were recorded.

@@ -11,3 +11,4 @@ C1,mmf_pipe,clock tree,2a82ea1,-0.5,,3.7,,,,pipe tree 199-221 ps skew 22.0 ps; b
 R1,mmf_pipe,route,2a82ea1,-1.7,-4.3,2.5,0,0,,extracted; reduced_rate +21.0; scan_shift setup +650 hold +2.0; signoff slack 53 of 54
 T3,mmf_top,placement,70fc20d,-244.2,-3639,,1825,,,chain ends under their column; scan_shift -29.2
 T4,mmf_top,placement,825587f,-29.2,-237.2,,794,,,reduced_rate -4.1; scan_shift -29.2; worst is bus_ready against the partition's early view
+R2,mmf_pipe,route,26615ff,0.2,0,4.9,0,0,,extracted; reduced_rate +21.1/+4.9; scan_shift +637.5/+6.7; scan-shift hold margin 15 ps
