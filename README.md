@@ -27,7 +27,7 @@ and early checks there.
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | M2 |
 | Partition placed at SS | WNS at least -50 / -67 ps | -3.3 / +11.9 ps, scan shift +826 ps | P2 |
 | Partition routed, extracted, SS setup | slack not negative | +0.2 ps full rate, +21.1 reduced, +637.5 scan shift | R2 |
-| Partition routed, FF hold | slack not negative | +4.9 ps functional, +6.7 ps scan shift (signoff on R1: -2.5 ps) | R2 |
+| Partition routed, FF hold | slack not negative | +4.9 ps functional, +6.7 ps scan shift; signoff timing group passes | R2 |
 | Pipe clock insertion and skew | 420 ps, 80 ps | 199 to 228 ps, 26.4 ps, in both rate modes | R1 |
 | Pipe bus output branch | at most 240 ps at SS | 205 to 224 ps | R1 |
 | Partition route | no violation | 0 violations, 0 antenna faults | R2 |
@@ -55,8 +55,7 @@ Open, each listed in signoff/pending where a check shows it:
   height from the north edge instead of at mid-height.
 - The top has 72,330 cells at synthesis against the 57,000 that `signoff`'s size check allows, so the block is
   about 23% above its estimate of 227,000 cells at `FIFO_DEPTH` 8, the smallest depth.
-- The partition's GDS does not match its database, so DRC and LVS fail. Its scan-shift hold miss of run R1
-  (-2.5 ps at FF) reads +6.7 ps in run R2, which `signoff` has not judged yet.
+- The partition's GDS does not match its database, so DRC and LVS fail.
 - The top has no clock tree, routing or GDS, and flat timing, IR drop, the gate-level switching simulation, the
   scan shift simulation, the four-state run and coverage have not run.
 - The Gray-pointer assertions of `mmf_cdc_fifo` can fire in the first pipe cycle of a simulation that starts from
