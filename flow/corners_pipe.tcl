@@ -1,6 +1,6 @@
 # Slow and fast corners in one session
 
-# Read the slow corner for setup and the fast one for hold
+# Read the slow corner for setup and the fast one for hold, with each macro's view of that corner
 proc read_setup_hold_corners {} {
   global platform lib_dir
   define_corners SS FF
@@ -12,6 +12,11 @@ proc read_setup_hold_corners {} {
       }
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    if {[info exists ::env(MACRO_LIBS_$corner)]} {
+      foreach lib [split [string trim $::env(MACRO_LIBS_$corner)]] {
+        read_liberty -corner $corner $lib
+      }
     }
   }
 }

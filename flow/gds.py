@@ -1,21 +1,32 @@
-"""Partition stream-out"""
+"""Stream-out"""
 
+import argparse
 import os
+import re
 import sys
 import time
 
 import klayout.db as db
 
 start = time.time()
-def_file, out_file, design, *cell_gds_files = sys.argv[1:]
+parser = argparse.ArgumentParser()
+parser.add_argument("def_file")
+parser.add_argument("out_file")
+parser.add_argument("design")
+parser.add_argument("--lef", nargs="+", default=[], help="cell and macro LEFs, after the technology LEF")
+parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells and macros")
+parser.add_argument("--allow-empty", default="", help="pattern of black-box macros that have no layout")
+args = parser.parse_args()
 kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
-# Load the kit's layer map, with the technology LEF named by its full path, because the kit's
-# file counts that path from the DEF's folder and would silently drop every via
+# Load the kit's layer map with every LEF named by its full path. The kit's file counts its LEF path from the
+# DEF's folder and names no cell LEF, and without the cells' sizes the DEF reader places every flipped cell
+# one cell width or height away from its site.
 technology = db.Technology()
 technology.load(os.path.join(kit, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")]
+options.lefdef_config.lef_files = [os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")] + args.lef
+def_file, out_file, design = args.def_file, args.out_file, args.design
 
 # Read the routed design
 layout = db.Layout()
@@ -28,9 +39,26 @@ for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
 
-# Fill them from the kit's cell layouts
-for path in cell_gds_files:
-    layout.read(path)
+# Fill them from the cell and macro layouts. A hardened block's own vias and other private cells get its name
+# in front, because the top's cells of the same name may differ, and each read overwrites a cell of its name.
+read_options = db.LoadLayoutOptions()
+read_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+library_cells = set()
+for path in args.gds:
+    source = db.Layout()
+    source.read(path)
+    tops = [cell.name for cell in source.top_cells()]
+    if len(tops) == 1 and tops[0] in {cell.name for cell in layout.each_cell()} and tops[0] != design:
+        for cell in source.each_cell():
+            if cell.name != tops[0] and cell.name not in library_cells:
+                cell.name = f"{tops[0]}_{cell.name}"
+        print(f"gds: block {tops[0]} from {path}")
+    else:
+        library_cells.update(cell.name for cell in source.each_cell())
+    staged = os.path.join(os.path.dirname(os.path.abspath(out_file)), f".{os.path.basename(path)}.staged.gds")
+    source.write(staged)
+    layout.read(staged, read_options)
+    os.remove(staged)
     print(f"gds: merged {path}")
 
 # Keep the design's own tree only
@@ -58,6 +86,9 @@ for info in list(final.layer_infos()):
 errors = 0
 for cell in final.each_cell():
     if cell.is_empty():
+        if args.allow_empty and re.fullmatch(args.allow_empty, cell.name):
+            print(f"gds: black box {cell.name} has no layout")
+            continue
         print(f"gds: ERROR cell {cell.name} has no layout")
         errors += 1
     elif cell.cell_index() != final_top.cell_index() and cell.parent_cells() == 0:

@@ -130,20 +130,31 @@ TOP_MODES := full_rate reduced_rate scan_shift
 TOP_SDC := constraints/mmf_top/flow.sdc constraints/mmf_top/full_rate.sdc /opt/signoff/sdc.tcl
 TOP_DENSITY := 0.60
 TOP_CHAIN_LIMIT := 2000
-mmf_top_LEFS := $(PIPE_DIR)/abstract/mmf_pipe.lef $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_64x256.lef
-mmf_top_LIBS := $(PIPE_DIR)/abstract/mmf_pipe_SS.lib $(KIT)/lib/NLDM/fakeram_256x128.lib \
-                $(KIT)/lib/NLDM/fakeram7_64x256.lib
-TOP_ENV := LEVEL=mmf_top BUILD_DIR=$(TOP_DIR) MACRO_LEFS="$(mmf_top_LEFS)" MACRO_LIBS="$(mmf_top_LIBS)"
+# The top reads the routed partition's hand-off views. TOP_PIPE_VIEWS=abstract takes the placed partition's
+# early views instead, to start the top before the partition is routed.
+TOP_PIPE_VIEWS ?= views
+TOP_VIEW_DIR := $(PIPE_DIR)/$(TOP_PIPE_VIEWS)
+SRAM_LEFS := $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_64x256.lef
+SRAM_LIBS := $(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeram7_64x256.lib
+mmf_top_LEFS := $(TOP_VIEW_DIR)/mmf_pipe.lef $(SRAM_LEFS)
+mmf_top_LIBS := $(TOP_VIEW_DIR)/mmf_pipe_SS.lib $(SRAM_LIBS)
+TOP_ENV := LEVEL=mmf_top BUILD_DIR=$(TOP_DIR) MACRO_LEFS="$(mmf_top_LEFS)" MACRO_LIBS="$(mmf_top_LIBS)" \
+           MACRO_LIBS_SS="$(TOP_VIEW_DIR)/mmf_pipe_SS.lib $(SRAM_LIBS)" \
+           MACRO_LIBS_FF="$(TOP_VIEW_DIR)/mmf_pipe_FF.lib $(SRAM_LIBS)"
 
 flow-top: $(TOP_DIR)/4_place_timing.txt
 
-$(TOP_DIR)/stamps/1_synth: $(TOP_RTL) $(mmf_top_LIBS) flow/synth.tcl FORCE
+# Synthesis needs only the partition's pins, so it reads the early view as a black box and does not wait for
+# the routed partition
+TOP_SYNTH_LIBS := $(PIPE_DIR)/abstract/mmf_pipe_SS.lib $(SRAM_LIBS)
+
+$(TOP_DIR)/stamps/1_synth: $(TOP_RTL) $(TOP_SYNTH_LIBS) flow/synth.tcl FORCE
 	$(call stamp_inputs,keep=$(TOP_KEEP) period=1000)
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/1_synth
 	@mkdir -p $(@D)/logs
 	LEVEL=mmf_top OUT_DIR=$(@D) RTL_FILES="$(TOP_RTL)" KEEP_MODULES="$(TOP_KEEP)" \
-	  BLACKBOX_LIBS="$(mmf_top_LIBS)" BLACKBOX_MODULES= \
+	  BLACKBOX_LIBS="$(TOP_SYNTH_LIBS)" BLACKBOX_MODULES= \
 	  PERIOD_PS=1000 $(YOSYS) -l $(@D)/logs/1_synth.log -c flow/synth.tcl
 	tail -4 $(@D)/synth_stat.txt
 

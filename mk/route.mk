@@ -5,6 +5,7 @@ ROUTE_OPENROAD := openroad -no_init -threads 6 -exit
 PIPE_CORNERS := SS FF
 PIPE_VIEW_CORNERS := FF TT SS
 PIPE_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds
+CELL_LEFS := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 .PHONY: route-pipe
 
@@ -71,11 +72,12 @@ $(PIPE_DIR)/6_final_timing.txt: $(PIPE_DIR)/stamps/6_final_reports
 	$(call report_pipe,6_final,$(PIPE_DIR)/6_final.spef)
 
 # Stream-out with the kit's layer map
-$(PIPE_DIR)/stamps/6_gds: $(PIPE_DIR)/6_final.def $(PIPE_GDS) flow/gds.py FORCE
+$(PIPE_DIR)/stamps/6_gds: $(PIPE_DIR)/6_final.def $(CELL_LEFS) $(PIPE_GDS) flow/gds.py FORCE
 	$(call stamp_inputs,)
 
 $(PIPE_DIR)/6_final.gds: $(PIPE_DIR)/stamps/6_gds
-	$(PYTHON_EXE) flow/gds.py $(PIPE_DIR)/6_final.def $@ mmf_pipe $(PIPE_GDS) > $(PIPE_DIR)/logs/6_gds.log
+	$(PYTHON_EXE) flow/gds.py $(PIPE_DIR)/6_final.def $@ mmf_pipe --lef $(CELL_LEFS) --gds $(PIPE_GDS) \
+	  > $(PIPE_DIR)/logs/6_gds.log
 	tail -1 $(PIPE_DIR)/logs/6_gds.log
 
 # Hand-off views, one session a corner
@@ -91,3 +93,74 @@ $(PIPE_DIR)/views/mmf_pipe.lef: $(PIPE_DIR)/stamps/views
 
 $(PIPE_DIR)/views/mmf_pipe_SS.lib $(PIPE_DIR)/views/mmf_pipe_FF.lib $(PIPE_DIR)/views/mmf_pipe_TT.lib \
   $(PIPE_DIR)/views/mmf_pipe.v: $(PIPE_DIR)/views/mmf_pipe.lef
+
+# Top clock tree, routing, final database and stream-out
+TOP_CORNERS := SS FF
+TOP_LIBS_SS := $(TOP_VIEW_DIR)/mmf_pipe_SS.lib $(SRAM_LIBS)
+TOP_LIBS_FF := $(TOP_VIEW_DIR)/mmf_pipe_FF.lib $(SRAM_LIBS)
+TOP_ROUTE_ENV := $(TOP_ENV) FLOW_SDC=constraints/mmf_top/flow.sdc
+TOP_GDS := $(PIPE_GDS) $(PIPE_DIR)/6_final.gds
+
+.PHONY: route-top
+
+route-top: $(TOP_DIR)/5_cts_timing.txt $(TOP_DIR)/6_final_timing.txt $(TOP_DIR)/6_final.gds
+
+# Time every mode of the top at the slow corner for setup and the fast one for hold (stage, parasitics)
+define report_top
+	rm -f $(TOP_DIR)/$(1)_timing.txt.new
+	for mode in $(TOP_MODES); do \
+	  for corner in $(TOP_CORNERS); do \
+	    if [ $$corner = SS ]; then libs="$(TOP_LIBS_SS)"; else libs="$(TOP_LIBS_FF)"; fi; \
+	    $(TOP_ENV) MACRO_LIBS="$$libs" MODE=$$mode CORNER=$$corner SDC=constraints/mmf_top/$$mode.sdc \
+	      STAGE_ODB=$(TOP_DIR)/$(1).odb SPEF=$(2) REPORT=$(TOP_DIR)/$(1)_timing.txt.new \
+	      $(OPENROAD) -log $(TOP_DIR)/logs/$(1)_report_$${mode}_$$corner.log flow/report_pipe.tcl || exit 1; \
+	  done; \
+	done
+	mv $(TOP_DIR)/$(1)_timing.txt.new $(TOP_DIR)/$(1)_timing.txt
+	cat $(TOP_DIR)/$(1)_timing.txt
+endef
+
+$(TOP_DIR)/stamps/5_cts: $(TOP_DIR)/4_place.odb $(TOP_SDC) $(TOP_LIBS_SS) $(TOP_LIBS_FF) flow/kit.tcl \
+                         flow/corners_pipe.tcl flow/fences.tcl flow/cts_top.tcl FORCE
+	$(call stamp_inputs,threads=8)
+
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/stamps/5_cts
+	$(TOP_ROUTE_ENV) $(OPENROAD) -log $(@D)/logs/5_1_cts.log flow/cts_top.tcl
+
+$(TOP_DIR)/stamps/5_cts_reports: $(TOP_DIR)/5_cts.odb $(TOP_MODES:%=constraints/mmf_top/%.sdc) /opt/signoff/sdc.tcl \
+                                 flow/kit.tcl flow/report_pipe.tcl FORCE
+	$(call stamp_inputs,corners=$(TOP_CORNERS))
+
+$(TOP_DIR)/5_cts_timing.txt: $(TOP_DIR)/stamps/5_cts_reports
+	$(call report_top,5_cts,)
+
+$(TOP_DIR)/stamps/5_route: $(TOP_DIR)/5_cts.odb $(TOP_SDC) flow/kit.tcl flow/corners_pipe.tcl flow/fences.tcl \
+                           flow/route_top.tcl FORCE
+	$(call stamp_inputs,threads=8)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/5_route
+	$(TOP_ROUTE_ENV) $(OPENROAD) -log $(@D)/logs/5_route.log flow/route_top.tcl
+
+$(TOP_DIR)/stamps/6_final: $(TOP_DIR)/5_route.odb $(TOP_SDC) flow/kit.tcl flow/final.tcl FORCE
+	$(call stamp_inputs,threads=8)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/stamps/6_final
+	$(TOP_ROUTE_ENV) $(OPENROAD) -log $(@D)/logs/6_final.log flow/final.tcl
+
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
+
+$(TOP_DIR)/stamps/6_final_reports: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef \
+                                   $(TOP_MODES:%=constraints/mmf_top/%.sdc) /opt/signoff/sdc.tcl flow/kit.tcl \
+                                   flow/report_pipe.tcl FORCE
+	$(call stamp_inputs,corners=$(TOP_CORNERS))
+
+$(TOP_DIR)/6_final_timing.txt: $(TOP_DIR)/stamps/6_final_reports
+	$(call report_top,6_final,$(TOP_DIR)/6_final.spef)
+
+$(TOP_DIR)/stamps/6_gds: $(TOP_DIR)/6_final.def $(CELL_LEFS) $(mmf_top_LEFS) $(TOP_GDS) flow/gds.py FORCE
+	$(call stamp_inputs,)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/stamps/6_gds
+	$(PYTHON_EXE) flow/gds.py $(TOP_DIR)/6_final.def $@ mmf_top --lef $(CELL_LEFS) $(mmf_top_LEFS) \
+	  --gds $(TOP_GDS) --allow-empty 'fakeram.*' > $(TOP_DIR)/logs/6_gds.log
+	tail -1 $(TOP_DIR)/logs/6_gds.log

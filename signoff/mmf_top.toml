@@ -30,9 +30,9 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "mmf_pipe"
-lef = "build/mmf_pipe/abstract/mmf_pipe.lef"
+lef = "build/mmf_pipe/views/mmf_pipe.lef"
 gds = "build/mmf_pipe/6_final.gds"
-lib = { slow = "build/mmf_pipe/abstract/mmf_pipe_SS.lib", fast = "build/mmf_pipe/abstract/mmf_pipe_FF.lib", typical = "build/mmf_pipe/abstract/mmf_pipe_TT.lib" }
+lib = { slow = "build/mmf_pipe/views/mmf_pipe_SS.lib", fast = "build/mmf_pipe/views/mmf_pipe_FF.lib", typical = "build/mmf_pipe/views/mmf_pipe_TT.lib" }
 
 # scan ports and the shift mode
 [[timing.port]]
@@ -65,3 +65,134 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched by location after placement"
+
+# Bump sites on M9, written by flow/bumps.py from the top's power grid: each rail's bumps are 50 um
+# apart, and each 16 um pad feeds the M9 strap of its rail under it at five points.
+[power]
+sources.VDD = [
+  ["M9", 32.940, 17.000], ["M9", 32.940, 21.000], ["M9", 32.940, 25.000], ["M9", 32.940, 29.000],
+  ["M9", 32.940, 33.000], ["M9", 32.940, 67.000], ["M9", 32.940, 71.000], ["M9", 32.940, 75.000],
+  ["M9", 32.940, 79.000], ["M9", 32.940, 83.000], ["M9", 32.940, 117.000], ["M9", 32.940, 121.000],
+  ["M9", 32.940, 125.000], ["M9", 32.940, 129.000], ["M9", 32.940, 133.000], ["M9", 32.940, 167.000],
+  ["M9", 32.940, 171.000], ["M9", 32.940, 175.000], ["M9", 32.940, 179.000], ["M9", 32.940, 183.000],
+  ["M9", 32.940, 217.000], ["M9", 32.940, 221.000], ["M9", 32.940, 225.000], ["M9", 32.940, 229.000],
+  ["M9", 32.940, 233.000], ["M9", 32.940, 267.000], ["M9", 32.940, 271.000], ["M9", 32.940, 275.000],
+  ["M9", 32.940, 279.000], ["M9", 32.940, 283.000], ["M9", 32.940, 317.000], ["M9", 32.940, 321.000],
+  ["M9", 32.940, 325.000], ["M9", 32.940, 329.000], ["M9", 32.940, 333.000], ["M9", 32.940, 367.000],
+  ["M9", 32.940, 371.000], ["M9", 32.940, 375.000], ["M9", 32.940, 379.000], ["M9", 32.940, 383.000],
+  ["M9", 82.940, 17.000], ["M9", 82.940, 21.000], ["M9", 82.940, 25.000], ["M9", 82.940, 29.000],
+  ["M9", 82.940, 33.000], ["M9", 82.940, 67.000], ["M9", 82.940, 71.000], ["M9", 82.940, 75.000],
+  ["M9", 82.940, 79.000], ["M9", 82.940, 83.000], ["M9", 82.940, 117.000], ["M9", 82.940, 121.000],
+  ["M9", 82.940, 125.000], ["M9", 82.940, 129.000], ["M9", 82.940, 133.000], ["M9", 82.940, 167.000],
+  ["M9", 82.940, 171.000], ["M9", 82.940, 175.000], ["M9", 82.940, 179.000], ["M9", 82.940, 183.000],
+  ["M9", 82.940, 217.000], ["M9", 82.940, 221.000], ["M9", 82.940, 225.000], ["M9", 82.940, 229.000],
+  ["M9", 82.940, 233.000], ["M9", 82.940, 267.000], ["M9", 82.940, 271.000], ["M9", 82.940, 275.000],
+  ["M9", 82.940, 279.000], ["M9", 82.940, 283.000], ["M9", 82.940, 317.000], ["M9", 82.940, 321.000],
+  ["M9", 82.940, 325.000], ["M9", 82.940, 329.000], ["M9", 82.940, 333.000], ["M9", 82.940, 367.000],
+  ["M9", 82.940, 371.000], ["M9", 82.940, 375.000], ["M9", 82.940, 379.000], ["M9", 82.940, 383.000],
+  ["M9", 132.940, 17.000], ["M9", 132.940, 21.000], ["M9", 132.940, 25.000], ["M9", 132.940, 29.000],
+  ["M9", 132.940, 33.000], ["M9", 132.940, 67.000], ["M9", 132.940, 71.000], ["M9", 132.940, 75.000],
+  ["M9", 132.940, 79.000], ["M9", 132.940, 83.000], ["M9", 132.940, 117.000], ["M9", 132.940, 121.000],
+  ["M9", 132.940, 125.000], ["M9", 132.940, 129.000], ["M9", 132.940, 133.000], ["M9", 132.940, 167.000],
+  ["M9", 132.940, 171.000], ["M9", 132.940, 175.000], ["M9", 132.940, 179.000], ["M9", 132.940, 183.000],
+  ["M9", 132.940, 217.000], ["M9", 132.940, 221.000], ["M9", 132.940, 225.000], ["M9", 132.940, 229.000],
+  ["M9", 132.940, 233.000], ["M9", 132.940, 267.000], ["M9", 132.940, 271.000], ["M9", 132.940, 275.000],
+  ["M9", 132.940, 279.000], ["M9", 132.940, 283.000], ["M9", 132.940, 317.000], ["M9", 132.940, 321.000],
+  ["M9", 132.940, 325.000], ["M9", 132.940, 329.000], ["M9", 132.940, 333.000], ["M9", 132.940, 367.000],
+  ["M9", 132.940, 371.000], ["M9", 132.940, 375.000], ["M9", 132.940, 379.000], ["M9", 132.940, 383.000],
+  ["M9", 182.940, 17.000], ["M9", 182.940, 21.000], ["M9", 182.940, 25.000], ["M9", 182.940, 29.000],
+  ["M9", 182.940, 33.000], ["M9", 182.940, 67.000], ["M9", 182.940, 71.000], ["M9", 182.940, 75.000],
+  ["M9", 182.940, 79.000], ["M9", 182.940, 83.000], ["M9", 182.940, 117.000], ["M9", 182.940, 121.000],
+  ["M9", 182.940, 125.000], ["M9", 182.940, 129.000], ["M9", 182.940, 133.000], ["M9", 182.940, 167.000],
+  ["M9", 182.940, 171.000], ["M9", 182.940, 175.000], ["M9", 182.940, 179.000], ["M9", 182.940, 183.000],
+  ["M9", 182.940, 217.000], ["M9", 182.940, 221.000], ["M9", 182.940, 225.000], ["M9", 182.940, 229.000],
+  ["M9", 182.940, 233.000], ["M9", 182.940, 267.000], ["M9", 182.940, 271.000], ["M9", 182.940, 275.000],
+  ["M9", 182.940, 279.000], ["M9", 182.940, 283.000], ["M9", 182.940, 317.000], ["M9", 182.940, 321.000],
+  ["M9", 182.940, 325.000], ["M9", 182.940, 329.000], ["M9", 182.940, 333.000], ["M9", 182.940, 367.000],
+  ["M9", 182.940, 371.000], ["M9", 182.940, 375.000], ["M9", 182.940, 379.000], ["M9", 182.940, 383.000],
+  ["M9", 232.940, 17.000], ["M9", 232.940, 21.000], ["M9", 232.940, 25.000], ["M9", 232.940, 29.000],
+  ["M9", 232.940, 33.000], ["M9", 232.940, 67.000], ["M9", 232.940, 71.000], ["M9", 232.940, 75.000],
+  ["M9", 232.940, 79.000], ["M9", 232.940, 83.000], ["M9", 232.940, 117.000], ["M9", 232.940, 121.000],
+  ["M9", 232.940, 125.000], ["M9", 232.940, 129.000], ["M9", 232.940, 133.000], ["M9", 232.940, 167.000],
+  ["M9", 232.940, 171.000], ["M9", 232.940, 175.000], ["M9", 232.940, 179.000], ["M9", 232.940, 183.000],
+  ["M9", 232.940, 217.000], ["M9", 232.940, 221.000], ["M9", 232.940, 225.000], ["M9", 232.940, 229.000],
+  ["M9", 232.940, 233.000], ["M9", 232.940, 267.000], ["M9", 232.940, 271.000], ["M9", 232.940, 275.000],
+  ["M9", 232.940, 279.000], ["M9", 232.940, 283.000], ["M9", 232.940, 317.000], ["M9", 232.940, 321.000],
+  ["M9", 232.940, 325.000], ["M9", 232.940, 329.000], ["M9", 232.940, 333.000], ["M9", 232.940, 367.000],
+  ["M9", 232.940, 371.000], ["M9", 232.940, 375.000], ["M9", 232.940, 379.000], ["M9", 232.940, 383.000],
+  ["M9", 282.940, 17.000], ["M9", 282.940, 21.000], ["M9", 282.940, 25.000], ["M9", 282.940, 29.000],
+  ["M9", 282.940, 33.000], ["M9", 282.940, 67.000], ["M9", 282.940, 71.000], ["M9", 282.940, 75.000],
+  ["M9", 282.940, 79.000], ["M9", 282.940, 83.000], ["M9", 282.940, 117.000], ["M9", 282.940, 121.000],
+  ["M9", 282.940, 125.000], ["M9", 282.940, 129.000], ["M9", 282.940, 133.000], ["M9", 282.940, 167.000],
+  ["M9", 282.940, 171.000], ["M9", 282.940, 175.000], ["M9", 282.940, 179.000], ["M9", 282.940, 183.000],
+  ["M9", 282.940, 217.000], ["M9", 282.940, 221.000], ["M9", 282.940, 225.000], ["M9", 282.940, 229.000],
+  ["M9", 282.940, 233.000], ["M9", 282.940, 267.000], ["M9", 282.940, 271.000], ["M9", 282.940, 275.000],
+  ["M9", 282.940, 279.000], ["M9", 282.940, 283.000], ["M9", 282.940, 317.000], ["M9", 282.940, 321.000],
+  ["M9", 282.940, 325.000], ["M9", 282.940, 329.000], ["M9", 282.940, 333.000], ["M9", 282.940, 367.000],
+  ["M9", 282.940, 371.000], ["M9", 282.940, 375.000], ["M9", 282.940, 379.000], ["M9", 282.940, 383.000],
+]
+sources.VSS = [
+  ["M9", 55.540, 42.000], ["M9", 55.540, 46.000], ["M9", 55.540, 50.000], ["M9", 55.540, 54.000],
+  ["M9", 55.540, 58.000], ["M9", 55.540, 92.000], ["M9", 55.540, 96.000], ["M9", 55.540, 100.000],
+  ["M9", 55.540, 104.000], ["M9", 55.540, 108.000], ["M9", 55.540, 142.000], ["M9", 55.540, 146.000],
+  ["M9", 55.540, 150.000], ["M9", 55.540, 154.000], ["M9", 55.540, 158.000], ["M9", 55.540, 192.000],
+  ["M9", 55.540, 196.000], ["M9", 55.540, 200.000], ["M9", 55.540, 204.000], ["M9", 55.540, 208.000],
+  ["M9", 55.540, 242.000], ["M9", 55.540, 246.000], ["M9", 55.540, 250.000], ["M9", 55.540, 254.000],
+  ["M9", 55.540, 258.000], ["M9", 55.540, 292.000], ["M9", 55.540, 296.000], ["M9", 55.540, 300.000],
+  ["M9", 55.540, 304.000], ["M9", 55.540, 308.000], ["M9", 55.540, 342.000], ["M9", 55.540, 346.000],
+  ["M9", 55.540, 350.000], ["M9", 55.540, 354.000], ["M9", 55.540, 358.000], ["M9", 55.540, 392.000],
+  ["M9", 55.540, 396.000], ["M9", 55.540, 400.000], ["M9", 105.540, 42.000], ["M9", 105.540, 46.000],
+  ["M9", 105.540, 50.000], ["M9", 105.540, 54.000], ["M9", 105.540, 58.000], ["M9", 105.540, 92.000],
+  ["M9", 105.540, 96.000], ["M9", 105.540, 100.000], ["M9", 105.540, 104.000], ["M9", 105.540, 108.000],
+  ["M9", 105.540, 142.000], ["M9", 105.540, 146.000], ["M9", 105.540, 150.000], ["M9", 105.540, 154.000],
+  ["M9", 105.540, 158.000], ["M9", 105.540, 192.000], ["M9", 105.540, 196.000], ["M9", 105.540, 200.000],
+  ["M9", 105.540, 204.000], ["M9", 105.540, 208.000], ["M9", 105.540, 242.000], ["M9", 105.540, 246.000],
+  ["M9", 105.540, 250.000], ["M9", 105.540, 254.000], ["M9", 105.540, 258.000], ["M9", 105.540, 292.000],
+  ["M9", 105.540, 296.000], ["M9", 105.540, 300.000], ["M9", 105.540, 304.000], ["M9", 105.540, 308.000],
+  ["M9", 105.540, 342.000], ["M9", 105.540, 346.000], ["M9", 105.540, 350.000], ["M9", 105.540, 354.000],
+  ["M9", 105.540, 358.000], ["M9", 105.540, 392.000], ["M9", 105.540, 396.000], ["M9", 105.540, 400.000],
+  ["M9", 155.540, 42.000], ["M9", 155.540, 46.000], ["M9", 155.540, 50.000], ["M9", 155.540, 54.000],
+  ["M9", 155.540, 58.000], ["M9", 155.540, 92.000], ["M9", 155.540, 96.000], ["M9", 155.540, 100.000],
+  ["M9", 155.540, 104.000], ["M9", 155.540, 108.000], ["M9", 155.540, 142.000], ["M9", 155.540, 146.000],
+  ["M9", 155.540, 150.000], ["M9", 155.540, 154.000], ["M9", 155.540, 158.000], ["M9", 155.540, 192.000],
+  ["M9", 155.540, 196.000], ["M9", 155.540, 200.000], ["M9", 155.540, 204.000], ["M9", 155.540, 208.000],
+  ["M9", 155.540, 242.000], ["M9", 155.540, 246.000], ["M9", 155.540, 250.000], ["M9", 155.540, 254.000],
+  ["M9", 155.540, 258.000], ["M9", 155.540, 292.000], ["M9", 155.540, 296.000], ["M9", 155.540, 300.000],
+  ["M9", 155.540, 304.000], ["M9", 155.540, 308.000], ["M9", 155.540, 342.000], ["M9", 155.540, 346.000],
+  ["M9", 155.540, 350.000], ["M9", 155.540, 354.000], ["M9", 155.540, 358.000], ["M9", 155.540, 392.000],
+  ["M9", 155.540, 396.000], ["M9", 155.540, 400.000], ["M9", 205.540, 42.000], ["M9", 205.540, 46.000],
+  ["M9", 205.540, 50.000], ["M9", 205.540, 54.000], ["M9", 205.540, 58.000], ["M9", 205.540, 92.000],
+  ["M9", 205.540, 96.000], ["M9", 205.540, 100.000], ["M9", 205.540, 104.000], ["M9", 205.540, 108.000],
+  ["M9", 205.540, 142.000], ["M9", 205.540, 146.000], ["M9", 205.540, 150.000], ["M9", 205.540, 154.000],
+  ["M9", 205.540, 158.000], ["M9", 205.540, 192.000], ["M9", 205.540, 196.000], ["M9", 205.540, 200.000],
+  ["M9", 205.540, 204.000], ["M9", 205.540, 208.000], ["M9", 205.540, 242.000], ["M9", 205.540, 246.000],
+  ["M9", 205.540, 250.000], ["M9", 205.540, 254.000], ["M9", 205.540, 258.000], ["M9", 205.540, 292.000],
+  ["M9", 205.540, 296.000], ["M9", 205.540, 300.000], ["M9", 205.540, 304.000], ["M9", 205.540, 308.000],
+  ["M9", 205.540, 342.000], ["M9", 205.540, 346.000], ["M9", 205.540, 350.000], ["M9", 205.540, 354.000],
+  ["M9", 205.540, 358.000], ["M9", 205.540, 392.000], ["M9", 205.540, 396.000], ["M9", 205.540, 400.000],
+  ["M9", 255.540, 42.000], ["M9", 255.540, 46.000], ["M9", 255.540, 50.000], ["M9", 255.540, 54.000],
+  ["M9", 255.540, 58.000], ["M9", 255.540, 92.000], ["M9", 255.540, 96.000], ["M9", 255.540, 100.000],
+  ["M9", 255.540, 104.000], ["M9", 255.540, 108.000], ["M9", 255.540, 142.000], ["M9", 255.540, 146.000],
+  ["M9", 255.540, 150.000], ["M9", 255.540, 154.000], ["M9", 255.540, 158.000], ["M9", 255.540, 192.000],
+  ["M9", 255.540, 196.000], ["M9", 255.540, 200.000], ["M9", 255.540, 204.000], ["M9", 255.540, 208.000],
+  ["M9", 255.540, 242.000], ["M9", 255.540, 246.000], ["M9", 255.540, 250.000], ["M9", 255.540, 254.000],
+  ["M9", 255.540, 258.000], ["M9", 255.540, 292.000], ["M9", 255.540, 296.000], ["M9", 255.540, 300.000],
+  ["M9", 255.540, 304.000], ["M9", 255.540, 308.000], ["M9", 255.540, 342.000], ["M9", 255.540, 346.000],
+  ["M9", 255.540, 350.000], ["M9", 255.540, 354.000], ["M9", 255.540, 358.000], ["M9", 255.540, 392.000],
+  ["M9", 255.540, 396.000], ["M9", 255.540, 400.000], ["M9", 305.540, 42.000], ["M9", 305.540, 46.000],
+  ["M9", 305.540, 50.000], ["M9", 305.540, 54.000], ["M9", 305.540, 58.000], ["M9", 305.540, 92.000],
+  ["M9", 305.540, 96.000], ["M9", 305.540, 100.000], ["M9", 305.540, 104.000], ["M9", 305.540, 108.000],
+  ["M9", 305.540, 142.000], ["M9", 305.540, 146.000], ["M9", 305.540, 150.000], ["M9", 305.540, 154.000],
+  ["M9", 305.540, 158.000], ["M9", 305.540, 192.000], ["M9", 305.540, 196.000], ["M9", 305.540, 200.000],
+  ["M9", 305.540, 204.000], ["M9", 305.540, 208.000], ["M9", 305.540, 242.000], ["M9", 305.540, 246.000],
+  ["M9", 305.540, 250.000], ["M9", 305.540, 254.000], ["M9", 305.540, 258.000], ["M9", 305.540, 292.000],
+  ["M9", 305.540, 296.000], ["M9", 305.540, 300.000], ["M9", 305.540, 304.000], ["M9", 305.540, 308.000],
+  ["M9", 305.540, 342.000], ["M9", 305.540, 346.000], ["M9", 305.540, 350.000], ["M9", 305.540, 354.000],
+  ["M9", 305.540, 358.000], ["M9", 305.540, 392.000], ["M9", 305.540, 396.000], ["M9", 305.540, 400.000],
+]
+
+# clamp of the header length behind the register file
+[[coverage.exclude]]
+module = "mmf_session"
+text = ["assign header_stored = (stage_header_length > HEADER_MAX)"]
+reason = "stage_header_length is SESS_STAGE.header_length as mmf_ahb_regs holds it, which is already stored as at most 32 at the write, so the clamp's then arm has no input in mmf_top"
