@@ -16,6 +16,7 @@ STEPS = [
     ("unit_top", "bash tests/unit/top/run.sh"),
     ("function_top", "signoff run signoff/mmf_top.toml --only lock,design,bench,mutants --out build/ci/function_top"),
     ("function_pipe", "signoff run signoff/mmf_pipe.toml --only lock,design,bench --out build/ci/function_pipe"),
+    ("coverage_top", "signoff run signoff/mmf_top.toml --only coverage --out build/ci/coverage_top"),
     ("flow_pipe", "make flow-pipe-place"),
     ("floorplan_pipe", "python3 scripts/check_floorplan.py mmf_pipe"),
     ("pytest", "python3 -m pytest -q -m 'not flow' tests"),

@@ -172,6 +172,8 @@ module mmf_top_tb;
   logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
+  // The scan outputs are low in the RTL but carry each chain's last flop in a netlist, so only the scan shift
+  // simulation judges them
   wire [CHAINS-1:0] scan_out;
 
   logic [127:0] src_tdata [SOURCES];
@@ -485,8 +487,6 @@ module mmf_top_tb;
         if ((^src_tready) === 1'bx || ahb_hreadyout === 1'bx || tm_out_valid === 1'bx)
           fail("unknown control output after reset");
       end
-      if (scan_out !== '0)
-        fail("scan_out not low in functional operation");
     end
   end
 
@@ -1768,11 +1768,12 @@ module mmf_top_tb;
     follow_switch(0, 1'b1, granted, "switch behind a stalled granted packet");
     drain("switch behind a stalled granted packet");
 
-    // Write the rate just after the grant of a packet that nothing holds back. Issued one cycle or more
-    // after the first beat, the write takes effect after the cycle in which the plan's cycle table
-    // grants the packet, so the grant comes first.
-    for (int delay = 1; delay <= 3; delay++) begin
-      bit rate = (delay % 2 == 0);
+    // Write the rate around the grant of a packet that nothing holds back. Issued in the cycle after the
+    // first beat, the write takes effect at the end of c4, the cycle in which the plan's cycle table grants
+    // the packet, so the grant comes first and its line turns busy during the four cycles of the switch's
+    // wait. Issued later, the write takes effect after the grant.
+    for (int delay = 0; delay <= 3; delay++) begin
+      bit rate = !pipe_rate[0];
       granted = make_packet(0, 0, 256, 1'b0, 0, 0);
       send_queue[0].push_back(granted);
       wait (granted.accepted);
@@ -1830,7 +1831,9 @@ module mmf_top_tb;
     int first_waits;
     int lowest;
     int target_pipe;
+    int held_pipe;
     int errors_before;
+    int held_errors_before;
     longint start_cycle;
     program_session(2, 1'b1, 16, 0);
     for (int pipe = 0; pipe < PIPES; pipe++)
@@ -1841,13 +1844,31 @@ module mmf_top_tb;
     end
     wait_delivered_per_stream(20, 8'hFF, 30000);
 
-    // Reset while a long packet is early on a pipe bus
+    // Hold a long packet on pipe 0's bus, which is then not ready, so that its word and the one behind
+    // it wait at the output through the reset
+    held_pipe = -1;
+    start_cycle = fabric_cycle;
+    while (held_pipe < 0 && fabric_cycle - start_cycle < 5000) begin
+      @(negedge fab_clk);
+      if (in_packet[0] && words_to_come(0) >= 12)
+        held_pipe = 0;
+    end
+    if (held_pipe < 0) begin
+      fail("no long packet found in progress on pipe 0 to hold through the fabric reset");
+    end else begin
+      ready_percent[held_pipe] = 0;
+      $display("pipe 0 not ready from cycle %0d with a long packet in progress", fabric_cycle);
+      wait_cycles(4);
+    end
+    held_errors_before = held_pipe < 0 ? 0 : pipe_error_packets[held_pipe];
+
+    // Reset while a long packet is early on another pipe bus
     target_pipe = -1;
     start_cycle = fabric_cycle;
     while (target_pipe < 0 && fabric_cycle - start_cycle < 5000) begin
       @(negedge fab_clk);
       for (int pipe = 0; pipe < PIPES; pipe++)
-        if (target_pipe < 0 && in_packet[pipe] && words_to_come(pipe) >= 12)
+        if (target_pipe < 0 && pipe != held_pipe && in_packet[pipe] && words_to_come(pipe) >= 12)
           target_pipe = pipe;
     end
     if (target_pipe < 0)
@@ -1868,6 +1889,16 @@ module mmf_top_tb;
                      first_error, first_waits));
     if (target_pipe >= 0 && pipe_error_packets[target_pipe] != errors_before + 1)
       fail($sformatf("pipe %0d: packet in progress did not end with bus_error at the fabric reset", target_pipe));
+
+    // Release the held bus, whose packet must still end with bus_error
+    if (held_pipe >= 0) begin
+      wait_cycles(20);
+      ready_percent[held_pipe] = 100;
+      wait_cycles(20);
+      if (pipe_error_packets[held_pipe] != held_errors_before + 1)
+        fail($sformatf("pipe %0d: packet held by backpressure did not end with bus_error after the fabric reset",
+                       held_pipe));
+    end
 
     // Registers are back at their reset values and the sessions are invalid
     check_register(REG_CTRL, 32'h1, "CTRL after the fabric reset");
