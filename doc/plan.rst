@@ -182,6 +182,15 @@ spine. Its branches to the partitions are shortened by each partition's own pin-
 across the hierarchy stays within 100 ps and insertion within 600 ps. SRAM clock pins hang on the register tree,
 not on a tree of their own.
 
+The top's clock tree stage (``flow/cts_top.tcl``) builds the register trees with the SRAM and partition clock pins
+held off, because the tree builder would otherwise put them on one macro tree and delay every register to match
+the partitions' own latency. Each SRAM then takes the nearest leaf of the tree that its clock net grew into. Each
+partition gets a buffer chain of its own from a root buffer beside the mux, along the south edge to its inner
+channel and up the channel to its ``fab_clk`` pin, one buffer every 80 µm. The stage reads the partition's
+pin-to-register latency from its slow view and pads the chains of the near partitions with small buffers until
+their registers arrive within 15 ps of the top's mean register arrival. The far partitions cannot be made
+earlier this way, since their chains already run straight from the root.
+
 Each pipe clock runs from its side-edge port into the partition's outer edge, through ``mmf_pipe_clock`` near
 that edge, to a tree of its own. The top has no register on a pipe clock, so its 500 ps output budget on
 ``pipeN_bus_*`` counts from the pipe clock pin and includes the partition's insertion. 1000 − 500 − 30 ps leaves

@@ -237,24 +237,4 @@ report_clock_latency -include_internal_latency
 report_worst_slack -max
 report_worst_slack -min
 write_db $build_dir/stage/5_1_tree.odb
-
-# Repair setup at the slow corner, then hold with a margin, which the fast corner sets
-set repair_start [clock seconds]
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 8 -max_buffer_percent 30 -repair_tns 100
-puts "cts_top: repair took [expr {[clock seconds] - $repair_start}] s"
-
-# Legalise the tree and repair buffers and connect their supplies
-join_fences
-detailed_placement -max_displacement 45
-optimize_mirroring
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_design_area
-write_db $build_dir/5_cts.odb
-puts "cts_top: stage took [expr {[clock seconds] - $stage_start}] s"
+puts "cts_top: trees took [expr {[clock seconds] - $stage_start}] s"

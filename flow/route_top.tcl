@@ -26,7 +26,8 @@ global_route -guide_file $build_dir/stage/5_1_route.guide \
   -congestion_report_file $report_dir/5_route_congestion.rpt -allow_congestion -verbose
 puts "route_top: global route [expr {[clock seconds] - $step_start}] s"
 
-# Repair setup and hold against the global routes, and route the changed nets globally again
+# Repair hold against the global routes, and route the changed nets globally again. Setup is left alone for the
+# reason given in the clock tree repair stage.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
@@ -34,7 +35,6 @@ report_worst_slack -min
 report_tns -min
 set step_start [clock seconds]
 global_route -start_incremental
-repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 8
 join_fences
 detailed_placement -max_displacement 45

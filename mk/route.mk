@@ -121,11 +121,12 @@ define report_top
 endef
 
 $(TOP_DIR)/stamps/5_cts: $(TOP_DIR)/4_place.odb $(TOP_SDC) $(TOP_LIBS_SS) $(TOP_LIBS_FF) flow/kit.tcl \
-                         flow/corners_pipe.tcl flow/fences.tcl flow/cts_top.tcl FORCE
+                         flow/corners_pipe.tcl flow/fences.tcl flow/cts_top.tcl flow/cts_repair_top.tcl FORCE
 	$(call stamp_inputs,threads=8)
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/stamps/5_cts
 	$(TOP_ROUTE_ENV) $(OPENROAD) -log $(@D)/logs/5_1_cts.log flow/cts_top.tcl
+	$(TOP_ROUTE_ENV) $(OPENROAD) -log $(@D)/logs/5_2_repair.log flow/cts_repair_top.tcl
 
 $(TOP_DIR)/stamps/5_cts_reports: $(TOP_DIR)/5_cts.odb $(TOP_MODES:%=constraints/mmf_top/%.sdc) /opt/signoff/sdc.tcl \
                                  flow/kit.tcl flow/report_pipe.tcl FORCE
