@@ -81,20 +81,20 @@ Findings
        them.
      - major
      - Bus output registers at the partition's outer edge next to the mux, on a branch of at most 240 ps at SS.
-     - Top timing in ``full_rate`` at SS on ``pipeN_bus_*``, flat timing script
+     - Top timing in ``full_rate`` at SS on ``pipeN_bus_*``, ``make flat-timing``
    * - R10
      - With annotated delays every fast cycle shows a 497 ps low phase, so a pulse check on a delayed netlist
        fails every cycle.
      - major
      - The switching simulation runs without delays and proves the mux logic. Duty-cycle distortion is left
        to static timing's pulse-width check.
-     - Gate-level rate-switch simulation
+     - ``make rate-switch-sim`` (gate-level rate switch without delays)
    * - R11
      - FIFO storage alone overflows two chains of 1,500 flops, and the estimated cells fill 68% of a 78 × 84 µm
        partition.
      - major
      - Chains of at most 2,000 flops, their number from the first synthesis, and a larger partition.
-     - ``scripts/check_floorplan.py`` in CI (chains at most 2,000 flops, 58% utilization), scan shift simulation
+     - ``scripts/check_floorplan.py`` in CI (chains at most 2,000 flops, 58% utilization), ``make scan-sim``
    * - C1
      - A pipe reset in mid-packet clears the FIFO while the top's credit count is 0. The line then never gets
        its credits back, and the rest of the packet arrives after the link opens with no order record.

@@ -1,4 +1,4 @@
-# Top clock tree repair
+# Top clock tree legalisation
 source flow/kit.tcl
 set_thread_count 8
 set stage_start [clock seconds]
@@ -15,16 +15,12 @@ set_kit_rc
 set_kit_dont_use
 estimate_parasitics -placement
 
-# Leave setup alone here. The clock-gate enables of the adapters miss by about 300 ps against their early gate
-# clocks, which sizing cannot recover, and a setup repair of this tree had not finished its first pass after
-# half an hour. The tree itself must change first.
+# Leave setup and hold alone here. The adapters' clock-gate enables miss setup by about 300 ps against their
+# early gate clocks, which sizing cannot recover, and the tree's 200 ps spread leaves 9,401 hold misses, mostly on
+# scan shift paths between chain neighbours. Neither repair had finished after 25 minutes, since each hold fix
+# retimes the whole top. The tree itself must change first.
 
-# Repair hold with a margin, which the fast corner sets
-set repair_start [clock seconds]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 30 -repair_tns 100
-puts "cts_repair_top: hold repair took [expr {[clock seconds] - $repair_start}] s"
-
-# Legalise the tree and repair buffers and connect their supplies
+# Legalise the tree buffers and connect their supplies
 join_fences
 detailed_placement -max_displacement 45
 optimize_mirroring
@@ -37,4 +33,4 @@ report_worst_slack -min
 report_tns -min
 report_design_area
 write_db $build_dir/5_cts.odb
-puts "cts_repair_top: stage took [expr {[clock seconds] - $stage_start}] s"
+puts "cts_legalise_top: stage took [expr {[clock seconds] - $stage_start}] s"

@@ -5,7 +5,6 @@ set stage_start [clock seconds]
 
 # Read the slow corner for setup and the fast one for hold, with the partitions' views of each
 source flow/corners_pipe.tcl
-source flow/fences.tcl
 read_setup_hold_corners
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
@@ -20,38 +19,24 @@ file mkdir $report_dir
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.20
 
-# Route globally, and go on past overflow so that its places show in the detailed route's report
+# Route globally with ten rounds of rip-up and reroute, and go on past overflow so that its places show in the
+# detailed route's report. Without the bound the rounds ran at 90 s each towards fifty.
 set step_start [clock seconds]
 global_route -guide_file $build_dir/stage/5_1_route.guide \
-  -congestion_report_file $report_dir/5_route_congestion.rpt -allow_congestion -verbose
+  -congestion_report_file $report_dir/5_route_congestion.rpt -allow_congestion -congestion_iterations 10 -verbose
 puts "route_top: global route [expr {[clock seconds] - $step_start}] s"
 
-# Repair hold against the global routes, and route the changed nets globally again. Setup is left alone for the
-# reason given in the clock tree repair stage.
+# Time the global routes, with no repair for the reason given in the clock tree stage
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
-set step_start [clock seconds]
-global_route -start_incremental
-repair_timing -hold -hold_margin 8
-join_fences
-detailed_placement -max_displacement 45
-check_placement -verbose
-global_connect
-global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_repair.rpt -allow_congestion
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-puts "route_top: repair at global route [expr {[clock seconds] - $step_start}] s"
 write_db $build_dir/stage/5_1_groute.odb
 
-# Route in detail
+# Route in detail, for as many rounds as the make file allows
 set step_start [clock seconds]
-detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1
 puts "route_top: detailed route [expr {[clock seconds] - $step_start}] s"
 write_db $build_dir/5_route.odb
 

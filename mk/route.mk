@@ -103,7 +103,7 @@ TOP_GDS := $(PIPE_GDS) $(PIPE_DIR)/6_final.gds
 
 .PHONY: route-top
 
-route-top: $(TOP_DIR)/5_cts_timing.txt $(TOP_DIR)/6_final_timing.txt $(TOP_DIR)/6_final.gds
+route-top: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final_timing.txt $(TOP_DIR)/5_cts_timing.txt
 
 # Time every mode of the top at the slow corner for setup and the fast one for hold (stage, parasitics)
 define report_top
@@ -121,12 +121,12 @@ define report_top
 endef
 
 $(TOP_DIR)/stamps/5_cts: $(TOP_DIR)/4_place.odb $(TOP_SDC) $(TOP_LIBS_SS) $(TOP_LIBS_FF) flow/kit.tcl \
-                         flow/corners_pipe.tcl flow/fences.tcl flow/cts_top.tcl flow/cts_repair_top.tcl FORCE
+                         flow/corners_pipe.tcl flow/fences.tcl flow/cts_top.tcl flow/cts_legalise_top.tcl FORCE
 	$(call stamp_inputs,threads=8)
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/stamps/5_cts
 	$(TOP_ROUTE_ENV) $(OPENROAD) -log $(@D)/logs/5_1_cts.log flow/cts_top.tcl
-	$(TOP_ROUTE_ENV) $(OPENROAD) -log $(@D)/logs/5_2_repair.log flow/cts_repair_top.tcl
+	$(TOP_ROUTE_ENV) $(OPENROAD) -log $(@D)/logs/5_2_legalise.log flow/cts_legalise_top.tcl
 
 $(TOP_DIR)/stamps/5_cts_reports: $(TOP_DIR)/5_cts.odb $(TOP_MODES:%=constraints/mmf_top/%.sdc) /opt/signoff/sdc.tcl \
                                  flow/kit.tcl flow/report_pipe.tcl FORCE
@@ -135,12 +135,17 @@ $(TOP_DIR)/stamps/5_cts_reports: $(TOP_DIR)/5_cts.odb $(TOP_MODES:%=constraints/
 $(TOP_DIR)/5_cts_timing.txt: $(TOP_DIR)/stamps/5_cts_reports
 	$(call report_top,5_cts,)
 
-$(TOP_DIR)/stamps/5_route: $(TOP_DIR)/5_cts.odb $(TOP_SDC) flow/kit.tcl flow/corners_pipe.tcl flow/fences.tcl \
+# Stop detailed routing after four rounds while global routing still overflows, so that a pass takes an hour and
+# not a day. The rounds rise to 64 once the floorplan leaves no overflow.
+TOP_DROUTE_ITERATIONS := 4
+
+$(TOP_DIR)/stamps/5_route: $(TOP_DIR)/5_cts.odb $(TOP_SDC) flow/kit.tcl flow/corners_pipe.tcl \
                            flow/route_top.tcl FORCE
-	$(call stamp_inputs,threads=8)
+	$(call stamp_inputs,threads=8 iterations=$(TOP_DROUTE_ITERATIONS))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/5_route
-	$(TOP_ROUTE_ENV) $(OPENROAD) -log $(@D)/logs/5_route.log flow/route_top.tcl
+	$(TOP_ROUTE_ENV) DROUTE_ITERATIONS=$(TOP_DROUTE_ITERATIONS) \
+	  $(OPENROAD) -log $(@D)/logs/5_route.log flow/route_top.tcl
 
 $(TOP_DIR)/stamps/6_final: $(TOP_DIR)/5_route.odb $(TOP_SDC) flow/kit.tcl flow/final.tcl FORCE
 	$(call stamp_inputs,threads=8)
