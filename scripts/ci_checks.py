@@ -22,7 +22,8 @@ STEPS = [
     ("pytest", "python3 -m pytest -q -m 'not flow' tests"),
     ("early_pipe", "signoff run signoff/mmf_pipe.toml --early build/mmf_pipe/4_place.odb --out build/ci/early_pipe"),
     ("flow_top_synth", "make build/mmf_top/1_synth.v"),
-    ("early_top", "signoff run signoff/mmf_top.toml --early build/mmf_top/1_synth.v --out build/ci/early_top"),
+    ("early_top", "signoff run signoff/mmf_top.toml -D pipe_views=abstract --early build/mmf_top/1_synth.v "
+                  "--out build/ci/early_top"),
 ]
 
 

@@ -3,6 +3,11 @@ include = "signoff/mmf_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The partition's routed views; CI's early check, which runs before the partition is routed, sets
+# pipe_views = "abstract" for the placed partition's early views
+[vars]
+pipe_views = "views"
+
 [files]
 synth = "build/mmf_top/1_synth.v"
 odb = "build/mmf_top/6_final.odb"
@@ -30,9 +35,9 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "mmf_pipe"
-lef = "build/mmf_pipe/views/mmf_pipe.lef"
+lef = "build/mmf_pipe/$pipe_views/mmf_pipe.lef"
 gds = "build/mmf_pipe/6_final.gds"
-lib = { slow = "build/mmf_pipe/views/mmf_pipe_SS.lib", fast = "build/mmf_pipe/views/mmf_pipe_FF.lib", typical = "build/mmf_pipe/views/mmf_pipe_TT.lib" }
+lib = { slow = "build/mmf_pipe/$pipe_views/mmf_pipe_SS.lib", fast = "build/mmf_pipe/$pipe_views/mmf_pipe_FF.lib", typical = "build/mmf_pipe/$pipe_views/mmf_pipe_TT.lib" }
 
 # scan ports and the shift mode
 [[timing.port]]
@@ -196,3 +201,8 @@ sources.VSS = [
 module = "mmf_session"
 text = ["assign header_stored = (stage_header_length > HEADER_MAX)"]
 reason = "stage_header_length is SESS_STAGE.header_length as mmf_ahb_regs holds it, which is already stored as at most 32 at the write, so the clamp's then arm has no input in mmf_top"
+
+# Outline goal, set at RTL freeze: the plan's block of about 310 x 405 um
+[[goal]]
+figure = "die_area_um2"
+max = 125550
