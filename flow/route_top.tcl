@@ -33,13 +33,4 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 write_db $build_dir/stage/5_1_groute.odb
-
-# Route in detail, for as many rounds as the make file allows
-set step_start [clock seconds]
-detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1
-puts "route_top: detailed route [expr {[clock seconds] - $step_start}] s"
-write_db $build_dir/5_route.odb
-
-# Check the antenna rules
-check_antennas -report_file $report_dir/5_route_antenna.rpt
 puts "route_top: stage took [expr {[clock seconds] - $stage_start}] s"

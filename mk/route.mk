@@ -135,17 +135,19 @@ $(TOP_DIR)/stamps/5_cts_reports: $(TOP_DIR)/5_cts.odb $(TOP_MODES:%=constraints/
 $(TOP_DIR)/5_cts_timing.txt: $(TOP_DIR)/stamps/5_cts_reports
 	$(call report_top,5_cts,)
 
-# Stop detailed routing after four rounds while global routing still overflows, so that a pass takes an hour and
-# not a day. The rounds rise to 64 once the floorplan leaves no overflow.
-TOP_DROUTE_ITERATIONS := 4
+# Stop detailed routing after its first round while global routing still overflows: the first round alone takes
+# half an hour and leaves about 50,000 violations for the later rounds. The rounds rise to 64 once the floorplan
+# leaves no overflow.
+TOP_DROUTE_ITERATIONS := 1
 
 $(TOP_DIR)/stamps/5_route: $(TOP_DIR)/5_cts.odb $(TOP_SDC) flow/kit.tcl flow/corners_pipe.tcl \
-                           flow/route_top.tcl FORCE
+                           flow/route_top.tcl flow/droute_top.tcl FORCE
 	$(call stamp_inputs,threads=8 iterations=$(TOP_DROUTE_ITERATIONS))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/5_route
+	$(TOP_ROUTE_ENV) $(OPENROAD) -log $(@D)/logs/5_1_groute.log flow/route_top.tcl
 	$(TOP_ROUTE_ENV) DROUTE_ITERATIONS=$(TOP_DROUTE_ITERATIONS) \
-	  $(OPENROAD) -log $(@D)/logs/5_route.log flow/route_top.tcl
+	  $(OPENROAD) -log $(@D)/logs/5_2_droute.log flow/droute_top.tcl
 
 $(TOP_DIR)/stamps/6_final: $(TOP_DIR)/5_route.odb $(TOP_SDC) flow/kit.tcl flow/final.tcl FORCE
 	$(call stamp_inputs,threads=8)

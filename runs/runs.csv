@@ -12,3 +12,5 @@ R1,mmf_pipe,route,2a82ea1,-1.7,-4.3,2.5,0,0,,extracted; reduced_rate +21.0; scan
 T3,mmf_top,placement,70fc20d,-244.2,-3639,,1825,,,chain ends under their column; scan_shift -29.2
 T4,mmf_top,placement,825587f,-29.2,-237.2,,794,,,reduced_rate -4.1; scan_shift -29.2; worst is bus_ready against the partition's early view
 R2,mmf_pipe,route,26615ff,0.2,0,4.9,0,0,,extracted; reduced_rate +21.1/+4.9; scan_shift +637.5/+6.7; scan-shift hold margin 15 ps
+R3,mmf_pipe,signoff,a36c590,12.1,0,4.9,0,0,5072,SIGNOFF PASS in every mode; power 13.3 mW; IR drop 0.22%; rebuilt from empty with R2's figures
+T5,mmf_top,clock tree,e3e9006,-315.4,-184587,-204.2,,,84296,partitions fed by own chains; no repair; top register mean 536 ps; partition registers 526 to 635 ps

@@ -1,0 +1,17 @@
+# Top detailed routing
+source flow/kit.tcl
+set_thread_count 8
+set stage_start [clock seconds]
+read_corner_libraries SS
+read_db $build_dir/stage/5_1_groute.odb
+read_guides $build_dir/stage/5_1_route.guide
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Route in detail, for as many rounds as the make file allows
+detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1
+write_db $build_dir/5_route.odb
+
+# Check the antenna rules
+check_antennas -report_file $report_dir/5_route_antenna.rpt
+puts "droute_top: stage took [expr {[clock seconds] - $stage_start}] s"

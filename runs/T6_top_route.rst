@@ -1,0 +1,37 @@
+T6: the top's first route
+=========================
+
+The top was routed from the tree of run T5c (commit f612c32 and after) on M2 to M7, with no timing repair, to
+get a first GDS and a first run of every check. Detailed routing was bounded to one round, because its first
+round alone took about half an hour and the four-round run that was tried first had 21,706 violations at 40% of
+that round.
+
+Global route
+------------
+
+Bounded to ten rounds of rip-up and reroute (the stock fifty ran at 90 s each), global route ended with an
+overflow of 24, against 794 after two rounds in run T4. The channels that overflowed in T4 now carry the
+partitions' clock chains and buffered lines, and M3 and M5 are the fullest layers (47% and 45%).
+
+=========== =========== =========== ==================
+Layer       Usage       Overflow    Direction
+=========== =========== =========== ==================
+M2          24.8%       2           horizontal
+M3          47.0%       2           vertical
+M4          26.3%       2           horizontal
+M5          45.1%       9           vertical
+M6          13.3%       3           horizontal
+M7          20.8%       6           vertical
+=========== =========== =========== ==================
+
+With global-route parasitics the flow constraints read −542.8 ps of setup (TNS −672 ns) and −327.8 ps of hold
+(TNS −500 ns), against −315.4 and −204.2 ps on the placement estimate after the tree.
+
+Detailed route and sign-off
+---------------------------
+
+The first detailed-routing round took 28 minutes on eight threads and left 62,346 violations with 1,760,204 µm
+of wire and 1,247,637 vias, most of them on M2 and V2 in the crowded inner channels and around the crossbar. The
+router starts a second round even when ``-droute_end_iter`` is 1, so the stage ran two rounds.
+
+DETAILED

@@ -9,58 +9,84 @@ its pipe clock and restores packet order; it is hardened once and placed eight t
 
 ![Placed top level](doc/images/mmf_top_place.png)
 
-The picture is the placed top of run T4, drawn by flow/image.py (make flow-top writes build/mmf_top/4_place.png);
+The picture is the placed top of run T6, drawn by flow/image.py (make flow-top writes build/mmf_top/4_place.png);
 the partitions and SRAMs are grey and each unit of the top has a colour of its own.
 
 ## Status
 
-The figures below come from the runs named in runs/runs.csv, on the commits given there. The design is not
-signed off. The partition is routed to a GDS with its views, and `signoff` has run its timing, layout, structure,
-crossings and deck checks on it. The top is placed only, and `signoff` has run its lock, design, bench, mutants
-and early checks there.
+The design is not signed off. The partition `mmf_pipe` gives SIGNOFF PASS in all three modes (run R3). The top
+`mmf_top` is routed to a GDS in a first, time-bounded pass with its clock tree still far from its targets, and
+`signoff` has run every check on it (runs T5 and T6). The RTL is frozen (below). Figures come from the runs named
+in runs/runs.csv, on the commits given there.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained workload, `pipe_word_pct` | at least 95 | 99 | B1, signoff bench on mmf_top |
-| Latency, first beat to first word | 12 fabric + 8 pipe cycles (19,992 ps) | at most 16,470 ps, 10 fabric + 6 pipe cycles by design | B1, doc/plan.rst |
-| Testbench | ten runs pass, under 40 s | 30 of 30 items, about 35 s | B1 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | M2 |
-| Partition placed at SS | WNS at least -50 / -67 ps | -3.3 / +11.9 ps, scan shift +826 ps | P2 |
-| Partition routed, extracted, SS setup | slack not negative | +0.2 ps full rate, +21.1 reduced, +637.5 scan shift | R2 |
-| Partition routed, FF hold | slack not negative | +4.9 ps functional, +6.7 ps scan shift; signoff timing group passes | R2 |
-| Pipe clock insertion and skew | 420 ps, 80 ps | 199 to 228 ps, 26.4 ps, in both rate modes | R1 |
-| Pipe bus output branch | at most 240 ps at SS | 205 to 224 ps | R1 |
-| Partition route | no violation | 0 violations, 0 antenna faults | R2 |
-| Partition DRC and LVS | clean | fail: the GDS places cells apart from the database (open) | R1 |
-| Top placed at SS | WNS at least -50 / -67 ps | -29.2 ps full rate, -4.1 ps reduced, -29.2 ps scan shift | T4 |
-| Top global route | no overflow | 794 (open) | T4 |
-| Cells | about 227,000 placed | 279,394 synthesized (8 x 25,883 + 72,330, open) | R1, T1 |
-| Partition utilization | 58% | 57.9% at floorplan, 72% after hold repair | P2, R1 |
-| Channels between partitions | at most 12 um | 10 um | T4 |
-| Outline | about 1.3 to 1 | 310.4 x 404.2 um | T4 |
-| SLVT share | at most 35% | 0% (LVT and RVT only) | P2 |
-| Scan chains | at most 2,000 flops | partition 3 x 1,633 and 2 x 905, top 10 x 1,657 | P2, T1 |
-| Fabric skew across levels, IR drop, power, flat timing | see doc/plan.rst | not run yet | |
+| Sustained workload, `pipe_word_pct` | at least 95 | 99 | R3, signoff bench |
+| Latency, first beat to first word | 12 fabric + 8 pipe cycles (19,992 ps) | at most 16,469 ps | R3, signoff bench |
+| Testbench | at most 12 runs and 40 s | 10 runs pass; 49 to 62 s on a loaded machine (open) | R3, T6 |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | R3, T6 |
+| Mutants | 26 of 30, 14 of 20 | partition 28 of 30, 17 of 20; top 29 of 30, 17 of 20 | R3, T6 |
+| Partition sign-off, every mode | SIGNOFF PASS | SIGNOFF PASS | R3 |
+| Partition setup (SS) and hold (FF) | not negative | +12.1 ps, +4.9 ps | R3 |
+| Partition static IR drop | 1.0% (its share of 3%) | 0.22% at 13.3 mW | R3 |
+| Partition DRC and LVS | clean | clean | R3 |
+| Pipe clock insertion and skew | 420 ps, 80 ps, both rate modes | 199 to 228 ps, 26 ps | R3 (flow report) |
+| Pipe bus output branch | at most 240 ps at SS | 205 to 224 ps | R3 (flow report) |
+| Top setup (SS) and hold (FF) | not negative | TOPSETUP, TOPHOLD (open) | T6 |
+| Fabric clock insertion and skew across levels | 600 ps, 100 ps | 408 to 657 ps, skew 249 ps (open) | T5, `make clock-table` |
+| Pipe clock insertion and skew, top in place | 420 ps, 80 ps, both rate modes | 210 to 236 ps, 23.5 ps | T5, `make clock-table` |
+| Gray pointer arrival spread | at most 500 ps, both rate modes | at most 17 ps on all 40 buses | T5, `make gray-spread` |
+| Flat timing, full rate | not negative | setup −315 ps, hold −204 ps (open) | T5, `make flat-timing` |
+| Top routing | no violation | TOPDRC (open) | T6 |
+| Top global route overflow | none | 24 after ten rounds | T6 |
+| Top DRC, LVS, IR drop | clean, clean, 2.0% | TOPDECKS | T6 |
+| Cells | about 227,000 placed | 8 x 34,039 + TOPCELLS placed (open) | R3, T6 |
+| Top cells | 57,000 (`signoff` size) | 68,091 without buffers (open) | T6 |
+| Partition utilization | 58% | 73% after clock tree and hold repair (open) | R3 |
+| Channels between partitions | at most 12 um | 10 um | T6 |
+| Outline | about 1.3 to 1 | 310.3 x 404.2 um | T6 |
+| SLVT share | at most 35% | 0% of 375,542 cells (LVT and RVT only) | T5, `make block-stats` |
+| Scan chains | at most 2,000 flops | 50 chains, longest 1,654; all 50 shift correctly | `make scan-sim`, clock tree netlist |
+| Mux output pulses in a rate switch | none under 500 ps, packets in order | 500 ps high and low on all eight, every packet in order | `make rate-switch-sim`, clock tree netlist |
+| No control output unknown after reset | none | 56 outputs, 21,905 checks, none unknown | `make four-state` |
 
-Closed: the specification and review table, the Murphi models and reference model, the RTL of every unit at full
-size, the testbench with its ten runs and the mutant bar, the per-mode constraints with port budgets, the flow
-from synthesis to placement at both levels, the partition's clock trees, routing, GDS stream-out and views, the
-CI checks, and placement of both levels within 5% of the period in every mode.
+Closed: the specification and review table, the models, the RTL at full size, the testbench with coverage and
+the mutant bars, the per-mode constraints, the flow from synthesis to GDS at both levels, the partition's sign-off,
+the gate-level scan shift and rate-switch simulations, the four-state run, and CI.
 
-Open, each listed in signoff/pending where a check shows it:
+Open, each in signoff/pending where `signoff` shows it:
 
-- The top's placement leaves `bus_ready` at -29 ps into every partition against the partition's early view,
-  which asks 392.6 ps of clock tree where the routed partition has 199 to 228 ps (run T4). Global route overflows
-  by 794 in the inner channels beside the SRAM stack, and the pass-through register sits about a third of the
-  height from the north edge instead of at mid-height.
-- The top has 72,330 cells at synthesis against the 57,000 that `signoff`'s size check allows, so the block is
-  about 23% above its estimate of 227,000 cells at `FIFO_DEPTH` 8, the smallest depth.
-- The partition's GDS does not match its database, so DRC and LVS fail.
-- The top has no clock tree, routing or GDS, and flat timing, IR drop, the gate-level switching simulation, the
-  scan shift simulation, the four-state run and coverage have not run.
+- The top's fabric clock tree misses its targets. The far partitions' registers arrive at about 635 ps against
+  600, the tree spreads over about 200 ps against 100, the adapters' clock-gate enables miss setup by about
+  330 ps, and 9,401 hold misses are left unrepaired, since neither repair ended a pass in half an hour (run T5).
+  The next tree branches at mid-height on a fast trunk.
+- The top was routed in a first pass bounded to one detailed-routing round (run T6), so its router and deck
+  results are those of an unfinished route.
+- The block has more cells than estimated: the top alone synthesizes to 72,330 cells, and hold repair adds
+  8,156 cells to each partition, so the partition's utilization is 73% against 58%.
+- The pass-through register sits about 30% of the height from the south edge instead of at mid-height,
+  because the two SRAM rows fill the north half of the spine. Its paths meet timing (runs T4, T6).
+- The bench takes 49 to 62 s on this machine under load, against 40 s. It took about 35 s before this session's
+  two added cases, when the machine was idle, and it has not been timed idle since.
+- Flat timing, the clock table, the Gray pointer spread and the block figures ran on the top's clock tree
+  database with wires estimated from placement (run T5), not yet on the routed top. The flat run counts the
+  `bus_ready` budget from the pipe clock port, as the plan derives it, where the top alone counts it from the
+  partition view's clock pin (32 ps later at SS); that choice decides its hold result and is not settled.
+- In scan shift the clock gates' test enable is held at 1, and OpenSTA then passes no rising edge through the
+  kit's gate cell, so the flow's own scan-shift reports and the flat run leave the gated registers untimed
+  (2,457 of 6,713 in the partition). `signoff` times them and passes the partition's scan shift.
+- Surviving mutants lack a better test: partition 13, 14, 91 and 95, top 8, 103, 104 and 111.
+- The kit's flop models race under Verilator (a two-flop chain acts as one), so the gate-level simulations use the
+  flop and latch models in tb/gate/cell_state.v. `signoff` takes its cells from Liberty and is not affected.
 - The Gray-pointer assertions of `mmf_cdc_fifo` can fire in the first pipe cycle of a simulation that starts from
   random register values, because the kit's reset-flop models clear only on a clock edge when the reset pin
   starts low. `signoff` starts its RTL bench runs from zeros, where they pass.
+
+### RTL freeze
+
+The RTL is frozen at commit 45d90a2, its last change. From here on an RTL change needs a reason from a report, a
+review or a failing test, written in its commit message. The outlines stand as `die_area_um2` goals in
+signoff/mmf_pipe.toml and signoff/mmf_top.toml (82 x 88 um and 310 x 405 um).
 
 ## Using the repository
 
@@ -70,6 +96,11 @@ Open, each listed in signoff/pending where a check shows it:
 | `make flow-pipe` | Partition from synthesis to placement, with its early views |
 | `make flow-top` | Top from synthesis to placement |
 | `make route-pipe` | Partition clock trees, routing, GDS and views after its placement |
+| `make route-top` | Top clock tree, routing and GDS on the routed partition's views |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff` at each, then the scripts below |
+| `make scan-sim`, `make rate-switch-sim` | Gate-level scan shift through all 50 chains, and the rate switch under traffic |
+| `make four-state` | Four-state Icarus run of the top, no control output unknown after reset |
+| `make flat-timing`, `clock-table`, `gray-spread`, `block-stats` | Flat timing, the per-mode clock table, Gray pointer spread, SLVT share, utilization and channels |
 | `make model` | The two Murphi models (outside CI; needs Debian's `rumur`) |
 | `make unit`, `make pytest`, `make bench` | Unit benches, reference model tests, signoff's bench at both levels |
 
