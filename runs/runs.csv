@@ -14,3 +14,5 @@ T4,mmf_top,placement,825587f,-29.2,-237.2,,794,,,reduced_rate -4.1; scan_shift -
 R2,mmf_pipe,route,26615ff,0.2,0,4.9,0,0,,extracted; reduced_rate +21.1/+4.9; scan_shift +637.5/+6.7; scan-shift hold margin 15 ps
 R3,mmf_pipe,signoff,a36c590,12.1,0,4.9,0,0,5072,SIGNOFF PASS in every mode; power 13.3 mW; IR drop 0.22%; rebuilt from empty with R2's figures
 T5,mmf_top,clock tree,e3e9006,-315.4,-184587,-204.2,,,84296,partitions fed by own chains; no repair; top register mean 536 ps; partition registers 526 to 635 ps
+F1,mmf_top,signoff function,e3e9006,,,,,,,bench 30 of 30; coverage 100% lines and branches; mutants 29 of 30 and 17 of 20; size 68091 cells against 57000
+T6,mmf_top,route,255521f,-542.8,-671735,-327.8,24,62346,,global route estimate; first detailed round only; no repair; final and GDS pending at landing

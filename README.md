@@ -9,42 +9,44 @@ its pipe clock and restores packet order; it is hardened once and placed eight t
 
 ![Placed top level](doc/images/mmf_top_place.png)
 
-The picture is the placed top of run T6, drawn by flow/image.py (make flow-top writes build/mmf_top/4_place.png);
+The picture is the placed top of runs T5 and T6, drawn by flow/image.py (make flow-top writes build/mmf_top/4_place.png);
 the partitions and SRAMs are grey and each unit of the top has a colour of its own.
 
 ## Status
 
 The design is not signed off. The partition `mmf_pipe` gives SIGNOFF PASS in all three modes (run R3). The top
-`mmf_top` is routed to a GDS in a first, time-bounded pass with its clock tree still far from its targets, and
-`signoff` has run every check on it (runs T5 and T6). The RTL is frozen (below). Figures come from the runs named
-in runs/runs.csv, on the commits given there.
+`mmf_top` has a clock tree that misses its targets (run T5) and is in a first, time-bounded routing pass without
+timing repair (run T6). On the top, `signoff` has run its lock, design, bench, coverage, mutants and size checks
+and its early checks on the synthesized netlist; its layout, timing, power and deck checks have not run yet, and
+the top has no GDS at this landing. The RTL is frozen (below). Figures come from the runs named in runs/runs.csv,
+on the commits given there.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained workload, `pipe_word_pct` | at least 95 | 99 | R3, signoff bench |
 | Latency, first beat to first word | 12 fabric + 8 pipe cycles (19,992 ps) | at most 16,469 ps | R3, signoff bench |
-| Testbench | at most 12 runs and 40 s | 10 runs pass; 49 to 62 s on a loaded machine (open) | R3, T6 |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | R3, T6 |
-| Mutants | 26 of 30, 14 of 20 | partition 28 of 30, 17 of 20; top 29 of 30, 17 of 20 | R3, T6 |
+| Testbench | at most 12 runs and 40 s | 10 runs pass; 49 to 64 s on a loaded machine (open) | R3, F1 |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | R3, F1 |
+| Mutants | 26 of 30, 14 of 20 | partition 28 of 30, 17 of 20; top 29 of 30, 17 of 20 | R3, F1 |
 | Partition sign-off, every mode | SIGNOFF PASS | SIGNOFF PASS | R3 |
 | Partition setup (SS) and hold (FF) | not negative | +12.1 ps, +4.9 ps | R3 |
 | Partition static IR drop | 1.0% (its share of 3%) | 0.22% at 13.3 mW | R3 |
 | Partition DRC and LVS | clean | clean | R3 |
 | Pipe clock insertion and skew | 420 ps, 80 ps, both rate modes | 199 to 228 ps, 26 ps | R3 (flow report) |
 | Pipe bus output branch | at most 240 ps at SS | 205 to 224 ps | R3 (flow report) |
-| Top setup (SS) and hold (FF) | not negative | TOPSETUP, TOPHOLD (open) | T6 |
+| Top setup (SS) and hold (FF) | not negative | −543 ps and −328 ps at global route, no repair (open) | T6 |
 | Fabric clock insertion and skew across levels | 600 ps, 100 ps | 408 to 657 ps, skew 249 ps (open) | T5, `make clock-table` |
 | Pipe clock insertion and skew, top in place | 420 ps, 80 ps, both rate modes | 210 to 236 ps, 23.5 ps | T5, `make clock-table` |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | at most 17 ps on all 40 buses | T5, `make gray-spread` |
 | Flat timing, full rate | not negative | setup −315 ps, hold −204 ps (open) | T5, `make flat-timing` |
-| Top routing | no violation | TOPDRC (open) | T6 |
-| Top global route overflow | none | 24 after ten rounds | T6 |
-| Top DRC, LVS, IR drop | clean, clean, 2.0% | TOPDECKS | T6 |
-| Cells | about 227,000 placed | 8 x 34,039 + TOPCELLS placed (open) | R3, T6 |
-| Top cells | 57,000 (`signoff` size) | 68,091 without buffers (open) | T6 |
+| Top routing | no violation | 62,346 violations after the first detailed round (open) | T6 |
+| Top global route overflow | none | 24 after ten rounds (open) | T6 |
+| Top DRC, LVS, IR drop | clean, clean, 2.0% | not run: the top's route had not ended at this landing | T6 |
+| Cells | about 227,000 placed | 8 x 34,039 + 87,151 = 359,463 placed, taps aside (open) | R3, T5 |
+| Top cells | 57,000 (`signoff` size) | 68,091 without buffers (open) | F1 |
 | Partition utilization | 58% | 73% after clock tree and hold repair (open) | R3 |
-| Channels between partitions | at most 12 um | 10 um | T6 |
-| Outline | about 1.3 to 1 | 310.3 x 404.2 um | T6 |
+| Channels between partitions | at most 12 um | 10 um | T5, `make block-stats` |
+| Outline | about 1.3 to 1 | 310.3 x 404.2 um | T5 |
 | SLVT share | at most 35% | 0% of 375,542 cells (LVT and RVT only) | T5, `make block-stats` |
 | Scan chains | at most 2,000 flops | 50 chains, longest 1,654; all 50 shift correctly | `make scan-sim`, clock tree netlist |
 | Mux output pulses in a rate switch | none under 500 ps, packets in order | 500 ps high and low on all eight, every packet in order | `make rate-switch-sim`, clock tree netlist |
@@ -60,13 +62,13 @@ Open, each in signoff/pending where `signoff` shows it:
   600, the tree spreads over about 200 ps against 100, the adapters' clock-gate enables miss setup by about
   330 ps, and 9,401 hold misses are left unrepaired, since neither repair ended a pass in half an hour (run T5).
   The next tree branches at mid-height on a fast trunk.
-- The top was routed in a first pass bounded to one detailed-routing round (run T6), so its router and deck
-  results are those of an unfinished route.
+- The top's first routing pass (run T6) is bounded to the router's first round and leaves 62,346 violations.
+  Its final database, GDS and the layout, timing, power and deck checks of `signoff` follow it.
 - The block has more cells than estimated: the top alone synthesizes to 72,330 cells, and hold repair adds
   8,156 cells to each partition, so the partition's utilization is 73% against 58%.
 - The pass-through register sits about 30% of the height from the south edge instead of at mid-height,
-  because the two SRAM rows fill the north half of the spine. Its paths meet timing (runs T4, T6).
-- The bench takes 49 to 62 s on this machine under load, against 40 s. It took about 35 s before this session's
+  because the two SRAM rows fill the north half of the spine. Its paths met timing at placement (run T4).
+- The bench takes 49 to 64 s on this machine under load, against 40 s. It took about 35 s before this session's
   two added cases, when the machine was idle, and it has not been timed idle since.
 - Flat timing, the clock table, the Gray pointer spread and the block figures ran on the top's clock tree
   database with wires estimated from placement (run T5), not yet on the routed top. The flat run counts the
