@@ -53,18 +53,18 @@ on the commits given there.
 | No control output unknown after reset | none | 56 outputs, 21,905 checks, none unknown | `make four-state` |
 
 Closed: the specification and review table, the models, the RTL at full size, the testbench with coverage and
-the mutant bars, the per-mode constraints, the flow from synthesis to GDS at both levels, the partition's sign-off,
-the gate-level scan shift and rate-switch simulations, the four-state run, and CI.
+the mutant bars, the per-mode constraints, the flow from synthesis to GDS (partition) and to routing (top), the
+partition's sign-off, the gate-level scan shift and rate-switch simulations, the four-state run, and CI.
 
 Open, each in signoff/pending where `signoff` shows it:
 
 - The top's fabric clock tree misses its targets. The far partitions' registers arrive at about 635 ps against
-  600, the tree spreads over about 200 ps against 100, the adapters' clock-gate enables miss setup by about
+  600, the tree spreads over 249 ps against 100, the adapters' clock-gate enables miss setup by about
   330 ps, and 9,401 hold misses are left unrepaired, since neither repair ended a pass in half an hour (run T5).
   The next tree branches at mid-height on a fast trunk.
 - The top's first routing pass (run T6) is bounded to the router's first round and leaves 62,346 violations.
   Its final database, GDS and the layout, timing, power and deck checks of `signoff` follow it.
-- The block has more cells than estimated: the top alone synthesizes to 72,330 cells, and hold repair adds
+- The block has more cells than estimated: the top alone synthesizes to 71,847 cells (run F1), and hold repair adds
   8,156 cells to each partition, so the partition's utilization is 73% against 58%.
 - The pass-through register sits about 30% of the height from the south edge instead of at mid-height,
   because the two SRAM rows fill the north half of the spine. Its paths met timing at placement (run T4).
