@@ -1,5 +1,6 @@
 # Repair and detailed placement
 source flow/kit.tcl
+source flow/fences.tcl
 read_corner_libraries SS
 read_db $build_dir/stage/4_2_stitched.odb
 read_sdc $::env(FLOW_SDC)
@@ -18,29 +19,8 @@ repair_design -max_wire_length 150
 # Repair setup with ideal clocks
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
-# Let each new buffer join the fence whose bounding box holds it, because legalisation would otherwise push a
-# buffer that repair put in a fence or over a fenced adapter's SRAM far out of the fence
-set block [ord::get_db_block]
-set joined 0
-foreach instance [$block getInsts] {
-  if {[$instance getGroup] ne "NULL" || [$instance isFixed] || [[$instance getMaster] isBlock]} {
-    continue
-  }
-  lassign [$instance getLocation] x y
-  foreach region [$block getRegions] {
-    set boxes [$region getBoundaries]
-    set x_low [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
-    set x_high [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
-    set y_low [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
-    set y_high [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-    if {$x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high} {
-      [lindex [$region getGroups] 0] addInst $instance
-      incr joined
-      break
-    }
-  }
-}
-puts "place_repair: $joined new cells joined a fence"
+# Let new buffers join the fences that hold them
+join_fences
 
 # Allow moves of half a partition, because repair puts some buffers of long nets over the partitions
 detailed_placement -max_displacement 45

@@ -80,7 +80,7 @@ $(PIPE_DIR)/3_pdn.odb: $(PIPE_DIR)/stamps/3_pdn
 	$(PIPE_ENV) $(OPENROAD) -log $(@D)/logs/3_pdn.log flow/pdn_pipe.tcl
 
 $(PIPE_DIR)/stamps/4_place: $(PIPE_DIR)/3_pdn.odb $(PIPE_SDC) flow/kit.tcl flow/place_global.tcl \
-                            flow/scan_stitch.py flow/place_repair.tcl FORCE
+                            flow/scan_stitch.py flow/fences.tcl flow/place_repair.tcl FORCE
 	$(call stamp_inputs,density=$(PIPE_DENSITY) chains=$(PIPE_CHAIN_LIMIT))
 
 $(PIPE_DIR)/4_place.odb: $(PIPE_DIR)/stamps/4_place
@@ -179,7 +179,7 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/stamps/3_pdn
 	$(TOP_ENV) $(OPENROAD) -log $(@D)/logs/3_pdn.log flow/pdn_top.tcl
 
 $(TOP_DIR)/stamps/4_place: $(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/kit.tcl flow/place_global.tcl \
-                           flow/scan_stitch.py flow/place_repair.tcl FORCE
+                           flow/scan_stitch.py flow/fences.tcl flow/place_repair.tcl FORCE
 	$(call stamp_inputs,density=$(TOP_DENSITY) chains=$(TOP_CHAIN_LIMIT))
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/stamps/4_place
