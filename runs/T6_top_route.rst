@@ -31,7 +31,21 @@ Detailed route and sign-off
 ---------------------------
 
 The first detailed-routing round took 28 minutes on eight threads and left 62,346 violations with 1,760,204 µm
-of wire and 1,247,637 vias, most of them on M2 and V2 in the crowded inner channels and around the crossbar. The
-router starts a second round even when ``-droute_end_iter`` is 1, so the stage ran two rounds.
+of wire and 1,247,637 vias. The router runs a second round even when ``-droute_end_iter`` is 1, and that round
+brought the count to 21,755 in another 31 minutes; the antenna check found nothing. The stage took 71 minutes.
 
-DETAILED
+============================ ============
+Figure                       T6
+============================ ============
+Global route overflow        24
+Violations after round 1     62,346
+Violations after round 2     21,755
+Antenna violations           0
+Wire length (round 1)        1,760,204 µm
+Vias (round 1)               1,247,637
+============================ ============
+
+The final database, its extraction and GDS were started at the end of the session and are not part of this
+record, and no layout, timing, power or deck check of ``signoff`` has run on the routed top yet. A clean route
+needs the floorplan to leave no overflow and the tree of run T5 to be replaced first, so the next pass starts
+from the clock tree.

@@ -16,7 +16,7 @@ the partitions and SRAMs are grey and each unit of the top has a colour of its o
 
 The design is not signed off. The partition `mmf_pipe` gives SIGNOFF PASS in all three modes (run R3). The top
 `mmf_top` has a clock tree that misses its targets (run T5) and is in a first, time-bounded routing pass without
-timing repair (run T6). On the top, `signoff` has run its lock, design, bench, coverage, mutants and size checks
+timing repair (run T6, 21,755 router violations). On the top, `signoff` has run its lock, design, bench, coverage, mutants and size checks
 and its early checks on the synthesized netlist; its layout, timing, power and deck checks have not run yet, and
 the top has no GDS at this landing. The RTL is frozen (below). Figures come from the runs named in runs/runs.csv,
 on the commits given there.
@@ -39,7 +39,7 @@ on the commits given there.
 | Pipe clock insertion and skew, top in place | 420 ps, 80 ps, both rate modes | 210 to 236 ps, 23.5 ps | T5, `make clock-table` |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | at most 17 ps on all 40 buses | T5, `make gray-spread` |
 | Flat timing, full rate | not negative | setup −315 ps, hold −204 ps (open) | T5, `make flat-timing` |
-| Top routing | no violation | 62,346 violations after the first detailed round (open) | T6 |
+| Top routing | no violation | 21,755 violations after two detailed rounds, 0 antenna (open) | T6 |
 | Top global route overflow | none | 24 after ten rounds (open) | T6 |
 | Top DRC, LVS, IR drop | clean, clean, 2.0% | not run: the top's route had not ended at this landing | T6 |
 | Cells | about 227,000 placed | 8 x 34,039 + 87,151 = 359,463 placed, taps aside (open) | R3, T5 |
@@ -62,7 +62,7 @@ Open, each in signoff/pending where `signoff` shows it:
   600, the tree spreads over 249 ps against 100, the adapters' clock-gate enables miss setup by about
   330 ps, and 9,401 hold misses are left unrepaired, since neither repair ended a pass in half an hour (run T5).
   The next tree branches at mid-height on a fast trunk.
-- The top's first routing pass (run T6) is bounded to the router's first round and leaves 62,346 violations.
+- The top's first routing pass (run T6) is bounded to the router's first rounds and leaves 21,755 violations.
   Its final database, GDS and the layout, timing, power and deck checks of `signoff` follow it.
 - The block has more cells than estimated: the top alone synthesizes to 71,847 cells (run F1), and hold repair adds
   8,156 cells to each partition, so the partition's utilization is 73% against 58%.
