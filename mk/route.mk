@@ -135,9 +135,8 @@ $(TOP_DIR)/stamps/5_cts_reports: $(TOP_DIR)/5_cts.odb $(TOP_MODES:%=constraints/
 $(TOP_DIR)/5_cts_timing.txt: $(TOP_DIR)/stamps/5_cts_reports
 	$(call report_top,5_cts,)
 
-# Stop detailed routing after its first round while global routing still overflows: the first round alone takes
-# half an hour and leaves about 50,000 violations for the later rounds. The rounds rise to 64 once the floorplan
-# leaves no overflow.
+# Stop detailed routing after rounds 0 and 1 while global routing still overflows: each takes half an hour and
+# the two leave about 22,000 violations. The rounds rise to 64 once the floorplan leaves no overflow.
 TOP_DROUTE_ITERATIONS := 1
 
 $(TOP_DIR)/stamps/5_route: $(TOP_DIR)/5_cts.odb $(TOP_SDC) flow/kit.tcl flow/corners_pipe.tcl \
