@@ -45,7 +45,11 @@ Wire length (round 1)        1,760,204 µm
 Vias (round 1)               1,247,637
 ============================ ============
 
-The final database, its extraction and GDS were started at the end of the session and are not part of this
-record, and no layout, timing, power or deck check of ``signoff`` has run on the routed top yet. A clean route
-needs the floorplan to leave no overflow and the tree of run T5 to be replaced first, so the next pass starts
-from the clock tree.
+The final stage (fill, extraction) and the stream-out were then run by hand with the committed scripts
+(flow/final.tcl, flow/gds.py). Fill placed 1,083,029 filler cells, extraction gave 91,617 nets, and with the
+extracted parasitics the flow constraints read −478.8 ps of setup at SS (TNS −803 ns). flow/gds.py wrote
+build/mmf_top/6_final.gds in 52 s with the partition's GDS merged into its eight instances and the nine SRAMs as
+black boxes. No layout, timing, power or deck check of ``signoff`` has run on the routed top yet.
+
+A clean route needs the floorplan to leave no overflow and the tree of run T5 to be replaced first, so the next
+pass starts from the clock tree.

@@ -15,4 +15,4 @@ R2,mmf_pipe,route,26615ff,0.2,0,4.9,0,0,,extracted; reduced_rate +21.1/+4.9; sca
 R3,mmf_pipe,signoff,a36c590,12.1,0,4.9,0,0,5072,SIGNOFF PASS in every mode; power 13.3 mW; IR drop 0.22%; rebuilt from empty with R2's figures
 T5,mmf_top,clock tree,e3e9006,-315.4,-184587,-204.2,,,84296,partitions fed by own chains; no repair; top register mean 536 ps; partition registers 526 to 635 ps
 F1,mmf_top,signoff function,e3e9006,,,,,,,bench 30 of 30; coverage 100% lines and branches; mutants 29 of 30 and 17 of 20; size 68091 cells against 57000
-T6,mmf_top,route,255521f,-542.8,-671735,-327.8,24,21755,,global route estimate of timing; two detailed rounds; no repair; final and GDS not recorded
+T6,mmf_top,route,255521f,-478.8,-803037,-327.8,24,21755,,setup extracted, hold at global route; two detailed rounds; no repair; GDS written

@@ -15,11 +15,11 @@ the partitions and SRAMs are grey and each unit of the top has a colour of its o
 ## Status
 
 The design is not signed off. The partition `mmf_pipe` gives SIGNOFF PASS in all three modes (run R3). The top
-`mmf_top` has a clock tree that misses its targets (run T5) and is in a first, time-bounded routing pass without
-timing repair (run T6, 21,755 router violations). On the top, `signoff` has run its lock, design, bench, coverage, mutants and size checks
-and its early checks on the synthesized netlist; its layout, timing, power and deck checks have not run yet, and
-the top has no GDS at this landing. The RTL is frozen (below). Figures come from the runs named in runs/runs.csv,
-on the commits given there.
+`mmf_top` has a clock tree that misses its targets (run T5) and a first, time-bounded route without timing repair,
+with 21,755 router violations, extracted and streamed to a GDS (run T6). On the top, `signoff` has run its lock,
+design, bench, coverage, mutants and size checks and its early checks on the synthesized netlist; its layout,
+timing, power and deck checks have not run on the routed top yet. The RTL is frozen (below). Figures come from
+the runs named in runs/runs.csv, on the commits given there.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,14 +34,14 @@ on the commits given there.
 | Partition DRC and LVS | clean | clean | R3 |
 | Pipe clock insertion and skew | 420 ps, 80 ps, both rate modes | 199 to 228 ps, 26 ps | R3 (flow report) |
 | Pipe bus output branch | at most 240 ps at SS | 205 to 224 ps | R3 (flow report) |
-| Top setup (SS) and hold (FF) | not negative | −543 ps and −328 ps at global route, no repair (open) | T6 |
+| Top setup (SS) and hold (FF) | not negative | setup −479 ps extracted, hold −328 ps at global route, no repair (open) | T6 |
 | Fabric clock insertion and skew across levels | 600 ps, 100 ps | 408 to 657 ps, skew 249 ps (open) | T5, `make clock-table` |
 | Pipe clock insertion and skew, top in place | 420 ps, 80 ps, both rate modes | 210 to 236 ps, 23.5 ps | T5, `make clock-table` |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | at most 17 ps on all 40 buses | T5, `make gray-spread` |
 | Flat timing, full rate | not negative | setup −315 ps, hold −204 ps (open) | T5, `make flat-timing` |
 | Top routing | no violation | 21,755 violations after two detailed rounds, 0 antenna (open) | T6 |
 | Top global route overflow | none | 24 after ten rounds (open) | T6 |
-| Top DRC, LVS, IR drop | clean, clean, 2.0% | not run: the top's route had not ended at this landing | T6 |
+| Top DRC, LVS, IR drop | clean, clean, 2.0% | not run yet on the top's GDS | T6 |
 | Cells | about 227,000 placed | 8 x 34,039 + 87,151 = 359,463 placed, taps aside (open) | R3, T5 |
 | Top cells | 57,000 (`signoff` size) | 68,091 without buffers (open) | F1 |
 | Partition utilization | 58% | 73% after clock tree and hold repair (open) | R3 |
@@ -53,7 +53,7 @@ on the commits given there.
 | No control output unknown after reset | none | 56 outputs, 21,905 checks, none unknown | `make four-state` |
 
 Closed: the specification and review table, the models, the RTL at full size, the testbench with coverage and
-the mutant bars, the per-mode constraints, the flow from synthesis to GDS (partition) and to routing (top), the
+the mutant bars, the per-mode constraints, the flow from synthesis to GDS at both levels, the
 partition's sign-off, the gate-level scan shift and rate-switch simulations, the four-state run, and CI.
 
 Open, each in signoff/pending where `signoff` shows it:
@@ -62,8 +62,8 @@ Open, each in signoff/pending where `signoff` shows it:
   600, the tree spreads over 249 ps against 100, the adapters' clock-gate enables miss setup by about
   330 ps, and 9,401 hold misses are left unrepaired, since neither repair ended a pass in half an hour (run T5).
   The next tree branches at mid-height on a fast trunk.
-- The top's first routing pass (run T6) is bounded to the router's first rounds and leaves 21,755 violations.
-  Its final database, GDS and the layout, timing, power and deck checks of `signoff` follow it.
+- The top's first routing pass (run T6) is bounded to the router's first two rounds and leaves 21,755
+  violations. The layout, timing, power and deck checks of `signoff` have not run on it yet.
 - The block has more cells than estimated: the top alone synthesizes to 71,847 cells (run F1), and hold repair adds
   8,156 cells to each partition, so the partition's utilization is 73% against 58%.
 - The pass-through register sits about 30% of the height from the south edge instead of at mid-height,
