@@ -49,7 +49,10 @@ The final stage (fill, extraction) and the stream-out were then run by hand with
 (flow/final.tcl, flow/gds.py). Fill placed 1,083,029 filler cells, extraction gave 91,617 nets, and with the
 extracted parasitics the flow constraints read −478.8 ps of setup at SS (TNS −803 ns). flow/gds.py wrote
 build/mmf_top/6_final.gds in 52 s with the partition's GDS merged into its eight instances and the nine SRAMs as
-black boxes. No layout, timing, power or deck check of ``signoff`` has run on the routed top yet.
+black boxes. ``signoff run signoff/mmf_top.toml --only placement,macros,grid,antenna,size,goals`` then passed
+placement (4 of 4), grid (7 of 7) and macros (15 of 15), and the die_area_um2 goal (125,410 µm² against 125,550);
+size stays open at 68,091 cells, and the goal on bench_pipe_word_pct could not be judged because that run had no
+bench. Routing, timing, power, IR and the decks have not run on the routed top yet.
 
 A clean route needs the floorplan to leave no overflow and the tree of run T5 to be replaced first, so the next
 pass starts from the clock tree.

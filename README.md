@@ -17,8 +17,9 @@ the partitions and SRAMs are grey and each unit of the top has a colour of its o
 The design is not signed off. The partition `mmf_pipe` gives SIGNOFF PASS in all three modes (run R3). The top
 `mmf_top` has a clock tree that misses its targets (run T5) and a first, time-bounded route without timing repair,
 with 21,755 router violations, extracted and streamed to a GDS (run T6). On the top, `signoff` has run its lock,
-design, bench, coverage, mutants and size checks and its early checks on the synthesized netlist; its layout,
-timing, power and deck checks have not run on the routed top yet. The RTL is frozen (below). Figures come from
+design, bench, coverage, mutants and size checks, its early checks on the synthesized netlist, and its placement,
+grid and macros checks on the routed top, which pass; its routing, timing, power and deck checks have not run on
+the routed top yet. The RTL is frozen (below). Figures come from
 the runs named in runs/runs.csv, on the commits given there.
 
 | Target | Specification | Measured | Run |
@@ -63,7 +64,7 @@ Open, each in signoff/pending where `signoff` shows it:
   330 ps, and 9,401 hold misses are left unrepaired, since neither repair ended a pass in half an hour (run T5).
   The next tree branches at mid-height on a fast trunk.
 - The top's first routing pass (run T6) is bounded to the router's first two rounds and leaves 21,755
-  violations. The layout, timing, power and deck checks of `signoff` have not run on it yet.
+  violations. The routing, timing, power and deck checks of `signoff` have not run on it yet.
 - The block has more cells than estimated: the top alone synthesizes to 71,847 cells (run F1), and hold repair adds
   8,156 cells to each partition, so the partition's utilization is 73% against 58%.
 - The pass-through register sits about 30% of the height from the south edge instead of at mid-height,
