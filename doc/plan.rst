@@ -182,14 +182,29 @@ spine. Its branches to the partitions are shortened by each partition's own pin-
 across the hierarchy stays within 100 ps and insertion within 600 ps. SRAM clock pins hang on the register tree,
 not on a tree of their own.
 
-The top's clock tree stage (``flow/cts_top.tcl``) builds the register trees with the SRAM and partition clock pins
-held off, because the tree builder would otherwise put them on one macro tree and delay every register to match
-the partitions' own latency. Each SRAM then takes the nearest leaf of the tree that its clock net grew into. Each
-partition gets a buffer chain of its own from a root buffer beside the mux, along the south edge to its inner
-channel and up the channel to its ``fab_clk`` pin, one buffer every 80 µm. The stage reads the partition's
-pin-to-register latency from its slow view and pads the chains of the near partitions with small buffers until
-their registers arrive within 15 ps of the top's mean register arrival. The far partitions cannot be made
-earlier this way, since their chains already run straight from the root.
+The top's clock tree stage (``flow/cts_top.tcl``) builds the upper levels itself and leaves only the local trees to
+the tree builder:
+
+========================= ========================================================================================
+Level                     Placement and load
+========================= ========================================================================================
+Root buffer               Beside the root test mux at the south edge, so that the mux drives one short net
+Trunk                     One buffer halfway up the spine, then the hub at the foot of the lower SRAM row (186 µm)
+Branches                  One buffer each midway between the two lower and the two upper rows of partition pins
+Partition feeds           One buffer for each partition at the mouth of its channel, level with its branch, so
+                          that all eight ``fab_clk`` pins lie the same distance from the hub
+Taps                      Eight, one for each quarter of the spine's height and each half of its width, at the
+                          centroid of the registers and clock gates that they drive
+Local trees               Built by the tree builder below each tap and below each clock gate
+SRAM feeds                One buffer beside each SRAM clock pin, driven like the nearest register leaf
+========================= ========================================================================================
+
+The SRAM and partition clock pins are held off while the local trees are built, because the tree builder would
+otherwise put them on one macro tree and delay every register to match the partitions' own latency. The stage
+then times the whole tree, with the partition's pin-to-register latency read from its slow view, and pads each
+early group (the registers that share one driving cell, an SRAM or a partition) with small buffers ahead of its
+driver until it arrives within about 14 ps of the latest group. The gated registers come out latest, because they
+sit one clock gate and its local tree below a tap, so the free leaves and the partitions are padded up to them.
 
 Each pipe clock runs from its side-edge port into the partition's outer edge, through ``mmf_pipe_clock`` near
 that edge, to a tree of its own. The top has no register on a pipe clock, so its 500 ps output budget on
