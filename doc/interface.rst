@@ -39,7 +39,8 @@ Port                 Dir   Width    Description
 ==================== ===== ======== ==============================================================
 
 Chains 0 to 9 are the top's own. Chain 10 + 5 × N + K is chain K of partition N. In the RTL the scan outputs are
-driven low, and the flow stitches the chains.
+driven low, and the flow stitches the chains. The tester samples ``scan_out`` only in scan shift. In functional
+operation it carries the last register of each chain and has no setup budget, so it must not be sampled there.
 
 Source ports
 ~~~~~~~~~~~~

@@ -69,13 +69,15 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 550 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-# Scan chain ends get 100 ps outside the block in the functional modes, because the tester drives and samples
-# them only in scan shift and the partitions' chain ends lie up to 400 um from the south pins. The chains on
-# partitions' pipe trees cross and take the bound below.
+# Scan chain starts get 100 ps outside the block in the functional modes, because the tester drives them only
+# in scan shift. The chains on partitions' pipe trees cross and take the bound below.
 set_input_delay {*}$fabric -max 100 [get_ports scan_in*]
 set_input_delay {*}$fabric -min 0 [get_ports scan_in*]
 set_output_delay {*}$fabric -max 100 [get_ports scan_out*]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out*]
+# Drop setup to the chain ends in the functional modes. The tester samples scan_out only in scan shift, where
+# scan_shift.sdc times it against scan_clk, and in these modes no receiver samples it. Hold stays timed.
+set_false_path -setup -to [get_ports scan_out*]
 
 # Pipe buses at 750 MHz, 600 ps both ways from each pipe clock pin, since the top has no register on it
 foreach pipe {0 1 2 3 4 5 6 7} {
