@@ -1,4 +1,4 @@
-# Top clock tree legalisation
+# Top clock tree legalisation and timing repair
 source flow/kit.tcl
 set_thread_count 8
 set stage_start [clock seconds]
@@ -13,14 +13,29 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_kit_rc
 set_kit_dont_use
-estimate_parasitics -placement
-
-# Leave setup and hold alone here. The adapters' clock-gate enables miss setup by about 300 ps against their
-# early gate clocks, which sizing cannot recover, and the tree's 200 ps spread leaves 9,401 hold misses, mostly on
-# scan shift paths between chain neighbours. Neither repair had finished after 25 minutes, since each hold fix
-# retimes the whole top. The tree itself must change first.
 
 # Legalise the tree buffers and connect their supplies
+join_fences
+detailed_placement -max_displacement 45
+optimize_mirroring
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# Repair setup, then hold with a margin for the routed wires
+set step_start [clock seconds]
+repair_timing -setup -setup_margin 5 -max_passes 4 -verbose
+puts "cts_legalise_top: setup repair [expr {[clock seconds] - $step_start}] s"
+report_worst_slack -max
+report_tns -max
+set step_start [clock seconds]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+puts "cts_legalise_top: hold repair [expr {[clock seconds] - $step_start}] s"
+
+# Legalise the repair cells
 join_fences
 detailed_placement -max_displacement 45
 optimize_mirroring
