@@ -1,9 +1,9 @@
 name,figure,value
-mmf_pipe,bench_lone_latency_max_ps,16469
+mmf_pipe,bench_lone_latency_max_ps,16747
 mmf_pipe,bench_mirror_mix_word_pct,54
 mmf_pipe,bench_pipe_word_pct,99
-mmf_pipe,bench_src0_accept_long_pct,81
-mmf_pipe,bench_src0_accept_pct,95
+mmf_pipe,bench_src0_accept_long_pct,78
+mmf_pipe,bench_src0_accept_pct,96
 mmf_pipe,cell_area_um2,5071.92
 mmf_pipe,core_area_um2,6987.51
 mmf_pipe,die_area_um2,7169.35

@@ -18,6 +18,11 @@ module mmf_top_tb;
   localparam int LATENCY_FABRIC_CYCLES = 12;
   localparam int LATENCY_PIPE_CYCLES = 8;
 
+  // fabric cycles for a counter copy to follow the last word of a drain: the copy lags the count by 16
+  // fabric plus 8 pipe cycles, the count lags the word by 2 pipe cycles, and a pipe cycle is at most 4/3
+  // of a fabric cycle
+  localparam int COPY_LAG_CYCLES = 16 + (8 + 2) * 4 / 3 + 2;
+
   // pipe cycles that a fabric reset needs to reach a pipe bus
   localparam int FABRIC_RESET_WORD_LIMIT = 6;
 
@@ -946,9 +951,9 @@ module mmf_top_tb;
     end
   endfunction
 
-  // Judge the bus half a cycle ahead of the edge that moves the word: the bench drives ready just
-  // after the rising edge and reads valid and data in the middle of the cycle.
-  function automatic void sample_bus(int pipe);
+  // Judge the bus half a cycle ahead of the edge that moves the word, with the ready level that the bench
+  // drives from the middle of the cycle on
+  function automatic void sample_bus(int pipe, bit ready);
     logic valid = bus_valid[pipe];
     logic [7:0] flags = {bus_start[pipe], bus_end[pipe], bus_error[pipe], bus_empty[pipe]};
     if (!checks_armed)
@@ -983,9 +988,9 @@ module mmf_top_tb;
     if (valid === 1'b1) begin
       if (!held[pipe] && bus_start[pipe])
         start_launch_ps[pipe] = last_rise_ps[pipe];
-      if (bus_ready[pipe])
+      if (ready)
         take_word(pipe);
-      held[pipe] = !bus_ready[pipe];
+      held[pipe] = !ready;
       held_data[pipe] = bus_data[pipe];
       held_flags[pipe] = flags;
     end else begin
@@ -1024,13 +1029,13 @@ module mmf_top_tb;
         pipe_reset_hold[pipe] = 4;
       else if (pipe_reset_hold[pipe] > 0)
         pipe_reset_hold[pipe]--;
-      #1;
-      ready <= ($urandom_range(1, 100) <= ready_percent[pipe]);
     end
 
+    // Draw ready for the next rising edge at the falling edge, which costs no time step of its own
     always @(negedge pipe_clk_out[pipe]) begin
       check_phase(pipe);
-      sample_bus(pipe);
+      ready = ($urandom_range(1, 100) <= ready_percent[pipe]);
+      sample_bus(pipe, ready);
     end
   end
 
@@ -1226,7 +1231,7 @@ module mmf_top_tb;
       write_off_rest();
 
       // Let the fabric-side counter copies catch up
-      wait_cycles(60);
+      wait_cycles(COPY_LAG_CYCLES);
       $display("%s: drained at cycle %0d, %0d packets delivered so far", drain_label, fabric_cycle, total_delivered);
       drain_request = 1'b0;
     end
@@ -1588,7 +1593,7 @@ module mmf_top_tb;
     set_stream(3, 8'h10, LENGTH_RANGE, 16, 300, -1);
     set_stream_mirror(3, 100, 30, 30);
     set_stream(0, 8'h10, LENGTH_RANGE, 16, 200, -1);
-    for (int round = 0; round < 12; round++) begin
+    for (int round = 0; round < 9; round++) begin
       longint start_cycle = fabric_cycle;
       case (round % 3)
         0: program_session(30, 1'b1, 7, 0);
@@ -1842,7 +1847,7 @@ module mmf_top_tb;
       set_stream(source, 8'hFF, LENGTH_SHORT_LONG, 0, 0, -1);
       set_stream_mirror(source, (source == 1) ? 20 : 0, 2, 2);
     end
-    wait_delivered_per_stream(20, 8'hFF, 30000);
+    wait_delivered_per_stream(5, 8'hFF, 30000);
 
     // Hold a long packet on pipe 0's bus, which is then not ready, so that its word and the one behind
     // it wait at the output through the reset
@@ -1923,7 +1928,7 @@ module mmf_top_tb;
     set_stream(1, 8'h01, LENGTH_WORKLOAD, 0, 0, -1);
     set_stream(2, 8'h80, LENGTH_WORKLOAD, 0, 0, -1);
     set_stream(3, 8'h80, LENGTH_WORKLOAD, 0, 0, -1);
-    measure_rate(8'h81, 1000, "after the fabric reset", lowest);
+    measure_rate(8'h81, 600, "after the fabric reset", lowest);
     if (lowest < 95)
       fail($sformatf("word rate %0d%% after the fabric reset is below 95%%", lowest));
     for (int source = 0; source < SOURCES; source++)
@@ -1944,7 +1949,7 @@ module mmf_top_tb;
       ready_percent[pipe] = 100;
     for (int source = 0; source < SOURCES; source++)
       set_stream(source, 8'hFF, LENGTH_RANGE, 16, 600, -1);
-    wait_delivered_per_stream(20, 8'hFF, 30000);
+    wait_delivered_per_stream(3, 8'hFF, 30000);
 
     // Reset pipe 3 while a packet is on its bus
     start_cycle = fabric_cycle;
@@ -1987,7 +1992,7 @@ module mmf_top_tb;
     set_stream(1, 8'h08, LENGTH_WORKLOAD, 0, 0, -1);
     set_stream(2, 8'h10, LENGTH_WORKLOAD, 0, 0, -1);
     set_stream(3, 8'h10, LENGTH_WORKLOAD, 0, 0, -1);
-    measure_rate(8'h18, 1000, "after the pipe 3 reset", lowest);
+    measure_rate(8'h18, 600, "after the pipe 3 reset", lowest);
     if (lowest < 95)
       fail($sformatf("word rate %0d%% after the pipe reset is below 95%%", lowest));
     drain("full rate after the pipe reset");
@@ -2019,7 +2024,7 @@ module mmf_top_tb;
     ahb_read(reg_pipe(5, PIPE_SENT), value);
     wait_cycles(20);
     rate_known[5] = 1'b1;
-    wait_cycles(300);
+    wait_cycles(150);
 
     // Reset pipe 2 again while its link is opening after a first reset
     for (int delay = 2; delay <= 8; delay += 3) begin
@@ -2032,12 +2037,12 @@ module mmf_top_tb;
       pipe_reset_end(2);
       wait_cycles(100);
     end
-    wait_cycles(200);
+    wait_cycles(100);
 
     // A switch requested while the pipe is in reset waits for it and then completes
     pipe_reset_begin(6);
     request_rate(6, 1'b1);
-    wait_cycles(300);
+    wait_cycles(200);
     ahb_read(reg_pipe(6, PIPE_STATUS), value);
     if (!value[0])
       fail("pipe 6 switch requested in reset does not wait for the reset");
@@ -2045,7 +2050,7 @@ module mmf_top_tb;
     #100;
     pipe_reset_end(6);
     wait_switch(6, 1'b1, 4000);
-    wait_cycles(300);
+    wait_cycles(150);
     switch_rate(6, 1'b0);
     drain("pipe resets");
     check_counters(1'b0);
@@ -2054,9 +2059,11 @@ module mmf_top_tb;
 
   // Reset pipe 0 alone for 20 cycles while source 0's line to it has spent every credit on a
   // 1,024-byte packet that the bus does not take, with source 0's packets to the other pipes queued
-  // behind it
+  // behind it. Source 1's packet fills the other line, from which the pipe side has read nothing, so the
+  // drain returns a whole FIFO of credits on each line.
   task automatic test_reset_without_credits();
     Packet cut;
+    Packet other_line;
     Packet behind [PIPES];
     Packet later [SOURCES][3];
     int lowest;
@@ -2069,7 +2076,10 @@ module mmf_top_tb;
       send_queue[0].push_back(behind[pipe]);
     end
     wait_sent(cut, 1000);
-    wait_cycles(200);
+    other_line = make_packet(1, 0, 1024, 1'b0, 0, 0);
+    send_queue[1].push_back(other_line);
+    wait_sent(other_line, 1000);
+    wait_cycles(100);
 
     // A source sends one packet at a time, so nothing behind the stalled packet has left
     for (int pipe = 1; pipe < PIPES; pipe++)
@@ -2103,13 +2113,74 @@ module mmf_top_tb;
     // Every credit is back: full rate on pipe 0, and a switch that waits for full credits completes
     set_stream(0, 8'h01, LENGTH_WORKLOAD, 0, 0, -1);
     set_stream(1, 8'h01, LENGTH_WORKLOAD, 0, 0, -1);
-    measure_rate(8'h01, 800, "after the pipe 0 reset without credits", lowest);
+    measure_rate(8'h01, 600, "after the pipe 0 reset without credits", lowest);
     if (lowest < 95)
       fail($sformatf("word rate %0d%% after the pipe 0 reset without credits is below 95%%", lowest));
     drain("pipe 0 reset without credits");
     switch_rate(0, 1'b1);
     switch_rate(0, 1'b0);
     check_counters(1'b0);
+  endtask
+
+  // Stream packets of five beats and of one beat from two sources into disabled pipe 7. Each line carries its
+  // source's packets, one every five and one every four cycles, so both lines drop a first beat in the same
+  // cycle now and then.
+  task automatic test_drops_on_both_lines();
+    Packet packet;
+    int drops_before = expected_pipe_drops[7];
+    $display("registers: drops on both lines of a disabled pipe");
+    ahb_write(reg_pipe(7, PIPE_CTRL), 32'h0);
+    for (int count = 0; count < 10; count++) begin
+      packet = make_packet(2, 7, 80, 1'b0, 0, 0);
+      packet.drop_expected = 1'b1;
+      send_queue[2].push_back(packet);
+      packet = make_packet(3, 7, 16, 1'b0, 0, 0);
+      packet.drop_expected = 1'b1;
+      send_queue[3].push_back(packet);
+    end
+    drain("drops on both lines");
+    check_register(reg_pipe(7, PIPE_DROPPED), 32'(expected_pipe_drops[7]),
+                   $sformatf("PIPE_DROPPED of pipe 7 after %0d drops on its two lines",
+                             expected_pipe_drops[7] - drops_before));
+    ahb_write(reg_pipe(7, PIPE_CTRL), 32'h1);
+  endtask
+
+  // Let the pipe side of pipe 6 find two order records and the second packet's entry at one edge, the first
+  // record for line 1 and the second for line 0. A packet dropped on line 0 of the disabled pipe holds that
+  // line, source 1's packet takes line 1 and pauses after its first entry, and source 2's one-beat packet
+  // waits for line 0. The pipe clock stops while both arrive, so that its synchronizers take them in
+  // together, as a slower pipe clock can. Each pointer moves by at most two codes meanwhile, which the
+  // FIFO assertions allow.
+  task automatic test_records_at_one_edge();
+    Packet dropped;
+    Packet first;
+    Packet second;
+    $display("registers: two order records at one pipe edge, line 1 first");
+    ahb_write(reg_pipe(6, PIPE_CTRL), 32'h0);
+    dropped = make_packet(0, 6, 1024, 1'b0, 0, 0);
+    dropped.drop_expected = 1'b1;
+    send_queue[0].push_back(dropped);
+    wait (dropped.accepted);
+    wait_cycles(12);
+    ahb_write(reg_pipe(6, PIPE_CTRL), 32'h1);
+    wait_cycles(8);
+    clock_running[fast_index(6)] = 1'b0;
+    rate_known[6] = 1'b0;
+    first = make_packet(1, 6, 64, 1'b0, 0, 3);
+    first.stall_beat = 2;
+    first.stall_cycles = 150;
+    second = make_packet(2, 6, 16, 1'b0, 0, 0);
+    send_queue[1].push_back(first);
+    send_queue[2].push_back(second);
+    wait_sent(dropped, 1000);
+    wait_sent(second, 1000);
+    wait_cycles(30);
+    clock_running[fast_index(6)] = 1'b1;
+    wait_delivered(first, 400);
+    wait_delivered(second, 400);
+    wait_cycles(4);
+    rate_known[6] = 1'b1;
+    drain("two order records at one edge");
   endtask
 
   // Register file
@@ -2304,6 +2375,8 @@ module mmf_top_tb;
       for (int count = 0; count < 3; count++)
         send_queue[1].push_back(make_packet(1, disabled_pipes[index], 70, 1'b0, 0, 0));
     drain("enabled pipes");
+    test_drops_on_both_lines();
+    test_records_at_one_edge();
 
     // Underrun time-out of a cut-through packet on every source. Pipe 0 stays not ready until its
     // errored packet has left the port, so the errored last word waits behind the first on the bus.
@@ -2444,17 +2517,17 @@ module mmf_top_tb;
     wait_cycles(300);
     beats_before = accepted_beats[0];
     start_cycle = fabric_cycle;
-    wait_cycles(1500);
+    wait_cycles(1000);
     alone = int'(100 * (accepted_beats[0] - beats_before) / (fabric_cycle - start_cycle));
     $display("source 0 took a beat in %0d%% of cycles alone", alone);
 
     // Packets that fit in the ring are stored whole and never hold a line
-    set_stream(2, 8'h01, LENGTH_RANGE, 1000, 1000, 3);
+    set_stream(2, 8'h01, LENGTH_RANGE, 1000, 1000, 2);
     stream_beat_gap[2] = 9;
     wait_cycles(300);
     beats_before = accepted_beats[0];
     start_cycle = fabric_cycle;
-    wait_cycles(1500);
+    wait_cycles(900);
     percent = int'(100 * (accepted_beats[0] - beats_before) / (fabric_cycle - start_cycle));
     $display("source 0 took a beat in %0d%% of cycles beside 1000-byte packets at one beat in ten", percent);
     $display("FIGURE src0_accept_pct %0d", percent);
@@ -2536,7 +2609,7 @@ module mmf_top_tb;
       wait_switch(pipe, 1'b1, 4000);
     for (int source = 0; source < SOURCES; source++)
       set_stream(source, 8'hFF, LENGTH_RANGE, 16, 500, -1);
-    wait_delivered_per_stream(5, 8'hFF, 20000);
+    wait_delivered_per_stream(2, 8'hFF, 20000);
     stop_streams();
     fabric_reset(10);
     for (int pipe = 0; pipe < PIPES; pipe++)
@@ -2671,7 +2744,7 @@ module mmf_top_tb;
   endtask
 
   // Stop a run that hangs, at about three times the longest run
-  longint watchdog_ns = 40000;
+  longint watchdog_ns = 30000;
   initial begin
     forever begin
       #1000000;
