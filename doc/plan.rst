@@ -202,8 +202,8 @@ SRAM feeds                One buffer beside each SRAM clock pin, driven like the
 The SRAM and partition clock pins are held off while the local trees are built, because the tree builder would
 otherwise put them on one macro tree and delay every register to match the partitions' own latency. The stage
 then times the whole tree, with the partition's pin-to-register latency read from its slow view, and pads each
-early group (the registers that share one driving cell, an SRAM or a partition) with small buffers ahead of its
-driver until it arrives within about 14 ps of the latest group. The gated registers come out latest, because they
+early group (the registers below one clock gate or one free leaf buffer, an SRAM or a partition) with small
+buffers ahead of its driver until it arrives within about 14 ps of the latest group. The gated registers come out latest, because they
 sit one clock gate and its local tree below a tap, so the free leaves and the partitions are padded up to them.
 
 Each pipe clock runs from its side-edge port into the partition's outer edge, through ``mmf_pipe_clock`` near
@@ -265,8 +265,9 @@ Run                             What it checks
                                 towards a stopped clock, the receiver on ``pipeN_clk_out``
 ``test=fabric_reset``           A fabric reset alone in mid-traffic, the access in the first ready cycle
 ``test=pipe_reset``             A pipe reset alone in mid-traffic, counter reads of a pipe held in reset with its
-                                clocks stopped, a reset while the link reopens
-``test=registers``              Every register, W1C, ERROR responses, enables, the underrun time-out
+                                clocks stopped, a reset while the link reopens, unread entries on both lines
+``test=registers``              Every register, W1C, ERROR responses, enables, the underrun time-out, drops on
+                                both lines of a disabled pipe in one cycle, two order records at one pipe edge
 ``test=review``                 R6 (a slow CPU port beside the generator) and R8 (a fabric reset at reduced rate)
 ``test=latency``                A lone packet from every source to every pipe against the latency bound
 =============================== ================================================================================
