@@ -1,6 +1,6 @@
 # Top detailed routing
 source flow/kit.tcl
-set_thread_count 8
+set_thread_count 12
 set stage_start [clock seconds]
 read_corner_libraries SS
 read_db $build_dir/stage/5_1_groute.odb
@@ -8,8 +8,8 @@ read_guides $build_dir/stage/5_1_route.guide
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Route in detail, for as many rounds as the make file allows
-detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter $::env(DROUTE_ITERATIONS) -verbose 1
+# Route in detail on twelve threads, the most that the machine gives one run
+detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
 write_db $build_dir/5_route.odb
 
 # Check the antenna rules

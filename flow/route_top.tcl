@@ -15,8 +15,9 @@ set_kit_dont_use
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Route signals and clocks on M2 to M7, under the M8 and M9 supply mesh
-set_routing_layers -signal M2-M7 -clock M2-M7
+# Route signals on M2 to M7, under the M8 and M9 supply mesh, and clocks on M4 to M7, whose resistance the
+# tree was built for
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.20
 
 # Route globally with ten rounds of rip-up and reroute, and go on past overflow so that its places show in the
