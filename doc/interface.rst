@@ -105,9 +105,10 @@ Port                 Dir   Width    Description
 ``ahb_hrdata``       out   32       Read data
 ==================== ===== ======== ==============================================================
 
-An access starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. The address phase is
-registered, and the data phase of every access has wait states, so that the port's inputs and outputs reach
-flops with no decode or read mux on the way.
+An access starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. Every register is a 32-bit
+word, so ``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` are not read. The address phase is registered, and the data
+phase of every access has wait states, so that the port's inputs and outputs reach flops with no decode or read
+mux on the way.
 
 ================================================ ============ ========
 Access                                           Wait states  Response

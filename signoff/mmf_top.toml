@@ -71,6 +71,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched by location after placement"
 
+# AHB-Lite inputs that the register file has no use for
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "every register is a whole 32-bit word, so the byte offset selects nothing, and htrans[1] alone tells an access (NONSEQ or SEQ) from IDLE or BUSY"
+
 # Bump sites on M9, written by flow/bumps.py from the top's power grid: each rail's bumps are 50 um
 # apart, and each 16 um pad feeds the M9 strap of its rail under it at five points.
 [power]
