@@ -19,13 +19,17 @@ parser.add_argument("--allow-empty", default="", help="pattern of black-box macr
 args = parser.parse_args()
 kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
-# Load the kit's layer map with every LEF named by its full path. The kit's file counts its LEF path from the
-# DEF's folder and names no cell LEF, and without the cells' sizes the DEF reader places every flipped cell
-# one cell width or height away from its site.
+# Load the kit's layer map with every LEF named by its full path. The DEF reader counts a relative LEF path
+# from the DEF's folder, and a macro that it cannot find gets a dummy of no size, so that every flipped cell or
+# block lands one width or height away from its site.
 technology = db.Technology()
 technology.load(os.path.join(kit, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")] + args.lef
+lef_files = [os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")] + [os.path.abspath(path) for path in args.lef]
+for path in lef_files:
+    if not os.path.isfile(path):
+        sys.exit(f"gds: ERROR {path} not found")
+options.lefdef_config.lef_files = lef_files
 def_file, out_file, design = args.def_file, args.out_file, args.design
 
 # Read the routed design

@@ -71,6 +71,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched by location after placement"
 
+# resets: the top's own through its synchronizer, the partitions' through their own
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_reset_sync.u_first", "u_reset_sync.u_second"]
+reason = "the fabric reset asserts asynchronously and is released through the top's two-flop mmf_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["fab_rst_n", "pipe*_rst_n"]
+to = ["u_pipe*.fab_rst_n", "u_pipe*.pipe_rst_n"]
+reason = "each partition releases both resets through its own mmf_reset_sync, a crossing that the partition's sign-off checks"
+
+# scan chain ends at the partitions
+[[crossing]]
+scheme = "other"
+from = ["scan_in", "u_pipe*.scan_out"]
+to = ["u_pipe*.scan_in", "scan_out"]
+reason = "test ports: in the functional modes scan_en keeps every scan input out of its register and no receiver samples scan_out, and in scan_shift scan_clk alone shifts every chain"
+
 # AHB-Lite inputs that the register file has no use for
 [[allow]]
 what = "unread_input"
