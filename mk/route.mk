@@ -135,20 +135,25 @@ $(TOP_DIR)/stamps/5_cts_reports: $(TOP_DIR)/5_cts.odb $(TOP_MODES:%=constraints/
 $(TOP_DIR)/5_cts_timing.txt: $(TOP_DIR)/stamps/5_cts_reports
 	$(call report_top,5_cts,)
 
-# Stop detailed routing after rounds 0 and 1 while global routing still overflows: each takes half an hour and
-# the two leave about 22,000 violations. The rounds rise to 64 once the floorplan leaves no overflow.
-TOP_DROUTE_ITERATIONS := 1
-
 $(TOP_DIR)/stamps/5_route: $(TOP_DIR)/5_cts.odb $(TOP_SDC) flow/kit.tcl flow/corners_pipe.tcl \
                            flow/route_top.tcl flow/droute_top.tcl FORCE
-	$(call stamp_inputs,threads=8 iterations=$(TOP_DROUTE_ITERATIONS))
+	$(call stamp_inputs,threads=8 droute_threads=12)
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/5_route
 	$(TOP_ROUTE_ENV) $(OPENROAD) -log $(@D)/logs/5_1_groute.log flow/route_top.tcl
-	$(TOP_ROUTE_ENV) DROUTE_ITERATIONS=$(TOP_DROUTE_ITERATIONS) \
-	  $(OPENROAD) -log $(@D)/logs/5_2_droute.log flow/droute_top.tcl
+	$(TOP_ROUTE_ENV) $(OPENROAD) -log $(@D)/logs/5_2_droute.log flow/droute_top.tcl
 
-$(TOP_DIR)/stamps/6_final: $(TOP_DIR)/5_route.odb $(TOP_SDC) flow/kit.tcl flow/final.tcl FORCE
+# Timing ECO on the routed top, from its extracted wires
+$(TOP_DIR)/stamps/5_eco: $(TOP_DIR)/5_route.odb $(TOP_SDC) $(TOP_LIBS_SS) $(TOP_LIBS_FF) flow/kit.tcl \
+                         flow/corners_pipe.tcl flow/fences.tcl flow/eco_top.tcl FORCE
+	$(call stamp_inputs,threads=12)
+
+# Lift the stack limit: setup repair on the extracted top recursed past the default 8 MB and stopped with a
+# segmentation fault
+$(TOP_DIR)/5_eco.odb: $(TOP_DIR)/stamps/5_eco
+	ulimit -s unlimited && $(TOP_ROUTE_ENV) $(OPENROAD) -log $(@D)/logs/5_3_eco.log flow/eco_top.tcl
+
+$(TOP_DIR)/stamps/6_final: $(TOP_DIR)/5_eco.odb $(TOP_SDC) flow/kit.tcl flow/final.tcl FORCE
 	$(call stamp_inputs,threads=8)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/stamps/6_final

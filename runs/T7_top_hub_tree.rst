@@ -103,3 +103,30 @@ placement fences the crossbar and the session unit at mid-height beside the allo
 The clock table (``make clock-table REPORT_TOP_STAGE=5_cts``, top wires estimated, partition extracted) reads
 the fabric clock at 489.4 to 550.0 ps at SS, a skew of 60.6 ps across the hierarchy, and 306.2 to 353.0 ps at
 FF, against 600 and 100 ps. The pipe trees read 210.7 to 236.5 ps with a skew of 23.5 ps in full rate.
+
+Stream-out and sign-off
+-----------------------
+
+The final stage was run by hand on the routed database without the ECO (flow/final.tcl in a scratch folder,
+333 s, then flow/gds.py), to start ``signoff`` while the ECO ran. signoff's lvs check first failed with
+``gds/cells: u_pipe0 (mmf_pipe) is not at its place in the GDS``: flow/gds.py passed the partition's LEF by a
+relative path, which the DEF reader counts from the DEF's folder, so it placed a dummy macro of no size and
+the four mirrored partitions landed one partition width west of their sites. With the path made absolute
+the GDS was written again. The checks that had finished when this record was written:
+
+============= ========= ================================================================================
+Check         Result    Note
+============= ========= ================================================================================
+lock          PASS
+design        PASS      14 of 14
+placement     PASS      4 of 4
+grid          PASS      7 of 7
+lvs           PASS      7 of 7, on the corrected GDS (ASAP7 has no LVS deck: metal traced to cell pins)
+size          OPEN      68,091 cells against 57,000, as in run F1
+antenna       N/A       the kit has no antenna rules
+structure     FAIL      ``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` unread and not listed; now listed
+crossings     FAIL      50 crossings at the partitions' reset and scan pins not listed; now listed
+============= ========= ================================================================================
+
+The ECO stage (flow/eco_top.tcl) stopped with a segmentation fault in its first minutes of setup repair on the
+extracted top, deep in a recursion. Its make rule now lifts the stack limit, and it was started again.

@@ -16,3 +16,4 @@ R3,mmf_pipe,signoff,a36c590,12.1,0,4.9,0,0,5072,SIGNOFF PASS in every mode; powe
 T5,mmf_top,clock tree,e3e9006,-315.4,-184587,-204.2,,,84296,partitions fed by own chains; no repair; top register mean 536 ps; partition registers 526 to 635 ps
 F1,mmf_top,signoff function,e3e9006,,,,,,,bench 30 of 30; coverage 100% lines and branches; mutants 29 of 30 and 17 of 20; size 68091 cells against 57000
 T6,mmf_top,route,255521f,-478.8,-803037,-327.8,24,21755,,setup extracted, hold at global route; two detailed rounds; no repair; GDS written
+T7,mmf_top,route,c658c61,-283.8,-126242,-54.3,25,0,,hub tree; repair after the tree; detailed route 0 violations in 14 rounds; extracted without the ECO; signoff lvs and grid pass

@@ -18,11 +18,12 @@ and register file (olive) in the south, and the crossbar (pink) spread along the
 
 The design is not signed off. The partition `mmf_pipe` gives SIGNOFF PASS in all three modes (run R3). The top
 `mmf_top` now has a fabric clock tree built from a hub at mid-height that meets its insertion and skew targets
-with estimated wires, setup and hold repair after the tree, and a complete detailed route with no violation
-(run T7). Extracted, the top still misses setup by 283.8 ps on crossbar line registers, and the timing ECO stage
-that repairs the routed database had not finished when these figures were taken. `signoff` ran its layout,
-timing and deck checks on the T7 route without the ECO (results in runs/T7_top_hub_tree.rst). The RTL is frozen
-(below). Figures come from the runs named in runs/runs.csv, on the commits given there.
+with estimated wires in both functional modes, setup and hold repair after the tree, and a complete detailed
+route with no violation (run T7). Extracted, the top still misses setup by 283.8 ps on crossbar line registers.
+The timing ECO stage that repairs the routed database stopped once with a segmentation fault and was started
+again. `signoff` ran on the T7 route without the ECO: lock, design, placement, grid and lvs pass there, and its
+other results are in runs/T7_top_hub_tree.rst. The RTL is frozen (below). Figures come from the runs named in
+runs/runs.csv, on the commits given there.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,7 +41,8 @@ timing and deck checks on the T7 route without the ECO (results in runs/T7_top_h
 | Fabric clock insertion and skew across levels | 600 ps, 100 ps | 489.4 to 550.0 ps, skew 60.6 ps at SS | T7 tree, `make clock-table` |
 | Pipe clock insertion and skew, top in place | 420 ps, 80 ps, both rate modes | 210.7 to 236.5 ps, 23.5 ps | T7 tree, `make clock-table` |
 | Top setup (SS) and hold (FF) | not negative | setup −283.8 ps extracted before the ECO (open) | T7 |
-| Top routing | no violation | 0 violations after 14 detailed rounds, 0 antenna | T7 |
+| Top routing | no violation | 0 violations after 14 detailed rounds, 0 antenna (`signoff` routing not yet read) | T7 |
+| Top LVS | clean | `signoff` lvs 7 of 7 | T7, without the ECO |
 | Top global route overflow | none | 25 (open; detailed routing cleared it) | T7 |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | at most 17 ps on all 40 buses | T5, `make gray-spread` |
 | Flat timing, full rate | not negative | setup −315 ps, hold −204 ps on the T5 tree (open) | T5, `make flat-timing` |
@@ -93,9 +95,11 @@ Open, each in signoff/pending where `signoff` shows it:
 - The bench's new order-record check stops pipe 6's clock for about 70 cycles outside reset, which the
   specification does not describe as normal operation, and its double-drop check relies on the adapters'
   packet spacing to make both lines drop in one cycle, which no check confirms.
-- The placements of both levels predate commit fbaf345, which moved the fence join of placement repair into
-  flow/fences.tcl without changing what it does. Their stamps therefore differ, and the T7 runs kept the
-  existing partition placement with `make -o build/mmf_pipe/4_place.odb`. A clean build places it again.
+- `signoff`'s drc, routing, power, ir and timing checks had not finished on the T7 route when this page was
+  written, and none of them has run on a top that passed its ECO.
+- The partition's placement predates commit fbaf345, which moved the fence join of placement repair into
+  flow/fences.tcl without changing what it does. Its stamp therefore differs, and the T7 runs kept the existing
+  partition with `make -o build/mmf_pipe/4_place.odb`. A clean build places it again.
 - The kit's flop models race under Verilator (a two-flop chain acts as one), so the gate-level simulations use the
   flop and latch models in tb/gate/cell_state.v. `signoff` takes its cells from Liberty and is not affected.
 - The Gray-pointer assertions of `mmf_cdc_fifo` can fire in the first pipe cycle of a simulation that starts from
@@ -116,7 +120,7 @@ signoff/mmf_pipe.toml and signoff/mmf_top.toml (82 x 88 um and 310 x 405 um).
 | `make flow-pipe` | Partition from synthesis to placement, with its early views |
 | `make flow-top` | Top from synthesis to placement |
 | `make route-pipe` | Partition clock trees, routing, GDS and views after its placement |
-| `make route-top` | Top clock tree, routing and GDS on the routed partition's views |
+| `make route-top` | Top clock tree, routing, timing ECO and GDS on the routed partition's views |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff` at each, then the scripts below |
 | `make scan-sim`, `make rate-switch-sim` | Gate-level scan shift through all 50 chains, and the rate switch under traffic |
 | `make four-state` | Four-state Icarus run of the top, no control output unknown after reset |
