@@ -35,7 +35,8 @@ foreach instance [$block getInsts] {
 # Repair setup, then hold, with global routes kept up to date for the nets that the repairs touch
 global_route -start_incremental
 set step_start [clock seconds]
-repair_timing -setup -setup_margin 0 -max_passes 2 -verbose
+# Keep existing buffers: the unbuffer move crashed here, recursing without end in its slew estimate
+repair_timing -setup -setup_margin 0 -max_passes 2 -skip_buffer_removal -verbose
 puts "eco_top: setup repair [expr {[clock seconds] - $step_start}] s"
 set step_start [clock seconds]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -verbose

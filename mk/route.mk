@@ -148,10 +148,8 @@ $(TOP_DIR)/stamps/5_eco: $(TOP_DIR)/5_route.odb $(TOP_SDC) $(TOP_LIBS_SS) $(TOP_
                          flow/corners_pipe.tcl flow/fences.tcl flow/eco_top.tcl FORCE
 	$(call stamp_inputs,threads=12)
 
-# Lift the stack limit: setup repair on the extracted top recursed past the default 8 MB and stopped with a
-# segmentation fault
 $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/stamps/5_eco
-	ulimit -s unlimited && $(TOP_ROUTE_ENV) $(OPENROAD) -log $(@D)/logs/5_3_eco.log flow/eco_top.tcl
+	$(TOP_ROUTE_ENV) $(OPENROAD) -log $(@D)/logs/5_3_eco.log flow/eco_top.tcl
 
 $(TOP_DIR)/stamps/6_final: $(TOP_DIR)/5_eco.odb $(TOP_SDC) flow/kit.tcl flow/final.tcl FORCE
 	$(call stamp_inputs,threads=8)

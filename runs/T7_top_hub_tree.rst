@@ -122,11 +122,18 @@ design        PASS      14 of 14
 placement     PASS      4 of 4
 grid          PASS      7 of 7
 lvs           PASS      7 of 7, on the corrected GDS (ASAP7 has no LVS deck: metal traced to cell pins)
+drc           PASS      3 of 3 on 263 of the die's 1,312 windows; 195,465 markers in 21 rules that stock
+                        blocks break too, not judged
 size          OPEN      68,091 cells against 57,000, as in run F1
 antenna       N/A       the kit has no antenna rules
-structure     FAIL      ``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` unread and not listed; now listed
-crossings     FAIL      50 crossings at the partitions' reset and scan pins not listed; now listed
+structure     FAIL      ``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` unread and not listed; PASS 7 of 7 once
+                        listed (commit a957b0b)
+crossings     FAIL      50 crossings at the partitions' reset and scan pins not listed; PASS 7 of 7 once
+                        listed (commit a957b0b)
 ============= ========= ================================================================================
 
-The ECO stage (flow/eco_top.tcl) stopped with a segmentation fault in its first minutes of setup repair on the
-extracted top, deep in a recursion. Its make rule now lifts the stack limit, and it was started again.
+The ECO stage (flow/eco_top.tcl) stopped twice with a segmentation fault in setup repair on the extracted
+top, at the same step both times (worst slack −223.5 ps by then), the second time with no stack limit. The
+stack trace ends in the unbuffer move's slew estimate (``rsz::Resizer::stitchTrees`` called from
+``estimateSlewsAfterBufferRemoval``), which recursed without end. Setup repair now keeps existing buffers
+(``-skip_buffer_removal``), and the stage was started a third time.

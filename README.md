@@ -20,9 +20,10 @@ The design is not signed off. The partition `mmf_pipe` gives SIGNOFF PASS in all
 `mmf_top` now has a fabric clock tree built from a hub at mid-height that meets its insertion and skew targets
 with estimated wires in both functional modes, setup and hold repair after the tree, and a complete detailed
 route with no violation (run T7). Extracted, the top still misses setup by 283.8 ps on crossbar line registers.
-The timing ECO stage that repairs the routed database stopped once with a segmentation fault and was started
-again. `signoff` ran on the T7 route without the ECO: lock, design, placement, grid and lvs pass there, and its
-other results are in runs/T7_top_hub_tree.rst. The RTL is frozen (below). Figures come from the runs named in
+The timing ECO stage that repairs the routed database stopped twice with a segmentation fault in the repair's
+unbuffer move, and was started again without it. `signoff` ran on the T7 route without the ECO: lock, design,
+placement, grid, drc, lvs, structure and crossings pass there, and its other results are in
+runs/T7_top_hub_tree.rst. The RTL is frozen (below). Figures come from the runs named in
 runs/runs.csv, on the commits given there.
 
 | Target | Specification | Measured | Run |
@@ -42,7 +43,7 @@ runs/runs.csv, on the commits given there.
 | Pipe clock insertion and skew, top in place | 420 ps, 80 ps, both rate modes | 210.7 to 236.5 ps, 23.5 ps | T7 tree, `make clock-table` |
 | Top setup (SS) and hold (FF) | not negative | setup −283.8 ps extracted before the ECO (open) | T7 |
 | Top routing | no violation | 0 violations after 14 detailed rounds, 0 antenna (`signoff` routing not yet read) | T7 |
-| Top LVS | clean | `signoff` lvs 7 of 7 | T7, without the ECO |
+| Top DRC and LVS | clean | `signoff` drc 3 of 3 (263 of 1,312 windows), lvs 7 of 7 | T7, without the ECO |
 | Top global route overflow | none | 25 (open; detailed routing cleared it) | T7 |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | at most 17 ps on all 40 buses | T5, `make gray-spread` |
 | Flat timing, full rate | not negative | setup −315 ps, hold −204 ps on the T5 tree (open) | T5, `make flat-timing` |
@@ -70,7 +71,8 @@ Open, each in signoff/pending where `signoff` shows it:
   data crosses up to 300 um of spine before the line register. The next placement fences the crossbar and the
   session unit at mid-height beside the allocator, as the plan intends. The ECO
   stage (flow/eco_top.tcl) repairs setup and hold on the extracted database and routes the changes again. It
-  ran in part on an older database and had not finished on T7 when these figures were taken.
+  ran in part on an older database, and on T7 it stopped twice in setup repair (a segmentation fault in the
+  unbuffer move); its third run keeps existing buffers and had not finished when these figures were taken.
 - The eight `bus_ready` inputs keep a hold miss of about 54 ps at FF. The partition's view holds them 60 ps after
   its pipe clock pin and needs them 317 ps before it at SS, while the top's budget counts from the pipe clock
   port (data may change at 0 ps and must arrive by 500 ps). A delay chain that meets hold at FF misses setup
@@ -95,8 +97,9 @@ Open, each in signoff/pending where `signoff` shows it:
 - The bench's new order-record check stops pipe 6's clock for about 70 cycles outside reset, which the
   specification does not describe as normal operation, and its double-drop check relies on the adapters'
   packet spacing to make both lines drop in one cycle, which no check confirms.
-- `signoff`'s drc, routing, power, ir and timing checks had not finished on the T7 route when this page was
-  written, and none of them has run on a top that passed its ECO.
+- `signoff`'s routing, power, ir and timing checks had not finished on the T7 route when this page was
+  written, its gatesim, equiv and rtl checks have not run on the top, and no check has run on a top that
+  passed its ECO.
 - The partition's placement predates commit fbaf345, which moved the fence join of placement repair into
   flow/fences.tcl without changing what it does. Its stamp therefore differs, and the T7 runs kept the existing
   partition with `make -o build/mmf_pipe/4_place.odb`. A clean build places it again.
