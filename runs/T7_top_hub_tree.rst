@@ -130,10 +130,31 @@ structure     FAIL      ``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` unread and not 
                         listed (commit a957b0b)
 crossings     FAIL      50 crossings at the partitions' reset and scan pins not listed; PASS 7 of 7 once
                         listed (commit a957b0b)
+equiv         PASS      6 of 6, with scan_en = 0
+gatesim       PASS      20 of 20, the bench on the synthesized and the final netlist
+============= ========= ================================================================================
+
+The timing sessions of that run had written these reports (worst slack) when this record was written:
+
+============= ========= ================================================================================
+Mode          Corner    Worst slack
+============= ========= ================================================================================
+reduced_rate  SS        setup −283.8 ps (``u_crossbar/line_data[200]``)
+scan_shift    SS        setup +3,975 ps
+full_rate     FF        hold −54.2 ps (``u_pipe0/bus_ready``), −38.8 ps on fabric paths (crossbar, session,
+                        register file), 13 endpoints listed
+reduced_rate  FF        hold −38.8 ps
+scan_shift    FF        hold −54.2 ps (``bus_ready``)
 ============= ========= ================================================================================
 
 The ECO stage (flow/eco_top.tcl) stopped twice with a segmentation fault in setup repair on the extracted
 top, at the same step both times (worst slack −223.5 ps by then), the second time with no stack limit. The
 stack trace ends in the unbuffer move's slew estimate (``rsz::Resizer::stitchTrees`` called from
 ``estimateSlewsAfterBufferRemoval``), which recursed without end. Setup repair now keeps existing buffers
-(``-skip_buffer_removal``), and the stage was started a third time.
+(``-skip_buffer_removal``), and the third run passed that step. After 180 of its iterations it had brought
+the worst setup slack only to −212.2 ps (TNS −86.6 ns): sizing and buffering cannot shorten the crossbar's
+path across the spine, so the fix is the placement described above.
+
+Not run or not finished: signoff's routing, macros, power, ir, slack, clocks, electrical, sdc, constrained,
+exceptions, levels and goals checks on T7 had not reported when this record was written, nor had rtl. The
+flat timing, Gray spread, block figures, scan shift and rate-switch simulations were not run on T7.

@@ -22,7 +22,7 @@ with estimated wires in both functional modes, setup and hold repair after the t
 route with no violation (run T7). Extracted, the top still misses setup by 283.8 ps on crossbar line registers.
 The timing ECO stage that repairs the routed database stopped twice with a segmentation fault in the repair's
 unbuffer move, and was started again without it. `signoff` ran on the T7 route without the ECO: lock, design,
-placement, grid, drc, lvs, structure and crossings pass there, and its other results are in
+placement, grid, drc, lvs, structure, crossings, equiv and gatesim pass there, and its other results are in
 runs/T7_top_hub_tree.rst. The RTL is frozen (below). Figures come from the runs named in
 runs/runs.csv, on the commits given there.
 
@@ -41,7 +41,7 @@ runs/runs.csv, on the commits given there.
 | Pipe bus output branch | at most 240 ps at SS | 205 to 224 ps | R3 (flow report) |
 | Fabric clock insertion and skew across levels | 600 ps, 100 ps | 489.4 to 550.0 ps, skew 60.6 ps at SS | T7 tree, `make clock-table` |
 | Pipe clock insertion and skew, top in place | 420 ps, 80 ps, both rate modes | 210.7 to 236.5 ps, 23.5 ps | T7 tree, `make clock-table` |
-| Top setup (SS) and hold (FF) | not negative | setup −283.8 ps extracted before the ECO (open) | T7 |
+| Top setup (SS) and hold (FF) | not negative | setup −283.8 ps, hold −54.2 ps (`bus_ready`) and −38.8 ps (fabric), extracted, before the ECO (open) | T7, `signoff` timing |
 | Top routing | no violation | 0 violations after 14 detailed rounds, 0 antenna (`signoff` routing not yet read) | T7 |
 | Top DRC and LVS | clean | `signoff` drc 3 of 3 (263 of 1,312 windows), lvs 7 of 7 | T7, without the ECO |
 | Top global route overflow | none | 25 (open; detailed routing cleared it) | T7 |
@@ -97,9 +97,9 @@ Open, each in signoff/pending where `signoff` shows it:
 - The bench's new order-record check stops pipe 6's clock for about 70 cycles outside reset, which the
   specification does not describe as normal operation, and its double-drop check relies on the adapters'
   packet spacing to make both lines drop in one cycle, which no check confirms.
-- `signoff`'s routing, power, ir and timing checks had not finished on the T7 route when this page was
-  written, its gatesim, equiv and rtl checks have not run on the top, and no check has run on a top that
-  passed its ECO.
+- `signoff`'s routing, macros, power, ir and the verdicts of its timing checks had not reported on the T7 route
+  when this page was written (the timing reports above are read from its session files), nor had rtl, and no
+  check has run on a top that passed its ECO.
 - The partition's placement predates commit fbaf345, which moved the fence join of placement repair into
   flow/fences.tcl without changing what it does. Its stamp therefore differs, and the T7 runs kept the existing
   partition with `make -o build/mmf_pipe/4_place.odb`. A clean build places it again.
