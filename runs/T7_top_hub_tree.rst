@@ -151,10 +151,14 @@ The ECO stage (flow/eco_top.tcl) stopped twice with a segmentation fault in setu
 top, at the same step both times (worst slack −223.5 ps by then), the second time with no stack limit. The
 stack trace ends in the unbuffer move's slew estimate (``rsz::Resizer::stitchTrees`` called from
 ``estimateSlewsAfterBufferRemoval``), which recursed without end. Setup repair now keeps existing buffers
-(``-skip_buffer_removal``), and the third run passed that step. After 180 of its iterations it had brought
-the worst setup slack only to −212.2 ps (TNS −86.6 ns): sizing and buffering cannot shorten the crossbar's
-path across the spine, so the fix is the placement described above.
+(``-skip_buffer_removal``), and the third run passed that step. Its setup repair (462 s, 1,781 cells resized,
+37 buffers) took the worst setup slack from −283.8 ps to −50.4 ps (TNS −1.0 ns on 94 endpoints, still crossbar
+line registers), and hold repair (366 s, 8 buffers) left −19.7 ps on ``bus_ready``. Detailed placement then
+stopped with ``DPL-0016 cannot place instance g_source[0].u_sram_even.u_macro``, a fixed SRAM that belongs to its
+adapter's fence group, so the stage wrote no database. The crossbar placement described above remains the
+lasting fix for setup.
 
 Not run or not finished: signoff's routing, macros, power, ir, slack, clocks, electrical, sdc, constrained,
-exceptions, levels and goals checks on T7 had not reported when this record was written, nor had rtl. The
+exceptions, levels and goals checks on T7 had not reported when this record was written (macros then passed 15
+of 15, and rtl 6 of 6). The
 flat timing, Gray spread, block figures, scan shift and rate-switch simulations were not run on T7.

@@ -21,8 +21,9 @@ The design is not signed off. The partition `mmf_pipe` gives SIGNOFF PASS in all
 with estimated wires in both functional modes, setup and hold repair after the tree, and a complete detailed
 route with no violation (run T7). Extracted, the top still misses setup by 283.8 ps on crossbar line registers.
 The timing ECO stage that repairs the routed database stopped twice with a segmentation fault in the repair's
-unbuffer move, and was started again without it. `signoff` ran on the T7 route without the ECO: lock, design,
-placement, grid, drc, lvs, structure, crossings, equiv and gatesim pass there, and its other results are in
+unbuffer move. Without that move its repairs reached −50.4 ps of setup and −19.7 ps of hold, and then its
+legalisation stopped on an adapter's SRAM, so no repaired database exists yet. `signoff` ran on the T7 route without the ECO: lock, design,
+placement, grid, macros, drc, lvs, structure, crossings, equiv, rtl and gatesim pass there, and its other results are in
 runs/T7_top_hub_tree.rst. The RTL is frozen (below). Figures come from the runs named in
 runs/runs.csv, on the commits given there.
 
@@ -72,7 +73,9 @@ Open, each in signoff/pending where `signoff` shows it:
   session unit at mid-height beside the allocator, as the plan intends. The ECO
   stage (flow/eco_top.tcl) repairs setup and hold on the extracted database and routes the changes again. It
   ran in part on an older database, and on T7 it stopped twice in setup repair (a segmentation fault in the
-  unbuffer move); its third run keeps existing buffers and had not finished when these figures were taken.
+  unbuffer move). Its third run keeps existing buffers and brought setup to −50.4 ps and hold to −19.7 ps, but
+  its detailed placement stopped on a fixed SRAM of an adapter's fence group (DPL-0016), so no repaired
+  database was written.
 - The eight `bus_ready` inputs keep a hold miss of about 54 ps at FF. The partition's view holds them 60 ps after
   its pipe clock pin and needs them 317 ps before it at SS, while the top's budget counts from the pipe clock
   port (data may change at 0 ps and must arrive by 500 ps). A delay chain that meets hold at FF misses setup
@@ -97,9 +100,9 @@ Open, each in signoff/pending where `signoff` shows it:
 - The bench's new order-record check stops pipe 6's clock for about 70 cycles outside reset, which the
   specification does not describe as normal operation, and its double-drop check relies on the adapters'
   packet spacing to make both lines drop in one cycle, which no check confirms.
-- `signoff`'s routing, macros, power, ir and the verdicts of its timing checks had not reported on the T7 route
-  when this page was written (the timing reports above are read from its session files), nor had rtl, and no
-  check has run on a top that passed its ECO.
+- `signoff`'s routing, power, ir and the verdicts of its timing checks had not reported on the T7 route when
+  this page was written (the timing reports above are read from its session files), and no check has run on a
+  top that passed its ECO.
 - The partition's placement predates commit fbaf345, which moved the fence join of placement repair into
   flow/fences.tcl without changing what it does. Its stamp therefore differs, and the T7 runs kept the existing
   partition with `make -o build/mmf_pipe/4_place.odb`. A clean build places it again.
