@@ -145,7 +145,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/5_route
 
 # Timing ECO on the routed top, from its extracted wires
 $(TOP_DIR)/stamps/5_eco: $(TOP_DIR)/5_route.odb $(TOP_SDC) $(TOP_LIBS_SS) $(TOP_LIBS_FF) flow/kit.tcl \
-                         flow/corners_pipe.tcl flow/fences.tcl flow/eco_top.tcl FORCE
+                         flow/corners_pipe.tcl flow/eco_top.tcl FORCE
 	$(call stamp_inputs,threads=12)
 
 $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/stamps/5_eco
