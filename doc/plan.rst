@@ -213,8 +213,13 @@ that edge, to a tree of its own. The top has no register on a pipe clock, so its
 partition's clock pin to its bus pin. The bus output registers therefore sit at the outer edge on a branch of at
 most 240 ps at SS, which leaves 160 ps from a register to the pin. The partition's SDC gives the bus outputs an
 output delay of 810 ps at full rate and 910 ps at reduced rate (1333.3 − 600 − 40 − 70 − 240 = 383 ps for the
-register to the pin), and ``bus_ready`` an input delay of 270 ps (370 ps). The selected clock leaves beside the bus
-as ``pipe_clk_out`` for the receiver.
+register to the pin). The selected clock leaves beside the bus as ``pipe_clk_out`` for the receiver.
+
+The ``bus_ready`` input is timed from the partition's clock pin, not from its registers, because the top's budget
+starts at that pin and may change the input right at it. Its input delay is 530 ps (630 ps), the top's 500 ps
+(600 ps) and 30 ps of port buffer, with no early delay, so the partition meets hold on it by itself. Timed from
+the registers' mean arrival instead, the early edge was about 140 ps late at FF, and the routed partition
+needed the input 60 ps after its pin at FF and 317 ps before it at SS, a window that the top could not meet.
 
 The glitch-free mux has a two-flop enable chain on the falling edge of each input clock, each enable released only
 after the other has closed, so no output pulse is shorter than the fast clock's 500 ps half period. Its select

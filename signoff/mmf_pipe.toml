@@ -29,6 +29,23 @@ name = "scan_shift"
 sdc = ["constraints/mmf_pipe/scan_shift.sdc"]
 
 # port budgets of the partition, derived in doc/plan.rst (Clocks)
+# bus_ready counts from the clock pin, where the top's budget starts
+[[timing.port]]
+name = "bus_ready"
+modes = ["full_rate"]
+input_ns = [0.0, 0.53]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "bus_ready"
+modes = ["reduced_rate"]
+input_ns = [0.0, 0.63]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "bus_*"
 modes = ["full_rate"]

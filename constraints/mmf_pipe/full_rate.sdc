@@ -61,8 +61,10 @@ set pipe [at_mean_arrival pipe_clk_fast]
 set bus_outputs [get_ports {bus_data* bus_valid bus_start bus_end bus_empty* bus_error}]
 set_output_delay {*}$pipe -max 810 $bus_outputs
 set_output_delay {*}$pipe -min 0 $bus_outputs
-set_input_delay {*}$pipe -max 270 [get_ports bus_ready]
-set_input_delay {*}$pipe -min 0 [get_ports bus_ready]
+# Count bus_ready from the clock pin, not from the registers: the top's 500 ps budget starts at this pin, so
+# the early edge may change the input right at it. 530 ps is the top's 500 ps and 30 ps of its port buffer.
+set_input_delay -clock pipe_clk_fast -max 530 [get_ports bus_ready]
+set_input_delay -clock pipe_clk_fast -min 0 [get_ports bus_ready]
 
 # Bound the resets, which assert asynchronously and release through each domain's reset synchronizer
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {fab_rst_n pipe_rst_n}]
