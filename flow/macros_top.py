@@ -142,6 +142,19 @@ passthrough_height = dbu(unit_area("u_passthrough/") / small_fence_density / (al
 fences["u_passthrough/"] = ([(allocator_box[0], allocator_box[1] - passthrough_height, allocator_box[2],
                               allocator_box[1])], [])
 
+# Put the crossbar across the spine below the pass-through register, where the adapters' read streams, the
+# allocator's grants and the session's headers meet. Left alone, the placer spreads each line's registers along
+# its partition's inner edge, and a source's select then fans out over 90 um.
+spine_width = east_inner - west_inner
+crossbar_top = min(allocator_box[1] - passthrough_height, session.getLocation()[1] - halo)
+crossbar_height = dbu(unit_area("u_crossbar/") / fence_density / (spine_width / scale))
+fences["u_crossbar/"] = ([(west_inner, crossbar_top - crossbar_height, east_inner, crossbar_top)], [])
+
+# Put the session unit below the crossbar, between its SRAM and the register file that writes its templates
+session_unit_height = dbu(unit_area("u_session/") / fence_density / (spine_width / scale))
+fences["u_session/"] = ([(west_inner, crossbar_top - crossbar_height - session_unit_height, east_inner,
+                          crossbar_top - crossbar_height)], [])
+
 # Put the register file in the south-west corner of the spine, beside the AHB pins
 registers_width = dbu(40.0)
 registers_height = dbu(unit_area("u_regs/") / small_fence_density / 40.0)
