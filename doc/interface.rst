@@ -145,10 +145,12 @@ Port                     Dir   Width    Description
 ======================== ===== ======== ==========================================================
 
 Outputs hold while valid is high and ready is low. ``bus_empty`` and ``bus_error`` are 0 on words without
-``bus_end``. A packet leaves as its header, if it is a mirror copy, followed by its bytes. A mirror copy of
-session S carries the first ``header_length`` bytes of the template of S, then the packet cut to
-``truncate_length`` bytes when that is not 0 and the packet is longer. A packet ended by the underrun time-out
-or by a fabric reset leaves with ``bus_error`` on its last word.
+``bus_end``. While ``bus_valid`` is low, ``bus_start``, ``bus_end``, ``bus_empty`` and ``bus_error`` keep the
+values of the last valid word, and a pipe clock edge in pipe reset clears them to 0. A packet leaves as its
+header, if it is a mirror copy, followed by its bytes. A mirror copy of session S carries the first
+``header_length`` bytes of the template of S, then the packet cut to ``truncate_length`` bytes when that is not 0
+and the packet is longer. A packet ended by the underrun time-out or by a fabric reset leaves with ``bus_error``
+on its last word.
 
 Packets from one source to one pipe leave in the order in which the source sent them. Packets of different
 sources may leave in any order.

@@ -410,6 +410,7 @@ module mmf_top_tb;
   bit held [PIPES];
   logic [255:0] held_data [PIPES];
   logic [7:0] held_flags [PIPES];
+  logic [7:0] idle_flags [PIPES];
   bit in_packet [PIPES];
   byte unsigned assembly [PIPES][$];
   int assembly_prefix [PIPES];
@@ -974,6 +975,12 @@ module mmf_top_tb;
     end
     if (valid !== 1'b0 && valid !== 1'b1)
       fail($sformatf("pipe %0d: bus valid unknown", pipe));
+
+    // Judge the sideband while valid is low: the last valid word's values, or 0 after a pipe reset
+    if (valid === 1'b0 && flags !== idle_flags[pipe])
+      fail($sformatf("pipe %0d: start, end, error, empty %b %b %b %0d while valid is low, expected %b %b %b %0d", pipe,
+                     flags[7], flags[6], flags[5], flags[4:0], idle_flags[pipe][7], idle_flags[pipe][6],
+                     idle_flags[pipe][5], idle_flags[pipe][4:0]));
     if (held[pipe] && (valid !== 1'b1 || bus_data[pipe] !== held_data[pipe] || flags !== held_flags[pipe]))
       fail($sformatf("pipe %0d: bus outputs changed while valid and not ready", pipe));
     if (measure_on[pipe]) begin
@@ -993,6 +1000,7 @@ module mmf_top_tb;
       held[pipe] = !ready;
       held_data[pipe] = bus_data[pipe];
       held_flags[pipe] = flags;
+      idle_flags[pipe] = flags;
     end else begin
       held[pipe] = 1'b0;
     end
@@ -1025,6 +1033,10 @@ module mmf_top_tb;
     always @(posedge pipe_clk_out[pipe]) begin
       check_phase(pipe);
       last_rise_ps[pipe] = $time;
+
+      // Clear the expected idle sideband at the edges that the synchronized pipe reset holds
+      if (pipe_rst_n[pipe] !== 1'b1 || pipe_reset_hold[pipe] >= 3)
+        idle_flags[pipe] = '0;
       if (pipe_rst_n[pipe] !== 1'b1)
         pipe_reset_hold[pipe] = 4;
       else if (pipe_reset_hold[pipe] > 0)
@@ -2719,6 +2731,7 @@ module mmf_top_tb;
       held[pipe] = 1'b0;
       held_data[pipe] = '0;
       held_flags[pipe] = '0;
+      idle_flags[pipe] = '0;
       in_packet[pipe] = 1'b0;
       assembly_prefix[pipe] = 0;
       start_launch_ps[pipe] = 0;
