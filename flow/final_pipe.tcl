@@ -3,7 +3,7 @@ source flow/kit.tcl
 set_thread_count 6
 set stage_start [clock seconds]
 read_corner_libraries SS
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 
 # Fill the empty sites with plain fillers of both threshold flavours. They have no metal but the rails, so the
 # routing stays clean.

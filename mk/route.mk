@@ -53,8 +53,19 @@ $(PIPE_DIR)/5_route.odb: $(PIPE_DIR)/stamps/5_route
 	$(PIPE_ENV) FLOW_SDC=constraints/mmf_pipe/flow.sdc \
 	  $(ROUTE_OPENROAD) -log $(@D)/logs/5_route.log flow/route_pipe.tcl
 
+# Timing ECO on the routed partition, from its extracted wires
+$(PIPE_DIR)/stamps/5_eco: $(PIPE_DIR)/5_route.odb $(PIPE_SDC) flow/kit.tcl flow/corners_pipe.tcl flow/eco.tcl \
+                          flow/extract.tcl flow/eco_pipe.tcl FORCE
+	$(call stamp_inputs,threads=6)
+
+$(PIPE_DIR)/5_eco.odb: $(PIPE_DIR)/stamps/5_eco
+	$(PIPE_ENV) STAGE_ODB=$(@D)/5_route.odb SPEF_OUT=$(@D)/stage/5_3_routed.spef \
+	  $(ROUTE_OPENROAD) -log $(@D)/logs/5_3_extract.log flow/extract.tcl
+	$(PIPE_ENV) FLOW_SDC=constraints/mmf_pipe/flow.sdc \
+	  $(ROUTE_OPENROAD) -log $(@D)/logs/5_3_eco.log flow/eco_pipe.tcl
+
 # Fill, the final database and its extracted parasitics
-$(PIPE_DIR)/stamps/6_final: $(PIPE_DIR)/5_route.odb $(PIPE_SDC) flow/kit.tcl flow/final_pipe.tcl FORCE
+$(PIPE_DIR)/stamps/6_final: $(PIPE_DIR)/5_eco.odb $(PIPE_SDC) flow/kit.tcl flow/final_pipe.tcl FORCE
 	$(call stamp_inputs,threads=6)
 
 $(PIPE_DIR)/6_final.odb: $(PIPE_DIR)/stamps/6_final
@@ -145,10 +156,12 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/5_route
 
 # Timing ECO on the routed top, from its extracted wires
 $(TOP_DIR)/stamps/5_eco: $(TOP_DIR)/5_route.odb $(TOP_SDC) $(TOP_LIBS_SS) $(TOP_LIBS_FF) flow/kit.tcl \
-                         flow/corners_pipe.tcl flow/eco_top.tcl FORCE
+                         flow/corners_pipe.tcl flow/eco.tcl flow/extract.tcl flow/eco_top.tcl FORCE
 	$(call stamp_inputs,threads=12)
 
 $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/stamps/5_eco
+	$(TOP_ENV) STAGE_ODB=$(@D)/5_route.odb SPEF_OUT=$(@D)/stage/5_3_routed.spef \
+	  $(OPENROAD) -log $(@D)/logs/5_3_extract.log flow/extract.tcl
 	$(TOP_ROUTE_ENV) $(OPENROAD) -log $(@D)/logs/5_3_eco.log flow/eco_top.tcl
 
 $(TOP_DIR)/stamps/6_final: $(TOP_DIR)/5_eco.odb $(TOP_SDC) flow/kit.tcl flow/final.tcl FORCE

@@ -1,0 +1,64 @@
+# ECO steps shared by both levels
+
+# Note where every cell stands and what it is, so that new, resized and moved cells can be found after repair
+proc cell_state {instance} {
+  return [list [$instance getLocation] [[$instance getMaster] getName] [$instance getOrient]]
+}
+
+proc eco_snapshot {} {
+  set state {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    dict set state [$instance getName] [cell_state $instance]
+  }
+  return $state
+}
+
+proc eco_unchanged {state instance} {
+  set name [$instance getName]
+  return [expr {[dict exists $state $name] && [dict get $state $name] eq [cell_state $instance]}]
+}
+
+# Legalise only the new and resized cells: lock the others, which keep their routes
+proc eco_legalise {state max_displacement} {
+  set locked {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {[$instance getPlacementStatus] eq "PLACED" && [eco_unchanged $state $instance]} {
+      $instance setPlacementStatus LOCKED
+      lappend locked $instance
+    }
+  }
+  puts "eco: [llength $locked] cells locked for legalisation"
+  detailed_placement -max_displacement $max_displacement
+  foreach instance $locked {
+    $instance setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+}
+
+# Take the wires off every net of a new, resized or moved cell, and route those nets again
+proc eco_reroute {state drc_report} {
+  set touched {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {[eco_unchanged $state $instance]} {
+      continue
+    }
+    foreach iterm [$instance getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+  global_route -end_incremental
+  set step_start [clock seconds]
+  detailed_route -output_drc $drc_report -verbose 1
+  puts "eco: detailed route [expr {[clock seconds] - $step_start}] s"
+}
