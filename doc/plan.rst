@@ -146,12 +146,13 @@ The right column is placed R0 and the left column MY, so every partition's recei
 pipe side faces its own die edge. The north part of the spine holds the four SRAM pairs in two rows of two. The
 left SRAM of a pair is placed MY and the right one R0, so both pin edges face the adapter between them. The
 session SRAM sits at mid-height on the west side of the spine, with the allocator and the pass-through register
-beside it. The crossbar is fenced across the whole spine below them, where the adapters' read streams, the
-allocator's grants and the session's headers meet, and the session unit is fenced below the crossbar. Without
-its fence the placer spreads each line's registers along its partition's inner edge, so a source's select
-fans out over 90 µm and the line registers missed setup by 85 ps at placement. The line register to partition
-path has about 700 ps for its wire, because the partition pins take the clock earlier by the partition's own
-insertion. The register file, the clock root and the test pins are in the south.
+beside it. The crossbar is fenced across the spine below them, from the pass-through register down to the
+register file, where the adapters' read streams, the allocator's grants and the session's headers meet.
+Without its fence the placer spreads each line's registers along its partition's inner edge, so a source's
+select fans out over 90 µm and the line registers missed setup by 85 ps at placement. The fence is tall
+because each side's eight lines leave it with 1,200 wires, which a 28 µm strip could not give tracks. The line
+register to partition path has about 700 ps for its wire, because the partition pins take the clock earlier by
+the partition's own insertion. The register file, the clock root and the test pins are in the south.
 
 ============ =========================================================================================
 Edge         Ports
@@ -216,15 +217,17 @@ that edge, to a tree of its own. The top has no register on a pipe clock, so its
 ``pipeN_bus_*`` counts from the pipe clock pin and includes the partition's insertion. 1000 − 500 − 30 ps leaves
 470 ps. Taking 30 ps for the top's clock buffer and 40 ps for its output port buffer leaves 400 ps from the
 partition's clock pin to its bus pin. The bus output registers therefore sit at the outer edge on a branch of at
-most 240 ps at SS, which leaves 160 ps from a register to the pin. The partition's SDC gives the bus outputs an
-output delay of 810 ps at full rate and 910 ps at reduced rate (1333.3 − 600 − 40 − 70 − 240 = 383 ps for the
-register to the pin). The selected clock leaves beside the bus as ``pipe_clk_out`` for the receiver.
+most 240 ps at SS, which leaves 160 ps from a register to the pin. The selected clock leaves beside the bus as
+``pipe_clk_out`` for the receiver.
 
-The ``bus_ready`` input is timed from the partition's clock pin, not from its registers, because the top's budget
-starts at that pin and may change the input right at it. Its input delay is 530 ps (630 ps), the top's 500 ps
-(600 ps) and 30 ps of port buffer, with no early delay, so the partition meets hold on it by itself. Timed from
-the registers' mean arrival instead, the early edge was about 140 ps late at FF, and the routed partition
-needed the input 60 ps after its pin at FF and 317 ps before it at SS, a window that the top could not meet.
+The partition's SDC times the outer edge from its clock pin, not from its registers, because the top's budget
+starts at that pin. The bus outputs get an output delay of 570 ps at full rate and 670 ps at reduced rate, which
+leaves 400 ps (1333.3 − 600 − 40 − 70 = 623 ps) from the clock pin to the bus pins. ``bus_ready`` gets 530 ps
+(630 ps), the top's 500 ps (600 ps) and 30 ps of port buffer, with no early delay, so the partition meets hold
+on it by itself. Timed from the registers' mean arrival, the early edge of ``bus_ready`` was about 140 ps late
+at FF, and the routed partition needed the input 60 ps after its pin at FF and 317 ps before it at SS, a window
+that the top could not meet. The outputs' budget then moved with the register that the mean arrival picked,
+by up to 16 ps between two routes of the same netlist.
 
 The glitch-free mux has a two-flop enable chain on the falling edge of each input clock, each enable released only
 after the other has closed, so no output pulse is shorter than the fast clock's 500 ps half period. Its select

@@ -29,7 +29,7 @@ name = "scan_shift"
 sdc = ["constraints/mmf_pipe/scan_shift.sdc"]
 
 # port budgets of the partition, derived in doc/plan.rst (Clocks)
-# bus_ready counts from the clock pin, where the top's budget starts
+# the outer edge counts from the clock pin, where the top's budget starts
 [[timing.port]]
 name = "bus_ready"
 modes = ["full_rate"]
@@ -49,16 +49,16 @@ load_ff = 10
 [[timing.port]]
 name = "bus_*"
 modes = ["full_rate"]
-input_ns = [0.0, 0.27]
-output_ns = [0.0, 0.81]
+output_ns = [0.0, 0.57]
+against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "bus_*"
 modes = ["reduced_rate"]
-input_ns = [0.0, 0.37]
-output_ns = [0.0, 0.91]
+output_ns = [0.0, 0.67]
+against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -55,12 +55,11 @@ set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 650 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
-# Outer edge on the pipe clock, against a tree whose mean arrival is the output registers' 240 ps: the top's
-# 500 ps, its clock buffer and port buffer leave 160 ps from the register to the pin
-set pipe [at_mean_arrival pipe_clk_fast]
+# Outer edge on the pipe clock, timed from the clock pin, where the top's budget starts. The top's 500 ps,
+# its 30 ps clock buffer and 40 ps port buffer leave 400 ps from this clock pin to the bus pins.
 set bus_outputs [get_ports {bus_data* bus_valid bus_start bus_end bus_empty* bus_error}]
-set_output_delay {*}$pipe -max 810 $bus_outputs
-set_output_delay {*}$pipe -min 0 $bus_outputs
+set_output_delay -clock pipe_clk_fast -max 570 $bus_outputs
+set_output_delay -clock pipe_clk_fast -min 0 $bus_outputs
 # Count bus_ready from the clock pin, not from the registers: the top's 500 ps budget starts at this pin, so
 # the early edge may change the input right at it. 530 ps is the top's 500 ps and 30 ps of its port buffer.
 set_input_delay -clock pipe_clk_fast -max 530 [get_ports bus_ready]
