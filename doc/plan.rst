@@ -146,13 +146,14 @@ The right column is placed R0 and the left column MY, so every partition's recei
 pipe side faces its own die edge. The north part of the spine holds the four SRAM pairs in two rows of two. The
 left SRAM of a pair is placed MY and the right one R0, so both pin edges face the adapter between them. The
 session SRAM sits at mid-height on the west side of the spine, with the allocator and the pass-through register
-beside it. The crossbar is fenced across the spine below them, from the pass-through register down to the
-register file, where the adapters' read streams, the allocator's grants and the session's headers meet.
-Without its fence the placer spreads each line's registers along its partition's inner edge, so a source's
-select fans out over 90 µm and the line registers missed setup by 85 ps at placement. The fence is tall
-because each side's eight lines leave it with 1,200 wires, which a 28 µm strip could not give tracks. The line
-register to partition path has about 700 ps for its wire, because the partition pins take the clock earlier by
-the partition's own insertion. The register file, the clock root and the test pins are in the south.
+beside it. The crossbar is fenced across the whole spine below them, where the adapters' read streams, the
+allocator's grants and the session's headers meet, and the session unit is fenced below the crossbar. Without
+its fence the placer spreads each line's registers along its partition's inner edge, so a source's select
+fans out over 90 µm and the line registers missed setup by 85 ps at placement. The line register to partition
+path has about 700 ps for its wire, because the partition pins take the clock earlier by the partition's own
+insertion. Each side's eight lines leave the crossbar with 1,200 wires, which the 28 µm strip does not yet
+give enough horizontal tracks at its west end (run T8). The register file, the clock root and the test pins are
+in the south.
 
 ============ =========================================================================================
 Edge         Ports
@@ -227,7 +228,7 @@ leaves 400 ps (1333.3 − 600 − 40 − 70 = 623 ps) from the clock pin to the 
 on it by itself. Timed from the registers' mean arrival, the early edge of ``bus_ready`` was about 140 ps late
 at FF, and the routed partition needed the input 60 ps after its pin at FF and 317 ps before it at SS, a window
 that the top could not meet. The outputs' budget then moved with the register that the mean arrival picked,
-by up to 16 ps between two routes of the same netlist.
+by 16 ps between the partition's route and its ECO, which changed four cells.
 
 The glitch-free mux has a two-flop enable chain on the falling edge of each input clock, each enable released only
 after the other has closed, so no output pulse is shorter than the fast clock's 500 ps half period. Its select

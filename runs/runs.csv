@@ -17,3 +17,6 @@ T5,mmf_top,clock tree,e3e9006,-315.4,-184587,-204.2,,,84296,partitions fed by ow
 F1,mmf_top,signoff function,e3e9006,,,,,,,bench 30 of 30; coverage 100% lines and branches; mutants 29 of 30 and 17 of 20; size 68091 cells against 57000
 T6,mmf_top,route,255521f,-478.8,-803037,-327.8,24,21755,,setup extracted, hold at global route; two detailed rounds; no repair; GDS written
 T7,mmf_top,route,c658c61,-283.8,-126242,-54.3,25,0,,hub tree; repair after the tree; detailed route 0 violations in 14 rounds; extracted without the ECO; signoff lvs and grid pass
+R4,mmf_pipe,route,b4cd8af,-0.9,-0.9,2.9,0,0,5019,bus_ready timed from the pin; the view asks 386.1 ps setup at SS and -32.0 ps hold at FF; with the ECO stage (85058e4) -12.4 ps on bus outputs whose reference register moved
+T8,mmf_top,global route,7e37cef,-512.8,-505797,-229.5,494,,84692,crossbar fenced in a 28 um strip; +5.8 ps setup and +8.8 ps hold after the tree's repair; detailed route stopped
+T9,mmf_top,clock tree,81bb8ab,-86.7,-252,-145.4,,,85745,crossbar fence over the lower spine; tree groups 511.8 to 644.4 ps; not routed
