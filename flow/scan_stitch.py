@@ -50,15 +50,27 @@ for flop in scan_flops:
 tree_names = [name for name in ("fabric", "pipe") if trees[name]]
 
 
-# Mark first synchronizer stages, whose data comes from a register of the other tree
+# Mark first synchronizer stages: the first flop of an mmf_sync, or a flop whose data comes from a register of
+# the other tree through buffers. A synchronizer fed by logic, such as the drained level, has only its name.
+def driver_through_buffers(net):
+    while net is not None:
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        instance = drivers[0].getInst()
+        if not instance.getMaster().getName().startswith("BUF"):
+            return instance
+        net = instance.findITerm("A").getNet()
+    return None
+
+
 def first_stage(flop):
-    net = flop.findITerm("D").getNet()
-    if net is None:
+    if re.search(r"_sync\.stage\[0\]", flop.getName().replace("\\", "")):
+        return True
+    driver = driver_through_buffers(flop.findITerm("D").getNet())
+    if driver is None or not driver.getMaster().getName().startswith("SDFH"):
         return False
-    for iterm in net.getITerms():
-        if iterm.isOutputSignal() and iterm.getInst().getMaster().getName().startswith("SDFH"):
-            return tree_of(iterm.getInst()) != tree_of(flop)
-    return False
+    return tree_of(driver) != tree_of(flop)
 
 
 # Take the chain ports that the RTL leaves to the flow: a scan input that drives nothing yet, and the scan

@@ -12,10 +12,9 @@ CASES = ROOT / "tests" / "cases" / "floorplan"
 OUT = ROOT / "build" / "checks" / "cases"
 KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 
-# Checks that the placed top misses now, each with its cause
-TOP_MISSES = {
-    "pin_places": "pins_top.py spreads src0 and src1 evenly from the spine's edge, about 11 um beside their SRAM pairs",
-}
+# Checks that the placed top misses now, each with its cause. The source pins' places have passed since the
+# adapters were fenced to their SRAM pairs (commit 70fc20d), on the placements of runs T7 and T8.
+TOP_MISSES = {}
 
 
 def run(command, **options):

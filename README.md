@@ -9,48 +9,62 @@ its pipe clock and restores packet order; it is hardened once and placed eight t
 
 ![Placed top level](doc/images/mmf_top_place.png)
 
-The picture is the placed top of run T7, drawn by flow/image.py (make flow-top writes build/mmf_top/4_place.png).
+The picture is the placed top of run T8, drawn by flow/image.py (make flow-top writes build/mmf_top/4_place.png).
 The partitions and SRAMs are grey, and each unit of the top has a colour of its own: the four adapters between
-their SRAMs, the allocator (violet) and pass-through register (cyan) at mid-height, the session unit (dark blue)
-and register file (olive) in the south, and the crossbar (pink) spread along the partitions' inner edges.
+their SRAMs, the allocator (violet) and pass-through register (cyan) at mid-height, the crossbar (pink) fenced
+across the spine below them, the session unit (dark blue) below the crossbar and the register file (olive) in
+the south.
 
 ## Status
 
-The design is not signed off. The partition `mmf_pipe` gives SIGNOFF PASS in all three modes (run R3). The top
-`mmf_top` now has a fabric clock tree built from a hub at mid-height that meets its insertion and skew targets
-with estimated wires in both functional modes, setup and hold repair after the tree, and a complete detailed
-route with no violation (run T7). Extracted, the top still misses setup by 283.8 ps on crossbar line registers.
-The timing ECO stage that repairs the routed database stopped twice with a segmentation fault in the repair's
-unbuffer move. Without that move its repairs reached −50.4 ps of setup and −19.7 ps of hold, and then its
-legalisation stopped on an adapter's SRAM, so no repaired database exists yet. `signoff` ran on the T7 route without the ECO: lock, design,
-placement, grid, macros, drc, lvs, structure, crossings, equiv, rtl and gatesim pass there, and its other results are in
-runs/T7_top_hub_tree.rst. The RTL is frozen (below). Figures come from the runs named in
-runs/runs.csv, on the commits given there.
+The design is not signed off. This session's work changed both levels, so the figures below come from
+several runs, each named in the table and in runs/runs.csv with its commit.
+
+- The partition `mmf_pipe` gave SIGNOFF PASS in all three modes in run R3 (commit a36c590). Its outer edge is
+  now timed from the partition's clock pin, where the top's budget starts (commits b4cd8af and 2285976), and it
+  has a timing ECO stage of its own. Run R4 placed and routed it again with the new `bus_ready` constraint
+  (−0.9 ps of setup on one bus output before its ECO, hold +2.9 ps). The bus output constraint that followed
+  (2285976) has not been through the flow yet, and the partition has not been signed off again.
+- The top `mmf_top` of run T7 has a complete detailed route (0 violations) and a fabric tree that meets its
+  targets with estimated wires. Extracted, it misses setup by 283.8 ps on crossbar line registers. With the R4
+  partition's views its hold miss at FF drops from −54.2 ps to −37.6 ps, and the `bus_ready` window is open.
+  The timing ECO stage now works through its repairs on that route (slew, setup to −0.001 ps and hold to
+  −17.4 ps with estimated wires on new nets), but its incremental routing had not finished when this page was
+  written, so no repaired top exists yet.
+- Fencing the crossbar in a strip across the spine (run T8) took the top through placement and the tree with
+  setup +5.8 ps and hold +8.8 ps, against −36.0 ps and −54.0 ps on T7, but global routing then overflowed at
+  the strip's west end (494 overflows). A fence over the whole lower spine (run T9) did worse. The flow keeps
+  the strip, and its line escape is the next fix.
+
+`signoff` ran in full on the partition (R3) and, without its ECO, on the T7 top. Its results there are in
+runs/T7_top_hub_tree.rst. The RTL is frozen (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained workload, `pipe_word_pct` | at least 95 | 99 | R3, bench of commit 5576226 |
 | Latency, first beat to first word | 12 fabric + 8 pipe cycles (19,992 ps) | at most 16,747 ps | bench of commit 5576226 |
-| Testbench | at most 12 runs and 40 s | 10 runs pass; 31.7 s at a machine load of about 14 | bench of commit 5576226 |
+| Testbench | at most 12 runs and 40 s | 10 runs pass; 31.7 s at a machine load of about 14, 53 s beside three place-and-route runs (over the limit) | bench of commits 5576226 and 511193f |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | bench of commit 5576226 |
-| Mutants | 26 of 30, 14 of 20 | partition 30 of 30, 18 of 20; top 29 of 30, 17 of 20 | bench of commit 5576226 |
-| Partition sign-off, every mode | SIGNOFF PASS | SIGNOFF PASS | R3 |
-| Partition setup (SS) and hold (FF) | not negative | +12.1 ps, +4.9 ps | R3 |
+| Mutants | 26 of 30, 14 of 20 | partition 30 of 30, 19 of 20; top 29 of 30, 17 of 20 | bench of commit 511193f |
+| Partition sign-off, every mode | SIGNOFF PASS | SIGNOFF PASS on R3; not run since the new port constraints | R3 |
+| Partition setup (SS) and hold (FF) | not negative | R3 +12.1 ps, +4.9 ps; R4 −0.9 ps, +2.9 ps (flow report) | R3, R4 |
+| Partition `bus_ready` window (view) | open at the top | R3 317.3 ps before the pin at SS, 60.2 ps after at FF (closed); R4 386.1 ps before, 32.0 ps before (open) | R3, R4 |
 | Partition static IR drop | 1.0% (its share of 3%) | 0.22% at 13.3 mW | R3 |
 | Partition DRC and LVS | clean | clean | R3 |
-| Pipe clock insertion and skew | 420 ps, 80 ps, both rate modes | 199 to 228 ps, 26 ps | R3 (flow report) |
-| Pipe bus output branch | at most 240 ps at SS | 205 to 224 ps | R3 (flow report) |
+| Pipe clock insertion and skew | 420 ps, 80 ps, both rate modes | 202.0 to 226.9 ps, 24.9 ps | R4 (flow report) |
+| Pipe bus output branch | at most 240 ps at SS | 203.9 to 223.5 ps | R4 (flow report) |
 | Fabric clock insertion and skew across levels | 600 ps, 100 ps | 489.4 to 550.0 ps, skew 60.6 ps at SS | T7 tree, `make clock-table` |
 | Pipe clock insertion and skew, top in place | 420 ps, 80 ps, both rate modes | 210.7 to 236.5 ps, 23.5 ps | T7 tree, `make clock-table` |
-| Top setup (SS) and hold (FF) | not negative | setup −283.8 ps, hold −54.2 ps (`bus_ready`) and −38.8 ps (fabric), extracted, before the ECO (open) | T7, `signoff` timing |
-| Top routing | no violation | 0 violations after 14 detailed rounds, 0 antenna (`signoff` routing not yet read) | T7 |
+| Top setup (SS) and hold (FF), routed | not negative | setup −283.8 ps, hold −37.6 ps with R4's views, extracted, before the ECO (open) | T7, ECO stage's extraction |
+| Top setup and hold after the tree | not negative | +5.8 ps and +8.8 ps with estimated wires (not routed) | T8 |
+| Top routing | no violation | T7 0 violations after 14 detailed rounds, 0 antenna | T7 |
 | Top DRC and LVS | clean | `signoff` drc 3 of 3 (263 of 1,312 windows), lvs 7 of 7 | T7, without the ECO |
-| Top global route overflow | none | 25 (open; detailed routing cleared it) | T7 |
+| Top global route overflow | none | T7 25, T8 494 (open) | T7, T8 |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | at most 17 ps on all 40 buses | T5, `make gray-spread` |
 | Flat timing, full rate | not negative | setup −315 ps, hold −204 ps on the T5 tree (open) | T5, `make flat-timing` |
 | Cells | about 227,000 placed | 8 x 34,039 + 87,151 = 359,463 placed on T5, taps aside (open) | R3, T5 |
 | Top cells | 57,000 (`signoff` size) | 68,091 without buffers (open) | F1, T7 |
-| Partition utilization | 58% | 73% after clock tree and hold repair (open) | R3 |
+| Partition utilization | 58% | 72% after clock tree and hold repair (open) | R4 |
 | Channels between partitions | at most 12 um | 10 um | T5, `make block-stats` |
 | Outline | about 1.3 to 1 | 310.3 x 404.2 um | T5 |
 | SLVT share | at most 35% | 0% of 375,542 cells (LVT and RVT only) | T5, `make block-stats` |
@@ -60,52 +74,61 @@ runs/runs.csv, on the commits given there.
 
 Closed: the specification and review table, the models, the RTL at full size, the testbench with coverage and
 the mutant bars, the per-mode constraints, the flow from synthesis to GDS at both levels, the partition's
-sign-off, the top's clock tree targets with estimated wires, the top's detailed route, the gate-level scan shift
-and rate-switch simulations, the four-state run, and CI.
+sign-off on R3, the top's clock tree targets with estimated wires, the top's detailed route, the gate-level
+scan shift and rate-switch simulations, the four-state run, and CI.
 
 Open, each in signoff/pending where `signoff` shows it:
 
-- The top misses setup after extraction by 283.8 ps (TNS −126.2 ns on 2,154 endpoints), almost all on
-  `u_crossbar/line_data` registers whose data crosses the spine from the session header and the adapters'
-  read stages. Placement left them at −85.0 ps with ideal clocks, and the routed wires add the rest. The placer
-  spread the line registers along the partitions' inner edges and put the session unit in the south, so the
-  data crosses up to 300 um of spine before the line register. The next placement fences the crossbar and the
-  session unit at mid-height beside the allocator, as the plan intends. The ECO
-  stage (flow/eco_top.tcl) repairs setup and hold on the extracted database and routes the changes again. It
-  ran in part on an older database, and on T7 it stopped twice in setup repair (a segmentation fault in the
-  unbuffer move). Its third run keeps existing buffers and brought setup to −50.4 ps and hold to −19.7 ps, but
-  its detailed placement stopped on a fixed SRAM of an adapter's fence group (DPL-0016), so no repaired
-  database was written.
-- The eight `bus_ready` inputs keep a hold miss of about 54 ps at FF. The partition's view holds them 60 ps after
-  its pipe clock pin and needs them 317 ps before it at SS, while the top's budget counts from the pipe clock
-  port (data may change at 0 ps and must arrive by 500 ps). A delay chain that meets hold at FF misses setup
-  at SS, so the partition's own input path must become shorter. This is a finding against the hardened
-  partition, not yet acted on.
+- The top misses setup after extraction by 283.8 ps on T7, almost all on `u_crossbar/line_data` registers,
+  because the placer spread the line registers along the partitions' inner edges and a source's select then
+  fans out over 90 µm (runs/T7_top_hub_tree.rst). The crossbar strip of run T8 removes those paths
+  (line registers +62.0 ps at placement, the top +5.8 ps after the tree) but overflows at its west end, where
+  the 1,200 wires of the west lines leave a 28 µm strip (runs/T8_top_crossbar_fence.rst). The next floorplan
+  widens the strip's two ends, not the whole strip (run T9 shows why).
+- The register file's `underrun_cycles` registers reach the adapters' idle counters across the spine, which
+  missed setup by 63.0 ps (T8) and 125.4 ps (T9) at placement. A register at each adapter would cut the wire.
+  It is an RTL change after the freeze, with those runs as its reason, and has not been made.
+- The timing ECO stage (flow/eco_top.tcl) repairs slew, setup and hold on the extracted route and routes the
+  touched nets again. On T7 it has run through its repairs only: the routing of 7,083 buffered nets and 2,838
+  hold buffers had not finished. Its earlier failures are in its commit messages: an unbuffer crash in setup
+  repair, a legalisation stop on a fenced SRAM, a hold repair that stalled and added buffers without end, and a
+  detailed route that crashed after extraction in the same session. The partition's ECO (flow/eco_pipe.tcl)
+  has run to the end: 13 nets, 0 violations.
+- The top's `signoff` on T7 showed 2,079 slew and 4 capacitance violations at SS: the scan enable and the
+  `scan_mode` nets, long crossbar nets, and the partitions' scan outputs, whose `BUFx2` drivers reach 706 ps
+  of slew on the top's wires. The ECO's design repair aims 30% under the limit, because new nets are timed with
+  estimated wires, which read about half the extracted slew. `scan_mode` still read 595 ps after that repair,
+  and a partition output buffer stronger than `BUFx2` is not yet in the partition flow.
+- Most hold buffers come from scan chains: in the partition 4,257 scan inputs are within the 8 ps hold margin
+  before repair, because the chains are stitched by location before the tree. Stitching again after the tree in
+  falling order of clock arrival should remove most of the partition's 5,627 hold buffers and bring its
+  utilization from 72% towards 58%. It has not been tried.
+- The partition's bus outputs read −12.4 ps after its ECO (flow report), because their budget counted from the
+  register nearest the tree's mean, and the ECO moved that choice by 16.2 ps. The outputs are now timed from
+  the clock pin (397 ps against the plan's 400 ps on that route), but the partition has not been run again.
+- Flat timing, the Gray pointer spread and the block figures last ran on the T5 tree, and the clock table on
+  the T7 tree with estimated wires. None has run on a routed and repaired top.
 - The block has more cells than estimated: the top alone synthesizes to 71,847 cells (run F1), the tree adds
-  2,726 pad buffers and hold repair about 12,400 buffers, and hold repair adds 8,156 cells to each partition, so
-  the partition's utilization is 73% against 58%.
+  about 2,200 to 2,700 pad buffers and hold repair 11,000 to 13,500 buffers, and hold repair adds about 5,600
+  cells to each partition.
 - The pass-through register sits about 30% of the height from the south edge instead of at mid-height,
   because the two SRAM rows fill the north half of the spine. Its paths met timing at placement (run T4).
-- Flat timing, the Gray pointer spread and the block figures last ran on the T5 tree, and the clock table on
-  the T7 tree with the top's wires estimated. None has run on the routed top yet. The flat run counts the
-  `bus_ready` budget from the pipe clock port, as the plan derives it.
 - In scan shift the clock gates' test enable is held at 1, and OpenSTA then passes no rising edge through the
-  kit's gate cell, so the flow's own scan-shift reports and the flat run leave the gated registers untimed
-  (2,457 of 6,713 in the partition). `signoff` times them and passes the partition's scan shift.
-- Surviving mutants: partition 91 and 101, top 8, 103, 104 and 111. Each is argued to change nothing that the
-  specification defines (a `bus_empty` value while `bus_valid` is low, a state that nothing reads while the link
-  is closed, a meta bit that the partition reads on no such beat, a synchronizer stage one cycle after its reset
-  while its reader still waits, a header flag on beats that always arrive back to back). The arguments are
-  not proofs, and no test tells these mutants apart.
-- The bench's new order-record check stops pipe 6's clock for about 70 cycles outside reset, which the
+  kit's gate cell, so the flow's own scan-shift reports and the flat run leave the gated registers untimed.
+  `signoff` times them and passed the partition's scan shift on R3.
+- Surviving mutants: partition 101, top 8, 103, 104 and 111. For each, a hand argument says that it changes
+  nothing at a port under legal inputs: a meta bit that the partition reads on no such beat (8), a
+  synchronizer stage that differs only in the cycle after its reset while every reader of it waits (103, 111),
+  header beats that always arrive back to back (104, seen in all 345 pairs of the ten runs), and clears in the
+  closed link state of values that are already clear (101). The arguments are not proofs, and no test tells
+  these mutants apart. Partition mutant 91 is now caught by the check of the bus sideband while valid is low.
+- The bench's order-record check stops pipe 6's clock for about 70 cycles outside reset, which the
   specification does not describe as normal operation, and its double-drop check relies on the adapters'
-  packet spacing to make both lines drop in one cycle, which no check confirms.
-- `signoff`'s routing, power, ir and the verdicts of its timing checks had not reported on the T7 route when
-  this page was written (the timing reports above are read from its session files), and no check has run on a
-  top that passed its ECO.
-- The partition's placement predates commit fbaf345, which moved the fence join of placement repair into
-  flow/fences.tcl without changing what it does. Its stamp therefore differs, and the T7 runs kept the existing
-  partition with `make -o build/mmf_pipe/4_place.odb`. A clean build places it again.
+  packet spacing to make both lines drop in one cycle, which no check confirms. The new sideband check is blind
+  for four pipe edges around a pipe reset and does not cover `bus_data`. The bench took 53 s beside three
+  place-and-route runs, over the 40 s limit.
+- Test code repeats itself: the four-state bench and the gate-level benches copy blocks of the top bench, and
+  a unit bench copies the top's datapath wiring (`duplicates` lists them).
 - The kit's flop models race under Verilator (a two-flop chain acts as one), so the gate-level simulations use the
   flop and latch models in tb/gate/cell_state.v. `signoff` takes its cells from Liberty and is not affected.
 - The Gray-pointer assertions of `mmf_cdc_fifo` can fire in the first pipe cycle of a simulation that starts from
