@@ -37,3 +37,25 @@ Before hold repair, 4,257 scan inputs (``SI``) have less than the 8 ps hold marg
 by location after placement, so a link often runs from an earlier-clocked flop to a later-clocked one. Most of
 the partition's 5,627 hold buffers, and its 72% utilization against 58%, follow from that. Stitching again after
 the tree, in falling order of clock arrival, should remove most of them; it has not been tried.
+
+Scan chain end
+--------------
+
+The floorplan check found that R4's placement ends a chain on ``u_drained_sync.stage[0][0]``, a
+synchronizer's first stage::
+
+    check_floorplan: mmf_pipe chain_end  FAIL  30 synchronizer first stages among the scan flops, 1 at a chain end
+
+The stitcher took a first stage only by a flop of the other tree on its D pin, and the drained level reaches
+its synchronizer through logic. flow/scan_stitch.py now also takes an mmf_sync's first stage by name and follows
+buffers. Restitched from R4's global placement, the chains pass (30 first stages, none at a chain end), but R4
+itself was not placed again.
+
+Output budget
+-------------
+
+After the partition's ECO (three cells resized, one hold buffer, 13 nets routed again, 0 violations) the flow
+report read −12.4 ps on ``bus_data[21]``, against −0.9 ps before. The path had not changed (396.9 ps from the
+clock pin to the bus pin), but ``at_mean_arrival`` now picked a register 16.2 ps earlier as its reference
+(224.5 ps against 240.7 ps at SS). The bus outputs are now timed from the clock pin (570 ps and 670 ps), which
+gives the plan's 400 ps directly; ``signoff run --only sdc`` passes the new constraints (31 of 31).

@@ -24,7 +24,8 @@ several runs, each named in the table and in runs/runs.csv with its commit.
   now timed from the partition's clock pin, where the top's budget starts (commits b4cd8af and 2285976), and it
   has a timing ECO stage of its own. Run R4 placed and routed it again with the new `bus_ready` constraint
   (−0.9 ps of setup on one bus output before its ECO, hold +2.9 ps). The bus output constraint that followed
-  (2285976) has not been through the flow yet, and the partition has not been signed off again.
+  (2285976) has not been through the flow yet, and the partition has not been signed off again. R4's
+placement also ends one scan chain on a synchronizer's first stage, which the stitcher now avoids (f23f173).
 - The top `mmf_top` of run T7 has a complete detailed route (0 violations) and a fabric tree that meets its
   targets with estimated wires. Extracted, it misses setup by 283.8 ps on crossbar line registers. With the R4
   partition's views its hold miss at FF drops from −54.2 ps to −37.6 ps, and the `bus_ready` window is open.
