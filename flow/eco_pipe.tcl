@@ -20,8 +20,12 @@ report_worst_slack -min
 report_tns -min
 set state [eco_snapshot]
 
-# Repair setup and hold with a few picoseconds in hand for the routes that change
+# Repair slew and capacitance on the routed wires. New nets are timed with estimated wires, which read about
+# half the slew that extraction gives on the kit's lower layers, so repair aims 30% under the limit.
 global_route -start_incremental
+repair_design -max_wire_length 80 -slew_margin 30 -cap_margin 20
+
+# Repair setup and hold with a few picoseconds in hand for the routes that change
 repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 3
 

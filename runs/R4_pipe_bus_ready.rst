@@ -59,3 +59,11 @@ report read −12.4 ps on ``bus_data[21]``, against −0.9 ps before. The path h
 clock pin to the bus pin), but ``at_mean_arrival`` now picked a register 16.2 ps earlier as its reference
 (224.5 ps against 240.7 ps at SS). The bus outputs are now timed from the clock pin (570 ps and 670 ps), which
 gives the plan's 400 ps directly; ``signoff run --only sdc`` passes the new constraints (31 of 31).
+
+Sign-off timing
+---------------
+
+``signoff run signoff/mmf_pipe.toml --only slack,clocks,electrical`` on R4 with its ECO, under the pin-timed
+outer edge, gave setup +3.1 ps and hold +2.9 ps in every mode (slack and clocks pass), and failed electrical
+with 65 slew violations at SS (worst 445 ps on ``g_line[0].u_fifo/place1338/A``). R3 had none. The partition's
+ECO stage now repairs slew and capacitance before timing, as the top's does.

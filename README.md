@@ -24,7 +24,8 @@ several runs, each named in the table and in runs/runs.csv with its commit.
   now timed from the partition's clock pin, where the top's budget starts (commits b4cd8af and 2285976), and it
   has a timing ECO stage of its own. Run R4 placed and routed it again with the new `bus_ready` constraint
   (−0.9 ps of setup on one bus output before its ECO, hold +2.9 ps). The bus output constraint that followed
-  (2285976) has not been through the flow yet, and the partition has not been signed off again. R4's
+  (2285976) gave setup +3.1 ps and hold +2.9 ps in `signoff`'s timing on R4 with its ECO, but 65 slew
+  violations, and the partition has not been signed off again. R4's
 placement also ends one scan chain on a synchronizer's first stage, which the stitcher now avoids (f23f173).
 - The top `mmf_top` of run T7 has a complete detailed route (0 violations) and a fabric tree that meets its
   targets with estimated wires. Extracted, it misses setup by 283.8 ps on crossbar line registers. With the R4
@@ -48,7 +49,8 @@ runs/T7_top_hub_tree.rst. The RTL is frozen (below).
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | bench of commit 5576226 |
 | Mutants | 26 of 30, 14 of 20 | partition 30 of 30, 19 of 20; top 29 of 30, 17 of 20 | bench of commit 511193f |
 | Partition sign-off, every mode | SIGNOFF PASS | SIGNOFF PASS on R3; not run since the new port constraints | R3 |
-| Partition setup (SS) and hold (FF) | not negative | R3 +12.1 ps, +4.9 ps; R4 −0.9 ps, +2.9 ps (flow report) | R3, R4 |
+| Partition setup (SS) and hold (FF) | not negative | R3 +12.1 ps, +4.9 ps; R4 with its ECO +3.1 ps, +2.9 ps (`signoff` slack, pin-timed outer edge) | R3, R4 |
+| Partition slew and capacitance | within Liberty's limits | R3 clean; R4 65 slew violations at SS, worst 445 ps (open) | R3, R4 (`signoff` electrical) |
 | Partition `bus_ready` window (view) | open at the top | R3 317.3 ps before the pin at SS, 60.2 ps after at FF (closed); R4 386.1 ps before, 32.0 ps before (open) | R3, R4 |
 | Partition static IR drop | 1.0% (its share of 3%) | 0.22% at 13.3 mW | R3 |
 | Partition DRC and LVS | clean | clean | R3 |
@@ -105,8 +107,9 @@ Open, each in signoff/pending where `signoff` shows it:
   falling order of clock arrival should remove most of the partition's 5,627 hold buffers and bring its
   utilization from 72% towards 58%. It has not been tried.
 - The partition's bus outputs read −12.4 ps after its ECO (flow report), because their budget counted from the
-  register nearest the tree's mean, and the ECO moved that choice by 16.2 ps. The outputs are now timed from
-  the clock pin (397 ps against the plan's 400 ps on that route), but the partition has not been run again.
+  register nearest the tree's mean, and the ECO moved that choice by 16.2 ps. Timed from the clock pin, the
+  same route passes (`signoff` setup +3.1 ps). R4's re-placement left 65 slew violations, which the partition's
+  ECO stage now repairs before timing; that has not run yet.
 - Flat timing, the Gray pointer spread and the block figures last ran on the T5 tree, and the clock table on
   the T7 tree with estimated wires. None has run on a routed and repaired top.
 - The block has more cells than estimated: the top alone synthesizes to 71,847 cells (run F1), the tree adds
