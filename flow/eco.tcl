@@ -57,7 +57,10 @@ proc eco_reroute {state drc_report} {
     }
   }
   puts "eco: [dict size $touched] nets to route again"
-  global_route -end_incremental
+
+  # Bound the rounds of rip-up and reroute as the full global route does: unbounded, the top's incremental
+  # route of the repair's nets ran for over an hour on T7
+  global_route -end_incremental -allow_congestion -congestion_iterations 10
   set step_start [clock seconds]
   detailed_route -output_drc $drc_report -verbose 1
   puts "eco: detailed route [expr {[clock seconds] - $step_start}] s"
