@@ -142,33 +142,24 @@ passthrough_height = dbu(unit_area("u_passthrough/") / small_fence_density / (al
 fences["u_passthrough/"] = ([(allocator_box[0], allocator_box[1] - passthrough_height, allocator_box[2],
                               allocator_box[1])], [])
 
+# Put the crossbar across the spine below the pass-through register, where the adapters' read streams, the
+# allocator's grants and the session's headers meet. Left alone, the placer spreads each line's registers along
+# its partition's inner edge, and a source's select then fans out over 90 um.
+spine_width = east_inner - west_inner
+crossbar_top = min(allocator_box[1] - passthrough_height, session.getLocation()[1] - halo)
+crossbar_height = dbu(unit_area("u_crossbar/") / fence_density / (spine_width / scale))
+fences["u_crossbar/"] = ([(west_inner, crossbar_top - crossbar_height, east_inner, crossbar_top)], [])
+
+# Put the session unit below the crossbar, between its SRAM and the register file that writes its templates
+session_unit_height = dbu(unit_area("u_session/") / fence_density / (spine_width / scale))
+fences["u_session/"] = ([(west_inner, crossbar_top - crossbar_height - session_unit_height, east_inner,
+                          crossbar_top - crossbar_height)], [])
+
 # Put the register file in the south-west corner of the spine, beside the AHB pins
 registers_width = dbu(40.0)
 registers_height = dbu(unit_area("u_regs/") / small_fence_density / 40.0)
 core_low = block.getCoreArea().yMin()
 fences["u_regs/"] = ([(west_inner, core_low, west_inner + registers_width, core_low + registers_height)], [])
-
-# Put the crossbar across the spine below the pass-through register, where the adapters' read streams, the
-# allocator's grants and the session's headers meet. Left alone, the placer spreads each line's registers along
-# its partition's inner edge, and a source's select then fans out over 90 um. Give the strip a leg down each
-# side of the spine: each side's eight lines leave with 1,200 wires, and the strip alone overflowed at its west
-# end (494 overflows, run T8).
-spine_width = east_inner - west_inner
-crossbar_top = min(allocator_box[1] - passthrough_height, session.getLocation()[1] - halo)
-crossbar_height = dbu(unit_area("u_crossbar/") / fence_density / (spine_width / scale))
-crossbar_bottom = crossbar_top - crossbar_height
-leg_width = dbu(20.0)
-leg_bottom = core_low + registers_height + dbu(4.0)
-fences["u_crossbar/"] = ([(west_inner, crossbar_bottom, east_inner, crossbar_top),
-                          (west_inner, leg_bottom, west_inner + leg_width, crossbar_bottom),
-                          (east_inner - leg_width, leg_bottom, east_inner, crossbar_bottom)], [])
-
-# Put the session unit below the crossbar between its legs, beside its SRAM and the register file that writes
-# its templates
-session_width = spine_width - 2 * leg_width
-session_unit_height = dbu(unit_area("u_session/") / fence_density / (session_width / scale))
-fences["u_session/"] = ([(west_inner + leg_width, crossbar_bottom - session_unit_height, east_inner - leg_width,
-                          crossbar_bottom)], [])
 
 # Fence each unit: its cells stay inside, and every other cell stays out. An adapter's SRAM pair joins its
 # group, because the global placer sees only the fixed cells of a group inside the fence's bounding box. The

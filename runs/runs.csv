@@ -20,3 +20,4 @@ T7,mmf_top,route,c658c61,-283.8,-126242,-54.3,25,0,,hub tree; repair after the t
 R4,mmf_pipe,route,b4cd8af,-0.9,-0.9,2.9,0,0,5019,bus_ready timed from the pin; the view asks 386.1 ps setup at SS and -32.0 ps hold at FF; with the ECO stage (85058e4) -12.4 ps on bus outputs whose reference register moved
 T8,mmf_top,global route,7e37cef,-512.8,-505797,-229.5,494,,84692,crossbar fenced in a 28 um strip; +5.8 ps setup and +8.8 ps hold after the tree's repair; detailed route stopped
 T9,mmf_top,clock tree,81bb8ab,-86.7,-252,-145.4,,,85745,crossbar fence over the lower spine; tree groups 511.8 to 644.4 ps; not routed
+T10,mmf_top,placement,40b1e54,-146.8,-4672,,,,,crossbar strip with a leg at each side; crossbar +10.8 ps; worst on register file to adapter idle counters; not taken further
