@@ -35,8 +35,9 @@ placement also ends one scan chain on a synchronizer's first stage, which the st
   written, so no repaired top exists yet.
 - Fencing the crossbar in a strip across the spine (run T8) took the top through placement and the tree with
   setup +5.8 ps and hold +8.8 ps, against −36.0 ps and −54.0 ps on T7, but global routing then overflowed at
-  the strip's west end (494 overflows). A fence over the whole lower spine (run T9) did worse. The flow keeps
-  the strip, and its line escape is the next fix.
+  the strip's west end (494 overflows). A fence over the whole lower spine (run T9) and the strip with a leg
+  down each side (run T10) did worse at placement, each on the register file's paths to the adapters. The flow
+  keeps T8's strip.
 
 `signoff` ran in full on the partition (R3) and, without its ECO, on the T7 top. Its results there are in
 runs/T7_top_hub_tree.rst. The RTL is frozen (below).
@@ -86,11 +87,12 @@ Open, each in signoff/pending where `signoff` shows it:
   because the placer spread the line registers along the partitions' inner edges and a source's select then
   fans out over 90 µm (runs/T7_top_hub_tree.rst). The crossbar strip of run T8 removes those paths
   (line registers +62.0 ps at placement, the top +5.8 ps after the tree) but overflows at its west end, where
-  the 1,200 wires of the west lines leave a 28 µm strip (runs/T8_top_crossbar_fence.rst). The next floorplan
-  widens the strip's two ends, not the whole strip (run T9 shows why).
+  the 1,200 wires of the west lines leave a 28 µm strip (runs/T8_top_crossbar_fence.rst). Taller fences (T9,
+  T10) keep the crossbar clean but lengthen the register file's paths to the adapters (below).
 - The register file's `underrun_cycles` registers reach the adapters' idle counters across the spine, which
-  missed setup by 63.0 ps (T8) and 125.4 ps (T9) at placement. A register at each adapter would cut the wire.
-  It is an RTL change after the freeze, with those runs as its reason, and has not been made.
+  missed setup by 63.0 ps (T8), 125.4 ps (T9) and 146.8 ps (T10) at placement and decide between the crossbar
+  fences. A register at each adapter would cut the wire. It is an RTL change after the freeze, with those runs
+  as its reason, and has not been made.
 - The timing ECO stage (flow/eco_top.tcl) repairs slew, setup and hold on the extracted route and routes the
   touched nets again. On T7 it has run through its repairs only: the routing of 7,083 buffered nets and 2,838
   hold buffers had not finished. Its earlier failures are in its commit messages: an unbuffer crash in setup
