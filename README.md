@@ -72,8 +72,8 @@ runs/T7_top_hub_tree.rst. The RTL is frozen (below).
 | Channels between partitions | at most 12 um | 10 um | T5, `make block-stats` |
 | Outline | about 1.3 to 1 | 310.3 x 404.2 um | T5 |
 | SLVT share | at most 35% | 0% of 375,542 cells (LVT and RVT only) | T5, `make block-stats` |
-| Scan chains | at most 2,000 flops | 50 chains, longest 1,654; all 50 shift correctly | `make scan-sim`, T5 clock tree netlist |
-| Mux output pulses in a rate switch | none under 500 ps, packets in order | 500 ps high and low on all eight, every packet in order | `make rate-switch-sim`, T5 clock tree netlist |
+| Scan chains | at most 2,000 flops | 50 chains, longest 1,654; all 50 shift correctly | `make scan-sim`, T7 routed netlist with R4's partition netlist |
+| Mux output pulses in a rate switch | none under 500 ps, packets in order | 500 ps high and low on all eight, every packet in order, four starting states | `make rate-switch-sim`, T7 routed netlist with R4's partition netlist |
 | No control output unknown after reset | none | 56 outputs, 21,905 checks, none unknown | `make four-state` |
 
 Closed: the specification and review table, the models, the RTL at full size, the testbench with coverage and
