@@ -162,3 +162,14 @@ Not run or not finished: signoff's routing, macros, power, ir, slack, clocks, el
 exceptions, levels and goals checks on T7 had not reported when this record was written (macros then passed 15
 of 15, and rtl 6 of 6). The
 flat timing, Gray spread, block figures, scan shift and rate-switch simulations were not run on T7.
+
+Addendum: the layout run's verdicts
+-----------------------------------
+
+The run of signoff's layout checks on T7 without its ECO reported these verdicts before it was stopped:
+lock, design, placement, grid, macros, parasitics and corners pass; size is open; slack is open (setup
+−283.8 ps at SS on ``u_crossbar/line_data[200]``, output setup −11.9 ps on ``tm_out_data[27]``, hold −54.2 ps at
+FF on ``pipe3_bus_ready``); electrical fails with 2,079 slew violations at SS (scan enable and ``scan_mode``
+nets, long crossbar nets, the partitions' scan outputs) and 4 capacitance violations on crossbar inverters.
+Structure and crossings failed there before the top's listings were added, and pass in a later run (7 of 7
+each). Routing, power, ir, sdc, clocks, constrained, exceptions, levels and goals did not report.

@@ -17,16 +17,16 @@ the south.
 
 ## Status
 
-The design is not signed off. This session's work changed both levels, so the figures below come from
-several runs, each named in the table and in runs/runs.csv with its commit.
+The design is not signed off. Recent work changed both levels, so the figures below come from several runs,
+each named in the table and in runs/runs.csv with its commit.
 
 - The partition `mmf_pipe` gave SIGNOFF PASS in all three modes in run R3 (commit a36c590). Its outer edge is
   now timed from the partition's clock pin, where the top's budget starts (commits b4cd8af and 2285976), and it
   has a timing ECO stage of its own. Run R4 placed and routed it again with the new `bus_ready` constraint
   (−0.9 ps of setup on one bus output before its ECO, hold +2.9 ps). The bus output constraint that followed
   (2285976) gave setup +3.1 ps and hold +2.9 ps in `signoff`'s timing on R4 with its ECO, but 65 slew
-  violations, and the partition has not been signed off again. R4's
-placement also ends one scan chain on a synchronizer's first stage, which the stitcher now avoids (f23f173).
+  violations, and the partition has not been signed off again. R4's placement also ends one scan chain on a
+  synchronizer's first stage, which the stitcher now avoids (f23f173).
 - The top `mmf_top` of run T7 has a complete detailed route (0 violations) and a fabric tree that meets its
   targets with estimated wires. Extracted, it misses setup by 283.8 ps on crossbar line registers. With the R4
   partition's views its hold miss at FF drops from −54.2 ps to −37.6 ps, and the `bus_ready` window is open.
@@ -39,8 +39,9 @@ placement also ends one scan chain on a synchronizer's first stage, which the st
   down each side (run T10) did worse at placement, each on the register file's paths to the adapters. The flow
   keeps T8's strip.
 
-`signoff` ran in full on the partition (R3) and, without its ECO, on the T7 top. Its results there are in
-runs/T7_top_hub_tree.rst. The RTL is frozen (below).
+`signoff` ran in full on the partition (R3). On the T7 top without its ECO, routing, power, ir, sdc, clocks,
+constrained, exceptions, levels and goals did not report before their run was stopped, slack is open and
+electrical fails (below), and the other checks pass (runs/T7_top_hub_tree.rst). The RTL is frozen (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
