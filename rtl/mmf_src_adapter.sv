@@ -105,6 +105,8 @@ module mmf_src_adapter (
   logic         inject_q;
   logic         discard_q;
   logic [15:0]  idle_count;
+  logic [15:0]  underrun_limit;
+  logic         underrun_on;
   logic         slot_q;
 
   // queues
@@ -378,9 +380,15 @@ module mmf_src_adapter (
   // Time out a granted packet whose port registers stay empty
   assign granted_open = w_open & (gptr[w_queue] == wptr[w_queue]);
 
+  // Retime the time-out setting here, because the register file sits across the spine from the adapters
+  always_ff @(posedge clk) begin
+    underrun_limit <= underrun_cycles;
+    underrun_on <= underrun_cycles != 16'd0;
+  end
+
   always_comb begin
     fire = granted_open & (port_full == 2'b00) & ~inject_q & ~discard_q
-         & (underrun_cycles != 16'd0) & (idle_count == underrun_cycles);
+         & underrun_on & (idle_count == underrun_limit);
   end
 
   // Look up the oldest unread descriptor of each queue
