@@ -27,6 +27,6 @@ The crossbar itself stays clean, but in all three fences the worst paths run fro
 The west leg lies across the way from the register file to the adapters, and these wires go round it. So
 every fence that puts the crossbar in the lower spine lengthens this path, and its figure, not the crossbar's,
 decides between them. A register for ``underrun_cycles`` in each adapter would take the path out of the
-comparison. It is an RTL change after the freeze, with runs T8 to T10 as its reason, and was not made in this
-session. T10 was not taken to the tree or to global routing, so its congestion is not known. The flow returns
+comparison. That RTL change followed (commit 313044b), with runs T8 to T10 as its reason, and has not been
+placed yet. T10 was not taken to the tree or to global routing, so its congestion is not known. The flow returns
 to T8's strip, which met timing through the tree.

@@ -92,8 +92,8 @@ Open, each in signoff/pending where `signoff` shows it:
   T10) keep the crossbar clean but lengthen the register file's paths to the adapters (below).
 - The register file's `underrun_cycles` registers reach the adapters' idle counters across the spine, which
   missed setup by 63.0 ps (T8), 125.4 ps (T9) and 146.8 ps (T10) at placement and decide between the crossbar
-  fences. A register at each adapter would cut the wire. It is an RTL change after the freeze, with those runs
-  as its reason, and has not been made.
+  fences. Each adapter now registers the setting (313044b), which cuts the wire in two, but no placement has
+  run on that RTL yet.
 - The timing ECO stage (flow/eco_top.tcl) repairs slew, setup and hold on the extracted route and routes the
   touched nets again. On T7 it has run through its repairs only: the routing of 7,083 buffered nets and 2,838
   hold buffers had not finished. Its earlier failures are in its commit messages: an unbuffer crash in setup
@@ -144,8 +144,10 @@ Open, each in signoff/pending where `signoff` shows it:
 
 ### RTL freeze
 
-The RTL is frozen at commit 45d90a2, its last change. From here on an RTL change needs a reason from a report, a
-review or a failing test, written in its commit message. The outlines stand as `die_area_um2` goals in
+The RTL was frozen at commit 45d90a2. From there on an RTL change needs a reason from a report, a review or a
+failing test, written in its commit message. One change has followed: 313044b registers the under-run time-out
+setting in each adapter, for the placement reports of runs T8 to T10. The top bench, the top unit benches and
+the four-state run pass on it; coverage, mutants and the flow have not run on it yet. The outlines stand as `die_area_um2` goals in
 signoff/mmf_pipe.toml and signoff/mmf_top.toml (82 x 88 um and 310 x 405 um).
 
 ## Using the repository
