@@ -21,3 +21,4 @@ R4,mmf_pipe,route,b4cd8af,-0.9,-0.9,2.9,0,0,5019,bus_ready timed from the pin; t
 T8,mmf_top,global route,7e37cef,-512.8,-505797,-229.5,494,,84692,crossbar fenced in a 28 um strip; +5.8 ps setup and +8.8 ps hold after the tree's repair; detailed route stopped
 T9,mmf_top,clock tree,81bb8ab,-86.7,-252,-145.4,,,85745,crossbar fence over the lower spine; tree groups 511.8 to 644.4 ps; not routed
 T10,mmf_top,placement,40b1e54,-146.8,-4672,,,,,crossbar strip with a leg at each side; crossbar +10.8 ps; worst on register file to adapter idle counters; not taken further
+T7e,mmf_top,ECO repairs,85058e4,-0.001,-3497,-17.4,,,,T7 route with R4 views; extracted -283.8/-37.6; repairs with estimated wires on new nets; incremental route not finished
