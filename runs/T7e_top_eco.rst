@@ -2,14 +2,14 @@ T7e: the timing ECO on the T7 route
 ===================================
 
 The ECO stage repairs the routed top from its extracted wires and routes the touched nets again
-(flow/eco_top.tcl, with the steps it shares with the partition in flow/eco.tcl). It was run five times on
-T7's route this session. None reached the end of its detailed route before this record was written.
+(flow/eco_top.tcl, with the steps it shares with the partition in flow/eco.tcl). It was run six times on
+T7's route. None reached the end of its detailed route before this record was written.
 
 ========== ============================================ =====================================================
 Run        What happened                                Change that followed
 ========== ============================================ =====================================================
-v3 (last   ``DPL-0016 cannot place instance             The stage drops the placement fences, and locks every
-session)   g_source[0].u_sram_even.u_macro``: the        unchanged cell around detailed placement
+v3         ``DPL-0016 cannot place instance             The stage drops the placement fences, and locks every
+           g_source[0].u_sram_even.u_macro``: the        unchanged cell around detailed placement
            adapters' fence groups were full
 v4         Hold repair stalled at −20.97 ps on          ``bus_ready`` left out of hold repair (later
            ``u_pipe7/bus_ready`` and added a buffer     withdrawn, once the R4 partition opened the window)
