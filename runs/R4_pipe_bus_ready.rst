@@ -67,3 +67,14 @@ Sign-off timing
 outer edge, gave setup +3.1 ps and hold +2.9 ps in every mode (slack and clocks pass), and failed electrical
 with 65 slew violations at SS (worst 445 ps on ``g_line[0].u_fifo/place1338/A``). R3 had none. The partition's
 ECO stage now repairs slew and capacitance before timing, as the top's does.
+
+R5: the partition built again
+-----------------------------
+
+``make route-pipe`` at commit 40b1e54 (the fixed stitcher, the pin-timed outer edge and the ECO's slew repair)
+placed and routed the partition again. Its ECO found 9 slew violations (19 buffers in 13 nets), added 6 hold
+buffers and routed 57 nets again with no violation. The flow report then reads hold +4.3 ps, and setup
+−23.4 ps on one path in full rate: from the pipe reset synchronizer ``u_pipe_reset.u_second`` through the gate
+that drops ``bus_valid`` in pipe reset, 423.4 ps from the clock pin against 400 ps. The synchronizer is not
+placed at the outer edge, and the ECO's buffering of its net failed (``RSZ-0075 makeBufferedNet failed for
+driver u_pipe_reset.u_second/QN``). ``signoff`` has not run on R5.

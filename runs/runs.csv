@@ -22,3 +22,4 @@ T8,mmf_top,global route,7e37cef,-512.8,-505797,-229.5,494,,84692,crossbar fenced
 T9,mmf_top,clock tree,81bb8ab,-86.7,-252,-145.4,,,85745,crossbar fence over the lower spine; tree groups 511.8 to 644.4 ps; not routed
 T10,mmf_top,placement,40b1e54,-146.8,-4672,,,,,crossbar strip with a leg at each side; crossbar +10.8 ps; worst on register file to adapter idle counters; not taken further
 T7e,mmf_top,ECO repairs,85058e4,-0.001,-3497,-17.4,,,,T7 route with R4 views; extracted -283.8/-37.6; repairs with estimated wires on new nets; incremental route not finished
+R5,mmf_pipe,route,40b1e54,-23.4,-23.4,4.3,0,0,,fixed stitcher; pin-timed outer edge; ECO with slew repair; flow report misses on bus_valid from the pipe reset synchronizer; signoff not run

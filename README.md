@@ -26,7 +26,9 @@ each named in the table and in runs/runs.csv with its commit.
   (−0.9 ps of setup on one bus output before its ECO, hold +2.9 ps). The bus output constraint that followed
   (2285976) gave setup +3.1 ps and hold +2.9 ps in `signoff`'s timing on R4 with its ECO, but 65 slew
   violations, and the partition has not been signed off again. R4's placement also ends one scan chain on a
-  synchronizer's first stage, which the stitcher now avoids (f23f173).
+  synchronizer's first stage, which the stitcher now avoids (f23f173). Run R5 built the partition again with
+  these fixes: its flow report misses setup by 23.4 ps on `bus_valid`, from the pipe reset synchronizer, which
+  sits away from the outer edge, and `signoff` has not run on it.
 - The top `mmf_top` of run T7 has a complete detailed route (0 violations) and a fabric tree that meets its
   targets with estimated wires. Extracted, it misses setup by 283.8 ps on crossbar line registers. With the R4
   partition's views its hold miss at FF drops from −54.2 ps to −37.6 ps, and the `bus_ready` window is open.
