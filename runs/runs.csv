@@ -23,3 +23,4 @@ T9,mmf_top,clock tree,81bb8ab,-86.7,-252,-145.4,,,85745,crossbar fence over the 
 T10,mmf_top,placement,40b1e54,-146.8,-4672,,,,,crossbar strip with a leg at each side; crossbar +10.8 ps; worst on register file to adapter idle counters; not taken further
 T7e,mmf_top,ECO repairs,85058e4,-0.001,-3497,-17.4,,,,T7 route with R4 views; extracted -283.8/-37.6; repairs with estimated wires on new nets; incremental route not finished
 R5,mmf_pipe,route,40b1e54,-23.4,-23.4,4.3,0,0,,fixed stitcher; pin-timed outer edge; ECO with slew repair; flow report misses on bus_valid from the pipe reset synchronizer; signoff not run
+T11,mmf_top,placement,313044b,-137.3,-1360,,,,,T8 strip with the adapters registering the under-run setting; reduced rate -25.0 ps on an adapter clock-gate enable; the full-rate worst path was not read; not taken further

@@ -94,8 +94,9 @@ Open, each in signoff/pending where `signoff` shows it:
   T10) keep the crossbar clean but lengthen the register file's paths to the adapters (below).
 - The register file's `underrun_cycles` registers reach the adapters' idle counters across the spine, which
   missed setup by 63.0 ps (T8), 125.4 ps (T9) and 146.8 ps (T10) at placement and decide between the crossbar
-  fences. Each adapter now registers the setting (313044b), which cuts the wire in two, but no placement has
-  run on that RTL yet.
+  fences. Each adapter now registers the setting (313044b), which cuts the wire in two. A first placement of
+  that RTL with T8's strip (run T11) reads −25.0 ps in reduced rate, on an adapter's clock-gate enable, and
+  −137.3 ps in full rate on a path that was not read.
 - The timing ECO stage (flow/eco_top.tcl) repairs slew, setup and hold on the extracted route and routes the
   touched nets again. On T7 it has run through its repairs only: the routing of 7,083 buffered nets and 2,838
   hold buffers had not finished. Its earlier failures are in its commit messages: an unbuffer crash in setup
@@ -149,7 +150,7 @@ Open, each in signoff/pending where `signoff` shows it:
 The RTL was frozen at commit 45d90a2. From there on an RTL change needs a reason from a report, a review or a
 failing test, written in its commit message. One change has followed: 313044b registers the under-run time-out
 setting in each adapter, for the placement reports of runs T8 to T10. The top bench, the top unit benches and
-the four-state run pass on it; coverage, mutants and the flow have not run on it yet. The outlines stand as `die_area_um2` goals in
+the four-state run pass on it; coverage and mutants have not run on it, and the flow only to placement (T11). The outlines stand as `die_area_um2` goals in
 signoff/mmf_pipe.toml and signoff/mmf_top.toml (82 x 88 um and 310 x 405 um).
 
 ## Using the repository
