@@ -124,17 +124,24 @@ for adapter, pair in sorted(pairs.items()):
     below = (west_inner + column * half, placed_y - halo - strip, west_inner + (column + 1) * half, placed_y - halo)
     fences[f"g_source[{adapter}].u_adapter/"] = ([channel, below], pair)
 
-# Put the session SRAM on the spine's west side below the lower adapters, pins towards the crossbar
+# Put the session SRAM on the spine's west side below the lower adapters, pins towards the crossbar. Keep a
+# corridor free between it and the west channel: the lines to pipes 0 to 2 climb there from the crossbar's
+# west end, and with the SRAM against the channel (run T8) global routing overflowed at that corner (390 of 489
+# overflows), since the SRAM blocks M1 to M4 and the lines reach their partition pins on M4.
 session = session_srams[0]
 session_height = session.getMaster().getHeight()
 middle_top = row_low[max(row_low)] - halo - strip
-place(session, "MY", west_inner + gap, middle_top - halo - session_height)
+corridor = dbu(16.0)
+place(session, "MY", west_inner + corridor, middle_top - halo - session_height)
 
-# Put the allocator beside it in the spine's centre, the point nearest all four adapters below the SRAM rows
+# Put the allocator beside it, as near the spine's centre (the point nearest all four adapters below the SRAM
+# rows) as the SRAM and its corridor allow
 allocator_width = 2 * (sram_width + gap)
 allocator_height = dbu(unit_area("u_allocator/") / small_fence_density / (allocator_width / scale))
-allocator_box = (west_inner + half - allocator_width // 2, middle_top - allocator_height,
-                 west_inner + half + allocator_width // 2, middle_top)
+allocator_left = max(west_inner + half - allocator_width // 2, session.getBBox().xMax() + halo)
+allocator_box = (allocator_left, middle_top - allocator_height, allocator_left + allocator_width, middle_top)
+print(f"macros_top: allocator centre {(allocator_left + allocator_width // 2 - west_inner - half) / scale:+.1f} um "
+      f"from the spine's centre")
 fences["u_allocator/"] = ([allocator_box], [])
 
 # Put the pass-through register below the allocator, at mid-height between its two 450 ps budgets

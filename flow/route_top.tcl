@@ -33,5 +33,15 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+
+# Write the worst paths on the global routes
+report_checks -path_delay max -corner SS -group_path_count 30 -endpoint_path_count 1 -format end \
+  > $report_dir/5_1_groute_setup_ends.rpt
+report_checks -path_delay max -corner SS -fields {fanout cap slew} -digits 1 -group_path_count 2 \
+  > $report_dir/5_1_groute_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 30 -endpoint_path_count 1 -format end \
+  > $report_dir/5_1_groute_hold_ends.rpt
+report_checks -path_delay min -corner FF -fields {fanout cap slew} -digits 1 -group_path_count 2 \
+  > $report_dir/5_1_groute_hold.rpt
 write_db $build_dir/stage/5_1_groute.odb
 puts "route_top: stage took [expr {[clock seconds] - $stage_start}] s"

@@ -46,6 +46,8 @@ PIPE_MODES := full_rate reduced_rate scan_shift
 PIPE_SDC := constraints/mmf_pipe/flow.sdc constraints/mmf_pipe/full_rate.sdc /opt/signoff/sdc.tcl
 PIPE_DENSITY := 0.68
 PIPE_CHAIN_LIMIT := 2000
+# The pipe reset synchronizer gates bus_valid at the outer edge, so it is placed beside its reset pin
+PIPE_ANCHORS := u_pipe_reset.u_first=pipe_rst_n u_pipe_reset.u_second=pipe_rst_n
 mmf_pipe_LEFS :=
 mmf_pipe_LIBS :=
 PIPE_ENV := LEVEL=mmf_pipe BUILD_DIR=$(PIPE_DIR) MACRO_LEFS= MACRO_LIBS=
@@ -81,10 +83,10 @@ $(PIPE_DIR)/3_pdn.odb: $(PIPE_DIR)/stamps/3_pdn
 
 $(PIPE_DIR)/stamps/4_place: $(PIPE_DIR)/3_pdn.odb $(PIPE_SDC) flow/kit.tcl flow/place_global.tcl \
                             flow/scan_stitch.py flow/fences.tcl flow/place_repair.tcl FORCE
-	$(call stamp_inputs,density=$(PIPE_DENSITY) chains=$(PIPE_CHAIN_LIMIT))
+	$(call stamp_inputs,density=$(PIPE_DENSITY) chains=$(PIPE_CHAIN_LIMIT) anchors=$(PIPE_ANCHORS))
 
 $(PIPE_DIR)/4_place.odb: $(PIPE_DIR)/stamps/4_place
-	$(PIPE_ENV) FLOW_SDC=constraints/mmf_pipe/flow.sdc PLACE_DENSITY=$(PIPE_DENSITY) \
+	$(PIPE_ENV) FLOW_SDC=constraints/mmf_pipe/flow.sdc PLACE_DENSITY=$(PIPE_DENSITY) PLACE_ANCHORS="$(PIPE_ANCHORS)" \
 	  $(OPENROAD) -log $(@D)/logs/4_1_global.log flow/place_global.tcl
 	$(OPENROAD_PYTHON) flow/scan_stitch.py $(@D)/stage/4_1_global.odb $(@D)/stage/4_2_stitched.odb \
 	  $(PIPE_CHAIN_LIMIT)
