@@ -25,6 +25,14 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
+# Repair slew and capacitance before routing with the margins of the ECO stage, with the scan mode input freed
+# for the moment, because repair skips an input under case analysis. Left to the ECO, the T7 route had 2,079
+# slew violations at SS and their repair rebuffered 7,083 routed nets.
+unset_case_analysis [get_ports scan_mode]
+repair_design -max_wire_length 80 -slew_margin 30 -cap_margin 20
+set_case_analysis 0 [get_ports scan_mode]
+report_check_types -max_slew -max_capacitance -violators -format end
+
 # Repair setup, then hold with a margin for the routed wires
 set step_start [clock seconds]
 repair_timing -setup -setup_margin 5 -max_passes 4 -verbose
