@@ -75,7 +75,9 @@ def unit_area(prefix):
                if i.getName().replace("\\", "").startswith(prefix)) / scale / scale
 
 
-fence_density = 0.60
+# Keep the large fences under the placer's target density of 60%, because timing-driven placement inflates
+# critical cells by about 11%, and an adapter fence sized at exactly 60% did not converge (GPL-0305, run T12)
+fence_density = 0.55
 small_fence_density = 0.45
 halo = dbu(2.0)
 adapter_area = max(unit_area(f"g_source[{source}].u_adapter/") for source in range(4))
