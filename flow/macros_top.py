@@ -126,24 +126,29 @@ for adapter, pair in sorted(pairs.items()):
     below = (west_inner + column * half, placed_y - halo - strip, west_inner + (column + 1) * half, placed_y - halo)
     fences[f"g_source[{adapter}].u_adapter/"] = ([channel, below], pair)
 
-# Put the session SRAM on the spine's west side below the lower adapters, pins towards the crossbar. Keep a
-# corridor free between it and the west channel: the lines to pipes 0 to 2 climb there from the crossbar's
-# west end, and with the SRAM against the channel (run T8) global routing overflowed at that corner (390 of 489
-# overflows), since the SRAM blocks M1 to M4 and the lines reach their partition pins on M4.
-session = session_srams[0]
-session_height = session.getMaster().getHeight()
-middle_top = row_low[max(row_low)] - halo - strip
-corridor = dbu(16.0)
-place(session, "MY", west_inner + corridor, middle_top - halo - session_height)
+# Put the register file in the south-west corner of the spine, beside the AHB pins
+core_low = block.getCoreArea().yMin()
+registers_width = dbu(50.0)
+registers_height = dbu(unit_area("u_regs/") / small_fence_density / 50.0)
+registers_box = (west_inner, core_low, west_inner + registers_width, core_low + registers_height)
+fences["u_regs/"] = ([registers_box], [])
 
-# Put the allocator beside it, as near the spine's centre (the point nearest all four adapters below the SRAM
-# rows) as the SRAM and its corridor allow
+# Put the session SRAM in the south of the spine, east of the clock root and 16 um in from the east channel,
+# pins towards the root. At mid-height it stood over the crossbar (runs T8 and T12): it blocks M1 to M4, and
+# the adapters' streams, its own read data down to the session unit and the lines up to pipes 0 to 2 then
+# crowded into the crossbar below and beside it (2,964 global-route overflows on T12).
+session = session_srams[0]
+session_width = session.getMaster().getWidth()
+session_height = session.getMaster().getHeight()
+corridor = dbu(16.0)
+place(session, "R0", east_inner - corridor - session_width, core_low + track)
+
+# Put the allocator in the spine's centre, the point nearest all four adapters below the SRAM rows
+middle_top = row_low[max(row_low)] - halo - strip
 allocator_width = 2 * (sram_width + gap)
 allocator_height = dbu(unit_area("u_allocator/") / small_fence_density / (allocator_width / scale))
-allocator_left = max(west_inner + half - allocator_width // 2, session.getBBox().xMax() + halo)
-allocator_box = (allocator_left, middle_top - allocator_height, allocator_left + allocator_width, middle_top)
-print(f"macros_top: allocator centre {(allocator_left + allocator_width // 2 - west_inner - half) / scale:+.1f} um "
-      f"from the spine's centre")
+allocator_box = (west_inner + half - allocator_width // 2, middle_top - allocator_height,
+                 west_inner + half + allocator_width // 2, middle_top)
 fences["u_allocator/"] = ([allocator_box], [])
 
 # Put the pass-through register below the allocator, at mid-height between its two 450 ps budgets
@@ -153,22 +158,24 @@ fences["u_passthrough/"] = ([(allocator_box[0], allocator_box[1] - passthrough_h
 
 # Put the crossbar across the spine below the pass-through register, where the adapters' read streams, the
 # allocator's grants and the session's headers meet. Left alone, the placer spreads each line's registers along
-# its partition's inner edge, and a source's select then fans out over 90 um.
+# its partition's inner edge, and a source's select then fans out over 90 um. Its mux logic is dense in pins,
+# and every wire between the spine's north and south crosses it, so it is fenced at 50%.
 spine_width = east_inner - west_inner
-crossbar_top = min(allocator_box[1] - passthrough_height, session.getLocation()[1] - halo)
-crossbar_height = dbu(unit_area("u_crossbar/") / fence_density / (spine_width / scale))
-fences["u_crossbar/"] = ([(west_inner, crossbar_top - crossbar_height, east_inner, crossbar_top)], [])
+crossbar_density = 0.50
+crossbar_top = allocator_box[1] - passthrough_height
+crossbar_height = dbu(unit_area("u_crossbar/") / crossbar_density / (spine_width / scale))
+crossbar_low = crossbar_top - crossbar_height
+fences["u_crossbar/"] = ([(west_inner, crossbar_low, east_inner, crossbar_top)], [])
 
-# Put the session unit below the crossbar, between its SRAM and the register file that writes its templates
-session_unit_height = dbu(unit_area("u_session/") / fence_density / (spine_width / scale))
-fences["u_session/"] = ([(west_inner, crossbar_top - crossbar_height - session_unit_height, east_inner,
-                          crossbar_top - crossbar_height)], [])
-
-# Put the register file in the south-west corner of the spine, beside the AHB pins
-registers_width = dbu(40.0)
-registers_height = dbu(unit_area("u_regs/") / small_fence_density / 40.0)
-core_low = block.getCoreArea().yMin()
-fences["u_regs/"] = ([(west_inner, core_low, west_inner + registers_width, core_low + registers_height)], [])
+# Put the session unit between the crossbar and its SRAM, over the whole spine above the SRAM and down to the
+# register file beside it
+session_box = session.getBBox()
+session_unit_boxes = [(west_inner, session_box.yMax() + halo, east_inner, crossbar_low),
+                      (west_inner, registers_box[3] + halo, session_box.xMin() - halo, session_box.yMax() + halo)]
+session_unit_area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in session_unit_boxes) / scale / scale
+if session_unit_area * fence_density < unit_area("u_session/"):
+    sys.exit(f"macros_top: {session_unit_area:.0f} um2 for the session unit is under {fence_density:.0%} density")
+fences["u_session/"] = (session_unit_boxes, [])
 
 # Fence each unit: its cells stay inside, and every other cell stays out. An adapter's SRAM pair joins its
 # group, because the global placer sees only the fixed cells of a group inside the fence's bounding box. The

@@ -16,9 +16,11 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # Route signals on M2 to M7, under the M8 and M9 supply mesh, and clocks on M4 to M7, whose resistance the
-# tree was built for
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.20
+# tree was built for. M6 and M7 carried 17% and 18% of their capacity on T12 while the layers below overflowed,
+# so they keep more of it.
+set_global_routing_layer_adjustment M2-M5 0.20
+set_global_routing_layer_adjustment M6-M7 0.10
 
 # Route globally with ten rounds of rip-up and reroute, and go on past overflow so that its places show in the
 # detailed route's report. Without the bound the rounds ran at 90 s each towards fifty.
@@ -39,6 +41,8 @@ report_checks -path_delay max -corner SS -group_path_count 30 -endpoint_path_cou
   > $report_dir/5_1_groute_setup_ends.rpt
 report_checks -path_delay max -corner SS -fields {fanout cap slew} -digits 1 -group_path_count 2 \
   > $report_dir/5_1_groute_setup.rpt
+report_checks -path_delay max -corner SS -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
+  > $report_dir/5_1_groute_setup_clock.rpt
 report_checks -path_delay min -corner FF -group_path_count 30 -endpoint_path_count 1 -format end \
   > $report_dir/5_1_groute_hold_ends.rpt
 report_checks -path_delay min -corner FF -fields {fanout cap slew} -digits 1 -group_path_count 2 \

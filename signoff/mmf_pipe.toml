@@ -129,9 +129,9 @@ reason = "the select and enable flops of the glitch-free mux are reset asynchron
 
 [[crossing]]
 scheme = "other"
-from = ["u_aligner.carry[6]", "u_order.entry_data[167]"]
+from = ["u_aligner.carry", "u_order.entry_data"]
 to = ["scan_out"]
-reason = "the pipe-tree scan chains end at scan_out ports, which the tester samples only in scan shift, when both trees run on scan_clk"
+reason = "the pipe-tree scan chains end at scan_out ports, which the tester samples only in scan shift, when both trees run on scan_clk; which bit of these registers ends a chain follows from placement"
 
 [[crossing]]
 scheme = "reset"
