@@ -16,9 +16,9 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # Route signals on M2 to M7, under the M8 and M9 supply mesh, and clocks on M4 to M7, whose resistance the
-set_routing_layers -signal M2-M7 -clock M4-M7
 # tree was built for. M6 and M7 carried 17% and 18% of their capacity on T12 while the layers below overflowed,
 # so they keep more of it.
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.20
 set_global_routing_layer_adjustment M6-M7 0.10
 
