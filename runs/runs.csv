@@ -24,3 +24,4 @@ T10,mmf_top,placement,40b1e54,-146.8,-4672,,,,,crossbar strip with a leg at each
 T7e,mmf_top,ECO repairs,85058e4,-0.001,-3497,-17.4,,,,T7 route with R4 views; extracted -283.8/-37.6; repairs with estimated wires on new nets; incremental route not finished
 R5,mmf_pipe,route,40b1e54,-23.4,-23.4,4.3,0,0,,fixed stitcher; pin-timed outer edge; ECO with slew repair; flow report misses on bus_valid from the pipe reset synchronizer; signoff not run
 T11,mmf_top,placement,313044b,-137.3,-1360,,,,,T8 strip with the adapters registering the under-run setting; reduced rate -25.0 ps on an adapter clock-gate enable; the full-rate worst path was not read; not taken further
+T12,mmf_top,global route,bbf35d7,-530.4,-437217,-203.9,2964,,,session SRAM 16 um from the west channel; fences at 55%; slew repair after the tree; 2083 overflows in the crossbar fence below the SRAM; detailed route stopped
