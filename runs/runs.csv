@@ -25,3 +25,4 @@ T7e,mmf_top,ECO repairs,85058e4,-0.001,-3497,-17.4,,,,T7 route with R4 views; ex
 R5,mmf_pipe,route,40b1e54,-23.4,-23.4,4.3,0,0,,fixed stitcher; pin-timed outer edge; ECO with slew repair; flow report misses on bus_valid from the pipe reset synchronizer; signoff not run
 T11,mmf_top,placement,313044b,-137.3,-1360,,,,,T8 strip with the adapters registering the under-run setting; reduced rate -25.0 ps on an adapter clock-gate enable; the full-rate worst path was not read; not taken further
 T12,mmf_top,global route,bbf35d7,-530.4,-437217,-203.9,2964,,,session SRAM 16 um from the west channel; fences at 55%; slew repair after the tree; 2083 overflows in the crossbar fence below the SRAM; detailed route stopped
+R6,mmf_pipe,route,8df4243,15.1,0,4.7,0,0,4996,pipe reset synchronizer anchored at its pin; signoff slack 54 of 54 and electrical pass; clocks 6 pins at 60.6 ps (TT) on one leaf; crossings named R5 chain ends

@@ -1,0 +1,39 @@
+R6: the pipe reset synchronizer anchored at its pin
+==================================================
+
+Run R5 missed setup by 23.4 ps on ``bus_valid`` from ``u_pipe_reset.u_second``. That flop gates ``bus_valid``
+through one AND gate, so that the output drops at once with the pipe reset, but the global placer had pulled
+both synchronizer flops to the inner edge (x = 3.9 µm), after the fabric-side synchronizer that reports the
+pipe reset on ``ctl_pipe_reset``. The path then crossed the partition::
+
+    234.0  clock network delay (propagated)
+    315.1  v u_pipe_reset.u_second/QN (DFFASRHQNx1_ASAP7_75t_L)
+    348.1  v u_out/place1089/Y (BUFx6f_ASAP7_75t_L)     13.5 fF
+    398.0  v u_out/_3069_/Y (AND2x4_ASAP7_75t_L)
+    423.4  v bus_valid (out)                           required 400.0
+
+Run R6 (commit 8df4243) holds both flops beside ``pipe_rst_n`` during global placement (``PIPE_ANCHORS`` in
+mk/flow.mk), at 78.2 µm on the outer edge, and frees them for legalisation.
+
+========================================== ================ ================
+Figure                                     R5               R6
+========================================== ================ ================
+Setup, full rate, SS (flow report)         −23.4 ps         +15.1 ps
+Setup, reduced rate, SS (flow report)      +12.1 ps         +27.6 ps
+Hold, FF (flow report)                     +4.3 ps          +4.7 ps
+``signoff`` slack                          53 of 54         54 of 54
+``signoff`` electrical                     pass             pass
+Power (``signoff``)                                         13.1 mW
+Hold buffers after the tree                                 5,621 + 567 (scan shift)
+Utilization after the tree                                  71%
+========================================== ================ ================
+
+The full ``signoff`` run on R6 failed three checks:
+
+- clocks: six register clock pins of ``clkbuf_leaf_10`` (a ``BUFx16f`` with the bus output registers) read
+  60.6 ps of slew at TT against the 60 ps limit. The ECO stage now splits such a leaf net (commit after this
+  run), and the partition's ECO, final database and views were built again.
+- crossings: the two pipe-tree chains now end on ``u_aligner.carry[231]`` and ``u_order.entry_data[92]``,
+  while signoff/mmf_pipe.toml named R5's chain-end bits. The entry now names the registers, since the bit that
+  ends a chain follows from placement.
+- electrical: nothing failed under the pending row, which is removed.
