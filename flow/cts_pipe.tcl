@@ -135,6 +135,11 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# Order the scan chains again against the built tree. Stitched by location before it, 4,248 scan inputs were
+# within the 8 ps hold margin, most of them from clock derating where two linked flops part near the root.
+source flow/scan_reorder.tcl
+scan_reorder::run 8
 report_clock_latency -include_internal_latency
 report_worst_slack -max
 report_worst_slack -min

@@ -345,6 +345,10 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# Order the scan chains again against the built tree, for the 10 ps hold repair of the next step
+source flow/scan_reorder.tcl
+scan_reorder::run 10
 report_clock_latency -include_internal_latency
 report_worst_slack -max
 report_worst_slack -min

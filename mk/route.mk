@@ -28,7 +28,7 @@ endef
 
 # Clock trees and timing repair
 $(PIPE_DIR)/stamps/5_cts: $(PIPE_DIR)/4_place.odb $(PIPE_SDC) constraints/mmf_pipe/scan_shift.sdc flow/kit.tcl \
-                          flow/corners_pipe.tcl flow/cts_pipe.tcl flow/cts_scan_pipe.tcl FORCE
+                          flow/corners_pipe.tcl flow/cts_pipe.tcl flow/scan_reorder.tcl flow/cts_scan_pipe.tcl FORCE
 	$(call stamp_inputs,threads=6)
 
 $(PIPE_DIR)/5_cts.odb: $(PIPE_DIR)/stamps/5_cts
@@ -132,7 +132,8 @@ define report_top
 endef
 
 $(TOP_DIR)/stamps/5_cts: $(TOP_DIR)/4_place.odb $(TOP_SDC) $(TOP_LIBS_SS) $(TOP_LIBS_FF) flow/kit.tcl \
-                         flow/corners_pipe.tcl flow/fences.tcl flow/cts_top.tcl flow/cts_legalise_top.tcl FORCE
+                         flow/corners_pipe.tcl flow/fences.tcl flow/cts_top.tcl flow/scan_reorder.tcl \
+                         flow/cts_legalise_top.tcl FORCE
 	$(call stamp_inputs,threads=8)
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/stamps/5_cts
