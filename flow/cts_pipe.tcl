@@ -76,10 +76,12 @@ foreach term [list u_clock/u_test_mux/B1 u_clock/u_fast_clock_inv/A u_clock/u_sl
   $iterm disconnect
 }
 
-# Build the trees: the fabric tree from its inner-edge pin, the pipe tree from the test mux at the outer edge
+# Build the trees: the fabric tree from its inner-edge pin, the pipe tree from the test mux at the outer edge.
+# Leaves take at most 40 sinks, because a BUFx16f leaf with the 51 bus output registers of run R6 reached
+# 60.6 ps of slew at TT against the 60 ps limit.
 set cts_start [clock seconds]
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 50 -sink_clustering_max_diameter 100 -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 100 -apply_ndr none
 puts "cts_pipe: trees built in [expr {[clock seconds] - $cts_start}] s"
 
 # Put the held pins back
