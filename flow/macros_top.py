@@ -129,18 +129,17 @@ for adapter, pair in sorted(pairs.items()):
 # Put the register file in the south-west corner of the spine, beside the AHB pins
 core_low = block.getCoreArea().yMin()
 registers_width = dbu(50.0)
-registers_height = dbu(unit_area("u_regs/") / small_fence_density / 50.0)
+registers_height = dbu(unit_area("u_regs/") / fence_density / 50.0)
 registers_box = (west_inner, core_low, west_inner + registers_width, core_low + registers_height)
 fences["u_regs/"] = ([registers_box], [])
 
-# Put the session SRAM in the south of the spine, east of the clock root and 16 um in from the east channel,
-# pins towards the root. At mid-height it stood over the crossbar (runs T8 and T12): it blocks M1 to M4, and
-# the adapters' streams, its own read data down to the session unit and the lines up to pipes 0 to 2 then
-# crowded into the crossbar below and beside it (2,964 global-route overflows on T12).
+# Put the session SRAM in the south-east of the spine, pins towards the clock root and the session unit. At
+# mid-height it stood over the crossbar (runs T8 and T12), and its 520 data wires ran through the crossbar
+# to the session unit below it (2,964 global-route overflows on T12). Keep 6 um free to the east channel for
+# the lines down to pipe 7.
 session = session_srams[0]
 session_width = session.getMaster().getWidth()
-session_height = session.getMaster().getHeight()
-corridor = dbu(16.0)
+corridor = dbu(6.0)
 place(session, "R0", east_inner - corridor - session_width, core_low + track)
 
 # Put the allocator in the spine's centre, the point nearest all four adapters below the SRAM rows
@@ -167,11 +166,10 @@ crossbar_height = dbu(unit_area("u_crossbar/") / crossbar_density / (spine_width
 crossbar_low = crossbar_top - crossbar_height
 fences["u_crossbar/"] = ([(west_inner, crossbar_low, east_inner, crossbar_top)], [])
 
-# Put the session unit between the crossbar and its SRAM, over the whole spine above the SRAM and down to the
-# register file beside it
+# Put the session unit between the register file, the crossbar and its SRAM's pin edge. Spread over the SRAM
+# too (run T13), its cells there reached the pins round the SRAM's corner, and 2,800 overflows lay above it.
 session_box = session.getBBox()
-session_unit_boxes = [(west_inner, session_box.yMax() + halo, east_inner, crossbar_low),
-                      (west_inner, registers_box[3] + halo, session_box.xMin() - halo, session_box.yMax() + halo)]
+session_unit_boxes = [(west_inner, registers_box[3] + halo, session_box.xMin() - halo, crossbar_low)]
 session_unit_area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in session_unit_boxes) / scale / scale
 if session_unit_area * fence_density < unit_area("u_session/"):
     sys.exit(f"macros_top: {session_unit_area:.0f} um2 for the session unit is under {fence_density:.0%} density")
