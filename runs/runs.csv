@@ -26,3 +26,4 @@ R5,mmf_pipe,route,40b1e54,-23.4,-23.4,4.3,0,0,,fixed stitcher; pin-timed outer e
 T11,mmf_top,placement,313044b,-137.3,-1360,,,,,T8 strip with the adapters registering the under-run setting; reduced rate -25.0 ps on an adapter clock-gate enable; the full-rate worst path was not read; not taken further
 T12,mmf_top,global route,bbf35d7,-530.4,-437217,-203.9,2964,,,session SRAM 16 um from the west channel; fences at 55%; slew repair after the tree; 2083 overflows in the crossbar fence below the SRAM; detailed route stopped
 R6,mmf_pipe,route,8df4243,15.1,0,4.7,0,0,4996,pipe reset synchronizer anchored at its pin; signoff slack 54 of 54 and electrical pass; clocks 6 pins at 60.6 ps (TT) on one leaf; crossings named R5 chain ends
+T13,mmf_top,global route,d41b1fa,-1267.4,-220443,-49.3,2982,,,session SRAM in the south-east with an L-shaped session fence over it; crossbar at 50% routes almost clean; 2800 overflows above the SRAM; detailed route stopped
