@@ -62,6 +62,23 @@ proc eco_reroute {state drc_report} {
   # route of the repair's nets ran for over an hour on T7
   global_route -end_incremental -allow_congestion -congestion_iterations 10
   set step_start [clock seconds]
-  detailed_route -output_drc $drc_report -verbose 1
+  if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+
+    # Route every net again from its guide when a pin of an untouched net has lost its access point
+    # (DRT-1231), as on run R7 with two scan enable pins beside the repair's cells
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+      set wire [$net getWire]
+      if {![$net isSpecial] && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr count
+      }
+    }
+    puts "eco: $message, so the wires of all $count routed nets were taken off"
+    detailed_route -output_drc $drc_report -verbose 1
+  }
   puts "eco: detailed route [expr {[clock seconds] - $step_start}] s"
 }
