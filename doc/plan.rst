@@ -145,16 +145,19 @@ set by two SRAM pairs side by side (each pair two 16.72 µm SRAMs with a 24 µm 
 The right column is placed R0 and the left column MY, so every partition's receive side faces the spine and its
 pipe side faces its own die edge. The north part of the spine holds the four SRAM pairs in two rows of two. The
 left SRAM of a pair is placed MY and the right one R0, so both pin edges face the adapter between them. The
-session SRAM sits at mid-height on the west side of the spine, 16 µm in from the west channel, with the allocator
-and the pass-through register beside it. The lines to pipes 0 to 2 climb through that corridor, because the SRAM
-blocks M1 to M4 and the partition pins are on M4. The crossbar is fenced across the whole spine below them, where the adapters' read streams, the
-allocator's grants and the session's headers meet, and the session unit is fenced below the crossbar. Without
-its fence the placer spreads each line's registers along its partition's inner edge, so a source's select
-fans out over 90 µm and the line registers missed setup by 85 ps at placement. The line register to partition
-path has about 700 ps for its wire, because the partition pins take the clock earlier by the partition's own
-insertion. Each side's eight lines leave the crossbar with 1,200 wires. With the SRAM against the west channel
-(run T8) they overflowed global routing at the strip's west end. The register file, the clock root and the test pins are
-in the south.
+allocator sits at mid-height in the spine's centre, with the pass-through register below it. The crossbar is
+fenced across the whole spine below them at 50%, where the adapters' read streams, the allocator's grants and
+the session's headers meet. Without its fence the placer spreads each line's registers along its partition's
+inner edge, so a source's select fans out over 90 µm and the line registers missed setup by 85 ps at
+placement. The line register to partition path has about 700 ps for its wire, because the partition pins take
+the clock earlier by the partition's own insertion. Each side's eight lines leave the crossbar with 1,200
+wires, and every other wire between the spine's north and south crosses it.
+
+The session SRAM sits in the south-east of the spine, 6 µm from the east channel, with its pins facing west to
+the session unit, which is fenced between the register file, the crossbar and that pin edge. At mid-height the
+SRAM blocked M1 to M4 over the crossbar and sent its 520 data wires through it (runs T8 and T12), and a fence
+that reached over it sent the unit's wires round its corner (run T13). The register file, the clock root and
+the test pins are in the south.
 
 ============ =========================================================================================
 Edge         Ports

@@ -37,3 +37,14 @@ The full ``signoff`` run on R6 failed three checks:
   while signoff/mmf_pipe.toml named R5's chain-end bits. The entry now names the registers, since the bit that
   ends a chain follows from placement.
 - electrical: nothing failed under the pending row, which is removed.
+
+R6e: the leaf split in the ECO
+------------------------------
+
+The first answer to the clock slew miss split the leaf in the ECO stage (commit f3e081c): a copy of each leaf
+buffer whose sinks read over 58 ps at SS, fed from the same net, took half of its sinks. On R6 it split
+``clkbuf_leaf_10`` (65.1 ps at SS) and one fabric leaf. The copies loaded the nets above them and moved the
+neighbouring leaves, and the ECO's hold repair timed the rerouted clock nets with estimated wires, so
+``signoff`` slack then failed: 69 hold endpoints at FF (worst −22.0 ps, ``u_aligner/carry[208]`` to
+``carry[209]/SI``) and bus outputs at −6.3 ps. The split was taken out again (2f35a0b), and the tree now builds
+leaves of at most 40 sinks (run R7). The rest of that ``signoff`` run was stopped.

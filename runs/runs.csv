@@ -27,3 +27,6 @@ T11,mmf_top,placement,313044b,-137.3,-1360,,,,,T8 strip with the adapters regist
 T12,mmf_top,global route,bbf35d7,-530.4,-437217,-203.9,2964,,,session SRAM 16 um from the west channel; fences at 55%; slew repair after the tree; 2083 overflows in the crossbar fence below the SRAM; detailed route stopped
 R6,mmf_pipe,route,8df4243,15.1,0,4.7,0,0,4996,pipe reset synchronizer anchored at its pin; signoff slack 54 of 54 and electrical pass; clocks 6 pins at 60.6 ps (TT) on one leaf; crossings named R5 chain ends
 T13,mmf_top,global route,d41b1fa,-1267.4,-220443,-49.3,2982,,,session SRAM in the south-east with an L-shaped session fence over it; crossbar at 50% routes almost clean; 2800 overflows above the SRAM; detailed route stopped
+T14,mmf_top,global route,92a7b1c,-343.7,-82621,-47.5,44,,,session unit beside its SRAM's pin edge in the south-east; crossbar at 50%; 411 hold buffers after the tree with chains ordered again; detailed route not finished
+R7,mmf_pipe,route,36d52e3,21.9,0,6.4,0,135,,scan chains ordered again after the tree; leaves of 40 sinks; 1936 hold buffers and 67% utilization; ECO full reroute after DRT-1231 left 135 violations; signoff slack 53 of 54 and crossings fail
+R6e,mmf_pipe,ECO,f3e081c,-6.3,-25.0,-22.0,0,0,,leaf clock split in the ECO; signoff slack 47 of 54 (hold at FF -22.0 ps on 69 endpoints); split taken out

@@ -9,69 +9,69 @@ its pipe clock and restores packet order; it is hardened once and placed eight t
 
 ![Placed top level](doc/images/mmf_top_place.png)
 
-The picture is the placed top of run T8, drawn by flow/image.py (make flow-top writes build/mmf_top/4_place.png).
+The picture is the placed top of run T14, drawn by flow/image.py (make flow-top writes build/mmf_top/4_place.png).
 The partitions and SRAMs are grey, and each unit of the top has a colour of its own: the four adapters between
 their SRAMs, the allocator (violet) and pass-through register (cyan) at mid-height, the crossbar (pink) fenced
-across the spine below them, the session unit (dark blue) below the crossbar and the register file (olive) in
-the south.
+across the spine below them, the session unit (dark blue) beside its SRAM in the south-east, and the register
+file (olive) in the south-west.
 
 ## Status
 
-The design is not signed off. Recent work changed both levels, so the figures below come from several runs,
-each named in the table and in runs/runs.csv with its commit.
+The design is not signed off. The figures below come from several runs, each named in the table and in
+runs/runs.csv with its commit.
 
 - The partition `mmf_pipe` gave SIGNOFF PASS in all three modes in run R3 (commit a36c590). Its outer edge is
-  now timed from the partition's clock pin, where the top's budget starts (commits b4cd8af and 2285976), and it
-  has a timing ECO stage of its own. Run R4 placed and routed it again with the new `bus_ready` constraint
-  (−0.9 ps of setup on one bus output before its ECO, hold +2.9 ps). The bus output constraint that followed
-  (2285976) gave setup +3.1 ps and hold +2.9 ps in `signoff`'s timing on R4 with its ECO, but 65 slew
-  violations, and the partition has not been signed off again. R4's placement also ends one scan chain on a
-  synchronizer's first stage, which the stitcher now avoids (f23f173). Run R5 built the partition again with
-  these fixes: its flow report misses setup by 23.4 ps on `bus_valid`, from the pipe reset synchronizer, which
-  sits away from the outer edge, and `signoff` has not run on it.
-- The top `mmf_top` of run T7 has a complete detailed route (0 violations) and a fabric tree that meets its
-  targets with estimated wires. Extracted, it misses setup by 283.8 ps on crossbar line registers. With the R4
-  partition's views its hold miss at FF drops from −54.2 ps to −37.6 ps, and the `bus_ready` window is open.
-  The timing ECO stage now works through its repairs on that route (slew, setup to −0.001 ps and hold to
-  −17.4 ps with estimated wires on new nets), but its incremental routing had not finished when this page was
-  written, so no repaired top exists yet.
-- Fencing the crossbar in a strip across the spine (run T8) took the top through placement and the tree with
-  setup +5.8 ps and hold +8.8 ps, against −36.0 ps and −54.0 ps on T7, but global routing then overflowed at
-  the strip's west end (494 overflows). A fence over the whole lower spine (run T9) and the strip with a leg
-  down each side (run T10) did worse at placement, each on the register file's paths to the adapters. The flow
-  keeps T8's strip.
+  now timed from its clock pin, and the flow has changed since: the pipe reset synchronizer is held beside
+  its pin during placement (run R6), the scan chains are ordered again after the clock tree
+  (flow/scan_reorder.tcl), and clock leaves take at most 40 sinks. Run R6 passed `signoff`'s slack (54 of 54,
+  setup +15.1 ps, hold +4.7 ps) and electrical checks but failed clocks on one leaf (60.6 ps of slew at TT
+  against 60 ps) and a crossing entry that named R5's chain ends. Run R7 took R6's placement through the tree again with both changes: its hold buffers
+  fell from 6,188 to 1,936 and its utilization from 71% to 67%, and the flow reports setup +21.9 ps and hold
+  +6.4 ps in every mode. Its ECO's detailed route then stopped on a pin without access (DRT-1231), and the
+  full route from the guides that followed left 135 violations. `signoff` on R7 passes routing, electrical and clocks,
+  misses one scan-shift hold path by 0.6 ps, and fails crossings because the new chain order ends two chains
+  on other registers (runs/R7_pipe_scan_reorder.rst). The partition is not signed off in its current form.
+- The top `mmf_top` has been routed in full only as run T7 (0 detailed-route violations), which misses setup by
+  283.8 ps after extraction on crossbar line registers and predates the current RTL. Three floorplans of the
+  current RTL (runs T12 to T14) were taken to global routing to find where the spine's wires meet. The
+  crossbar fenced across the spine at 50%, with nothing over it, routed almost clean (T13), and the session
+  SRAM spoiled every place tried until T14. Run T14, with the session SRAM in the south-east of the spine and its unit
+  beside the SRAM's pin edge, ended global routing with 44 overflows (T8 494, T12 2,964, T13 2,982) and
+  411 hold buffers after the tree, against about 11,000 before the chains were ordered again. Timed on its
+  global routes it misses setup by 343.7 ps, on crossbar nets whose drivers were sized for estimated wires,
+  which the ECO stage repairs; it has not been routed in detail.
 
-`signoff` ran in full on the partition (R3). On the T7 top without its ECO, routing, power, ir, sdc, clocks,
-constrained, exceptions, levels and goals did not report before their run was stopped, slack is open and
-electrical fails (below), and the other checks pass (runs/T7_top_hub_tree.rst). The RTL is frozen (below).
+`signoff` ran in full on the partition in runs R3 and R6, and in part on R6e and R7 (below). On the top it last ran on T7 without
+its ECO (runs/T7_top_hub_tree.rst): slack open, electrical failing, routing, power, ir, sdc, clocks,
+constrained, exceptions, levels and goals not reported before that run was stopped, the other checks passing.
+The function checks (bench 30 of 30, coverage, mutants) pass on the current RTL. The RTL is frozen (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained workload, `pipe_word_pct` | at least 95 | 99 | R3, bench of commit 5576226 |
-| Latency, first beat to first word | 12 fabric + 8 pipe cycles (19,992 ps) | at most 16,747 ps | bench of commit 5576226 |
+| Sustained workload, `pipe_word_pct` | at least 95 | 99 | `signoff` bench in run R6 |
+| Latency, first beat to first word | 12 fabric + 8 pipe cycles (19,992 ps) | at most 16,747 ps | `signoff` bench in run R6 |
 | Testbench | at most 12 runs and 40 s | 10 runs pass; 31.7 s at a machine load of about 14, 53 s beside three place-and-route runs (over the limit) | bench of commits 5576226 and 511193f |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | bench of commit 5576226 |
-| Mutants | 26 of 30, 14 of 20 | partition 30 of 30, 19 of 20; top 29 of 30, 17 of 20 | bench of commit 511193f |
-| Partition sign-off, every mode | SIGNOFF PASS | SIGNOFF PASS on R3; not run since the new port constraints | R3 |
-| Partition setup (SS) and hold (FF) | not negative | R3 +12.1 ps, +4.9 ps; R4 with its ECO +3.1 ps, +2.9 ps (`signoff` slack, pin-timed outer edge) | R3, R4 |
-| Partition slew and capacitance | within Liberty's limits | R3 clean; R4 65 slew violations at SS, worst 445 ps (open) | R3, R4 (`signoff` electrical) |
-| Partition `bus_ready` window (view) | open at the top | R3 317.3 ps before the pin at SS, 60.2 ps after at FF (closed); R4 386.1 ps before, 32.0 ps before (open) | R3, R4 |
+| Coverage, lines and branches | 90% | 100% and 100% at the top (636 of 638 points counted) | `signoff` coverage, commit 313044b |
+| Mutants | 26 of 30, 14 of 20 | partition 30 of 30, 19 of 20 (commit 511193f); top 29 of 30, 17 of 20 (commit 313044b) | `signoff` mutants |
+| Partition sign-off, every mode | SIGNOFF PASS | R3 PASS; R6 failed clocks and a crossing entry; R7 fails crossings and one hold path by 0.6 ps (routing, electrical and clocks pass; drc not run) | R3, R6, R7 |
+| Partition setup (SS) and hold (FF) | not negative | R6 +15.1 ps, +4.7 ps (`signoff` slack); R7 53 of 54, one scan-shift hold path at −0.6 ps | R6, R7 |
+| Partition clock slew | 60 ps at TT | R6 60.6 ps on six pins of one leaf; R7 within the limit (`signoff` clocks 21 of 21) | R6, R7 |
+| Partition `bus_ready` window (view) | open at the top | R4 386.1 ps before the pin at SS, 32.0 ps before at FF | R4 |
 | Partition static IR drop | 1.0% (its share of 3%) | 0.22% at 13.3 mW | R3 |
-| Partition DRC and LVS | clean | clean | R3 |
+| Partition DRC and LVS | clean | clean | R3, R6 |
+| Partition hold buffers, utilization | 58% utilization | R6 6,188 buffers, 71%; R7 1,936 buffers, 67% | R6, R7 (flow report) |
 | Pipe clock insertion and skew | 420 ps, 80 ps, both rate modes | 202.0 to 226.9 ps, 24.9 ps | R4 (flow report) |
 | Pipe bus output branch | at most 240 ps at SS | 203.9 to 223.5 ps | R4 (flow report) |
-| Fabric clock insertion and skew across levels | 600 ps, 100 ps | 489.4 to 550.0 ps, skew 60.6 ps at SS | T7 tree, `make clock-table` |
+| Fabric clock insertion and skew across levels | 600 ps, 100 ps | 489.4 to 550.0 ps, skew 60.6 ps at SS with estimated wires; about 640 to 670 ps on T13's global routes | T7 (`make clock-table`), T13 |
 | Pipe clock insertion and skew, top in place | 420 ps, 80 ps, both rate modes | 210.7 to 236.5 ps, 23.5 ps | T7 tree, `make clock-table` |
-| Top setup (SS) and hold (FF), routed | not negative | setup −283.8 ps, hold −37.6 ps with R4's views, extracted, before the ECO (open) | T7, ECO stage's extraction |
-| Top setup and hold after the tree | not negative | +5.8 ps and +8.8 ps with estimated wires (not routed) | T8 |
-| Top routing | no violation | T7 0 violations after 14 detailed rounds, 0 antenna | T7 |
+| Top setup (SS) and hold (FF), routed | not negative | setup −283.8 ps, hold −37.6 ps, extracted, before the ECO (open) | T7 |
+| Top global route overflow | none | T7 25, T8 494, T12 2,964, T13 2,982, T14 44 (open) | T7 to T14 |
+| Top routing | no violation | T7 0 violations after 14 detailed rounds | T7 |
 | Top DRC and LVS | clean | `signoff` drc 3 of 3 (263 of 1,312 windows), lvs 7 of 7 | T7, without the ECO |
-| Top global route overflow | none | T7 25, T8 494 (open) | T7, T8 |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | at most 17 ps on all 40 buses | T5, `make gray-spread` |
 | Flat timing, full rate | not negative | setup −315 ps, hold −204 ps on the T5 tree (open) | T5, `make flat-timing` |
 | Cells | about 227,000 placed | 8 x 34,039 + 87,151 = 359,463 placed on T5, taps aside (open) | R3, T5 |
 | Top cells | 57,000 (`signoff` size) | 68,091 without buffers (open) | F1, T7 |
-| Partition utilization | 58% | 72% after clock tree and hold repair (open) | R4 |
 | Channels between partitions | at most 12 um | 10 um | T5, `make block-stats` |
 | Outline | about 1.3 to 1 | 310.3 x 404.2 um | T5 |
 | SLVT share | at most 35% | 0% of 375,542 cells (LVT and RVT only) | T5, `make block-stats` |
@@ -81,51 +81,39 @@ electrical fails (below), and the other checks pass (runs/T7_top_hub_tree.rst). 
 
 Closed: the specification and review table, the models, the RTL at full size, the testbench with coverage and
 the mutant bars, the per-mode constraints, the flow from synthesis to GDS at both levels, the partition's
-sign-off on R3, the top's clock tree targets with estimated wires, the top's detailed route, the gate-level
-scan shift and rate-switch simulations, the four-state run, and CI.
+sign-off on R3, the top's clock tree targets with estimated wires, the gate-level scan shift and rate-switch
+simulations on T7, the four-state run, and CI.
 
 Open, each in signoff/pending where `signoff` shows it:
 
-- The top misses setup after extraction by 283.8 ps on T7, almost all on `u_crossbar/line_data` registers,
-  because the placer spread the line registers along the partitions' inner edges and a source's select then
-  fans out over 90 µm (runs/T7_top_hub_tree.rst). The crossbar strip of run T8 removes those paths
-  (line registers +62.0 ps at placement, the top +5.8 ps after the tree) but overflows at its west end, where
-  the 1,200 wires of the west lines leave a 28 µm strip (runs/T8_top_crossbar_fence.rst). Taller fences (T9,
-  T10) keep the crossbar clean but lengthen the register file's paths to the adapters (below).
-- The register file's `underrun_cycles` registers reach the adapters' idle counters across the spine, which
-  missed setup by 63.0 ps (T8), 125.4 ps (T9) and 146.8 ps (T10) at placement and decide between the crossbar
-  fences. Each adapter now registers the setting (313044b), which cuts the wire in two. A first placement of
-  that RTL with T8's strip (run T11) reads −25.0 ps in reduced rate, on an adapter's clock-gate enable, and
-  −137.3 ps in full rate on a path that was not read.
-- The timing ECO stage (flow/eco_top.tcl) repairs slew, setup and hold on the extracted route and routes the
-  touched nets again. On T7 it has run through its repairs only: the routing of 7,083 buffered nets and 2,838
-  hold buffers had not finished. Its earlier failures are in its commit messages: an unbuffer crash in setup
-  repair, a legalisation stop on a fenced SRAM, a hold repair that stalled and added buffers without end, and a
-  detailed route that crashed after extraction in the same session. The partition's ECO (flow/eco_pipe.tcl)
-  has run to the end: 13 nets, 0 violations.
-- The top's `signoff` on T7 showed 2,079 slew and 4 capacitance violations at SS: the scan enable and the
-  `scan_mode` nets, long crossbar nets, and the partitions' scan outputs, whose `BUFx2` drivers reach 706 ps
-  of slew on the top's wires. The ECO's design repair aims 30% under the limit, because new nets are timed with
-  estimated wires, which read about half the extracted slew. `scan_mode` still read 595 ps after that repair,
-  and a partition output buffer stronger than `BUFx2` is not yet in the partition flow.
-- Most hold buffers come from scan chains: in the partition 4,257 scan inputs are within the 8 ps hold margin
-  before repair, because the chains are stitched by location before the tree. Stitching again after the tree in
-  falling order of clock arrival should remove most of the partition's 5,627 hold buffers and bring its
-  utilization from 72% towards 58%. It has not been tried.
-- The partition's bus outputs read −12.4 ps after its ECO (flow report), because their budget counted from the
-  register nearest the tree's mean, and the ECO moved that choice by 16.2 ps. Timed from the clock pin, the
-  same route passes (`signoff` setup +3.1 ps). R4's re-placement left 65 slew violations, which the partition's
-  ECO stage now repairs before timing; that has not run yet.
+- The top's routing. The crossbar fenced across the spine at 50% routes almost clean (T13), but every
+  north-south wire of the spine crosses it. The session SRAM at mid-height blocked M1 to M4 over the crossbar
+  and sent its 520 data wires through it (T8, T12), and in the south its unit's fence spread over it (T13).
+  T14 puts the SRAM in the south-east, pins facing its unit, and routes globally with 44 overflows; its
+  detailed route, ECO and `signoff` are the next steps.
+- The crossbar's `credit_two` registers reach the adapters' read logic, ten levels deep, 44.8 to 75.2 ps late
+  at placement in reduced rate now that the crossbar sits lower (T13, T14), and the tree's repairs have not
+  cleared them.
+- On global routes the fabric tree arrives 120 to 150 ps later than with estimated wires, unevenly between
+  branches (T13), because its trunk and taps are long unbuffered wires. The top's ECO repairs the paths this
+  skews, but a tree with shorter stages would keep the estimate.
+- The top's timing ECO stage (flow/eco_top.tcl) has run through its repairs on T7 only, and its incremental
+  routing of 7,083 buffered nets had not finished then. Slew and capacitance are now repaired after the tree
+  as well, with the ECO's margins (7,100 buffers on T12), so that less is left to the ECO.
+- The partition ECO's detailed route can stop on a pin without access (DRT-1231) next to its new cells. It
+  then routes every net again from the global route's guides, which on R7 took 44 minutes and left 135
+  violations in one column (x = 11.5 to 12 µm).
+- The scan chain order after the tree changes the flops that end the pipe-tree chains, which the crossing
+  entries name, and leaves the first link of a chain long (R7's one hold miss). It should keep the stitcher's
+  chain ends and buffer long first links.
+- The partition's utilization is 67% after the scan chain order and hold repair (R7) against 58%.
 - Flat timing, the Gray pointer spread and the block figures last ran on the T5 tree, and the clock table on
   the T7 tree with estimated wires. None has run on a routed and repaired top.
 - The block has more cells than estimated: the top alone synthesizes to 71,847 cells (run F1), the tree adds
-  about 2,200 to 2,700 pad buffers and hold repair 11,000 to 13,500 buffers, and hold repair adds about 5,600
-  cells to each partition.
-- The pass-through register sits about 30% of the height from the south edge instead of at mid-height,
-  because the two SRAM rows fill the north half of the spine. Its paths met timing at placement (run T4).
+  about 2,200 to 2,700 pad buffers and hold repair 11,000 to 13,500 buffers.
 - In scan shift the clock gates' test enable is held at 1, and OpenSTA then passes no rising edge through the
   kit's gate cell, so the flow's own scan-shift reports and the flat run leave the gated registers untimed.
-  `signoff` times them and passed the partition's scan shift on R3.
+  `signoff` times them and passed the partition's scan shift on R3 and R6.
 - Surviving mutants: partition 101, top 8, 103, 104 and 111. For each, a hand argument says that it changes
   nothing at a port under legal inputs: a meta bit that the partition reads on no such beat (8), a
   synchronizer stage that differs only in the cycle after its reset while every reader of it waits (103, 111),
@@ -144,14 +132,19 @@ Open, each in signoff/pending where `signoff` shows it:
 - The Gray-pointer assertions of `mmf_cdc_fifo` can fire in the first pipe cycle of a simulation that starts from
   random register values, because the kit's reset-flop models clear only on a clock edge when the reset pin
   starts low. `signoff` starts its RTL bench runs from zeros, where they pass.
+- The scan chain order after the tree has not yet run through `make scan-sim`; its chain check was seen to
+  fail on four broken chains in a scratch session, and the check inside flow/scan_reorder.tcl runs on every
+  build.
+- A release run of `make signoff` from a clean checkout has not been made in this form: it takes the
+  partition and the top through the whole flow, several hours on this machine.
 
 ### RTL freeze
 
 The RTL was frozen at commit 45d90a2. From there on an RTL change needs a reason from a report, a review or a
 failing test, written in its commit message. One change has followed: 313044b registers the under-run time-out
-setting in each adapter, for the placement reports of runs T8 to T10. The top bench, the top unit benches and
-the four-state run pass on it; coverage and mutants have not run on it, and the flow only to placement (T11). The outlines stand as `die_area_um2` goals in
-signoff/mmf_pipe.toml and signoff/mmf_top.toml (82 x 88 um and 310 x 405 um).
+setting in each adapter, for the placement reports of runs T8 to T10. The bench (30 of 30), coverage and
+mutants pass on it in `signoff`, as do the top unit benches and the four-state run. The outlines stand as
+`die_area_um2` goals in signoff/mmf_pipe.toml and signoff/mmf_top.toml (82 x 88 um and 310 x 405 um).
 
 ## Using the repository
 
