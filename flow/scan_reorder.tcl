@@ -509,8 +509,8 @@ proc scan_reorder::order_figures {order} {
 
 # Order one chain back from the sink of its scan output: take each time the flop with the cheapest link to the
 # flop taken before, from a grid of bins searched ring by ring until no nearer bin can hold a cheaper one. The
-# last flop is never one of the excluded flops.
-proc scan_reorder::order_chain {flops start_x start_y excluded} {
+# last flop is the given one, or else never one of the excluded flops.
+proc scan_reorder::order_chain {flops start_x start_y excluded {last ""}} {
   variable x
   variable y
   variable bin_size
@@ -534,6 +534,19 @@ proc scan_reorder::order_chain {flops start_x start_y excluded} {
   set here_x $start_x
   set here_y $start_y
   set left [llength $flops]
+  if {$last ne ""} {
+    set i [expr {int(floor($x($last) / $bin_size))}]
+    set j [expr {int(floor($y($last) / $bin_size))}]
+    set bins($i,$j) [lsearch -all -inline -not -exact $bins($i,$j) $last]
+    if {![llength $bins($i,$j)]} {
+      unset bins($i,$j)
+    }
+    lappend order $last
+    set current $last
+    set here_x $x($last)
+    set here_y $y($last)
+    incr left -1
+  }
   while {$left > 0} {
     set ci [expr {int(floor($here_x / $bin_size))}]
     set cj [expr {int(floor($here_y / $bin_size))}]
@@ -841,7 +854,7 @@ proc scan_reorder::run {hold_margin} {
       continue
     }
 
-    # Start at the scan output's sink, so that the last flop lies near it and no QN net gets a long wire to it
+    # Keep the stitcher's last flop, which the crossing entries name as the chain's end, and order back from it
     set stages {}
     foreach flop $flops {
       if {[first_stage $instance($flop)]} {
@@ -849,7 +862,7 @@ proc scan_reorder::run {hold_margin} {
       }
     }
     lassign [sink_place [dict get $chain tail]] start_x start_y
-    set order [order_chain $flops $start_x $start_y $stages]
+    set order [order_chain $flops $start_x $start_y $stages [lindex $flops end]]
 
     # Shorten the long links, counting the wire from the scan input's driver to the first flop
     set driver [[dict get $chain head] getFirstOutput]

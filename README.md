@@ -103,9 +103,10 @@ Open, each in signoff/pending where `signoff` shows it:
 - The partition ECO's detailed route can stop on a pin without access (DRT-1231) next to its new cells. It
   then routes every net again from the global route's guides, which on R7 took 44 minutes and left 135
   violations in one column (x = 11.5 to 12 µm).
-- The scan chain order after the tree changes the flops that end the pipe-tree chains, which the crossing
-  entries name, and leaves the first link of a chain long (R7's one hold miss). It should keep the stitcher's
-  chain ends and buffer long first links.
+- The scan chain order after the tree changed the flops that end the pipe-tree chains on R7, which the
+  crossing entries name. It now keeps the stitcher's chain ends (same 1,381 hold buffers on R5's tree), which
+  has not yet run through the flow. It also leaves the first link of a chain long, which gave R7's one hold
+  miss, and nothing buffers that link yet.
 - The partition's utilization is 67% after the scan chain order and hold repair (R7) against 58%.
 - Flat timing, the Gray pointer spread and the block figures last ran on the T5 tree, and the clock table on
   the T7 tree with estimated wires. None has run on a routed and repaired top.
