@@ -37,4 +37,5 @@ At placement the crossbar's ``credit_two`` registers reach the adapters' read po
 rate, through ten levels of adapter logic; the tree's setup repair took the design to +0.75 ps before hold
 repair and −16.7 ps after it.
 
-The detailed route had started when the session ended; it was not taken further.
+The detailed route was started and stopped in its first round (28,313 violations at 30% of that round, which
+is usual for a first round here; T7 took 14 rounds to reach 0).
