@@ -20,31 +20,33 @@ file (olive) in the south-west.
 The design is not signed off. The figures below come from several runs, each named in the table and in
 runs/runs.csv with its commit.
 
-- The partition `mmf_pipe` gave SIGNOFF PASS in all three modes in run R3 (commit a36c590). Its outer edge is
-  now timed from its clock pin, and the flow has changed since: the pipe reset synchronizer is held beside
-  its pin during placement (run R6), the scan chains are ordered again after the clock tree
-  (flow/scan_reorder.tcl), and clock leaves take at most 40 sinks. Run R6 passed `signoff`'s slack (54 of 54,
-  setup +15.1 ps, hold +4.7 ps) and electrical checks but failed clocks on one leaf (60.6 ps of slew at TT
-  against 60 ps) and a crossing entry that named R5's chain ends. Run R7 took R6's placement through the tree again with both changes: its hold buffers
-  fell from 6,188 to 1,936 and its utilization from 71% to 67%, and the flow reports setup +21.9 ps and hold
-  +6.4 ps in every mode. Its ECO's detailed route then stopped on a pin without access (DRT-1231), and the
-  full route from the guides that followed left 135 violations. `signoff` on R7 passes routing, electrical and clocks,
-  misses one scan-shift hold path by 0.6 ps, and fails crossings because the new chain order ends two chains
-  on other registers (runs/R7_pipe_scan_reorder.rst). The partition is not signed off in its current form.
+- The partition `mmf_pipe` gave SIGNOFF PASS in all three modes in run R3 (commit a36c590). Its outer edge is now
+  timed from its clock pin, and the flow has changed since: the pipe reset synchronizer is held beside its pin
+  during placement (run R6), the scan chains are ordered again after the clock tree (flow/scan_reorder.tcl), and
+  clock leaves take at most 40 sinks. Run R6 passed `signoff`'s slack (54 of 54, setup +15.1 ps, hold +4.7 ps) and
+  electrical checks but failed clocks on one leaf (60.6 ps of slew at TT against 60 ps) and a crossing entry that
+  named R5's chain ends. Run R7 took R6's placement through the tree again with both changes: its hold buffers
+  fell from 6,188 to 1,936 and its utilization from 71% to 67%, and the flow reports setup +21.9 ps and hold +6.4
+  ps in every mode. Its ECO's detailed route then stopped on a pin without access (DRT-1231), and the full route
+  from the guides that followed left 135 violations. `signoff` on R7 passes routing, electrical and clocks, misses
+  one scan-shift hold path by 0.6 ps, and fails crossings because the new chain order ends two chains on other
+  registers (runs/R7_pipe_scan_reorder.rst); the order now keeps the stitcher's chain ends (841ec8a), which has
+  not yet run through the flow. The partition is not signed off in its current form.
 - The top `mmf_top` has been routed in full only as run T7 (0 detailed-route violations), which misses setup by
   283.8 ps after extraction on crossbar line registers and predates the current RTL. Three floorplans of the
-  current RTL (runs T12 to T14) were taken to global routing to find where the spine's wires meet. The
-  crossbar fenced across the spine at 50%, with nothing over it, routed almost clean (T13), and the session
-  SRAM spoiled every place tried until T14. Run T14, with the session SRAM in the south-east of the spine and its unit
-  beside the SRAM's pin edge, ended global routing with 44 overflows (T8 494, T12 2,964, T13 2,982) and
-  411 hold buffers after the tree, against about 11,000 before the chains were ordered again. Timed on its
-  global routes it misses setup by 343.7 ps, on crossbar nets whose drivers were sized for estimated wires,
-  which the ECO stage repairs; it has not been routed in detail.
+  current RTL (runs T12 to T14) were taken to global routing to find where the spine's wires meet. The crossbar
+  fenced across the spine at 50%, with nothing over it, routed almost clean (T13), and the session SRAM spoiled
+  every place tried until T14. Run T14, with the session SRAM in the south-east of the spine and its unit beside
+  the SRAM's pin edge, ended global routing with 44 overflows (T8 494, T12 2,964, T13 2,982) and 411 hold buffers
+  after the tree, against about 11,000 before the chains were ordered again. Timed on its global routes it misses
+  setup by 343.7 ps, on crossbar nets whose drivers were sized for estimated wires, which the ECO stage repairs;
+  it has not been routed in detail.
 
-`signoff` ran in full on the partition in runs R3 and R6, and in part on R6e and R7 (below). On the top it last ran on T7 without
-its ECO (runs/T7_top_hub_tree.rst): slack open, electrical failing, routing, power, ir, sdc, clocks,
-constrained, exceptions, levels and goals not reported before that run was stopped, the other checks passing.
-The function checks (bench 30 of 30, coverage, mutants) pass on the current RTL. The RTL is frozen (below).
+`signoff` ran in full on the partition in runs R3 and R6, and in part on R6e and R7 (below). On the top it last
+ran on T7 without its ECO (runs/T7_top_hub_tree.rst): slack open, electrical failing, routing, power, ir, sdc,
+clocks, constrained, exceptions, levels and goals not reported before that run was stopped, the other checks
+passing. The function checks (bench 30 of 30, coverage, mutants) pass on the current RTL. The RTL is frozen
+(below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
