@@ -3,27 +3,34 @@
 
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 LOGS = ROOT / "build" / "ci"
 
-# Each step is a name and a shell command run from the repository root.
+# Each step is a name, a shell command run from the repository root, and the step that must pass first. Steps
+# run side by side in three lanes of about 8, 6 and 1 cores: the partition's flow and what reads its placement,
+# signoff's function checks, and the unit benches and model tests.
 STEPS = [
-    ("unit_pipe", "bash tests/unit/pipe/run.sh"),
-    ("unit_ctrl", "bash tests/unit/ctrl/run.sh"),
-    ("unit_top", "bash tests/unit/top/run.sh"),
-    ("function_top", "signoff run signoff/mmf_top.toml --only lock,design,bench,mutants --out build/ci/function_top"),
-    ("function_pipe", "signoff run signoff/mmf_pipe.toml --only lock,design,bench --out build/ci/function_pipe"),
-    ("coverage_top", "signoff run signoff/mmf_top.toml --only coverage --out build/ci/coverage_top"),
-    ("flow_pipe", "make flow-pipe-place"),
-    ("floorplan_pipe", "python3 scripts/check_floorplan.py mmf_pipe"),
-    ("pytest", "python3 -m pytest -q -m 'not flow' tests"),
-    ("early_pipe", "signoff run signoff/mmf_pipe.toml --early build/mmf_pipe/4_place.odb --out build/ci/early_pipe"),
-    ("flow_top_synth", "make build/mmf_top/1_synth.v"),
+    ("flow_pipe", "make flow-pipe-place", None),
+    ("floorplan_pipe", "python3 scripts/check_floorplan.py mmf_pipe", "flow_pipe"),
+    ("early_pipe", "signoff run signoff/mmf_pipe.toml --early build/mmf_pipe/4_place.odb --out build/ci/early_pipe",
+     "flow_pipe"),
+    ("flow_top_synth", "make build/mmf_top/1_synth.v", "flow_pipe"),
     ("early_top", "signoff run signoff/mmf_top.toml -D pipe_views=abstract --early build/mmf_top/1_synth.v "
-                  "--out build/ci/early_top"),
+                  "--out build/ci/early_top", "flow_top_synth"),
+    ("function_top", "signoff run signoff/mmf_top.toml -j 6 --only lock,design,bench,mutants "
+                     "--out build/ci/function_top", None),
+    ("function_pipe", "signoff run signoff/mmf_pipe.toml --only lock,design,bench --out build/ci/function_pipe",
+     "function_top"),
+    ("coverage_top", "signoff run signoff/mmf_top.toml --only coverage --out build/ci/coverage_top",
+     "function_pipe"),
+    ("unit_pipe", "bash tests/unit/pipe/run.sh", None),
+    ("unit_ctrl", "bash tests/unit/ctrl/run.sh", "unit_pipe"),
+    ("unit_top", "bash tests/unit/top/run.sh", "unit_ctrl"),
+    ("pytest", "python3 -m pytest -q -m 'not flow' tests", "unit_top"),
 ]
 
 
@@ -46,23 +53,44 @@ def run_step(name, command):
 def main():
     LOGS.mkdir(parents=True, exist_ok=True)
     selected = sys.argv[1:]
-    steps = [step for step in STEPS if not selected or step[0] in selected]
-    unknown = set(selected) - {name for name, _ in STEPS}
+    unknown = set(selected) - {name for name, _, _ in STEPS}
     if unknown:
         print(f"ci: unknown steps {sorted(unknown)}")
         return 2
-    passed = 0
-    failed = []
-    for name, command in steps:
-        if run_step(name, command):
-            passed += 1
+    steps = [step for step in STEPS if not selected or step[0] in selected]
+    names = {name for name, _, _ in steps}
+
+    # Start each step once the step before it has passed; a step after a failed one fails unrun
+    results = {}
+    done = threading.Condition()
+
+    def lane_step(name, command, after):
+        if after in names:
+            with done:
+                done.wait_for(lambda: after in results)
+            if not results[after]:
+                print(f"ci: {name}: FAILED, not run because {after} failed", flush=True)
+                verdict = False
+            else:
+                verdict = run_step(name, command)
         else:
-            failed.append(name)
+            verdict = run_step(name, command)
+        with done:
+            results[name] = verdict
+            done.notify_all()
+
+    threads = [threading.Thread(target=lane_step, args=step) for step in steps]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
+
+    failed = [name for name, _, _ in steps if not results.get(name)]
+    passed = len(steps) - len(failed)
     if failed:
         print(f"ci: failed steps: {' '.join(failed)}")
     print(f"{passed} passed, {len(failed)} failed")
     return 1 if failed else 0
-
 
 if __name__ == "__main__":
     sys.exit(main())
