@@ -20,10 +20,10 @@ report_worst_slack -min
 report_tns -min
 set state [eco_snapshot]
 
-# Repair slew and capacitance on the routed wires. New nets are timed with estimated wires, which read about
-# half the slew that extraction gives on the kit's lower layers, so repair aims 30% under the limit.
+# Repair slew and capacitance on the routed wires, which are extracted, so with no margin. On R8 a 30% margin
+# added 20 buffers to nets within the limit, and their route left 126 violations on a clean route.
 global_route -start_incremental
-repair_design -max_wire_length 80 -slew_margin 30 -cap_margin 20
+repair_design -max_wire_length 80
 
 # Repair setup and hold with a few picoseconds in hand for the routes that change
 repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal
