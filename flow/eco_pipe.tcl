@@ -20,10 +20,16 @@ report_worst_slack -min
 report_tns -min
 set state [eco_snapshot]
 
-# Repair slew and capacitance on the routed wires, which are extracted, so with no margin. On R8 a 30% margin
-# added 20 buffers to nets within the limit, and their route left 126 violations on a clean route.
+# Repair slew and capacitance only where the extracted wires break a limit. The repair times its own cells
+# with wire load models here (EST-0027) and splits long wires that meet every limit: on R8 it put 20 buffers
+# on such nets, and their route left 126 violations on a clean route.
 global_route -start_incremental
-repair_design -max_wire_length 80
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+puts "eco_pipe: $slew_violations slew and $capacitance_violations capacitance violations on the extracted wires"
+if {$slew_violations + $capacitance_violations > 0} {
+  repair_design
+}
 
 # Repair setup and hold with a few picoseconds in hand for the routes that change
 repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal
