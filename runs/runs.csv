@@ -30,3 +30,5 @@ T13,mmf_top,global route,d41b1fa,-1267.4,-220443,-49.3,2982,,,session SRAM in th
 T14,mmf_top,global route,92a7b1c,-343.7,-82621,-47.5,44,,,session unit beside its SRAM's pin edge in the south-east; crossbar at 50%; 411 hold buffers after the tree with chains ordered again; detailed route not finished
 R7,mmf_pipe,route,36d52e3,21.9,0,6.4,0,135,,scan chains ordered again after the tree; leaves of 40 sinks; 1936 hold buffers and 67% utilization; ECO full reroute after DRT-1231 left 135 violations; signoff slack 53 of 54 and crossings fail
 R6e,mmf_pipe,ECO,f3e081c,-6.3,-25.0,-22.0,0,0,,leaf clock split in the ECO; signoff slack 47 of 54 (hold at FF -22.0 ps on 69 endpoints); split taken out
+R8,mmf_pipe,ECO,679da20,21.3,0,5.4,0,31,4660,chain ends kept and chain heads timed; route clean; ECO route after DRT-1231 (net475 taken off) left 31 violations on the slew repair's one new net
+T15,mmf_top,global route,7a5f6a5,-338.8,-523410,-42.0,61,,,built on the placed partition's early views; 6947 hold buffers after the tree; repair on global routes ran 47 min without finishing and was taken out; no detailed route

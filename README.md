@@ -22,16 +22,14 @@ runs/runs.csv with its commit.
 
 - The partition `mmf_pipe` gave SIGNOFF PASS in all three modes in run R3 (commit a36c590). Its outer edge is now
   timed from its clock pin, and the flow has changed since: the pipe reset synchronizer is held beside its pin
-  during placement (run R6), the scan chains are ordered again after the clock tree (flow/scan_reorder.tcl), and
-  clock leaves take at most 40 sinks. Run R6 passed `signoff`'s slack (54 of 54, setup +15.1 ps, hold +4.7 ps) and
-  electrical checks but failed clocks on one leaf (60.6 ps of slew at TT against 60 ps) and a crossing entry that
-  named R5's chain ends. Run R7 took R6's placement through the tree again with both changes: its hold buffers
-  fell from 6,188 to 1,936 and its utilization from 71% to 67%, and the flow reports setup +21.9 ps and hold +6.4
-  ps in every mode. Its ECO's detailed route then stopped on a pin without access (DRT-1231), and the full route
-  from the guides that followed left 135 violations. `signoff` on R7 passes routing, electrical and clocks, misses
-  one scan-shift hold path by 0.6 ps, and fails crossings because the new chain order ends two chains on other
-  registers (runs/R7_pipe_scan_reorder.rst); the order now keeps the stitcher's chain ends (841ec8a), which has
-  not yet run through the flow. The partition is not signed off in its current form.
+  during placement (R6), the scan chains are ordered again after the clock tree with the stitcher's chain ends
+  kept, clock leaves take at most 40 sinks, and the chain heads on the pipe tree are timed for hold in the flow
+  (R8). Run R8 (commit 679da20) built the partition from synthesis with all of these. Its route was clean, and
+  the flow reports setup +21.3 ps and hold +5.4 ps in every mode after the ECO. `signoff` on R8 passes slack (55
+  of 55 with the chain heads timed), crossings, clocks and routing, and fails electrical by 2.7 ps of slew on 8
+  pins at SS (0.3227 ns against 0.32 ns, in `g_line[1].u_fifo`). The ECO's detailed route stops on an untouched
+  scan enable pin (DRT-1231), routes again with that net's wires taken off, and left 31 violations on the slew
+  repair's one new net (runs/R8_pipe_eco_access.rst). The partition is not signed off in its current form.
 - The top `mmf_top` has been routed in full only as run T7 (0 detailed-route violations), which misses setup by
   283.8 ps after extraction on crossbar line registers and predates the current RTL. Three floorplans of the
   current RTL (runs T12 to T14) were taken to global routing to find where the spine's wires meet. The crossbar
@@ -40,9 +38,13 @@ runs/runs.csv with its commit.
   the SRAM's pin edge, ended global routing with 44 overflows (T8 494, T12 2,964, T13 2,982) and 411 hold buffers
   after the tree, against about 11,000 before the chains were ordered again. Timed on its global routes it misses
   setup by 343.7 ps, on crossbar nets whose drivers were sized for estimated wires, which the ECO stage repairs;
-  it has not been routed in detail.
+  it has not been routed in detail. Run T15 rebuilt it on the placed partition's early views, to start before
+  the partition was routed, with a repair of slew, setup and hold on the global routes. The early views gave
+  the tree 6,947 hold buffers and left bus output paths 247.6 ps short, global routing left 61 overflows, and
+  the slew repair on global-route parasitics had not finished its first pass after 47 minutes, so it was
+  stopped and the step taken out (runs/T15_top_early_views_groute_repair.rst).
 
-`signoff` ran in full on the partition in runs R3 and R6, and in part on R6e and R7 (below). On the top it last
+`signoff` ran in full on the partition in runs R3, R6 and R8, and in part on R6e and R7 (below). On the top it last
 ran on T7 without its ECO (runs/T7_top_hub_tree.rst): slack open, electrical failing, routing, power, ir, sdc,
 clocks, constrained, exceptions, levels and goals not reported before that run was stopped, the other checks
 passing. The function checks (bench 30 of 30, coverage, mutants) pass on the current RTL. The RTL is frozen
@@ -55,19 +57,19 @@ passing. The function checks (bench 30 of 30, coverage, mutants) pass on the cur
 | Testbench | at most 12 runs and 40 s | 10 runs pass; 31.7 s at a machine load of about 14, 53 s beside three place-and-route runs (over the limit) | bench of commits 5576226 and 511193f |
 | Coverage, lines and branches | 90% | 100% and 100% at the top (636 of 638 points counted) | `signoff` coverage, commit 313044b |
 | Mutants | 26 of 30, 14 of 20 | partition 30 of 30, 19 of 20 (commit 511193f); top 29 of 30, 17 of 20 (commit 313044b) | `signoff` mutants |
-| Partition sign-off, every mode | SIGNOFF PASS | R3 PASS; R6 failed clocks and a crossing entry; R7 fails crossings and one hold path by 0.6 ps (routing, electrical and clocks pass; drc not run) | R3, R6, R7 |
-| Partition setup (SS) and hold (FF) | not negative | R6 +15.1 ps, +4.7 ps (`signoff` slack); R7 53 of 54, one scan-shift hold path at −0.6 ps | R6, R7 |
+| Partition sign-off, every mode | SIGNOFF PASS | R3 PASS; R7 failed crossings and one hold path by 0.6 ps; R8 fails electrical (slew 0.3227 ns on 8 pins against 0.32 ns at SS) and DRCDRC | R3, R7, R8 |
+| Partition setup (SS) and hold (FF) | not negative | R7 one scan-shift hold path at −0.6 ps; R8 every path met (`signoff` slack), flow report +21.3 ps and +5.4 ps | R7, R8 |
 | Partition clock slew | 60 ps at TT | R6 60.6 ps on six pins of one leaf; R7 within the limit (`signoff` clocks 21 of 21) | R6, R7 |
 | Partition `bus_ready` window (view) | open at the top | R4 386.1 ps before the pin at SS, 32.0 ps before at FF | R4 |
 | Partition static IR drop | 1.0% (its share of 3%) | 0.22% at 13.3 mW | R3 |
 | Partition DRC and LVS | clean | clean | R3, R6 |
-| Partition hold buffers, utilization | 58% utilization | R6 6,188 buffers, 71%; R7 1,936 buffers, 67% | R6, R7 (flow report) |
+| Partition hold buffers, utilization | 58% utilization | R6 6,188 buffers, 71%; R7 1,936 buffers, 67%; R8 1,949 buffers, 67% | R6, R7, R8 (flow report) |
 | Pipe clock insertion and skew | 420 ps, 80 ps, both rate modes | 202.0 to 226.9 ps, 24.9 ps | R4 (flow report) |
 | Pipe bus output branch | at most 240 ps at SS | 203.9 to 223.5 ps | R4 (flow report) |
 | Fabric clock insertion and skew across levels | 600 ps, 100 ps | 489.4 to 550.0 ps, skew 60.6 ps at SS with estimated wires; about 640 to 670 ps on T13's global routes | T7 (`make clock-table`), T13 |
 | Pipe clock insertion and skew, top in place | 420 ps, 80 ps, both rate modes | 210.7 to 236.5 ps, 23.5 ps | T7 tree, `make clock-table` |
 | Top setup (SS) and hold (FF), routed | not negative | setup −283.8 ps, hold −37.6 ps, extracted, before the ECO (open) | T7 |
-| Top global route overflow | none | T7 25, T8 494, T12 2,964, T13 2,982, T14 44 (open) | T7 to T14 |
+| Top global route overflow | none | T7 25, T8 494, T12 2,964, T13 2,982, T14 44, T15 61 (open) | T7 to T15 |
 | Top routing | no violation | T7 0 violations after 14 detailed rounds | T7 |
 | Top DRC and LVS | clean | `signoff` drc 3 of 3 (263 of 1,312 windows), lvs 7 of 7 | T7, without the ECO |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | at most 17 ps on all 40 buses | T5, `make gray-spread` |
@@ -99,17 +101,18 @@ Open, each in signoff/pending where `signoff` shows it:
 - On global routes the fabric tree arrives 120 to 150 ps later than with estimated wires, unevenly between
   branches (T13), because its trunk and taps are long unbuffered wires. The top's ECO repairs the paths this
   skews, but a tree with shorter stages would keep the estimate.
+- The top's drivers are sized for estimated wires and miss by about 340 ps on global routes (T14, T15). Repair
+  on the global routes would spare the ECO most of that, but slew repair there did not finish a pass in 47
+  minutes on T15. Setup and hold repair alone on global routes has not been tried.
 - The top's timing ECO stage (flow/eco_top.tcl) has run through its repairs on T7 only, and its incremental
   routing of 7,083 buffered nets had not finished then. Slew and capacitance are now repaired after the tree
   as well, with the ECO's margins (7,100 buffers on T12), so that less is left to the ECO.
-- The partition ECO's detailed route can stop on a pin without access (DRT-1231) next to its new cells. It
-  then routes every net again from the global route's guides, which on R7 took 44 minutes and left 135
-  violations in one column (x = 11.5 to 12 µm).
-- The scan chain order after the tree changed the flops that end the pipe-tree chains on R7, which the
-  crossing entries name. It now keeps the stitcher's chain ends (same 1,381 hold buffers on R5's tree), which
-  has not yet run through the flow. It also leaves the first link of a chain long, which gave R7's one hold
-  miss, and nothing buffers that link yet.
-- The partition's utilization is 67% after the scan chain order and hold repair (R7) against 58%.
+- The partition ECO's detailed route stops on a pin without access (DRT-1231) on every attempt of R8, even
+  when the ECO changed two nets. It now takes off the wires of the net that the router names and routes
+  again, in place of R7's full route from the guides. Each ECO route of R8 then ended on violations that no
+  later round changed, all on nets that the ECO had added or rerouted (126, 60 and 31 for three repairs), and
+  the cause has not been found.
+- The partition's utilization is 67% after the scan chain order and hold repair (R7, R8) against 58%.
 - Flat timing, the Gray pointer spread and the block figures last ran on the T5 tree, and the clock table on
   the T7 tree with estimated wires. None has run on a routed and repaired top.
 - The block has more cells than estimated: the top alone synthesizes to 71,847 cells (run F1), the tree adds
@@ -153,7 +156,7 @@ mutants pass on it in `signoff`, as do the top unit benches and the four-state r
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks, ending with a line `N passed, N failed` |
+| `make test` | The CI checks, in three lanes side by side, ending with a line `N passed, N failed` |
 | `make flow-pipe` | Partition from synthesis to placement, with its early views |
 | `make flow-top` | Top from synthesis to placement |
 | `make route-pipe` | Partition clock trees, routing, GDS and views after its placement |
