@@ -47,3 +47,20 @@ keep-outs, 12 shorts, x = 19.7 to 51.8 µm, y = 2.0 to 19.9 µm). Why the router
 on a clean route has not been found. The hold repair found two endpoints on the flow constraints' 60 ps chain
 head bound (``u_counters/sent_snapshot[27]/SI``, −19.6 ps) and could not repair them. The final report in the
 ``scan_shift`` mode gives +6.3 ps at FF.
+
+The worst slew pin that ``signoff`` reports, ``g_line[1].u_fifo/place1026/A``, lies on that same new net, a
+90-sink net that the repair's ``BUFx16f`` (``wire3875``) drives. The net it split carried most of the 66 slew
+violations of the extracted route. Splitting it before the route, in the tree stage's repair, would leave the
+ECO nothing to route here, and has not been tried.
+
+``signoff`` ran in full on R8 (``-j 5``):
+
+- pass: lock, placement, size, structure, design, equiv, lvs, grid, parasitics, corners, routing, bench, rtl,
+  constrained, clocks, exceptions, sdc, power.
+- crossings: every entry passes with the chain ends kept. The check failed only on the pending row that R7 left,
+  which is now removed.
+- slack: every path passes, with the pipe-tree chain heads repaired. The check failed only on R7's pending row,
+  now removed.
+- electrical: slew 0.3227 ns against 0.32 ns on 8 pins at SS and TT and 19 at FF, worst on the ECO's new net.
+- coverage, ir and drc pass. The drc deck ran on 36 of the 81 windows, so it does not show that the 31
+  detailed-route markers of the ECO's route are clean.
