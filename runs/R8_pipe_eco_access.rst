@@ -44,9 +44,9 @@ The repair times its own cells with wire load models (``EST-0027``) and splits l
 limit. The extracted route has 66 pins over the slew limit at SS, and the last repair changed two nets. All 31
 violations of the last route lie on the repair's one new net, ``g_line[1].u_fifo/net3870`` (15 end-of-line
 keep-outs, 12 shorts, x = 19.7 to 51.8 µm, y = 2.0 to 19.9 µm). Why the router cannot clear a single new net
-on a clean route has not been found. The hold repair found two endpoints on the flow constraints' 60 ps chain
-head bound (``u_counters/sent_snapshot[27]/SI``, −19.6 ps) and could not repair them. The final report in the
-``scan_shift`` mode gives +6.3 ps at FF.
+on a clean route has not been found. The hold repair found two endpoints short in the flow constraints
+(``u_counters/sent_snapshot[27]/SI``, −19.6 ps) and could not repair them; their path was not read. The final
+report in the ``scan_shift`` mode gives +6.3 ps at FF.
 
 The worst slew pin that ``signoff`` reports, ``g_line[1].u_fifo/place1026/A``, lies on that same new net, a
 90-sink net that the repair's ``BUFx16f`` (``wire3875``) drives. The net it split carried most of the 66 slew
@@ -64,3 +64,4 @@ ECO nothing to route here, and has not been tried.
 - electrical: slew 0.3227 ns against 0.32 ns on 8 pins at SS and TT and 19 at FF, worst on the ECO's new net.
 - coverage, ir and drc pass. The drc deck ran on 36 of the 81 windows, so it does not show that the 31
   detailed-route markers of the ECO's route are clean.
+- gatesim passes (20 of 20).

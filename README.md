@@ -113,6 +113,10 @@ Open, each in signoff/pending where `signoff` shows it:
   again, in place of R7's full route from the guides. Each ECO route of R8 then ended on violations that no
   later round changed, all on nets that the ECO had added or rerouted (126, 60 and 31 for three repairs), and
   the cause has not been found.
+- The flow constraints time the pipe-tree chain heads for hold 60 ps early against the pipe clock's mean
+  arrival, a bound taken with margin rather than measured. On R8 the flow's hold repair left two endpoints
+  short in the flow constraints (`u_counters/sent_snapshot[27]/SI`, −19.6 ps), whose path was not read. The
+  scan-shift mode's own report gives +6.3 ps there, and `signoff` slack passes.
 - The partition's utilization is 67% after the scan chain order and hold repair (R7, R8) against 58%.
 - Flat timing, the Gray pointer spread and the block figures last ran on the T5 tree, and the clock table on
   the T7 tree with estimated wires. None has run on a routed and repaired top.
