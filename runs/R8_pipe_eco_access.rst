@@ -65,3 +65,10 @@ ECO nothing to route here, and has not been tried.
 - coverage, ir and drc pass. The drc deck ran on 36 of the 81 windows, so it does not show that the 31
   detailed-route markers of the ECO's route are clean.
 - gatesim passes (20 of 20).
+- mutants pass (survivor 101, as before); levels and faults are not applicable; goals pass.
+- record: runs/signoff.csv still holds R6's figures, and R8's cell area (4,667.6 µm² against 5,071.9), power
+  (12.99 mW against 13.272) and wire length (151,990 µm against 147,310) lie outside its tolerances. The run
+  was not made with ``--record``, since it does not sign off.
+
+Verdict: ``SIGNOFF FAIL mmf_pipe (not signed off): 24 passed; failed: crossings, slack, electrical, record``.
+With the two stale pending rows removed, electrical and record remain.

@@ -28,9 +28,10 @@ runs/runs.csv with its commit.
   flow reports setup +21.3 ps and hold +5.4 ps in every mode after the ECO. `signoff` on R8 passes slack on every
   path (its one failing item was R7's pending row, now removed), crossings, clocks and routing, and fails
   electrical by 2.7 ps of slew on 8 pins at SS (0.3227 ns against 0.32 ns), the worst on the ECO's new 90-sink net
-  in `g_line[1].u_fifo`. The ECO's detailed route stops on an untouched scan enable pin (DRT-1231), routes again
-  with that net's wires taken off, and left 31 violations on the slew repair's one new net
-  (runs/R8_pipe_eco_access.rst). The partition is not signed off in its current form.
+  in `g_line[1].u_fifo`. Its record check fails too, since runs/signoff.csv holds R6's figures. The ECO's detailed
+  route stops on an untouched scan enable pin (DRT-1231), routes again with that net's wires taken off, and left
+  31 violations on the slew repair's one new net (runs/R8_pipe_eco_access.rst). The partition is not signed off in
+  its current form.
 - The top `mmf_top` has been routed in full only as run T7 (0 detailed-route violations), which misses setup by
   283.8 ps after extraction on crossbar line registers and predates the current RTL. Three floorplans of the
   current RTL (runs T12 to T14) were taken to global routing to find where the spine's wires meet. The crossbar
@@ -58,7 +59,7 @@ passing. The function checks (bench 30 of 30, coverage, mutants) pass on the cur
 | Testbench | at most 12 runs and 40 s | 10 runs pass; 31.7 s at a machine load of about 14, 53 s beside three place-and-route runs (over the limit) | bench of commits 5576226 and 511193f |
 | Coverage, lines and branches | 90% | 100% and 100% at the top (636 of 638 points counted) | `signoff` coverage, commit 313044b |
 | Mutants | 26 of 30, 14 of 20 | partition 30 of 30, 19 of 20 (commit 511193f); top 29 of 30, 17 of 20 (commit 313044b) | `signoff` mutants |
-| Partition sign-off, every mode | SIGNOFF PASS | R3 PASS; R7 failed crossings and one hold path by 0.6 ps; R8 fails electrical (slew 0.3227 ns on 8 pins against 0.32 ns at SS); its drc passed on 36 of 81 windows, with 31 detailed-route markers left by the ECO | R3, R7, R8 |
+| Partition sign-off, every mode | SIGNOFF PASS | R3 PASS; R7 failed crossings and one hold path by 0.6 ps; R8 fails electrical (slew 0.3227 ns on 8 pins against 0.32 ns at SS) and record (figures of R6 on file), 24 checks pass; its drc passed on 36 of 81 windows, with 31 detailed-route markers left by the ECO | R3, R7, R8 |
 | Partition setup (SS) and hold (FF) | not negative | R7 one scan-shift hold path at −0.6 ps; R8 every path met (`signoff` slack), flow report +21.3 ps and +5.4 ps | R7, R8 |
 | Partition clock slew | 60 ps at TT | R6 60.6 ps on six pins of one leaf; R7 and R8 within the limit (`signoff` clocks 21 of 21) | R6, R7, R8 |
 | Partition `bus_ready` window (view) | open at the top | R4 386.1 ps before the pin at SS, 32.0 ps before at FF | R4 |
