@@ -147,8 +147,12 @@ report_worst_slack -max
 report_worst_slack -min
 write_db $build_dir/stage/5_1_tree.odb
 
-# Repair setup at the slow corner, then hold with a margin, which the fast corner sets
+# Repair slew with a margin for the routed wires' resistance. On run R8 a 91-sink FIFO net that the estimate
+# gave 248 ps of slew reached 417 ps once routed, against the kit's 320 ps.
 set repair_start [clock seconds]
+repair_design -slew_margin 30 -cap_margin 20
+
+# Repair setup at the slow corner, then hold with a margin, which the fast corner sets
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 8 -max_buffer_percent 30 -repair_tns 100
 puts "cts_pipe: repair took [expr {[clock seconds] - $repair_start}] s"
