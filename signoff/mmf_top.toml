@@ -4,14 +4,16 @@ design = "design.json"
 patience = 4
 
 # The partition's routed views; CI's early check, which runs before the partition is routed, sets
-# pipe_views = "abstract" for the placed partition's early views
+# pipe_views = "abstract" for the placed partition's early views. top_build names another build folder of
+# the top, such as an ECO tried beside the main one.
 [vars]
 pipe_views = "views"
+top_build = "build/mmf_top"
 
 [files]
-synth = "build/mmf_top/1_synth.v"
-odb = "build/mmf_top/6_final.odb"
-gds = "build/mmf_top/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 [[mode]]
 name = "full_rate"
