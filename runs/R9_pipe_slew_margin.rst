@@ -39,3 +39,18 @@ mode's own report gives +5.9 ps at FF, and changed no cell, so the route stands 
 
 The hand-off views moved by at most 1.4 ps against R8's (pin-to-register latency 183.2 to 227.6 ps at SS,
 R8 181.9 to 227.3 ps), since the trees are R8's.
+
+``signoff`` ran on R9 in full twice. The first run (``-j 5 --record``) wrote the figures to runs/signoff.csv
+and failed only on the two pending rows that R9 cleared (electrical and record), which were then removed. The
+second (``-j 3``, commit 680c86a) signs the partition off::
+
+    PASS  electrical   19 of 19 items passed, 920 s
+    PASS  slack        54 of 54 items passed, 923 s
+    PASS  drc          3 of 3 items passed, 3453 s
+    PASS  gatesim      20 of 20 items passed, 3744 s
+    PASS  mutants      2 of 2 items passed, 4226 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS mmf_pipe: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The deck ran on 36 of the die's 81 windows, as ``signoff`` samples them. Mutant 101 still survives, as in
+earlier runs. Utilization stays at 67% against the specification's 58%.

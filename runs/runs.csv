@@ -32,3 +32,4 @@ R7,mmf_pipe,route,36d52e3,21.9,0,6.4,0,135,,scan chains ordered again after the 
 R6e,mmf_pipe,ECO,f3e081c,-6.3,-25.0,-22.0,0,0,,leaf clock split in the ECO; signoff slack 47 of 54 (hold at FF -22.0 ps on 69 endpoints); split taken out
 R8,mmf_pipe,ECO,679da20,21.3,0,5.4,0,31,4660,chain ends kept and chain heads timed; route clean; ECO route after DRT-1231 (net475 taken off) left 31 violations on the slew repair's one new net
 T15,mmf_top,global route,7a5f6a5,-338.8,-523410,-42.0,61,,,built on the placed partition's early views; 6947 hold buffers after the tree; repair on global routes ran 47 min without finishing and was taken out; no detailed route
+R9,mmf_pipe,ECO,80929a5,22.0,0,5.9,0,0,4666,slew repaired with a 30% margin in the tree stage; route clean; ECO changed nothing; SIGNOFF PASS (second full run)

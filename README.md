@@ -20,18 +20,11 @@ file (olive) in the south-west.
 The design is not signed off. The figures below come from several runs, each named in the table and in
 runs/runs.csv with its commit.
 
-- The partition `mmf_pipe` gave SIGNOFF PASS in all three modes in run R3 (commit a36c590). Its outer edge is now
-  timed from its clock pin, and the flow has changed since: the pipe reset synchronizer is held beside its pin
-  during placement (R6), the scan chains are ordered again after the clock tree with the stitcher's chain ends
-  kept, clock leaves take at most 40 sinks, and the chain heads on the pipe tree are timed for hold in the flow
-  (R8). Run R8 (commit 679da20) built the partition from synthesis with all of these. Its route was clean, and the
-  flow reports setup +21.3 ps and hold +5.4 ps in every mode after the ECO. `signoff` on R8 passes slack on every
-  path (its one failing item was R7's pending row, now removed), crossings, clocks and routing, and fails
-  electrical by 2.7 ps of slew on 8 pins at SS (0.3227 ns against 0.32 ns), the worst on the ECO's new 90-sink net
-  in `g_line[1].u_fifo`. Its record check fails too, since runs/signoff.csv holds R6's figures. The ECO's detailed
-  route stops on an untouched scan enable pin (DRT-1231), routes again with that net's wires taken off, and left
-  31 violations on the slew repair's one new net (runs/R8_pipe_eco_access.rst). The partition is not signed off in
-  its current form.
+- The partition `mmf_pipe` signs off: run R9 (commit 80929a5) gave SIGNOFF PASS in all three modes, with 28
+  checks passing (`signoff` at commit 680c86a). R9 repairs slew with a 30% margin in the tree stage, which split
+  the 91-sink FIFO net that broke the slew limit once routed on R8, so the route came out clean with no slew or
+  capacitance violation on the extracted wires and the ECO changed nothing. The flow reports setup +22.0 ps and
+  hold +5.9 ps in every mode (runs/R9_pipe_slew_margin.rst). Its utilization is 67% against 58%.
 - The top `mmf_top` has been routed in full only as run T7 (0 detailed-route violations), which misses setup by
   283.8 ps after extraction on crossbar line registers and predates the current RTL. Three floorplans of the
   current RTL (runs T12 to T14) were taken to global routing to find where the spine's wires meet. The crossbar
@@ -59,13 +52,13 @@ passing. The function checks (bench 30 of 30, coverage, mutants) pass on the cur
 | Testbench | at most 12 runs and 40 s | 10 runs pass; 31.7 s at a machine load of about 14, 53 s beside three place-and-route runs (over the limit) | bench of commits 5576226 and 511193f |
 | Coverage, lines and branches | 90% | 100% and 100% at the top (636 of 638 points counted) | `signoff` coverage, commit 313044b |
 | Mutants | 26 of 30, 14 of 20 | partition 30 of 30, 19 of 20 (commit 511193f); top 29 of 30, 17 of 20 (commit 313044b) | `signoff` mutants |
-| Partition sign-off, every mode | SIGNOFF PASS | R3 PASS; R7 failed crossings and one hold path by 0.6 ps; R8 fails electrical (slew 0.3227 ns on 8 pins against 0.32 ns at SS) and record (figures of R6 on file), 24 checks pass; its drc passed on 36 of 81 windows, with 31 detailed-route markers left by the ECO | R3, R7, R8 |
-| Partition setup (SS) and hold (FF) | not negative | R7 one scan-shift hold path at −0.6 ps; R8 every path met (`signoff` slack), flow report +21.3 ps and +5.4 ps | R7, R8 |
-| Partition clock slew | 60 ps at TT | R6 60.6 ps on six pins of one leaf; R7 and R8 within the limit (`signoff` clocks 21 of 21) | R6, R7, R8 |
+| Partition sign-off, every mode | SIGNOFF PASS | PASS, 28 checks; drc on 36 of 81 windows as `signoff` samples them | R9 |
+| Partition setup (SS) and hold (FF) | not negative | every path met (`signoff` slack 54 of 54); flow report +22.0 ps and +5.9 ps | R9 |
+| Partition clock slew | 60 ps at TT | within the limit (`signoff` clocks 21 of 21) | R9 |
 | Partition `bus_ready` window (view) | open at the top | R4 386.1 ps before the pin at SS, 32.0 ps before at FF | R4 |
-| Partition static IR drop | 1.0% (its share of 3%) | 0.22% at 13.3 mW | R3 |
-| Partition DRC and LVS | clean | R3, R6 clean; R8 `signoff` drc (36 of 81 windows) and lvs pass, 31 detailed-route markers after the ECO | R3, R6, R8 |
-| Partition hold buffers, utilization | 58% utilization | R6 6,188 buffers, 71%; R7 1,936 buffers, 67%; R8 1,949 buffers, 67% | R6, R7, R8 (flow report) |
+| Partition static IR drop | 1.0% (its share of 3%) | 0.23% (VDD) at 12.98 mW | R9 (`signoff` ir) |
+| Partition DRC and LVS | clean | `signoff` drc and lvs pass; 0 detailed-route violations, no ECO route | R9 |
+| Partition hold buffers, utilization | 58% utilization | 1,558 + 389 (scan shift) buffers, 67% (open) | R9 (flow report) |
 | Pipe clock insertion and skew | 420 ps, 80 ps, both rate modes | 202.0 to 226.9 ps, 24.9 ps | R4 (flow report) |
 | Pipe bus output branch | at most 240 ps at SS | 203.9 to 223.5 ps | R4 (flow report) |
 | Fabric clock insertion and skew across levels | 600 ps, 100 ps | 489.4 to 550.0 ps, skew 60.6 ps at SS with estimated wires; about 640 to 670 ps on T13's global routes | T7 (`make clock-table`), T13 |
@@ -87,7 +80,7 @@ passing. The function checks (bench 30 of 30, coverage, mutants) pass on the cur
 
 Closed: the specification and review table, the models, the RTL at full size, the testbench with coverage and
 the mutant bars, the per-mode constraints, the flow from synthesis to GDS at both levels, the partition's
-sign-off on R3, the top's clock tree targets with estimated wires, the gate-level scan shift and rate-switch
+sign-off on R9, the top's clock tree targets with estimated wires, the gate-level scan shift and rate-switch
 simulations on T7, the four-state run, and CI.
 
 Open, each in signoff/pending where `signoff` shows it:
@@ -109,11 +102,6 @@ Open, each in signoff/pending where `signoff` shows it:
 - The top's timing ECO stage (flow/eco_top.tcl) has run through its repairs on T7 only, and its incremental
   routing of 7,083 buffered nets had not finished then. Slew and capacitance are now repaired after the tree
   as well, with the ECO's margins (7,100 buffers on T12), so that less is left to the ECO.
-- The partition ECO's detailed route stops on a pin without access (DRT-1231) on every attempt of R8, even
-  when the ECO changed two nets. It now takes off the wires of the net that the router names and routes
-  again, in place of R7's full route from the guides. Each ECO route of R8 then ended on violations that no
-  later round changed, all on nets that the ECO had added or rerouted (126, 60 and 31 for three repairs), and
-  the cause has not been found.
 - The flow constraints time the pipe-tree chain heads for hold 60 ps early against the pipe clock's mean
   arrival, a bound taken with margin rather than measured. On R8 the flow's hold repair left two endpoints
   short in the flow constraints (`u_counters/sent_snapshot[27]/SI`, −19.6 ps), whose path was not read. The
