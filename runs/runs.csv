@@ -33,3 +33,4 @@ R6e,mmf_pipe,ECO,f3e081c,-6.3,-25.0,-22.0,0,0,,leaf clock split in the ECO; sign
 R8,mmf_pipe,ECO,679da20,21.3,0,5.4,0,31,4660,chain ends kept and chain heads timed; route clean; ECO route after DRT-1231 (net475 taken off) left 31 violations on the slew repair's one new net
 T15,mmf_top,global route,7a5f6a5,-338.8,-523410,-42.0,61,,,built on the placed partition's early views; 6947 hold buffers after the tree; repair on global routes ran 47 min without finishing and was taken out; no detailed route
 R9,mmf_pipe,ECO,80929a5,22.0,0,5.9,0,0,4666,slew repaired with a 30% margin in the tree stage; route clean; ECO changed nothing; SIGNOFF PASS (second full run)
+T16,mmf_top,detailed route,b0a1b29,-392.9,-104291,-41.5,44,67372,,routed views of R8; 6408 hold buffers after the tree; detailed route 114229 violations initially and 67372 after its first round (36 min a round); stopped in the second round; violations in the crossbar and at the adapters' SRAM rows on M2 and M3

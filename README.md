@@ -38,8 +38,15 @@ runs/runs.csv with its commit.
   the tree 6,947 hold buffers and left bus output paths 247.6 ps short, global routing left 61 overflows, and
   the slew repair on global-route parasitics had not finished its first pass after 47 minutes, so it was
   stopped and the step taken out (runs/T15_top_early_views_groute_repair.rst).
+- Run T16 built the top on the routed partition views of R8 (runs/T16_top_routed_views_droute.rst). After the
+  tree it reached setup −32.2 ps and hold +7.6 ps with estimated wires, with 6,408 hold buffers, mostly at the
+  adapters' SRAM inputs. Global routing left 44 overflows and timed setup at −392.9 ps on crossbar registers.
+  Its detailed route does not converge: 114,229 violations after the initial route and 67,372 after the first
+  round, 36 minutes a round, so it was stopped in the second round. The violations lie in the crossbar (46%)
+  and around the adapters' SRAM rows (41%), mostly on M2 and M3, which global routing had filled while M6 and
+  M7 carried under 16% of their tracks. No top of the current RTL has a GDS, and `signoff` has not run on one.
 
-`signoff` ran in full on the partition in runs R3, R6 and R8, and in part on R6e and R7 (below). On the top it last
+`signoff` ran in full on the partition in runs R3, R6, R8 and R9, and in part on R6e and R7 (below). On the top it last
 ran on T7 without its ECO (runs/T7_top_hub_tree.rst): slack open, electrical failing, routing, power, ir, sdc,
 clocks, constrained, exceptions, levels and goals not reported before that run was stopped, the other checks
 passing. The function checks (bench 30 of 30, coverage, mutants) pass on the current RTL. The RTL is frozen
@@ -64,8 +71,8 @@ passing. The function checks (bench 30 of 30, coverage, mutants) pass on the cur
 | Fabric clock insertion and skew across levels | 600 ps, 100 ps | 489.4 to 550.0 ps, skew 60.6 ps at SS with estimated wires; about 640 to 670 ps on T13's global routes | T7 (`make clock-table`), T13 |
 | Pipe clock insertion and skew, top in place | 420 ps, 80 ps, both rate modes | 210.7 to 236.5 ps, 23.5 ps | T7 tree, `make clock-table` |
 | Top setup (SS) and hold (FF), routed | not negative | setup −283.8 ps, hold −37.6 ps, extracted, before the ECO (open) | T7 |
-| Top global route overflow | none | T7 25, T8 494, T12 2,964, T13 2,982, T14 44, T15 61 (open) | T7 to T15 |
-| Top routing | no violation | T7 0 violations after 14 detailed rounds | T7 |
+| Top global route overflow | none | T7 25, T8 494, T12 2,964, T13 2,982, T14 44, T15 61, T16 44 (open) | T7 to T16 |
+| Top routing | no violation | T7 0 violations after 14 detailed rounds; T16 67,372 after its first round, stopped (open) | T7, T16 |
 | Top DRC and LVS | clean | `signoff` drc 3 of 3 (263 of 1,312 windows), lvs 7 of 7 | T7, without the ECO |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | at most 17 ps on all 40 buses | T5, `make gray-spread` |
 | Flat timing, full rate | not negative | setup −315 ps, hold −204 ps on the T5 tree (open) | T5, `make flat-timing` |
@@ -85,18 +92,17 @@ simulations on T7, the four-state run, and CI.
 
 Open, each in signoff/pending where `signoff` shows it:
 
-- The top's routing. The crossbar fenced across the spine at 50% routes almost clean (T13), but every
-  north-south wire of the spine crosses it. The session SRAM at mid-height blocked M1 to M4 over the crossbar
-  and sent its 520 data wires through it (T8, T12), and in the south its unit's fence spread over it (T13).
-  T14 puts the SRAM in the south-east, pins facing its unit, and routes globally with 44 overflows; its
-  detailed route, ECO and `signoff` are the next steps.
+- The top's routing. The crossbar fenced across the spine at 50% routes almost clean globally (T13), but every
+  north-south wire of the spine crosses it. T14 puts the session SRAM in the south-east, pins facing its unit,
+  and routes globally with 44 overflows. On T16 the detailed route of that floorplan did not converge, with its
+  violations in the crossbar and at the adapters' SRAM rows on M2 and M3 (above).
 - The crossbar's `credit_two` registers reach the adapters' read logic, ten levels deep, 44.8 to 75.2 ps late
   at placement in reduced rate now that the crossbar sits lower (T13, T14), and the tree's repairs have not
   cleared them.
 - On global routes the fabric tree arrives 120 to 150 ps later than with estimated wires, unevenly between
   branches (T13), because its trunk and taps are long unbuffered wires. The top's ECO repairs the paths this
   skews, but a tree with shorter stages would keep the estimate.
-- The top's drivers are sized for estimated wires and miss by about 340 ps on global routes (T14, T15). Repair
+- The top's drivers are sized for estimated wires and miss by 340 to 390 ps on global routes (T14 to T16). Repair
   on the global routes would spare the ECO most of that, but slew repair there did not finish a pass in 47
   minutes on T15. Setup and hold repair alone on global routes has not been tried.
 - The top's timing ECO stage (flow/eco_top.tcl) has run through its repairs on T7 only, and its incremental
@@ -106,7 +112,7 @@ Open, each in signoff/pending where `signoff` shows it:
   arrival, a bound taken with margin rather than measured. On R8 the flow's hold repair left two endpoints
   short in the flow constraints (`u_counters/sent_snapshot[27]/SI`, −19.6 ps), whose path was not read. The
   scan-shift mode's own report gives +6.3 ps there, and `signoff` slack passes.
-- The partition's utilization is 67% after the scan chain order and hold repair (R7, R8) against 58%.
+- The partition's utilization is 67% after the scan chain order and hold repair (R7 to R9) against 58%.
 - Flat timing, the Gray pointer spread and the block figures last ran on the T5 tree, and the clock table on
   the T7 tree with estimated wires. None has run on a routed and repaired top.
 - The block has more cells than estimated: the top alone synthesizes to 71,847 cells (run F1), the tree adds
@@ -132,9 +138,10 @@ Open, each in signoff/pending where `signoff` shows it:
 - The Gray-pointer assertions of `mmf_cdc_fifo` can fire in the first pipe cycle of a simulation that starts from
   random register values, because the kit's reset-flop models clear only on a clock edge when the reset pin
   starts low. `signoff` starts its RTL bench runs from zeros, where they pass.
-- The scan chain order after the tree has not yet run through `make scan-sim`; its chain check was seen to
-  fail on four broken chains in a scratch session, and the check inside flow/scan_reorder.tcl runs on every
-  build.
+- The scan chain order after the tree has run through the partition's own scan shift simulation on R9
+  (`make scan-sim-pipe`: 5 of 5 chains, 6,708 flops, longest 1,633), and its rate switch passes too
+  (`make rate-switch-sim-pipe`, 500 ps high and low). The top's chains, ordered again after its tree, have not
+  been simulated, since no top of the current RTL is routed.
 - A release run of `make signoff` from a clean checkout has not been made in this form: it takes the
   partition and the top through the whole flow, several hours on this machine.
 
