@@ -15,7 +15,7 @@ R2,mmf_pipe,route,26615ff,0.2,0,4.9,0,0,,extracted; reduced_rate +21.1/+4.9; sca
 R3,mmf_pipe,signoff,a36c590,12.1,0,4.9,0,0,5072,SIGNOFF PASS in every mode; power 13.3 mW; IR drop 0.22%; rebuilt from empty with R2's figures
 T5,mmf_top,clock tree,e3e9006,-315.4,-184587,-204.2,,,84296,partitions fed by own chains; no repair; top register mean 536 ps; partition registers 526 to 635 ps
 F1,mmf_top,signoff function,e3e9006,,,,,,,bench 30 of 30; coverage 100% lines and branches; mutants 29 of 30 and 17 of 20; size 68091 cells against 57000
-T6,mmf_top,route,255521f,-478.8,-803037,-327.8,24,21755,,setup extracted, hold at global route; two detailed rounds; no repair; GDS written
+T6,mmf_top,route,255521f,-478.8,-803037,-327.8,24,21755,,setup extracted and hold at global route; two detailed rounds; no repair; GDS written
 T7,mmf_top,route,c658c61,-283.8,-126242,-54.3,25,0,,hub tree; repair after the tree; detailed route 0 violations in 14 rounds; extracted without the ECO; signoff lvs and grid pass
 R4,mmf_pipe,route,b4cd8af,-0.9,-0.9,2.9,0,0,5019,bus_ready timed from the pin; the view asks 386.1 ps setup at SS and -32.0 ps hold at FF; with the ECO stage (85058e4) -12.4 ps on bus outputs whose reference register moved
 T8,mmf_top,global route,7e37cef,-512.8,-505797,-229.5,494,,84692,crossbar fenced in a 28 um strip; +5.8 ps setup and +8.8 ps hold after the tree's repair; detailed route stopped
@@ -34,3 +34,5 @@ R8,mmf_pipe,ECO,679da20,21.3,0,5.4,0,31,4660,chain ends kept and chain heads tim
 T15,mmf_top,global route,7a5f6a5,-338.8,-523410,-42.0,61,,,built on the placed partition's early views; 6947 hold buffers after the tree; repair on global routes ran 47 min without finishing and was taken out; no detailed route
 R9,mmf_pipe,ECO,80929a5,22.0,0,5.9,0,0,4666,slew repaired with a 30% margin in the tree stage; route clean; ECO changed nothing; SIGNOFF PASS (second full run)
 T16,mmf_top,detailed route,b0a1b29,-392.9,-104291,-41.5,44,67372,,routed views of R8; 6408 hold buffers after the tree; detailed route 114229 violations initially and 67372 after its first round (36 min a round); stopped in the second round; violations in the crossbar and at the adapters' SRAM rows on M2 and M3
+T17,mmf_top,global route,053192e,-441.8,-459086,-226.7,2890,,,T16 tree routed globally with adjustments 0.50 M2 0.45 M3 0.25 M4-M5; overflow in the crossbar box on every layer; setting not kept
+T18,mmf_top,placement,053192e,,,,,,,pass-through fence across the spine (taken out again); timing-driven global placement stopped with RSZ-2008 in its buffering; T16 placement's congestion check for reference: 6151 overflows

@@ -68,19 +68,19 @@ passing. The function checks (bench 30 of 30, coverage, mutants) pass on the cur
 | Partition hold buffers, utilization | 58% utilization | 1,558 + 389 (scan shift) buffers, 67% (open) | R9 (flow report) |
 | Pipe clock insertion and skew | 420 ps, 80 ps, both rate modes | 202.0 to 226.9 ps, 24.9 ps | R4 (flow report) |
 | Pipe bus output branch | at most 240 ps at SS | 203.9 to 223.5 ps | R4 (flow report) |
-| Fabric clock insertion and skew across levels | 600 ps, 100 ps | 489.4 to 550.0 ps, skew 60.6 ps at SS with estimated wires; about 640 to 670 ps on T13's global routes | T7 (`make clock-table`), T13 |
-| Pipe clock insertion and skew, top in place | 420 ps, 80 ps, both rate modes | 210.7 to 236.5 ps, 23.5 ps | T7 tree, `make clock-table` |
+| Fabric clock insertion and skew across levels | 600 ps, 100 ps | 480.9 to 539.1 ps, skew 58.2 ps at SS with estimated top wires; about 640 to 670 ps on T13's global routes (open) | T16 tree with R9 (`make clock-table`), T13 |
+| Pipe clock insertion and skew, top in place | 420 ps, 80 ps, both rate modes | 199.9 to 227.4 ps, 26.0 ps | T16 tree with R9, `make clock-table` |
 | Top setup (SS) and hold (FF), routed | not negative | setup −283.8 ps, hold −37.6 ps, extracted, before the ECO (open) | T7 |
 | Top global route overflow | none | T7 25, T8 494, T12 2,964, T13 2,982, T14 44, T15 61, T16 44 (open) | T7 to T16 |
 | Top routing | no violation | T7 0 violations after 14 detailed rounds; T16 67,372 after its first round, stopped (open) | T7, T16 |
 | Top DRC and LVS | clean | `signoff` drc 3 of 3 (263 of 1,312 windows), lvs 7 of 7 | T7, without the ECO |
-| Gray pointer arrival spread | at most 500 ps, both rate modes | at most 17 ps on all 40 buses | T5, `make gray-spread` |
-| Flat timing, full rate | not negative | setup −315 ps, hold −204 ps on the T5 tree (open) | T5, `make flat-timing` |
+| Gray pointer arrival spread | at most 500 ps, both rate modes | at most 22.8 ps on all buses | T16 tree with R9, `make gray-spread` |
+| Flat timing, full rate | not negative | setup −250.6 ps (scan inputs to the pipe-tree chain heads; +106.0 ps inside each partition), hold −1.7 ps on 19 endpoints, with estimated top wires (open) | T16 tree with R9, `make flat-timing` |
 | Cells | about 227,000 placed | 8 x 34,039 + 87,151 = 359,463 placed on T5, taps aside (open) | R3, T5 |
 | Top cells | 57,000 (`signoff` size) | 68,091 without buffers (open) | F1, T7 |
-| Channels between partitions | at most 12 um | 10 um | T5, `make block-stats` |
+| Channels between partitions | at most 12 um | 9.98 um (edges 5.05 to 11.54 um) | T16, `make block-stats` |
 | Outline | about 1.3 to 1 | 310.3 x 404.2 um | T5 |
-| SLVT share | at most 35% | 0% of 375,542 cells (LVT and RVT only) | T5, `make block-stats` |
+| SLVT share | at most 35% | 0% of 333,719 cells (LVT and RVT only) | T16 with R9, `make block-stats` |
 | Scan chains | at most 2,000 flops | 50 chains, longest 1,654; all 50 shift correctly | `make scan-sim`, T7 routed netlist with R4's partition netlist |
 | Mux output pulses in a rate switch | none under 500 ps, packets in order | 500 ps high and low on all eight, every packet in order, four starting states | `make rate-switch-sim`, T7 routed netlist with R4's partition netlist |
 | No control output unknown after reset | none | 56 outputs, 21,905 checks, none unknown | `make four-state` |
@@ -113,8 +113,9 @@ Open, each in signoff/pending where `signoff` shows it:
   short in the flow constraints (`u_counters/sent_snapshot[27]/SI`, −19.6 ps), whose path was not read. The
   scan-shift mode's own report gives +6.3 ps there, and `signoff` slack passes.
 - The partition's utilization is 67% after the scan chain order and hold repair (R7 to R9) against 58%.
-- Flat timing, the Gray pointer spread and the block figures last ran on the T5 tree, and the clock table on
-  the T7 tree with estimated wires. None has run on a routed and repaired top.
+- Flat timing, the clock table, the Gray pointer spread and the block figures last ran on the T16 tree with
+  estimated top wires and R9's extracted partition (`REPORT_TOP_STAGE=5_cts`). None has run on a routed and
+  repaired top.
 - The block has more cells than estimated: the top alone synthesizes to 71,847 cells (run F1), the tree adds
   about 2,200 to 2,700 pad buffers and hold repair 11,000 to 13,500 buffers.
 - In scan shift the clock gates' test enable is held at 1, and OpenSTA then passes no rising edge through the
