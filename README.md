@@ -44,7 +44,11 @@ runs/runs.csv with its commit.
   Its detailed route does not converge: 114,229 violations after the initial route and 67,372 after the first
   round, 36 minutes a round, so it was stopped in the second round. The violations lie in the crossbar (46%)
   and around the adapters' SRAM rows (41%), mostly on M2 and M3, which global routing had filled while M6 and
-  M7 carried under 16% of their tracks. No top of the current RTL has a GDS, and `signoff` has not run on one.
+  M7 carried under 16% of their tracks. Keeping more of M2 and M3 free in global routing (T17) moved the
+  overflow to every layer of the crossbar's box (2,890), so the box has too few tracks for its wires. The
+  pass-through register's 576-bit output bus leaves its 36 um fence straight through the crossbar's centre;
+  a fence across the whole spine (T18) is the next change, untried since its placement stopped in the
+  placer's buffering (RSZ-2008). No top of the current RTL has a GDS, and `signoff` has not run on one.
 
 `signoff` ran in full on the partition in runs R3, R6, R8 and R9, and in part on R6e and R7 (below). On the top it last
 ran on T7 without its ECO (runs/T7_top_hub_tree.rst): slack open, electrical failing, routing, power, ir, sdc,
