@@ -42,8 +42,8 @@ runs/runs.csv with its commit.
   tree it reached setup −32.2 ps and hold +7.6 ps with estimated wires, with 6,408 hold buffers, mostly at the
   adapters' SRAM inputs. Global routing left 44 overflows and timed setup at −392.9 ps on crossbar registers.
   Its detailed route does not converge: 114,229 violations after the initial route and 67,372 after the first
-  round, 36 minutes a round, so it was stopped in the second round. The violations lie in the crossbar (46%)
-  and around the adapters' SRAM rows (41%), mostly on M2 and M3, which global routing had filled while M6 and
+  round, 36 minutes a round, so it was stopped in the second round. Of the violations that the router wrote out
+  (capped at 10,000 a type), 46% lie in the crossbar and 41% around the adapters' SRAM rows, mostly on M2 and M3, which global routing had filled while M6 and
   M7 carried under 16% of their tracks. Keeping more of M2 and M3 free in global routing (T17) moved the
   overflow to every layer of the crossbar's box (2,890), so the box has too few tracks for its wires. The
   pass-through register's 576-bit output bus leaves its 36 um fence straight through the crossbar's centre;
