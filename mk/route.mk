@@ -149,11 +149,15 @@ $(TOP_DIR)/5_cts_timing.txt: $(TOP_DIR)/stamps/5_cts_reports
 
 $(TOP_DIR)/stamps/5_route: $(TOP_DIR)/5_cts.odb $(TOP_SDC) flow/kit.tcl flow/corners_pipe.tcl \
                            flow/route_top.tcl flow/droute_top.tcl FORCE
-	$(call stamp_inputs,threads=8 droute_threads=12)
+	$(call stamp_inputs,threads=8 droute_threads=12 droute_end_iter=$(DROUTE_END_ITER))
+
+# DROUTE_END_ITER=N ends the detailed route after N optimisation rounds, violations and all
+DROUTE_END_ITER ?=
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/5_route
 	$(TOP_ROUTE_ENV) $(OPENROAD) -log $(@D)/logs/5_1_groute.log flow/route_top.tcl
-	$(TOP_ROUTE_ENV) $(OPENROAD) -log $(@D)/logs/5_2_droute.log flow/droute_top.tcl
+	$(TOP_ROUTE_ENV) $(if $(DROUTE_END_ITER),DROUTE_END_ITER=$(DROUTE_END_ITER)) $(OPENROAD) \
+	  -log $(@D)/logs/5_2_droute.log flow/droute_top.tcl
 
 # Timing ECO on the routed top, from its extracted wires
 $(TOP_DIR)/stamps/5_eco: $(TOP_DIR)/5_route.odb $(TOP_SDC) $(TOP_LIBS_SS) $(TOP_LIBS_FF) flow/kit.tcl \
