@@ -288,6 +288,13 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set pad_delay 28.0
+
+# Clock the SRAMs 50 ps ahead of the target. The kit's SRAM model needs 50 ps of hold, and with 5% OCV on a
+# tree that splits at the taps, balanced SRAM clocks left each of the 1,024 SRAM inputs a chain of hold buffers
+# (three on the path read) in the adapters' channels (run T16), where the detailed router then failed. Paths
+# into and out of the SRAMs had 660 ps of setup slack or more, and the earliest registers already arrived
+# about 40 ps before the target (480.9 to 539.1 ps at SS), so the lead adds little to the skew.
+set sram_lead 50.0
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set group_sum {}
@@ -320,8 +327,12 @@ for {set round 0} {$round < 8} {incr round} {
   }
   set padded 0
   dict for {driver mean} $means {
-    set count [expr {int(($target - $mean) / $pad_delay + ($round > 0 ? 0.5 : 0.0))}]
-    if {$target - $mean > 12 && $count > 0} {
+    set goal $target
+    if {[string match clkbuf_sram_* [$driver getName]]} {
+      set goal [expr {$target - $sram_lead}]
+    }
+    set count [expr {int(($goal - $mean) / $pad_delay + ($round > 0 ? 0.5 : 0.0))}]
+    if {$goal - $mean > 12 && $count > 0} {
       pad_clock_input $driver $count $round
       incr padded $count
     }

@@ -142,7 +142,8 @@ session_width = session.getMaster().getWidth()
 corridor = dbu(6.0)
 place(session, "R0", east_inner - corridor - session_width, core_low + track)
 
-# Put the allocator in the spine's centre, the point nearest all four adapters below the SRAM rows
+# Put the allocator in the spine's centre below the lower SRAM row, the point nearest all four adapters
+spine_width = east_inner - west_inner
 middle_top = row_low[max(row_low)] - halo - strip
 allocator_width = 2 * (sram_width + gap)
 allocator_height = dbu(unit_area("u_allocator/") / small_fence_density / (allocator_width / scale))
@@ -150,21 +151,28 @@ allocator_box = (west_inner + half - allocator_width // 2, middle_top - allocato
                  west_inner + half + allocator_width // 2, middle_top)
 fences["u_allocator/"] = ([allocator_box], [])
 
-# Put the pass-through register below the allocator, at mid-height between its two 450 ps budgets
-passthrough_height = dbu(unit_area("u_passthrough/") / small_fence_density / (allocator_width / scale))
-fences["u_passthrough/"] = ([(allocator_box[0], allocator_box[1] - passthrough_height, allocator_box[2],
-                              allocator_box[1])], [])
+# Put the pass-through register in two halves beside the allocator, at mid-height between its two 450 ps
+# budgets, each half above the south pins of its 288 bits. In one fence of the allocator's width (run T16) its
+# 576-bit output bus ran straight through the crossbar's centre, and that box ran out of tracks on every layer
+# (run T17). A fence across the whole spine (runs T18 and T20) stopped the timing-driven placer (RSZ-2008).
+side_width = (spine_width - allocator_width) // 2 - halo
+passthrough_height = dbu(unit_area("u_passthrough/") / small_fence_density / (2 * side_width / scale))
+fences["u_passthrough/"] = ([(west_inner, middle_top - passthrough_height, west_inner + side_width, middle_top),
+                             (east_inner - side_width, middle_top - passthrough_height, east_inner, middle_top)],
+                            [])
 
-# Put the crossbar across the spine below the pass-through register, where the adapters' read streams, the
-# allocator's grants and the session's headers meet. Left alone, the placer spreads each line's registers along
-# its partition's inner edge, and a source's select then fans out over 90 um. Its mux logic is dense in pins,
-# and every wire between the spine's north and south crosses it, so it is fenced at 50%.
-spine_width = east_inner - west_inner
-crossbar_density = 0.50
-crossbar_top = allocator_box[1] - passthrough_height
+# Put the crossbar across the spine below the allocator, where the adapters' read streams, the allocator's
+# grants and the session's headers meet. Left alone, the placer spreads each line's registers along its
+# partition's inner edge, and a source's select then fans out over 90 um. Its mux logic is dense in pins, and
+# its sixteen lines leave it sideways, so it is fenced at 35%: at 50% in a 40 um band (run T16) its box held
+# 46% of the detailed router's violations. The spine beside the allocator stays free for repair buffers.
+crossbar_density = 0.35
+crossbar_top = allocator_box[1]
 crossbar_height = dbu(unit_area("u_crossbar/") / crossbar_density / (spine_width / scale))
 crossbar_low = crossbar_top - crossbar_height
 fences["u_crossbar/"] = ([(west_inner, crossbar_low, east_inner, crossbar_top)], [])
+print(f"macros_top: allocator {allocator_height / scale:.1f} um tall, pass-through halves "
+      f"{passthrough_height / scale:.1f} um, crossbar from {crossbar_low / scale:.1f} to {crossbar_top / scale:.1f} um")
 
 # Put the session unit between the register file, the crossbar and its SRAM's pin edge. Spread over the SRAM
 # too (run T13), its cells there reached the pins round the SRAM's corner, and 2,800 overflows lay above it.
