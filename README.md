@@ -25,30 +25,27 @@ runs/runs.csv with its commit.
   the 91-sink FIFO net that broke the slew limit once routed on R8, so the route came out clean with no slew or
   capacitance violation on the extracted wires and the ECO changed nothing. The flow reports setup +22.0 ps and
   hold +5.9 ps in every mode (runs/R9_pipe_slew_margin.rst). Its utilization is 67% against 58%.
-- The top `mmf_top` has been routed in full only as run T7 (0 detailed-route violations), which misses setup by
-  283.8 ps after extraction on crossbar line registers and predates the current RTL. Three floorplans of the
-  current RTL (runs T12 to T14) were taken to global routing to find where the spine's wires meet. The crossbar
-  fenced across the spine at 50%, with nothing over it, routed almost clean (T13), and the session SRAM spoiled
-  every place tried until T14. Run T14, with the session SRAM in the south-east of the spine and its unit beside
-  the SRAM's pin edge, ended global routing with 44 overflows (T8 494, T12 2,964, T13 2,982) and 411 hold buffers
-  after the tree, against about 11,000 before the chains were ordered again. Timed on its global routes it misses
-  setup by 343.7 ps, on crossbar nets whose drivers were sized for estimated wires, which the ECO stage repairs;
-  it has not been routed in detail. Run T15 rebuilt it on the placed partition's early views, to start before
-  the partition was routed, with a repair of slew, setup and hold on the global routes. The early views gave
-  the tree 6,947 hold buffers and left bus output paths 247.6 ps short, global routing left 61 overflows, and
-  the slew repair on global-route parasitics had not finished its first pass after 47 minutes, so it was
-  stopped and the step taken out (runs/T15_top_early_views_groute_repair.rst).
-- Run T16 built the top on the routed partition views of R8 (runs/T16_top_routed_views_droute.rst). After the
-  tree it reached setup −32.2 ps and hold +7.6 ps with estimated wires, with 6,408 hold buffers, mostly at the
-  adapters' SRAM inputs. Global routing left 44 overflows and timed setup at −392.9 ps on crossbar registers.
-  Its detailed route does not converge: 114,229 violations after the initial route and 67,372 after the first
-  round, 36 minutes a round, so it was stopped in the second round. Of the violations that the router wrote out
-  (capped at 10,000 a type), 46% lie in the crossbar and 41% around the adapters' SRAM rows, mostly on M2 and M3, which global routing had filled while M6 and
-  M7 carried under 16% of their tracks. Keeping more of M2 and M3 free in global routing (T17) moved the
-  overflow to every layer of the crossbar's box (2,890), so the box has too few tracks for its wires. The
-  pass-through register's 576-bit output bus leaves its 36 um fence straight through the crossbar's centre;
-  a fence across the whole spine (T18) is the next change, untried since its placement stopped in the
-  placer's buffering (RSZ-2008). No top of the current RTL has a GDS, and `signoff` has not run on one.
+- The top `mmf_top` has been routed clean only as run T7 (0 detailed-route violations), which predates the
+  current RTL and misses setup by 283.8 ps after extraction. Runs T12 to T15 placed the current RTL in three
+  floorplans and on two kinds of partition view, and T14's floorplan (crossbar fenced across the spine at 50%,
+  session SRAM in the south-east) reached 44 global-route overflows. T16 built it on the routed partition views
+  of R8: its detailed route does not converge (114,229 violations after the initial route, 67,372 after the
+  first round, no gain in the second), with the violations in the crossbar's box and round the adapters' SRAM
+  rows on M2 and M3 (runs/T16_top_routed_views_droute.rst). Keeping M2 and M3 freer in global routing (T17)
+  overflowed every layer of the crossbar's box.
+- Run T19 took T16's global route through the initial detailed route and one round, then the final database,
+  extraction and GDS, without the ECO (runs/T19_top_first_pass_gds_signoff.rst). It is the first top of the
+  current RTL with a GDS and the first on which `signoff` and the project's scripts ran in full, and it is not
+  clean: 67,372 routing violations, setup −508.3 ps at SS and hold −45.1 ps at FF on the extracted wires.
+  `signoff` on T19 failed lvs (1,173 shorts) and drc (3 of 19 rules) and passed lock, design, structure, equiv,
+  bench, coverage, gatesim, grid, placement, crossings, rtl, mutants and macros; size is the pending item.
+  The remaining checks were still running when this was written.
+- Run T20 (commit 00a54a5, runs/T20_top_crossbar_passthrough_sram_lead.rst) moved the pass-through register into
+  two halves beside the allocator, fenced the crossbar at 35% below it, and clocks the SRAMs 50 ps ahead of the
+  tree's target. The SRAM lead halved the hold buffers (3,510 against 6,408), and global routing left 26
+  overflows, but the initial detailed route was unchanged (114,584), so the change missed what stops the router.
+  The global placer packs the crossbar at its 60% target where its cells pull and leaves the rest of the fence
+  empty. A pass-through fence across the whole spine stopped the timing-driven placer (RSZ-2008, T18 and T20).
 
 `signoff` ran in full on the partition in runs R3, R6, R8 and R9, and in part on R6e and R7 (below). On the top it last
 ran on T7 without its ECO (runs/T7_top_hub_tree.rst): slack open, electrical failing, routing, power, ir, sdc,
@@ -72,34 +69,37 @@ passing. The function checks (bench 30 of 30, coverage, mutants) pass on the cur
 | Partition hold buffers, utilization | 58% utilization | 1,558 + 389 (scan shift) buffers, 67% (open) | R9 (flow report) |
 | Pipe clock insertion and skew | 420 ps, 80 ps, both rate modes | 202.0 to 226.9 ps, 24.9 ps | R4 (flow report) |
 | Pipe bus output branch | at most 240 ps at SS | 203.9 to 223.5 ps | R4 (flow report) |
-| Fabric clock insertion and skew across levels | 600 ps, 100 ps | 480.9 to 539.1 ps, skew 58.2 ps at SS with estimated top wires; about 640 to 670 ps on T13's global routes (open) | T16 tree with R9 (`make clock-table`), T13 |
-| Pipe clock insertion and skew, top in place | 420 ps, 80 ps, both rate modes | 199.9 to 227.4 ps, 26.0 ps | T16 tree with R9, `make clock-table` |
-| Top setup (SS) and hold (FF), routed | not negative | setup −283.8 ps, hold −37.6 ps, extracted, before the ECO (open) | T7 |
-| Top global route overflow | none | T7 25, T8 494, T12 2,964, T13 2,982, T14 44, T15 61, T16 44 (open) | T7 to T16 |
-| Top routing | no violation | T7 0 violations after 14 detailed rounds; T16 67,372 after its first round, stopped (open) | T7, T16 |
-| Top DRC and LVS | clean | `signoff` drc 3 of 3 (263 of 1,312 windows), lvs 7 of 7 | T7, without the ECO |
-| Gray pointer arrival spread | at most 500 ps, both rate modes | at most 22.8 ps on all buses | T16 tree with R9, `make gray-spread` |
-| Flat timing, full rate | not negative | setup −250.6 ps (scan inputs to the pipe-tree chain heads; +106.0 ps inside each partition), hold −1.7 ps on 19 endpoints, with estimated top wires (open) | T16 tree with R9, `make flat-timing` |
+| Fabric clock insertion and skew across levels | 600 ps, 100 ps | 480.9 to 539.1 ps, skew 58.2 ps at SS with estimated top wires (T16 tree); 509.7 to 674.4 ps, skew 164.7 ps on T19's extracted route, whose clock nets share its routing violations (open) | `make clock-table` on the T16 tree and on T19, both with R9 |
+| Pipe clock insertion and skew, top in place | 420 ps, 80 ps, both rate modes | 198.4 to 226.1 ps, 26.0 ps on every partition, both rate modes | T19 with R9, `make clock-table` |
+| Top setup (SS) and hold (FF), routed | not negative | setup −508.3 ps, hold −45.1 ps, extracted, on a route cut short and without the ECO (open) | T19 (flow report) |
+| Top global route overflow | none | T7 25, T12 2,964, T14 44, T16 44, T20d 26 (open) | T7 to T20d |
+| Top routing | no violation | T7 0 violations after 14 detailed rounds; current RTL 67,372 after the first round (T16, T19), 114,584 after the initial route on T20d (open) | T7, T16, T19, T20d |
+| Top DRC and LVS | clean | `signoff` drc 3 of 19, lvs 6 of 7 (1,173 shorts) on the current RTL (open); T7 passed both | T19, T7 |
+| Gray pointer arrival spread | at most 500 ps, both rate modes | at most 22.8 ps on all buses | T19 with R9, `make gray-spread` |
+| Flat timing, every mode | not negative | full and reduced rate: setup −508.3 ps (4,107 endpoints; boundary paths from `scan_in` to pipe-tree chain heads −313.7 ps; +106.0 and +237.4 ps inside each partition), hold −52.7 ps (139 endpoints); scan shift: setup +660.8 ps, hold −41.0 ps, 44,176 gated registers untimed (open) | T19 with R9, `make flat-timing` |
 | Cells | about 227,000 placed | 8 x 34,039 + 87,151 = 359,463 placed on T5, taps aside (open) | R3, T5 |
 | Top cells | 57,000 (`signoff` size) | 68,091 without buffers (open) | F1, T7 |
-| Channels between partitions | at most 12 um | 9.98 um (edges 5.05 to 11.54 um) | T16, `make block-stats` |
+| Channels between partitions | at most 12 um | 9.98 um (edges 5.05 to 11.54 um) | T19, `make block-stats` |
 | Outline | about 1.3 to 1 | 310.3 x 404.2 um | T5 |
-| SLVT share | at most 35% | 0% of 333,719 cells (LVT and RVT only) | T16 with R9, `make block-stats` |
-| Scan chains | at most 2,000 flops | 50 chains, longest 1,654; all 50 shift correctly | `make scan-sim`, T7 routed netlist with R4's partition netlist |
-| Mux output pulses in a rate switch | none under 500 ps, packets in order | 500 ps high and low on all eight, every packet in order, four starting states | `make rate-switch-sim`, T7 routed netlist with R4's partition netlist |
+| SLVT share | at most 35% | 0% of 333,719 cells (LVT and RVT only) | T19 with R9, `make block-stats` |
+| Scan chains | at most 2,000 flops | 50 chains, 70,265 flops, longest 1,661; all 50 shift correctly | `make scan-sim`, T19 netlist with R9's partition netlist |
+| Mux output pulses in a rate switch | none under 500 ps, packets in order | 500 ps high and low on all eight, every packet in order, four starting states | `make rate-switch-sim`, T19 netlist with R9's partition netlist |
 | No control output unknown after reset | none | 56 outputs, 21,905 checks, none unknown | `make four-state` |
 
 Closed: the specification and review table, the models, the RTL at full size, the testbench with coverage and
 the mutant bars, the per-mode constraints, the flow from synthesis to GDS at both levels, the partition's
-sign-off on R9, the top's clock tree targets with estimated wires, the gate-level scan shift and rate-switch
-simulations on T7, the four-state run, and CI.
+sign-off on R9, a first top GDS of the current RTL (T19, not clean) with `signoff` and the project's scripts
+run on it, the gate-level scan shift and rate-switch simulations on T19's netlist, the four-state run, and CI.
 
 Open, each in signoff/pending where `signoff` shows it:
 
-- The top's routing. The crossbar fenced across the spine at 50% routes almost clean globally (T13), but every
-  north-south wire of the spine crosses it. T14 puts the session SRAM in the south-east, pins facing its unit,
-  and routes globally with 44 overflows. On T16 the detailed route of that floorplan did not converge, with its
-  violations in the crossbar and at the adapters' SRAM rows on M2 and M3 (above).
+- The top's routing. The detailed route of the current RTL does not converge (67,372 violations after a round
+  on T16 and T19). Of the violations that T19's router wrote out, 64% lie in the crossbar's box on M2 and M3,
+  12% round the adapters' SRAM rows and 10% at the north edge, where the 577 `tm_in` pins take 577 of the 742
+  M5 tracks over the inner SRAMs. T20's changes (crossbar at 35%, pass-through beside the allocator, SRAMs
+  clocked early) left the initial count as it was, because the global placer packs the crossbar at its 60%
+  target density however large its fence. The next steps are the `tm_in` pins spread over M5 and M7, and the
+  crossbar split into one fence for each pair of lines, so that its cells spread over the box.
 - The crossbar's `credit_two` registers reach the adapters' read logic, ten levels deep, 44.8 to 75.2 ps late
   at placement in reduced rate now that the crossbar sits lower (T13, T14), and the tree's repairs have not
   cleared them.
@@ -117,9 +117,10 @@ Open, each in signoff/pending where `signoff` shows it:
   short in the flow constraints (`u_counters/sent_snapshot[27]/SI`, −19.6 ps), whose path was not read. The
   scan-shift mode's own report gives +6.3 ps there, and `signoff` slack passes.
 - The partition's utilization is 67% after the scan chain order and hold repair (R7 to R9) against 58%.
-- Flat timing, the clock table, the Gray pointer spread and the block figures last ran on the T16 tree with
-  estimated top wires and R9's extracted partition (`REPORT_TOP_STAGE=5_cts`). None has run on a routed and
-  repaired top.
+- Flat timing, the clock table, the Gray pointer spread and the block figures ran on T19's extracted route with
+  R9's extracted partition. T19's route is not clean and had no ECO, so its timing and fabric clock figures
+  stand for that database only. The flat run's boundary paths from `scan_in` to the partitions' pipe-tree chain
+  heads miss setup by up to 313.7 ps in the functional modes; these paths have not been read.
 - The block has more cells than estimated: the top alone synthesizes to 71,847 cells (run F1), the tree adds
   about 2,200 to 2,700 pad buffers and hold repair 11,000 to 13,500 buffers.
 - In scan shift the clock gates' test enable is held at 1, and OpenSTA then passes no rising edge through the
@@ -145,8 +146,8 @@ Open, each in signoff/pending where `signoff` shows it:
   starts low. `signoff` starts its RTL bench runs from zeros, where they pass.
 - The scan chain order after the tree has run through the partition's own scan shift simulation on R9
   (`make scan-sim-pipe`: 5 of 5 chains, 6,708 flops, longest 1,633), and its rate switch passes too
-  (`make rate-switch-sim-pipe`, 500 ps high and low). The top's chains, ordered again after its tree, have not
-  been simulated, since no top of the current RTL is routed.
+  (`make rate-switch-sim-pipe`, 500 ps high and low). The top's 50 chains, ordered again after its tree, shift
+  correctly on T19's netlist (`make scan-sim`), and its rate switch passes there.
 - A release run of `make signoff` from a clean checkout has not been made in this form: it takes the
   partition and the top through the whole flow, several hours on this machine.
 
