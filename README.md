@@ -9,11 +9,11 @@ its pipe clock and restores packet order; it is hardened once and placed eight t
 
 ![Placed top level](doc/images/mmf_top_place.png)
 
-The picture is the placed top of run T14, drawn by flow/image.py (make flow-top writes build/mmf_top/4_place.png).
+The picture is the placed top of run T20d, drawn by flow/image.py (make flow-top writes build/mmf_top/4_place.png).
 The partitions and SRAMs are grey, and each unit of the top has a colour of its own: the four adapters between
-their SRAMs, the allocator (violet) and pass-through register (cyan) at mid-height, the crossbar (pink) fenced
-across the spine below them, the session unit (dark blue) beside its SRAM in the south-east, and the register
-file (olive) in the south-west.
+their SRAMs, the allocator (violet) below the SRAM rows with the pass-through register's two halves (cyan) beside it,
+the crossbar (pink) fenced across the spine below them, the session unit (dark blue) beside its SRAM in the
+south-east, and the register file (olive) in the south-west.
 
 ## Status
 
@@ -47,11 +47,9 @@ runs/runs.csv with its commit.
   The global placer packs the crossbar at its 60% target where its cells pull and leaves the rest of the fence
   empty. A pass-through fence across the whole spine stopped the timing-driven placer (RSZ-2008, T18 and T20).
 
-`signoff` ran in full on the partition in runs R3, R6, R8 and R9, and in part on R6e and R7 (below). On the top it last
-ran on T7 without its ECO (runs/T7_top_hub_tree.rst): slack open, electrical failing, routing, power, ir, sdc,
-clocks, constrained, exceptions, levels and goals not reported before that run was stopped, the other checks
-passing. The function checks (bench 30 of 30, coverage, mutants) pass on the current RTL. The RTL is frozen
-(below).
+`signoff` ran in full on the partition in runs R3, R6, R8 and R9, and in part on R6e and R7 (below). On the top of
+the current RTL it ran on T19 (above). The function checks (bench 30 of 30, coverage, mutants) pass on the current
+RTL. The RTL is frozen (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
