@@ -44,7 +44,7 @@ Sign-off
 --------
 
 ``signoff run signoff/mmf_top.toml -D top_build=build/t19 -D pipe_views=../pipe_views_r8 -j 6`` (version
-1.6d, commit b656cc2):
+1.6d, commit b656cc2). OPEN marks a failing check that a row of signoff/pending covered at the time:
 
 ============ ======== ===========================================================================================
 Check        Result   Figures
@@ -66,6 +66,13 @@ mutants      PASS     2 of 2
 drc          FAIL     3 of 19 on 263 of 1,312 windows: 16 rules broken, M4 spacing (2,354 and 1,116), M4
                       bends (1,409) and M5 spacing (942 and 44) the most, then M6, M7 and V3
 macros       PASS     15 of 15
+power        PASS     20 of 20
+parasitics   PASS     3 of 3
+electrical   OPEN     10 of 19: slew over 320 ps on 3,349 pins at SS (worst 955.7 ps on crossbar nets)
+slack        OPEN     50 of 63: setup −508.3 ps at SS (3,965 of 37,453 endpoints, adapter ``out_header`` to
+                      crossbar ``line_meta``), −128.4 ps at TT; hold −55.5 ps at FF (137 endpoints, ``scan_in``
+                      to crossbar scan inputs), in every mode
+corners      PASS     14 of 14
 ============ ======== ===========================================================================================
 
 The remaining checks (slack, electrical, routing, power, ir and the constraint checks) were still running

@@ -21,9 +21,9 @@ hold buffers. Paths into the SRAM had 774.5 ps of setup slack, and paths out of 
 Placement trials
 ----------------
 
-The first floorplan, an uncommitted change on commit e3046a4, put the pass-through register in one fence across
-the spine above the allocator and let the crossbar fill the spine beside the allocator as well. Its timing-driven global placement stopped in the
-placer's buffering, as T18's had::
+The first floorplan, an uncommitted change on commit e3046a4, put the pass-through register in one fence
+across the spine above the allocator and let the crossbar fill the spine beside the allocator as well. Its
+timing-driven global placement stopped in the placer's buffering, as T18's had::
 
     [CRITICAL RSZ-2008] buffering pin wire6202/Y: wire step options empty
 
@@ -47,18 +47,21 @@ Congestion check overflows       6,151       16,242      4,735       4,282
 
 The congestion check is a global route of the placed design with every layer at 75% and two rounds
 (flow/groute_check.tcl). T20d's remaining overflow lies in the crossbar's upper part, vertical, at x 130 to
-180 µm, on the crossbar's own nets. The placer packs the crossbar at its target density of 60% where its cells
-pull and leaves the lower part of the fence sparse. T20e added ``-routability_driven`` to T20d's global placement, not committed. Its routability mode stopped at once, because its own estimate of the
-weighted congestion (0.93) was already under its target (1.01), so it inflated no cell. A partial placement blockage of 40% over the crossbar's fence (probe T21a) was
-counted as a full one (GPL-0301, utilization 1,094.8%), so the placer cannot be held under its target density
-that way either. On T20d's global placement the crossbar's cells fill 44% to 53% of the spine's width in the
-fence's upper 20 µm and 13% to 21% at y 70 to 85 µm.
+180 µm, on the crossbar's own nets. On T20d's global placement the crossbar's cells fill 44% to 53% of the
+spine's width in the fence's upper 20 µm and 13% to 21% at y 70 to 85 µm: the placer packs them at its target
+density of 60% where they pull and leaves the rest of the fence sparse.
+
+T20e added ``-routability_driven`` to T20d's global placement, not committed. Its routability mode stopped at
+once, because its own estimate of the weighted congestion (0.93) was already under its target (1.01), so it
+inflated no cell. A partial placement blockage of 40% over the crossbar's fence (probe T21a) was counted as a
+full one (GPL-0301, utilization 1,094.8%), so the placer cannot be held under its target density that way
+either.
 
 Tree, global route and detailed route of T20d
 ---------------------------------------------
 
 T20d went on through make (commit 00a54a5, ``DROUTE_END_ITER=1``). The padding rounds ended with the groups
-between 455.7 and 526.0 ps against a target of 516.1 ps, the SRAMs at the early end.
+between 455.7 and 526.0 ps against a target of 516.1 ps.
 
 ================================================ ================ ================
 Figure                                           T16              T20d
@@ -73,8 +76,24 @@ Setup and hold on the global routes              −392.9, −41.5 ps −374.2, 
 Detailed route, initial violations               114,229          114,584
 ================================================ ================ ================
 
-The worst setup paths on the global routes end at crossbar ``line_data`` registers, as in T16, and the worst
-hold paths at the register file's AHB input registers (``u_regs/cnt_sel[0]`` −76.1 ps at FF), whose clock
-arrives after the tree's mean. The detailed route matched T16's initial count within 0.3%, so the changes
-did not touch what stops the router. The run was stopped in its first round, so that T19's sign-off had the
-cores. A separate initial route of T20d on five threads writes its violations out for comparison with T16's.
+The worst setup paths on the global routes end at crossbar line registers (``line_data`` here, ``line_meta``
+on T16). The worst hold paths end at the register file's AHB input registers (``u_regs/cnt_sel[0]``, −76.1 ps
+at FF), as on T16's tree before its hold repair, where their clock arrived after the tree's mean. The detailed
+route matched T16's initial count within 0.3%, so the changes did not touch what stops the router. The run was
+stopped in its first round, so that T19's sign-off had the cores. A separate initial route of T20d on five
+threads wrote its violations out (57,530 of 114,584, capped at 10,000 a type) for comparison with T16's (57,354
+written):
+
+==================================================== ========= =========
+Where, initial route, written violations             T16       T20d
+==================================================== ========= =========
+Crossbar box (T16 y 60 to 100 µm, T20d 80 to 120)    26,339    27,851
+Adapters and SRAM rows (y 180 to 240 µm)             8,417     7,015
+North edge (y 400 µm and above)                      3,930     4,021
+On VSS or VDD                                        8,125     7,793
+==================================================== ========= =========
+
+The crossbar's violations moved with its cells and kept their number, and the adapters' count fell by 17%, with
+half as many hold buffers. The crossbar's crowding is the first thing to remove. The next change to try is a
+fence for each pair of lines, each sized at the placer's target density, so that the cells cover the box where
+one large fence leaves most of it empty.
