@@ -73,6 +73,8 @@ slack        OPEN     50 of 63: setup −508.3 ps at SS (3,965 of 37,453 endpoin
                       crossbar ``line_meta``), −128.4 ps at TT; hold −55.5 ps at FF (137 endpoints, ``scan_in``
                       to crossbar scan inputs), in every mode
 corners      PASS     14 of 14
+ir           FAIL     0 of 2: static drop 2.399% on VSS and 2.213% on VDD against 2%, worst over ``u_pipe0``
+                      at (45.7, 348.8) µm
 ============ ======== ===========================================================================================
 
 The remaining checks (slack, electrical, routing, power, ir and the constraint checks) were still running

@@ -41,3 +41,4 @@ T20,mmf_top,placement,e3046a4,,,,,,,uncommitted floorplan on e3046a4: pass-throu
 T20b,mmf_top,placement,e3046a4,-181.6,-83046,,16242,,,T20 floorplan placed without timing; crossbar cells crowd the allocator's fence; congestion check 16242
 T20d,mmf_top,detailed route,00a54a5,-374.2,-225356,-76.1,26,,,pass-through halves beside the allocator; crossbar 35%; SRAM clocks 50 ps early; 3510 hold buffers; congestion check 4735; initial detailed route 114584; stopped in round 1
 T20e,mmf_top,placement,00a54a5,-115.9,,,4282,,,T20d with -routability_driven added to global placement (not committed); the placer saw no congestion and inflated nothing
+T21,mmf_top,placement,00a54a5,-116.0,,,66589,,,uncommitted: crossbar in nine fences (one per pipe and a shared middle column of 5182 cells); congestion check 66589 against T20d's 4735; taken out

@@ -96,8 +96,10 @@ Open, each in signoff/pending where `signoff` shows it:
   12% round the adapters' SRAM rows and 10% at the north edge, where the 577 `tm_in` pins take 577 of the 742
   M5 tracks over the inner SRAMs. T20's changes (crossbar at 35%, pass-through beside the allocator, SRAMs
   clocked early) left the initial count as it was, because the global placer packs the crossbar at its 60%
-  target density however large its fence. The next steps are the `tm_in` pins spread over M5 and M7, and the
-  crossbar split into one fence for each pair of lines, so that its cells spread over the box.
+  target density however large its fence. A fence for each pipe's lines (T21) overflowed 66,589 times in the
+  placement check, because 40% of the crossbar's cells feed every pipe and sat in one middle column
+  (runs/T21_top_crossbar_fence_per_pipe.rst). The next steps are the `tm_in` pins spread over M5 and M7, and a
+  split of the crossbar that keeps its beat logic beside the lines it feeds, such as by bit slice.
 - The crossbar's `credit_two` registers reach the adapters' read logic, ten levels deep, 44.8 to 75.2 ps late
   at placement in reduced rate now that the crossbar sits lower (T13, T14), and the tree's repairs have not
   cleared them.
