@@ -77,8 +77,9 @@ ir           FAIL     0 of 2: static drop 2.399% on VSS and 2.213% on VDD agains
                       at (45.7, 348.8) µm
 ============ ======== ===========================================================================================
 
-The remaining checks (slack, electrical, routing, power, ir and the constraint checks) were still running
-when this record was written.
+The run took 3 hours 10 minutes to this point (ir reported at 11,359 s). Its constraint audit then ran
+single-threaded for about 40 minutes a mode, and routing, sdc, clocks, constrained, exceptions, levels and goals
+had not reported when the run was stopped at the session's end. They are still to be run on a top.
 
 Own scripts
 -----------

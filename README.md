@@ -35,11 +35,14 @@ runs/runs.csv with its commit.
   overflowed every layer of the crossbar's box.
 - Run T19 took T16's global route through the initial detailed route and one round, then the final database,
   extraction and GDS, without the ECO (runs/T19_top_first_pass_gds_signoff.rst). It is the first top of the
-  current RTL with a GDS and the first on which `signoff` and the project's scripts ran in full, and it is not
+  current RTL with a GDS and the first on which `signoff` and the project's scripts ran, and it is not
   clean: 67,372 routing violations, setup −508.3 ps at SS and hold −45.1 ps at FF on the extracted wires.
-  `signoff` on T19 failed lvs (1,173 shorts) and drc (3 of 19 rules) and passed lock, design, structure, equiv,
-  bench, coverage, gatesim, grid, placement, crossings, rtl, mutants and macros; size is the pending item.
-  The remaining checks were still running when this was written.
+  `signoff` on T19 failed lvs (1,173 shorts), drc (16 rules), ir (2.399% against 2%), slack (setup −508.3 ps,
+  hold −55.5 ps) and electrical (3,349 slew violations), and passed lock, design, structure, equiv, bench,
+  coverage, gatesim, grid, placement, crossings, rtl, mutants, macros, power, parasitics and corners; size is
+  the pending item. The constraint audit took about 40 minutes a mode on one thread, and routing, sdc,
+  clocks, constrained, exceptions, levels and goals had not reported when the run was stopped at the session's
+  end.
 - Run T20 (commit 00a54a5, runs/T20_top_crossbar_passthrough_sram_lead.rst) moved the pass-through register into
   two halves beside the allocator, fenced the crossbar at 35% below it, and clocks the SRAMs 50 ps ahead of the
   tree's target. The SRAM lead halved the hold buffers (3,510 against 6,408), and global routing left 26
@@ -48,7 +51,7 @@ runs/runs.csv with its commit.
   empty. A pass-through fence across the whole spine stopped the timing-driven placer (RSZ-2008, T18 and T20).
 
 `signoff` ran in full on the partition in runs R3, R6, R8 and R9, and in part on R6e and R7 (below). On the top of
-the current RTL it ran on T19 (above). The function checks (bench 30 of 30, coverage, mutants) pass on the current
+the current RTL it ran on T19, short of seven checks (above). The function checks (bench 30 of 30, coverage, mutants) pass on the current
 RTL. The RTL is frozen (below).
 
 | Target | Specification | Measured | Run |
@@ -76,7 +79,7 @@ RTL. The RTL is frozen (below).
 | Gray pointer arrival spread | at most 500 ps, both rate modes | at most 22.8 ps on all buses | T19 with R9, `make gray-spread` |
 | Flat timing, every mode | not negative | full and reduced rate: setup −508.3 ps (4,107 endpoints; boundary paths from `scan_in` to pipe-tree chain heads −313.7 ps; +106.0 and +237.4 ps inside each partition), hold −52.7 ps (139 endpoints); scan shift: setup +660.8 ps, hold −41.0 ps, 44,176 gated registers untimed (open) | T19 with R9, `make flat-timing` |
 | Cells | about 227,000 placed | 8 x 34,039 + 87,151 = 359,463 placed on T5, taps aside (open) | R3, T5 |
-| Top cells | 57,000 (`signoff` size) | 68,091 without buffers (open) | F1, T7 |
+| Top cells | 57,000 (`signoff` size) | 68,216 without buffers and ties (open) | T19 (`signoff` size) |
 | Channels between partitions | at most 12 um | 9.98 um (edges 5.05 to 11.54 um) | T19, `make block-stats` |
 | Outline | about 1.3 to 1 | 310.3 x 404.2 um | T5 |
 | SLVT share | at most 35% | 0% of 333,719 cells (LVT and RVT only) | T19 with R9, `make block-stats` |
@@ -86,8 +89,8 @@ RTL. The RTL is frozen (below).
 
 Closed: the specification and review table, the models, the RTL at full size, the testbench with coverage and
 the mutant bars, the per-mode constraints, the flow from synthesis to GDS at both levels, the partition's
-sign-off on R9, a first top GDS of the current RTL (T19, not clean) with `signoff` and the project's scripts
-run on it, the gate-level scan shift and rate-switch simulations on T19's netlist, the four-state run, and CI.
+sign-off on R9, a first top GDS of the current RTL (T19, not clean) with the project's scripts and all but seven
+checks of `signoff` run on it, the gate-level scan shift and rate-switch simulations on T19's netlist, the four-state run, and CI.
 
 Open, each in signoff/pending where `signoff` shows it:
 
