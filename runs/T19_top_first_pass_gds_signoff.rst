@@ -28,9 +28,8 @@ elsewhere                                      5,743
 
 The 577 ``tm_in`` pins take 577 of the 742 M5 tracks over the two inner SRAMs (x 137.4 to 172.8 µm), and
 the violations there are end-of-line and cut-spacing errors on M6 and V5 beside them (1,533 Lef58EolKeepOut,
-1,476 Lef58CutSpacingTable). Spreading them, or putting every
-other bit on M7, is the next change to the pin plan. T20's floorplan changes did not move the initial count
-(114,584 on T20d).
+1,476 Lef58CutSpacingTable). Spreading them, or putting every other bit on M7, is the next change to the pin
+plan. T20's floorplan changes did not move the initial count (114,584 on T20d).
 
 Timing of the final database, extracted, as the flow reports it (build/t19/6_final_timing.txt)::
 

@@ -36,7 +36,7 @@ R9,mmf_pipe,ECO,80929a5,22.0,0,5.9,0,0,4666,slew repaired with a 30% margin in t
 T16,mmf_top,detailed route,b0a1b29,-392.9,-104291,-41.5,44,67372,,routed views of R8; 6408 hold buffers after the tree; detailed route 114229 violations initially and 67372 after its first round (36 min a round); stopped in the second round; violations in the crossbar and at the adapters' SRAM rows on M2 and M3
 T17,mmf_top,global route,053192e,-441.8,-459086,-226.7,2890,,,T16 tree routed globally with adjustments 0.50 M2 0.45 M3 0.25 M4-M5; overflow in the crossbar box on every layer; setting not kept
 T18,mmf_top,placement,053192e,,,,,,,pass-through fence across the spine (taken out again); timing-driven global placement stopped with RSZ-2008 in its buffering; T16 placement's congestion check for reference: 6151 overflows
-T19,mmf_top,GDS,b656cc2,-508.3,-345231,-45.1,44,67372,,T16 global route; detailed route ended after one round; final and GDS without ECO; first top of the current RTL with a GDS; signoff run in full
+T19,mmf_top,GDS,b656cc2,-508.3,-345231,-45.1,44,67372,,T16 global route; detailed route ended after one round; final and GDS without ECO; first top of the current RTL with a GDS; signoff ran short of seven checks (stopped)
 T20,mmf_top,placement,e3046a4,,,,,,,uncommitted floorplan on e3046a4: pass-through fence across the spine and crossbar beside the allocator; timing-driven placement stopped with RSZ-2008 (also with keep_resize_below_overflow 0)
 T20b,mmf_top,placement,e3046a4,-181.6,-83046,,16242,,,T20 floorplan placed without timing; crossbar cells crowd the allocator's fence; congestion check 16242
 T20d,mmf_top,detailed route,00a54a5,-374.2,-225356,-76.1,26,,,pass-through halves beside the allocator; crossbar 35%; SRAM clocks 50 ps early; 3510 hold buffers; congestion check 4735; initial detailed route 114584; stopped in round 1
