@@ -34,21 +34,18 @@ def make_pin(bterm, layer, box):
 
 
 # Spread a group of pins evenly over the tracks of a span of the north or south edge
-vertical = tech.findLayer("M5")
-vertical_tracks = block.findTrackGrid(vertical).getGridX()
-half_vertical = vertical.getWidth() // 2
-
-
-def spread_on_edge(bterms, x_low, x_high, edge):
-    tracks = [x for x in vertical_tracks if x_low <= x <= x_high]
+def spread_on_edge(bterms, x_low, x_high, edge, layer_name="M5"):
+    layer = tech.findLayer(layer_name)
+    tracks = [x for x in block.findTrackGrid(layer).getGridX() if x_low <= x <= x_high]
     if len(tracks) < len(bterms):
-        sys.exit(f"pins_top: {len(bterms)} pins do not fit between {x_low} and {x_high}")
+        sys.exit(f"pins_top: {len(bterms)} pins do not fit between {x_low} and {x_high} on {layer_name}")
+    half_width = layer.getWidth() // 2
     for index, bterm in enumerate(bterms):
         x = tracks[(2 * index + 1) * len(tracks) // (2 * len(bterms))]
         if edge == "north":
-            make_pin(bterm, vertical, (x - half_vertical, die.yMax() - length, x + half_vertical, die.yMax()))
+            make_pin(bterm, layer, (x - half_width, die.yMax() - length, x + half_width, die.yMax()))
         else:
-            make_pin(bterm, vertical, (x - half_vertical, die.yMin(), x + half_vertical, die.yMin() + length))
+            make_pin(bterm, layer, (x - half_width, die.yMin(), x + half_width, die.yMin() + length))
 
 
 # Find the spine between the partition columns
@@ -74,7 +71,14 @@ for column in (0, 1):
     spread_on_edge(select(rf"src{column + 2}_\w+"), outer.xMin(), outer.xMax(), "north")
 north_sources = select(r"src[0-3]_\w+")
 north_centre = select(r"tm_in_\w+")
-spread_on_edge(north_centre, max(box.xMin() for box in pairs[0]), min(box.xMax() for box in pairs[1]), "north")
+
+# Alternate the traffic manager's input bits between M5 and M7. On M5 alone its 577 pins took 577 of the 742
+# tracks over the centre, and the initial detailed route broke M6 end-of-line and V5 cut spacing along them
+# (T19, T20d).
+centre_low = max(box.xMin() for box in pairs[0])
+centre_high = min(box.xMax() for box in pairs[1])
+spread_on_edge(north_centre[0::2], centre_low, centre_high, "north", "M5")
+spread_on_edge(north_centre[1::2], centre_low, centre_high, "north", "M7")
 
 # Lay the south edge: AHB, the traffic manager's output around the clock and test pins at the centre
 south_root = select(r"fab_clk") + select(r"fab_rst_n") + select(r"scan_clk") + select(r"scan_mode") + select(r"scan_en")
@@ -143,5 +147,5 @@ if missing or len(names) != len(set(names)):
     sys.exit(f"pins_top: ports without a place {missing[:20]} or placed twice")
 south = south_west + south_root + south_east + partition_scan["west"] + partition_scan["east"]
 print(f"pins_top: north {len(north_sources) + len(north_centre)}, south {len(south)}, sides {len(side_ports)} "
-      f"(M5 and M4)")
+      f"(M5, M7 and M4)")
 odb.write_db(database, target_path)

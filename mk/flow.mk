@@ -131,6 +131,9 @@ TOP_KEEP := mmf_src_adapter mmf_allocator mmf_crossbar mmf_session mmf_ahb_regs 
 TOP_MODES := full_rate reduced_rate scan_shift
 TOP_SDC := constraints/mmf_top/flow.sdc constraints/mmf_top/full_rate.sdc /opt/signoff/sdc.tcl
 TOP_DENSITY := 0.60
+# The crossbar and the lower adapters are spread over their whole fences, for pin access and the wires that
+# pass the lower SRAM row (run T22)
+TOP_SPREAD := u_crossbar=0.42 g_source_2_u_adapter=0.50 g_source_3_u_adapter=0.50
 TOP_CHAIN_LIMIT := 2000
 # The top reads the routed partition's hand-off views. TOP_PIPE_VIEWS=abstract takes the placed partition's
 # early views instead, to start the top before the partition is routed.
@@ -180,14 +183,16 @@ $(TOP_DIR)/stamps/3_pdn: $(TOP_DIR)/2_floorplan.odb flow/kit.tcl flow/pdn_top.tc
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/stamps/3_pdn
 	$(TOP_ENV) $(OPENROAD) -log $(@D)/logs/3_pdn.log flow/pdn_top.tcl
 
-$(TOP_DIR)/stamps/4_place: $(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/kit.tcl flow/place_global.tcl \
+$(TOP_DIR)/stamps/4_place: $(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/kit.tcl flow/place_global.tcl flow/place_spread.tcl \
                            flow/scan_stitch.py flow/fences.tcl flow/place_repair.tcl FORCE
-	$(call stamp_inputs,density=$(TOP_DENSITY) chains=$(TOP_CHAIN_LIMIT))
+	$(call stamp_inputs,density=$(TOP_DENSITY) spread=$(TOP_SPREAD) chains=$(TOP_CHAIN_LIMIT))
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/stamps/4_place
 	$(TOP_ENV) FLOW_SDC=constraints/mmf_top/flow.sdc PLACE_DENSITY=$(TOP_DENSITY) \
 	  $(OPENROAD) -log $(@D)/logs/4_1_global.log flow/place_global.tcl
-	$(OPENROAD_PYTHON) flow/scan_stitch.py $(@D)/stage/4_1_global.odb $(@D)/stage/4_2_stitched.odb \
+	$(TOP_ENV) FLOW_SDC=constraints/mmf_top/flow.sdc PLACE_SPREAD="$(TOP_SPREAD)" \
+	  $(OPENROAD) -log $(@D)/logs/4_1_spread.log flow/place_spread.tcl
+	$(OPENROAD_PYTHON) flow/scan_stitch.py $(@D)/stage/4_1_spread.odb $(@D)/stage/4_2_stitched.odb \
 	  $(TOP_CHAIN_LIMIT)
 	$(TOP_ENV) FLOW_SDC=constraints/mmf_top/flow.sdc \
 	  $(OPENROAD) -log $(@D)/logs/4_3_repair.log flow/place_repair.tcl
