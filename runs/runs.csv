@@ -42,3 +42,6 @@ T20b,mmf_top,placement,e3046a4,-181.6,-83046,,16242,,,T20 floorplan placed witho
 T20d,mmf_top,detailed route,00a54a5,-374.2,-225356,-76.1,26,,,pass-through halves beside the allocator; crossbar 35%; SRAM clocks 50 ps early; 3510 hold buffers; congestion check 4735; initial detailed route 114584; stopped in round 1
 T20e,mmf_top,placement,00a54a5,-115.9,,,4282,,,T20d with -routability_driven added to global placement (not committed); the placer saw no congestion and inflated nothing
 T21,mmf_top,placement,00a54a5,-116.0,,,66589,,,uncommitted: crossbar in nine fences (one per pipe and a shared middle column of 5182 cells); congestion check 66589 against T20d's 4735; taken out
+T22b,mmf_top,placement,c05d893,-116.0,,,1060,,,probe in a scratch folder: crossbar fence placed again at 0.42; congestion check 1060 against T20d's 4735; the rest in the lower adapters' necks at y 180 to 240 um
+T22,mmf_top,detailed route,c05d893,-60.5,,-14.0,1,0,,crossbar at 0.42 and lower adapters at 0.50 placed again over their fences; tm_in pins on M5 and M7; congestion check 135; initial detailed route 67707; 0 violations; machine replaced during the ECO and databases lost
+R10,mmf_pipe,ECO,c05d893,22.0,0,5.9,0,0,4666,R9 rebuilt from a clean build on a new machine; same figures; SIGNOFF PASS (28 checks) in 23.5 min at -j 4
