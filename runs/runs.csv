@@ -45,3 +45,5 @@ T21,mmf_top,placement,00a54a5,-116.0,,,66589,,,uncommitted: crossbar in nine fen
 T22b,mmf_top,placement,c05d893,-116.0,,,1060,,,probe in a scratch folder: crossbar fence placed again at 0.42; congestion check 1060 against T20d's 4735; the rest in the lower adapters' necks at y 180 to 240 um
 T22,mmf_top,detailed route,c05d893,-60.5,,-14.0,1,0,,crossbar at 0.42 and lower adapters at 0.50 placed again over their fences; tm_in pins on M5 and M7; congestion check 135; initial detailed route 67707; 0 violations; machine replaced during the ECO and databases lost
 R10,mmf_pipe,ECO,c05d893,22.0,0,5.9,0,0,4666,R9 rebuilt from a clean build on a new machine; same figures; SIGNOFF PASS (28 checks) in 23.5 min at -j 4
+T23,mmf_top,ECO,76553e3,-170.7,-49099,-15.7,0,0,,T22 rebuilt from a clean build; detailed route 70362 to 0 in 21 rounds (46 min); ECO repairs done but its incremental route stopped (DRT-0206)
+T23a,mmf_top,GDS,76553e3,-170.7,-49099,-15.7,0,0,,T23's clean route without the ECO; final and GDS in a scratch folder; signoff without drc bench coverage mutants: routing sdc constrained exceptions levels pass; lvs clean; clocks slew 62.5 ps; ir 2.402%

@@ -25,14 +25,16 @@ runs/runs.csv with its commit.
   the 91-sink FIFO net that broke the slew limit once routed on R8, so the route came out clean with no slew or
   capacitance violation on the extracted wires and the ECO changed nothing. The flow reports setup +22.0 ps and
   hold +5.9 ps in every mode (runs/R9_pipe_slew_margin.rst). Its utilization is 67% against 58%.
-- The top `mmf_top` has been routed clean only as run T7 (0 detailed-route violations), which predates the
-  current RTL and misses setup by 283.8 ps after extraction. Runs T12 to T15 placed the current RTL in three
-  floorplans and on two kinds of partition view, and T14's floorplan (crossbar fenced across the spine at 50%,
-  session SRAM in the south-east) reached 44 global-route overflows. T16 built it on the routed partition views
-  of R8: its detailed route does not converge (114,229 violations after the initial route, 67,372 after the
-  first round, no gain in the second), with the violations in the crossbar's box and round the adapters' SRAM
-  rows on M2 and M3 (runs/T16_top_routed_views_droute.rst). Keeping M2 and M3 freer in global routing (T17)
-  overflowed every layer of the crossbar's box.
+- The top `mmf_top` of the current RTL routes clean since run T22 (commit c05d893), which places the crossbar
+  and the two lower adapters a second time over their fences at densities of their own and splits the `tm_in`
+  pins over M5 and M7 (runs/T22_top_spread_fences.rst). Run T23 rebuilt it from a clean build on commit 76553e3:
+  0 global-route overflows, and the detailed route went from 70,362 violations to 0 in 21 rounds. Its timing ECO
+  repaired the design but its incremental route stopped (DRT-0206), so T23 has no routed ECO database. T23a is
+  T23's clean route taken to final and GDS without the ECO, and `signoff` ran on it without drc, bench, coverage
+  and mutants (runs/T23_top_rebuild_signoff.rst): routing, sdc, constrained, exceptions and levels pass for the
+  first time on a top, lvs is clean, and slack (setup −170.7 ps, hold −15.7 ps), electrical (1,035 slew
+  misses), ir (2.402%), clocks (clock slew 62.5 ps on 11 pins) and size are open. goals and record failed because
+  the run left out the bench and the top has no row in runs/signoff.csv yet.
 - Run T19 took T16's global route through the initial detailed route and one round, then the final database,
   extraction and GDS, without the ECO (runs/T19_top_first_pass_gds_signoff.rst). It is the first top of the
   current RTL with a GDS and the first on which `signoff` and the project's scripts ran, and it is not
@@ -72,10 +74,10 @@ RTL. The RTL is frozen (below).
 | Pipe bus output branch | at most 240 ps at SS | 203.9 to 223.5 ps | R4 (flow report) |
 | Fabric clock insertion and skew across levels | 600 ps, 100 ps | 480.9 to 539.1 ps, skew 58.2 ps at SS with estimated top wires (T16 tree); 509.7 to 674.4 ps, skew 164.7 ps on T19's extracted route, whose clock nets share its routing violations (open) | `make clock-table` on the T16 tree and on T19, both with R9 |
 | Pipe clock insertion and skew, top in place | 420 ps, 80 ps, both rate modes | 198.4 to 226.1 ps, 26.0 ps on every partition, both rate modes | T19 with R9, `make clock-table` |
-| Top setup (SS) and hold (FF), routed | not negative | setup −508.3 ps, hold −45.1 ps, extracted, on a route cut short and without the ECO (open) | T19 (flow report) |
-| Top global route overflow | none | T7 25, T12 2,964, T14 44, T16 44, T20d 26 (open) | T7 to T20d |
-| Top routing | no violation | T7 0 violations after 14 detailed rounds; current RTL 67,372 after the first round (T16, T19), 114,584 after the initial route on T20d (open) | T7, T16, T19, T20d |
-| Top DRC and LVS | clean | `signoff` drc 3 of 19, lvs 6 of 7 (1,173 shorts) on the current RTL (open); T7 passed both | T19, T7 |
+| Top setup (SS) and hold (FF), routed | not negative | setup −170.7 ps, hold −15.7 ps, extracted, clean route without the ECO (open) | T23a (flow report and `signoff` slack) |
+| Top global route overflow | none | 0 (T22 1, T20d 26) | T23 |
+| Top routing | no violation | 0 violations after 21 rounds, 0 antenna violations; `signoff` routing 6 of 6 | T23, T23a |
+| Top DRC and LVS | clean | lvs clean on T23a; drc not run on T23a, 3 of 19 on T19's unfinished route (open) | T23a, T19 |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | at most 22.8 ps on all buses | T19 with R9, `make gray-spread` |
 | Flat timing, every mode | not negative | full and reduced rate: setup −508.3 ps (4,107 endpoints; boundary paths from `scan_in` to pipe-tree chain heads −313.7 ps; +106.0 and +237.4 ps inside each partition), hold −52.7 ps (139 endpoints); scan shift: setup +660.8 ps, hold −41.0 ps, 44,176 gated registers untimed (open) | T19 with R9, `make flat-timing` |
 | Cells | about 227,000 placed | 8 x 34,039 + 87,151 = 359,463 placed on T5, taps aside (open) | R3, T5 |
@@ -94,15 +96,11 @@ checks of `signoff` run on it, the gate-level scan shift and rate-switch simulat
 
 Open, each in signoff/pending where `signoff` shows it:
 
-- The top's routing. The detailed route of the current RTL does not converge (67,372 violations after a round
-  on T16 and T19). Of the violations that T19's router wrote out, 64% lie in the crossbar's box on M2 and M3,
-  12% round the adapters' SRAM rows and 10% at the north edge, where the 577 `tm_in` pins take 577 of the 742
-  M5 tracks over the inner SRAMs. T20's changes (crossbar at 35%, pass-through beside the allocator, SRAMs
-  clocked early) left the initial count as it was, because the global placer packs the crossbar at its 60%
-  target density however large its fence. A fence for each pipe's lines (T21) overflowed 66,589 times in the
-  placement check, because 40% of the crossbar's cells feed every pipe and sat in one middle column
-  (runs/T21_top_crossbar_fence_per_pipe.rst). The next steps are the `tm_in` pins spread over M5 and M7, and a
-  split of the crossbar that keeps its beat logic beside the lines it feeds, such as by bit slice.
+- The top's timing. T23a misses setup by 170.7 ps on a clean route, 88 ps of it fabric tree skew between the
+  allocator (clocked late) and the adapters, and the tree's own registers span 269.6 to 539.5 ps at SS. The
+  ECO's incremental route stopped with DRT-0206 (a connectivity error at an input buffer of `src3_tdata`),
+  whose cause has not been read. drc has not run on a clean top route. The IR drop over `u_pipe0` (2.402%)
+  is unchanged from T19 and points at the grid or bump plan in the north-west.
 - The crossbar's `credit_two` registers reach the adapters' read logic, ten levels deep, 44.8 to 75.2 ps late
   at placement in reduced rate now that the crossbar sits lower (T13, T14), and the tree's repairs have not
   cleared them.
