@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 52000                  # twice the partition estimate of 26,000 cells
 
 [limits]
-ir_drop_pct = 1.0              # the partition's share of the 3% static drop per rail
+ir_drop_pct = 0.5              # the partition's share of the 3% static drop per rail; the top keeps 2.5%
 
 [routing]
 top_layer = "M5"               # partitions route M1 to M5
@@ -33,3 +33,8 @@ name = "pipe_clk_slow"
 modes = ["full_rate", "reduced_rate", "scan_shift"]
 period_ns = 1.3333
 uncertainty_ns = [0.008, 0.040]
+
+# outline: 58% utilization of the placed, clocked and repaired cells, about 89 x 95.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 8500

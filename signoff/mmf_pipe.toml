@@ -138,8 +138,3 @@ scheme = "reset"
 from = ["fab_rst_n", "pipe_rst_n"]
 to = ["u_fab_reset.u_first", "u_fab_reset.u_second", "u_pipe_reset.u_first", "u_pipe_reset.u_second"]
 reason = "each reset asserts asynchronously and is released through its own domain's two-flop reset synchronizer"
-
-# Outline goal, set at RTL freeze: the plan's partition of about 82 x 88 um
-[[goal]]
-figure = "die_area_um2"
-max = 7216

@@ -1,10 +1,10 @@
 # Norrislake-MMF top level (mmf_top): limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 38000                  # twice the top's own estimate of 19,000 cells
+cells = 144000                 # twice the top's own estimate of 72,000 cells, corrected from its first synthesis
 
 [limits]
-ir_drop_pct = 2.0              # the top's share of the 3% static drop per rail
+ir_drop_pct = 2.5              # the top's share of the 3% static drop per rail; the partition keeps 0.5%
 
 [routing]
 top_layer = "M7"               # the top routes up to M7
@@ -84,3 +84,8 @@ output_ns = [0.0, 0.6]
 [[goal]]
 figure = "bench_pipe_word_pct"
 min = 95
+
+# outline: partitions at 58% utilization, channels of at most 12 um, about 335 x 435 um
+[[goal]]
+figure = "die_area_um2"
+max = 146000

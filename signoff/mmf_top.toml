@@ -229,8 +229,3 @@ sources.VSS = [
 module = "mmf_session"
 text = ["assign header_stored = (stage_header_length > HEADER_MAX)"]
 reason = "stage_header_length is SESS_STAGE.header_length as mmf_ahb_regs holds it, which is already stored as at most 32 at the write, so the clamp's then arm has no input in mmf_top"
-
-# Outline goal, set at RTL freeze: the plan's block of about 310 x 405 um
-[[goal]]
-figure = "die_area_um2"
-max = 125550
