@@ -147,14 +147,18 @@ report_worst_slack -max
 report_worst_slack -min
 write_db $build_dir/stage/5_1_tree.odb
 
-# Repair slew with a margin for the routed wires' resistance. On run R8 a 91-sink FIFO net that the estimate
-# gave 248 ps of slew reached 417 ps once routed, against the kit's 320 ps.
+# Repair slew with a margin for the routed wires' resistance, and split every net of more than 32 loads. On run
+# R8 a 91-sink FIFO net that the estimate gave 248 ps of slew reached 417 ps once routed, against the kit's
+# 320 ps. On R11's larger outline the margin alone left it over the limit after the route, and the ECO's split of
+# it (a new net of 45 loads) left 65 detailed-route violations.
 set repair_start [clock seconds]
+set_max_fanout 32 [current_design]
 repair_design -slew_margin 30 -cap_margin 20
 
-# Repair setup at the slow corner, then hold with a margin, which the fast corner sets
+# Repair setup at the slow corner, then hold with a margin, which the fast corner sets. Routing took 8.25 ps off
+# a scan input path into the fabric tree on R11 (scan_in[0], -0.25 ps in sign-off), so the margin is 10 ps.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 8 -max_buffer_percent 30 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -repair_tns 100
 puts "cts_pipe: repair took [expr {[clock seconds] - $repair_start}] s"
 
 # Legalise the repair buffers and connect their supplies

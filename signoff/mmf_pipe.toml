@@ -104,7 +104,15 @@ reason = "meta bit 14 is reserved on every beat of the line protocol, so the par
 [[crossing]]
 scheme = "synchroniser"
 from = ["drained", "g_line[*].u_fifo.g_read_back.u_read_sync.d", "g_line[*].u_fifo.u_write_sync.d", "u_clock.u_select", "u_counters.copy_ack", "u_counters.copy_request", "u_order.link_ack", "u_order.link_alive", "u_order_fifo.u_write_sync.d", "u_rx.link_request"]
-reason = "Gray pointers of the three FIFOs, the link handshake, the drained and rate levels and the counter copy handshake, each into a two-flop mmf_sync"
+gated_by = ["u_clock.u_slow_enable_second", "u_clock.u_fast_enable_second"]
+reason = "Gray pointers of the three FIFOs, the link handshake, the drained and rate levels and the counter copy handshake, each into a two-flop mmf_sync; the rate select enters the glitch-free mux's enable chains gated by the other clock's closed enable"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock.u_slow_enable_second", "u_clock.u_fast_enable_second"]
+to = ["u_clock.u_fast_enable_first", "u_clock.u_slow_enable_first"]
+gated_by = ["u_clock.u_select"]
+reason = "the glitch-free mux: each clock's two-flop enable chain, on that clock's falling edge, samples whether the other clock's chain has closed, and the rate select gates that input"
 
 [[crossing]]
 scheme = "reset"
@@ -129,7 +137,7 @@ reason = "the select and enable flops of the glitch-free mux are reset asynchron
 
 [[crossing]]
 scheme = "other"
-from = ["u_aligner.carry", "u_order.entry_data"]
+from = ["u_aligner.*", "u_order.*"]
 to = ["scan_out"]
 reason = "the pipe-tree scan chains end at scan_out ports, which the tester samples only in scan shift, when both trees run on scan_clk; which bit of these registers ends a chain follows from placement"
 
