@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases
-through it. A second review of the plan added cases C1 to C4. Each row gives the failing case, its severity, the
+through it. A second review of the plan added cases C1 to C4, and a review of the floorplan on the outline of the RTL
+freeze added cases F1 to F6. Each row gives the failing case, its severity, the
 fix in the design, and the test or run that covers it. Bench runs are those of tb/mmf_top_tb.sv, named by their
 plusargs.
 
@@ -123,3 +124,49 @@ Findings
      - TVALID must stay high within a packet. An underrun time-out ends a starved packet with ``bus_error``,
        discards the rest at the port and frees the line.
      - Bench run ``test=review`` (port paused after its grant) and ``test=registers`` (underrun on every source)
+   * - F1
+     - The top's floorplan of run T24 puts the pass-through register at mid-height. If the ``tm_out_*`` and
+       ``ahb_*`` budgets counted from an ideal clock, their registers, clocked at the balanced insertion of
+       about 525 ps, would start after the 520 ps and 420 ps by which their outputs must be valid.
+     - critical
+     - None needed in the floorplan. The top's constraints count every port budget from the clock's mean
+       arrival at the port registers, as sign-off times them, so the insertion is not part of the output path.
+       The plan now states this convention under Clocks.
+     - ``signoff`` slack on the routed top (``tm_out_*``, ``ahb_*``), run T24
+   * - F2
+     - The partitions, not the top's gated registers, are the latest fabric clock sinks. A partition's
+       ``fab_clk`` pin lies about 443 µm of tree from the root, 10 to 13 cells, so the top's own registers are
+       padded towards 300 to 390 ps plus the partition's own latency, and the 600 ps insertion limit depends on
+       that latency, which no target bounds.
+     - major
+     - The plan now names the partitions as the latest sinks. Their pin-to-register latency is 216.9 to
+       244.9 ps at SS on run R11, so the top has about 355 ps for its part of the tree.
+     - Clock table on the routed top (fabric insertion and skew across the hierarchy), run T24
+   * - F3
+     - The trunk runs up the spine's centre, where the lower SRAM row leaves no room for a buffer over 88 µm,
+       and the lower branch point falls inside that row.
+     - minor
+     - Buffers that land on an SRAM are legalised into the adapters' channels beside it, so the stages come
+       out unequal. The route stage balances the tree again on global-route parasitics, which measures the
+       stages as they are placed.
+     - Route stage's balance report (``clock_balance: global_routing``), run T24
+   * - F4
+     - The plan converts the IR shares to millivolts at 0.70 V, while the requirements name only the 0.63 V
+       corner. At 0.63 V the same power draws 11% more current.
+     - minor
+     - The plan now says that the static drop is computed at the typical corner, where ``signoff`` computes it,
+       as a share of that corner's supply.
+     - ``signoff`` ir, run T24
+   * - F5
+     - The plan said that every adapter strip faces the middle row. The upper strips lie 69.6 µm above it,
+       beyond the crossbar band.
+     - minor
+     - Text corrected. The farthest point of adapters 0 and 1 is 264 µm from the allocator, within one cycle.
+     - ``signoff`` slack on the routed top, run T24
+   * - F6
+     - The size table gave the placed partition at 61% utilization, above both the 58% limit and the
+       floorplan's own 57%.
+     - minor
+     - The table now gives run R11's figures on the current outline.
+     - ``make block-stats`` on the final partition
+

@@ -107,11 +107,12 @@ its queue, and the grant finds pair 0 there.
 Power and IR drop
 -----------------
 
-The static IR drop limit of 3% per rail is shared between the levels, because the drops add: 2.0% for the top
-and 1.0% for a partition. At the typical corner's 0.70 V that is 14 mV for the top's grid and 7 mV inside a
-partition. Each 256x128 SRAM is counted at 3 mW and the 64x256 SRAM at 2 mW. The partitions use M1 and M2
-rails and M5 straps. The top adds M5 straps in the spine over the SRAMs, whose supply pins are on M4, M6 and
-M7 straps across the die, and an M8 and M9 mesh fed at bump sites on M9, 50 µm apart for each rail.
+The static IR drop limit of 3% per rail is shared between the levels, because the drops add: 2.5% for the top
+and 0.5% for a partition, after the first routed partition measured 0.23% (run R9). The drop is computed at the
+typical corner, as a share of its 0.70 V, which is 17.5 mV for the top's grid and 3.5 mV inside a partition. Each 256x128 SRAM is counted at 3 mW
+and the 64x256 SRAM at 2 mW. The partitions use M1 and M2 rails and M5 straps. The top adds M5 straps in the
+spine over the SRAMs, whose supply pins are on M4, M6 and M7 straps across the die, and an M8 and M9 mesh fed
+at bump sites on M9, 50 µm apart for each rail.
 
 Size
 ----
@@ -126,7 +127,7 @@ pass-through bank) is about 16,000 flops on its own, against the 19,000 cells es
 Level                          Cells        Notes
 ============================== ============ ==================================================================
 ``mmf_pipe``, synthesis        26,053       6,703 flops, all mux-scan after the swap, 48 clock gates
-``mmf_pipe``, placed           26,412       Taps excluded, 61% utilization after repair
+``mmf_pipe``, final            30,028       Taps and fillers excluded, 57.6% utilization (run R12)
 ``mmf_top``, synthesis         72,330       Partitions as black boxes, about 16,400 flops
 Block, synthesis               280,754      Eight partitions and the top, against about 227,000 placed
 ============================== ============ ==================================================================
@@ -136,25 +137,46 @@ A depth of 12 adds about 2,200 flops to each partition, so 8 is the depth neares
 Floorplan
 ---------
 
-The outline follows from the partitions and the spine. A partition holds 4,064 µm² of cells after the scan swap,
-which at 58% utilization and the plan's 82 to 88 aspect gives a core of 80.7 × 86.7 µm and a partition of
-81.76 × 87.75 µm. Two columns of four partitions, 10 µm channels, 5 µm side margins for the top's port buffers
-and 11.5 µm at the north and south edges give 310.4 × 404.2 µm. The spine between the columns is 116.9 µm wide,
-set by two SRAM pairs side by side (each pair two 16.72 µm SRAMs with a 24 µm adapter channel between them).
+The outline follows from the partitions and the spine. A partition holds 4,045 µm² of cells after the scan
+swap, and the clock trees, hold and slew repair added 15.4% on run R9 (4,666 µm²) and 17.0% on run R12
+(4,732 µm²). The core is sized so that
+those final cells fill 57%, one point under the 58% limit, at the plan's aspect of 89 wide to 95.5 tall. That
+gives a core of 87.37 × 93.96 µm and a partition of 88.45 × 95.04 µm (8,406 µm², against 8,500). Two columns
+of four partitions, 10 µm channels, 5 µm side margins for the top's port buffers and 11.5 µm at the north and
+south edges give 323.8 × 433.4 µm (140,300 µm², against 146,000), 1.34 tall to 1 wide. The spine between the
+columns is 116.9 µm wide, set by two SRAM pairs side by side (each pair two 16.72 µm SRAMs with a 24 µm
+adapter channel between them).
 
 The right column is placed R0 and the left column MY, so every partition's receive side faces the spine and its
-pipe side faces its own die edge. The north part of the spine holds the four SRAM pairs in two rows of two. The
-left SRAM of a pair is placed MY and the right one R0, so both pin edges face the adapter between them. The
-allocator sits at mid-height in the spine's centre, with the pass-through register below it. The crossbar is
-fenced across the whole spine below them at 50%, where the adapters' read streams, the allocator's grants and
-the session's headers meet. Without its fence the placer spreads each line's registers along its partition's
-inner edge, so a source's select fans out over 90 µm and the line registers missed setup by 85 ps at
-placement. The line register to partition path has about 700 ps for its wire, because the partition pins take
-the clock earlier by the partition's own insertion. Each side's eight lines leave the crossbar with 1,200
-wires, and every other wire between the spine's north and south crosses it.
+pipe side faces its own die edge. The spine is stacked from north to south as follows:
+
+=================== ================ ===================================================================
+Band                Height (µm)      Contents
+=================== ================ ===================================================================
+Upper SRAM row      337.8 to 421.8   Pairs of sources 0 and 1, each adapter's channel between its SRAMs
+Upper strips        303.7 to 335.8   The rest of adapters 0 and 1, one strip across each half
+Crossbar            236.1 to 301.7   The crossbar, fenced across the spine at 30%
+Middle row          199.3 to 234.1   Allocator in the centre, the pass-through halves beside it at 216.7
+Lower strips        163.1 to 195.3   The rest of adapters 2 and 3
+Lower SRAM row      77.1 to 161.1    Pairs of sources 2 and 3
+South               0 to 75          Register file, session unit, session SRAM, clock root, test pins
+=================== ================ ===================================================================
+
+The middle row is centred at mid-height, so that the pass-through register splits the 576-bit bus into two
+halves of 216.7 µm, each with 520 ps (1000 − 450 − 30 ps). On T23a the register stood at 37% of the height,
+its north half was about 250 µm long and ``tm_out_data[139]`` missed by 19.3 ps. The allocator in the row's
+centre is the point nearest all four adapters. The lower adapters' strips meet the row from below, and the
+upper ones lie above the crossbar, at most 264 µm from the allocator. The crossbar
+fills the band between the upper strips and the middle row, so that the adapters' read streams, the allocator's
+grants and the session's headers meet there, and its sixteen lines leave it at mid-height, the point nearest
+all four rows of partitions. Without its fence the placer spreads each line's registers along its partition's
+inner edge, so a source's select fans out over 90 µm and the line registers missed setup by 85 ps at placement.
+At 50% in a 40 µm band (run T16) the crossbar held 46% of the detailed router's violations, so it takes all
+the height that the band leaves, at 30%. The line register to partition path has about 700 ps for its wire,
+because the partition pins take the clock earlier by the partition's own insertion.
 
 The session SRAM sits in the south-east of the spine, 6 µm from the east channel, with its pins facing west to
-the session unit, which is fenced between the register file, the crossbar and that pin edge. At mid-height the
+the session unit, which is fenced between the register file, the lower SRAM row and that pin edge. At mid-height the
 SRAM blocked M1 to M4 over the crossbar and sent its 520 data wires through it (runs T8 and T12), and a fence
 that reached over it sent the unit's wires round its corner (run T13). The register file, the clock root and
 the test pins are in the south.
@@ -193,6 +215,12 @@ spine. Its branches to the partitions are shortened by each partition's own pin-
 across the hierarchy stays within 100 ps and insertion within 600 ps. SRAM clock pins hang on the register tree,
 not on a tree of their own.
 
+The partitions are the latest fabric sinks. A partition's ``fab_clk`` pin lies about 443 µm of tree from the
+root, and its own pin-to-register latency is 216.9 to 244.9 ps at SS (run R11), so the top has about 355 ps of
+the 600 ps for its part of the tree, and its own registers are padded up to the partitions' arrival. Every port
+budget of the top counts from the clock's mean arrival at the port registers, as sign-off times it, so a port
+register's insertion is not part of its port path.
+
 The top's clock tree stage (``flow/cts_top.tcl``) builds the upper levels itself and leaves only the local trees to
 the tree builder:
 
@@ -200,12 +228,15 @@ the tree builder:
 Level                     Placement and load
 ========================= ========================================================================================
 Root buffer               Beside the root test mux at the south edge, so that the mux drives one short net
-Trunk                     One buffer halfway up the spine, then the hub at the foot of the lower SRAM row (186 µm)
-Branches                  One buffer each midway between the two lower and the two upper rows of partition pins
+Trunk                     Equal stages of at most 100 µm up the spine centre to the hub at the centre of the
+                          allocator's fence, at mid-height, routed at double width and spacing
+Branches                  Equal stages from the hub to points midway between the two lower and the two upper
+                          rows of partition pins, at double width and spacing
 Partition feeds           One buffer for each partition at the mouth of its channel, level with its branch, so
                           that all eight ``fab_clk`` pins lie the same distance from the hub
-Taps                      Eight, one for each quarter of the spine's height and each half of its width, at the
-                          centroid of the registers and clock gates that they drive
+Taps                      Eight, one for each quarter of the spine's height (split at the branch points and the
+                          hub) and each half of its width, at the centroid of the registers and clock gates that
+                          they drive
 Local trees               Built by the tree builder below each tap and below each clock gate
 SRAM feeds                One buffer beside each SRAM clock pin, driven like the nearest register leaf
 ========================= ========================================================================================
@@ -214,7 +245,9 @@ The SRAM and partition clock pins are held off while the local trees are built, 
 otherwise put them on one macro tree and delay every register to match the partitions' own latency. The stage
 then times the whole tree, with the partition's pin-to-register latency read from its slow view, and pads each
 early group (the registers below one clock gate or one free leaf buffer, an SRAM or a partition) with small
-buffers ahead of its driver until it arrives within about 14 ps of the latest group. The gated registers come out latest, because they
+buffers ahead of its driver until it arrives within about 14 ps of the latest group. The route stage balances
+the groups again in the same way on global-route parasitics, before any detailed route, because on T23a the
+groups balanced on estimated wires spread from 269.6 to 539.5 ps on routed ones. The gated registers come out latest, because they
 sit one clock gate and its local tree below a tap, so the free leaves and the partitions are padded up to them.
 
 Each pipe clock runs from its side-edge port into the partition's outer edge, through ``mmf_pipe_clock`` near

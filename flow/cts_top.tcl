@@ -6,6 +6,7 @@ set stage_start [clock seconds]
 # Read the slow corner for setup and the fast one for hold, with the partitions' views of each
 source flow/corners_pipe.tcl
 source flow/fences.tcl
+source flow/clock_balance.tcl
 read_setup_hold_corners
 read_db $build_dir/4_place.odb
 read_sdc $::env(FLOW_SDC)
@@ -47,26 +48,13 @@ foreach instance [$block getInsts] {
 }
 puts "cts_top: [expr {[llength $held_pins] / 2}] SRAM and partition clock pins held off the tree"
 
-# Place one clock buffer and give it an output net of its own
-proc add_clock_buffer {name master x y input} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block clknet_$name]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-  return $output
-}
-
 # Drive the trunk from a root buffer beside the test mux, so that the mux sees one short load
 lassign [$root_mux getLocation] root_x root_y
 set mux_net [[$root_mux findITerm Y] getNet]
 set root_net [add_clock_buffer clkbuf_root BUFx16f_ASAP7_75t_L [expr {$root_x + 1500}] $root_y $mux_net]
 
-# Climb the spine to the hub. The hub sits at the foot of the lower SRAM row, the nearest free rows to
-# mid-height, and splits into a lower and an upper branch, each centred between two rows of partition pins.
+# Find the hub at the centre of the allocator's fence, at mid-height, and the two branch points, each centred
+# between two rows of partition pins
 set partition_rows {}
 foreach {iterm net} $held_pins {
   if {[[[$iterm getInst] getMaster] getName] eq "mmf_pipe"} {
@@ -77,17 +65,42 @@ foreach {iterm net} $held_pins {
 set partition_rows [lsort -integer -unique $partition_rows]
 set lower_y [expr {([lindex $partition_rows 0] + [lindex $partition_rows 1]) / 2}]
 set upper_y [expr {([lindex $partition_rows 2] + [lindex $partition_rows 3]) / 2}]
-set hub_y [expr {186 * $dbu}]
-set trunk_net [add_clock_buffer clkbuf_trunk BUFx16f_ASAP7_75t_L $root_x [expr {($root_y + $hub_y) / 2}] $root_net]
-set hub_net [add_clock_buffer clkbuf_hub BUFx16f_ASAP7_75t_L $root_x $hub_y $trunk_net]
-set lower_net [add_clock_buffer clkbuf_lower BUFx16f_ASAP7_75t_L $root_x $lower_y $hub_net]
-set upper_net [add_clock_buffer clkbuf_upper BUFx16f_ASAP7_75t_L $root_x $upper_y $hub_net]
+set allocator_box [lindex [[$block findRegion u_allocator] getBoundaries] 0]
+set hub_y [expr {([$allocator_box yMin] + [$allocator_box yMax]) / 2}]
+
+# Drive each stretch of the trunk and branches through equal stages of at most 100 um, whose wire at double width
+# on M5 to M7 adds about 10 ps to a BUFx16f's delay, so that the tree's arrivals on routed wires stay close to
+# the estimate. On T13 the one-buffer trunk and taps arrived 120 to 150 ps later on global routes than estimated.
+# Stages of 50 um took the partitions' registers to 610 ps at placement, over the 600 ps insertion limit.
+set stage_length [expr {100 * $dbu}]
+proc add_clock_stages {name x from_y to_y input} {
+  global stage_length
+  set count [expr {max(1, int(ceil(abs($to_y - $from_y) / double($stage_length))))}]
+  set net $input
+  for {set index 1} {$index <= $count} {incr index} {
+    set y [expr {$from_y + ($to_y - $from_y) * $index / $count}]
+    set net [add_clock_buffer ${name}_$index BUFx16f_ASAP7_75t_L $x $y $net]
+  }
+  return $net
+}
+set hub_net [add_clock_stages clkbuf_trunk $root_x $root_y $hub_y $root_net]
+set lower_net [add_clock_stages clkbuf_lower $root_x $hub_y $lower_y $hub_net]
+set upper_net [add_clock_stages clkbuf_upper $root_x $hub_y $upper_y $hub_net]
 puts [format "cts_top: hub at %.1f um, branches at %.1f and %.1f um" [expr {double($hub_y) / $dbu}] \
   [expr {double($lower_y) / $dbu}] [expr {double($upper_y) / $dbu}]]
 
-# Split the top's own sinks into four bands of height and two halves of the spine, and drive each group from
-# a tap at its centroid. The lower branch feeds the two lower bands, the upper branch the two upper ones.
-set band_edges [list $lower_y [expr {192 * $dbu}] [expr {279 * $dbu}]]
+# Route the trunk and branches at double width and spacing, for lower resistance and less coupling
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+foreach net [$block getNets] {
+  if {[regexp {^(clknet_clkbuf_root|clknet_clkbuf_trunk_|clknet_clkbuf_lower_|clknet_clkbuf_upper_)} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+
+# Split the top's own sinks into four bands of height, at the two branch points and the hub, and two halves of
+# the spine, and drive each group from a tap at its centroid. The lower branch feeds the two lower bands, the
+# upper branch the two upper ones.
+set band_edges [list $lower_y $hub_y $upper_y]
 set groups {}
 foreach iterm [$mux_net getITerms] {
   if {![$iterm isInputSignal]} {
@@ -137,11 +150,13 @@ foreach instance [$block getInsts] {
   }
 }
 
-# Build the local trees below the taps and the clock gates
+# Build the local trees below the taps and the clock gates. Leaf clusters are kept to 20 sinks within 30 um,
+# because clusters of 24 within 40 um along the pass-through's long, thin fence reached 62.5 ps of clock slew at
+# TT against 60 ps (run T23a).
 set cts_start [clock seconds]
 clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets] " "] -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -sink_clustering_enable -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 40 -apply_ndr none
+  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -sink_clustering_enable -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 30 -apply_ndr none
 puts "cts_top: local trees built in [expr {[clock seconds] - $cts_start}] s"
 
 # Tell whether a clock buffer lies in the tree that the tree builder grew from one of the given nets
@@ -231,124 +246,11 @@ foreach iterm $partition_pins {
 }
 global_connect
 
-# Read the partitions' own pin-to-register latency from their slow view, midway between its shortest and
-# longest clock tree path
-set view [open [lindex [split [string trim $::env(MACRO_LIBS_SS)]] 0]]
-set text [read $view]
-close $view
-set start [string first {pin("fab_clk")} $text]
-set text [string range $text $start [expr {$start + 2000}]]
-regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> partition_min
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> partition_max
-set partition_latency [expr {($partition_min + $partition_max) / 2.0}]
-puts [format "cts_top: partition fab_clk pin to register latency %.1f to %.1f ps" $partition_min $partition_max]
-
-# Find the cell whose clock input a register's group is padded at: the clock gate above it if there is one, so
-# that padding delays the gate's own clock too and leaves its enable more time, else the register's leaf
-proc group_driver {leaf} {
-  set instance $leaf
-  for {set depth 0} {$depth < 8} {incr depth} {
-    if {[string match ICG* [[$instance getMaster] getName]]} {
-      return $instance
-    }
-    set name [$instance getName]
-    if {![string match clkbuf_* $name] && ![string match clkpad_* $name] || [string match clkbuf_tap_* $name]} {
-      return $leaf
-    }
-    set input [$instance findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
-      return $leaf
-    }
-    set instance [[[$input getNet] getFirstOutput] getInst]
-  }
-  return $leaf
-}
-
-# Delay one cell's clock input by a chain of small buffers placed beside it
-proc pad_clock_input {instance count round} {
-  set input [$instance findITerm A]
-  if {$input eq "NULL"} {
-    set input [$instance findITerm CLK]
-  }
-  set net [$input getNet]
-  $input disconnect
-  lassign [$instance getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set name [format "clkpad_%s_%d_%d" [string map {/ _ \\ {} \[ _ \] _ . _} [$instance getName]] $round $index]
-    set net [add_clock_buffer $name BUFx4_ASAP7_75t_L $x $y $net]
-  }
-  $input connect $net
-}
-
-# Time the tree and pad the early branches until every group of top registers and every partition's registers
-# arrive within about 14 ps of the latest group before padding. A group is the registers below one clock gate or
-# one free leaf buffer. Each pad counts as 28 ps, a little more than a BUFx4 gives here, so that the first round
-# stays short of the target, and later rounds round to the nearest pad.
+# Pad the early groups on estimated wires until every group arrives within about 14 ps of the latest
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-set pad_delay 28.0
-
-# Clock the SRAMs 50 ps ahead of the target. The kit's SRAM model needs 50 ps of hold, and with 5% OCV on a
-# tree that splits at the taps, balanced SRAM clocks left each of the 1,024 SRAM inputs a chain of hold buffers
-# (three on the path read) in the adapters' channels (run T16), where the detailed router then failed. Paths
-# into and out of the SRAMs had 660 ps of setup slack or more, and the earliest registers already arrived
-# about 40 ps before the target (480.9 to 539.1 ps at SS), so the lead adds little to the skew.
-set sram_lead 50.0
-for {set round 0} {$round < 8} {incr round} {
-  estimate_parasitics -placement
-  set group_sum {}
-  set group_count {}
-  set partition_arrivals {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] fab_clk] {
-    set name [get_full_name $pin]
-    set arrival [expr {[lindex [dict values $corners] 0] * 1e12}]
-    if {[regexp {^(u_pipe[0-9])/fab_clk$} $name -> partition]} {
-      dict set partition_arrivals $partition [expr {$arrival + $partition_latency}]
-      continue
-    }
-    set driver [group_driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]]
-    dict incr group_count $driver
-    dict set group_sum $driver [expr {([dict exists $group_sum $driver] ? [dict get $group_sum $driver] : 0.0) + $arrival}]
-  }
-  set means {}
-  dict for {driver count} $group_count {
-    dict set means $driver [expr {[dict get $group_sum $driver] / $count}]
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $means] {*}[dict values $partition_arrivals]]
-  if {$round == 0} {
-    set target $latest
-  }
-  set early [tcl::mathfunc::min {*}[dict values $means] {*}[dict values $partition_arrivals]]
-  puts [format "cts_top: round %d, %d groups, arrivals %.1f to %.1f ps, target %.1f ps" $round \
-    [dict size $means] $early $latest $target]
-  dict for {partition arrival} $partition_arrivals {
-    puts [format "cts_top: round %d %s registers at %.1f ps" $round $partition $arrival]
-  }
-  set padded 0
-  dict for {driver mean} $means {
-    set goal $target
-    if {[string match clkbuf_sram_* [$driver getName]]} {
-      set goal [expr {$target - $sram_lead}]
-    }
-    set count [expr {int(($goal - $mean) / $pad_delay + ($round > 0 ? 0.5 : 0.0))}]
-    if {$goal - $mean > 12 && $count > 0} {
-      pad_clock_input $driver $count $round
-      incr padded $count
-    }
-  }
-  dict for {partition arrival} $partition_arrivals {
-    set count [expr {int(($target - $arrival) / $pad_delay + ($round > 0 ? 0.5 : 0.0))}]
-    if {$target - $arrival > 12 && $count > 0} {
-      pad_clock_input [$block findInst clkbuf_partition_$partition] $count $round
-      incr padded $count
-    }
-  }
-  puts "cts_top: round $round added $padded pad buffers"
-  if {$padded == 0} {
-    break
-  }
-}
+balance_fabric_clock placement 8 {}
 
 # Read the constraints again against the built tree, so that the port budgets count from its mean arrival
 global_connect

@@ -32,11 +32,17 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Route on the layers and with the adjustments of the route stage. Without them the incremental route took the
+# global router's default layers.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M5 0.20
+set_global_routing_layer_adjustment M6-M7 0.10
+global_route -start_incremental
+
 # Repair slew and capacitance on the routed wires, with the scan mode input freed for the moment, because
 # its net spans the die and repair skips an input under case analysis. The new nets are timed with estimated
 # wires, which read about half the slew that extraction gives on the kit's lower layers, so repair aims at 30%
 # under the limit and splits wires at 80 um.
-global_route -start_incremental
 set step_start [clock seconds]
 unset_case_analysis [get_ports scan_mode]
 repair_design -max_wire_length 80 -slew_margin 30 -cap_margin 20 -verbose
@@ -59,7 +65,18 @@ write_db $build_dir/stage/5_3_repaired.odb
 
 # Legalise the changes and route them
 eco_legalise $state 45
-eco_reroute $state $build_dir/reports/5_3_eco_drc.rpt
+# Route the changed nets. If the router stops, as T23's incremental route did with DRT-0206 after it had
+# torn up the whole die, take every signal wire off and route the repaired netlist afresh, so that the stage
+# still ends in a routed database.
+if {[catch {eco_reroute $state $build_dir/reports/5_3_eco_drc.rpt} message]} {
+  puts "eco_top: the ECO route stopped ($message), so every signal net is routed again"
+  set step_start [clock seconds]
+  set signal_nets [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
+  eco_destroy_wires $signal_nets
+  global_route -guide_file $build_dir/stage/5_3_eco.guide -allow_congestion -congestion_iterations 10
+  detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
+  puts "eco_top: full route [expr {[clock seconds] - $step_start}] s"
+}
 check_antennas -report_file $build_dir/reports/5_3_eco_antenna.rpt
 write_db $build_dir/5_eco.odb
 puts "eco_top: stage took [expr {[clock seconds] - $stage_start}] s"

@@ -98,16 +98,42 @@ half = (east_inner - west_inner) // 2
 gap = dbu(1.0)
 top_row = die.yMax() - edge_north_south - sram_height
 
-# Hold an adapter in the channel of its pair and in a strip across its half of the spine below the pair
+# Hold an adapter in the channel of its pair and in a strip across its half of the spine, below the upper pairs
+# and above the lower pairs, so that every strip faces the crossbar and allocator at mid-height
 channel_width = half - 2 * gap - 2 * sram_width - 2 * halo
 channel_area = channel_width * sram_height / scale / scale
 strip_area = max(0.0, adapter_area / fence_density - channel_area)
 strip = dbu(strip_area / (half / scale))
-row_gap = strip + 2 * halo
-print(f"macros_top: adapter channel {channel_area:.0f} um2, strip {strip / scale:.1f} um, "
-      f"SRAM rows {row_gap / scale:.1f} um apart")
+print(f"macros_top: adapter channel {channel_area:.0f} um2, strip {strip / scale:.1f} um")
 
+# Put the allocator and the two halves of the pass-through register in one row centred at mid-height. The
+# pass-through bus has one register stage and 520 ps for each half of the die's height, and on T23a, with the
+# register at 37% of the height, the north half was about 250 um long. The allocator sits in the row's centre,
+# the point nearest all four adapters, and each pass-through half beside it above the south pins of its 288 bits.
+# A fence across the whole spine (runs T18 and T20) stopped the timing-driven placer (RSZ-2008).
+spine_width = east_inner - west_inner
+middle = (die.yMin() + die.yMax()) // 2
+allocator_width = 2 * (sram_width + gap)
+allocator_height = dbu(unit_area("u_allocator/") / small_fence_density / (allocator_width / scale))
+side_width = (spine_width - allocator_width) // 2 - halo
+passthrough_height = dbu(unit_area("u_passthrough/") / small_fence_density / (2 * side_width / scale))
+row_height = max(allocator_height, passthrough_height)
+allocator_box = (west_inner + half - allocator_width // 2, middle - allocator_height // 2,
+                 west_inner + half + allocator_width // 2, middle + allocator_height // 2)
 fences = {}
+fences["u_allocator/"] = ([allocator_box], [])
+fences["u_passthrough/"] = ([(west_inner, middle - passthrough_height // 2, west_inner + side_width,
+                              middle + passthrough_height // 2),
+                             (east_inner - side_width, middle - passthrough_height // 2, east_inner,
+                              middle + passthrough_height // 2)],
+                            [])
+middle_low = middle - row_height // 2 - halo
+middle_high = middle + row_height // 2 + halo
+
+# Place the upper pairs at the north edge with their strips below them, and the lower pairs below the middle
+# row with their strips above them
+upper_row = die.yMax() - edge_north_south - sram_height
+lower_row = middle_low - strip - 2 * halo - sram_height
 row_low = {}
 for adapter, pair in sorted(pairs.items()):
     pair.sort(key=lambda instance: instance.getName())
@@ -115,16 +141,40 @@ for adapter, pair in sorted(pairs.items()):
     row = adapter // 2
     left = west_inner + column * half + gap
     right = west_inner + (column + 1) * half - gap - sram_width
-    y = top_row - row * (sram_height + row_gap)
-    place(pair[0], "MY", left, y)
-    place(pair[1], "R0", right, y)
+    place(pair[0], "MY", left, upper_row if row == 0 else lower_row)
+    place(pair[1], "R0", right, upper_row if row == 0 else lower_row)
     print(f"macros_top: adapter {adapter} SRAMs {pair[0].getName()} and {pair[1].getName()}")
     placed_y = pair[0].getLocation()[1]
     row_low[row] = placed_y
     channel = (pair[0].getBBox().xMax() + halo, placed_y - halo, pair[1].getBBox().xMin() - halo,
                placed_y + sram_height + halo)
-    below = (west_inner + column * half, placed_y - halo - strip, west_inner + (column + 1) * half, placed_y - halo)
-    fences[f"g_source[{adapter}].u_adapter/"] = ([channel, below], pair)
+    if row == 0:
+        strip_box = (west_inner + column * half, placed_y - halo - strip, west_inner + (column + 1) * half,
+                     placed_y - halo)
+    else:
+        strip_box = (west_inner + column * half, placed_y + sram_height + halo, west_inner + (column + 1) * half,
+                     placed_y + sram_height + halo + strip)
+    fences[f"g_source[{adapter}].u_adapter/"] = ([channel, strip_box], pair)
+upper_strip_low = row_low[0] - halo - strip
+lower_strip_high = row_low[1] + sram_height + halo + strip
+if upper_strip_low <= middle_high or lower_strip_high > middle_low:
+    sys.exit("macros_top: the adapter strips overlap the middle row")
+
+# Put the crossbar across the spine between the upper strips and the middle row, where the adapters' read
+# streams, the allocator's grants and the session's headers meet, and where its sixteen lines lie nearest all
+# four rows of partitions. Left alone, the placer spreads each line's registers along its partition's inner edge,
+# and a source's select then fans out over 90 um. Its mux logic is dense in pins: at 50% in a 40 um band (run
+# T16) its box held 46% of the detailed router's violations, so it takes all the height that is left.
+crossbar_box = (west_inner, middle_high, east_inner, upper_strip_low - halo)
+crossbar_density = unit_area("u_crossbar/") / ((crossbar_box[2] - crossbar_box[0]) *
+                                                (crossbar_box[3] - crossbar_box[1]) / scale / scale)
+if crossbar_density > 0.35:
+    sys.exit(f"macros_top: the crossbar fence would be {crossbar_density:.0%} full, over 35%")
+fences["u_crossbar/"] = ([crossbar_box], [])
+print(f"macros_top: middle row at {middle / scale:.1f} um, {row_height / scale:.1f} um tall (allocator "
+      f"{allocator_height / scale:.1f}, pass-through {passthrough_height / scale:.1f}), crossbar from "
+      f"{crossbar_box[1] / scale:.1f} to {crossbar_box[3] / scale:.1f} um at {crossbar_density:.0%}, "
+      f"lower SRAM row from {row_low[1] / scale:.1f} um")
 
 # Put the register file in the south-west corner of the spine, beside the AHB pins
 core_low = block.getCoreArea().yMin()
@@ -142,42 +192,10 @@ session_width = session.getMaster().getWidth()
 corridor = dbu(6.0)
 place(session, "R0", east_inner - corridor - session_width, core_low + track)
 
-# Put the allocator in the spine's centre below the lower SRAM row, the point nearest all four adapters
-spine_width = east_inner - west_inner
-middle_top = row_low[max(row_low)] - halo - strip
-allocator_width = 2 * (sram_width + gap)
-allocator_height = dbu(unit_area("u_allocator/") / small_fence_density / (allocator_width / scale))
-allocator_box = (west_inner + half - allocator_width // 2, middle_top - allocator_height,
-                 west_inner + half + allocator_width // 2, middle_top)
-fences["u_allocator/"] = ([allocator_box], [])
-
-# Put the pass-through register in two halves beside the allocator, at mid-height between its two 450 ps
-# budgets, each half above the south pins of its 288 bits. In one fence of the allocator's width (run T16) its
-# 576-bit output bus ran straight through the crossbar's centre, and that box ran out of tracks on every layer
-# (run T17). A fence across the whole spine (runs T18 and T20) stopped the timing-driven placer (RSZ-2008).
-side_width = (spine_width - allocator_width) // 2 - halo
-passthrough_height = dbu(unit_area("u_passthrough/") / small_fence_density / (2 * side_width / scale))
-fences["u_passthrough/"] = ([(west_inner, middle_top - passthrough_height, west_inner + side_width, middle_top),
-                             (east_inner - side_width, middle_top - passthrough_height, east_inner, middle_top)],
-                            [])
-
-# Put the crossbar across the spine below the allocator, where the adapters' read streams, the allocator's
-# grants and the session's headers meet. Left alone, the placer spreads each line's registers along its
-# partition's inner edge, and a source's select then fans out over 90 um. Its mux logic is dense in pins, and
-# its sixteen lines leave it sideways, so it is fenced at 35%: at 50% in a 40 um band (run T16) its box held
-# 46% of the detailed router's violations. The spine beside the allocator stays free for repair buffers.
-crossbar_density = 0.35
-crossbar_top = allocator_box[1]
-crossbar_height = dbu(unit_area("u_crossbar/") / crossbar_density / (spine_width / scale))
-crossbar_low = crossbar_top - crossbar_height
-fences["u_crossbar/"] = ([(west_inner, crossbar_low, east_inner, crossbar_top)], [])
-print(f"macros_top: allocator {allocator_height / scale:.1f} um tall, pass-through halves "
-      f"{passthrough_height / scale:.1f} um, crossbar from {crossbar_low / scale:.1f} to {crossbar_top / scale:.1f} um")
-
-# Put the session unit between the register file, the crossbar and its SRAM's pin edge. Spread over the SRAM
-# too (run T13), its cells there reached the pins round the SRAM's corner, and 2,800 overflows lay above it.
+# Put the session unit between the register file, the lower SRAM row and its SRAM's pin edge. Spread over the
+# SRAM too (run T13), its cells there reached the pins round the SRAM's corner, and 2,800 overflows lay above it.
 session_box = session.getBBox()
-session_unit_boxes = [(west_inner, registers_box[3] + halo, session_box.xMin() - halo, crossbar_low)]
+session_unit_boxes = [(west_inner, registers_box[3] + halo, session_box.xMin() - halo, row_low[1] - halo)]
 session_unit_area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in session_unit_boxes) / scale / scale
 if session_unit_area * fence_density < unit_area("u_session/"):
     sys.exit(f"macros_top: {session_unit_area:.0f} um2 for the session unit is under {fence_density:.0%} density")

@@ -5,6 +5,8 @@ set stage_start [clock seconds]
 
 # Read the slow corner for setup and the fast one for hold, with the partitions' views of each
 source flow/corners_pipe.tcl
+source flow/fences.tcl
+source flow/clock_balance.tcl
 read_setup_hold_corners
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
@@ -29,12 +31,54 @@ global_route -guide_file $build_dir/stage/5_1_route.guide \
   -congestion_report_file $report_dir/5_route_congestion.rpt -allow_congestion -congestion_iterations 10 -verbose
 puts "route_top: global route [expr {[clock seconds] - $step_start}] s"
 
-# Time the global routes, with no repair for the reason given in the clock tree stage
+# Time the global routes
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+
+# Balance the fabric clock again on the global routes, against the latest group there. On T23a the tree's own
+# registers spread from 269.6 to 539.5 ps on routed wires after they had been balanced to 14 ps on estimates.
+set step_start [clock seconds]
+global_route -start_incremental
+balance_fabric_clock global_routing 2 {}
+join_fences
+detailed_placement -max_displacement 45
+global_connect
+global_route -end_incremental -allow_congestion -congestion_iterations 10
+puts "route_top: clock balance [expr {[clock seconds] - $step_start}] s"
+
+# Repair slew, capacitance, setup and hold on the global routes, so that the routed ECO has little left. The
+# drivers sized on estimated wires missed by 340 to 390 ps on global routes (T14 to T16), and T23a's route had
+# 1,035 slew misses. Repair frees the scan mode input for the moment, because it skips an input under case
+# analysis.
+set step_start [clock seconds]
+global_route -start_incremental
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_mode]
+puts "route_top: design repair [expr {[clock seconds] - $step_start}] s"
+repair_timing -setup -setup_margin 5 -max_passes 4 -repair_tns 50 -skip_buffer_removal
+puts "route_top: setup repair [expr {[clock seconds] - $step_start}] s"
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+puts "route_top: hold repair [expr {[clock seconds] - $step_start}] s"
+join_fences
+detailed_placement -max_displacement 45
+optimize_mirroring
+check_placement -verbose
+global_connect
+global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+  -congestion_report_file $report_dir/5_route_congestion_repaired.rpt
+puts "route_top: repair and reroute [expr {[clock seconds] - $step_start}] s"
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -violators -format end
+report_clock_latency -include_internal_latency
 
 # Write the worst paths on the global routes
 report_checks -path_delay max -corner SS -group_path_count 30 -endpoint_path_count 1 -format end \
@@ -47,5 +91,7 @@ report_checks -path_delay min -corner FF -group_path_count 30 -endpoint_path_cou
   > $report_dir/5_1_groute_hold_ends.rpt
 report_checks -path_delay min -corner FF -fields {fanout cap slew} -digits 1 -group_path_count 2 \
   > $report_dir/5_1_groute_hold.rpt
+# Write the guides of the repaired routes for the detailed router
+write_guides $build_dir/stage/5_1_route.guide
 write_db $build_dir/stage/5_1_groute.odb
 puts "route_top: stage took [expr {[clock seconds] - $stage_start}] s"

@@ -132,8 +132,8 @@ define report_top
 endef
 
 $(TOP_DIR)/stamps/5_cts: $(TOP_DIR)/4_place.odb $(TOP_SDC) $(TOP_LIBS_SS) $(TOP_LIBS_FF) flow/kit.tcl \
-                         flow/corners_pipe.tcl flow/fences.tcl flow/cts_top.tcl flow/scan_reorder.tcl \
-                         flow/cts_legalise_top.tcl FORCE
+                         flow/corners_pipe.tcl flow/fences.tcl flow/clock_balance.tcl flow/cts_top.tcl \
+                         flow/scan_reorder.tcl flow/cts_legalise_top.tcl FORCE
 	$(call stamp_inputs,threads=8)
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/stamps/5_cts
@@ -147,8 +147,9 @@ $(TOP_DIR)/stamps/5_cts_reports: $(TOP_DIR)/5_cts.odb $(TOP_MODES:%=constraints/
 $(TOP_DIR)/5_cts_timing.txt: $(TOP_DIR)/stamps/5_cts_reports
 	$(call report_top,5_cts,)
 
-$(TOP_DIR)/stamps/5_route: $(TOP_DIR)/5_cts.odb $(TOP_SDC) flow/kit.tcl flow/corners_pipe.tcl \
-                           flow/route_top.tcl flow/droute_top.tcl FORCE
+$(TOP_DIR)/stamps/5_route: $(TOP_DIR)/5_cts.odb $(TOP_SDC) $(TOP_LIBS_SS) $(TOP_LIBS_FF) flow/kit.tcl \
+                           flow/corners_pipe.tcl flow/fences.tcl flow/clock_balance.tcl flow/route_top.tcl \
+                           flow/droute_top.tcl FORCE
 	$(call stamp_inputs,threads=8 droute_threads=12 droute_end_iter=$(DROUTE_END_ITER))
 
 # DROUTE_END_ITER=N ends the detailed route after N optimisation rounds, violations and all

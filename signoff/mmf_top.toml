@@ -113,6 +113,7 @@ sources.VDD = [
   ["M9", 32.940, 279.000], ["M9", 32.940, 283.000], ["M9", 32.940, 317.000], ["M9", 32.940, 321.000],
   ["M9", 32.940, 325.000], ["M9", 32.940, 329.000], ["M9", 32.940, 333.000], ["M9", 32.940, 367.000],
   ["M9", 32.940, 371.000], ["M9", 32.940, 375.000], ["M9", 32.940, 379.000], ["M9", 32.940, 383.000],
+  ["M9", 32.940, 417.000], ["M9", 32.940, 421.000], ["M9", 32.940, 425.000], ["M9", 32.940, 429.000],
   ["M9", 82.940, 17.000], ["M9", 82.940, 21.000], ["M9", 82.940, 25.000], ["M9", 82.940, 29.000],
   ["M9", 82.940, 33.000], ["M9", 82.940, 67.000], ["M9", 82.940, 71.000], ["M9", 82.940, 75.000],
   ["M9", 82.940, 79.000], ["M9", 82.940, 83.000], ["M9", 82.940, 117.000], ["M9", 82.940, 121.000],
@@ -123,6 +124,7 @@ sources.VDD = [
   ["M9", 82.940, 279.000], ["M9", 82.940, 283.000], ["M9", 82.940, 317.000], ["M9", 82.940, 321.000],
   ["M9", 82.940, 325.000], ["M9", 82.940, 329.000], ["M9", 82.940, 333.000], ["M9", 82.940, 367.000],
   ["M9", 82.940, 371.000], ["M9", 82.940, 375.000], ["M9", 82.940, 379.000], ["M9", 82.940, 383.000],
+  ["M9", 82.940, 417.000], ["M9", 82.940, 421.000], ["M9", 82.940, 425.000], ["M9", 82.940, 429.000],
   ["M9", 132.940, 17.000], ["M9", 132.940, 21.000], ["M9", 132.940, 25.000], ["M9", 132.940, 29.000],
   ["M9", 132.940, 33.000], ["M9", 132.940, 67.000], ["M9", 132.940, 71.000], ["M9", 132.940, 75.000],
   ["M9", 132.940, 79.000], ["M9", 132.940, 83.000], ["M9", 132.940, 117.000], ["M9", 132.940, 121.000],
@@ -133,6 +135,7 @@ sources.VDD = [
   ["M9", 132.940, 279.000], ["M9", 132.940, 283.000], ["M9", 132.940, 317.000], ["M9", 132.940, 321.000],
   ["M9", 132.940, 325.000], ["M9", 132.940, 329.000], ["M9", 132.940, 333.000], ["M9", 132.940, 367.000],
   ["M9", 132.940, 371.000], ["M9", 132.940, 375.000], ["M9", 132.940, 379.000], ["M9", 132.940, 383.000],
+  ["M9", 132.940, 417.000], ["M9", 132.940, 421.000], ["M9", 132.940, 425.000], ["M9", 132.940, 429.000],
   ["M9", 182.940, 17.000], ["M9", 182.940, 21.000], ["M9", 182.940, 25.000], ["M9", 182.940, 29.000],
   ["M9", 182.940, 33.000], ["M9", 182.940, 67.000], ["M9", 182.940, 71.000], ["M9", 182.940, 75.000],
   ["M9", 182.940, 79.000], ["M9", 182.940, 83.000], ["M9", 182.940, 117.000], ["M9", 182.940, 121.000],
@@ -143,6 +146,7 @@ sources.VDD = [
   ["M9", 182.940, 279.000], ["M9", 182.940, 283.000], ["M9", 182.940, 317.000], ["M9", 182.940, 321.000],
   ["M9", 182.940, 325.000], ["M9", 182.940, 329.000], ["M9", 182.940, 333.000], ["M9", 182.940, 367.000],
   ["M9", 182.940, 371.000], ["M9", 182.940, 375.000], ["M9", 182.940, 379.000], ["M9", 182.940, 383.000],
+  ["M9", 182.940, 417.000], ["M9", 182.940, 421.000], ["M9", 182.940, 425.000], ["M9", 182.940, 429.000],
   ["M9", 232.940, 17.000], ["M9", 232.940, 21.000], ["M9", 232.940, 25.000], ["M9", 232.940, 29.000],
   ["M9", 232.940, 33.000], ["M9", 232.940, 67.000], ["M9", 232.940, 71.000], ["M9", 232.940, 75.000],
   ["M9", 232.940, 79.000], ["M9", 232.940, 83.000], ["M9", 232.940, 117.000], ["M9", 232.940, 121.000],
@@ -153,6 +157,7 @@ sources.VDD = [
   ["M9", 232.940, 279.000], ["M9", 232.940, 283.000], ["M9", 232.940, 317.000], ["M9", 232.940, 321.000],
   ["M9", 232.940, 325.000], ["M9", 232.940, 329.000], ["M9", 232.940, 333.000], ["M9", 232.940, 367.000],
   ["M9", 232.940, 371.000], ["M9", 232.940, 375.000], ["M9", 232.940, 379.000], ["M9", 232.940, 383.000],
+  ["M9", 232.940, 417.000], ["M9", 232.940, 421.000], ["M9", 232.940, 425.000], ["M9", 232.940, 429.000],
   ["M9", 282.940, 17.000], ["M9", 282.940, 21.000], ["M9", 282.940, 25.000], ["M9", 282.940, 29.000],
   ["M9", 282.940, 33.000], ["M9", 282.940, 67.000], ["M9", 282.940, 71.000], ["M9", 282.940, 75.000],
   ["M9", 282.940, 79.000], ["M9", 282.940, 83.000], ["M9", 282.940, 117.000], ["M9", 282.940, 121.000],
@@ -163,6 +168,7 @@ sources.VDD = [
   ["M9", 282.940, 279.000], ["M9", 282.940, 283.000], ["M9", 282.940, 317.000], ["M9", 282.940, 321.000],
   ["M9", 282.940, 325.000], ["M9", 282.940, 329.000], ["M9", 282.940, 333.000], ["M9", 282.940, 367.000],
   ["M9", 282.940, 371.000], ["M9", 282.940, 375.000], ["M9", 282.940, 379.000], ["M9", 282.940, 383.000],
+  ["M9", 282.940, 417.000], ["M9", 282.940, 421.000], ["M9", 282.940, 425.000], ["M9", 282.940, 429.000],
 ]
 sources.VSS = [
   ["M9", 55.540, 42.000], ["M9", 55.540, 46.000], ["M9", 55.540, 50.000], ["M9", 55.540, 54.000],
@@ -174,16 +180,17 @@ sources.VSS = [
   ["M9", 55.540, 258.000], ["M9", 55.540, 292.000], ["M9", 55.540, 296.000], ["M9", 55.540, 300.000],
   ["M9", 55.540, 304.000], ["M9", 55.540, 308.000], ["M9", 55.540, 342.000], ["M9", 55.540, 346.000],
   ["M9", 55.540, 350.000], ["M9", 55.540, 354.000], ["M9", 55.540, 358.000], ["M9", 55.540, 392.000],
-  ["M9", 55.540, 396.000], ["M9", 55.540, 400.000], ["M9", 105.540, 42.000], ["M9", 105.540, 46.000],
-  ["M9", 105.540, 50.000], ["M9", 105.540, 54.000], ["M9", 105.540, 58.000], ["M9", 105.540, 92.000],
-  ["M9", 105.540, 96.000], ["M9", 105.540, 100.000], ["M9", 105.540, 104.000], ["M9", 105.540, 108.000],
-  ["M9", 105.540, 142.000], ["M9", 105.540, 146.000], ["M9", 105.540, 150.000], ["M9", 105.540, 154.000],
-  ["M9", 105.540, 158.000], ["M9", 105.540, 192.000], ["M9", 105.540, 196.000], ["M9", 105.540, 200.000],
-  ["M9", 105.540, 204.000], ["M9", 105.540, 208.000], ["M9", 105.540, 242.000], ["M9", 105.540, 246.000],
-  ["M9", 105.540, 250.000], ["M9", 105.540, 254.000], ["M9", 105.540, 258.000], ["M9", 105.540, 292.000],
-  ["M9", 105.540, 296.000], ["M9", 105.540, 300.000], ["M9", 105.540, 304.000], ["M9", 105.540, 308.000],
-  ["M9", 105.540, 342.000], ["M9", 105.540, 346.000], ["M9", 105.540, 350.000], ["M9", 105.540, 354.000],
-  ["M9", 105.540, 358.000], ["M9", 105.540, 392.000], ["M9", 105.540, 396.000], ["M9", 105.540, 400.000],
+  ["M9", 55.540, 396.000], ["M9", 55.540, 400.000], ["M9", 55.540, 404.000], ["M9", 55.540, 408.000],
+  ["M9", 105.540, 42.000], ["M9", 105.540, 46.000], ["M9", 105.540, 50.000], ["M9", 105.540, 54.000],
+  ["M9", 105.540, 58.000], ["M9", 105.540, 92.000], ["M9", 105.540, 96.000], ["M9", 105.540, 100.000],
+  ["M9", 105.540, 104.000], ["M9", 105.540, 108.000], ["M9", 105.540, 142.000], ["M9", 105.540, 146.000],
+  ["M9", 105.540, 150.000], ["M9", 105.540, 154.000], ["M9", 105.540, 158.000], ["M9", 105.540, 192.000],
+  ["M9", 105.540, 196.000], ["M9", 105.540, 200.000], ["M9", 105.540, 204.000], ["M9", 105.540, 208.000],
+  ["M9", 105.540, 242.000], ["M9", 105.540, 246.000], ["M9", 105.540, 250.000], ["M9", 105.540, 254.000],
+  ["M9", 105.540, 258.000], ["M9", 105.540, 292.000], ["M9", 105.540, 296.000], ["M9", 105.540, 300.000],
+  ["M9", 105.540, 304.000], ["M9", 105.540, 308.000], ["M9", 105.540, 342.000], ["M9", 105.540, 346.000],
+  ["M9", 105.540, 350.000], ["M9", 105.540, 354.000], ["M9", 105.540, 358.000], ["M9", 105.540, 392.000],
+  ["M9", 105.540, 396.000], ["M9", 105.540, 400.000], ["M9", 105.540, 404.000], ["M9", 105.540, 408.000],
   ["M9", 155.540, 42.000], ["M9", 155.540, 46.000], ["M9", 155.540, 50.000], ["M9", 155.540, 54.000],
   ["M9", 155.540, 58.000], ["M9", 155.540, 92.000], ["M9", 155.540, 96.000], ["M9", 155.540, 100.000],
   ["M9", 155.540, 104.000], ["M9", 155.540, 108.000], ["M9", 155.540, 142.000], ["M9", 155.540, 146.000],
@@ -193,16 +200,17 @@ sources.VSS = [
   ["M9", 155.540, 258.000], ["M9", 155.540, 292.000], ["M9", 155.540, 296.000], ["M9", 155.540, 300.000],
   ["M9", 155.540, 304.000], ["M9", 155.540, 308.000], ["M9", 155.540, 342.000], ["M9", 155.540, 346.000],
   ["M9", 155.540, 350.000], ["M9", 155.540, 354.000], ["M9", 155.540, 358.000], ["M9", 155.540, 392.000],
-  ["M9", 155.540, 396.000], ["M9", 155.540, 400.000], ["M9", 205.540, 42.000], ["M9", 205.540, 46.000],
-  ["M9", 205.540, 50.000], ["M9", 205.540, 54.000], ["M9", 205.540, 58.000], ["M9", 205.540, 92.000],
-  ["M9", 205.540, 96.000], ["M9", 205.540, 100.000], ["M9", 205.540, 104.000], ["M9", 205.540, 108.000],
-  ["M9", 205.540, 142.000], ["M9", 205.540, 146.000], ["M9", 205.540, 150.000], ["M9", 205.540, 154.000],
-  ["M9", 205.540, 158.000], ["M9", 205.540, 192.000], ["M9", 205.540, 196.000], ["M9", 205.540, 200.000],
-  ["M9", 205.540, 204.000], ["M9", 205.540, 208.000], ["M9", 205.540, 242.000], ["M9", 205.540, 246.000],
-  ["M9", 205.540, 250.000], ["M9", 205.540, 254.000], ["M9", 205.540, 258.000], ["M9", 205.540, 292.000],
-  ["M9", 205.540, 296.000], ["M9", 205.540, 300.000], ["M9", 205.540, 304.000], ["M9", 205.540, 308.000],
-  ["M9", 205.540, 342.000], ["M9", 205.540, 346.000], ["M9", 205.540, 350.000], ["M9", 205.540, 354.000],
-  ["M9", 205.540, 358.000], ["M9", 205.540, 392.000], ["M9", 205.540, 396.000], ["M9", 205.540, 400.000],
+  ["M9", 155.540, 396.000], ["M9", 155.540, 400.000], ["M9", 155.540, 404.000], ["M9", 155.540, 408.000],
+  ["M9", 205.540, 42.000], ["M9", 205.540, 46.000], ["M9", 205.540, 50.000], ["M9", 205.540, 54.000],
+  ["M9", 205.540, 58.000], ["M9", 205.540, 92.000], ["M9", 205.540, 96.000], ["M9", 205.540, 100.000],
+  ["M9", 205.540, 104.000], ["M9", 205.540, 108.000], ["M9", 205.540, 142.000], ["M9", 205.540, 146.000],
+  ["M9", 205.540, 150.000], ["M9", 205.540, 154.000], ["M9", 205.540, 158.000], ["M9", 205.540, 192.000],
+  ["M9", 205.540, 196.000], ["M9", 205.540, 200.000], ["M9", 205.540, 204.000], ["M9", 205.540, 208.000],
+  ["M9", 205.540, 242.000], ["M9", 205.540, 246.000], ["M9", 205.540, 250.000], ["M9", 205.540, 254.000],
+  ["M9", 205.540, 258.000], ["M9", 205.540, 292.000], ["M9", 205.540, 296.000], ["M9", 205.540, 300.000],
+  ["M9", 205.540, 304.000], ["M9", 205.540, 308.000], ["M9", 205.540, 342.000], ["M9", 205.540, 346.000],
+  ["M9", 205.540, 350.000], ["M9", 205.540, 354.000], ["M9", 205.540, 358.000], ["M9", 205.540, 392.000],
+  ["M9", 205.540, 396.000], ["M9", 205.540, 400.000], ["M9", 205.540, 404.000], ["M9", 205.540, 408.000],
   ["M9", 255.540, 42.000], ["M9", 255.540, 46.000], ["M9", 255.540, 50.000], ["M9", 255.540, 54.000],
   ["M9", 255.540, 58.000], ["M9", 255.540, 92.000], ["M9", 255.540, 96.000], ["M9", 255.540, 100.000],
   ["M9", 255.540, 104.000], ["M9", 255.540, 108.000], ["M9", 255.540, 142.000], ["M9", 255.540, 146.000],
@@ -212,16 +220,17 @@ sources.VSS = [
   ["M9", 255.540, 258.000], ["M9", 255.540, 292.000], ["M9", 255.540, 296.000], ["M9", 255.540, 300.000],
   ["M9", 255.540, 304.000], ["M9", 255.540, 308.000], ["M9", 255.540, 342.000], ["M9", 255.540, 346.000],
   ["M9", 255.540, 350.000], ["M9", 255.540, 354.000], ["M9", 255.540, 358.000], ["M9", 255.540, 392.000],
-  ["M9", 255.540, 396.000], ["M9", 255.540, 400.000], ["M9", 305.540, 42.000], ["M9", 305.540, 46.000],
-  ["M9", 305.540, 50.000], ["M9", 305.540, 54.000], ["M9", 305.540, 58.000], ["M9", 305.540, 92.000],
-  ["M9", 305.540, 96.000], ["M9", 305.540, 100.000], ["M9", 305.540, 104.000], ["M9", 305.540, 108.000],
-  ["M9", 305.540, 142.000], ["M9", 305.540, 146.000], ["M9", 305.540, 150.000], ["M9", 305.540, 154.000],
-  ["M9", 305.540, 158.000], ["M9", 305.540, 192.000], ["M9", 305.540, 196.000], ["M9", 305.540, 200.000],
-  ["M9", 305.540, 204.000], ["M9", 305.540, 208.000], ["M9", 305.540, 242.000], ["M9", 305.540, 246.000],
-  ["M9", 305.540, 250.000], ["M9", 305.540, 254.000], ["M9", 305.540, 258.000], ["M9", 305.540, 292.000],
-  ["M9", 305.540, 296.000], ["M9", 305.540, 300.000], ["M9", 305.540, 304.000], ["M9", 305.540, 308.000],
-  ["M9", 305.540, 342.000], ["M9", 305.540, 346.000], ["M9", 305.540, 350.000], ["M9", 305.540, 354.000],
-  ["M9", 305.540, 358.000], ["M9", 305.540, 392.000], ["M9", 305.540, 396.000], ["M9", 305.540, 400.000],
+  ["M9", 255.540, 396.000], ["M9", 255.540, 400.000], ["M9", 255.540, 404.000], ["M9", 255.540, 408.000],
+  ["M9", 305.540, 42.000], ["M9", 305.540, 46.000], ["M9", 305.540, 50.000], ["M9", 305.540, 54.000],
+  ["M9", 305.540, 58.000], ["M9", 305.540, 92.000], ["M9", 305.540, 96.000], ["M9", 305.540, 100.000],
+  ["M9", 305.540, 104.000], ["M9", 305.540, 108.000], ["M9", 305.540, 142.000], ["M9", 305.540, 146.000],
+  ["M9", 305.540, 150.000], ["M9", 305.540, 154.000], ["M9", 305.540, 158.000], ["M9", 305.540, 192.000],
+  ["M9", 305.540, 196.000], ["M9", 305.540, 200.000], ["M9", 305.540, 204.000], ["M9", 305.540, 208.000],
+  ["M9", 305.540, 242.000], ["M9", 305.540, 246.000], ["M9", 305.540, 250.000], ["M9", 305.540, 254.000],
+  ["M9", 305.540, 258.000], ["M9", 305.540, 292.000], ["M9", 305.540, 296.000], ["M9", 305.540, 300.000],
+  ["M9", 305.540, 304.000], ["M9", 305.540, 308.000], ["M9", 305.540, 342.000], ["M9", 305.540, 346.000],
+  ["M9", 305.540, 350.000], ["M9", 305.540, 354.000], ["M9", 305.540, 358.000], ["M9", 305.540, 392.000],
+  ["M9", 305.540, 396.000], ["M9", 305.540, 400.000], ["M9", 305.540, 404.000], ["M9", 305.540, 408.000],
 ]
 
 # clamp of the header length behind the register file

@@ -31,6 +31,12 @@ foreach pipe {0 1 2 3 4 5 6 7} {
   create_generated_clock -name pipe${pipe}_clk_out -source [get_ports pipe${pipe}_clk_fast] \
     -master_clock pipe${pipe}_clk_fast -divide_by 1 [get_ports pipe${pipe}_clk_out]
 }
+set_clock_uncertainty -setup 30 [get_clocks pipe*_clk_out]
+set_clock_uncertainty -hold 8 [get_clocks pipe*_clk_out]
+# Take each forwarded clock's rising edge from its pipe clock's rising edge alone. The partition's timing view
+# also has an arc from the falling edge to pipe_clk_out, and the late latency would come from that arc, about
+# half a period too long.
+set_sense -type clock -positive -clocks [get_clocks pipe*_clk_fast] [get_pins u_pipe*/pipe_clk_out]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -88,6 +94,18 @@ foreach pipe {0 1 2 3 4 5 6 7} {
   set_output_delay {*}$pipe_clock -min 0 $bus_outputs
   set_input_delay {*}$pipe_clock -max 500 [get_ports pipe${pipe}_bus_ready]
   set_input_delay {*}$pipe_clock -min 0 [get_ports pipe${pipe}_bus_ready]
+}
+
+# The receiver samples the bus and drives bus_ready on pipeN_clk_out, so the same budgets are added from that
+# pin. They hold the bus window at the receiver, whose hold side would otherwise follow the partition's
+# insertion of pipe_clk_out against its bus registers.
+foreach pipe {0 1 2 3 4 5 6 7} {
+  set bus_outputs [get_ports "pipe${pipe}_bus_data* pipe${pipe}_bus_valid pipe${pipe}_bus_start pipe${pipe}_bus_end
+                              pipe${pipe}_bus_empty* pipe${pipe}_bus_error"]
+  set_output_delay -clock pipe${pipe}_clk_out -max 500 -add_delay $bus_outputs
+  set_output_delay -clock pipe${pipe}_clk_out -min 0 -add_delay $bus_outputs
+  set_input_delay -clock pipe${pipe}_clk_out -max 500 -add_delay [get_ports pipe${pipe}_bus_ready]
+  set_input_delay -clock pipe${pipe}_clk_out -min 0 -add_delay [get_ports pipe${pipe}_bus_ready]
 }
 
 # Bound the resets, which assert asynchronously and release through each domain's reset synchronizer
