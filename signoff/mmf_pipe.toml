@@ -137,7 +137,7 @@ reason = "the select and enable flops of the glitch-free mux are reset asynchron
 
 [[crossing]]
 scheme = "other"
-from = ["u_aligner.*", "u_order.*"]
+from = ["u_aligner.*"]
 to = ["scan_out"]
 reason = "the pipe-tree scan chains end at scan_out ports, which the tester samples only in scan shift, when both trees run on scan_clk; which bit of these registers ends a chain follows from placement"
 
