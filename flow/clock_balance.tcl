@@ -100,6 +100,9 @@ proc fabric_arrivals {parasitics partition_latency} {
 # a tree that splits at the taps, balanced SRAM clocks left each of the 1,024 SRAM inputs a chain of hold buffers
 # (three on the path read) in the adapters' channels (run T16), where the detailed router then failed. Paths into
 # and out of the SRAMs had 660 ps of setup slack or more, so the lead costs nothing there.
+#
+# On global routes the arrivals are measured before each round, and the pads are added inside an incremental
+# route, which routes their nets and those of the cells that legalisation moves.
 proc balance_fabric_clock {parasitics rounds target} {
   set partition_latency [partition_view_latency]
   set pad_delay 28.0
@@ -114,6 +117,9 @@ proc balance_fabric_clock {parasitics rounds target} {
     puts [format "clock_balance: %s round %d, %d groups, arrivals %.1f to %.1f ps, target %.1f ps" $parasitics \
       $round [dict size $arrivals] $early $latest $target]
     set padded 0
+    if {$parasitics eq "global_routing"} {
+      global_route -start_incremental
+    }
     dict for {driver mean} $arrivals {
       set name [$driver getName]
       if {[string match clkbuf_partition_* $name]} {
@@ -131,6 +137,12 @@ proc balance_fabric_clock {parasitics rounds target} {
       }
     }
     puts "clock_balance: $parasitics round $round added $padded pad buffers"
+    if {$parasitics eq "global_routing"} {
+      join_fences
+      detailed_placement -max_displacement 45
+      global_connect
+      global_route -end_incremental -allow_congestion -congestion_iterations 10
+    }
     if {$padded == 0} {
       break
     }

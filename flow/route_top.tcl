@@ -41,29 +41,30 @@ report_tns -min
 # Balance the fabric clock again on the global routes, against the latest group there. On T23a the tree's own
 # registers spread from 269.6 to 539.5 ps on routed wires after they had been balanced to 14 ps on estimates.
 set step_start [clock seconds]
-global_route -start_incremental
 balance_fabric_clock global_routing 2 {}
-join_fences
-detailed_placement -max_displacement 45
-global_connect
-global_route -end_incremental -allow_congestion -congestion_iterations 10
 puts "route_top: clock balance [expr {[clock seconds] - $step_start}] s"
 
-# Repair slew, capacitance, setup and hold on the global routes, so that the routed ECO has little left. The
-# drivers sized on estimated wires missed by 340 to 390 ps on global routes (T14 to T16), and T23a's route had
+# Repair slew and capacitance, then setup and hold, on the global routes, so that the routed ECO has little left.
+# The drivers sized on estimated wires missed by 340 to 390 ps on global routes (T14 to T16), and T23a's route had
 # 1,035 slew misses. Repair frees the scan mode input for the moment, because it skips an input under case
-# analysis.
+# analysis. Each repair is legalised inside an incremental route, which routes the nets that legalisation moves.
 set step_start [clock seconds]
-global_route -start_incremental
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_mode]
 puts "route_top: design repair [expr {[clock seconds] - $step_start}] s"
+global_route -start_incremental
+join_fences
+detailed_placement -max_displacement 45
+global_connect
+global_route -end_incremental -allow_congestion -congestion_iterations 10
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -max_passes 4 -repair_tns 50 -skip_buffer_removal
 puts "route_top: setup repair [expr {[clock seconds] - $step_start}] s"
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 puts "route_top: hold repair [expr {[clock seconds] - $step_start}] s"
+global_route -start_incremental
 join_fences
 detailed_placement -max_displacement 45
 optimize_mirroring
