@@ -63,12 +63,30 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_iterations 1000 -v
 puts "eco_top: hold repair [expr {[clock seconds] - $step_start}] s"
 write_db $build_dir/stage/5_3_repaired.odb
 
-# Legalise the changes and route them
+# Count the violations in a detailed-route report
+proc drc_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all {violation type} [read $file]]
+  close $file
+  return $count
+}
+
+# Legalise the changes
 eco_legalise $state 45
+
 # Route the changed nets. If the router stops, as T23's incremental route did with DRT-0206 after it had
-# torn up the whole die, take every signal wire off and route the repaired netlist afresh, so that the stage
-# still ends in a routed database.
-if {[catch {eco_reroute $state $build_dir/reports/5_3_eco_drc.rpt} message]} {
+# torn up the whole die, or leaves violations, as R11's partition ECO did with 65, take every signal wire off and
+# route the repaired netlist afresh, so that the stage still ends in a clean routed database.
+file delete -force $build_dir/reports/5_3_eco_drc.rpt
+set failed [catch {eco_reroute $state $build_dir/reports/5_3_eco_drc.rpt} message]
+if {!$failed && [drc_count $build_dir/reports/5_3_eco_drc.rpt] > 0} {
+  set failed 1
+  set message "[drc_count $build_dir/reports/5_3_eco_drc.rpt] violations left"
+}
+if {$failed} {
   puts "eco_top: the ECO route stopped ($message), so every signal net is routed again"
   set step_start [clock seconds]
   set signal_nets [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
