@@ -47,3 +47,5 @@ T22,mmf_top,detailed route,c05d893,-60.5,,-14.0,1,0,,crossbar at 0.42 and lower 
 R10,mmf_pipe,ECO,c05d893,22.0,0,5.9,0,0,4666,R9 rebuilt from a clean build on a new machine; same figures; SIGNOFF PASS (28 checks) in 23.5 min at -j 4
 T23,mmf_top,ECO,76553e3,-170.7,-49099,-15.7,0,0,,T22 rebuilt from a clean build; detailed route 70362 to 0 in 21 rounds (46 min); ECO repairs done but its incremental route stopped (DRT-0206)
 T23a,mmf_top,GDS,76553e3,-170.7,-49099,-15.7,0,0,,T23's clean route without the ECO; final and GDS in a scratch folder; signoff without drc bench coverage mutants: routing sdc constrained exceptions levels pass; lvs clean; clocks slew 62.5 ps; ir 2.402%
+R11,mmf_pipe,ECO,ab75511,21.6,0,2.5,0,65,4683,core sized for 57% of the final cells at 89 by 95.5 (88.45 x 95.04 um); ECO split the 91-load FIFO net and its route stopped at 65 violations; signoff stopped early: crossings (chain end moved; mux enables) and hold -0.25 ps on scan_in[0]
+R12,mmf_pipe,ECO,f3ebe10,10.7,0,6.5,0,0,4732,nets over 32 loads split in the tree stage and 10 ps hold margin; 57.6% utilization; route clean and ECO changed nothing; SIGNOFF PASS (26 checks; --record from a clean checkout); IR 0.23% against 0.5%
