@@ -15,6 +15,7 @@ include mk/flow.mk
 -include mk/gatesim.mk
 -include mk/fourstate.mk
 -include mk/reports.mk
+-include mk/handoff.mk
 
 # unit benches of the RTL areas
 unit:
@@ -61,3 +62,4 @@ help:
 	@echo "make route-top   top through clock tree, route and GDS, on the routed partition's views"
 	@echo "make signoff     both levels from a clean checkout to GDS, signoff at each, and the own checks"
 	@echo "make model       the Murphi models (outside CI)"
+	@echo "make handoff     hand-off views of both levels into build/handoff"

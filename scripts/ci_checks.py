@@ -16,6 +16,8 @@ LOGS = ROOT / "build" / "ci"
 STEPS = [
     ("flow_pipe", "make flow-pipe-place", None),
     ("floorplan_pipe", "python3 scripts/check_floorplan.py mmf_pipe", "flow_pipe"),
+    ("pin_order_pipe", "openroad -python -no_init -no_splash -threads 1 -exit flow/pin_order.py compare "
+                       "build/mmf_pipe/4_place.odb flow/pin_order_mmf_pipe.csv", "flow_pipe"),
     ("early_pipe", "signoff run signoff/mmf_pipe.toml --early build/mmf_pipe/4_place.odb --out build/ci/early_pipe",
      "flow_pipe"),
     ("flow_top_synth", "make build/mmf_top/1_synth.v", "flow_pipe"),
