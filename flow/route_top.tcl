@@ -40,59 +40,33 @@ report_tns -min
 
 # Balance the fabric clock again on the global routes, against the latest group there. On T23a the tree's own
 # registers spread from 269.6 to 539.5 ps on routed wires after they had been balanced to 14 ps on estimates.
+# A full global route between rounds routed the clock nets afresh and moved the latest group from 598.6 to
+# 625.6 ps, so the rounds stay incremental.
 set step_start [clock seconds]
 balance_fabric_clock global_routing 2 {}
 puts "route_top: clock balance [expr {[clock seconds] - $step_start}] s"
 
-# Repair slew and capacitance, then setup and hold, on the global routes, so that the routed ECO has little left.
-# The drivers sized on estimated wires missed by 340 to 390 ps on global routes (T14 to T16), and T23a's route had
-# 1,035 slew misses. Repair frees the scan mode input for the moment, because it skips an input under case
-# analysis. Each repair is legalised inside an incremental route, which routes the nets that legalisation moves.
-set step_start [clock seconds]
-estimate_parasitics -global_routing
-unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports scan_mode]
-puts "route_top: design repair [expr {[clock seconds] - $step_start}] s"
-global_route -start_incremental
-join_fences
-detailed_placement -max_displacement 45
-global_connect
-global_route -end_incremental -allow_congestion -congestion_iterations 10
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -max_passes 4 -repair_tns 50 -skip_buffer_removal
-puts "route_top: setup repair [expr {[clock seconds] - $step_start}] s"
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
-puts "route_top: hold repair [expr {[clock seconds] - $step_start}] s"
-global_route -start_incremental
-join_fences
-detailed_placement -max_displacement 45
-optimize_mirroring
-check_placement -verbose
-global_connect
-global_route -end_incremental -allow_congestion -congestion_iterations 10 \
-  -congestion_report_file $report_dir/5_route_congestion_repaired.rpt
-puts "route_top: repair and reroute [expr {[clock seconds] - $step_start}] s"
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_check_types -max_slew -max_capacitance -violators -format end
-report_clock_latency -include_internal_latency
+# Leave slew, setup and hold repair to the ECO on the extracted route. After the incremental rounds above, the
+# resizer refused the global-route parasitics (EST-0104) in repair_timing, and a full global route in their
+# place routes the clock nets afresh and undoes the balance.
 
-# Write the worst paths on the global routes
-report_checks -path_delay max -corner SS -group_path_count 30 -endpoint_path_count 1 -format end \
-  > $report_dir/5_1_groute_setup_ends.rpt
-report_checks -path_delay max -corner SS -fields {fanout cap slew} -digits 1 -group_path_count 2 \
-  > $report_dir/5_1_groute_setup.rpt
-report_checks -path_delay max -corner SS -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
-  > $report_dir/5_1_groute_setup_clock.rpt
-report_checks -path_delay min -corner FF -group_path_count 30 -endpoint_path_count 1 -format end \
-  > $report_dir/5_1_groute_hold_ends.rpt
-report_checks -path_delay min -corner FF -fields {fanout cap slew} -digits 1 -group_path_count 2 \
-  > $report_dir/5_1_groute_hold.rpt
-# Write the guides of the repaired routes for the detailed router
+# Write the worst paths on the global routes, where the parasitics allow it
+if {[catch {
+  report_checks -path_delay max -corner SS -group_path_count 30 -endpoint_path_count 1 -format end \
+    > $report_dir/5_1_groute_setup_ends.rpt
+  report_checks -path_delay max -corner SS -fields {fanout cap slew} -digits 1 -group_path_count 2 \
+    > $report_dir/5_1_groute_setup.rpt
+  report_checks -path_delay max -corner SS -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
+    > $report_dir/5_1_groute_setup_clock.rpt
+  report_checks -path_delay min -corner FF -group_path_count 30 -endpoint_path_count 1 -format end \
+    > $report_dir/5_1_groute_hold_ends.rpt
+  report_checks -path_delay min -corner FF -fields {fanout cap slew} -digits 1 -group_path_count 2 \
+    > $report_dir/5_1_groute_hold.rpt
+} message]} {
+  puts "route_top: no path reports on the global routes ($message)"
+}
+
+# Write the guides of the balanced routes for the detailed router
 write_guides $build_dir/stage/5_1_route.guide
 write_db $build_dir/stage/5_1_groute.odb
 puts "route_top: stage took [expr {[clock seconds] - $stage_start}] s"
