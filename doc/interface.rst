@@ -155,6 +155,41 @@ on its last word.
 Packets from one source to one pipe leave in the order in which the source sent them. Packets of different
 sources may leave in any order.
 
+Pipe bus window
+~~~~~~~~~~~~~~~
+
+The bus is timed at the top's pins against the rising edge of ``pipeN_clk_out``. Your receiver has 500 ps of
+each cycle at 1.0 GHz and 600 ps at 750 MHz for its wires and setup time, in both directions, and no share of
+the hold side. With the setup uncertainty of 30 ps and 40 ps and the hold uncertainty of 8 ps, the window is
+as follows.
+
+================================================== ============== ==============
+Limit, after a rising edge of ``pipeN_clk_out``    1.0 GHz        750 MHz
+================================================== ============== ==============
+Bus outputs change no earlier than                 8 ps           8 ps
+Bus outputs are settled by                         470 ps         693.3 ps
+``pipeN_bus_ready`` may change from                0 ps           0 ps
+``pipeN_bus_ready`` must be settled by             200 ps         500 ps
+================================================== ============== ==============
+
+The settling limits of the outputs are 1000 − 500 − 30 = 470 ps and 1333.3 − 600 − 40 = 693.3 ps. You must
+launch ``pipeN_bus_ready`` from a register on ``pipeN_clk_out``, and the partition samples it at the next edge
+of its own pipe clock, which leads ``pipeN_clk_out`` at the pins by the forwarded clock's insertion, about
+280 ps at SS. The 500 ps and 600 ps budgets of ``pipeN_bus_ready`` from the pipe clock pin therefore leave
+200 ps and 500 ps after ``pipeN_clk_out``, with some margin for the insertion.
+Counted at the pins, your receiver may need its inputs held for no time after the edge, because the 8 ps by
+which the outputs trail it covers the uncertainty of the forwarded clock.
+
+The same ports also keep their budgets from the pipe clock pin (``pipeN_clk_fast`` or ``pipeN_clk_slow``),
+500 ps and 600 ps with no early delay. The forwarded clock never leaves before its pipe clock arrives, so an
+output that settles 470 ps after the pipe clock pin also settles within 470 ps of ``pipeN_clk_out``, and the
+setup side of the outputs gains nothing from the window. The hold side does. Counted from the pipe clock pin,
+an output may change 8 ps after it, while ``pipeN_clk_out`` may leave as late as the partition's pipe clock
+insertion of 420 ps, which would put the change up to 412 ps ahead of the edge at the receiver. The window
+requires instead that the path from each bus register's clock to its top pin is at least 8 ps longer than the
+delay by which ``pipeN_clk_out`` trails that register's clock. For ``pipeN_bus_ready`` the roles turn round:
+the window sets its setup bound, and the budget from the pipe clock pin keeps setting its hold bound.
+
 Latency
 ~~~~~~~
 

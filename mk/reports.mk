@@ -1,6 +1,6 @@
 # Flat timing, clock table, Gray pointer spread and block figures
 
-.PHONY: flat-timing clock-table gray-spread block-stats report-inputs
+.PHONY: flat-timing clock-table gray-spread block-stats report-inputs report-databases
 
 # Keep the reports beside the build folder, outside the checkout
 REPORT_DIR ?= $(if $(realpath build),$(abspath $(realpath build)/..)/reports,build/reports)
@@ -18,8 +18,8 @@ REPORT_INPUTS := $(REPORT_DIR)/inputs
 
 ifeq ($(REPORT_TOP_STAGE),final)
 REPORT_TOP_ODB ?= $(TOP_DIR)/6_final.odb
-REPORT_TOP_NETLIST ?= $(TOP_DIR)/6_final.v
-REPORT_TOP_SPEF ?= $(TOP_DIR)/6_final.spef
+REPORT_TOP_NETLIST ?= $(REPORT_TOP_ODB:.odb=.v)
+REPORT_TOP_SPEF ?= $(REPORT_TOP_ODB:.odb=.spef)
 report_top_wires := extracted
 else
 REPORT_TOP_ODB ?= $(TOP_DIR)/$(REPORT_TOP_STAGE).odb
@@ -30,8 +30,8 @@ endif
 
 ifeq ($(REPORT_PIPE_STAGE),final)
 REPORT_PIPE_ODB ?= $(PIPE_DIR)/6_final.odb
-REPORT_PIPE_NETLIST ?= $(PIPE_DIR)/views/mmf_pipe.v
-REPORT_PIPE_SPEF ?= $(PIPE_DIR)/6_final.spef
+REPORT_PIPE_NETLIST ?= $(dir $(REPORT_PIPE_ODB))views/mmf_pipe.v
+REPORT_PIPE_SPEF ?= $(REPORT_PIPE_ODB:.odb=.spef)
 report_pipe_wires := extracted
 else
 REPORT_PIPE_ODB ?= $(PIPE_DIR)/$(REPORT_PIPE_STAGE).odb
@@ -48,6 +48,7 @@ REPORT_ENV := LEVEL=mmf_top BUILD_DIR=$(TOP_DIR) MACRO_LIBS="$(REPORT_SRAM_LIBS)
               TOP_NETLIST=$(REPORT_TOP_NETLIST) PIPE_NETLIST=$(REPORT_PIPE_NETLIST) TOP_SPEF=$(REPORT_TOP_SPEF) \
               PIPE_SPEF=$(REPORT_PIPE_SPEF) BOUNDARY_SPEF=$(REPORT_BOUNDARY_SPEF) CLOCKS=$(REPORT_CLOCKS) \
               PARASITICS="top $(report_top_wires), partition $(report_pipe_wires)" \
+              DATABASES="top $(REPORT_TOP_ODB), partition $(REPORT_PIPE_ODB)" \
               ANNOTATION_TOLERANCE=$(REPORT_ANNOTATION_TOLERANCE)
 
 # Write the netlist and estimated wires of an earlier stage when its database is newer (level, stage, database,
@@ -62,8 +63,29 @@ define report_stage_inputs
 	fi
 endef
 
+# Refuse a database that is missing, or a routed level whose netlist or SPEF is older than its database, so that
+# every report reads the databases that block-stats reads. A level rebuilt in place fails here until its netlist
+# and SPEF have been written again.
+report-databases:
+	@for file in $(REPORT_TOP_ODB) $(REPORT_PIPE_ODB); do \
+	  [ -f $$file ] || { echo "reports: FAIL: no database $$file"; exit 1; }; \
+	done
+ifeq ($(REPORT_TOP_STAGE),final)
+	@for file in $(REPORT_TOP_NETLIST) $(REPORT_TOP_SPEF); do \
+	  [ -f $$file ] && [ ! $(REPORT_TOP_ODB) -nt $$file ] \
+	    || { echo "reports: FAIL: $$file is missing or older than $(REPORT_TOP_ODB)"; exit 1; }; \
+	done
+endif
+ifeq ($(REPORT_PIPE_STAGE),final)
+	@for file in $(REPORT_PIPE_NETLIST) $(REPORT_PIPE_SPEF); do \
+	  [ -f $$file ] && [ ! $(REPORT_PIPE_ODB) -nt $$file ] \
+	    || { echo "reports: FAIL: $$file is missing or older than $(REPORT_PIPE_ODB)"; exit 1; }; \
+	done
+endif
+	@echo "reports: databases top $(REPORT_TOP_ODB), partition $(REPORT_PIPE_ODB)"
+
 # Join the partition's side into the boundary nets when either SPEF is newer
-report-inputs:
+report-inputs: report-databases
 	@mkdir -p $(REPORT_INPUTS) $(REPORT_DIR)/logs
 ifneq ($(REPORT_TOP_STAGE),final)
 	$(call report_stage_inputs,mmf_top,$(REPORT_TOP_STAGE),$(REPORT_TOP_ODB),LEVEL=mmf_top BUILD_DIR=$(TOP_DIR) MACRO_LIBS="$(REPORT_SRAM_LIBS)")
@@ -106,6 +128,6 @@ clock-table: report-inputs
 gray-spread: report-inputs
 	$(call report_sessions,gray_spread,full_rate reduced_rate,SS)
 
-block-stats:
+block-stats: report-databases
 	$(PYTHON_EXE) scripts/block_stats.py --pipe-odb $(REPORT_PIPE_ODB) --top-odb $(REPORT_TOP_ODB) \
 	  --out-dir $(REPORT_DIR)/block_stats

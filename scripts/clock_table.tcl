@@ -44,6 +44,12 @@ switch $mode {
 }
 set judged [expr {$corner eq "SS" && $mode ne "scan_shift"}]
 
+# Count the register pins left untimed, which leave the table incomplete
+set coverage [coverage_misses [register_coverage [pipe_chain_heads]]]
+if {[llength $coverage]} {
+  flat_fail "$mode $corner: [join $coverage {, }]"
+}
+
 # Find the pipe trees in scan shift as the registers that lose the tester clock when each partition's test mux is cut
 set srams [get_pins -quiet [lmap sram [get_cells -quiet -hierarchical -filter {ref_name =~ fakeram*} *] {
   string cat [get_full_name $sram] /clk

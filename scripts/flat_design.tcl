@@ -19,8 +19,8 @@ proc flat_need {path what} {
 }
 
 # Take the settings and refuse missing inputs
-foreach name {MODE CORNER TOP_NETLIST PIPE_NETLIST TOP_SPEF PIPE_SPEF BOUNDARY_SPEF PARASITICS CLOCKS OUT_DIR
-              ANNOTATION_TOLERANCE} {
+foreach name {MODE CORNER TOP_NETLIST PIPE_NETLIST TOP_SPEF PIPE_SPEF BOUNDARY_SPEF PARASITICS DATABASES CLOCKS
+              OUT_DIR ANNOTATION_TOLERANCE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     flat_fail "$name is not set"
   }
@@ -41,6 +41,7 @@ if {$::env(CLOCKS) ni {propagated ideal}} {
   flat_fail "CLOCKS is '$::env(CLOCKS)', not propagated or ideal"
 }
 flat_say "$mode $corner, parasitics $::env(PARASITICS), clocks $::env(CLOCKS)"
+flat_say "databases $::env(DATABASES)"
 if {$::env(CLOCKS) eq "ideal"} {
   flat_say "NOTE: ideal clocks, for a stage without a clock tree; no figure of this run is a sign-off figure"
 }
@@ -170,21 +171,69 @@ if {[llength $missing] > $tolerance} {
   flat_fail "[llength $missing] loaded drivers lack parasitics, more than the tolerance of $tolerance\
     (first: [join [lrange $missing 0 4] {, }])"
 }
-# Find the register clock pins that a clock reaches with one edge only. OpenSTA keeps only the conditional falling
-# arc of the kit's integrated clock gates when case analysis holds their SE pin at 1, as in scan shift, so the
-# registers behind them get no rising edge and go untimed.
+# Count the register pins that the mode leaves untimed: clock pins without a clock, clock pins that a clock
+# reaches with one edge only, and data pins that hold no constant and have neither a setup nor a hold check, apart
+# from the exempt pins (a dict of names)
 proc finite {value} {
   return [expr {[string is double -strict $value] && abs($value) < 1e6}]
 }
-proc one_edge_pins {} {
-  set found {}
+proc register_coverage {{exempt {}}} {
+  set unclocked {}
+  set one_edge {}
+  set untimed {}
   foreach pin [all_registers -clock_pins] {
     if {[llength [get_property $pin clocks]] == 0} {
+      lappend unclocked $pin
+    } elseif {![finite [get_property $pin arrival_max_rise]] || ![finite [get_property $pin arrival_max_fall]]} {
+      lappend one_edge $pin
+    }
+  }
+  foreach pin [all_registers -data_pins] {
+    if {[sta::pin_sim_logic_value $pin] ne "X" || [dict exists $exempt [get_full_name $pin]]} {
       continue
     }
-    if {![finite [get_property $pin arrival_max_rise]] || ![finite [get_property $pin arrival_max_fall]]} {
-      lappend found $pin
+    if {![finite [get_property $pin slack_max]] && ![finite [get_property $pin slack_min]]} {
+      lappend untimed $pin
     }
+  }
+  return [list $unclocked $one_edge $untimed]
+}
+
+# Say the coverage and return the misses, each with its first pin
+proc coverage_misses {coverage} {
+  set misses {}
+  foreach pins $coverage what {"register clock pins without a clock" "register clock pins reached by one edge only"
+                               "register data pins without a timing check"} {
+    flat_say "coverage: [llength $pins] $what"
+    if {[llength $pins]} {
+      lappend misses "[llength $pins] $what (first: [get_full_name [lindex $pins 0]])"
+    }
+  }
+  return $misses
+}
+
+# Trace a net through buffers and inverters to the pins that it drives, as {value pins}
+proc buffered_loads {net value} {
+  set found {}
+  set queue [list [list $net $value]]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net level
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {![$pin is_load] || [$pin is_hierarchical] || [$pin is_top_level_port]} {
+        continue
+      }
+      set cell [get_property [$pin instance] liberty_cell]
+      if {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
+        set output [get_pins -of_objects [$pin instance] -filter "direction == output"]
+        lappend queue [list [$output net] [expr {[$cell is_inverter] ? !$level : $level}]]
+      } else {
+        dict lappend found $level $pin
+      }
+    }
+    $pins finish
   }
   return $found
 }
@@ -201,6 +250,21 @@ proc set_disable_timing {args} {
     return
   }
   uplevel 1 [list flat_disable_timing {*}$args]
+}
+
+# Skip the top SDC's clock sense on partition pins for the same reason. It keeps the forwarded clocks off the
+# view's falling-edge arcs, and the flat netlist carries each pipe clock to pipe_clk_out through buffers alone.
+rename set_sense flat_sense
+proc set_sense {args} {
+  set objects [lindex $args end]
+  if {[llength $objects] && [llength [lmap pin $objects {
+        if {[sta::is_object $pin] && [sta::object_type $pin] eq "Pin" && [$pin is_hierarchical]} continue
+        set pin
+      }]] == 0} {
+    lappend ::skipped "set_sense on [join [lmap pin $objects {get_full_name $pin}] { }]"
+    return
+  }
+  uplevel 1 [list flat_sense {*}$args]
 }
 
 # Hide the pipe registers from the pipe clocks while the top SDC is read. The top's pipe bus budgets count from
@@ -239,6 +303,75 @@ flat_say "reading $flat_sdc"
 read_sdc $flat_sdc
 if {$::env(CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
+}
+
+# Find the chain heads on the pipe trees, whose setup the flat SDC drops in the functional modes because scan_en
+# holds them in capture, as a dict of SI pin names. Every pin that a scan input drives must be an SI pin with its
+# SE held at 0 there.
+proc pipe_chain_heads {} {
+  set chain_heads [dict create]
+  if {$::mode eq "scan_shift"} {
+    return $chain_heads
+  }
+  set heads 0
+  foreach net [get_nets scan_in*] {
+    dict for {level pins} [buffered_loads $net 1] {
+      foreach pin $pins {
+        set name [get_full_name $pin]
+        set instance [get_full_name [$pin instance]]
+        set enable [sta::find_pin $instance/SE]
+        if {[get_property $pin lib_pin_name] ne "SI" || $enable eq "NULL" || [sta::pin_sim_logic_value $enable] ne "0"} {
+          flat_fail "scan input reaches $name, which is not an SI pin with its SE held at 0"
+        }
+        incr heads
+        set clocks [lmap clock [get_property [sta::find_pin $instance/CLK] clocks] {get_property $clock name}]
+        if {[lsearch -glob $clocks pipe*] >= 0} {
+          dict set chain_heads $name 1
+        }
+      }
+    }
+  }
+  if {![dict size $chain_heads]} {
+    flat_fail "no chain head on a pipe tree is reached from a scan input"
+  }
+  flat_say "$heads chain heads reached from the scan inputs, each an SI pin with SE held at 0,\
+    [dict size $chain_heads] of them on pipe trees"
+  return $chain_heads
+}
+
+# Free the clock gates' test enables where the mode holds scan_en at 1. OpenSTA drops the kit gate's only rising
+# CLK to GCLK arc once a test enable at 1 makes its conditional falling arc true, which would leave every gated
+# register untimed, and a combinational generated clock at each gate would start its rising edge there with no
+# insertion, for the same reason. The constant moves instead from the port to every other load, so that each
+# scan flop stays in shift, and the test enables' own setup and hold checks are cut, since the pin does not
+# change in the mode.
+set freed_enables {}
+set scan_enable [sta::find_pin scan_en]
+if {$scan_enable ne "NULL" && [sta::pin_case_logic_value $scan_enable] eq "1"} {
+  set gates {}
+  set held {0 {} 1 {}}
+  dict for {level pins} [buffered_loads [get_nets scan_en] 1] {
+    foreach pin $pins {
+      if {[string match ICG* [get_property [$pin instance] ref_name]] && [get_property $pin lib_pin_name] eq "SE"} {
+        lappend gates [$pin instance]
+      } else {
+        dict lappend held $level $pin
+      }
+    }
+  }
+  if {![llength $gates]} {
+    flat_fail "scan_en reaches no clock gate test enable"
+  }
+  unset_case_analysis [get_ports scan_en]
+  dict for {level pins} $held {
+    if {[llength $pins]} {
+      set_case_analysis $level $pins
+    }
+  }
+  set_disable_timing -from CLK -to SE $gates
+  set freed_enables [lmap gate $gates {string cat [get_full_name $gate] /SE}]
+  flat_say "scan_en held at its [llength [dict get $held 1]] other loads at 1 and [llength [dict get $held 0]]\
+    behind inverters at 0, [llength $gates] clock gate test enables freed"
 }
 
 # Read the top's parasitics again, because a port load set after read_spef is timed wrongly until then

@@ -13,7 +13,13 @@ if {$corner eq "FF"} {
   set check setup
 }
 
-# Count the unconstrained endpoints. A forwarded clock's port carries a generated clock, not data, so it is left out.
+# Find the chain heads on the pipe trees, whose setup the flat SDC drops in the functional modes
+set chain_heads [pipe_chain_heads]
+
+# Count the unconstrained endpoints. A forwarded clock's port carries a generated clock, not data, and a clock
+# gate's test enable freed in scan shift has no launch, since scan_en holds for the whole mode, so both are left
+# out, as are the pipe-tree chain heads above and the endpoints that a maximum delay alone bounds, such as the
+# resets' paths.
 set setup_report $out_dir/check_setup_${mode}_$corner.rpt
 check_setup -verbose -unconstrained_endpoints -loops -generated_clocks > $setup_report
 set clock_sources {}
@@ -26,6 +32,10 @@ set channel [open $setup_report]
 set section ""
 set unconstrained {}
 set forwarded 0
+set freed 0
+set heads_left 0
+set bounded 0
+set freed_names [dict create {*}[concat {*}[lmap name $freed_enables {list $name 1}]]]
 set findings {}
 foreach line [split [read $channel] \n] {
   if {[regexp {^Warning: There (?:are|is) \d+ unconstrained endpoints?\.$} $line]} {
@@ -36,6 +46,12 @@ foreach line [split [read $channel] \n] {
   } elseif {[regexp {^  (\S+)$} $line -> endpoint] && $section eq "unconstrained"} {
     if {$endpoint in $clock_sources} {
       incr forwarded
+    } elseif {[dict exists $freed_names $endpoint]} {
+      incr freed
+    } elseif {[dict exists $chain_heads $endpoint]} {
+      incr heads_left
+    } elseif {[set found [sta::find_pin $endpoint]] ne "NULL" && [finite [get_property $found slack_max]]} {
+      incr bounded
     } else {
       lappend unconstrained $endpoint
     }
@@ -44,13 +60,15 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
-flat_say "check_setup: [llength $unconstrained] unconstrained endpoints, $forwarded forwarded clock ports left out,\
+flat_say "check_setup: [llength $unconstrained] unconstrained endpoints; left out $forwarded forwarded clock ports,\
+  $freed freed test enables, $heads_left pipe-tree chain heads and $bounded endpoints bounded by a maximum delay;\
   [llength $findings] other findings, listed in $setup_report"
 foreach finding $findings {
   flat_say "check_setup: $finding"
 }
-set one_edge [one_edge_pins]
-flat_say "[llength $one_edge] register clock pins reached by one clock edge only"
+
+# Count the register pins left untimed
+set coverage [coverage_misses [register_coverage $chain_heads]]
 
 # Write the worst paths and those that cross a partition pin
 set boundary [get_pins [lmap partition $partitions {string cat $partition/*}]]
@@ -99,6 +117,30 @@ foreach partition $partitions {
   lappend inside [format "%s %.1f" $partition [sta::time_sta_ui [[lindex $ends 0] slack]]]
 }
 lappend lines [format "%-13s %s %-5s inside each partition, worst slack in ps: %s" $mode $corner $check [join $inside {, }]]
+
+# Report the pipe bus window against each forwarded clock, the outputs captured by it and bus_ready launched by it
+if {$mode ne "scan_shift"} {
+  report_checks -path_delay $side -to [get_clocks pipe*_clk_out] -group_path_count 8 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 1 > $out_dir/${mode}_${corner}_${check}_bus_window.rpt
+  report_checks -path_delay $side -from [get_clocks pipe*_clk_out] -group_path_count 8 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 1 >> $out_dir/${mode}_${corner}_${check}_bus_window.rpt
+  set window {}
+  foreach partition $partitions {
+    set clock [get_clocks pipe[string range $partition 6 end]_clk_out]
+    set figures {}
+    foreach direction {-to -from} {
+      set ends [find_timing_paths -path_delay $side $direction $clock -group_path_count 1 -endpoint_path_count 1 \
+                  -sort_by_slack]
+      if {![llength $ends]} {
+        flat_fail "no bus path timed [expr {$direction eq "-to" ? "to" : "from"}] [get_name $clock]"
+      }
+      lappend figures [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]]
+    }
+    lappend window "[get_name $clock] [join $figures /]"
+  }
+  lappend lines [format "%-13s %s %-5s bus window, worst slack of outputs/bus_ready in ps: %s" $mode $corner $check \
+                   [join $window {, }]]
+}
 set summary [open $out_dir/flat_timing.txt a]
 foreach line $lines {
   puts $summary $line
@@ -115,10 +157,7 @@ if {$worst < 0} {
 if {[llength $unconstrained]} {
   lappend misses "[llength $unconstrained] unconstrained endpoints ([join [lrange $unconstrained 0 4] {, }])"
 }
-if {[llength $one_edge]} {
-  lappend misses "[llength $one_edge] registers untimed, their clock pins reached by one edge only\
-    (first: [get_full_name [lindex $one_edge 0]])"
-}
+lappend misses {*}$coverage
 if {[llength $misses]} {
   flat_fail "$mode $corner: [join $misses {, }]"
 }

@@ -43,3 +43,12 @@ set_max_delay 500 -ignore_clock_latency -from [get_clocks fab_clk] \
 # Bound the read pointers at the fabric side's synchronizers
 set_max_delay 500 -ignore_clock_latency -from [get_clocks pipe*_clk_slow] \
   -to [get_pins {u_pipe*/*u_read_sync.stage[0]*/D}]
+
+# Scan chain heads on the pipe trees
+
+# Drop setup from the scan inputs to the chain heads on the partitions' pipe trees. scan_en is held at 0 in this
+# mode, so no head's SI is selected and the path carries no data, but the kit's scan flop keeps an SI setup check
+# without a condition, which the timer applies whenever neither of its scan-enable conditions holds. The top's
+# crossing bound then charges that check with the fabric tree's insertion, from which the scan inputs' delay
+# counts. scan_shift times these heads against scan_clk, and the crossing has no hold check here.
+set_false_path -setup -from [get_ports scan_in*] -through [get_pins u_pipe*/scan_in*] -to [get_clocks pipe*_clk_slow]

@@ -96,15 +96,16 @@ foreach pipe {0 1 2 3 4 5 6 7} {
   set_input_delay {*}$pipe_clock -min 0 [get_ports pipe${pipe}_bus_ready]
 }
 
-# The receiver samples the bus and drives bus_ready on pipeN_clk_out, so the same budgets are added from that
-# pin. They hold the bus window at the receiver, whose hold side would otherwise follow the partition's
-# insertion of pipe_clk_out against its bus registers.
+# The receiver samples the bus and drives bus_ready on pipeN_clk_out, so the bus window is added from that pin.
+# The outputs keep the same budgets, which hold the window's hold side at the receiver. The partition samples
+# bus_ready on its own pipe clock, which leads pipeN_clk_out by the forwarded clock's insertion (about 280 ps at
+# SS), so bus_ready must settle 500 ps after pipeN_clk_out to meet its 600 ps budget from the pipe clock pin.
 foreach pipe {0 1 2 3 4 5 6 7} {
   set bus_outputs [get_ports "pipe${pipe}_bus_data* pipe${pipe}_bus_valid pipe${pipe}_bus_start pipe${pipe}_bus_end
                               pipe${pipe}_bus_empty* pipe${pipe}_bus_error"]
   set_output_delay -clock pipe${pipe}_clk_out -max 600 -add_delay $bus_outputs
   set_output_delay -clock pipe${pipe}_clk_out -min 0 -add_delay $bus_outputs
-  set_input_delay -clock pipe${pipe}_clk_out -max 600 -add_delay [get_ports pipe${pipe}_bus_ready]
+  set_input_delay -clock pipe${pipe}_clk_out -max 500 -add_delay [get_ports pipe${pipe}_bus_ready]
   set_input_delay -clock pipe${pipe}_clk_out -min 0 -add_delay [get_ports pipe${pipe}_bus_ready]
 }
 
