@@ -16,6 +16,7 @@ include mk/flow.mk
 -include mk/fourstate.mk
 -include mk/reports.mk
 -include mk/handoff.mk
+-include mk/tests.mk
 
 # unit benches of the RTL areas
 unit:

@@ -39,10 +39,10 @@ module four_state_tb;
   reg scan_mode;
   reg scan_en;
   reg [CHAINS-1:0] scan_in;
-  reg [SOURCES*128-1:0] src_tdata;
-  reg [SOURCES*16-1:0] src_tkeep;
+  reg [127:0] src_tdata [SOURCES];
+  reg [15:0] src_tkeep [SOURCES];
   reg [SOURCES-1:0] src_tlast;
-  reg [SOURCES*12-1:0] src_tuser;
+  reg [11:0] src_tuser [SOURCES];
   reg [SOURCES-1:0] src_tvalid;
   reg [575:0] tm_in_data;
   reg tm_in_valid;
@@ -54,161 +54,7 @@ module four_state_tb;
   reg [31:0] ahb_hwdata;
   reg [PIPES-1:0] bus_ready;
 
-  // Outputs
-  wire [PIPES-1:0] pipe_clk_out;
-  wire [CHAINS-1:0] scan_out;
-  wire [SOURCES-1:0] src_tready;
-  wire [575:0] tm_out_data;
-  wire tm_out_valid;
-  wire ahb_hready;
-  wire ahb_hreadyout;
-  wire ahb_hresp;
-  wire [31:0] ahb_hrdata;
-  wire [PIPES*256-1:0] bus_data;
-  wire [PIPES-1:0] bus_valid;
-  wire [PIPES-1:0] bus_start;
-  wire [PIPES-1:0] bus_end;
-  wire [PIPES*5-1:0] bus_empty;
-  wire [PIPES-1:0] bus_error;
-
-  // The block is the only slave, so the bus ready is its own ready
-  assign ahb_hready = ahb_hreadyout;
-
-  mmf_top dut (
-    .fab_clk(fab_clk),
-    .fab_rst_n(fab_rst_n),
-    .pipe0_clk_fast(pipe_clk_fast[0]),
-    .pipe0_clk_slow(pipe_clk_slow[0]),
-    .pipe0_rst_n(pipe_rst_n[0]),
-    .pipe0_clk_out(pipe_clk_out[0]),
-    .pipe1_clk_fast(pipe_clk_fast[1]),
-    .pipe1_clk_slow(pipe_clk_slow[1]),
-    .pipe1_rst_n(pipe_rst_n[1]),
-    .pipe1_clk_out(pipe_clk_out[1]),
-    .pipe2_clk_fast(pipe_clk_fast[2]),
-    .pipe2_clk_slow(pipe_clk_slow[2]),
-    .pipe2_rst_n(pipe_rst_n[2]),
-    .pipe2_clk_out(pipe_clk_out[2]),
-    .pipe3_clk_fast(pipe_clk_fast[3]),
-    .pipe3_clk_slow(pipe_clk_slow[3]),
-    .pipe3_rst_n(pipe_rst_n[3]),
-    .pipe3_clk_out(pipe_clk_out[3]),
-    .pipe4_clk_fast(pipe_clk_fast[4]),
-    .pipe4_clk_slow(pipe_clk_slow[4]),
-    .pipe4_rst_n(pipe_rst_n[4]),
-    .pipe4_clk_out(pipe_clk_out[4]),
-    .pipe5_clk_fast(pipe_clk_fast[5]),
-    .pipe5_clk_slow(pipe_clk_slow[5]),
-    .pipe5_rst_n(pipe_rst_n[5]),
-    .pipe5_clk_out(pipe_clk_out[5]),
-    .pipe6_clk_fast(pipe_clk_fast[6]),
-    .pipe6_clk_slow(pipe_clk_slow[6]),
-    .pipe6_rst_n(pipe_rst_n[6]),
-    .pipe6_clk_out(pipe_clk_out[6]),
-    .pipe7_clk_fast(pipe_clk_fast[7]),
-    .pipe7_clk_slow(pipe_clk_slow[7]),
-    .pipe7_rst_n(pipe_rst_n[7]),
-    .pipe7_clk_out(pipe_clk_out[7]),
-    .scan_clk(scan_clk),
-    .scan_mode(scan_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out),
-    .src0_tdata(src_tdata[0*128 +: 128]),
-    .src0_tkeep(src_tkeep[0*16 +: 16]),
-    .src0_tlast(src_tlast[0]),
-    .src0_tuser(src_tuser[0*12 +: 12]),
-    .src0_tvalid(src_tvalid[0]),
-    .src0_tready(src_tready[0]),
-    .src1_tdata(src_tdata[1*128 +: 128]),
-    .src1_tkeep(src_tkeep[1*16 +: 16]),
-    .src1_tlast(src_tlast[1]),
-    .src1_tuser(src_tuser[1*12 +: 12]),
-    .src1_tvalid(src_tvalid[1]),
-    .src1_tready(src_tready[1]),
-    .src2_tdata(src_tdata[2*128 +: 128]),
-    .src2_tkeep(src_tkeep[2*16 +: 16]),
-    .src2_tlast(src_tlast[2]),
-    .src2_tuser(src_tuser[2*12 +: 12]),
-    .src2_tvalid(src_tvalid[2]),
-    .src2_tready(src_tready[2]),
-    .src3_tdata(src_tdata[3*128 +: 128]),
-    .src3_tkeep(src_tkeep[3*16 +: 16]),
-    .src3_tlast(src_tlast[3]),
-    .src3_tuser(src_tuser[3*12 +: 12]),
-    .src3_tvalid(src_tvalid[3]),
-    .src3_tready(src_tready[3]),
-    .tm_in_data(tm_in_data),
-    .tm_in_valid(tm_in_valid),
-    .tm_out_data(tm_out_data),
-    .tm_out_valid(tm_out_valid),
-    .ahb_hsel(ahb_hsel),
-    .ahb_haddr(ahb_haddr),
-    .ahb_htrans(ahb_htrans),
-    .ahb_hwrite(ahb_hwrite),
-    .ahb_hsize(ahb_hsize),
-    .ahb_hwdata(ahb_hwdata),
-    .ahb_hready(ahb_hready),
-    .ahb_hreadyout(ahb_hreadyout),
-    .ahb_hresp(ahb_hresp),
-    .ahb_hrdata(ahb_hrdata),
-    .pipe0_bus_data(bus_data[0*256 +: 256]),
-    .pipe0_bus_valid(bus_valid[0]),
-    .pipe0_bus_ready(bus_ready[0]),
-    .pipe0_bus_start(bus_start[0]),
-    .pipe0_bus_end(bus_end[0]),
-    .pipe0_bus_empty(bus_empty[0*5 +: 5]),
-    .pipe0_bus_error(bus_error[0]),
-    .pipe1_bus_data(bus_data[1*256 +: 256]),
-    .pipe1_bus_valid(bus_valid[1]),
-    .pipe1_bus_ready(bus_ready[1]),
-    .pipe1_bus_start(bus_start[1]),
-    .pipe1_bus_end(bus_end[1]),
-    .pipe1_bus_empty(bus_empty[1*5 +: 5]),
-    .pipe1_bus_error(bus_error[1]),
-    .pipe2_bus_data(bus_data[2*256 +: 256]),
-    .pipe2_bus_valid(bus_valid[2]),
-    .pipe2_bus_ready(bus_ready[2]),
-    .pipe2_bus_start(bus_start[2]),
-    .pipe2_bus_end(bus_end[2]),
-    .pipe2_bus_empty(bus_empty[2*5 +: 5]),
-    .pipe2_bus_error(bus_error[2]),
-    .pipe3_bus_data(bus_data[3*256 +: 256]),
-    .pipe3_bus_valid(bus_valid[3]),
-    .pipe3_bus_ready(bus_ready[3]),
-    .pipe3_bus_start(bus_start[3]),
-    .pipe3_bus_end(bus_end[3]),
-    .pipe3_bus_empty(bus_empty[3*5 +: 5]),
-    .pipe3_bus_error(bus_error[3]),
-    .pipe4_bus_data(bus_data[4*256 +: 256]),
-    .pipe4_bus_valid(bus_valid[4]),
-    .pipe4_bus_ready(bus_ready[4]),
-    .pipe4_bus_start(bus_start[4]),
-    .pipe4_bus_end(bus_end[4]),
-    .pipe4_bus_empty(bus_empty[4*5 +: 5]),
-    .pipe4_bus_error(bus_error[4]),
-    .pipe5_bus_data(bus_data[5*256 +: 256]),
-    .pipe5_bus_valid(bus_valid[5]),
-    .pipe5_bus_ready(bus_ready[5]),
-    .pipe5_bus_start(bus_start[5]),
-    .pipe5_bus_end(bus_end[5]),
-    .pipe5_bus_empty(bus_empty[5*5 +: 5]),
-    .pipe5_bus_error(bus_error[5]),
-    .pipe6_bus_data(bus_data[6*256 +: 256]),
-    .pipe6_bus_valid(bus_valid[6]),
-    .pipe6_bus_ready(bus_ready[6]),
-    .pipe6_bus_start(bus_start[6]),
-    .pipe6_bus_end(bus_end[6]),
-    .pipe6_bus_empty(bus_empty[6*5 +: 5]),
-    .pipe6_bus_error(bus_error[6]),
-    .pipe7_bus_data(bus_data[7*256 +: 256]),
-    .pipe7_bus_valid(bus_valid[7]),
-    .pipe7_bus_ready(bus_ready[7]),
-    .pipe7_bus_start(bus_start[7]),
-    .pipe7_bus_end(bus_end[7]),
-    .pipe7_bus_empty(bus_empty[7*5 +: 5]),
-    .pipe7_bus_error(bus_error[7])
-  );
+  `include "tb/mmf_top_dut.svh"
 
   // Clock generators, each pipe clock at a phase of its own
   initial begin
@@ -313,8 +159,8 @@ module four_state_tb;
             report_unknown($sformatf("pipe%0d_bus_end", pipe_index), bus_end[pipe_index]);
           if ((^bus_error[pipe_index]) === 1'bx)
             report_unknown($sformatf("pipe%0d_bus_error", pipe_index), bus_error[pipe_index]);
-          if ((^bus_empty[pipe_index*5 +: 5]) === 1'bx)
-            report_unknown($sformatf("pipe%0d_bus_empty", pipe_index), bus_empty[pipe_index*5 +: 5]);
+          if ((^bus_empty[pipe_index]) === 1'bx)
+            report_unknown($sformatf("pipe%0d_bus_empty", pipe_index), bus_empty[pipe_index]);
           if (bus_valid[pipe_index] === 1'b1 && bus_ready[pipe_index] === 1'b1) begin
             words_out = words_out + 1;
             if (bus_end[pipe_index] === 1'b1)
@@ -389,10 +235,10 @@ module four_state_tb;
         #1;
         src_tvalid[source] = 1'b1;
         for (lane = 0; lane < 16; lane = lane + 1)
-          src_tdata[source*128 + 8*lane +: 8] = 8'(source * 64 + beat * 16 + lane);
-        src_tkeep[source*16 +: 16] = (beat == beats - 1) ? 16'((32'd1 << (length - 16 * beat)) - 1) : 16'hFFFF;
+          src_tdata[source][8*lane +: 8] = 8'(source * 64 + beat * 16 + lane);
+        src_tkeep[source] = (beat == beats - 1) ? 16'((32'd1 << (length - 16 * beat)) - 1) : 16'hFFFF;
         src_tlast[source] = (beat == beats - 1);
-        src_tuser[source*12 +: 12] = (beat == 0) ? {mirror, 2'd1, 6'(session), 3'(pipe)} : 12'bx;
+        src_tuser[source] = (beat == 0) ? {mirror, 2'd1, 6'(session), 3'(pipe)} : 12'bx;
         waits = 0;
         @(negedge fab_clk);
         while (src_tready[source] !== 1'b1 && waits < 2000) begin
@@ -405,10 +251,10 @@ module four_state_tb;
       @(posedge fab_clk);
       #1;
       src_tvalid[source] = 1'b0;
-      src_tdata[source*128 +: 128] = 128'bx;
-      src_tkeep[source*16 +: 16] = 16'bx;
+      src_tdata[source] = 128'bx;
+      src_tkeep[source] = 16'bx;
       src_tlast[source] = 1'bx;
-      src_tuser[source*12 +: 12] = 12'bx;
+      src_tuser[source] = 12'bx;
     end
   endtask
 

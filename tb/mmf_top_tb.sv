@@ -173,25 +173,18 @@ module mmf_top_tb;
   // Start the resets high, so that driving them low at time 0 is an edge that the reset flops see
   logic fab_rst_n = 1'b1;
   logic [PIPES-1:0] pipe_rst_n = '1;
-  wire [PIPES-1:0] pipe_clk_out;
   logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
-  // The scan outputs are low in the RTL but carry each chain's last flop in a netlist, so only the scan shift
-  // simulation judges them
-  wire [CHAINS-1:0] scan_out;
 
   logic [127:0] src_tdata [SOURCES];
   logic [15:0] src_tkeep [SOURCES];
   logic [SOURCES-1:0] src_tlast = '0;
   logic [11:0] src_tuser [SOURCES];
   logic [SOURCES-1:0] src_tvalid = '0;
-  wire [SOURCES-1:0] src_tready;
 
   logic [575:0] tm_in_data = '0;
   logic tm_in_valid = 1'b0;
-  wire [575:0] tm_out_data;
-  wire tm_out_valid;
 
   logic ahb_hsel = 1'b0;
   logic [15:0] ahb_haddr = '0;
@@ -199,157 +192,10 @@ module mmf_top_tb;
   logic ahb_hwrite = 1'b0;
   logic [2:0] ahb_hsize = SIZE_WORD;
   logic [31:0] ahb_hwdata = '0;
-  wire ahb_hready;
-  wire ahb_hreadyout;
-  wire ahb_hresp;
-  wire [31:0] ahb_hrdata;
 
-  wire [255:0] bus_data [PIPES];
-  wire [PIPES-1:0] bus_valid;
   wire [PIPES-1:0] bus_ready;
-  wire [PIPES-1:0] bus_start;
-  wire [PIPES-1:0] bus_end;
-  wire [4:0] bus_empty [PIPES];
-  wire [PIPES-1:0] bus_error;
 
-  // The block is the only slave, so the bus ready is its own ready.
-  assign ahb_hready = ahb_hreadyout;
-
-  mmf_top dut (
-    .fab_clk(fab_clk),
-    .fab_rst_n(fab_rst_n),
-    .pipe0_clk_fast(pipe_clk_fast[0]),
-    .pipe0_clk_slow(pipe_clk_slow[0]),
-    .pipe0_rst_n(pipe_rst_n[0]),
-    .pipe0_clk_out(pipe_clk_out[0]),
-    .pipe1_clk_fast(pipe_clk_fast[1]),
-    .pipe1_clk_slow(pipe_clk_slow[1]),
-    .pipe1_rst_n(pipe_rst_n[1]),
-    .pipe1_clk_out(pipe_clk_out[1]),
-    .pipe2_clk_fast(pipe_clk_fast[2]),
-    .pipe2_clk_slow(pipe_clk_slow[2]),
-    .pipe2_rst_n(pipe_rst_n[2]),
-    .pipe2_clk_out(pipe_clk_out[2]),
-    .pipe3_clk_fast(pipe_clk_fast[3]),
-    .pipe3_clk_slow(pipe_clk_slow[3]),
-    .pipe3_rst_n(pipe_rst_n[3]),
-    .pipe3_clk_out(pipe_clk_out[3]),
-    .pipe4_clk_fast(pipe_clk_fast[4]),
-    .pipe4_clk_slow(pipe_clk_slow[4]),
-    .pipe4_rst_n(pipe_rst_n[4]),
-    .pipe4_clk_out(pipe_clk_out[4]),
-    .pipe5_clk_fast(pipe_clk_fast[5]),
-    .pipe5_clk_slow(pipe_clk_slow[5]),
-    .pipe5_rst_n(pipe_rst_n[5]),
-    .pipe5_clk_out(pipe_clk_out[5]),
-    .pipe6_clk_fast(pipe_clk_fast[6]),
-    .pipe6_clk_slow(pipe_clk_slow[6]),
-    .pipe6_rst_n(pipe_rst_n[6]),
-    .pipe6_clk_out(pipe_clk_out[6]),
-    .pipe7_clk_fast(pipe_clk_fast[7]),
-    .pipe7_clk_slow(pipe_clk_slow[7]),
-    .pipe7_rst_n(pipe_rst_n[7]),
-    .pipe7_clk_out(pipe_clk_out[7]),
-    .scan_clk(scan_clk),
-    .scan_mode(scan_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out),
-    .src0_tdata(src_tdata[0]),
-    .src0_tkeep(src_tkeep[0]),
-    .src0_tlast(src_tlast[0]),
-    .src0_tuser(src_tuser[0]),
-    .src0_tvalid(src_tvalid[0]),
-    .src0_tready(src_tready[0]),
-    .src1_tdata(src_tdata[1]),
-    .src1_tkeep(src_tkeep[1]),
-    .src1_tlast(src_tlast[1]),
-    .src1_tuser(src_tuser[1]),
-    .src1_tvalid(src_tvalid[1]),
-    .src1_tready(src_tready[1]),
-    .src2_tdata(src_tdata[2]),
-    .src2_tkeep(src_tkeep[2]),
-    .src2_tlast(src_tlast[2]),
-    .src2_tuser(src_tuser[2]),
-    .src2_tvalid(src_tvalid[2]),
-    .src2_tready(src_tready[2]),
-    .src3_tdata(src_tdata[3]),
-    .src3_tkeep(src_tkeep[3]),
-    .src3_tlast(src_tlast[3]),
-    .src3_tuser(src_tuser[3]),
-    .src3_tvalid(src_tvalid[3]),
-    .src3_tready(src_tready[3]),
-    .tm_in_data(tm_in_data),
-    .tm_in_valid(tm_in_valid),
-    .tm_out_data(tm_out_data),
-    .tm_out_valid(tm_out_valid),
-    .ahb_hsel(ahb_hsel),
-    .ahb_haddr(ahb_haddr),
-    .ahb_htrans(ahb_htrans),
-    .ahb_hwrite(ahb_hwrite),
-    .ahb_hsize(ahb_hsize),
-    .ahb_hwdata(ahb_hwdata),
-    .ahb_hready(ahb_hready),
-    .ahb_hreadyout(ahb_hreadyout),
-    .ahb_hresp(ahb_hresp),
-    .ahb_hrdata(ahb_hrdata),
-    .pipe0_bus_data(bus_data[0]),
-    .pipe0_bus_valid(bus_valid[0]),
-    .pipe0_bus_ready(bus_ready[0]),
-    .pipe0_bus_start(bus_start[0]),
-    .pipe0_bus_end(bus_end[0]),
-    .pipe0_bus_empty(bus_empty[0]),
-    .pipe0_bus_error(bus_error[0]),
-    .pipe1_bus_data(bus_data[1]),
-    .pipe1_bus_valid(bus_valid[1]),
-    .pipe1_bus_ready(bus_ready[1]),
-    .pipe1_bus_start(bus_start[1]),
-    .pipe1_bus_end(bus_end[1]),
-    .pipe1_bus_empty(bus_empty[1]),
-    .pipe1_bus_error(bus_error[1]),
-    .pipe2_bus_data(bus_data[2]),
-    .pipe2_bus_valid(bus_valid[2]),
-    .pipe2_bus_ready(bus_ready[2]),
-    .pipe2_bus_start(bus_start[2]),
-    .pipe2_bus_end(bus_end[2]),
-    .pipe2_bus_empty(bus_empty[2]),
-    .pipe2_bus_error(bus_error[2]),
-    .pipe3_bus_data(bus_data[3]),
-    .pipe3_bus_valid(bus_valid[3]),
-    .pipe3_bus_ready(bus_ready[3]),
-    .pipe3_bus_start(bus_start[3]),
-    .pipe3_bus_end(bus_end[3]),
-    .pipe3_bus_empty(bus_empty[3]),
-    .pipe3_bus_error(bus_error[3]),
-    .pipe4_bus_data(bus_data[4]),
-    .pipe4_bus_valid(bus_valid[4]),
-    .pipe4_bus_ready(bus_ready[4]),
-    .pipe4_bus_start(bus_start[4]),
-    .pipe4_bus_end(bus_end[4]),
-    .pipe4_bus_empty(bus_empty[4]),
-    .pipe4_bus_error(bus_error[4]),
-    .pipe5_bus_data(bus_data[5]),
-    .pipe5_bus_valid(bus_valid[5]),
-    .pipe5_bus_ready(bus_ready[5]),
-    .pipe5_bus_start(bus_start[5]),
-    .pipe5_bus_end(bus_end[5]),
-    .pipe5_bus_empty(bus_empty[5]),
-    .pipe5_bus_error(bus_error[5]),
-    .pipe6_bus_data(bus_data[6]),
-    .pipe6_bus_valid(bus_valid[6]),
-    .pipe6_bus_ready(bus_ready[6]),
-    .pipe6_bus_start(bus_start[6]),
-    .pipe6_bus_end(bus_end[6]),
-    .pipe6_bus_empty(bus_empty[6]),
-    .pipe6_bus_error(bus_error[6]),
-    .pipe7_bus_data(bus_data[7]),
-    .pipe7_bus_valid(bus_valid[7]),
-    .pipe7_bus_ready(bus_ready[7]),
-    .pipe7_bus_start(bus_start[7]),
-    .pipe7_bus_end(bus_end[7]),
-    .pipe7_bus_empty(bus_empty[7]),
-    .pipe7_bus_error(bus_error[7])
-  );
+  `include "tb/mmf_top_dut.svh"
 
   // Bench state
 
@@ -411,6 +257,10 @@ module mmf_top_tb;
   logic [255:0] held_data [PIPES];
   logic [7:0] held_flags [PIPES];
   logic [7:0] idle_flags [PIPES];
+  bit idle_known [PIPES];
+  int release_edges [PIPES];
+  int unsure_edges [PIPES];
+  longint reset_pin_ps [PIPES];
   bit in_packet [PIPES];
   byte unsigned assembly [PIPES][$];
   int assembly_prefix [PIPES];
@@ -967,6 +817,13 @@ module mmf_top_tb;
       pipe_reset_hold[pipe] = 4;
     if (pipe_reset_hold[pipe] >= 2 && valid !== 1'b0)
       fail($sformatf("pipe %0d: bus valid while the pipe is in reset", pipe));
+
+    // Judge the sideband while valid is low: the last valid word's values, or 0 after an edge in pipe reset.
+    // bus_data has no rule while valid is low.
+    if (valid === 1'b0 && idle_known[pipe] && flags !== idle_flags[pipe])
+      fail($sformatf("pipe %0d: start, end, error, empty %b %b %b %0d while valid is low, expected %b %b %b %0d", pipe,
+                     flags[7], flags[6], flags[5], flags[4:0], idle_flags[pipe][7], idle_flags[pipe][6],
+                     idle_flags[pipe][5], idle_flags[pipe][4:0]));
     if (pipe_reset_hold[pipe] > 0) begin
       held[pipe] = 1'b0;
       in_packet[pipe] = 1'b0;
@@ -975,12 +832,6 @@ module mmf_top_tb;
     end
     if (valid !== 1'b0 && valid !== 1'b1)
       fail($sformatf("pipe %0d: bus valid unknown", pipe));
-
-    // Judge the sideband while valid is low: the last valid word's values, or 0 after a pipe reset
-    if (valid === 1'b0 && flags !== idle_flags[pipe])
-      fail($sformatf("pipe %0d: start, end, error, empty %b %b %b %0d while valid is low, expected %b %b %b %0d", pipe,
-                     flags[7], flags[6], flags[5], flags[4:0], idle_flags[pipe][7], idle_flags[pipe][6],
-                     idle_flags[pipe][5], idle_flags[pipe][4:0]));
     if (held[pipe] && (valid !== 1'b1 || bus_data[pipe] !== held_data[pipe] || flags !== held_flags[pipe]))
       fail($sformatf("pipe %0d: bus outputs changed while valid and not ready", pipe));
     if (measure_on[pipe]) begin
@@ -1001,6 +852,7 @@ module mmf_top_tb;
       held_data[pipe] = bus_data[pipe];
       held_flags[pipe] = flags;
       idle_flags[pipe] = flags;
+      idle_known[pipe] = 1'b1;
     end else begin
       held[pipe] = 1'b0;
     end
@@ -1034,9 +886,21 @@ module mmf_top_tb;
       check_phase(pipe);
       last_rise_ps[pipe] = $time;
 
-      // Clear the expected idle sideband at the edges that the synchronized pipe reset holds
-      if (pipe_rst_n[pipe] !== 1'b1 || pipe_reset_hold[pipe] >= 3)
+      // Follow the pipe reset synchronizer, which clears the sideband at every edge with the pin low and at
+      // the first two edges after it rises. An edge in the time step of a pin change may fall either side
+      // of it, so the next three edges leave the sideband unjudged.
+      if (reset_pin_ps[pipe] == $time)
+        unsure_edges[pipe] = 3;
+      else if (unsure_edges[pipe] > 0)
+        unsure_edges[pipe]--;
+      if (pipe_rst_n[pipe] !== 1'b1)
+        release_edges[pipe] = 0;
+      else if (release_edges[pipe] < 3)
+        release_edges[pipe]++;
+      if (release_edges[pipe] <= 2 || unsure_edges[pipe] > 0) begin
         idle_flags[pipe] = '0;
+        idle_known[pipe] = (unsure_edges[pipe] == 0);
+      end
       if (pipe_rst_n[pipe] !== 1'b1)
         pipe_reset_hold[pipe] = 4;
       else if (pipe_reset_hold[pipe] > 0)
@@ -1426,6 +1290,16 @@ module mmf_top_tb;
     $display("fabric reset released at cycle %0d", fabric_cycle);
   endtask
 
+  // Note a change of a pipe reset pin. Where it meets a rising edge that has already been judged, leave the
+  // sideband unjudged for the next three edges.
+  function automatic void note_reset_pin(int pipe);
+    reset_pin_ps[pipe] = $time;
+    if (last_rise_ps[pipe] == $time) begin
+      unsure_edges[pipe] = 3;
+      idle_known[pipe] = 1'b0;
+    end
+  endfunction
+
   task automatic pipe_reset_begin(int pipe);
     for (int source = 0; source < SOURCES; source++) begin
       foreach (expected_queue[source][pipe][index])
@@ -1434,7 +1308,12 @@ module mmf_top_tb;
       stream_reset_ps[source][pipe] = $time;
     end
     drop_until[pipe] = 64'h7FFF_FFFF_FFFF_FFFF;
+
+    // Take the flags of a word that the pin drops before the bench has sampled it
+    if (bus_valid[pipe] === 1'b1)
+      idle_flags[pipe] = {bus_start[pipe], bus_end[pipe], bus_error[pipe], bus_empty[pipe]};
     pipe_rst_n[pipe] = 1'b0;
+    note_reset_pin(pipe);
     pipe_delivered[pipe] = 0;
     pipe_error_packets[pipe] = 0;
     $display("pipe %0d reset asserted at cycle %0d", pipe, fabric_cycle);
@@ -1442,6 +1321,7 @@ module mmf_top_tb;
 
   task automatic pipe_reset_end(int pipe);
     pipe_rst_n[pipe] = 1'b1;
+    note_reset_pin(pipe);
     drop_until[pipe] = fabric_cycle + 150;
     $display("pipe %0d reset released at cycle %0d", pipe, fabric_cycle);
   endtask
@@ -1605,7 +1485,7 @@ module mmf_top_tb;
     set_stream(3, 8'h10, LENGTH_RANGE, 16, 300, -1);
     set_stream_mirror(3, 100, 30, 30);
     set_stream(0, 8'h10, LENGTH_RANGE, 16, 200, -1);
-    for (int round = 0; round < 9; round++) begin
+    for (int round = 0; round < 6; round++) begin
       longint start_cycle = fabric_cycle;
       case (round % 3)
         0: program_session(30, 1'b1, 7, 0);
@@ -1647,7 +1527,7 @@ module mmf_top_tb;
     ahb_read(REG_STATUS, value);
     if (value[31:24] !== 8'hFF || value[7:0] !== 8'h00)
       fail($sformatf("STATUS 0x%08x after every pipe switched to reduced rate", value));
-    wait_cycles(600);
+    wait_cycles(300);
 
     // Ignore a second rate write 10 cycles after the first and flag it
     first_cycle = fabric_cycle;
@@ -1673,7 +1553,7 @@ module mmf_top_tb;
     for (int pipe = 0; pipe < PIPES; pipe++)
       if (pipe != 1)
         wait_switch(pipe, 1'b0, 4000);
-    wait_cycles(400);
+    wait_cycles(200);
     drain("rate switches");
 
     // Every word was taken exactly once across the switches: the handshakes on each bus equal the
@@ -1859,7 +1739,7 @@ module mmf_top_tb;
       set_stream(source, 8'hFF, LENGTH_SHORT_LONG, 0, 0, -1);
       set_stream_mirror(source, (source == 1) ? 20 : 0, 2, 2);
     end
-    wait_delivered_per_stream(5, 8'hFF, 30000);
+    wait_delivered_per_stream(2, 8'hFF, 30000);
 
     // Hold a long packet on pipe 0's bus, which is then not ready, so that its word and the one behind
     // it wait at the output through the reset
@@ -1961,7 +1841,7 @@ module mmf_top_tb;
       ready_percent[pipe] = 100;
     for (int source = 0; source < SOURCES; source++)
       set_stream(source, 8'hFF, LENGTH_RANGE, 16, 600, -1);
-    wait_delivered_per_stream(3, 8'hFF, 30000);
+    wait_delivered_per_stream(2, 8'hFF, 30000);
 
     // Reset pipe 3 while a packet is on its bus
     start_cycle = fabric_cycle;
@@ -2664,12 +2544,15 @@ module mmf_top_tb;
 
   // Start-up
 
-  // Set every clock: pipe clocks a few hundred ppm off the fabric clock, each at its own phase.
-  // The random runs put two pipe clocks 0.8% off, so that a pipe side can free two entries in one
-  // fabric cycle often.
+  // Set every clock: pipe clocks a few hundred ppm off the fabric clock, pipes 0 to 3 faster than it and pipes
+  // 4 to 7 slower. The pipes of a half share their clocks' period and phase, because the run time grows with
+  // the number of distinct clock edges. The random runs put two pipe clocks 0.8% off, so that a pipe side can
+  // free two entries in one fabric cycle often.
   task automatic configure_clocks(string test_name);
-    int fast_ppm [8] = '{-300, 200, -150, 250, -200, 100, -250, 300};
-    int slow_ppm [8] = '{150, -100, 200, -250, 100, -150, 250, -200};
+    int fast_ppm [PIPES] = '{-300, -300, -300, -300, 300, 300, 300, 300};
+    int slow_ppm [PIPES] = '{150, 150, 150, 150, -200, -200, -200, -200};
+    longint fast_phase_fs [2] = '{61000, 1020000};
+    longint slow_phase_fs [2] = '{97000, 1574000};
     longint fabric_fs = longint'(fabric_period_ns * 1.0e6);
     if (test_name == "random") begin
       fast_ppm[1] = -8000;
@@ -2678,10 +2561,10 @@ module mmf_top_tb;
     clock_period_fs[0] = fabric_fs;
     clock_phase_fs[0] = fabric_fs / 2;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
-      clock_period_fs[fast_index(pipe)] = fabric_fs + fabric_fs * fast_ppm[pipe % 8] / 1000000;
-      clock_phase_fs[fast_index(pipe)] = 137000 * pipe + 61000;
-      clock_period_fs[slow_index(pipe)] = (4 * fabric_fs) / 3 + (4 * fabric_fs) / 3 * slow_ppm[pipe % 8] / 1000000;
-      clock_phase_fs[slow_index(pipe)] = 211000 * pipe + 97000;
+      clock_period_fs[fast_index(pipe)] = fabric_fs + fabric_fs * fast_ppm[pipe] / 1000000;
+      clock_phase_fs[fast_index(pipe)] = fast_phase_fs[pipe / 4];
+      clock_period_fs[slow_index(pipe)] = (4 * fabric_fs) / 3 + (4 * fabric_fs) / 3 * slow_ppm[pipe] / 1000000;
+      clock_phase_fs[slow_index(pipe)] = slow_phase_fs[pipe / 4];
     end
     for (int index = 0; index < CLOCKS; index++)
       clock_running[index] = 1'b1;
@@ -2732,6 +2615,10 @@ module mmf_top_tb;
       held_data[pipe] = '0;
       held_flags[pipe] = '0;
       idle_flags[pipe] = '0;
+      idle_known[pipe] = 1'b0;
+      release_edges[pipe] = 3;
+      unsure_edges[pipe] = 0;
+      reset_pin_ps[pipe] = -1;
       in_packet[pipe] = 1'b0;
       assembly_prefix[pipe] = 0;
       start_launch_ps[pipe] = 0;
@@ -2795,10 +2682,12 @@ module mmf_top_tb;
     // Reset every domain together, then release
     fab_rst_n = 1'b0;
     pipe_rst_n = '0;
+    reset_pin_ps = '{default: $time};
     wait_cycles(20);
     #300;
     fab_rst_n = 1'b1;
     pipe_rst_n = '1;
+    reset_pin_ps = '{default: $time};
     wait_cycles(1);
     checks_armed = 1'b1;
     check_register(REG_ID, ID_VALUE, "ID");

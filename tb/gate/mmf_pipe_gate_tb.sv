@@ -16,7 +16,7 @@ module mmf_pipe_gate_tb;
 
   // Design under test
 
-  bit scan_clock = 1'b0;
+  bit scan_clk = 1'b0;
   bit scan_mode = 1'b0;
   bit scan_en = 1'b0;
   bit [CHAINS-1:0] scan_in = '0;
@@ -41,7 +41,7 @@ module mmf_pipe_gate_tb;
   wire bus_error;
 
   // In scan shift the fabric port carries the scan clock, as the top's root mux gives it
-  wire fab_clk = scan_mode ? scan_clock : clock_level[0];
+  wire fab_clk = scan_mode ? scan_clk : clock_level[0];
 
   mmf_pipe dut (
     .fab_clk        (fab_clk),
@@ -204,7 +204,7 @@ module mmf_pipe_gate_tb;
       scan_mode = 1'b1;
       scan_en = 1'b1;
       fork
-        forever #5000 scan_clock = ~scan_clock;
+        forever #5000 scan_clk = ~scan_clk;
       join_none
       scan_shift_test();
     end else if (test_name == "rate") begin

@@ -33,175 +33,30 @@ module mmf_top_gate_tb;
 
   bit fab_rst_n = 1'b1;
   bit [PIPES-1:0] pipe_rst_n = '1;
-  wire [PIPES-1:0] pipe_clk_out;
-  bit scan_clock = 1'b0;
+  bit scan_clk = 1'b0;
   bit scan_mode = 1'b0;
   bit scan_en = 1'b0;
   bit [CHAINS-1:0] scan_in = '0;
-  wire [CHAINS-1:0] scan_out;
 
   bit [127:0] src_tdata [SOURCES];
   bit [15:0] src_tkeep [SOURCES];
   bit [SOURCES-1:0] src_tlast = '0;
   bit [11:0] src_tuser [SOURCES];
   bit [SOURCES-1:0] src_tvalid = '0;
-  wire [SOURCES-1:0] src_tready;
 
-  wire [575:0] tm_out_data;
-  wire tm_out_valid;
+  bit [575:0] tm_in_data = '0;
+  bit tm_in_valid = 1'b0;
 
   bit ahb_hsel = 1'b0;
   bit [15:0] ahb_haddr = '0;
   bit [1:0] ahb_htrans = 2'b00;
   bit ahb_hwrite = 1'b0;
+  bit [2:0] ahb_hsize = 3'd2;
   bit [31:0] ahb_hwdata = '0;
-  wire ahb_hreadyout;
-  wire ahb_hresp;
-  wire [31:0] ahb_hrdata;
 
-  wire [255:0] bus_data [PIPES];
-  wire [PIPES-1:0] bus_valid;
   bit [PIPES-1:0] bus_ready = '0;
-  wire [PIPES-1:0] bus_start;
-  wire [PIPES-1:0] bus_end;
-  wire [4:0] bus_empty [PIPES];
-  wire [PIPES-1:0] bus_error;
 
-  mmf_top dut (
-    .fab_clk         (fab_clk),
-    .fab_rst_n       (fab_rst_n),
-    .pipe0_clk_fast  (pipe_clk_fast[0]),
-    .pipe0_clk_slow  (pipe_clk_slow[0]),
-    .pipe0_rst_n     (pipe_rst_n[0]),
-    .pipe0_clk_out   (pipe_clk_out[0]),
-    .pipe1_clk_fast  (pipe_clk_fast[1]),
-    .pipe1_clk_slow  (pipe_clk_slow[1]),
-    .pipe1_rst_n     (pipe_rst_n[1]),
-    .pipe1_clk_out   (pipe_clk_out[1]),
-    .pipe2_clk_fast  (pipe_clk_fast[2]),
-    .pipe2_clk_slow  (pipe_clk_slow[2]),
-    .pipe2_rst_n     (pipe_rst_n[2]),
-    .pipe2_clk_out   (pipe_clk_out[2]),
-    .pipe3_clk_fast  (pipe_clk_fast[3]),
-    .pipe3_clk_slow  (pipe_clk_slow[3]),
-    .pipe3_rst_n     (pipe_rst_n[3]),
-    .pipe3_clk_out   (pipe_clk_out[3]),
-    .pipe4_clk_fast  (pipe_clk_fast[4]),
-    .pipe4_clk_slow  (pipe_clk_slow[4]),
-    .pipe4_rst_n     (pipe_rst_n[4]),
-    .pipe4_clk_out   (pipe_clk_out[4]),
-    .pipe5_clk_fast  (pipe_clk_fast[5]),
-    .pipe5_clk_slow  (pipe_clk_slow[5]),
-    .pipe5_rst_n     (pipe_rst_n[5]),
-    .pipe5_clk_out   (pipe_clk_out[5]),
-    .pipe6_clk_fast  (pipe_clk_fast[6]),
-    .pipe6_clk_slow  (pipe_clk_slow[6]),
-    .pipe6_rst_n     (pipe_rst_n[6]),
-    .pipe6_clk_out   (pipe_clk_out[6]),
-    .pipe7_clk_fast  (pipe_clk_fast[7]),
-    .pipe7_clk_slow  (pipe_clk_slow[7]),
-    .pipe7_rst_n     (pipe_rst_n[7]),
-    .pipe7_clk_out   (pipe_clk_out[7]),
-    .scan_clk        (scan_clock),
-    .scan_mode       (scan_mode),
-    .scan_en         (scan_en),
-    .scan_in         (scan_in),
-    .scan_out        (scan_out),
-    .src0_tdata      (src_tdata[0]),
-    .src0_tkeep      (src_tkeep[0]),
-    .src0_tlast      (src_tlast[0]),
-    .src0_tuser      (src_tuser[0]),
-    .src0_tvalid     (src_tvalid[0]),
-    .src0_tready     (src_tready[0]),
-    .src1_tdata      (src_tdata[1]),
-    .src1_tkeep      (src_tkeep[1]),
-    .src1_tlast      (src_tlast[1]),
-    .src1_tuser      (src_tuser[1]),
-    .src1_tvalid     (src_tvalid[1]),
-    .src1_tready     (src_tready[1]),
-    .src2_tdata      (src_tdata[2]),
-    .src2_tkeep      (src_tkeep[2]),
-    .src2_tlast      (src_tlast[2]),
-    .src2_tuser      (src_tuser[2]),
-    .src2_tvalid     (src_tvalid[2]),
-    .src2_tready     (src_tready[2]),
-    .src3_tdata      (src_tdata[3]),
-    .src3_tkeep      (src_tkeep[3]),
-    .src3_tlast      (src_tlast[3]),
-    .src3_tuser      (src_tuser[3]),
-    .src3_tvalid     (src_tvalid[3]),
-    .src3_tready     (src_tready[3]),
-    .tm_in_data      (576'd0),
-    .tm_in_valid     (1'b0),
-    .tm_out_data     (tm_out_data),
-    .tm_out_valid    (tm_out_valid),
-    .ahb_hsel        (ahb_hsel),
-    .ahb_haddr       (ahb_haddr),
-    .ahb_htrans      (ahb_htrans),
-    .ahb_hwrite      (ahb_hwrite),
-    .ahb_hsize       (3'd2),
-    .ahb_hwdata      (ahb_hwdata),
-    .ahb_hready      (ahb_hreadyout),
-    .ahb_hreadyout   (ahb_hreadyout),
-    .ahb_hresp       (ahb_hresp),
-    .ahb_hrdata      (ahb_hrdata),
-    .pipe0_bus_data  (bus_data[0]),
-    .pipe0_bus_valid (bus_valid[0]),
-    .pipe0_bus_ready (bus_ready[0]),
-    .pipe0_bus_start (bus_start[0]),
-    .pipe0_bus_end   (bus_end[0]),
-    .pipe0_bus_empty (bus_empty[0]),
-    .pipe0_bus_error (bus_error[0]),
-    .pipe1_bus_data  (bus_data[1]),
-    .pipe1_bus_valid (bus_valid[1]),
-    .pipe1_bus_ready (bus_ready[1]),
-    .pipe1_bus_start (bus_start[1]),
-    .pipe1_bus_end   (bus_end[1]),
-    .pipe1_bus_empty (bus_empty[1]),
-    .pipe1_bus_error (bus_error[1]),
-    .pipe2_bus_data  (bus_data[2]),
-    .pipe2_bus_valid (bus_valid[2]),
-    .pipe2_bus_ready (bus_ready[2]),
-    .pipe2_bus_start (bus_start[2]),
-    .pipe2_bus_end   (bus_end[2]),
-    .pipe2_bus_empty (bus_empty[2]),
-    .pipe2_bus_error (bus_error[2]),
-    .pipe3_bus_data  (bus_data[3]),
-    .pipe3_bus_valid (bus_valid[3]),
-    .pipe3_bus_ready (bus_ready[3]),
-    .pipe3_bus_start (bus_start[3]),
-    .pipe3_bus_end   (bus_end[3]),
-    .pipe3_bus_empty (bus_empty[3]),
-    .pipe3_bus_error (bus_error[3]),
-    .pipe4_bus_data  (bus_data[4]),
-    .pipe4_bus_valid (bus_valid[4]),
-    .pipe4_bus_ready (bus_ready[4]),
-    .pipe4_bus_start (bus_start[4]),
-    .pipe4_bus_end   (bus_end[4]),
-    .pipe4_bus_empty (bus_empty[4]),
-    .pipe4_bus_error (bus_error[4]),
-    .pipe5_bus_data  (bus_data[5]),
-    .pipe5_bus_valid (bus_valid[5]),
-    .pipe5_bus_ready (bus_ready[5]),
-    .pipe5_bus_start (bus_start[5]),
-    .pipe5_bus_end   (bus_end[5]),
-    .pipe5_bus_empty (bus_empty[5]),
-    .pipe5_bus_error (bus_error[5]),
-    .pipe6_bus_data  (bus_data[6]),
-    .pipe6_bus_valid (bus_valid[6]),
-    .pipe6_bus_ready (bus_ready[6]),
-    .pipe6_bus_start (bus_start[6]),
-    .pipe6_bus_end   (bus_end[6]),
-    .pipe6_bus_empty (bus_empty[6]),
-    .pipe6_bus_error (bus_error[6]),
-    .pipe7_bus_data  (bus_data[7]),
-    .pipe7_bus_valid (bus_valid[7]),
-    .pipe7_bus_ready (bus_ready[7]),
-    .pipe7_bus_start (bus_start[7]),
-    .pipe7_bus_end   (bus_end[7]),
-    .pipe7_bus_empty (bus_empty[7]),
-    .pipe7_bus_error (bus_error[7])
-  );
+  `include "tb/mmf_top_dut.svh"
 
   `include "scan_shift.svh"
 
@@ -660,7 +515,7 @@ module mmf_top_gate_tb;
       scan_mode = 1'b1;
       scan_en = 1'b1;
       fork
-        forever #5000 scan_clock = ~scan_clock;
+        forever #5000 scan_clk = ~scan_clk;
       join_none
       scan_shift_test();
     end else if (test_name == "rate") begin

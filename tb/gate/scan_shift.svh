@@ -39,7 +39,7 @@
     // Shift, driving at the falling edge and sampling a nanosecond later
     $display("scan: shifting %0d chains for %0d cycles", CHAINS, SCAN_CYCLES);
     for (int cycle = 0; cycle < SCAN_CYCLES; cycle++) begin
-      @(negedge scan_clock);
+      @(negedge scan_clk);
       scan_in = scan_sent[cycle];
       #1000;
       scan_seen[cycle] = scan_out;

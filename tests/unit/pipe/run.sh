@@ -80,6 +80,8 @@ if build pipe tb_mmf_pipe tests/unit/pipe/tb_mmf_pipe.sv; then
   run pipe pass +test=rate +seed=9
   run pipe pass +test=rate_reset +seed=10
   run pipe pass +test=throughput +credit_delay=3
+  run pipe pass +test=random +seed=15 +beat_gap=30
+  run pipe pass +test=double_drop
 else
   failed=$((failed + 1))
 fi
@@ -92,6 +94,41 @@ if build pipe12 tb_mmf_pipe tests/unit/pipe/tb_mmf_pipe.sv -GFIFO_DEPTH=12; then
 else
   failed=$((failed + 1))
 fi
+
+# Each mutant in mutants.txt must fail its run: the edit is applied to a copy of the RTL
+while IFS=$'\t' read -r mutant file args from to; do
+  case "$mutant" in
+    ''|'#'*) continue ;;
+  esac
+  echo "mutant $mutant"
+  copy=$out/mutant_$mutant
+  mkdir -p $copy/rtl
+  cp rtl/*.sv $copy/rtl/
+  if ! python3 - $copy/rtl/$file "$from" "$to" <<'EDIT'
+import sys
+path, old, new = sys.argv[1:4]
+old = old.replace("\\n", "\n")
+new = new.replace("\\n", "\n")
+text = open(path).read()
+if text.count(old) != 1:
+    sys.exit(1)
+open(path, "w").write(text.replace(old, new))
+EDIT
+  then
+    failed=$((failed + 1))
+    echo "  FAIL  mutant $mutant does not apply to rtl/$file"
+    continue
+  fi
+  saved_rtl=$rtl
+  rtl=$(echo $rtl | sed "s#rtl/#$copy/rtl/#g")
+  # shellcheck disable=SC2086
+  if build mutant_$mutant tb_mmf_pipe tests/unit/pipe/tb_mmf_pipe.sv; then
+    run mutant_$mutant fail $args
+  else
+    failed=$((failed + 1))
+  fi
+  rtl=$saved_rtl
+done < tests/unit/pipe/mutants.txt
 
 echo "$passed passed, $failed failed"
 [ $failed = 0 ]

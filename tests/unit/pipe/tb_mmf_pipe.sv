@@ -171,6 +171,7 @@ module tb_mmf_pipe;
   int   sent_truncated = 0;
   bit   relaxed = 1'b0;
   int   line_gap_percent = 0;
+  int   beat_gap_percent = 0;
   int   credit_delay = 0;
   int   credit_pipe [2][$];
 
@@ -242,7 +243,9 @@ module tb_mmf_pipe;
           beat[line] = 0;
           beats[line] = beat_count(current[line]);
         end
-        if (busy[line] && (beat[line] % 2 == 1 || credits[line] > 0)) begin
+        // Idle cycles inside a packet are allowed anywhere, between the two header beats too
+        if (busy[line] && (beat[line] % 2 == 1 || credits[line] > 0)
+            && (beat[line] == 0 || $urandom_range(99) >= beat_gap_percent)) begin
           if (beat[line] % 2 == 0) begin
             credits[line] = credits[line] - 1;
           end
@@ -581,6 +584,23 @@ module tb_mmf_pipe;
     end
   endtask
 
+  // Reset the fabric side for three cycles, dropping what the lines still had to send
+  task automatic reset_fabric();
+    @(posedge fab_clk);
+    fab_rst_n <= 1'b0;
+    if (trace) $display("%0t fabric reset", $time);
+    line_queue[0].delete();
+    line_queue[1].delete();
+    busy[0] = 1'b0;
+    busy[1] = 1'b0;
+    wait_fab(3);
+    fab_rst_n <= 1'b1;
+    credits[0] = FIFO_DEPTH;
+    credits[1] = FIFO_DEPTH;
+    credit_pipe[0].delete();
+    credit_pipe[1].delete();
+  endtask
+
   // Allow the packets in flight at a reset to be lost or cut
   task automatic relax_expected();
     relaxed = 1'b1;
@@ -606,6 +626,7 @@ module tb_mmf_pipe;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("credit_delay=%d", credit_delay));
+    void'($value$plusargs("beat_gap=%d", beat_gap_percent));
     void'($urandom(seed));
     credits[0] = FIFO_DEPTH;
     credits[1] = FIFO_DEPTH;
@@ -693,6 +714,26 @@ module tb_mmf_pipe;
         check_counters(sent_packets - sent_dropped, sent_dropped, sent_truncated, delivered_errors);
       end
 
+      "double_drop": begin
+        // Start one-beat packets on both lines in the same cycles while the pipe is disabled, so that every
+        // cycle drops two packets
+        @(negedge fab_clk);
+        ctl_enable = 1'b0;
+        wait_fab(4);
+        for (int k = 0; k < 20; k++) begin
+          line_queue[0].push_back(new_packet(16, 1'b0, 0, 0, 1'b0));
+          line_queue[1].push_back(new_packet(16, 1'b0, 0, 0, 1'b0));
+        end
+        wait_quiet(2000);
+        @(negedge fab_clk);
+        ctl_enable = 1'b1;
+        if (sent_dropped != 40) begin
+          $display("ERROR %0d of 40 packets dropped", sent_dropped);
+          errors++;
+        end
+        check_counters(0, 40, 0, 0);
+      end
+
       "pipe_reset": begin
         // Reset the pipe side alone in mid-traffic, then check that traffic resumes in order
         line_gap_percent = 10;
@@ -775,19 +816,7 @@ module tb_mmf_pipe;
         queue_random(200);
         wait_fab(600);
         relax_expected();
-        @(posedge fab_clk);
-        fab_rst_n <= 1'b0;
-        if (trace) $display("%0t fabric reset", $time);
-        line_queue[0].delete();
-        line_queue[1].delete();
-        busy[0] = 1'b0;
-        busy[1] = 1'b0;
-        wait_fab(3);
-        fab_rst_n <= 1'b1;
-        credits[0] = FIFO_DEPTH;
-        credits[1] = FIFO_DEPTH;
-        credit_pipe[0].delete();
-        credit_pipe[1].delete();
+        reset_fabric();
         start_delivered = delivered;
         while (!dut.fab_rst_n_sync) @(negedge fab_clk);
         read_counter(0, value);
@@ -832,19 +861,7 @@ module tb_mmf_pipe;
         queue_random(60);
         wait_fab(300);
         relax_expected();
-        @(posedge fab_clk);
-        fab_rst_n <= 1'b0;
-        if (trace) $display("%0t fabric reset", $time);
-        line_queue[0].delete();
-        line_queue[1].delete();
-        busy[0] = 1'b0;
-        busy[1] = 1'b0;
-        wait_fab(3);
-        fab_rst_n <= 1'b1;
-        credits[0] = FIFO_DEPTH;
-        credits[1] = FIFO_DEPTH;
-        credit_pipe[0].delete();
-        credit_pipe[1].delete();
+        reset_fabric();
         while (!dut.fab_rst_n_sync) @(negedge fab_clk);
         if (!ctl_rate_now) begin
           $display("ERROR rate reads full right after a fabric reset at reduced rate");

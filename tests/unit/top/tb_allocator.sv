@@ -8,17 +8,7 @@ module tb_allocator;
   localparam int PIPES = 8;
   localparam int LINES = 16;
 
-  logic clk = 1'b0;
-  logic rst = 1'b1;
-  int   cycle = 0;
-  int   errors = 0;
-  string test_name;
-
-  always #0.5 clk = ~clk;
-
-  always @(posedge clk) begin
-    cycle <= cycle + 1;
-  end
+  `include "tests/unit/top/bench_clock.svh"
 
   logic [31:0]  req = '0;
   logic [63:0]  req_class = '0;

@@ -11,18 +11,7 @@ module tb_datapath;
   localparam int MAX_PACKETS = 20000;
   localparam int MAX_BEATS = 1100;
 
-  // clock and reset
-  logic clk = 1'b0;
-  logic rst = 1'b1;
-  int   cycle = 0;
-  int   errors = 0;
-  string test_name;
-
-  always #0.5 clk = ~clk;
-
-  always @(posedge clk) begin
-    cycle <= cycle + 1;
-  end
+  `include "tests/unit/top/bench_clock.svh"
 
   // source ports
   logic [127:0] tdata [SOURCES];

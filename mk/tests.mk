@@ -1,0 +1,7 @@
+# Test targets
+
+.PHONY: formal-mutants
+
+# Prove the surviving mutants that are equivalent under the stated input rules
+formal-mutants:
+	bash tests/formal/run.sh crossbar

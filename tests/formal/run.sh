@@ -1,0 +1,177 @@
+#!/usr/bin/env bash
+# Equivalence proofs of surviving mutants
+set -u -o pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+here=$root/tests/formal
+out=${FORMAL_OUT:-$root/build/formal}
+seconds=${FORMAL_SECONDS:-900}
+group=${1:-crossbar}
+only=${2:-}
+passed=0
+failed=0
+
+for tool in sby yosys yosys-abc python3 timeout; do
+  if ! command -v $tool > /dev/null; then
+    echo "formal: $tool not found"
+    exit 1
+  fi
+done
+mkdir -p "$out"
+
+# Copy one RTL file, apply one edit and give its module a _mutant suffix
+make_mutant() {
+  local dir=$1 file=$2 from=$3 to=$4
+  mkdir -p "$dir"
+  python3 - "$root/rtl/$file" "$dir/mutant_$file" "$from" "$to" <<'EDIT'
+import re
+import sys
+source, target, old, new = sys.argv[1:5]
+old = old.replace("\\n", "\n")
+new = new.replace("\\n", "\n")
+text = open(source).read()
+if text.count(old) != 1:
+    sys.exit(f"the edit does not match exactly once in {source}")
+text = text.replace(old, new)
+text, count = re.subn(r"^module (\w+)", r"module \1_mutant", text, count=1, flags=re.M)
+if count != 1:
+    sys.exit(f"no module in {source}")
+open(target, "w").write(text)
+EDIT
+}
+
+# prove NAME EXPECT FILE FROM TO, with the settings below. EXPECT is pass for a mutant that must be
+# equivalent, or fail for a control that must not be. The RTL and the sides go through read_slang without
+# the RTL's own assertions, and the proof top through the Verilog reader.
+#   rtl      RTL and side files, with the mutated copy added
+#   tops     modules of those files that the proof top instantiates
+#   defines  macros for read_slang
+#   proof    proof top file in this folder, and its module in top
+#   clocks   "multiclock" for designs on more than one clock
+prove() {
+  local name=$1 expect=$2 file=$3 from=$4 to=$5
+  local dir=$out/$name
+  if [ -n "$only" ] && [ "$only" != "$name" ]; then
+    return
+  fi
+  rm -rf "$dir"
+  echo "formal: $name"
+  if ! make_mutant "$dir/src" "$file" "$from" "$to"; then
+    echo "  FAIL  $name: the mutant does not apply"
+    failed=$((failed + 1))
+    return
+  fi
+
+  # write the proof task
+  {
+    echo "[options]"
+    echo "mode prove"
+    [ "$clocks" = multiclock ] && echo "multiclock on"
+    echo ""
+    echo "[engines]"
+    echo "abc pdr"
+    echo ""
+    echo "[script]"
+    echo -n "read_slang --ignore-assertions"
+    for define in $defines; do
+      echo -n " -D $define"
+    done
+    for module in $tops; do
+      echo -n " --top $module"
+    done
+    for source in $rtl; do
+      echo -n " $(basename $source)"
+    done
+    echo " mutant_$file"
+    echo "read -formal $proof"
+    echo "prep -top $top"
+    echo "memory_map"
+    echo "zinit -all"
+    echo ""
+    echo "[files]"
+    for source in $rtl; do
+      echo "$root/$source"
+    done
+    echo "$dir/src/mutant_$file"
+    echo "$here/$proof"
+  } > "$dir/$name.sby"
+
+  # run it and judge the verdict line
+  local start=$SECONDS
+  timeout "$seconds" sby -f -d "$dir/work" "$dir/$name.sby" > "$dir/sby.log" 2>&1
+  local status=$?
+  local verdict=unknown
+  grep -q "DONE (PASS" "$dir/sby.log" && verdict=pass
+  grep -q "DONE (FAIL" "$dir/sby.log" && verdict=fail
+  [ $status -eq 124 ] && verdict="timed out after $seconds s"
+  if [ "$verdict" = "$expect" ]; then
+    passed=$((passed + 1))
+    echo "  pass  $name: the proof says $verdict, as expected, in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    echo "  FAIL  $name: the proof says $verdict, expected $expect, see $dir/sby.log"
+  fi
+}
+
+# Crossbar and receive side
+if [ "$group" = crossbar ]; then
+rtl="rtl/mmf_pkg.sv rtl/mmf_pipe_rx.sv rtl/mmf_crossbar.sv"
+tops="mmf_pipe_rx mmf_crossbar mmf_crossbar_mutant"
+defines=""
+proof=crossbar_meta.sv
+top=crossbar_meta_proof
+clocks=""
+
+# Top mutant 8: meta bit 2 set on every beat that is not a first beat, in every source's slice at once
+prove crossbar_meta_bit2 pass mmf_crossbar.sv \
+  '        beat_meta[s][4] = in_mirror[s];\n      end\n' \
+  '        beat_meta[s][4] = in_mirror[s];\n      end else begin\n        beat_meta[s][2] = 1'"'"'b1;\n      end\n'
+
+# control: the error bit set the same way reaches the entries
+prove crossbar_meta_bit15 fail mmf_crossbar.sv \
+  '        beat_meta[s][4] = in_mirror[s];\n      end\n' \
+  '        beat_meta[s][4] = in_mirror[s];\n      end else begin\n        beat_meta[s][15] = 1'"'"'b1;\n      end\n'
+
+fi
+
+# Pipe side of the link: order unit, request synchronizer and FIFOs on both clocks. These proofs did not
+# finish in 900 s each, so they run only on request and fail while undecided.
+if [ "$group" = link ]; then
+tops="link_gold link_test"
+proof=link.sv
+top=link_proof
+clocks=multiclock
+
+# Partition mutant 101: the order unit's request_low without its state term
+rtl="rtl/mmf_pkg.sv rtl/mmf_sync.sv rtl/mmf_cdc_fifo.sv rtl/mmf_pipe_order.sv tests/formal/link_side.sv"
+defines="MUTANT_ORDER"
+prove order_request_low pass mmf_pipe_order.sv \
+  'assign request_low = link_state != LINK_CLOSED && !link_request_view;' \
+  'assign request_low = !link_request_view;'
+
+# control: the request view ignored in the open state
+prove order_request_open fail mmf_pipe_order.sv \
+  'assign request_low = link_state != LINK_CLOSED && !link_request_view;' \
+  'assign request_low = link_state == LINK_WAIT_LOW && !link_request_view;'
+
+# Top mutant 103: line 0's write pointer synchronizer out of the pipe reset
+rtl="rtl/mmf_pkg.sv rtl/mmf_sync.sv rtl/mmf_cdc_fifo.sv rtl/mmf_pipe_order.sv tests/formal/link_side.sv"
+defines="MUTANT_FIFO=0"
+prove write_sync_reset pass mmf_cdc_fifo.sv '.rst (!read_rst_n),' '.rst (1'"'"'b0),'
+
+# Top mutant 111: line 1's read pointer synchronizer out of the fabric reset
+defines="MUTANT_FIFO=1"
+prove read_sync_reset pass mmf_cdc_fifo.sv '.rst (!write_rst_n),' '.rst (1'"'"'b0),'
+
+# control: the read pointer out of the link clear
+prove read_pointer_clear fail mmf_cdc_fifo.sv \
+  '    if (read_clear) begin\n      read_wrap <= 1'"'"'b0;' '    if (1'"'"'b0) begin\n      read_wrap <= 1'"'"'b0;'
+
+fi
+
+if [ $((passed + failed)) -eq 0 ]; then
+  echo "formal: no proof in group $group"
+  exit 1
+fi
+echo "formal: $passed passed, $failed failed"
+[ $failed -eq 0 ]
