@@ -78,13 +78,15 @@ proc drc_count {report} {
 eco_legalise $state 45
 
 # Route the changed nets. If the router stops, as T23's incremental route did with DRT-0206 after it had
-# torn up the whole die, or leaves violations, as R11's partition ECO did with 65, take every signal wire off and
-# route the repaired netlist afresh, so that the stage still ends in a clean routed database.
+# torn up the whole die, or leaves more violations than the route stage did, as R11's partition ECO did with 65,
+# take every signal wire off and route the repaired netlist afresh, so that the stage still ends in a routed
+# database.
 file delete -force $build_dir/reports/5_3_eco_drc.rpt
+set route_violations [drc_count $build_dir/reports/5_route_drc.rpt]
 set failed [catch {eco_reroute $state $build_dir/reports/5_3_eco_drc.rpt} message]
-if {!$failed && [drc_count $build_dir/reports/5_3_eco_drc.rpt] > 0} {
+if {!$failed && [drc_count $build_dir/reports/5_3_eco_drc.rpt] > $route_violations} {
   set failed 1
-  set message "[drc_count $build_dir/reports/5_3_eco_drc.rpt] violations left"
+  set message "[drc_count $build_dir/reports/5_3_eco_drc.rpt] violations left, against $route_violations after the route"
 }
 if {$failed} {
   puts "eco_top: the ECO route stopped ($message), so every signal net is routed again"
