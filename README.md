@@ -56,7 +56,41 @@ TOP_TABLE_PLACEHOLDER
 | Mux output pulses, partition | none under 500 ps | pass | `make rate-switch-sim-pipe`, R12 |
 | No control output unknown after reset | none | 56 outputs, 21,905 checks, none unknown | `make four-state` |
 
-OPEN_PLACEHOLDER
+Open, each in signoff/pending where `signoff` shows it:
+
+- The top's sign-off (T24, above). Its repair on global routes stopped with EST-0104, so slew, setup and hold
+  repair is left to the ECO on the extracted route, as on T23. On global routes, before that ECO, setup read
+  −101.7 ps at SS (the register file's session commit into the allocator) and hold −5.9 ps at FF.
+- The fabric clock's insertion. The partitions are its latest sinks, about 443 um of tree from the root plus
+  their own 183 to 229 ps, and on T24's global routes the tree arrived at 510.7 to 596.8 ps, against 600 ps,
+  before the last round of pads. The clock table on the final databases gives the figure of record.
+- `pipeN_bus_ready` against `pipeN_clk_out`: the partition samples it on its own pipe clock, which leads the
+  forwarded clock by about 280 ps at SS, so the window allows the receiver only 200 ps after `pipeN_clk_out`
+  at 1.0 GHz (500 ps at 750 MHz). A window of 500 ps missed by 274.0 ps in the flat run on T24's tree. The bus
+  outputs' hold side against `pipeN_clk_out` had +0.5 ps at FF there, with no margin.
+- The partition's hold buffers have not been read by class (direct paths, chain heads, `bus_ready`, crossings
+  in shift). R12 cut them from 1,576 to 1,094 by splitting high-fanout nets, and the partition meets 58%
+  without further work on them.
+- Surviving mutants: partition 101 and top 8, 103, 104 and 111 (`signoff` runs tests_top_final2 and
+  tests_pipe_final2). Top mutant 8 is proved equivalent by `make formal-mutants`, with one source per line as
+  the allocator grants them. Top mutant 104 changes the output only when a copy's two header beats arrive
+  apart. The line protocol allows that, but the adapters always send them back to back, so only the partition
+  unit bench (`+beat_gap=30`) catches it. Mutants 101, 103 and 111 remain open. Each changes state only while
+  the order unit or the receive side waits, but their proofs (`tests/formal/run.sh link`) have not finished
+  or need the receive side in the proof.
+- The sideband check follows the pipe reset synchronizer, and `bus_data` has no rule while valid is low. The
+  double drop in test=registers still relies on the adapters' spacing, which the source ports do not show, and
+  the partition unit bench checks it by construction. The order-record check still stops pipe 6's clock for
+  about 70 cycles, because clocks within the specification neither make nor show two records at one pipe
+  edge. The bench's pipe clocks run in two groups to keep the count of clock edges down.
+- Test code: the unit bench tb_datapath still copies the top's data-path wiring, because the frozen RTL has no
+  level below mmf_top without the partitions and register file.
+- The kit's flop models race under Verilator (a two-flop chain acts as one), so the gate-level simulations use
+  the flop and latch models in tb/gate/cell_state.v. `signoff` takes its cells from Liberty and is not affected.
+- CI took 1,252 s against the 20 minutes it aims at on an earlier commit, and has not been timed since the
+  bench was shortened.
+- A release run of `make signoff` from a clean checkout has not been made: it takes both levels through the
+  whole flow, several hours on this machine.
 
 ### RTL freeze
 
