@@ -69,7 +69,29 @@ Pass-through register from the south edge       37%              50%
 Hold buffers in the tree stage                  ..               101
 Setup after the tree stage, estimated (SS)      ..               −63.6 ps
 Global-route overflow                           0                5
-Setup on global routes (SS)                     −85.7 ps         −72.9 ps
-Hold on global routes (FF)                      −4.5 ps          −12.6 ps
+Setup on global routes, before balance (SS)     −85.7 ps         −72.9 ps
+Hold on global routes, before balance (FF)      −4.5 ps          −12.6 ps
+Setup on global routes, after balance (SS)      ..               −101.7 ps
+Hold on global routes, after balance (FF)       ..               −5.9 ps
 Fabric arrivals on global routes                ..               510.7 to 596.8 ps
 =============================================== ================ ==================
+
+After the balance the worst setup path on global routes runs from the register file's session commit
+(``u_regs/sess_commit``) in the south-west corner to the allocator's session registers at mid-height, about
+200 µm, −101.7 ps. The worst hold paths are scan inputs of the adapters and the session table, −5.9 ps at FF.
+
+Detailed route
+--------------
+
+The detailed route started from 67,923 violations and came down to 271 in 9 rounds and to between 42 and 63
+from the 20th round on, where the router switched to its guide-tile rounds::
+
+    [INFO DRT-0199]   Number of violations = 67923.
+    [INFO DRT-0199]   Number of violations = 2651.
+    [INFO DRT-0199]   Number of violations = 63.
+    [INFO DRT-0199]   Number of violations = 44.
+
+T23 had reached 0 in 21 rounds. This run shared the machine with the partition's sign-off runs and gate-level
+simulations for most of its time, and its 52nd round had run for over 15 minutes at a load of about 4 when the
+session's records were written, so no routed database of T24 exists yet, and its ECO, final database, GDS and
+sign-off have not run. The cause of the remaining violations has not been read.

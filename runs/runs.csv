@@ -50,3 +50,4 @@ T23a,mmf_top,GDS,76553e3,-170.7,-49099,-15.7,0,0,,T23's clean route without the 
 R11,mmf_pipe,ECO,ab75511,21.6,0,2.5,0,65,4683,core sized for 57% of the final cells at 89 by 95.5 (88.45 x 95.04 um); ECO split the 91-load FIFO net and its route stopped at 65 violations; signoff stopped early: crossings (chain end moved; mux enables) and hold -0.25 ps on scan_in[0]
 R12,mmf_pipe,ECO,f3ebe10,10.7,0,6.5,0,0,4732,nets over 32 loads split in the tree stage and 10 ps hold margin; 57.6% utilization; route clean and ECO changed nothing; SIGNOFF PASS (26 checks; --record from a clean checkout); IR 0.23% against 0.5%
 R12b,mmf_pipe,ECO,adfd6af,10.7,0,6.5,0,0,4732,R12 signed off again with the new tests: SIGNOFF PASS (26 checks; --record from a clean checkout); bench figures src0_accept 95 and src0_accept_long 76
+T24,mmf_top,detailed route,174da3a,-101.7,,-5.9,5,44,,new outline 323.8 x 433.4 um with the middle row at mid-height; trunk of 100 um stages; clock balanced on global routes in two incremental rounds (510.7 to 596.8 ps); repair on global routes stopped (EST-0104); detailed route 67923 to 42-63 from round 20, not finished at the session's end (setup and hold are global-route figures)

@@ -19,10 +19,13 @@ south-west.
 ## Status
 
 The partition is signed off. The top is not signed off yet: its run T24 is described below with what it has
-and has not passed. Each figure names its run, and runs/runs.csv gives each run's commit.
+and has not passed. Each figure names its run, and runs/runs.csv gives each run's commit: the partition's figures
+come from commit adfd6af (R12b), the top's from commit 174da3a (T24), and the function figures from the tests of
+commit adfd6af.
 
-- The partition `mmf_pipe` signs off on run R12: `signoff run --record` from a clean checkout of commit
-  f3ebe10 gave SIGNOFF PASS in all three modes, with 26 checks passing and 8 not applicable
+- The partition `mmf_pipe` signs off on run R12: `signoff run --record` from clean checkouts of commit
+  f3ebe10 and, with the current tests, of commit adfd6af gave SIGNOFF PASS in all three modes, with 26 checks
+  passing and 8 not applicable
   (runs/R12_pipe_fanout_split.rst). Its core is sized for 57% of its final cells at the plan's aspect, and the
   final cells fill 57.6% of it (88.45 x 95.04 um, 8,406 um2 against 8,500). The tree stage splits nets of more
   than 32 loads before its slew repair, so the route is clean and the ECO changed nothing. Setup +10.7 ps and
@@ -31,7 +34,11 @@ and has not passed. Each figure names its run, and runs/runs.csv gives each run'
   (140,312 um2 against 146,000), with the pass-through register at mid-height beside the allocator and the
   crossbar between the upper adapters and that row. Its fabric tree is a trunk of equal buffered stages to a hub
   found from the allocator's fence, balanced on estimated wires and again on global routes.
-  TOP_STATUS_PLACEHOLDER
+  On global routes the tree arrived at 510.7 to 596.8 ps, about 40 ps later than estimated, and the route had 5
+  overflows. Repair on global routes stopped with EST-0104 and is left to the ECO. The detailed route came down
+  from 67,923 violations to between 42 and 63 after its 20th round and had not finished when these figures were
+  written, so T24 has no routed database yet, and its ECO, GDS and `signoff` have not run. The last top with a
+  GDS and a `signoff` run is T23a (runs/T23_top_rebuild_signoff.rst), on the old outline.
 - The testbench, coverage and mutants pass at both levels on the current tests (runs tests_top_final2 and
   tests_pipe_final2, figures below).
 
@@ -51,7 +58,13 @@ and has not passed. Each figure names its run, and runs/runs.csv gives each run'
 | Partition fabric insertion | (inside the 600 ps) | 217.3 to 245.3 ps at SS | R12 (flow report) |
 | Top outline | 146,000 um2, about 1.3 to 1 | 323.8 x 433.4 um, 140,312 um2, 1.34 to 1 | T24 |
 | Pass-through register | at mid-height | centred at 216.7 um of 433.4 um | T24 |
-TOP_TABLE_PLACEHOLDER
+| Top global route overflow | none | 5 (T23 0) | T24 |
+| Top detailed route | no violation | 42 to 63 from round 20 on, not finished (T23: 0 after 21 rounds) | T24 |
+| Fabric clock insertion and skew across levels | 600 ps, 100 ps | 510.7 to 596.8 ps on global routes before the last pads, SRAMs 50 ps ahead by design; 608.7 ps at SS on the tree with estimated wires (clock table) | T24 route stage, `make clock-table` on T24's tree |
+| Top setup (SS) and hold (FF) | not negative | global routes before the ECO: −101.7 ps and −5.9 ps (open) | T24 |
+| Gray pointer arrival spread | at most 500 ps, both rate modes | at most 9.4 ps on all 40 buses | `make gray-spread` on T24's tree with R12 |
+| SLVT share, channels, partition utilization | 35%, 12 um, 58% | block-stats 20 of 20 pass | `make block-stats` on T24's tree with R12 |
+| Flat timing, every mode | not negative | on T24's tree with estimated wires: reduced-rate setup −63.6 ps; scan shift setup +660.3 ps and hold +5.2 ps with every register timed (open) | `make flat-timing` |
 | Gate-level scan shift, partition | every chain | 5 of 5 chains, 6,708 flops, longest 1,633 | `make scan-sim-pipe`, R12 |
 | Mux output pulses, partition | none under 500 ps | pass | `make rate-switch-sim-pipe`, R12 |
 | No control output unknown after reset | none | 56 outputs, 21,905 checks, none unknown | `make four-state` |
