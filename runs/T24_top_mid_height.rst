@@ -92,6 +92,6 @@ from the 20th round on, where the router switched to its guide-tile rounds::
     [INFO DRT-0199]   Number of violations = 44.
 
 T23 had reached 0 in 21 rounds. This run shared the machine with the partition's sign-off runs and gate-level
-simulations for most of its time, and its 52nd round had run for over 15 minutes at a load of about 4 when the
-session's records were written, so no routed database of T24 exists yet, and its ECO, final database, GDS and
+simulations for most of its time, and its 52nd round, a guide-tile round, stood at 70% with 44 violations for over 30 minutes at a load of about 4
+when the session's records were written, so no routed database of T24 exists yet, and its ECO, final database, GDS and
 sign-off have not run. The cause of the remaining violations has not been read.
