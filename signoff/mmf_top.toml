@@ -41,6 +41,19 @@ lef = "build/mmf_pipe/$pipe_views/mmf_pipe.lef"
 gds = "build/mmf_pipe/6_final.gds"
 lib = { slow = "build/mmf_pipe/$pipe_views/mmf_pipe_SS.lib", fast = "build/mmf_pipe/$pipe_views/mmf_pipe_FF.lib", typical = "build/mmf_pipe/$pipe_views/mmf_pipe_TT.lib" }
 
+# Forwarded pipe clocks, at their source clock's uncertainty
+[[timing.clock]]
+name = "pipe*_clk_out"
+modes = ["full_rate"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "pipe*_clk_out"
+modes = ["reduced_rate"]
+period_ns = 1.3333
+uncertainty_ns = [0.008, 0.040]
+
 # scan ports and the shift mode
 [[timing.port]]
 name = "scan_*"
