@@ -66,6 +66,34 @@ proc pad_clock_input {instance count tag} {
   $input connect $net
 }
 
+# Take up to count pads off one cell's clock input, nearest first, and return how many were taken
+proc unpad_clock_input {instance count} {
+  set input [$instance findITerm A]
+  if {$input eq "NULL"} {
+    set input [$instance findITerm CLK]
+  }
+  set removed 0
+  while {$removed < $count} {
+    set net [$input getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+      break
+    }
+    set pad [$driver getInst]
+    if {![string match clkpad_* [$pad getName]]} {
+      break
+    }
+    set upstream [[$pad findITerm A] getNet]
+    $input disconnect
+    [$pad findITerm A] disconnect
+    $input connect $upstream
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  return $removed
+}
+
 # Measure the mean fabric clock arrival of every group of top registers and of every partition's registers. A
 # group is the registers below one clock gate or one free leaf buffer.
 proc fabric_arrivals {parasitics partition_latency} {
@@ -94,7 +122,10 @@ proc fabric_arrivals {parasitics partition_latency} {
 
 # Pad the early groups until every group arrives within about 14 ps of the target, the latest group of the first
 # round unless a target is given. Each pad counts as 28 ps, a little more than a BUFx4 gives here, so that the
-# first round stays short of the target, and later rounds round to the nearest pad.
+# first round stays short of the target, and later rounds round to the nearest pad. A group that arrives more
+# than 14 ps after a given target loses pads of the earlier rounds instead, because pads that balanced the
+# estimated wires can leave a group late on the routed ones (T25: the register file at 640 ps, the allocator
+# at 559 ps).
 #
 # The SRAMs are clocked 50 ps ahead of the target. The kit's SRAM model needs 50 ps of hold, and with 5% OCV on
 # a tree that splits at the taps, balanced SRAM clocks left each of the 1,024 SRAM inputs a chain of hold buffers
@@ -107,6 +138,7 @@ proc balance_fabric_clock {parasitics rounds target} {
   set partition_latency [partition_view_latency]
   set pad_delay 28.0
   set sram_lead 50.0
+  set given [expr {$target ne ""}]
   for {set round 0} {$round < $rounds} {incr round} {
     set arrivals [fabric_arrivals $parasitics $partition_latency]
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
@@ -117,6 +149,7 @@ proc balance_fabric_clock {parasitics rounds target} {
     puts [format "clock_balance: %s round %d, %d groups, arrivals %.1f to %.1f ps, target %.1f ps" $parasitics \
       $round [dict size $arrivals] $early $latest $target]
     set padded 0
+    set unpadded 0
     if {$parasitics eq "global_routing"} {
       global_route -start_incremental
     }
@@ -135,15 +168,19 @@ proc balance_fabric_clock {parasitics rounds target} {
         pad_clock_input $driver $count [string index $parasitics 0]$round
         incr padded $count
       }
+      set count [expr {int(($mean - $goal) / $pad_delay + 0.5)}]
+      if {$given && $mean - $goal > 14 && $count > 0} {
+        incr unpadded [unpad_clock_input $driver $count]
+      }
     }
-    puts "clock_balance: $parasitics round $round added $padded pad buffers"
+    puts "clock_balance: $parasitics round $round added $padded pad buffers and took $unpadded off"
     if {$parasitics eq "global_routing"} {
       join_fences
       detailed_placement -max_displacement 45
       global_connect
       global_route -end_incremental -allow_congestion -congestion_iterations 10
     }
-    if {$padded == 0} {
+    if {$padded + $unpadded == 0} {
       break
     }
   }

@@ -68,8 +68,8 @@ set upper_y [expr {([lindex $partition_rows 2] + [lindex $partition_rows 3]) / 2
 set allocator_box [lindex [[$block findRegion u_allocator] getBoundaries] 0]
 set hub_y [expr {([$allocator_box yMin] + [$allocator_box yMax]) / 2}]
 
-# Drive each stretch of the trunk and branches through equal stages of at most 100 um, whose wire at double width
-# on M5 to M7 adds about 10 ps to a BUFx16f's delay, so that the tree's arrivals on routed wires stay close to
+# Drive each stretch of the trunk and branches through equal stages of at most 100 um, whose wire adds 10 to 20 ps
+# to a BUFx16f's delay, so that the tree's arrivals on routed wires stay close to
 # the estimate. On T13 the one-buffer trunk and taps arrived 120 to 150 ps later on global routes than estimated.
 # Stages of 50 um took the partitions' registers to 610 ps at placement, over the 600 ps insertion limit.
 set stage_length [expr {100 * $dbu}]
@@ -89,8 +89,10 @@ set upper_net [add_clock_stages clkbuf_upper $root_x $hub_y $upper_y $hub_net]
 puts [format "cts_top: hub at %.1f um, branches at %.1f and %.1f um" [expr {double($hub_y) / $dbu}] \
   [expr {double($lower_y) / $dbu}] [expr {double($upper_y) / $dbu}]]
 
-# Route the trunk and branches at double width and spacing, for lower resistance and less coupling
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+# Route the trunk and branches at double spacing for less coupling, and at double width on M6 and M7 only for
+# lower resistance. With double width on M4 to M7, T24's detailed route kept 42 rectangle-only violations on M4
+# and M5 through 30 rounds, and T23 without the rule had none. M7 showed none and M6 cleared its own.
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M6:M7 *2}
 foreach net [$block getNets] {
   if {[regexp {^(clknet_clkbuf_root|clknet_clkbuf_trunk_|clknet_clkbuf_lower_|clknet_clkbuf_upper_)} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]

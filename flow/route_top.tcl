@@ -38,12 +38,17 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
-# Balance the fabric clock again on the global routes, against the latest group there. On T23a the tree's own
-# registers spread from 269.6 to 539.5 ps on routed wires after they had been balanced to 14 ps on estimates.
-# A full global route between rounds routed the clock nets afresh and moved the latest group from 598.6 to
-# 625.6 ps, so the rounds stay incremental.
+# Balance the fabric clock again on the global routes, towards 575 ps. On T23a the tree's own registers spread
+# from 269.6 to 539.5 ps on routed wires after they had been balanced to 14 ps on estimates. A full global
+# route between rounds routed the clock nets afresh and moved the latest group from 598.6 to 625.6 ps, so the
+# rounds stay incremental.
+#
+# T24 padded every group to its latest one, 598.6 ps, and a fresh global route of the result put 1,048
+# registers over 620 ps. The register file's leaf then carried seven pads and clocked sess_commit 93 ps after
+# the allocator's registers (-95 ps of setup). The partitions' registers arrived at 540 to 567 ps before any
+# pad, so the target sits a little above them, and the few later groups are left as they are.
 set step_start [clock seconds]
-balance_fabric_clock global_routing 2 {}
+balance_fabric_clock global_routing 3 575.0
 puts "route_top: clock balance [expr {[clock seconds] - $step_start}] s"
 
 # Leave slew, setup and hold repair to the ECO on the extracted route. After the incremental rounds above, the
