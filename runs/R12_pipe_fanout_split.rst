@@ -12,7 +12,9 @@ ahead of the slew repair, and keeps 10 ps of hold margin there. It ran from the 
     eco: no cell changed, so the routes stand
 
 Splitting the nets also took a third of the functional hold buffers away, because the buffered loads arrive
-later. The route came out clean and the ECO changed nothing.
+later. The route came out clean and the ECO changed nothing. The hold counts in the table are those of the
+RSZ-0032 lines. The final database holds 1,827 hold cells from the tree stage, 393 from the scan stage and 23
+from the route stage, 2,243 in all (runs/R12_hold_classes.rst reads them by class).
 
 =========================================== ====================== ======================
 Figure                                      R11                    R12

@@ -81,9 +81,13 @@ Open, each in signoff/pending where `signoff` shows it:
   forwarded clock by about 280 ps at SS, so the window allows the receiver only 200 ps after `pipeN_clk_out`
   at 1.0 GHz (500 ps at 750 MHz). A window of 500 ps missed by 274.0 ps in the flat run on T24's tree. The bus
   outputs' hold side against `pipeN_clk_out` had +0.5 ps at FF there, with no margin.
-- The partition's hold buffers have not been read by class (direct paths, chain heads, `bus_ready`, crossings
-  in shift). R12 cut them from 1,576 to 1,094 by splitting high-fanout nets, and the partition meets 58%
-  without further work on them.
+- The partition's hold cells, read by class on R12 (runs/R12_hold_classes.rst): 2,243 cells, 163.7 um2, where
+  the stage logs count 1,487. Most serve the inner-edge inputs (1,218) and `bus_ready` (121), whose early input
+  delay of 0 ps counts from the mean register, and the scan links between FIFO entries on different clock
+  gates (453) and on the pipe tree (378). The fixes at their cause (an early input delay from the top's
+  clock-to-output, `bus_ready` bounded from `pipeN_clk_out`, chains ordered by gated entry, a hold margin on the
+  chain heads alone, and a repair with the fast corner alone) are not made yet. The partition meets 58%
+  with the cells in.
 - Surviving mutants: partition 101 and top 8, 103, 104 and 111 (`signoff` runs tests_top_final2 and
   tests_pipe_final2). Top mutant 8 is proved equivalent by `make formal-mutants`, with one source per line as
   the allocator grants them. Top mutant 104 changes the output only when a copy's two header beats arrive
