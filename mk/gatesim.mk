@@ -11,6 +11,7 @@ GATESIM_JOBS ?= 4
 GATESIM_MODEL := $(GATESIM_DIR)/$(GATESIM_NAME)
 GATESIM_PIPE_MODEL := $(GATESIM_DIR)/$(GATESIM_NAME)_pipe
 GATESIM_SHARED := scripts/gate_sim.py tb/gate/gate_clocks.svh tb/gate/scan_shift.svh tb/gate/cell_state.v \
+                  tb/mmf_top_inputs.svh tb/mmf_top_dut.svh \
                   rtl/models/fakeram_256x128.sv rtl/models/fakeram7_64x256.sv
 GATESIM_RUN := set -o pipefail;
 

@@ -170,28 +170,7 @@ module mmf_top_tb;
 
   // Design under test
 
-  // Start the resets high, so that driving them low at time 0 is an edge that the reset flops see
-  logic fab_rst_n = 1'b1;
-  logic [PIPES-1:0] pipe_rst_n = '1;
-  logic scan_mode = 1'b0;
-  logic scan_en = 1'b0;
-  logic [CHAINS-1:0] scan_in = '0;
-
-  logic [127:0] src_tdata [SOURCES];
-  logic [15:0] src_tkeep [SOURCES];
-  logic [SOURCES-1:0] src_tlast = '0;
-  logic [11:0] src_tuser [SOURCES];
-  logic [SOURCES-1:0] src_tvalid = '0;
-
-  logic [575:0] tm_in_data = '0;
-  logic tm_in_valid = 1'b0;
-
-  logic ahb_hsel = 1'b0;
-  logic [15:0] ahb_haddr = '0;
-  logic [1:0] ahb_htrans = TRANS_IDLE;
-  logic ahb_hwrite = 1'b0;
-  logic [2:0] ahb_hsize = SIZE_WORD;
-  logic [31:0] ahb_hwdata = '0;
+  `include "tb/mmf_top_inputs.svh"
 
   wire [PIPES-1:0] bus_ready;
 
@@ -1055,6 +1034,23 @@ module mmf_top_tb;
       fail($sformatf("%s (0x%03x) reads 0x%08x, expected 0x%08x", name, address, value, expected));
   endtask
 
+  task automatic write_and_check(input logic [15:0] address, input logic [31:0] data, input logic [31:0] expected,
+                                 input string name);
+    ahb_write(address, data);
+    check_register(address, expected, name);
+  endtask
+
+  // Run a transfer that must get the ERROR response
+  task automatic expect_error(input bit write, input logic [15:0] address, input logic [2:0] size,
+                              input logic [31:0] data, input string transfer);
+    logic [31:0] unused;
+    bit error;
+    int waits;
+    ahb_access(write, address, size, data, unused, error, waits);
+    if (!error)
+      fail($sformatf("%s not answered with ERROR", transfer));
+  endtask
+
   // Common steps
 
   task automatic wait_cycles(int count);
@@ -1476,6 +1472,21 @@ module mmf_top_tb;
     if (lowest < 45)
       fail($sformatf("pipe 2 carried words in only %0d%% of its cycles with long mirror copies", lowest));
     drain("long copies");
+
+    // Stop pipe 3's bus until both of its lines have spent every credit, with copies queued behind, then
+    // take one word in four. A copy is granted a line only while the line holds a credit, so its first header
+    // beat waits for one, and the adapter sends its second header beat in the next cycle.
+    program_session(40, 1'b1, 32, 0);
+    program_session(41, 1'b1, 17, 40);
+    ready_percent[3] = 0;
+    set_stream(1, 8'h08, LENGTH_RANGE, 16, 200, 16);
+    set_stream_mirror(1, 100, 40, 41);
+    set_stream(3, 8'h08, LENGTH_RANGE, 16, 200, 16);
+    set_stream_mirror(3, 100, 40, 41);
+    wait_cycles(300);
+    ready_percent[3] = 25;
+    drain("copies into a stopped pipe");
+    ready_percent[3] = 100;
 
     // Rewrite one session every 200 cycles under copies into a backpressured pipe
     ready_percent[4] = 40;
@@ -2123,56 +2134,34 @@ module mmf_top_tb;
 
     // Writable fields and reserved bits
     $display("registers: read and write");
-    ahb_write(REG_CTRL, 32'hFFFF_FFFE);
-    check_register(REG_CTRL, 32'h0, "CTRL");
-    ahb_write(REG_CTRL, 32'hFFFF_FFFF);
-    check_register(REG_CTRL, 32'h1, "CTRL");
-    ahb_write(REG_UNDERRUN, 32'hFFFF_1234);
-    check_register(REG_UNDERRUN, 32'h1234, "UNDERRUN");
+    write_and_check(REG_CTRL, 32'hFFFF_FFFE, 32'h0, "CTRL");
+    write_and_check(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL");
+    write_and_check(REG_UNDERRUN, 32'hFFFF_1234, 32'h1234, "UNDERRUN");
     ahb_write(REG_UNDERRUN, 32'd512);
     for (int word = 0; word < 8; word++)
       ahb_write(reg_sess_template(word), 32'h1F2E_3D4C ^ (32'h0101_0101 * word));
     for (int word = 0; word < 8; word++)
       check_register(reg_sess_template(word), 32'h1F2E_3D4C ^ (32'h0101_0101 * word), "SESS_TEMPLATE");
-    ahb_write(REG_SESS_STAGE, 32'hFFFF_FFFF);
-    check_register(REG_SESS_STAGE, 32'h8020_3FFF, "SESS_STAGE with header length 63");
-    ahb_write(REG_SESS_STAGE, 32'h0015_1234);
-    check_register(REG_SESS_STAGE, 32'h0015_1234, "SESS_STAGE");
-    ahb_write(REG_SESS_SELECT, 32'hFFFF_FFC5);
-    check_register(REG_SESS_SELECT, 32'h05, "SESS_SELECT");
-    ahb_write(reg_pipe(4, PIPE_CTRL), 32'hFFFF_FFFD);
-    check_register(reg_pipe(4, PIPE_CTRL), 32'h1, "PIPE_CTRL of pipe 4");
+    write_and_check(REG_SESS_STAGE, 32'hFFFF_FFFF, 32'h8020_3FFF, "SESS_STAGE with header length 63");
+    write_and_check(REG_SESS_STAGE, 32'h0015_1234, 32'h0015_1234, "SESS_STAGE");
+    write_and_check(REG_SESS_SELECT, 32'hFFFF_FFC5, 32'h05, "SESS_SELECT");
+    write_and_check(reg_pipe(4, PIPE_CTRL), 32'hFFFF_FFFD, 32'h1, "PIPE_CTRL of pipe 4");
     check_register(reg_pipe(4, PIPE_STATUS), 32'h2, "PIPE_STATUS of pipe 4 after writing its current rate");
 
     // Read-only registers ignore writes
-    ahb_write(REG_ID, 32'h0);
-    check_register(REG_ID, ID_VALUE, "ID after a write");
-    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
-    check_register(REG_STATUS, 32'h00FF0000, "STATUS after a write");
-    ahb_write(reg_pipe(2, PIPE_STATUS), 32'hFFFF_FFFF);
-    check_register(reg_pipe(2, PIPE_STATUS), 32'h2, "PIPE_STATUS after a write");
-    ahb_write(reg_pipe(1, PIPE_SENT), 32'h55);
-    check_register(reg_pipe(1, PIPE_SENT), 32'h0, "PIPE_SENT after a write");
-    ahb_write(reg_src_packets(2), 32'h55);
-    check_register(reg_src_packets(2), 32'h0, "SRC_PACKETS after a write");
+    write_and_check(REG_ID, 32'h0, ID_VALUE, "ID after a write");
+    write_and_check(REG_STATUS, 32'hFFFF_FFFF, 32'h00FF0000, "STATUS after a write");
+    write_and_check(reg_pipe(2, PIPE_STATUS), 32'hFFFF_FFFF, 32'h2, "PIPE_STATUS after a write");
+    write_and_check(reg_pipe(1, PIPE_SENT), 32'h55, 32'h0, "PIPE_SENT after a write");
+    write_and_check(reg_src_packets(2), 32'h55, 32'h0, "SRC_PACKETS after a write");
 
     // Transfers other than words get the ERROR response and change nothing
     $display("registers: error responses");
-    ahb_access(1'b1, REG_CTRL, SIZE_BYTE, 32'h0, unused, error, waits);
-    if (!error)
-      fail("byte write to CTRL not answered with ERROR");
-    ahb_access(1'b1, REG_UNDERRUN, SIZE_HALF, 32'h77, unused, error, waits);
-    if (!error)
-      fail("halfword write to UNDERRUN not answered with ERROR");
-    ahb_access(1'b0, REG_ID, SIZE_BYTE, 32'h0, unused, error, waits);
-    if (!error)
-      fail("byte read of ID not answered with ERROR");
-    ahb_access(1'b0, REG_ID, SIZE_DOUBLE, 32'h0, unused, error, waits);
-    if (!error)
-      fail("doubleword read of ID not answered with ERROR");
-    ahb_access(1'b1, REG_SESS_COMMIT, SIZE_BYTE, 32'h5, unused, error, waits);
-    if (!error)
-      fail("byte write to SESS_COMMIT not answered with ERROR");
+    expect_error(1'b1, REG_CTRL, SIZE_BYTE, 32'h0, "byte write to CTRL");
+    expect_error(1'b1, REG_UNDERRUN, SIZE_HALF, 32'h77, "halfword write to UNDERRUN");
+    expect_error(1'b0, REG_ID, SIZE_BYTE, 32'h0, "byte read of ID");
+    expect_error(1'b0, REG_ID, SIZE_DOUBLE, 32'h0, "doubleword read of ID");
+    expect_error(1'b1, REG_SESS_COMMIT, SIZE_BYTE, 32'h5, "byte write to SESS_COMMIT");
     check_register(REG_CTRL, 32'h1, "CTRL after a byte write");
     check_register(REG_UNDERRUN, 32'd512, "UNDERRUN after a halfword write");
     ahb_write(REG_SESS_SELECT, 32'd5);
@@ -2183,8 +2172,7 @@ module mmf_top_tb;
     // Unmapped addresses read 0 and ignore writes
     $display("registers: unmapped addresses");
     foreach (unmapped[index]) begin
-      ahb_write(unmapped[index], 32'hFFFF_FFFF);
-      check_register(unmapped[index], 32'h0, "unmapped address");
+      write_and_check(unmapped[index], 32'hFFFF_FFFF, 32'h0, "unmapped address");
     end
     check_register(REG_CTRL, 32'h1, "CTRL after unmapped writes");
     check_register(REG_UNDERRUN, 32'd512, "UNDERRUN after unmapped writes");
@@ -2332,12 +2320,9 @@ module mmf_top_tb;
     ahb_write(reg_pipe(2, PIPE_CTRL), 32'h1);
     wait_switch(2, 1'b1, 4000);
     check_register(REG_FLAGS, 32'hF04, "FLAGS with rate_ignored and underrun");
-    ahb_write(REG_FLAGS, 32'h800);
-    check_register(REG_FLAGS, 32'h704, "FLAGS after clearing underrun of source 3");
-    ahb_write(REG_FLAGS, 32'h104);
-    check_register(REG_FLAGS, 32'h600, "FLAGS after clearing rate_ignored and underrun of source 0");
-    ahb_write(REG_FLAGS, 32'h600);
-    check_register(REG_FLAGS, 32'h000, "FLAGS after clearing every flag");
+    write_and_check(REG_FLAGS, 32'h800, 32'h704, "FLAGS after clearing underrun of source 3");
+    write_and_check(REG_FLAGS, 32'h104, 32'h600, "FLAGS after clearing rate_ignored and underrun of source 0");
+    write_and_check(REG_FLAGS, 32'h600, 32'h000, "FLAGS after clearing every flag");
     switch_rate(2, 1'b0);
 
     // The higher class takes a freed line first
@@ -2390,10 +2375,16 @@ module mmf_top_tb;
     send_lone(0, 3, 64, 1'b0, 0);
   endtask
 
+  // Measure source 0's accepted beats over a window, in percent of its fabric cycles
+  task automatic measure_accept(input int cycles, output int percent);
+    longint beats_before = accepted_beats[0];
+    longint start_cycle = fabric_cycle;
+    wait_cycles(cycles);
+    percent = int'(100 * (accepted_beats[0] - beats_before) / (fabric_cycle - start_cycle));
+  endtask
+
   // Design-review cases: a slow source beside a fast one, a fabric reset at reduced rate
   task automatic test_review();
-    longint beats_before;
-    longint start_cycle;
     int percent;
     int alone;
     logic [31:0] value;
@@ -2407,20 +2398,14 @@ module mmf_top_tb;
       ready_percent[pipe] = 100;
     set_stream(0, 8'hFF, LENGTH_RANGE, 64, 256, -1);
     wait_cycles(300);
-    beats_before = accepted_beats[0];
-    start_cycle = fabric_cycle;
-    wait_cycles(1000);
-    alone = int'(100 * (accepted_beats[0] - beats_before) / (fabric_cycle - start_cycle));
+    measure_accept(1000, alone);
     $display("source 0 took a beat in %0d%% of cycles alone", alone);
 
     // Packets that fit in the ring are stored whole and never hold a line
     set_stream(2, 8'h01, LENGTH_RANGE, 1000, 1000, 2);
     stream_beat_gap[2] = 9;
     wait_cycles(300);
-    beats_before = accepted_beats[0];
-    start_cycle = fabric_cycle;
-    wait_cycles(900);
-    percent = int'(100 * (accepted_beats[0] - beats_before) / (fabric_cycle - start_cycle));
+    measure_accept(900, percent);
     $display("source 0 took a beat in %0d%% of cycles beside 1000-byte packets at one beat in ten", percent);
     $display("FIGURE src0_accept_pct %0d", percent);
     if (percent < alone * 9 / 10)
@@ -2434,10 +2419,7 @@ module mmf_top_tb;
     set_stream(2, 8'h01, LENGTH_RANGE, 1500, 1500, 4);
     stream_beat_gap[2] = 9;
     wait_cycles(300);
-    beats_before = accepted_beats[0];
-    start_cycle = fabric_cycle;
-    wait_cycles(3000);
-    percent = int'(100 * (accepted_beats[0] - beats_before) / (fabric_cycle - start_cycle));
+    measure_accept(3000, percent);
     $display("source 0 took a beat in %0d%% of cycles beside 1500-byte packets at one beat in ten", percent);
     $display("FIGURE src0_accept_long_pct %0d", percent);
     if (percent < alone / 2)
@@ -2465,10 +2447,7 @@ module mmf_top_tb;
     check_register(REG_FLAGS, 32'h400, "FLAGS after source 2 paused past UNDERRUN.cycles");
 
     // Source 0 takes beats at its full rate again while source 2 is still paused
-    beats_before = accepted_beats[0];
-    start_cycle = fabric_cycle;
-    wait_cycles(400);
-    percent = int'(100 * (accepted_beats[0] - beats_before) / (fabric_cycle - start_cycle));
+    measure_accept(400, percent);
     $display("source 0 took a beat in %0d%% of cycles after the underrun of source 2, %0d%% alone", percent, alone);
     if (percent < alone * 9 / 10)
       fail($sformatf("source 0 took beats in %0d%% of cycles after the underrun of source 2, %0d%% alone", percent,

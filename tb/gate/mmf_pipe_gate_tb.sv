@@ -200,18 +200,7 @@ module mmf_pipe_gate_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "scan";
     $display("run %s on the partition netlist", test_name);
-    if (test_name == "scan") begin
-      scan_mode = 1'b1;
-      scan_en = 1'b1;
-      fork
-        forever #5000 scan_clk = ~scan_clk;
-      join_none
-      scan_shift_test();
-    end else if (test_name == "rate") begin
-      rate_test();
-    end else begin
-      $display("BENCH FAIL: unknown run %s", test_name);
-    end
+    run_selected(test_name);
     $finish;
   end
 

@@ -31,28 +31,9 @@ module mmf_top_gate_tb;
 
   // Design under test
 
-  bit fab_rst_n = 1'b1;
-  bit [PIPES-1:0] pipe_rst_n = '1;
   bit scan_clk = 1'b0;
-  bit scan_mode = 1'b0;
-  bit scan_en = 1'b0;
-  bit [CHAINS-1:0] scan_in = '0;
 
-  bit [127:0] src_tdata [SOURCES];
-  bit [15:0] src_tkeep [SOURCES];
-  bit [SOURCES-1:0] src_tlast = '0;
-  bit [11:0] src_tuser [SOURCES];
-  bit [SOURCES-1:0] src_tvalid = '0;
-
-  bit [575:0] tm_in_data = '0;
-  bit tm_in_valid = 1'b0;
-
-  bit ahb_hsel = 1'b0;
-  bit [15:0] ahb_haddr = '0;
-  bit [1:0] ahb_htrans = 2'b00;
-  bit ahb_hwrite = 1'b0;
-  bit [2:0] ahb_hsize = 3'd2;
-  bit [31:0] ahb_hwdata = '0;
+  `include "tb/mmf_top_inputs.svh"
 
   bit [PIPES-1:0] bus_ready = '0;
 
@@ -511,18 +492,7 @@ module mmf_top_gate_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "rate";
     $display("run %s on the top netlist", test_name);
-    if (test_name == "scan") begin
-      scan_mode = 1'b1;
-      scan_en = 1'b1;
-      fork
-        forever #5000 scan_clk = ~scan_clk;
-      join_none
-      scan_shift_test();
-    end else if (test_name == "rate") begin
-      rate_test();
-    end else begin
-      fail($sformatf("unknown run %s", test_name));
-    end
+    run_selected(test_name);
     $finish;
   end
 

@@ -77,3 +77,19 @@
     $display("scan: %0d of %0d chains shift their pattern exactly", CHAINS - failed, CHAINS);
     $display("SCAN DONE");
   endtask
+
+  // Run the scan shift, or the bench's own rate run
+  task automatic run_selected(string test_name);
+    if (test_name == "scan") begin
+      scan_mode = 1'b1;
+      scan_en = 1'b1;
+      fork
+        forever #5000 scan_clk = ~scan_clk;
+      join_none
+      scan_shift_test();
+    end else if (test_name == "rate") begin
+      rate_test();
+    end else begin
+      $display("BENCH FAIL: unknown run %s", test_name);
+    end
+  endtask

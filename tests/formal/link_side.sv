@@ -1,34 +1,9 @@
 // Pipe-side link logic for the mutant proofs
 
-// Line FIFO and order unit as mmf_pipe connects them, for the gold and the mutated module
-`define LINE_FIFO(name) \
-  name #( \
-    .WIDTH (12), .DEPTH (mmf_pkg::FIFO_DEPTH), .LANES (3), .LANE_WIDTH (NARROW_LANES), .GATED (1'b0), \
-    .READ_BACK (1'b1) \
-  ) u_fifo ( \
-    .write_clk (fab_clk), .write_rst_n (fab_rst_n), .scan_en (1'b0), .write_clear (write_clear), \
-    .write_lane ({3{write_lane[line]}}), .write_data (narrow), .write_advance (write_advance[line]), \
-    .write_open (write_open), .write_drain (write_drain), .write_freed (write_freed[line]), \
-    .write_released (write_released[line]), .write_read_zero (write_read_zero[line]), \
-    .read_clk (pipe_clk), .read_rst_n (pipe_rst_n), .read_clear (read_clear), \
-    .read_advance (read_advance[line]), .read_available (read_available[line]), \
-    .read_data (read_narrow[line]), .read_write_zero (read_write_zero[line]) \
-  );
-
-`define ORDER(name) \
-  name u_order ( \
-    .clk (pipe_clk), .rst_n (pipe_rst_n), .link_request_view, .link_ack, .link_alive, .link_abort, \
-    .fifo_clear (read_clear), .fifo_advance (read_advance), .fifo_available (read_available), \
-    .fifo_data (read_data), .fifo_write_zero (read_write_zero), .order_advance, .order_available, \
-    .order_record (order_head), .order_write_zero, .take, .entry_valid, .entry_data, .entry_count, \
-    .entry_first, .entry_last, .entry_header, .entry_error, .entry_shift, .idle \
-  );
-
-// Order unit, its request synchronizer and the three FIFOs as mmf_pipe connects them. The data FIFOs carry
-// one bit of each data lane and the whole sideband lane, with enables in place of their clock gates.
-module link_side #(
-  parameter bit MUTANT = 1'b0
-) (
+// Order unit, its request synchronizer and the three FIFOs as mmf_pipe connects them, with the write side
+// free. The data FIFOs carry one bit of each data lane and the whole sideband lane, with enables in place of
+// their clock gates.
+module link_side (
   input  logic            fab_clk,
   input  logic            pipe_clk,
   input  logic            fab_rst_n,
@@ -36,8 +11,8 @@ module link_side #(
   input  logic            link_request,
   input  logic            take,
   input  logic            write_clear,
-  input  logic [1:0]      write_lane,
-  input  logic [1:0]      write_data,
+  input  logic [1:0][2:0] write_lane,
+  input  logic [1:0][11:0] write_data,
   input  logic [1:0]      write_advance,
   input  logic            write_open,
   input  logic            write_drain,
@@ -84,21 +59,20 @@ module link_side #(
   );
 
   for (genvar line = 0; line < 2; line++) begin : g_line
-    logic [11:0] narrow;
-
-    // sideband in the third lane, beat data bits in the first two
-    assign narrow = {write_data[line] ? 10'h3FF : 10'h000, write_data[line], !write_data[line]};
     assign read_data[line] = {read_narrow[line][11:2], {128{read_narrow[line][1]}}, {128{read_narrow[line][0]}}};
 
-`ifdef MUTANT_FIFO
-    if (MUTANT && line == `MUTANT_FIFO) begin : g_mutant
-      `LINE_FIFO(mmf_cdc_fifo_mutant)
-    end else begin : g_gold
-`else
-    if (1'b1) begin : g_gold
-`endif
-      `LINE_FIFO(mmf_cdc_fifo)
-    end
+    mmf_cdc_fifo #(
+      .WIDTH (12), .DEPTH (mmf_pkg::FIFO_DEPTH), .LANES (3), .LANE_WIDTH (NARROW_LANES), .GATED (1'b0),
+      .READ_BACK (1'b1)
+    ) u_fifo (
+      .write_clk (fab_clk), .write_rst_n (fab_rst_n), .scan_en (1'b0), .write_clear (write_clear),
+      .write_lane (write_lane[line]), .write_data (write_data[line]), .write_advance (write_advance[line]),
+      .write_open (write_open), .write_drain (write_drain), .write_freed (write_freed[line]),
+      .write_released (write_released[line]), .write_read_zero (write_read_zero[line]),
+      .read_clk (pipe_clk), .read_rst_n (pipe_rst_n), .read_clear (read_clear),
+      .read_advance (read_advance[line]), .read_available (read_available[line]),
+      .read_data (read_narrow[line]), .read_write_zero (read_write_zero[line])
+    );
   end
 
   mmf_cdc_fifo #(
@@ -112,35 +86,12 @@ module link_side #(
     .read_available (order_available), .read_data (order_head), .read_write_zero (order_write_zero)
   );
 
-`ifdef MUTANT_ORDER
-  if (MUTANT) begin : g_mutant_order
-    `ORDER(mmf_pipe_order_mutant)
-  end else begin : g_order
-`else
-  if (1'b1) begin : g_order
-`endif
-    `ORDER(mmf_pipe_order)
-  end
+  mmf_pipe_order u_order (
+    .clk (pipe_clk), .rst_n (pipe_rst_n), .link_request_view, .link_ack, .link_alive, .link_abort,
+    .fifo_clear (read_clear), .fifo_advance (read_advance), .fifo_available (read_available),
+    .fifo_data (read_data), .fifo_write_zero (read_write_zero), .order_advance, .order_available,
+    .order_record (order_head), .order_write_zero, .take, .entry_valid, .entry_data, .entry_count,
+    .entry_first, .entry_last, .entry_header, .entry_error, .entry_shift, .idle
+  );
 
 endmodule
-
-// The two sides as the proof top instantiates them
-`define SIDE(name, mutant) \
-  module name ( \
-    input  logic            fab_clk, pipe_clk, fab_rst_n, pipe_rst_n, link_request, take, write_clear, \
-    input  logic [1:0]      write_lane, write_data, write_advance, \
-    input  logic            write_open, write_drain, order_write, \
-    input  logic [1:0]      order_record, \
-    output logic [1:0][1:0] write_freed, \
-    output logic [1:0]      write_released, write_read_zero, \
-    output logic            link_ack, link_alive, link_abort, idle, entry_valid, \
-    output logic [255:0]    entry_data, \
-    output logic [5:0]      entry_count, \
-    output logic            entry_first, entry_last, entry_header, entry_error, \
-    output logic [4:0]      entry_shift \
-  ); \
-    link_side #(.MUTANT (mutant)) u_side (.*); \
-  endmodule
-
-`SIDE(link_gold, 1'b0)
-`SIDE(link_test, 1'b1)

@@ -134,17 +134,18 @@ prove crossbar_meta_bit15 fail mmf_crossbar.sv \
 
 fi
 
-# Pipe side of the link: order unit, request synchronizer and FIFOs on both clocks. These proofs did not
-# finish in 900 s each, so they run only on request and fail while undecided.
+# Pipe side of the link: order unit, request synchronizer and FIFOs on both clocks, the write side free. The
+# gold copy runs beside a shadow of the mutated part (link_shadow.sv).
 if [ "$group" = link ]; then
-tops="link_gold link_test"
+rtl="rtl/mmf_pkg.sv rtl/mmf_sync.sv rtl/mmf_cdc_fifo.sv rtl/mmf_pipe_order.sv tests/formal/link_side.sv"
+rtl="$rtl tests/formal/link_shadow.sv"
+tops="link_shadow"
 proof=link.sv
 top=link_proof
 clocks=multiclock
 
 # Partition mutant 101: the order unit's request_low without its state term
-rtl="rtl/mmf_pkg.sv rtl/mmf_sync.sv rtl/mmf_cdc_fifo.sv rtl/mmf_pipe_order.sv tests/formal/link_side.sv"
-defines="MUTANT_ORDER"
+defines="SHADOW_ORDER"
 prove order_request_low pass mmf_pipe_order.sv \
   'assign request_low = link_state != LINK_CLOSED && !link_request_view;' \
   'assign request_low = !link_request_view;'
@@ -155,17 +156,31 @@ prove order_request_open fail mmf_pipe_order.sv \
   'assign request_low = link_state == LINK_WAIT_LOW && !link_request_view;'
 
 # Top mutant 103: line 0's write pointer synchronizer out of the pipe reset
-rtl="rtl/mmf_pkg.sv rtl/mmf_sync.sv rtl/mmf_cdc_fifo.sv rtl/mmf_pipe_order.sv tests/formal/link_side.sv"
-defines="MUTANT_FIFO=0"
+defines="SHADOW_FIFO=0"
 prove write_sync_reset pass mmf_cdc_fifo.sv '.rst (!read_rst_n),' '.rst (1'"'"'b0),'
-
-# Top mutant 111: line 1's read pointer synchronizer out of the fabric reset
-defines="MUTANT_FIFO=1"
-prove read_sync_reset pass mmf_cdc_fifo.sv '.rst (!write_rst_n),' '.rst (1'"'"'b0),'
 
 # control: the read pointer out of the link clear
 prove read_pointer_clear fail mmf_cdc_fifo.sv \
   '    if (read_clear) begin\n      read_wrap <= 1'"'"'b0;' '    if (1'"'"'b0) begin\n      read_wrap <= 1'"'"'b0;'
+
+fi
+
+# Fabric side of the link: receive side, handshake synchronizer and line FIFOs, the pipe side free. The
+# gold copy runs beside a shadow of the mutated FIFO (fab_shadow.sv).
+if [ "$group" = link ]; then
+rtl="rtl/mmf_pkg.sv rtl/mmf_sync.sv rtl/mmf_cdc_fifo.sv rtl/mmf_pipe_rx.sv tests/formal/fab_shadow.sv"
+tops="fab_shadow"
+proof=fab.sv
+top=fab_proof
+clocks=multiclock
+
+# Top mutant 111: line 1's read pointer synchronizer out of the fabric reset
+defines="SHADOW_READ_SYNC=1"
+prove read_sync_reset pass mmf_cdc_fifo.sv '.rst (!write_rst_n),' '.rst (1'"'"'b0),'
+
+# control: the released pointer out of the link clear
+prove released_clear fail mmf_cdc_fifo.sv \
+  '      if (write_clear) begin\n        released <= GRAY_ZERO;' '      if (1'"'"'b0) begin\n        released <= GRAY_ZERO;'
 
 fi
 

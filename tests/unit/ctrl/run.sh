@@ -5,12 +5,13 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here="$root/tests/unit/ctrl"
 build="$root/build/ctrl_rtl/tests"
-stubs="$root/build/ctrl_rtl/stubs"
+# Verilator models of the kit cells that the units instantiate
+stubs="$root/tests/unit/models"
 threads=2
 passed=0
 failed=0
 
-mkdir -p "$build" "$stubs"
+mkdir -p "$build"
 
 # record one result
 result() {
@@ -21,24 +22,6 @@ result() {
     failed=$((failed + 1))
     echo "FAIL $2"
   fi
-}
-
-# write scratch models of the kit cells that the units instantiate
-write_models() {
-  cat > "$stubs/AO22x2_ASAP7_75t_R.sv" <<'MODEL'
-module AO22x2_ASAP7_75t_R (input logic A1, input logic A2, input logic B1, input logic B2, output logic Y);
-  assign Y = (A1 & A2) | (B1 & B2);
-endmodule
-MODEL
-  cat > "$stubs/ICGx1_ASAP7_75t_R.sv" <<'MODEL'
-module ICGx1_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
-  logic enable_latch;
-  always_latch begin
-    if (!CLK) enable_latch = ENA | SE;
-  end
-  assign GCLK = CLK & enable_latch;
-endmodule
-MODEL
 }
 
 gate_source() {
@@ -79,7 +62,6 @@ bench_sources() {
   esac
 }
 
-write_models
 
 # lint every unit
 echo "== lint"

@@ -56,49 +56,44 @@ module tb_clk_mux;
     errors = 0;
   endtask
 
+  // Change the mode with both clocks stopped low, as in test entry
+  task automatic change_mode(input logic mode);
+    fab_running = 1'b0;
+    scan_running = 1'b0;
+    #30;
+    fab_clk = 1'b0;
+    scan_clk = 1'b0;
+    scan_mode = mode;
+    #30;
+    fab_running = 1'b1;
+    scan_running = 1'b1;
+  endtask
+
+  // Follow the selected clock and count the output's rising edges
+  task automatic count_edges(input int steps, input logic mode, input int expected);
+    follow(1, mode);
+    out_edges = 0;
+    follow(steps, mode);
+    if (out_edges != expected) begin
+      errors++;
+      $display("  %0d output edges in %0d ns, expected %0d", out_edges, steps + 1, expected);
+    end
+  endtask
+
   initial begin
     $display("tb_clk_mux: start");
 
     $display("case functional_mode");
-    follow(1, 1'b0);
-    out_edges = 0;
-    follow(399, 1'b0);
-    if (out_edges != 40) begin
-      errors++;
-      $display("  %0d output edges in 400 ns, expected 40", out_edges);
-    end
+    count_edges(399, 1'b0, 40);
     end_case("functional_mode");
 
-    // change the mode with both clocks stopped low, as in test entry
     $display("case scan_mode");
-    fab_running = 1'b0;
-    scan_running = 1'b0;
-    #30;
-    fab_clk = 1'b0;
-    scan_clk = 1'b0;
-    scan_mode = 1'b1;
-    #30;
-    fab_running = 1'b1;
-    scan_running = 1'b1;
-    follow(1, 1'b1);
-    out_edges = 0;
-    follow(519, 1'b1);
-    if (out_edges != 20) begin
-      errors++;
-      $display("  %0d output edges in 520 ns, expected 20", out_edges);
-    end
+    change_mode(1'b1);
+    count_edges(519, 1'b1, 20);
     end_case("scan_mode");
 
     $display("case return_to_functional");
-    fab_running = 1'b0;
-    scan_running = 1'b0;
-    #30;
-    fab_clk = 1'b0;
-    scan_clk = 1'b0;
-    scan_mode = 1'b0;
-    #30;
-    fab_running = 1'b1;
-    scan_running = 1'b1;
+    change_mode(1'b0);
     follow(300, 1'b0);
     end_case("return_to_functional");
 

@@ -82,6 +82,7 @@ if build pipe tb_mmf_pipe tests/unit/pipe/tb_mmf_pipe.sv; then
   run pipe pass +test=throughput +credit_delay=3
   run pipe pass +test=random +seed=15 +beat_gap=30
   run pipe pass +test=double_drop
+  run pipe pass +test=header_wait
 else
   failed=$((failed + 1))
 fi

@@ -174,6 +174,10 @@ module tb_mmf_pipe;
   int   beat_gap_percent = 0;
   int   credit_delay = 0;
   int   credit_pipe [2][$];
+  int   header_gap = 0;
+  int   header_hold [2] = '{0, 0};
+  bit   header_waiting [2] = '{1'b0, 1'b0};
+  int   header_credit_waits = 0;
 
   function automatic int beat_count(int id);
     return (packet_mirror[id] ? 2 : 0) + (int'(packet_length[id]) + 15) / 16;
@@ -243,14 +247,27 @@ module tb_mmf_pipe;
           beat[line] = 0;
           beats[line] = beat_count(current[line]);
         end
+        // Count the copies whose first header beat finds no credit
+        if (busy[line] && beat[line] == 0 && packet_mirror[current[line]] && credits[line] == 0
+            && !header_waiting[line]) begin
+          header_waiting[line] = 1'b1;
+          header_credit_waits++;
+        end
+
         // Idle cycles inside a packet are allowed anywhere, between the two header beats too
-        if (busy[line] && (beat[line] % 2 == 1 || credits[line] > 0)
-            && (beat[line] == 0 || $urandom_range(99) >= beat_gap_percent)) begin
+        if (header_hold[line] > 0) begin
+          header_hold[line]--;
+        end else if (busy[line] && (beat[line] % 2 == 1 || credits[line] > 0)
+                     && (beat[line] == 0 || $urandom_range(99) >= beat_gap_percent)) begin
           if (beat[line] % 2 == 0) begin
             credits[line] = credits[line] - 1;
           end
           drive_beat(line, current[line], beat[line]);
           if (beat[line] == 0) begin
+            if (packet_mirror[current[line]]) begin
+              header_hold[line] = header_gap;
+            end
+            header_waiting[line] = 1'b0;
             sent_packets++;
             if (ctl_enable && !relaxed) begin
               expected.push_back(current[line]);
@@ -518,40 +535,28 @@ module tb_mmf_pipe;
     value = cnt_value;
   endtask
 
-  task automatic check_counters(int expect_sent, int expect_dropped, int expect_truncated, int expect_errors);
+  // Read one counter and compare it
+  task automatic expect_counter(int select, string name, int expected);
     logic [31:0] value;
-    wait_fab(40);
-    read_counter(0, value);
-    if (int'(value) != expect_sent) begin
-      $display("ERROR PIPE_SENT %0d, expected %0d", value, expect_sent);
-      errors++;
-    end
-    read_counter(1, value);
-    if (int'(value) != expect_dropped) begin
-      $display("ERROR PIPE_DROPPED %0d, expected %0d", value, expect_dropped);
-      errors++;
-    end
-    read_counter(2, value);
-    if (int'(value) != expect_truncated) begin
-      $display("ERROR PIPE_TRUNCATED %0d, expected %0d", value, expect_truncated);
-      errors++;
-    end
-    read_counter(3, value);
-    if (int'(value) != expect_errors) begin
-      $display("ERROR PIPE_ERRORS %0d, expected %0d", value, expect_errors);
+    read_counter(select, value);
+    if (int'(value) != expected) begin
+      $display("ERROR %s %0d, expected %0d", name, value, expected);
       errors++;
     end
   endtask
 
+  task automatic check_counters(int expect_sent, int expect_dropped, int expect_truncated, int expect_errors);
+    wait_fab(40);
+    expect_counter(0, "PIPE_SENT", expect_sent);
+    expect_counter(1, "PIPE_DROPPED", expect_dropped);
+    expect_counter(2, "PIPE_TRUNCATED", expect_truncated);
+    expect_counter(3, "PIPE_ERRORS", expect_errors);
+  endtask
+
   task automatic check_counters_sent(int expect_sent);
-    logic [31:0] value;
     wait_quiet(40000);
     wait_fab(40);
-    read_counter(0, value);
-    if (int'(value) != expect_sent) begin
-      $display("ERROR PIPE_SENT %0d, expected %0d", value, expect_sent);
-      errors++;
-    end
+    expect_counter(0, "PIPE_SENT", expect_sent);
   endtask
 
   task automatic switch_rate(bit slow);
@@ -613,6 +618,16 @@ module tb_mmf_pipe;
     for (int k = 0; k < count; k++) begin
       line_queue[$urandom_range(1)].push_back(random_packet());
     end
+  endtask
+
+  // Let the packets cut by a reset pass, then check that the next ones all arrive and are counted
+  task automatic resume_after_reset(int delivered_before);
+    wait_fab(300);
+    relaxed = 1'b0;
+    queue_random(100);
+    wait_quiet(60000);
+    $display("%0d packets delivered, %0d cut by the reset", delivered, aborted);
+    check_counters_sent(delivered - delivered_before);
   endtask
 
   // ------------------------------------------------------------------
@@ -734,6 +749,46 @@ module tb_mmf_pipe;
         check_counters(0, 40, 0, 0);
       end
 
+      "header_wait": begin
+        // Stop the bus until both lines have spent every credit on one-entry packets, with mirror copies
+        // queued behind them, then take one word in four so that credits come back one at a time. The copies'
+        // first header beats wait for a credit, and each second header beat follows three idle cycles later.
+        int header_lengths [7] = '{0, 1, 7, 16, 17, 31, 32};
+        header_gap = 3;
+        bus_ready <= 1'b0;
+        for (int line = 0; line < 2; line++) begin
+          for (int k = 0; k < 12; k++) begin
+            line_queue[line].push_back(new_packet(32, 1'b0, 0, 0, 1'b0));
+          end
+          for (int k = 0; k < 7; k++) begin
+            line_queue[line].push_back(new_packet(16 * k + line + 1, 1'b1, header_lengths[(k + line) % 7],
+                                                  k % 3 == 2 ? 20 : 0, k == 4));
+          end
+        end
+        wait_fab(200);
+        if (credits[0] != 0 || credits[1] != 0) begin
+          $display("ERROR lines hold %0d and %0d credits with the bus stopped", credits[0], credits[1]);
+          errors++;
+        end
+
+        fork
+          begin
+            while (line_queue[0].size() != 0 || line_queue[1].size() != 0 || busy[0] || busy[1]) begin
+              @(posedge pipe_clk_out);
+              bus_ready <= $urandom_range(3) == 0;
+            end
+            bus_ready <= 1'b1;
+          end
+        join_none
+        wait_quiet(20000);
+        $display("%0d first header beats waited for a credit", header_credit_waits);
+        if (header_credit_waits < 8) begin
+          $display("ERROR only %0d first header beats waited for a credit", header_credit_waits);
+          errors++;
+        end
+        check_counters(sent_packets, 0, sent_truncated, delivered_errors);
+      end
+
       "pipe_reset": begin
         // Reset the pipe side alone in mid-traffic, then check that traffic resumes in order
         line_gap_percent = 10;
@@ -755,12 +810,7 @@ module tb_mmf_pipe;
         @(posedge fab_clk);
         read_counter(0, value);
         $display("PIPE_SENT %0d in the first fabric cycles after the pipe reset", value);
-        wait_fab(300);
-        relaxed = 1'b0;
-        queue_random(100);
-        wait_quiet(60000);
-        $display("%0d packets delivered, %0d cut by the reset", delivered, aborted);
-        check_counters_sent(delivered - start_delivered);
+        resume_after_reset(start_delivered);
         start_delivered = delivered;
         queue_random(40);
         wait_quiet(40000);
@@ -802,12 +852,7 @@ module tb_mmf_pipe;
         repeat (20) @(posedge pipe_clk_out);
         valid_barred = 1'b0;
         start_delivered = delivered;
-        wait_fab(300);
-        relaxed = 1'b0;
-        queue_random(100);
-        wait_quiet(60000);
-        $display("%0d packets delivered, %0d cut by the reset", delivered, aborted);
-        check_counters_sent(delivered - start_delivered);
+        resume_after_reset(start_delivered);
       end
 
       "fab_reset": begin

@@ -9,16 +9,7 @@ mkdir -p "$build"
 cd "$root"
 
 # the kit cells behind the clock gate get a small model of their own for Verilator
-models=$build/kit_models.sv
-cat > "$models" <<'MODEL'
-module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
-  logic enable_latch;
-  always_latch begin
-    if (!CLK) enable_latch = ENA | SE;
-  end
-  assign GCLK = CLK & enable_latch;
-endmodule
-MODEL
+models=$root/tests/unit/models/ICGx1_ASAP7_75t_R.sv
 
 rtl="rtl/mmf_pkg.sv rtl/models/fakeram_256x128.sv rtl/models/fakeram7_64x256.sv $models rtl/mmf_clock_gate.sv
      rtl/mmf_sram_256x128.sv rtl/mmf_sram_64x256.sv rtl/mmf_src_adapter.sv rtl/mmf_allocator.sv

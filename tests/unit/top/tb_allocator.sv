@@ -8,6 +8,8 @@ module tb_allocator;
   localparam int PIPES = 8;
   localparam int LINES = 16;
 
+  localparam longint WATCHDOG_NS = 200000;
+
   `include "tests/unit/top/bench_clock.svh"
 
   logic [31:0]  req = '0;
@@ -33,13 +35,6 @@ module tb_allocator;
     .grant_valid (grant_valid), .grant_pipe (grant_pipe), .grant_line (grant_line),
     .dispatch_valid (dispatch_valid), .dispatch_session (dispatch_session), .line_held (line_held)
   );
-
-  function automatic void fail(string text);
-    errors++;
-    if (errors < 20) begin
-      $display("ERROR cycle %0d: %s", cycle, text);
-    end
-  endfunction
 
   // source model: requests while free, holds its line for a while after a grant, then releases it
   bit  random_mode = 1'b0;
@@ -287,13 +282,6 @@ module tb_allocator;
   endtask
 
   initial begin
-    #200000;
-    $display("ERROR watchdog");
-    $display("BENCH FAIL");
-    $finish;
-  end
-
-  initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "all";
     repeat (3) @(posedge clk);
     rst <= 1'b0;
@@ -302,13 +290,7 @@ module tb_allocator;
     if (test_name == "round_robin" || test_name == "all") test_round_robin();
     if (test_name == "own_line" || test_name == "all") test_own_line();
     if (test_name == "random" || test_name == "all") test_random();
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("%0d errors", errors);
-      $display("BENCH FAIL");
-    end
-    $finish;
+    finish_bench();
   end
 
 endmodule

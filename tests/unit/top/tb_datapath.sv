@@ -11,6 +11,8 @@ module tb_datapath;
   localparam int MAX_PACKETS = 20000;
   localparam int MAX_BEATS = 1100;
 
+  localparam longint WATCHDOG_NS = 2000000;
+
   `include "tests/unit/top/bench_clock.svh"
 
   // source ports
@@ -342,13 +344,6 @@ module tb_datapath;
   int  write_delay = 1;
   int  read_delay = 2;
   int  return_delay = 2;
-
-  function automatic void fail(string text);
-    errors++;
-    if (errors < 20) begin
-      $display("ERROR cycle %0d: %s", cycle, text);
-    end
-  endfunction
 
   function automatic int version_of(int session, logic [255:0] template, int header, int truncate);
     for (int v = 0; v < sess_template_ref[session].size(); v++) begin
@@ -934,14 +929,6 @@ module tb_datapath;
     end
   end
 
-  // watchdog
-  initial begin
-    #2000000;
-    $display("ERROR watchdog");
-    $display("BENCH FAIL");
-    $finish;
-  end
-
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "all";
@@ -969,13 +956,7 @@ module tb_datapath;
     if (test_name == "reset" || test_name == "all") test_reset();
 
     $display("delivered %0d packets, %0d mirror copies dropped, %0d accepted", delivered, dropped, packets_seen);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("%0d errors", errors);
-      $display("BENCH FAIL");
-    end
-    $finish;
+    finish_bench();
   end
 
 endmodule

@@ -39,16 +39,17 @@ commit adfd6af.
   from 67,923 violations to between 42 and 63 after its 20th round and had not finished when these figures were
   written, so T24 has no routed database yet, and its ECO, GDS and `signoff` have not run. The last top with a
   GDS and a `signoff` run is T23a (runs/T23_top_rebuild_signoff.rst), on the old outline.
-- The testbench, coverage and mutants pass at both levels on the current tests (runs tests_top_final2 and
-  tests_pipe_final2, figures below).
+- The testbench and mutants pass at both levels on the current tests (runs tests3_top_final and
+  tests3_pipe_final), and coverage passed on the tests before the last changes (tests_top_coverage), figures
+  below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained workload, `pipe_word_pct` | at least 95 | 99 | `signoff` bench, tests_top_final2 |
-| Latency, first beat to first word | 12 fabric + 8 pipe cycles (19,992 ps) | at most 16,749 ps | `signoff` bench, tests_top_final2 |
-| Testbench | at most 12 runs and 40 s | 10 runs pass in 10.05 s of simulation at a load of about 15 | `signoff` bench, tests_top_final2 |
+| Sustained workload, `pipe_word_pct` | at least 95 | 99 | `signoff` bench, tests3_top_final |
+| Latency, first beat to first word | 12 fabric + 8 pipe cycles (19,992 ps) | at most 16,749 ps | `signoff` bench, tests3_top_final |
+| Testbench | at most 12 runs and 40 s | 10 runs pass in 8.47 s of simulation | `signoff` bench, tests3_top_final |
 | Coverage, lines and branches | 90% | 100% of 1,317 lines and 471 branches at the top | `signoff` coverage, tests_top_coverage |
-| Mutants | 26 of 30, 14 of 20 | partition 30 of 30, 19 of 20; top 29 of 30, 17 of 20 | `signoff` mutants, tests_pipe_final2 and tests_top_final2 |
+| Mutants | 26 of 30, 14 of 20 | partition 30 of 30, 19 of 20; top 29 of 30, 17 of 20 | `signoff` mutants, tests3_pipe_final and tests3_top_final |
 | Partition sign-off, every mode | SIGNOFF PASS | PASS, 26 checks | R12 |
 | Partition utilization | 58% | 57.6% (4,732 um2 of cells in an 8,209 um2 core) | R12 |
 | Partition outline | 8,500 um2 | 88.45 x 95.04 um, 8,406 um2 | R12 (`signoff` goals) |
@@ -88,20 +89,26 @@ Open, each in signoff/pending where `signoff` shows it:
   clock-to-output, `bus_ready` bounded from `pipeN_clk_out`, chains ordered by gated entry, a hold margin on the
   chain heads alone, and a repair with the fast corner alone) are not made yet. The partition meets 58%
   with the cells in.
-- Surviving mutants: partition 101 and top 8, 103, 104 and 111 (`signoff` runs tests_top_final2 and
-  tests_pipe_final2). Top mutant 8 is proved equivalent by `make formal-mutants`, with one source per line as
-  the allocator grants them. Top mutant 104 changes the output only when a copy's two header beats arrive
-  apart. The line protocol allows that, but the adapters always send them back to back, so only the partition
-  unit bench (`+beat_gap=30`) catches it. Mutants 101, 103 and 111 remain open. Each changes state only while
-  the order unit or the receive side waits, but their proofs (`tests/formal/run.sh link`) have not finished
-  or need the receive side in the proof.
+- Surviving mutants: `signoff` still reports partition mutant 101 and top mutants 8, 103, 104 and 111 as
+  survivors (runs tests3_pipe_final and tests3_top_final), because its own proofs do not decide them within a
+  minute. `make formal-mutants` proves 8, 101, 103 and 111 equivalent, each group with a control that the proof
+  must refute. Mutant 8 is proved with one source per line, as the allocator grants them. For 101, 103 and 111
+  the unchanged partition logic runs beside the mutated part, with the other clock domain free and one bit of
+  each data lane. The proofs take up to about 7 minutes each, so they run outside CI. Top mutant 104 remains
+  open. It changes the output only when a line's two header beats arrive apart. The line protocol allows that,
+  but in mmf_top a copy is granted a line only with a credit and the adapter sends its second header beat in
+  the next cycle, so the top bench cannot reach the mutant, not even in the mirror run's step with copies
+  queued into a stopped pipe. The partition unit bench catches it (`+test=header_wait`, `+beat_gap=30`).
 - The sideband check follows the pipe reset synchronizer, and `bus_data` has no rule while valid is low. The
   double drop in test=registers still relies on the adapters' spacing, which the source ports do not show, and
   the partition unit bench checks it by construction. The order-record check still stops pipe 6's clock for
   about 70 cycles, because clocks within the specification neither make nor show two records at one pipe
   edge. The bench's pipe clocks run in two groups to keep the count of clock edges down.
 - Test code: the unit bench tb_datapath still copies the top's data-path wiring, because the frozen RTL has no
-  level below mmf_top without the partitions and register file.
+  level below mmf_top without the partitions and register file. The proof harnesses in tests/formal repeat
+  their port lists, since the proof top is read by Yosys's own reader. The top gate bench has only been
+  elaborated against the RTL since its inputs moved to tb/mmf_top_inputs.svh, because no top netlist has been
+  simulated since.
 - The kit's flop models race under Verilator (a two-flop chain acts as one), so the gate-level simulations use
   the flop and latch models in tb/gate/cell_state.v. `signoff` takes its cells from Liberty and is not affected.
 - CI took 1,252 s against the 20 minutes it aims at on an earlier commit, and has not been timed since the
@@ -136,7 +143,7 @@ cells and the block to about 280,000 (8 x 26,000 + 72,000).
 | `make model` | The two Murphi models (outside CI; needs Debian's `rumur`) |
 | `make handoff` | Hand-off views of both levels from their routed final databases into build/handoff/: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists with and without physical cells, each mode's SDC at each corner (doc/integration.rst) |
 | `make pin-order-tables`, `make check-pin-order-top` | Pin order tables of both levels (flow/pin_order_*.csv) from their floorplans, and the top's table compared with its floorplan (CI compares the partition's) |
-| `make formal-mutants` | The equivalence proof of top mutant 8 and its control |
+| `make formal-mutants` | The equivalence proofs of top mutants 8, 103 and 111 and partition mutant 101, each group with a control |
 | `make unit`, `make pytest`, `make bench` | Unit benches, reference model tests, signoff's bench at both levels |
 
 Required tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off),
