@@ -40,15 +40,14 @@ commit adfd6af.
   written, so T24 has no routed database yet, and its ECO, GDS and `signoff` have not run. The last top with a
   GDS and a `signoff` run is T23a (runs/T23_top_rebuild_signoff.rst), on the old outline.
 - The testbench and mutants pass at both levels on the current tests (runs tests3_top_final and
-  tests3_pipe_final), and coverage passed on the tests before the last changes (tests_top_coverage), figures
-  below.
+  tests3_pipe_final), and coverage passes in CI on the same tests, figures below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained workload, `pipe_word_pct` | at least 95 | 99 | `signoff` bench, tests3_top_final |
 | Latency, first beat to first word | 12 fabric + 8 pipe cycles (19,992 ps) | at most 16,749 ps | `signoff` bench, tests3_top_final |
 | Testbench | at most 12 runs and 40 s | 10 runs pass in 8.47 s of simulation | `signoff` bench, tests3_top_final |
-| Coverage, lines and branches | 90% | 100% of 1,317 lines and 471 branches at the top | `signoff` coverage, tests_top_coverage |
+| Coverage, lines and branches | 90% | 100% of lines and branches at the top | `signoff` coverage, CI on 74bebfa |
 | Mutants | 26 of 30, 14 of 20 | partition 30 of 30, 19 of 20; top 29 of 30, 17 of 20 | `signoff` mutants, tests3_pipe_final and tests3_top_final |
 | Partition sign-off, every mode | SIGNOFF PASS | PASS, 26 checks | R12 |
 | Partition utilization | 58% | 57.6% (4,732 um2 of cells in an 8,209 um2 core) | R12 |
@@ -111,8 +110,8 @@ Open, each in signoff/pending where `signoff` shows it:
   simulated since.
 - The kit's flop models race under Verilator (a two-flop chain acts as one), so the gate-level simulations use
   the flop and latch models in tb/gate/cell_state.v. `signoff` takes its cells from Liberty and is not affected.
-- CI took 1,252 s against the 20 minutes it aims at on an earlier commit, and has not been timed since the
-  bench was shortened.
+- CI: `.ci/run` passed its 13 steps in 13 min 8 s from a clean checkout of 74bebfa with an empty HOME, beside
+  the top's detailed route, within the 20 minutes that it aims at.
 - A release run of `make signoff` from a clean checkout has not been made: it takes both levels through the
   whole flow, several hours on this machine.
 
