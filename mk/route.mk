@@ -152,8 +152,9 @@ $(TOP_DIR)/stamps/5_route: $(TOP_DIR)/5_cts.odb $(TOP_SDC) $(TOP_LIBS_SS) $(TOP_
                            flow/droute_top.tcl FORCE
 	$(call stamp_inputs,threads=8 droute_threads=12 droute_end_iter=$(DROUTE_END_ITER))
 
-# DROUTE_END_ITER=N ends the detailed route after N optimisation rounds, violations and all
-DROUTE_END_ITER ?=
+# End the detailed route after 40 rounds, violations and all, and leave the rest to the ECO stage. T26 reached
+# its last 11 violations in round 32, and its 51st round then stood at 20% for over half an hour on one tile.
+DROUTE_END_ITER ?= 40
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/5_route
 	$(TOP_ROUTE_ENV) $(OPENROAD) -log $(@D)/logs/5_1_groute.log flow/route_top.tcl

@@ -91,7 +91,16 @@ from the 20th round on, where the router switched to its guide-tile rounds::
     [INFO DRT-0199]   Number of violations = 63.
     [INFO DRT-0199]   Number of violations = 44.
 
-T23 had reached 0 in 21 rounds. This run shared the machine with the partition's sign-off runs and gate-level
-simulations for most of its time, and its 52nd round, a guide-tile round, stood at 70% with 44 violations for over 30 minutes at a load of about 4
-when the session's records were written, so no routed database of T24 exists yet, and its ECO, final database, GDS and
-sign-off have not run. The cause of the remaining violations has not been read.
+T23 had reached 0 in 21 rounds. The 52nd round did not stand still, as it seemed at the time: the router's log
+is written in blocks, and the round had finished with 44 violations. The log's last table shows what held them::
+
+    Viol/Layer          M3     M4     M5     M6
+    Metal Spacing        1      0      0      0
+    Rect Only            0      6     36      0
+    Short                0      0      0      1
+
+M4 to M7 allow only rectangles (LEF58_RECTONLY in the kit's technology LEF). The 0th round had 103 such
+violations on M4, 99 on M5 and 18 on M6, and M4 and M5 kept about 48 of them from round 3 on, while T23, with no
+rule on the trunk, had none. The trunk's rule at double width on M4 to M7 is the likely cause, and T26 tests it
+by keeping double width on M6 and M7 only (runs/T26_top_tree_unpad.rst). No routed database of T24 was written,
+and its ECO, final database, GDS and sign-off have not run.

@@ -18,10 +18,10 @@ south-west.
 
 ## Status
 
-The partition is signed off. The top is not signed off yet: its run T24 is described below with what it has
+The partition is signed off. The top is not signed off yet: its run T26 is described below with what it has
 and has not passed. Each figure names its run, and runs/runs.csv gives each run's commit: the partition's figures
-come from commit adfd6af (R12b), the top's from commit 174da3a (T24), and the function figures from the tests of
-commit adfd6af.
+come from commit adfd6af (R12b), the top's from commit 5f5f532 (T26) and 174da3a (T24), and the function
+figures from the tests of commit 74bebfa.
 
 - The partition `mmf_pipe` signs off on run R12: `signoff run --record` from clean checkouts of commit
   f3ebe10 and, with the current tests, of commit adfd6af gave SIGNOFF PASS in all three modes, with 26 checks
@@ -30,15 +30,17 @@ commit adfd6af.
   final cells fill 57.6% of it (88.45 x 95.04 um, 8,406 um2 against 8,500). The tree stage splits nets of more
   than 32 loads before its slew repair, so the route is clean and the ECO changed nothing. Setup +10.7 ps and
   hold +6.5 ps (flow report), static IR drop 0.23% against its 0.5%.
-- The top `mmf_top` (run T24, runs/T24_top_mid_height.rst) is rebuilt on the new outline, 323.8 x 433.4 um
-  (140,312 um2 against 146,000), with the pass-through register at mid-height beside the allocator and the
-  crossbar between the upper adapters and that row. Its fabric tree is a trunk of equal buffered stages to a hub
-  found from the allocator's fence, balanced on estimated wires and again on global routes.
-  On global routes the tree arrived at 510.7 to 596.8 ps, about 40 ps later than estimated, and the route had 5
-  overflows. Repair on global routes stopped with EST-0104 and is left to the ECO. The detailed route came down
-  from 67,923 violations to between 42 and 63 after its 20th round and had not finished when these figures were
-  written, so T24 has no routed database yet, and its ECO, GDS and `signoff` have not run. The last top with a
-  GDS and a `signoff` run is T23a (runs/T23_top_rebuild_signoff.rst), on the old outline.
+- The top `mmf_top` (runs T24 and T26, runs/T24_top_mid_height.rst and runs/T26_top_tree_unpad.rst) is
+  rebuilt on the new outline, 323.8 x 433.4 um (140,312 um2 against 146,000), with the pass-through register at
+  mid-height beside the allocator and the crossbar between the upper adapters and that row. Its fabric tree is
+  a trunk of equal buffered stages to a hub found from the allocator's fence, balanced on estimated wires and
+  again on global routes, where pads are added to early groups and taken off late ones. On T26's global routes
+  the groups arrive at 522.7 to 601.1 ps and the route has 1 overflow. Repair on global routes stopped with
+  EST-0104 and is left to the ECO. T26's detailed route reached 11 violations in round 32 (T24 kept 42
+  rectangle-only violations from the trunk's double width on M4 and M5, now removed) and had not written a
+  routed database when these figures were written, so no top of the new outline has an ECO, GDS or `signoff`
+  run yet. The last top with a GDS and a `signoff` run is T23a (runs/T23_top_rebuild_signoff.rst), on the old
+  outline.
 - The testbench and mutants pass at both levels on the current tests (runs tests3_top_final and
   tests3_pipe_final), and coverage passes in CI on the same tests, figures below.
 
@@ -58,10 +60,10 @@ commit adfd6af.
 | Partition fabric insertion | (inside the 600 ps) | 217.3 to 245.3 ps at SS | R12 (flow report) |
 | Top outline | 146,000 um2, about 1.3 to 1 | 323.8 x 433.4 um, 140,312 um2, 1.34 to 1 | T24 |
 | Pass-through register | at mid-height | centred at 216.7 um of 433.4 um | T24 |
-| Top global route overflow | none | 5 (T23 0) | T24 |
-| Top detailed route | no violation | 42 to 63 from round 20 on, not finished (T23: 0 after 21 rounds) | T24 |
-| Fabric clock insertion and skew across levels | 600 ps, 100 ps | 510.7 to 596.8 ps on global routes before the last pads, SRAMs 50 ps ahead by design; 608.7 ps at SS on the tree with estimated wires (clock table) | T24 route stage, `make clock-table` on T24's tree |
-| Top setup (SS) and hold (FF) | not negative | global routes before the ECO: −101.7 ps and −5.9 ps (open) | T24 |
+| Top global route overflow | none | 1 (T24 5, T23 0) | T26 |
+| Top detailed route | no violation | 11 from round 32 on (9 shorts on M6, 2 spacing on M4), not finished (T24: 42; T23: 0 after 21 rounds) | T26 |
+| Fabric clock insertion and skew across levels | 600 ps, 100 ps | group means 522.7 to 601.1 ps on global routes, partitions 572.9 to 589.9 ps, SRAMs 50 ps ahead by design; 608.7 ps at SS on T24's tree with estimated wires (clock table) | T26 route stage, `make clock-table` on T24's tree |
+| Top setup (SS) and hold (FF) | not negative | global routes before the ECO: −123.0 ps and −26.3 ps (open) | T26 |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | at most 9.4 ps on all 40 buses | `make gray-spread` on T24's tree with R12 |
 | SLVT share, channels, partition utilization | 35%, 12 um, 58% | block-stats 20 of 20 pass | `make block-stats` on T24's tree with R12 |
 | Flat timing, every mode | not negative | on T24's tree with estimated wires: reduced-rate setup −63.6 ps; scan shift setup +660.3 ps and hold +5.2 ps with every register timed (open) | `make flat-timing` |
@@ -71,12 +73,17 @@ commit adfd6af.
 
 Open, each in signoff/pending where `signoff` shows it:
 
-- The top's sign-off (T24, above). Its repair on global routes stopped with EST-0104, so slew, setup and hold
-  repair is left to the ECO on the extracted route, as on T23. On global routes, before that ECO, setup read
-  −101.7 ps at SS (the register file's session commit into the allocator) and hold −5.9 ps at FF.
+- The top's sign-off (T26, above). The detailed route must end, which the route stage now bounds at 40 rounds,
+  and the ECO stage must run on it for the first time on this outline. Its repair on global routes stopped with
+  EST-0104, so slew, setup and hold repair is left to the ECO on the extracted route, as on T23. On global
+  routes, before that ECO, setup read −123.0 ps at SS and hold −26.3 ps at FF. The worst setup paths run from
+  the register file's `grant_stop` and `sess_commit` registers in the south band to the allocator at
+  mid-height, nine gates and about 200 ps of wire, and the register file's leaf clocks them 86 ps after the
+  allocator's, 40 ps of it the derate on the tree that the two leaves do not share. The next step is to place
+  those registers nearer the allocator.
 - The fabric clock's insertion. The partitions are its latest sinks, about 443 um of tree from the root plus
-  their own 183 to 229 ps, and on T24's global routes the tree arrived at 510.7 to 596.8 ps, against 600 ps,
-  before the last round of pads. The clock table on the final databases gives the figure of record.
+  their own 183 to 229 ps. On T26's global routes the groups arrive at 522.7 to 601.1 ps after the balance,
+  against 600 ps. The clock table on the final databases gives the figure of record.
 - `pipeN_bus_ready` against `pipeN_clk_out`: the partition samples it on its own pipe clock, which leads the
   forwarded clock by about 280 ps at SS, so the window allows the receiver only 200 ps after `pipeN_clk_out`
   at 1.0 GHz (500 ps at 750 MHz). A window of 500 ps missed by 274.0 ps in the flat run on T24's tree. The bus
