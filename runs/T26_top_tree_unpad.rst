@@ -85,3 +85,18 @@ allocator is the next fix. The registers of ``u_regs`` that feed the allocator (
 ``sess_commit``) sit in the register file's fence in the south band, about 200 µm from the allocator's logic.
 Placing them nearer the allocator would take about 200 ps of wire and placement buffers off paths that have
 nine gates of their own.
+
+T27: register file outputs out of its fence (failed)
+----------------------------------------------------
+
+T27 tried that placement in a scratch folder. The floorplan script left the register file's registers that
+drive other units, with the inverter or buffer behind each, out of the register file's fence (682 cells). The
+first timing-driven round of global placement then stopped in the resizer's rebuffering::
+
+    macros_top: 682 register file cells that drive other units left out of its fence
+    [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
+    [CRITICAL RSZ-2008] buffering pin wire7068/Y: wire step options empty
+
+T26's placement, the same flow with the whole register file fenced, passed that round. The net behind
+``wire7068`` was not read, and the change was not kept. A narrower set, the ``grant_stop`` and ``sess_commit``
+registers alone, has not been tried.
