@@ -86,8 +86,8 @@ allocator is the next fix. The registers of ``u_regs`` that feed the allocator (
 Placing them nearer the allocator would take about 200 ps of wire and placement buffers off paths that have
 nine gates of their own.
 
-T27: register file outputs out of its fence (failed)
-----------------------------------------------------
+T27 and T28: register file outputs out of its fence (failed)
+------------------------------------------------------------
 
 T27 tried that placement in a scratch folder. The floorplan script left the register file's registers that
 drive other units, with the inverter or buffer behind each, out of the register file's fence (682 cells). The
@@ -97,6 +97,13 @@ first timing-driven round of global placement then stopped in the resizer's rebu
     [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
     [CRITICAL RSZ-2008] buffering pin wire7068/Y: wire step options empty
 
-T26's placement, the same flow with the whole register file fenced, passed that round. The net behind
-``wire7068`` was not read, and the change was not kept. A narrower set, the ``grant_stop`` and ``sess_commit``
-registers alone, has not been tried.
+T28 left only the ``grant_stop`` and ``sess_commit`` registers and their inverters out (30 cells) and stopped
+at the same point::
+
+    macros_top: 30 register file cells that drive other units left out of its fence
+    [CRITICAL RSZ-2008] buffering pin wire7083/Y: wire step options empty
+
+T26's placement, the same flow with the whole register file fenced, passed that round. The nets behind
+``wire7068`` and ``wire7083`` were not read, and the change was not kept. On T26's placement, with ideal
+clocks, the worst path already starts at ``u_regs/grant_stop`` (−126.5 ps, 1,067 ps of data path) and
+``u_regs/sess_commit`` follows at −120.1 ps, so the miss is not the tree's alone.

@@ -80,8 +80,10 @@ Open, each in signoff/pending where `signoff` shows it:
   the register file's `grant_stop` and `sess_commit` registers in the south band to the allocator at
   mid-height, nine gates and about 200 ps of wire, and the register file's leaf clocks them 86 ps after the
   allocator's, 40 ps of it the derate on the tree that the two leaves do not share. The next step is to place
-  those registers nearer the allocator. A first attempt, which left all 682 of the register file's cells that
-  drive other units out of its fence, stopped global placement with RSZ-2008 (T27, in the same record).
+  those registers nearer the allocator. Leaving all 682 of the register file's cells that drive other units
+  out of its fence (T27), or only those registers (T28), stopped global placement with RSZ-2008, and on T26's
+  placement with ideal clocks the path already misses by 126.5 ps, so the allocator's logic must get shorter
+  too.
 - The fabric clock's insertion. The partitions are its latest sinks, about 443 um of tree from the root plus
   their own 183 to 229 ps. On T26's global routes the groups arrive at 522.7 to 601.1 ps after the balance,
   against 600 ps. The clock table on the final databases gives the figure of record.
