@@ -61,8 +61,8 @@ reached 11 in round 32, all rectangle-only violations gone::
     Short                0      9
 
 Rounds 33 to 50 left the 11 where they were, at about 90 s a round and 8 minutes for each eighth round. Round
-51 then stood at 20% with 8 violations for over half an hour on a single thread, so the run had not written a
-routed database when this record was written, 3 h 50 min after its start. Where the nine M6 shorts lie has not
+51 took about 50 minutes on a single thread and ended with 8 violations. The run was stopped in round 52,
+4 h 10 min after its start, without a routed database. Where the nine M6 shorts lie has not
 been read, because the router writes its violation report only at its end. The route stage now ends the
 detailed route after 40 rounds (mk/route.mk) and leaves what is left to the ECO stage, whose own detailed
 route is bounded at 30 rounds and falls back to a full route only for 100 violations more than the route
@@ -77,7 +77,7 @@ Partitions' registers on global routes       585.8 to 590.6 ps  572.9 to 589.9 p
 Setup on global routes, after balance (SS)   −101.7 ps          −123.0 ps
 Hold on global routes, after balance (FF)    −5.9 ps            −26.3 ps
 Rectangle-only violations, first round       220                3
-Detailed route, least violations             42 (round 20 on)   11 (round 32 on)
+Detailed route, least violations             42 (round 20 on)   8 (round 51)
 ============================================ ================== ==================
 
 No ECO, final database, GDS or ``signoff`` run of T26 exists. The setup miss between the register file and the

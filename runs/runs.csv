@@ -52,6 +52,6 @@ R12,mmf_pipe,ECO,f3ebe10,10.7,0,6.5,0,0,4732,nets over 32 loads split in the tre
 R12b,mmf_pipe,ECO,adfd6af,10.7,0,6.5,0,0,4732,R12 signed off again with the new tests: SIGNOFF PASS (26 checks; --record from a clean checkout); bench figures src0_accept 95 and src0_accept_long 76
 T24,mmf_top,detailed route,174da3a,-101.7,,-5.9,5,44,,new outline 323.8 x 433.4 um with the middle row at mid-height; trunk of 100 um stages; clock balanced on global routes in two incremental rounds (510.7 to 596.8 ps); repair on global routes stopped (EST-0104); detailed route 67923 to 42-63 from round 20, not finished at the session's end (setup and hold are global-route figures)
 T25,mmf_top,global route,5f5f532,-124.3,-11063,-23.8,1,,,trunk rule at double width on M6 and M7 only; balance towards 575 ps could only add pads and added none (partitions 597.7 to 638.6 ps); register file 80 ps after the allocator; detailed route stopped after 15 min; flow as 5f5f532 without the pad removal
-T26,mmf_top,detailed route,5f5f532,-123.0,,-26.3,1,11,,balance takes 852 pads off late groups: 522.7 to 601.1 ps; no rectangle-only violations; detailed route at 11 from round 32, round 51 stood over 30 min, no routed database (setup and hold are global-route figures)
+T26,mmf_top,detailed route,5f5f532,-123.0,,-26.3,1,8,,balance takes 852 pads off late groups: 522.7 to 601.1 ps; no rectangle-only violations; detailed route at 11 from round 32 and 8 after round 51 (50 min); stopped in round 52 without a routed database (setup and hold are global-route figures)
 T27,mmf_top,placement,2ee1a4a,,,,,,,register file cells that drive other units (682) left out of its fence; global placement stopped with RSZ-2008 (wire step options empty) in its first timing-driven round; change not kept
 T28,mmf_top,placement,2ee1a4a,,,,,,,grant_stop and sess_commit registers with their inverters (30 cells) left out of the register file's fence; global placement stopped with RSZ-2008 as T27; change not kept

@@ -61,7 +61,7 @@ figures from the tests of commit 74bebfa.
 | Top outline | 146,000 um2, about 1.3 to 1 | 323.8 x 433.4 um, 140,312 um2, 1.34 to 1 | T24 |
 | Pass-through register | at mid-height | centred at 216.7 um of 433.4 um | T24 |
 | Top global route overflow | none | 1 (T24 5, T23 0) | T26 |
-| Top detailed route | no violation | 11 from round 32 on (9 shorts on M6, 2 spacing on M4), not finished (T24: 42; T23: 0 after 21 rounds) | T26 |
+| Top detailed route | no violation | 11 from round 32 on (9 shorts on M6, 2 spacing on M4), 8 after round 51, stopped in round 52 (T24: 42; T23: 0 after 21 rounds) | T26 |
 | Fabric clock insertion and skew across levels | 600 ps, 100 ps | group means 522.7 to 601.1 ps on global routes, partitions 572.9 to 589.9 ps, SRAMs 50 ps ahead by design; 608.7 ps at SS on T24's tree with estimated wires (clock table) | T26 route stage, `make clock-table` on T24's tree |
 | Top setup (SS) and hold (FF) | not negative | global routes before the ECO: −123.0 ps and −26.3 ps (open) | T26 |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | at most 9.4 ps on all 40 buses | `make gray-spread` on T24's tree with R12 |
