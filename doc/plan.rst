@@ -181,6 +181,11 @@ SRAM blocked M1 to M4 over the crossbar and sent its 520 data wires through it (
 that reached over it sent the unit's wires round its corner (run T13). The register file, the clock root and
 the test pins are in the south.
 
+The register file's grant stop and session commit flags start the allocator's deepest paths, about 200 µm
+from the south band (run T26). The top therefore holds a copy of each flag next to the allocator, loaded from
+the register file's own next-state logic, so that copy and original hold the same value in every cycle. Only
+the next-state wire crosses the spine, with a whole cycle and a few gates.
+
 ============ =========================================================================================
 Edge         Ports
 ============ =========================================================================================

@@ -23,6 +23,7 @@ module mmf_ahb_regs (
   // per-pipe control
   output logic [7:0]   pipe_enable,
   output logic [7:0]   grant_stop,
+  output logic [7:0]   grant_stop_next,
   output logic [7:0]   rate_sel,
   output logic [7:0]   rate_load,
   input  logic [7:0]   rate_now,
@@ -42,6 +43,7 @@ module mmf_ahb_regs (
   output logic [5:0]   sess_header_length,
   output logic         sess_valid,
   output logic         sess_commit,
+  output logic         sess_commit_next,
   output logic [5:0]   sess_commit_index,
   input  logic         sess_commit_done,
   output logic [5:0]   sess_select,
@@ -435,9 +437,11 @@ module mmf_ahb_regs (
   // leave straight from flops. Only hsel, hready, htrans and hsize reach these flops from the port.
   logic ready_next;
   logic resp_next;
+  logic commit_next;
 
   assign ready_next = ~access & ~counter_start & ~commit_start & (~commit_q | sess_commit_done);
   assign resp_next = (access & ~size_ok) | error_start;
+  assign commit_next = commit_start | (commit_q & ~sess_commit_done);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -451,7 +455,7 @@ module mmf_ahb_regs (
       resp_q <= resp_next;
       counter_wait_q <= counter_start;
       source_read_q <= source_counter_start;
-      commit_q <= commit_start | (commit_q & ~sess_commit_done);
+      commit_q <= commit_next;
     end
   end
 
@@ -465,6 +469,7 @@ module mmf_ahb_regs (
   assign underrun_cycles = underrun_q;
   assign pipe_enable = enable_q;
   assign grant_stop = switching_q;
+  assign grant_stop_next = switching_next;
   assign rate_sel = target_q;
   assign rate_load = load_q;
 
@@ -479,6 +484,7 @@ module mmf_ahb_regs (
   assign sess_header_length = header_q;
   assign sess_valid = valid_q;
   assign sess_commit = commit_q;
+  assign sess_commit_next = commit_next;
   assign sess_commit_index = wdata_q[5:0];
   assign sess_select = select_q;
 

@@ -157,7 +157,7 @@ module mmf_top (
   logic          src_enable;
   logic [15:0]   underrun_cycles;
   logic [7:0]    pipe_enable;
-  logic [7:0]    grant_stop;
+  logic [7:0]    grant_stop_next;
   logic [7:0]    rate_sel;
   logic [7:0]    rate_load;
   logic [7:0]    rate_now;
@@ -173,6 +173,7 @@ module mmf_top (
   logic [5:0]    sess_header_length;
   logic          sess_valid;
   logic          sess_commit;
+  logic          sess_commit_next;
   logic [5:0]    sess_commit_index;
   logic          sess_commit_done;
   logic [5:0]    sess_select;
@@ -284,7 +285,8 @@ module mmf_top (
     .src_enable           (src_enable),
     .underrun_cycles      (underrun_cycles),
     .pipe_enable          (pipe_enable),
-    .grant_stop           (grant_stop),
+    .grant_stop           (),
+    .grant_stop_next      (grant_stop_next),
     .rate_sel             (rate_sel),
     .rate_load            (rate_load),
     .rate_now             (rate_now),
@@ -300,6 +302,7 @@ module mmf_top (
     .sess_header_length   (sess_header_length),
     .sess_valid           (sess_valid),
     .sess_commit          (sess_commit),
+    .sess_commit_next     (sess_commit_next),
     .sess_commit_index    (sess_commit_index),
     .sess_commit_done     (sess_commit_done),
     .sess_select          (sess_select),
@@ -414,6 +417,23 @@ module mmf_top (
     );
   end
 
+  // Copy the stop and commit flags for the allocator
+  // The register file sits in the south band, about 200 um from the allocator, and these two flags
+  // start the allocator's deepest paths. The allocator therefore takes its own copies, loaded from the
+  // register file's next-state logic, so that they match the register file's flops in every cycle.
+  logic [7:0] allocator_stop;
+  logic       allocator_mirror_block;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      allocator_stop <= '0;
+      allocator_mirror_block <= 1'b0;
+    end else begin
+      allocator_stop <= grant_stop_next;
+      allocator_mirror_block <= sess_commit_next;
+    end
+  end
+
   // Allocator
   mmf_allocator u_allocator (
     .clk              (clk),
@@ -422,8 +442,8 @@ module mmf_top (
     .req_class        (req_class),
     .req_mirror       (req_mirror),
     .req_session      (req_session),
-    .grant_stop       (grant_stop),
-    .mirror_block     (sess_commit),
+    .grant_stop       (allocator_stop),
+    .mirror_block     (allocator_mirror_block),
     .credit_one       (credit_one),
     .release_valid    (release_valid),
     .release_line     (release_line),

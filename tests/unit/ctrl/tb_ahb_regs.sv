@@ -53,6 +53,7 @@ module tb_ahb_regs;
   logic [15:0]  underrun_cycles;
   logic [7:0]   pipe_enable;
   logic [7:0]   grant_stop;
+  logic [7:0]   grant_stop_next;
   logic [7:0]   rate_sel;
   logic [7:0]   rate_load;
   logic [7:0]   rate_now = '0;
@@ -68,6 +69,7 @@ module tb_ahb_regs;
   logic [5:0]   sess_header_length;
   logic         sess_valid;
   logic         sess_commit;
+  logic         sess_commit_next;
   logic [5:0]   sess_commit_index;
   logic         sess_commit_done;
   logic [5:0]   sess_select;
@@ -375,6 +377,20 @@ module tb_ahb_regs;
       table_row[commit_index_seen] <= commit_row_seen;
       commits <= commits + 1;
     end
+  end
+
+  // Check that the next-state outputs load the flags one cycle later, as the top's copies do
+  logic [7:0] stop_copy = '0;
+  logic       commit_copy = 1'b0;
+
+  always @(posedge clk) begin
+    stop_copy <= rst ? 8'd0 : grant_stop_next;
+    commit_copy <= rst ? 1'b0 : sess_commit_next;
+  end
+
+  always @(negedge clk) begin
+    check(stop_copy == grant_stop, "grant_stop differs from the copy of grant_stop_next");
+    check(commit_copy == sess_commit, "sess_commit differs from the copy of sess_commit_next");
   end
 
   // helpers
