@@ -55,3 +55,5 @@ T25,mmf_top,global route,5f5f532,-124.3,-11063,-23.8,1,,,trunk rule at double wi
 T26,mmf_top,detailed route,5f5f532,-123.0,,-26.3,1,8,,balance takes 852 pads off late groups: 522.7 to 601.1 ps; no rectangle-only violations; detailed route at 11 from round 32 and 8 after round 51 (50 min); stopped in round 52 without a routed database (setup and hold are global-route figures)
 T27,mmf_top,placement,2ee1a4a,,,,,,,register file cells that drive other units (682) left out of its fence; global placement stopped with RSZ-2008 (wire step options empty) in its first timing-driven round; change not kept
 T28,mmf_top,placement,2ee1a4a,,,,,,,grant_stop and sess_commit registers with their inverters (30 cells) left out of the register file's fence; global placement stopped with RSZ-2008 as T27; change not kept
+T29a,mmf_top,placement,b563f72,,,,,,,allocator's stop and commit flags from copies beside it; the copies sat outside every fence at the allocator's south-west corner and its paths from them missed by 60.9 ps with ideal clocks; scratch run on three threads
+T29,mmf_top,global route,89dd9c3,-140.4,,-27.7,0,,,copies in the allocator's fence; placement with ideal clocks fails only the eight bus_ready inputs (TNS -1004 ps against -10719 on T26); before balance -86.9 ps and TNS -4919 ps; after balance the worst paths run from the shared reset synchronizer to adapter 3; scratch run on three threads; not detail-routed
