@@ -194,3 +194,12 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/stamps/6_gds
 	$(PYTHON_EXE) flow/gds.py $(TOP_DIR)/6_final.def $@ mmf_top --lef $(CELL_LEFS) $(mmf_top_LEFS) \
 	  --gds $(TOP_GDS) --allow-empty 'fakeram.*' > $(TOP_DIR)/logs/6_gds.log
 	tail -1 $(TOP_DIR)/logs/6_gds.log
+
+# Draw the routed top on M2 to M7 for the README
+.PHONY: image-top
+
+$(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.gds flow/image_gds.py
+	$(PYTHON_EXE) flow/image_gds.py $< $@ 600
+
+image-top: $(TOP_DIR)/6_final.png
+	cp $< doc/images/mmf_top_route.png
