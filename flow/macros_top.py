@@ -203,11 +203,7 @@ fences["u_session/"] = (session_unit_boxes, [])
 
 # Put the top's copies of the register file's stop and commit flags in the allocator's fence, since they feed
 # only the allocator. Outside it they sat at its south-west corner, 100 um from its median cell (run T29).
-# Put each adapter's reset synchronizer in the adapter's fence.
 fence_members = {"u_allocator/": ("u_allocator/", "allocator_")}
-for source in range(4):
-    fence_members[f"g_source[{source}].u_adapter/"] = (f"g_source[{source}].u_adapter/",
-                                                      f"g_source[{source}].u_reset_sync.")
 
 # Fence each unit: its cells stay inside, and every other cell stays out. An adapter's SRAM pair joins its
 # group, because the global placer sees only the fixed cells of a group inside the fence's bounding box. The

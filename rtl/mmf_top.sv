@@ -351,22 +351,9 @@ module mmf_top (
 
   // Source adapters and their SRAM pairs
   for (genvar s = 0; s < 4; s++) begin : g_source
-    // Release each adapter's reset through a synchronizer beside it
-    // The shared synchronizer at the clock root reached the farthest adapter's 9,800 registers across the die
-    // and missed setup by 140 ps there on global routes (run T29).
-    logic adapter_rst_n;
-
-    mmf_reset_sync u_reset_sync (
-      .clk        (clk),
-      .rst_n      (fab_rst_n),
-      .scan_mode  (scan_mode),
-      .rst_n_sync (adapter_rst_n),
-      .rst_n_flop ()
-    );
-
     mmf_src_adapter u_adapter (
       .clk                (clk),
-      .rst                (~adapter_rst_n),
+      .rst                (rst),
       .scan_en            (scan_en),
       .tdata              (src_tdata[128*s +: 128]),
       .tkeep              (src_tkeep[16*s +: 16]),

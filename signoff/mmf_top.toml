@@ -90,8 +90,8 @@ reason = "scan flops are swapped in at the floorplan and the chains are stitched
 [[crossing]]
 scheme = "reset"
 from = ["fab_rst_n"]
-to = ["u_reset_sync.u_first", "u_reset_sync.u_second", "g_source*.u_reset_sync.u_first", "g_source*.u_reset_sync.u_second"]
-reason = "the fabric reset asserts asynchronously and is released through two-flop mmf_reset_sync instances, one at the clock root and one beside each source adapter"
+to = ["u_reset_sync.u_first", "u_reset_sync.u_second"]
+reason = "the fabric reset asserts asynchronously and is released through the top's two-flop mmf_reset_sync"
 
 [[crossing]]
 scheme = "other"

@@ -100,14 +100,16 @@ Open, each in signoff/pending where `signoff` shows it:
   with the cells in.
 - Surviving mutants: `signoff` still reports partition mutant 101 and top mutants 8, 103, 104 and 111 as
   survivors (runs tests3_pipe_final and tests3_top_final), because its own proofs do not decide them within a
-  minute. `make formal-mutants` proves 8, 101, 103 and 111 equivalent, each group with a control that the proof
+  minute. `make formal-mutants` proves 8, 101, 103, 104 and 111 equivalent, each group with a control that the proof
   must refute. Mutant 8 is proved with one source per line, as the allocator grants them. For 101, 103 and 111
   the unchanged partition logic runs beside the mutated part, with the other clock domain free and one bit of
-  each data lane. The proofs take up to about 7 minutes each, so they run outside CI. Top mutant 104 remains
-  open. It changes the output only when a line's two header beats arrive apart. The line protocol allows that,
-  but in mmf_top a copy is granted a line only with a credit and the adapter sends its second header beat in
-  the next cycle, so the top bench cannot reach the mutant, not even in the mirror run's step with copies
-  queued into a stopped pipe. The partition unit bench catches it (`+test=header_wait`, `+beat_gap=30`).
+  each data lane. The proofs take up to about 7 minutes each, so they run outside CI. Top mutant 104
+  loads `entry_header` of line 1 in u_pipe3 in every cycle, which changes an entry only when a line's two
+  header beats arrive apart. The line protocol allows that, but in mmf_top the adapter sends a copy's second
+  header beat in the cycle after the first, and `make formal-mutants` proves the receive side equivalent under
+  that rule (`rx_entry_header`, 2 s, its control `rx_entry_first` refuted in 2 s). The rule itself rests on the
+  RTL lines that the proof top cites, not on a proof. The partition unit bench also catches the mutant
+  (`+test=header_wait`, `+beat_gap=30`).
 - The sideband check follows the pipe reset synchronizer, and `bus_data` has no rule while valid is low. The
   double drop in test=registers still relies on the adapters' spacing, which the source ports do not show, and
   the partition unit bench checks it by construction. The order-record check still stops pipe 6's clock for
@@ -128,8 +130,13 @@ Open, each in signoff/pending where `signoff` shows it:
 ### RTL freeze
 
 The RTL was frozen at commit 45d90a2. From there on an RTL change needs a reason from a report, a review or a
-failing test, written in its commit message. One change has followed: 313044b registers the under-run time-out
-setting in each adapter, for the placement reports of runs T8 to T10. The outlines, the top's cell count and
+failing test, written in its commit message. Two changes have followed. 313044b registers the under-run
+time-out setting in each adapter, for the placement reports of runs T8 to T10. b563f72 drives the allocator's
+grant stop and mirror block from copies beside it, loaded from the register file's next-state logic, for T26's
+setup paths from the south band (run T29). The copies hold the register file's values in every cycle. A third,
+1deebca, gave each source adapter a reset synchronizer of its own, and was taken out again because the top's
+global placement stopped with RSZ-2008 on it (run T30). The bench and mutants gave the same results after each
+change. The outlines, the top's cell count and
 the IR split between the levels joined the limits at the freeze (signoff/mmf_pipe.limits.toml and
 signoff/mmf_top.limits.toml). The requirements estimated about 227,000 placed cells for the block. The top is
 over it because the storage that the plan fixes (line registers, descriptors, adapter port and pair registers,
@@ -152,7 +159,7 @@ cells and the block to about 280,000 (8 x 26,000 + 72,000).
 | `make model` | The two Murphi models (outside CI; needs Debian's `rumur`) |
 | `make handoff` | Hand-off views of both levels from their routed final databases into build/handoff/: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists with and without physical cells, each mode's SDC at each corner (doc/integration.rst) |
 | `make pin-order-tables`, `make check-pin-order-top` | Pin order tables of both levels (flow/pin_order_*.csv) from their floorplans, and the top's table compared with its floorplan (CI compares the partition's) |
-| `make formal-mutants` | The equivalence proofs of top mutants 8, 103 and 111 and partition mutant 101, each group with a control |
+| `make formal-mutants` | The equivalence proofs of top mutants 8, 103, 104 and 111 and partition mutant 101, each group with a control |
 | `make unit`, `make pytest`, `make bench` | Unit benches, reference model tests, signoff's bench at both levels |
 
 Required tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off),
