@@ -103,6 +103,21 @@ foreach net [$block getNets] {
 # the spine, and drive each group from a tap at its centroid. The lower branch feeds the two lower bands, the
 # upper branch the two upper ones.
 set band_edges [list $lower_y $hub_y $upper_y]
+
+# Place a fenced unit's sinks by its fence's centre, so that each unit hangs from one tap. The allocator's fence
+# is centred on the hub and the spine, and split four ways it clocked its flag copies 85 ps after their loads on
+# the other tap (run T29).
+set fence_centres {}
+foreach region [$block getRegions] {
+  set boxes [$region getBoundaries]
+  set x_low [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set x_high [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y_low [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set y_high [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  foreach group [$region getGroups] {
+    dict set fence_centres [$group getName] [list [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]]
+  }
+}
 set groups {}
 foreach iterm [$mux_net getITerms] {
   if {![$iterm isInputSignal]} {
@@ -113,6 +128,10 @@ foreach iterm [$mux_net getITerms] {
     continue
   }
   lassign [$instance getLocation] x y
+  set group [$instance getGroup]
+  if {$group ne "NULL"} {
+    lassign [dict get $fence_centres [$group getName]] x y
+  }
   set band 0
   foreach edge $band_edges {
     if {$y >= $edge} {
