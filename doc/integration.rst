@@ -306,8 +306,8 @@ The items below are open on the macro as it stands. Each figure names the run th
   against 600 ps.
 - ``pipeN_bus_ready`` against ``pipeN_clk_out``. The partition samples it on its own pipe clock, which leads
   the forwarded clock, so your receiver has 200 ps after ``pipeN_clk_out`` at 1.0 GHz (see doc/interface.rst).
-- Surviving mutants: partition 101 and top 103, 104 and 111, each with a hand argument. Top mutant 8 is proved
-  equivalent (``make formal-mutants``).
+- Surviving mutants: ``signoff`` reports partition mutant 101 and top mutants 8, 103, 104 and 111 as survivors.
+  ``make formal-mutants`` proves each equivalent under the input rule that the top gives the mutated unit.
 
 The workload is the bench's ``test=workload`` run, in which sources 0 and 1 stream back-to-back 64- and
 128-byte packets into pipe 0 and sources 2 and 3 into pipe 7, with every bus ready. The partition's power is
@@ -383,9 +383,9 @@ The items below are open on the macro as it stands. Each figure names the run th
   226.1 ps, skew 26.0 ps).
 - In scan shift the flow's own reports and the flat run leave 44,176 gated registers untimed, because OpenSTA
   passes no rising edge through the kit's clock gate with its test enable held at 1. ``signoff`` times them.
-- The bench took 53 s beside three place-and-route runs, over its 40 s limit. Mutants 8, 103, 104 and 111 of the
-  top and 101 of the partition survive, each with a hand argument that it changes nothing at a port under
-  legal inputs but no test that tells it apart.
+- The bench took 53 s beside three place-and-route runs, over its 40 s limit.  Mutants 8, 103, 104 and 111 of the
+  top and 101 of the partition survive ``signoff``'s own proofs, and ``make formal-mutants`` proves them
+  equivalent under stated input rules.
 - Figures still to come from the final databases: the macro's workload power and the top's IR drop on the
   current outline, its slack, slew and clock figures (run T24), the partition's power and IR drop on R12 (its
   ir passed, and its record gives no figure), and the chain lengths on the final netlists (``make scan-sim`` on

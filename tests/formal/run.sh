@@ -134,6 +134,27 @@ prove crossbar_meta_bit15 fail mmf_crossbar.sv \
 
 fi
 
+# Receive side alone, under the header beat rule that mmf_top gives its lines (receive_header.sv)
+if [ "$group" = crossbar ]; then
+rtl="rtl/mmf_pkg.sv rtl/mmf_pipe_rx.sv"
+tops="mmf_pipe_rx mmf_pipe_rx_mutant"
+defines=""
+proof=receive_header.sv
+top=receive_header_proof
+clocks=""
+
+# Top mutant 104: line 1's entry_header loaded in every cycle, in u_pipe3 at the top
+prove rx_entry_header pass mmf_pipe_rx.sv \
+  '        entry_header <= in_header[line];\n      end\n' \
+  '      end\n      if ((take && low_half) || line == 1) begin\n        entry_header <= in_header[line];\n      end\n'
+
+# control: line 1's entry_first loaded the same way, which a gap inside an entry shows
+prove rx_entry_first fail mmf_pipe_rx.sv \
+  '        entry_first <= in_first[line];\n        entry_header <= in_header[line];\n      end\n' \
+  '        entry_header <= in_header[line];\n      end\n      if ((take && low_half) || line == 1) begin\n        entry_first <= in_first[line];\n      end\n'
+
+fi
+
 # Pipe side of the link: order unit, request synchronizer and FIFOs on both clocks, the write side free. The
 # gold copy runs beside a shadow of the mutated part (link_shadow.sv).
 if [ "$group" = link ]; then
