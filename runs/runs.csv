@@ -57,3 +57,6 @@ T27,mmf_top,placement,2ee1a4a,,,,,,,register file cells that drive other units (
 T28,mmf_top,placement,2ee1a4a,,,,,,,grant_stop and sess_commit registers with their inverters (30 cells) left out of the register file's fence; global placement stopped with RSZ-2008 as T27; change not kept
 T29a,mmf_top,placement,b563f72,,,,,,,allocator's stop and commit flags from copies beside it; the copies sat outside every fence at the allocator's south-west corner and its paths from them missed by 60.9 ps with ideal clocks; scratch run on three threads
 T29,mmf_top,global route,89dd9c3,-140.4,,-27.7,0,,,copies in the allocator's fence; placement with ideal clocks fails only the eight bus_ready inputs (TNS -1004 ps against -10719 on T26); before balance -86.9 ps and TNS -4919 ps; after balance the worst paths run from the shared reset synchronizer to adapter 3; scratch run on three threads; not detail-routed
+R13,mmf_pipe,GDS,1deebca,10.7,0,6.5,,,,R12 rebuilt from a clean build on a new machine; flow report setup +10.7 ps and hold +6.5 ps in every mode as on R12; signoff not run again
+T30,mmf_top,placement,1deebca,,,,,,,per-adapter reset synchronizers; timing-driven global placement stopped with RSZ-2008 (wire6962 on three threads; wire6960 on eight threads on the partition's early views); change taken out (1f14ed3)
+T30b,mmf_top,placement,1deebca,,,,,,,T30 with set_opt_config -disable_buffer_pruning before global placement (not committed); global placement passed; placement repair stopped with a segmentation fault in repair_timing
