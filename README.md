@@ -9,7 +9,7 @@ its pipe clock and restores packet order; it is hardened once and placed eight t
 
 ![Placed top level](doc/images/mmf_top_place.png)
 
-The picture is the placed top of run T24, drawn by flow/image.py. The partitions and SRAMs are grey, and each
+The picture is the placed top of run T31, drawn by flow/image.py. The partitions and SRAMs are grey, and each
 unit of the top has a colour of its own: the four adapters between their SRAMs, with the upper pairs at the north
 edge and the lower pairs below mid-height, the crossbar (pink) between the upper adapters and the middle row,
 the allocator (violet) in the middle row at mid-height with the pass-through register's two halves (cyan) beside
@@ -18,10 +18,11 @@ south-west.
 
 ## Status
 
-The partition is signed off. The top is not signed off yet: its run T26 is described below with what it has
-and has not passed. Each figure names its run, and runs/runs.csv gives each run's commit: the partition's figures
-come from commit adfd6af (R12b), the top's from commit 5f5f532 (T26) and 174da3a (T24), and the function
-figures from the tests of commit 74bebfa.
+The partition is signed off. The top is not signed off yet: no top of the current outline has been routed in
+detail to its end, and runs T26 and T31 below say what they have and have not passed. Each figure names its run,
+and runs/runs.csv gives each run's commit: the partition's figures come from commit adfd6af (R12b, rebuilt
+with the same flow report as R13), the top's from commits 7942014 (T31), 5f5f532 (T26) and 174da3a (T24), and
+the function figures from the tests of commit 74bebfa and, for CI, of 7ce9aeb.
 
 - The partition `mmf_pipe` signs off on run R12: `signoff run --record` from clean checkouts of commit
   f3ebe10 and, with the current tests, of commit adfd6af gave SIGNOFF PASS in all three modes, with 26 checks
@@ -30,17 +31,15 @@ figures from the tests of commit 74bebfa.
   final cells fill 57.6% of it (88.45 x 95.04 um, 8,406 um2 against 8,500). The tree stage splits nets of more
   than 32 loads before its slew repair, so the route is clean and the ECO changed nothing. Setup +10.7 ps and
   hold +6.5 ps (flow report), static IR drop 0.23% against its 0.5%.
-- The top `mmf_top` (runs T24 and T26, runs/T24_top_mid_height.rst and runs/T26_top_tree_unpad.rst) is
-  rebuilt on the new outline, 323.8 x 433.4 um (140,312 um2 against 146,000), with the pass-through register at
-  mid-height beside the allocator and the crossbar between the upper adapters and that row. Its fabric tree is
-  a trunk of equal buffered stages to a hub found from the allocator's fence, balanced on estimated wires and
-  again on global routes, where pads are added to early groups and taken off late ones. On T26's global routes
-  the groups arrive at 522.7 to 601.1 ps and the route has 1 overflow. Repair on global routes stopped with
-  EST-0104 and is left to the ECO. T26's detailed route reached 11 violations in round 32 (T24 kept 42
-  rectangle-only violations from the trunk's double width on M4 and M5, now removed) and had not written a
-  routed database when these figures were written, so no top of the new outline has an ECO, GDS or `signoff`
-  run yet. The last top with a GDS and a `signoff` run is T23a (runs/T23_top_rebuild_signoff.rst), on the old
-  outline.
+- The top `mmf_top` (runs T24, T26 and T31, runs/T24_top_mid_height.rst, runs/T26_top_tree_unpad.rst and
+  runs/T31_top_fence_taps.rst) is rebuilt on the new outline, 323.8 x 433.4 um (140,312 um2 against 146,000),
+  with the pass-through register at mid-height beside the allocator and the crossbar between the upper adapters
+  and that row. Its fabric tree is a trunk of equal buffered stages to a hub found from the allocator's fence,
+  with one tap for each fenced unit, balanced on estimated wires and again on global routes. T26's detailed
+  route reached 11 violations in round 32 and wrote no routed database. T31, on the current RTL and flow, was
+  stopped after its global route, because setup there read −131.6 ps after a clock balance that did not
+  converge (groups at 511.8 to 671.4 ps). No top of the new outline has an ECO, GDS or `signoff` run yet. The
+  last top with a GDS and a `signoff` run is T23a (runs/T23_top_rebuild_signoff.rst), on the old outline.
 - The testbench and mutants pass at both levels on the current tests (runs tests3_top_final and
   tests3_pipe_final), and coverage passes in CI on the same tests, figures below.
 
@@ -60,10 +59,10 @@ figures from the tests of commit 74bebfa.
 | Partition fabric insertion | (inside the 600 ps) | 217.3 to 245.3 ps at SS | R12 (flow report) |
 | Top outline | 146,000 um2, about 1.3 to 1 | 323.8 x 433.4 um, 140,312 um2, 1.34 to 1 | T24 |
 | Pass-through register | at mid-height | centred at 216.7 um of 433.4 um | T24 |
-| Top global route overflow | none | 1 (T24 5, T23 0) | T26 |
+| Top global route overflow | none | 1 on M6 (T29 0, T26 1, T24 5) | T31 |
 | Top detailed route | no violation | 11 from round 32 on (9 shorts on M6, 2 spacing on M4), 8 after round 51, stopped in round 52 (T24: 42; T23: 0 after 21 rounds) | T26 |
-| Fabric clock insertion and skew across levels | 600 ps, 100 ps | group means 522.7 to 601.1 ps on global routes, partitions 572.9 to 589.9 ps, SRAMs 50 ps ahead by design; 608.7 ps at SS on T24's tree with estimated wires (clock table) | T26 route stage, `make clock-table` on T24's tree |
-| Top setup (SS) and hold (FF) | not negative | global routes before the ECO: −123.0 ps and −26.3 ps (open) | T26 |
+| Fabric clock insertion and skew across levels | 600 ps, 100 ps | groups 511.8 to 671.4 ps on global routes after the balance, partitions' registers 563.5 to 640.4 ps (T26: 522.7 to 601.1 ps and 572.9 to 589.9 ps); 608.7 ps at SS on T24's tree with estimated wires (clock table) | T31 and T26 route stage, `make clock-table` on T24's tree |
+| Top setup (SS) and hold (FF) | not negative | global routes after the balance, before any ECO: −131.6 ps and −55.4 ps (T26: −123.0 ps and −26.3 ps) (open) | T31 |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | at most 9.4 ps on all 40 buses | `make gray-spread` on T24's tree with R12 |
 | SLVT share, channels, partition utilization | 35%, 12 um, 58% | block-stats 20 of 20 pass | `make block-stats` on T24's tree with R12 |
 | Flat timing, every mode | not negative | on T24's tree with estimated wires: reduced-rate setup −63.6 ps; scan shift setup +660.3 ps and hold +5.2 ps with every register timed (open) | `make flat-timing` |
@@ -73,20 +72,18 @@ figures from the tests of commit 74bebfa.
 
 Open, each in signoff/pending where `signoff` shows it:
 
-- The top's sign-off (T26, above). The detailed route must end, which the route stage now bounds at 40 rounds,
-  and the ECO stage must run on it for the first time on this outline. Its repair on global routes stopped with
-  EST-0104, so slew, setup and hold repair is left to the ECO on the extracted route, as on T23. On global
-  routes, before that ECO, setup read −123.0 ps at SS and hold −26.3 ps at FF. The worst setup paths run from
-  the register file's `grant_stop` and `sess_commit` registers in the south band to the allocator at
-  mid-height, nine gates and about 200 ps of wire, and the register file's leaf clocks them 86 ps after the
-  allocator's, 40 ps of it the derate on the tree that the two leaves do not share. The next step is to place
-  those registers nearer the allocator. Leaving all 682 of the register file's cells that drive other units
-  out of its fence (T27), or only those registers (T28), stopped global placement with RSZ-2008, and on T26's
-  placement with ideal clocks the path already misses by 126.5 ps, so the allocator's logic must get shorter
-  too.
+- The top's sign-off (T31 and T26, above). The detailed route must end, which the route stage now bounds at 40
+  rounds, and the ECO stage must run on it for the first time on this outline. Repair on global routes stopped
+  with EST-0104 on T24, so slew, setup and hold repair is left to the ECO on the extracted route. On T31's global
+  routes after the balance, setup reads −131.6 ps at SS, from the allocator's grants to the clock gates of
+  adapter 3 nine gates away, with the allocator's leaf padded to 625 ps, and hold −55.4 ps at FF on adapter 3's
+  port registers. The adapters' reset paths from the shared synchronizer at the clock root miss by up to about
+  94 ps. A synchronizer in each adapter (T30) stopped global placement in the resizer (RSZ-2008), and with the
+  resizer's full buffer list its placement repair crashed, so that change was taken out. The next step is the
+  clock balance, whose rounds on global routes moved the latest groups from 643.1 to 671.4 ps (T31).
 - The fabric clock's insertion. The partitions are its latest sinks, about 443 um of tree from the root plus
   their own 183 to 229 ps. On T26's global routes the groups arrive at 522.7 to 601.1 ps after the balance,
-  against 600 ps. The clock table on the final databases gives the figure of record.
+  and on T31's at 511.8 to 671.4 ps, with u_pipe6 and u_pipe7's registers at 633.4 and 640.4 ps, against 600 ps. The clock table on the final databases gives the figure of record.
 - `pipeN_bus_ready` against `pipeN_clk_out`: the partition samples it on its own pipe clock, which leads the
   forwarded clock by about 280 ps at SS, so the window allows the receiver only 200 ps after `pipeN_clk_out`
   at 1.0 GHz (500 ps at 750 MHz). A window of 500 ps missed by 274.0 ps in the flat run on T24's tree. The bus
@@ -122,8 +119,9 @@ Open, each in signoff/pending where `signoff` shows it:
   simulated since.
 - The kit's flop models race under Verilator (a two-flop chain acts as one), so the gate-level simulations use
   the flop and latch models in tb/gate/cell_state.v. `signoff` takes its cells from Liberty and is not affected.
-- CI: `.ci/run` passed its 13 steps in 13 min 8 s from a clean checkout of 74bebfa with an empty HOME, beside
-  the top's detailed route, within the 20 minutes that it aims at.
+- CI: `make test`, which `.ci/run` calls, passed its 13 steps in 18 min 9 s from a clean clone of 7ce9aeb with
+  an empty HOME, beside the top's tree stage (T31), within the 20 minutes that it aims at. `.ci/run` itself,
+  with its package installs, last passed in 13 min 8 s on 74bebfa.
 - A release run of `make signoff` from a clean checkout has not been made: it takes both levels through the
   whole flow, several hours on this machine.
 
