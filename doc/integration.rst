@@ -242,7 +242,7 @@ The workload is the bench's ``test=workload`` run, in which sources 0 and 1 stre
 128-byte packets into pipe 0 and sources 2 and 3 into pipe 7, with every bus ready. The partition's power is
 that of ``u_pipe0`` in this run. The power of the whole macro on this workload, and both drops on the current
 outline (partition 88.45 × 95.04 µm, top 323.8 × 433.4 µm), will come from ``signoff`` power and ir on the
-routed top of run T24 and the routed partition of run R12.
+first routed top of the current outline and the routed partition of run R12.
 
 Pin orders and partition placement
 ----------------------------------
@@ -288,106 +288,27 @@ Open items
 The items below are open on the macro as it stands. Each figure names the run that gave it, and
 ``signoff/pending`` lists the open ``signoff`` checks.
 
-- Top sign-off. Run T24 builds the top on the current outline (323.8 × 433.4 µm), but its detailed route had
-  not finished when this guide was written (42 to 63 violations from its 20th round on), so the top has no
-  routed database on this outline and no ``signoff`` run. The figures below come from T23a, a clean route on
-  the old outline without the ECO, and from T24's global routes.
-- Top timing. On T24's global routes, before the ECO, setup misses by 101.7 ps at SS (the register file's
-  session commit into the allocator) and hold by 5.9 ps at FF. On T23a setup missed by 170.7 ps and hold by
-  15.7 ps, and ``tm_out_data[139]`` missed by 19.3 ps with the pass-through register at 37% of the height,
-  which T24 moves to mid-height.
+- Top sign-off. No top of the current outline (323.8 × 433.4 µm) has a routed database yet. T26's detailed
+  route stopped at 8 to 11 violations, and T31 was stopped after its global route, so the top has no ECO, GDS
+  or ``signoff`` run on this outline. The last top with a GDS and a ``signoff`` run is T23a, a clean route on
+  the old outline without the ECO.
+- Top timing. On T31's global routes after the clock balance, before any ECO, setup misses by 131.6 ps at SS
+  (the allocator's grants to the clock gates of adapter 3, and the shared reset synchronizer to the adapters'
+  pointers) and hold by 55.4 ps at FF (source 0's port registers). On T23a setup missed by 170.7 ps and hold by
+  15.7 ps.
 - Top electrical checks. On T23a 1,035 pins exceed the 320 ps slew limit at SS and the clock slew is 62.5 ps at
-  TT against 60 ps on 11 pass-through clock pins. T24 leaves slew repair to its ECO, which has not run.
+  TT against 60 ps on 11 pass-through clock pins. Slew repair on the current outline is left to the ECO, which
+  has not run.
 - Top DRC. ``signoff`` drc has not run on a clean top route.
 - Top IR drop. T23a gave 2.402% on ``VSS`` and 2.212% on ``VDD``, worst over ``u_pipe0`` in the north-west,
   against the top's share of 2.5%. The current outline has not been measured.
-- Fabric clock. The partitions are the latest sinks. On T24's global routes the tree arrived at 510.7 to
-  596.8 ps before its last pads, and the clock table on T24's tree with estimated wires gave 608.7 ps at SS,
-  against 600 ps.
+- Fabric clock. The partitions are the latest sinks. On T31's global routes the groups arrive at 511.8 to
+  671.4 ps after the balance, with ``u_pipe6`` and ``u_pipe7``'s registers at 633.4 and 640.4 ps, and the clock
+  table on T24's tree with estimated wires gave 608.7 ps at SS, against 600 ps.
+- Flat timing and the clock table have not run on a final database of the current outline. On T24's tree with
+  estimated wires and R12's partition, reduced-rate setup missed by 63.6 ps and scan shift passed with every
+  register timed.
 - ``pipeN_bus_ready`` against ``pipeN_clk_out``. The partition samples it on its own pipe clock, which leads
   the forwarded clock, so your receiver has 200 ps after ``pipeN_clk_out`` at 1.0 GHz (see doc/interface.rst).
 - Surviving mutants: ``signoff`` reports partition mutant 101 and top mutants 8, 103, 104 and 111 as survivors.
   ``make formal-mutants`` proves each equivalent under the input rule that the top gives the mutated unit.
-
-The workload is the bench's ``test=workload`` run, in which sources 0 and 1 stream back-to-back 64- and
-128-byte packets into pipe 0 and sources 2 and 3 into pipe 7, with every bus ready. The partition's power is
-that of ``u_pipe0`` in this run. The power of the whole macro on this workload, and both drops on the current
-outline (partition 88.45 × 95.04 µm, top 323.8 × 433.4 µm), will come from ``signoff`` power and ir on the
-routed top of run T24 and the routed partition of run R12.
-
-Pin orders and partition placement
-----------------------------------
-
-The pin order of each level is committed as a table beside its generator, ``flow/pin_order_mmf_top.csv`` for
-the macro and ``flow/pin_order_mmf_pipe.csv`` for the partition. Each row gives a pin, its edge (``north``,
-``east``, ``south`` or ``west``), its layer and its offset in µm along that edge. The offset is measured from
-the level's south-west corner, along x on the north and south edges and along y on the east and west edges,
-to the centre of the pin. The rows run round the edges in that order, each edge from its low end.
-``make pin-order-tables`` writes both tables again from the floorplan databases. ``make check-pin-order-top``
-compares the macro's table with the top's floorplan, and CI compares the partition's table with the placed
-partition (step ``pin_order_pipe``).
-
-=============================== ========================================================================
-Edge of ``mmf_top``             Ports
-=============================== ========================================================================
-north (M5, and M7 for every     ``src0_*`` to ``src3_*`` over their adapters, ``tm_in_*`` over the
-other ``tm_in_*`` bit)          spine's centre
-south (M5)                      ``ahb_*``, ``tm_out_*``, ``fab_clk``, ``fab_rst_n``, ``scan_*``
-west (M4)                       ``pipe0_*`` to ``pipe3_*``, each level with the partition pin it joins
-east (M4)                       ``pipe4_*`` to ``pipe7_*``, each level with the partition pin it joins
-=============================== ========================================================================
-
-The partition's table is in its own frame (R0). Its west edge is the inner edge, with the fabric-clock ports,
-and its east edge is the outer edge, with the pipe clocks and the bus, all on M4. The partitions stand in two
-columns of four with 10 µm channels between them, 5 µm from the side edges and 11.5 µm from the north and
-south edges. Pipes 0 to 3 fill the west column from north to south, mirrored (MY) so that their inner edge
-faces the spine, and pipes 4 to 7 fill the east column in the same order, unmirrored (R0). In the floorplan of
-run T24 the partitions' lower-left corners are as follows.
-
-=========== ============= ======================== =========== ============= ========================
-Instance    Orientation   Lower-left corner (µm)   Instance    Orientation   Lower-left corner (µm)
-=========== ============= ======================== =========== ============= ========================
-``u_pipe0`` MY            (4.932, 326.784)         ``u_pipe4`` R0            (230.304, 326.784)
-``u_pipe1`` MY            (4.932, 221.760)         ``u_pipe5`` R0            (230.304, 221.760)
-``u_pipe2`` MY            (4.932, 116.688)         ``u_pipe6`` R0            (230.304, 116.688)
-``u_pipe3`` MY            (4.932, 11.664)          ``u_pipe7`` R0            (230.304, 11.664)
-=========== ============= ======================== =========== ============= ========================
-
-Open items
-----------
-
-The items below are open on the macro as it stands. Each figure names the run that gave it, and
-``signoff/pending`` lists the open ``signoff`` checks.
-
-- Partition sign-off on the current outline. R9 and R10 signed off the partition on the 82 × 88 µm outline
-  (SIGNOFF PASS, 28 checks). R12 (88.45 × 95.04 µm, 57.6% utilization) routes clean, and its first ``signoff``
-  run passed every layout and timing check, but its bench and gate-level runs failed on testbench checks that
-  were not yet committed. The sign-off of record, a ``--record`` run from a clean checkout of commit f3ebe10,
-  is not yet in runs/signoff.csv, which still holds R10's figures. The partition views in ``build/handoff/``
-  were written from R12's final database.
-- Top timing. On T23a (clean route without the ECO) setup misses by 170.7 ps at SS on 1,432 of 37,453 endpoints,
-  88 ps of it fabric tree skew between the allocator and the adapters, ``tm_out_data[139]`` misses by 19.3 ps
-  and hold misses by 15.7 ps at FF on 6 endpoints. The ECO's incremental route stopped with DRT-0206 on T23.
-- Top electrical checks. On T23a 1,035 pins exceed the 320 ps slew limit at SS, the worst at 556 ps on crossbar
-  nets, and the clock slew is 62.5 ps at TT against 60 ps on 11 of 16,603 clock pins (the pass-through
-  register's output flops).
-- Top DRC. ``signoff`` drc has not run on a clean top route. On T19, whose route was cut short, 16 of 19 rules
-  broke.
-- Top IR drop. T23a gave 2.402% on ``VSS`` and 2.212% on ``VDD``, worst over ``u_pipe0`` in the north-west,
-  the same as on T19. No run has judged the top against its 2.5% share yet.
-- Flat timing and the clock table ran on T19's extracted route with R9's partition, whose route was not clean.
-  Flat setup in the functional modes is −508.3 ps (4,107 endpoints), with the paths from ``scan_in`` to the
-  partitions' pipe-tree chain heads at −313.7 ps not yet read, and hold −52.7 ps (139 endpoints). The fabric
-  clock on T19 spans 509.7 to 674.4 ps with 164.7 ps of skew against the 600 ps and 100 ps limits, on clock
-  nets that shared the route's shorts. The pipe trees meet their 420 ps and 80 ps limits there (198.4 to
-  226.1 ps, skew 26.0 ps).
-- In scan shift the flow's own reports and the flat run leave 44,176 gated registers untimed, because OpenSTA
-  passes no rising edge through the kit's clock gate with its test enable held at 1. ``signoff`` times them.
-- The bench took 53 s beside three place-and-route runs, over its 40 s limit.  Mutants 8, 103, 104 and 111 of the
-  top and 101 of the partition survive ``signoff``'s own proofs, and ``make formal-mutants`` proves them
-  equivalent under stated input rules.
-- Figures still to come from the final databases: the macro's workload power and the top's IR drop on the
-  current outline, its slack, slew and clock figures (run T24), the partition's power and IR drop on R12 (its
-  ir passed, and its record gives no figure), and the chain lengths on the final netlists (``make scan-sim`` on
-  T24). On R12 the partition's pin-to-register latency is 217.3 to 245.3 ps on the fabric clock and 200.8 to
-  231.1 ps on the pipe tree at SS.
