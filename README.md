@@ -20,8 +20,8 @@ south-west.
 
 The partition is signed off. The top is not signed off yet: no top of the current outline has been routed in
 detail to its end, and runs T26 and T31 below say what they have and have not passed. Each figure names its run,
-and runs/runs.csv gives each run's commit: the partition's figures come from commit adfd6af (R12b, rebuilt
-with the same flow report as R13), the top's from commits 7942014 (T31), 5f5f532 (T26) and 174da3a (T24), and
+and runs/runs.csv gives each run's commit: the partition's figures come from commit adfd6af (R12b; its rebuild R13 gave the same
+flow report), the top's from commits 7942014 (T31), 5f5f532 (T26) and 174da3a (T24), and
 the function figures from the tests of commit 74bebfa and, for CI, of 7ce9aeb.
 
 - The partition `mmf_pipe` signs off on run R12: `signoff run --record` from clean checkouts of commit
