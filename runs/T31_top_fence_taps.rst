@@ -82,11 +82,26 @@ with the adapter index folded::
            -44.0    32   src0_tkeep[] -> g_source[].u_adapter/g_port[].keep_q[]/D
            -21.4    12   ahb_haddr[] -> u_regs/addr_q[]/D
 
-The grouping by fence took the copies' path to ``dispatch_session`` off the top of the list, but the
-allocator's leaf now carries two pads from the placement round and one from the global-route round and clocks
-the grants at 625 ps, against 466 ps at adapter 3's clock gates. The reset paths from the shared synchronizer
-are as bad as on T29, and the hold misses are on source 0's port registers. Why the balance ends 50 to 100 ps
-over its 575 ps target on some groups has not been read yet. The change is kept, because a unit's own paths
-should share one tap, and the next run must start from the balance: the arrivals of the allocator's and the
-adapters' leaves on the global routes, and the pads that each round adds and takes off. No detailed route,
-ECO, GDS or ``signoff`` run was made of T31.
+A second probe measured each group's mean register arrival the way the balance does, on a fresh global route of the
+balanced database. The latest groups are clock gates whose registers sit below them, the adapters' port gates
+(608.5 to 619.6 ps, with no pad or one from a global-route round) and the 64 session entry gates (598.7 to 603.2
+ps, each with two pads from the placement round and one from the first global-route round). The rounds added 151
+pads on the global routes, and the groups that took one ended 25 to 45 ps after the 575 ps target, so each round's
+incremental route measures less than a full route gives. The detailed route follows the incremental route's guides,
+so neither figure is the routed one. Adapter 3's data and side gates have no pad, and their registers arrive at
+598.7 to 601.5 ps, but the gates' own clock pins are about 100 ps earlier, which is where the grants from the
+allocator are captured::
+
+    balance_read: pads by round p0 1375 p1 196 g1 148 g2 3
+      598.7  g_source\[3\].u_adapter/g_buffer\[1\].u_data_gate.u_icg  from clkbuf_leaf_16_clknet_clkbuf_tap_1_east  pads
+      600.0  u_session/g_entry\[46\].u_entry_gate.u_icg                from clkbuf_leaf_6_clknet_clkbuf_tap_0_west   pads g1 p0 p0
+      619.3  g_source\[0\].u_adapter/g_port\[0\].u_port_gate.u_icg    from clkbuf_leaf_2_clknet_clkbuf_tap_3_west   pads g2
+
+The grouping by fence took the copies' path to ``dispatch_session`` off the top of the list, but the allocator's
+leaf now carries two pads from the placement round and one from the global-route round and clocks the grants at 625
+ps, against 466 ps at adapter 3's clock gates. The reset paths from the shared synchronizer are as bad as on T29,
+and the hold misses are on source 0's port registers. The enables of clock gates from other units are timed at the
+gate's clock pin, about 100 ps before the registers that the balance aligns, against the gate's 92.5 ps setup at
+SS. The change is kept, because a unit's own paths should share one tap, and the next run must start from the
+balance: its rounds on global routes overshoot by 25 to 45 ps where they pad, and it aligns gated registers but not
+the gates that capture enables from other units. No detailed route, ECO, GDS or ``signoff`` run was made of T31.
