@@ -1,7 +1,20 @@
 // Inputs of the top-level benches at their idle levels
 
-// The including bench declares bus_ready and scan_clk itself. Start the resets high, so that driving them
-// low at time 0 is an edge that the reset flops see.
+// The including bench declares bus_ready and scan_clk itself, and drives its clocks in clock_level: the
+// fabric clock, each pipe's fast clock, then each pipe's slow clock.
+function automatic int fast_index(int pipe);
+  return 1 + pipe;
+endfunction
+
+function automatic int slow_index(int pipe);
+  return 1 + PIPES + pipe;
+endfunction
+
+wire fab_clk = clock_level[0];
+wire [PIPES-1:0] pipe_clk_fast = clock_level[PIPES:1];
+wire [PIPES-1:0] pipe_clk_slow = clock_level[2*PIPES:PIPES+1];
+
+// Start the resets high, so that driving them low at time 0 is an edge that the reset flops see.
 logic fab_rst_n = 1'b1;
 logic [PIPES-1:0] pipe_rst_n = '1;
 logic scan_mode = 1'b0;

@@ -154,23 +154,11 @@ module mmf_top_tb;
     end
   endtask
 
-  function automatic int fast_index(int pipe);
-    return 1 + pipe;
-  endfunction
-
-  function automatic int slow_index(int pipe);
-    return 1 + PIPES + pipe;
-  endfunction
-
-  wire fab_clk = clock_level[0];
-  wire [PIPES-1:0] pipe_clk_fast = clock_level[PIPES:1];
-  wire [PIPES-1:0] pipe_clk_slow = clock_level[2*PIPES:PIPES+1];
-
-  always @(posedge fab_clk) fabric_cycle <= fabric_cycle + 1;
-
   // Design under test
 
   `include "tb/mmf_top_inputs.svh"
+
+  always @(posedge fab_clk) fabric_cycle <= fabric_cycle + 1;
 
   wire [PIPES-1:0] bus_ready;
 
@@ -458,6 +446,20 @@ module mmf_top_tb;
     stream_mirror_percent[source] = percent;
     stream_session_low[source] = session_low;
     stream_session_high[source] = session_high;
+  endfunction
+
+  // Sustained workload: sources 0 and 1 into the pipes of first, 2 and 3 into those of second
+  function automatic void start_workload(logic [PIPES-1:0] first, logic [PIPES-1:0] second);
+    set_stream(0, first, LENGTH_WORKLOAD, 0, 0, -1);
+    set_stream(1, first, LENGTH_WORKLOAD, 0, 0, -1);
+    set_stream(2, second, LENGTH_WORKLOAD, 0, 0, -1);
+    set_stream(3, second, LENGTH_WORKLOAD, 0, 0, -1);
+  endfunction
+
+  // Every source to every pipe, lengths from 16 bytes up, count packets each or endless at -1
+  function automatic void start_random_streams(int length_max, int count);
+    for (int source = 0; source < SOURCES; source++)
+      set_stream(source, 8'hFF, LENGTH_RANGE, 16, length_max, count);
   endfunction
 
   function automatic void stop_streams();
@@ -1034,6 +1036,15 @@ module mmf_top_tb;
       fail($sformatf("%s (0x%03x) reads 0x%08x, expected 0x%08x", name, address, value, expected));
   endtask
 
+  // Select one session and fail with the message where its entry reads valid
+  task automatic check_session_invalid(int session, string message);
+    logic [31:0] value;
+    ahb_write(REG_SESS_SELECT, 32'(session));
+    ahb_read(REG_SESS_ENTRY, value);
+    if (value[31])
+      fail(message);
+  endtask
+
   task automatic write_and_check(input logic [15:0] address, input logic [31:0] data, input logic [31:0] expected,
                                  input string name);
     ahb_write(address, data);
@@ -1286,6 +1297,20 @@ module mmf_top_tb;
     $display("fabric reset released at cycle %0d", fabric_cycle);
   endtask
 
+  // Reset the fabric for a number of cycles, with a word transfer waiting from the reset's start, so that
+  // the transfer is taken in the first ready cycle after it
+  task automatic access_in_reset(input bit write, input logic [15:0] address, input logic [31:0] write_data,
+                                 input int cycles, output logic [31:0] read_data, output bit error,
+                                 output int waits);
+    fork
+      begin
+        wait (fab_rst_n === 1'b0);
+        ahb_access(write, address, SIZE_WORD, write_data, read_data, error, waits);
+      end
+      fabric_reset(cycles);
+    join
+  endtask
+
   // Note a change of a pipe reset pin. Where it meets a rising edge that has already been judged, leave the
   // sideband unjudged for the next three edges.
   function automatic void note_reset_pin(int pipe);
@@ -1362,32 +1387,27 @@ module mmf_top_tb;
 
   // Counters
 
+  // Read one counter of a source or pipe and compare it with the scoreboard's count
+  task automatic check_counter(logic [15:0] address, int expected, string name, int index);
+    logic [31:0] value;
+    ahb_read(address, value);
+    if (value != 32'(expected))
+      fail($sformatf("%s %0d reads %0d, expected %0d", name, index, value, expected));
+  endtask
+
   // Compare every counter with the scoreboard. Receive-side counters (dropped, truncated) are
   // compared only when no reset has cleared part of the state since the start.
   task automatic check_counters(bit receive_side);
-    logic [31:0] value;
     for (int source = 0; source < SOURCES; source++) begin
-      ahb_read(reg_src_packets(source), value);
-      if (value != 32'(source_packets[source]))
-        fail($sformatf("SRC_PACKETS of source %0d reads %0d, expected %0d", source, value, source_packets[source]));
-      ahb_read(reg_src_session_drops(source), value);
-      if (value != 32'(session_drops[source]))
-        fail($sformatf("SRC_SESSION_DROPS of source %0d reads %0d, expected %0d", source, value, session_drops[source]));
+      check_counter(reg_src_packets(source), source_packets[source], "SRC_PACKETS of source", source);
+      check_counter(reg_src_session_drops(source), session_drops[source], "SRC_SESSION_DROPS of source", source);
     end
     for (int pipe = 0; pipe < PIPES; pipe++) begin
-      ahb_read(reg_pipe(pipe, PIPE_SENT), value);
-      if (value != 32'(pipe_delivered[pipe]))
-        fail($sformatf("PIPE_SENT of pipe %0d reads %0d, expected %0d", pipe, value, pipe_delivered[pipe]));
-      ahb_read(reg_pipe(pipe, PIPE_ERRORS), value);
-      if (value != 32'(pipe_error_packets[pipe]))
-        fail($sformatf("PIPE_ERRORS of pipe %0d reads %0d, expected %0d", pipe, value, pipe_error_packets[pipe]));
+      check_counter(reg_pipe(pipe, PIPE_SENT), pipe_delivered[pipe], "PIPE_SENT of pipe", pipe);
+      check_counter(reg_pipe(pipe, PIPE_ERRORS), pipe_error_packets[pipe], "PIPE_ERRORS of pipe", pipe);
       if (receive_side) begin
-        ahb_read(reg_pipe(pipe, PIPE_TRUNCATED), value);
-        if (value != 32'(pipe_truncated[pipe]))
-          fail($sformatf("PIPE_TRUNCATED of pipe %0d reads %0d, expected %0d", pipe, value, pipe_truncated[pipe]));
-        ahb_read(reg_pipe(pipe, PIPE_DROPPED), value);
-        if (value != 32'(expected_pipe_drops[pipe]))
-          fail($sformatf("PIPE_DROPPED of pipe %0d reads %0d, expected %0d", pipe, value, expected_pipe_drops[pipe]));
+        check_counter(reg_pipe(pipe, PIPE_TRUNCATED), pipe_truncated[pipe], "PIPE_TRUNCATED of pipe", pipe);
+        check_counter(reg_pipe(pipe, PIPE_DROPPED), expected_pipe_drops[pipe], "PIPE_DROPPED of pipe", pipe);
       end
     end
     $display("counters checked at cycle %0d: %0d sent, %0d session drops on source 1", fabric_cycle, total_delivered,
@@ -1404,10 +1424,7 @@ module mmf_top_tb;
     send_lone(0, 0, 64, 1'b0, 0);
     send_lone(2, 7, 128, 1'b0, 0);
     drain("warm-up");
-    set_stream(0, 8'h01, LENGTH_WORKLOAD, 0, 0, -1);
-    set_stream(1, 8'h01, LENGTH_WORKLOAD, 0, 0, -1);
-    set_stream(2, 8'h80, LENGTH_WORKLOAD, 0, 0, -1);
-    set_stream(3, 8'h80, LENGTH_WORKLOAD, 0, 0, -1);
+    start_workload(8'h01, 8'h80);
     measure_rate(8'h81, 2500, "workload", lowest);
     $display("FIGURE pipe_word_pct %0d", lowest);
     if (lowest < 95)
@@ -1526,8 +1543,7 @@ module mmf_top_tb;
       ready_percent[pipe] = (pipe % 2 == 0) ? 100 : 80;
     words_before = pipe_words;
     packet_words_before = delivered_words;
-    for (int source = 0; source < SOURCES; source++)
-      set_stream(source, 8'hFF, LENGTH_RANGE, 16, 400, -1);
+    start_random_streams(400, -1);
     wait_cycles(300);
 
     // Switch every pipe to the reduced rate under traffic
@@ -1733,7 +1749,6 @@ module mmf_top_tb;
 
   // Fabric reset alone in mid-traffic
   task automatic test_fabric_reset();
-    logic [31:0] value;
     logic [31:0] first_data;
     bit first_error;
     int first_waits;
@@ -1785,13 +1800,7 @@ module mmf_top_tb;
     stop_streams();
     for (int source = 0; source < SOURCES; source++)
       send_queue[source].delete();
-    fork
-      begin
-        wait (fab_rst_n === 1'b0);
-        ahb_access(1'b0, REG_ID, SIZE_WORD, 32'd0, first_data, first_error, first_waits);
-      end
-      fabric_reset(12);
-    join
+    access_in_reset(1'b0, REG_ID, 32'd0, 12, first_data, first_error, first_waits);
     if (first_data !== ID_VALUE || first_error || first_waits != 1)
       fail($sformatf("first access after the fabric reset: data 0x%08x, error %b, %0d wait states", first_data,
                      first_error, first_waits));
@@ -1812,10 +1821,7 @@ module mmf_top_tb;
     check_register(REG_CTRL, 32'h1, "CTRL after the fabric reset");
     check_register(REG_UNDERRUN, 32'd512, "UNDERRUN after the fabric reset");
     check_register(REG_FLAGS, 32'h0, "FLAGS after the fabric reset");
-    ahb_write(REG_SESS_SELECT, 32'd2);
-    ahb_read(REG_SESS_ENTRY, value);
-    if (value[31])
-      fail("session 2 still valid after the fabric reset");
+    check_session_invalid(2, "session 2 still valid after the fabric reset");
     drain("fabric reset");
     check_counters(1'b0);
 
@@ -1827,15 +1833,11 @@ module mmf_top_tb;
       fail($sformatf("%0d copies of the cleared session written off, expected 3", session_drops[1]));
 
     // Credits are whole again: full rate on two pipes, then random traffic in order
-    set_stream(0, 8'h01, LENGTH_WORKLOAD, 0, 0, -1);
-    set_stream(1, 8'h01, LENGTH_WORKLOAD, 0, 0, -1);
-    set_stream(2, 8'h80, LENGTH_WORKLOAD, 0, 0, -1);
-    set_stream(3, 8'h80, LENGTH_WORKLOAD, 0, 0, -1);
+    start_workload(8'h01, 8'h80);
     measure_rate(8'h81, 600, "after the fabric reset", lowest);
     if (lowest < 95)
       fail($sformatf("word rate %0d%% after the fabric reset is below 95%%", lowest));
-    for (int source = 0; source < SOURCES; source++)
-      set_stream(source, 8'hFF, LENGTH_RANGE, 16, 300, 30);
+    start_random_streams(300, 30);
     drain("traffic after the fabric reset");
     check_counters(1'b0);
   endtask
@@ -1850,8 +1852,7 @@ module mmf_top_tb;
     longint start_cycle;
     for (int pipe = 0; pipe < PIPES; pipe++)
       ready_percent[pipe] = 100;
-    for (int source = 0; source < SOURCES; source++)
-      set_stream(source, 8'hFF, LENGTH_RANGE, 16, 600, -1);
+    start_random_streams(600, -1);
     wait_delivered_per_stream(2, 8'hFF, 30000);
 
     // Reset pipe 3 while a packet is on its bus
@@ -1891,18 +1892,14 @@ module mmf_top_tb;
     check_counters(1'b0);
 
     // Credits are whole again
-    set_stream(0, 8'h08, LENGTH_WORKLOAD, 0, 0, -1);
-    set_stream(1, 8'h08, LENGTH_WORKLOAD, 0, 0, -1);
-    set_stream(2, 8'h10, LENGTH_WORKLOAD, 0, 0, -1);
-    set_stream(3, 8'h10, LENGTH_WORKLOAD, 0, 0, -1);
+    start_workload(8'h08, 8'h10);
     measure_rate(8'h18, 600, "after the pipe 3 reset", lowest);
     if (lowest < 95)
       fail($sformatf("word rate %0d%% after the pipe reset is below 95%%", lowest));
     drain("full rate after the pipe reset");
 
     // Read the counters of pipe 5 held in reset with its clocks stopped
-    for (int source = 0; source < SOURCES; source++)
-      set_stream(source, 8'hFF, LENGTH_RANGE, 16, 200, -1);
+    start_random_streams(200, -1);
     wait_cycles(200);
     pipe_reset_begin(5);
     wait_cycles(20);
@@ -2088,7 +2085,6 @@ module mmf_top_tb;
 
   // Register file
   task automatic test_registers();
-    logic [31:0] value;
     logic [31:0] unused;
     bit error;
     int waits;
@@ -2125,12 +2121,8 @@ module mmf_top_tb;
       check_register(reg_pipe(pipe, PIPE_TRUNCATED), 32'h0, "PIPE_TRUNCATED");
       check_register(reg_pipe(pipe, PIPE_ERRORS), 32'h0, "PIPE_ERRORS");
     end
-    for (int session = 0; session < SESSIONS; session++) begin
-      ahb_write(REG_SESS_SELECT, 32'(session));
-      ahb_read(REG_SESS_ENTRY, value);
-      if (value[31])
-        fail($sformatf("session %0d valid after reset", session));
-    end
+    for (int session = 0; session < SESSIONS; session++)
+      check_session_invalid(session, $sformatf("session %0d valid after reset", session));
 
     // Writable fields and reserved bits
     $display("registers: read and write");
@@ -2164,10 +2156,7 @@ module mmf_top_tb;
     expect_error(1'b1, REG_SESS_COMMIT, SIZE_BYTE, 32'h5, "byte write to SESS_COMMIT");
     check_register(REG_CTRL, 32'h1, "CTRL after a byte write");
     check_register(REG_UNDERRUN, 32'd512, "UNDERRUN after a halfword write");
-    ahb_write(REG_SESS_SELECT, 32'd5);
-    ahb_read(REG_SESS_ENTRY, value);
-    if (value[31])
-      fail("byte write to SESS_COMMIT committed session 5");
+    check_session_invalid(5, "byte write to SESS_COMMIT committed session 5");
 
     // Unmapped addresses read 0 and ignore writes
     $display("registers: unmapped addresses");
@@ -2354,13 +2343,7 @@ module mmf_top_tb;
     ahb_write(REG_UNDERRUN, 32'd99);
     ahb_write(reg_pipe(3, PIPE_CTRL), 32'h0);
     ahb_write(REG_CTRL, 32'h0);
-    fork
-      begin
-        wait (fab_rst_n === 1'b0);
-        ahb_access(1'b1, REG_UNDERRUN, SIZE_WORD, 32'd77, unused, error, waits);
-      end
-      fabric_reset(8);
-    join
+    access_in_reset(1'b1, REG_UNDERRUN, 32'd77, 8, unused, error, waits);
     if (error || waits != 1)
       fail($sformatf("first write after the fabric reset: error %b, %0d wait states", error, waits));
     check_register(REG_UNDERRUN, 32'd77, "UNDERRUN written in the first cycle after the reset");
@@ -2368,10 +2351,7 @@ module mmf_top_tb;
     check_register(reg_pipe(3, PIPE_CTRL), 32'h1, "PIPE_CTRL of pipe 3 after the fabric reset");
     check_register(REG_FLAGS, 32'h0, "FLAGS after the fabric reset");
     check_register(reg_src_packets(1), 32'h0, "SRC_PACKETS after the fabric reset");
-    ahb_write(REG_SESS_SELECT, 32'd9);
-    ahb_read(REG_SESS_ENTRY, value);
-    if (value[31])
-      fail("session 9 valid after the fabric reset");
+    check_session_invalid(9, "session 9 valid after the fabric reset");
     send_lone(0, 3, 64, 1'b0, 0);
   endtask
 
@@ -2381,6 +2361,15 @@ module mmf_top_tb;
     longint start_cycle = fabric_cycle;
     wait_cycles(cycles);
     percent = int'(100 * (accepted_beats[0] - beats_before) / (fabric_cycle - start_cycle));
+  endtask
+
+  // Measure source 0 beside a count of packets of one length from source 2 to pipe 0, at one beat in ten
+  task automatic measure_beside_slow(input int length, input int count, input int cycles, output int percent);
+    set_stream(2, 8'h01, LENGTH_RANGE, length, length, count);
+    stream_beat_gap[2] = 9;
+    wait_cycles(300);
+    measure_accept(cycles, percent);
+    $display("source 0 took a beat in %0d%% of cycles beside %0d-byte packets at one beat in ten", percent, length);
   endtask
 
   // Design-review cases: a slow source beside a fast one, a fabric reset at reduced rate
@@ -2402,11 +2391,7 @@ module mmf_top_tb;
     $display("source 0 took a beat in %0d%% of cycles alone", alone);
 
     // Packets that fit in the ring are stored whole and never hold a line
-    set_stream(2, 8'h01, LENGTH_RANGE, 1000, 1000, 2);
-    stream_beat_gap[2] = 9;
-    wait_cycles(300);
-    measure_accept(900, percent);
-    $display("source 0 took a beat in %0d%% of cycles beside 1000-byte packets at one beat in ten", percent);
+    measure_beside_slow(1000, 2, 900, percent);
     $display("FIGURE src0_accept_pct %0d", percent);
     if (percent < alone * 9 / 10)
       fail($sformatf("source 0 took beats in %0d%% of cycles beside a slow source, %0d%% alone", percent, alone));
@@ -2416,11 +2401,7 @@ module mmf_top_tb;
     // A 1500-byte packet fills the ring and then holds a line for its last 476 bytes, about 300
     // of its 940 cycles, so the generator may lose part of its rate to pipe 0. Require half of
     // its rate alone, which a slow packet holding the line from its first beat would not leave.
-    set_stream(2, 8'h01, LENGTH_RANGE, 1500, 1500, 4);
-    stream_beat_gap[2] = 9;
-    wait_cycles(300);
-    measure_accept(3000, percent);
-    $display("source 0 took a beat in %0d%% of cycles beside 1500-byte packets at one beat in ten", percent);
+    measure_beside_slow(1500, 4, 3000, percent);
     $display("FIGURE src0_accept_long_pct %0d", percent);
     if (percent < alone / 2)
       fail($sformatf("source 0 took beats in %0d%% of cycles beside 1500-byte slow packets, %0d%% alone", percent,
@@ -2478,8 +2459,7 @@ module mmf_top_tb;
       request_rate(pipe, 1'b1);
     for (int pipe = 0; pipe < PIPES; pipe++)
       wait_switch(pipe, 1'b1, 4000);
-    for (int source = 0; source < SOURCES; source++)
-      set_stream(source, 8'hFF, LENGTH_RANGE, 16, 500, -1);
+    start_random_streams(500, -1);
     wait_delivered_per_stream(2, 8'hFF, 20000);
     stop_streams();
     fabric_reset(10);
@@ -2489,8 +2469,7 @@ module mmf_top_tb;
     if (value[31:24] !== 8'hFF)
       fail($sformatf("STATUS 0x%08x after a fabric reset at reduced rate", value));
     drain("fabric reset at reduced rate");
-    for (int source = 0; source < SOURCES; source++)
-      set_stream(source, 8'hFF, LENGTH_RANGE, 16, 500, 25);
+    start_random_streams(500, 25);
     drain("traffic after the fabric reset at reduced rate");
     check_counters(1'b0);
   endtask

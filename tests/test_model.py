@@ -244,28 +244,25 @@ def test_packet_sizes_are_checked():
 
 # Scoreboard
 
-def test_scoreboard_accepts_any_order_across_sources():
+def swapped_errors(first_source, second_source):
+    """Send two packets to pipe 0 and show the board the second one first."""
     model = mmf.MmfModel()
-    first = payload(0, 1, 10)
-    second = payload(1, 2, 10)
-    model.send(0, first, mmf.pack_tuser(0))
-    model.send(1, second, mmf.pack_tuser(0))
+    first = payload(first_source, 1, 10)
+    second = payload(second_source, 2, 10)
+    model.send(first_source, first, mmf.pack_tuser(0))
+    model.send(second_source, second, mmf.pack_tuser(0))
     board = mmf.Scoreboard(model)
     board.observe(0, second)
     board.observe(0, first)
-    assert board.finish() == []
+    return board.finish()
+
+
+def test_scoreboard_accepts_any_order_across_sources():
+    assert swapped_errors(0, 1) == []
 
 
 def test_scoreboard_refuses_order_swapped_within_a_source():
-    model = mmf.MmfModel()
-    first = payload(0, 1, 10)
-    second = payload(0, 2, 10)
-    model.send(0, first, mmf.pack_tuser(0))
-    model.send(0, second, mmf.pack_tuser(0))
-    board = mmf.Scoreboard(model)
-    board.observe(0, second)
-    board.observe(0, first)
-    assert board.finish()
+    assert swapped_errors(0, 0)
 
 
 def test_scoreboard_reports_duplicates_and_missing_packets():

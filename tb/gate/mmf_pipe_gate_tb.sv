@@ -43,24 +43,22 @@ module mmf_pipe_gate_tb;
   // In scan shift the fabric port carries the scan clock, as the top's root mux gives it
   wire fab_clk = scan_mode ? scan_clk : clock_level[0];
 
+  // Both fabric lines stay idle
+  `define IDLE_LINE(n) \
+    .line``n``_valid    (1'b0), \
+    .line``n``_first    (1'b0), \
+    .line``n``_last     (1'b0), \
+    .line``n``_header   (1'b0), \
+    .line``n``_bytes    (4'd0), \
+    .line``n``_meta     (16'd0), \
+    .line``n``_data     (128'd0),
+
   mmf_pipe dut (
     .fab_clk        (fab_clk),
     .fab_rst_n      (fab_rst_n),
-    .line0_valid    (1'b0),
-    .line0_first    (1'b0),
-    .line0_last     (1'b0),
-    .line0_header   (1'b0),
-    .line0_bytes    (4'd0),
-    .line0_meta     (16'd0),
-    .line0_data     (128'd0),
+    `IDLE_LINE(0)
     .line0_credit   (line0_credit),
-    .line1_valid    (1'b0),
-    .line1_first    (1'b0),
-    .line1_last     (1'b0),
-    .line1_header   (1'b0),
-    .line1_bytes    (4'd0),
-    .line1_meta     (16'd0),
-    .line1_data     (128'd0),
+    `IDLE_LINE(1)
     .line1_credit   (line1_credit),
     .ctl_enable     (1'b1),
     .ctl_rate_sel   (ctl_rate_sel),
@@ -88,6 +86,8 @@ module mmf_pipe_gate_tb;
     .bus_empty      (bus_empty),
     .bus_error      (bus_error)
   );
+
+  `undef IDLE_LINE
 
   `include "scan_shift.svh"
 
@@ -196,11 +196,7 @@ module mmf_pipe_gate_tb;
   // Run selection
 
   initial begin
-    string test_name;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "scan";
-    $display("run %s on the partition netlist", test_name);
-    run_selected(test_name);
+    run_selected("scan", "partition");
     $finish;
   end
 

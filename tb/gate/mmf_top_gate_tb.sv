@@ -17,18 +17,6 @@ module mmf_top_gate_tb;
 
   `include "gate_clocks.svh"
 
-  function automatic int fast_index(int pipe);
-    return 1 + pipe;
-  endfunction
-
-  function automatic int slow_index(int pipe);
-    return 1 + PIPES + pipe;
-  endfunction
-
-  wire fab_clk = clock_level[0];
-  wire [PIPES-1:0] pipe_clk_fast = clock_level[PIPES:1];
-  wire [PIPES-1:0] pipe_clk_slow = clock_level[2*PIPES:PIPES+1];
-
   // Design under test
 
   bit scan_clk = 1'b0;
@@ -483,16 +471,12 @@ module mmf_top_gate_tb;
   // Run selection
 
   initial begin
-    string test_name;
     for (int source = 0; source < SOURCES; source++) begin
       src_tdata[source] = '0;
       src_tkeep[source] = '0;
       src_tuser[source] = '0;
     end
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "rate";
-    $display("run %s on the top netlist", test_name);
-    run_selected(test_name);
+    run_selected("rate", "top");
     $finish;
   end
 

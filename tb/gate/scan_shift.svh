@@ -78,8 +78,12 @@
     $display("SCAN DONE");
   endtask
 
-  // Run the scan shift, or the bench's own rate run
-  task automatic run_selected(string test_name);
+  // Run the scan shift or the bench's own rate run, as +test= names it, or else the bench's default
+  task automatic run_selected(string default_test, string netlist);
+    string test_name;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = default_test;
+    $display("run %s on the %s netlist", test_name, netlist);
     if (test_name == "scan") begin
       scan_mode = 1'b1;
       scan_en = 1'b1;

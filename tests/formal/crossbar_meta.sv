@@ -1,5 +1,7 @@
 // Crossbar meta bit 2 against the receive side
 
+`include "ports.svh"
+
 module crossbar_meta_proof (
   input logic          clk,
   input logic          rst,
@@ -20,12 +22,7 @@ module crossbar_meta_proof (
   input logic [13:0]   header_truncate,
   input logic [31:0]   line_credit,
   input logic [15:0]   line_held,
-  input logic          ctl_enable,
-  input logic          link_ack_view,
-  input logic          link_alive_view,
-  input logic [1:0][1:0] fifo_freed,
-  input logic [1:0]    fifo_released,
-  input logic [1:0]    fifo_read_zero
+  `RECEIVE_VIEWS
 );
 
   logic [15:0]   gold_valid, gold_first, gold_last, gold_header, gold_one, gold_two, gold_idle;
@@ -51,36 +48,22 @@ module crossbar_meta_proof (
   );
 
   // receive side of the partition on lines 0 and 1, behind each crossbar
-  logic        gold_request, test_request, gold_clear, test_clear, gold_open, test_open;
-  logic        gold_drain, test_drain, gold_order_write, test_order_write;
-  logic [1:0]  gold_advance, test_advance, gold_record, test_record;
-  logic [1:0]  gold_dropped, test_dropped, gold_truncated, test_truncated;
-  logic [1:0][1:0]   gold_credit, test_credit;
-  logic [1:0][2:0]   gold_lane, test_lane;
-  logic [1:0][265:0] gold_entry, test_entry;
+  `include "receive_copies.svh"
 
   mmf_pipe_rx gold_rx (
     .clk, .rst_n (!rst),
     .line_valid (gold_valid[1:0]), .line_first (gold_first[1:0]), .line_last (gold_last[1:0]),
     .line_header (gold_header[1:0]), .line_bytes (gold_bytes[7:0]), .line_meta (gold_meta[31:0]),
-    .line_data (gold_data[255:0]), .line_credit (gold_credit), .ctl_enable,
-    .link_request (gold_request), .link_ack_view, .link_alive_view,
-    .fifo_clear (gold_clear), .fifo_lane (gold_lane), .fifo_data (gold_entry), .fifo_advance (gold_advance),
-    .fifo_open (gold_open), .fifo_drain (gold_drain), .fifo_freed, .fifo_released, .fifo_read_zero,
-    .order_write (gold_order_write), .order_record (gold_record), .dropped (gold_dropped),
-    .truncated (gold_truncated)
+    .line_data (gold_data[255:0]), .ctl_enable, .link_ack_view, .link_alive_view, .fifo_freed, .fifo_released,
+    .fifo_read_zero, `RECEIVE_OUTPUTS(gold)
   );
 
   mmf_pipe_rx test_rx (
     .clk, .rst_n (!rst),
     .line_valid (test_valid[1:0]), .line_first (test_first[1:0]), .line_last (test_last[1:0]),
     .line_header (test_header[1:0]), .line_bytes (test_bytes[7:0]), .line_meta (test_meta[31:0]),
-    .line_data (test_data[255:0]), .line_credit (test_credit), .ctl_enable,
-    .link_request (test_request), .link_ack_view, .link_alive_view,
-    .fifo_clear (test_clear), .fifo_lane (test_lane), .fifo_data (test_entry), .fifo_advance (test_advance),
-    .fifo_open (test_open), .fifo_drain (test_drain), .fifo_freed, .fifo_released, .fifo_read_zero,
-    .order_write (test_order_write), .order_record (test_record), .dropped (test_dropped),
-    .truncated (test_truncated)
+    .line_data (test_data[255:0]), .ctl_enable, .link_ack_view, .link_alive_view, .fifo_freed, .fifo_released,
+    .fifo_read_zero, `RECEIVE_OUTPUTS(test)
   );
 
   // Start both copies from one reset cycle
@@ -99,8 +82,7 @@ module crossbar_meta_proof (
         assume (!(in_valid[s] && in_valid[t] && in_line[4*s +: 4] == in_line[4*t +: 4]));
   end
 
-  // Compare every output, meta bit 2 of a line only on first and header beats and each FIFO lane where it is
-  // written
+  // Compare every crossbar output, meta bit 2 of a line only on first and header beats, and the receive sides
   always_comb begin
     if (started) begin
       assert (gold_valid == test_valid && gold_first == test_first && gold_last == test_last);
@@ -111,18 +93,7 @@ module crossbar_meta_proof (
         if (gold_first[l] || gold_header[l])
           assert (gold_meta[16*l + 2] == test_meta[16*l + 2]);
       end
-      assert (gold_credit == test_credit && gold_request == test_request && gold_clear == test_clear);
-      assert (gold_lane == test_lane && gold_advance == test_advance);
-      for (int line = 0; line < 2; line++) begin
-        if (gold_lane[line][0])
-          assert (gold_entry[line][127:0] == test_entry[line][127:0]);
-        if (gold_lane[line][1])
-          assert (gold_entry[line][255:128] == test_entry[line][255:128]);
-        if (gold_lane[line][2])
-          assert (gold_entry[line][265:256] == test_entry[line][265:256]);
-      end
-      assert (gold_open == test_open && gold_drain == test_drain && gold_order_write == test_order_write);
-      assert (gold_record == test_record && gold_dropped == test_dropped && gold_truncated == test_truncated);
+      `RECEIVE_MATCH
     end
   end
 

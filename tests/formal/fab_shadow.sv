@@ -1,5 +1,7 @@
 // Fabric side of the link beside a shadow of one mutated FIFO
 
+`include "ports.svh"
+
 // Line FIFO of one copy of the receive side, carrying one bit of each data lane and the sideband lane
 `define FAB_FIFO(name, copy, line) \
   name #( \
@@ -21,23 +23,8 @@
 // FIFO of one line with a receive side behind it, and takes the gold FIFO of the other line. Where every
 // check holds in every reachable state, the mutated partition follows the gold one exactly.
 module fab_shadow (
-  input  logic             fab_clk,
-  input  logic             pipe_clk,
-  input  logic             fab_rst_n,
-  input  logic             pipe_rst_n,
-  input  logic [1:0]       line_valid,
-  input  logic [1:0]       line_first,
-  input  logic [1:0]       line_last,
-  input  logic [1:0]       line_header,
-  input  logic [1:0][3:0]  line_bytes,
-  input  logic [1:0][15:0] line_meta,
-  input  logic [1:0]       line_bit,
-  input  logic             ctl_enable,
-  input  logic             link_ack,
-  input  logic             link_alive,
-  input  logic             read_clear,
-  input  logic [1:0]       read_advance,
-  output logic [2:0]       ok
+  `FAB_INPUTS,
+  output logic [2:0] ok
 );
 
   localparam int LINE = `SHADOW_READ_SYNC;

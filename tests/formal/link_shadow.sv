@@ -4,21 +4,10 @@
 // design as it is. Each check compares a signal through which the shadow reaches the rest of the partition.
 // Where they all hold in every reachable state, the mutated partition follows the gold one exactly, so the
 // mutant is equivalent.
+`include "ports.svh"
+
 module link_shadow (
-  input  logic       fab_clk,
-  input  logic       pipe_clk,
-  input  logic       fab_rst_n,
-  input  logic       pipe_rst_n,
-  input  logic       link_request,
-  input  logic       take,
-  input  logic       write_clear,
-  input  logic [1:0][2:0] write_lane,
-  input  logic [1:0][11:0] write_data,
-  input  logic [1:0] write_advance,
-  input  logic       write_open,
-  input  logic       write_drain,
-  input  logic       order_write,
-  input  logic [1:0] order_record,
+  `LINK_INPUTS,
   output logic [3:0] ok
 );
 

@@ -1,23 +1,12 @@
 // Pipe-side link logic for the mutant proofs
 
+`include "ports.svh"
+
 // Order unit, its request synchronizer and the three FIFOs as mmf_pipe connects them, with the write side
 // free. The data FIFOs carry one bit of each data lane and the whole sideband lane, with enables in place of
 // their clock gates.
 module link_side (
-  input  logic            fab_clk,
-  input  logic            pipe_clk,
-  input  logic            fab_rst_n,
-  input  logic            pipe_rst_n,
-  input  logic            link_request,
-  input  logic            take,
-  input  logic            write_clear,
-  input  logic [1:0][2:0] write_lane,
-  input  logic [1:0][11:0] write_data,
-  input  logic [1:0]      write_advance,
-  input  logic            write_open,
-  input  logic            write_drain,
-  input  logic            order_write,
-  input  logic [1:0]      order_record,
+  `LINK_INPUTS,
   output logic [1:0][1:0] write_freed,
   output logic [1:0]      write_released,
   output logic [1:0]      write_read_zero,

@@ -1,21 +1,12 @@
 // Receive side under the header beat rule of mmf_top
 
+`include "ports.svh"
+
 module receive_header_proof (
-  input logic             clk,
-  input logic             rst_n,
-  input logic [1:0]       line_valid,
-  input logic [1:0]       line_first,
-  input logic [1:0]       line_last,
-  input logic [1:0]       line_header,
-  input logic [1:0][3:0]  line_bytes,
-  input logic [1:0][15:0] line_meta,
-  input logic [1:0]       line_bit,
-  input logic             ctl_enable,
-  input logic             link_ack_view,
-  input logic             link_alive_view,
-  input logic [1:0][1:0]  fifo_freed,
-  input logic [1:0]       fifo_released,
-  input logic [1:0]       fifo_read_zero
+  input logic clk,
+  input logic rst_n,
+  `LINE_INPUTS,
+  `RECEIVE_VIEWS
 );
 
   // Carry one bit of each line's data, which reaches nothing but the FIFO data lanes
@@ -24,30 +15,18 @@ module receive_header_proof (
   assign line_data[0] = {128{line_bit[0]}};
   assign line_data[1] = {128{line_bit[1]}};
 
-  logic              gold_request, test_request, gold_clear, test_clear, gold_open, test_open;
-  logic              gold_drain, test_drain, gold_order_write, test_order_write;
-  logic [1:0]        gold_advance, test_advance, gold_record, test_record;
-  logic [1:0]        gold_dropped, test_dropped, gold_truncated, test_truncated;
-  logic [1:0][1:0]   gold_credit, test_credit;
-  logic [1:0][2:0]   gold_lane, test_lane;
-  logic [1:0][265:0] gold_entry, test_entry;
+  `include "receive_copies.svh"
 
   mmf_pipe_rx gold (
     .clk, .rst_n, .line_valid, .line_first, .line_last, .line_header, .line_bytes, .line_meta, .line_data,
-    .line_credit (gold_credit), .ctl_enable, .link_request (gold_request), .link_ack_view, .link_alive_view,
-    .fifo_clear (gold_clear), .fifo_lane (gold_lane), .fifo_data (gold_entry), .fifo_advance (gold_advance),
-    .fifo_open (gold_open), .fifo_drain (gold_drain), .fifo_freed, .fifo_released, .fifo_read_zero,
-    .order_write (gold_order_write), .order_record (gold_record), .dropped (gold_dropped),
-    .truncated (gold_truncated)
+    .ctl_enable, .link_ack_view, .link_alive_view, .fifo_freed, .fifo_released, .fifo_read_zero,
+    `RECEIVE_OUTPUTS(gold)
   );
 
   mmf_pipe_rx_mutant test (
     .clk, .rst_n, .line_valid, .line_first, .line_last, .line_header, .line_bytes, .line_meta, .line_data,
-    .line_credit (test_credit), .ctl_enable, .link_request (test_request), .link_ack_view, .link_alive_view,
-    .fifo_clear (test_clear), .fifo_lane (test_lane), .fifo_data (test_entry), .fifo_advance (test_advance),
-    .fifo_open (test_open), .fifo_drain (test_drain), .fifo_freed, .fifo_released, .fifo_read_zero,
-    .order_write (test_order_write), .order_record (test_record), .dropped (test_dropped),
-    .truncated (test_truncated)
+    .ctl_enable, .link_ack_view, .link_alive_view, .fifo_freed, .fifo_released, .fifo_read_zero,
+    `RECEIVE_OUTPUTS(test)
   );
 
   // Line history
@@ -98,22 +77,10 @@ module receive_header_proof (
     end
   end
 
-  // Compare every output, each FIFO lane only where it is written, since mmf_cdc_fifo stores a lane only
-  // while its write_lane bit is high and mmf_pipe uses fifo_data for nothing else
+  // Compare every output
   always_comb begin
     if (started) begin
-      assert (gold_credit == test_credit && gold_request == test_request && gold_clear == test_clear);
-      assert (gold_lane == test_lane && gold_advance == test_advance);
-      for (int line = 0; line < 2; line++) begin
-        if (gold_lane[line][0])
-          assert (gold_entry[line][127:0] == test_entry[line][127:0]);
-        if (gold_lane[line][1])
-          assert (gold_entry[line][255:128] == test_entry[line][255:128]);
-        if (gold_lane[line][2])
-          assert (gold_entry[line][265:256] == test_entry[line][265:256]);
-      end
-      assert (gold_open == test_open && gold_drain == test_drain && gold_order_write == test_order_write);
-      assert (gold_record == test_record && gold_dropped == test_dropped && gold_truncated == test_truncated);
+      `RECEIVE_MATCH
     end
   end
 

@@ -40,14 +40,26 @@ open(target, "w").write(text)
 EDIT
 }
 
-# prove NAME EXPECT FILE FROM TO, with the settings below. EXPECT is pass for a mutant that must be
+# use_proof PROOF CLOCKS TOPS FILE...: settings of the proofs that follow. PROOF is the proof top file in
+# this folder, whose module is named after it, CLOCKS is "multiclock" for designs on more than one clock,
+# TOPS the modules of the files that the proof top instantiates, and FILE the RTL and side files, to which
+# the mutated copy is added. Set defines, the macros for read_slang, after it.
+use_proof() {
+  proof=$1
+  top=${1%.sv}_proof
+  clocks=$2
+  tops=$3
+  shift 3
+  rtl="$*"
+  defines=""
+}
+
+# Headers that the harnesses and proof tops include
+headers="tests/formal/ports.svh tests/formal/receive_copies.svh"
+
+# prove NAME EXPECT FILE FROM TO, with the settings of use_proof. EXPECT is pass for a mutant that must be
 # equivalent, or fail for a control that must not be. The RTL and the sides go through read_slang without
 # the RTL's own assertions, and the proof top through the Verilog reader.
-#   rtl      RTL and side files, with the mutated copy added
-#   tops     modules of those files that the proof top instantiates
-#   defines  macros for read_slang
-#   proof    proof top file in this folder, and its module in top
-#   clocks   "multiclock" for designs on more than one clock
 prove() {
   local name=$1 expect=$2 file=$3 from=$4 to=$5
   local dir=$out/$name
@@ -89,7 +101,7 @@ prove() {
     echo "zinit -all"
     echo ""
     echo "[files]"
-    for source in $rtl; do
+    for source in $rtl $headers; do
       echo "$root/$source"
     done
     echo "$dir/src/mutant_$file"
@@ -115,12 +127,8 @@ prove() {
 
 # Crossbar and receive side
 if [ "$group" = crossbar ]; then
-rtl="rtl/mmf_pkg.sv rtl/mmf_pipe_rx.sv rtl/mmf_crossbar.sv"
-tops="mmf_pipe_rx mmf_crossbar mmf_crossbar_mutant"
-defines=""
-proof=crossbar_meta.sv
-top=crossbar_meta_proof
-clocks=""
+use_proof crossbar_meta.sv "" "mmf_pipe_rx mmf_crossbar mmf_crossbar_mutant" \
+  rtl/mmf_pkg.sv rtl/mmf_pipe_rx.sv rtl/mmf_crossbar.sv
 
 # Top mutant 8: meta bit 2 set on every beat that is not a first beat, in every source's slice at once
 prove crossbar_meta_bit2 pass mmf_crossbar.sv \
@@ -136,12 +144,7 @@ fi
 
 # Receive side alone, under the header beat rule that mmf_top gives its lines (receive_header.sv)
 if [ "$group" = crossbar ]; then
-rtl="rtl/mmf_pkg.sv rtl/mmf_pipe_rx.sv"
-tops="mmf_pipe_rx mmf_pipe_rx_mutant"
-defines=""
-proof=receive_header.sv
-top=receive_header_proof
-clocks=""
+use_proof receive_header.sv "" "mmf_pipe_rx mmf_pipe_rx_mutant" rtl/mmf_pkg.sv rtl/mmf_pipe_rx.sv
 
 # Top mutant 104: line 1's entry_header loaded in every cycle, in u_pipe3 at the top
 prove rx_entry_header pass mmf_pipe_rx.sv \
@@ -158,12 +161,8 @@ fi
 # Pipe side of the link: order unit, request synchronizer and FIFOs on both clocks, the write side free. The
 # gold copy runs beside a shadow of the mutated part (link_shadow.sv).
 if [ "$group" = link ]; then
-rtl="rtl/mmf_pkg.sv rtl/mmf_sync.sv rtl/mmf_cdc_fifo.sv rtl/mmf_pipe_order.sv tests/formal/link_side.sv"
-rtl="$rtl tests/formal/link_shadow.sv"
-tops="link_shadow"
-proof=link.sv
-top=link_proof
-clocks=multiclock
+use_proof link.sv multiclock link_shadow rtl/mmf_pkg.sv rtl/mmf_sync.sv rtl/mmf_cdc_fifo.sv rtl/mmf_pipe_order.sv \
+  tests/formal/link_side.sv tests/formal/link_shadow.sv
 
 # Partition mutant 101: the order unit's request_low without its state term
 defines="SHADOW_ORDER"
@@ -189,11 +188,8 @@ fi
 # Fabric side of the link: receive side, handshake synchronizer and line FIFOs, the pipe side free. The
 # gold copy runs beside a shadow of the mutated FIFO (fab_shadow.sv).
 if [ "$group" = link ]; then
-rtl="rtl/mmf_pkg.sv rtl/mmf_sync.sv rtl/mmf_cdc_fifo.sv rtl/mmf_pipe_rx.sv tests/formal/fab_shadow.sv"
-tops="fab_shadow"
-proof=fab.sv
-top=fab_proof
-clocks=multiclock
+use_proof fab.sv multiclock fab_shadow rtl/mmf_pkg.sv rtl/mmf_sync.sv rtl/mmf_cdc_fifo.sv rtl/mmf_pipe_rx.sv \
+  tests/formal/fab_shadow.sv
 
 # Top mutant 111: line 1's read pointer synchronizer out of the fabric reset
 defines="SHADOW_READ_SYNC=1"

@@ -12,6 +12,8 @@ passed=0
 failed=0
 
 mkdir -p "$build"
+# the benches include their shared code by its path from the root
+cd "$root"
 
 # record one result
 result() {

@@ -84,9 +84,7 @@ module tb_ahb_regs;
   mmf_ahb_regs dut (.*);
 
   // result bookkeeping
-  int passed = 0;
-  int failed = 0;
-  int case_errors = 0;
+  `include "tests/unit/ctrl/cases.svh"
 
   task automatic check(input bit condition, input string what);
     if (!condition) begin
@@ -98,16 +96,6 @@ module tb_ahb_regs;
   task automatic begin_case(input string name);
     case_errors = 0;
     $display("case %s", name);
-  endtask
-
-  task automatic end_case(input string name);
-    if (case_errors == 0) begin
-      passed++;
-      $display("PASS %s", name);
-    end else begin
-      failed++;
-      $display("FAIL %s (%0d errors)", name, case_errors);
-    end
   endtask
 
   // AHB-Lite master, which sends queued transfers back-to-back unless a gap is asked for

@@ -17,9 +17,8 @@ module tb_passthrough;
   always #5 clk = ~clk;
 
   // result bookkeeping
-  int passed = 0;
-  int failed = 0;
-  int case_errors = 0;
+  `include "tests/unit/ctrl/cases.svh"
+
   int cycle = 0;
 
   always @(posedge clk) begin
@@ -33,17 +32,6 @@ module tb_passthrough;
         $display("  error at cycle %0d: %s", cycle, what);
       end
     end
-  endtask
-
-  task automatic end_case(input string name);
-    if (case_errors == 0) begin
-      passed++;
-      $display("PASS %s", name);
-    end else begin
-      failed++;
-      $display("FAIL %s (%0d errors)", name, case_errors);
-    end
-    case_errors = 0;
   endtask
 
   // reference: one cycle of delay, data held from the last valid cell

@@ -64,34 +64,42 @@ done
 run fifo8 fail +seed=1 +bad=1
 
 # Partition at the default depth
+default_runs=(
+  "+test=throughput"
+  "+test=latency"
+  "+test=random +seed=1"
+  "+test=random +seed=2"
+  "+test=random +seed=3"
+  "+test=enable +seed=4"
+  "+test=pipe_reset +seed=5"
+  "+test=pipe_reset +seed=6"
+  "+test=stopped_reset +seed=13"
+  "+test=stopped_reset +seed=14"
+  "+test=fab_reset +seed=7"
+  "+test=fab_reset +seed=8"
+  "+test=rate +seed=9"
+  "+test=rate_reset +seed=10"
+  "+test=throughput +credit_delay=3"
+  "+test=random +seed=15 +beat_gap=30"
+  "+test=double_drop"
+  "+test=header_wait"
+)
 if build pipe tb_mmf_pipe tests/unit/pipe/tb_mmf_pipe.sv; then
-  run pipe pass +test=throughput
-  run pipe pass +test=latency
-  run pipe pass +test=random +seed=1
-  run pipe pass +test=random +seed=2
-  run pipe pass +test=random +seed=3
-  run pipe pass +test=enable +seed=4
-  run pipe pass +test=pipe_reset +seed=5
-  run pipe pass +test=pipe_reset +seed=6
-  run pipe pass +test=stopped_reset +seed=13
-  run pipe pass +test=stopped_reset +seed=14
-  run pipe pass +test=fab_reset +seed=7
-  run pipe pass +test=fab_reset +seed=8
-  run pipe pass +test=rate +seed=9
-  run pipe pass +test=rate_reset +seed=10
-  run pipe pass +test=throughput +credit_delay=3
-  run pipe pass +test=random +seed=15 +beat_gap=30
-  run pipe pass +test=double_drop
-  run pipe pass +test=header_wait
+  for args in "${default_runs[@]}"; do
+    # shellcheck disable=SC2086
+    run pipe pass $args
+  done
 else
   failed=$((failed + 1))
 fi
 
 # Partition at the largest depth
+largest_runs=("+test=throughput" "+test=random +seed=11" "+test=pipe_reset +seed=12")
 if build pipe12 tb_mmf_pipe tests/unit/pipe/tb_mmf_pipe.sv -GFIFO_DEPTH=12; then
-  run pipe12 pass +test=throughput
-  run pipe12 pass +test=random +seed=11
-  run pipe12 pass +test=pipe_reset +seed=12
+  for args in "${largest_runs[@]}"; do
+    # shellcheck disable=SC2086
+    run pipe12 pass $args
+  done
 else
   failed=$((failed + 1))
 fi

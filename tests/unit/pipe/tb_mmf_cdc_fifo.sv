@@ -71,6 +71,8 @@ module tb_mmf_cdc_fifo;
   int unsigned seed = 1;
   bit reading = 1'b0;
 
+  `include "tests/unit/pipe/verdict.svh"
+
   // Write a counting sequence while credits last, each half in its own lane
   always @(posedge write_clk) begin
     credits = credits + int'(write_freed);
@@ -153,12 +155,7 @@ module tb_mmf_cdc_fifo;
       errors++;
     end
     $display("%0d entries through the FIFO", read_count);
-    if (errors == 0) begin
-      $display("TEST PASS");
-    end else begin
-      $display("TEST FAIL (%0d errors)", errors);
-    end
-    $finish;
+    finish_test();
   end
 
 endmodule

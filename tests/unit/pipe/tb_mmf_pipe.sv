@@ -114,6 +114,8 @@ module tb_mmf_pipe;
   string       test_name = "random";
   int          errors = 0;
 
+  `include "tests/unit/pipe/verdict.svh"
+
   function automatic logic [7:0] payload_byte(int id, int index);
     if (index < 2) begin
       return 8'((id >> (8 * index)) & 255);
@@ -947,12 +949,7 @@ module tb_mmf_pipe;
     end
     $display("%0d packets sent, %0d delivered, %0d dropped, %0d with error", sent_packets, delivered, sent_dropped,
              delivered_errors);
-    if (errors == 0) begin
-      $display("TEST PASS");
-    end else begin
-      $display("TEST FAIL (%0d errors)", errors);
-    end
-    $finish;
+    finish_test();
   end
 
   // Watchdog

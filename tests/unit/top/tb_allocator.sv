@@ -28,13 +28,7 @@ module tb_allocator;
   logic [5:0]   dispatch_session;
   logic [15:0]  line_held;
 
-  mmf_allocator u_allocator (
-    .clk (clk), .rst (rst), .req (req), .req_class (req_class), .req_mirror (req_mirror),
-    .req_session (req_session), .grant_stop (grant_stop), .mirror_block (mirror_block),
-    .credit_one (credit_one), .release_valid (release_valid), .release_line (release_line),
-    .grant_valid (grant_valid), .grant_pipe (grant_pipe), .grant_line (grant_line),
-    .dispatch_valid (dispatch_valid), .dispatch_session (dispatch_session), .line_held (line_held)
-  );
+  mmf_allocator u_allocator (.*);
 
   // source model: requests while free, holds its line for a while after a grant, then releases it
   bit  random_mode = 1'b0;

@@ -763,23 +763,27 @@ module tb_datapath;
     check_idle_lines();
   endtask
 
-  task automatic test_underrun();
+  // Queue a 320-byte packet of class 1 that stops before one beat for a number of cycles. Where the stop ends
+  // it at the time-out, the packet keeps the beats before the stop.
+  function automatic void add_stalled_packet(int source, int pipe, int beat, int cycles, bit underrun);
     int id;
+    id = add_packet(source, pipe, 320, 1, 1'b0, 0, 0);
+    pk_stall_beat[id] = beat;
+    pk_stall_cycles[id] = cycles;
+    if (underrun) begin
+      pk_underrun[id] = 1'b1;
+      pk_kept_beats[id] = beat;
+    end
+  endfunction
+
+  task automatic test_underrun();
     int base_count;
     $display("underrun: a granted packet stops for longer than the time-out");
     underrun_cycles <= 16'd20;
     base_count = underruns_seen;
-    id = add_packet(2, 1, 320, 1, 1'b0, 0, 0);
-    pk_stall_beat[id] = 7;
-    pk_stall_cycles[id] = 60;
-    pk_underrun[id] = 1'b1;
-    pk_kept_beats[id] = 7;
+    add_stalled_packet(2, 1, 7, 60, 1'b1);
     void'(add_packet(2, 1, 100, 1, 1'b0, 0, 0));
-    id = add_packet(0, 1, 320, 1, 1'b0, 0, 0);
-    pk_stall_beat[id] = 6;
-    pk_stall_cycles[id] = 60;
-    pk_underrun[id] = 1'b1;
-    pk_kept_beats[id] = 6;
+    add_stalled_packet(0, 1, 6, 60, 1'b1);
     void'(add_packet(0, 2, 48, 1, 1'b0, 0, 0));
     wait_idle(2000);
     if (underruns_seen - base_count != 2) fail($sformatf("%0d underrun events", underruns_seen - base_count));
@@ -788,16 +792,10 @@ module tb_datapath;
     $display("underrun: gaps of UNDERRUN.cycles - 1 and UNDERRUN.cycles");
     underrun_cycles <= 16'd12;
     base_count = underruns_seen;
-    id = add_packet(1, 3, 320, 1, 1'b0, 0, 0);
-    pk_stall_beat[id] = 7;
-    pk_stall_cycles[id] = 11;
+    add_stalled_packet(1, 3, 7, 11, 1'b0);
     wait_idle(2000);
     if (underruns_seen != base_count) fail("a gap one cycle shorter than the time-out ended the packet");
-    id = add_packet(1, 3, 320, 1, 1'b0, 0, 0);
-    pk_stall_beat[id] = 7;
-    pk_stall_cycles[id] = 12;
-    pk_underrun[id] = 1'b1;
-    pk_kept_beats[id] = 7;
+    add_stalled_packet(1, 3, 7, 12, 1'b1);
     wait_idle(2000);
     if (underruns_seen - base_count != 1) fail("a gap as long as the time-out did not end the packet");
     underrun_cycles <= 16'd512;
