@@ -113,10 +113,11 @@ Open, each in signoff/pending where `signoff` shows it:
   about 70 cycles, because clocks within the specification neither make nor show two records at one pipe
   edge. The bench's pipe clocks run in two groups to keep the count of clock edges down.
 - Test code: the unit bench tb_datapath still copies the top's data-path wiring, because the frozen RTL has no
-  level below mmf_top without the partitions and register file. The proof harnesses in tests/formal repeat
-  their port lists, since the proof top is read by Yosys's own reader. The top gate bench has only been
-  elaborated against the RTL since its inputs moved to tb/mmf_top_inputs.svh, because no top netlist has been
-  simulated since.
+  level below mmf_top without the partitions and register file. The proof harnesses share their port lists
+  and receive-side copies through tests/formal/ports.svh and receive_copies.svh. `duplicates` does not read
+  .svh files, so its count (162 pairs, most of them declaration shapes in the RTL) leaves those headers out.
+  The gate benches have only been linted against the RTL since their shared code moved into headers, because
+  no netlist was at hand.
 - The kit's flop models race under Verilator (a two-flop chain acts as one), so the gate-level simulations use
   the flop and latch models in tb/gate/cell_state.v. `signoff` takes its cells from Liberty and is not affected.
 - CI: `make test`, which `.ci/run` calls, passed its 13 steps in 18 min 9 s from a clean clone of 7ce9aeb with
