@@ -288,26 +288,24 @@ Open items
 The items below are open on the macro as it stands. Each figure names the run that gave it, and
 ``signoff/pending`` lists the open ``signoff`` checks.
 
-- Top sign-off. No top of the current outline (323.8 × 433.4 µm) has a routed database yet. T26's detailed
-  route stopped at 8 to 11 violations, and T31 was stopped after its global route, so the top has no ECO, GDS
-  or ``signoff`` run on this outline. The last top with a GDS and a ``signoff`` run is T23a, a clean route on
-  the old outline without the ECO.
-- Top timing. On T31's global routes after the clock balance, before any ECO, setup misses by 131.6 ps at SS
-  (the allocator's grants to the clock gates of adapter 3, and the shared reset synchronizer to the adapters'
-  pointers) and hold by 55.4 ps at FF (source 0's port registers). On T23a setup missed by 170.7 ps and hold by
-  15.7 ps.
-- Top electrical checks. On T23a 1,035 pins exceed the 320 ps slew limit at SS and the clock slew is 62.5 ps at
-  TT against 60 ps on 11 pass-through clock pins. Slew repair on the current outline is left to the ECO, which
-  has not run.
-- Top DRC. ``signoff`` drc has not run on a clean top route.
-- Top IR drop. T23a gave 2.402% on ``VSS`` and 2.212% on ``VDD``, worst over ``u_pipe0`` in the north-west,
-  against the top's share of 2.5%. The current outline has not been measured.
-- Fabric clock. The partitions are the latest sinks. On T31's global routes the groups arrive at 511.8 to
-  671.4 ps after the balance, with ``u_pipe6`` and ``u_pipe7``'s registers at 633.4 and 640.4 ps, and the clock
-  table on T24's tree with estimated wires gave 608.7 ps at SS, against 600 ps.
-- Flat timing and the clock table have not run on a final database of the current outline. On T24's tree with
-  estimated wires and R12's partition, reduced-rate setup missed by 63.6 ps and scan shift passed with every
-  register timed.
+- Top sign-off. The first detailed route of the current outline (323.8 × 433.4 µm), run T31a, ended after
+  its 40 rounds with 5 violations at the edge of ``g_source[3].u_sram_even``, 3 of them M6 shorts that fail
+  LVS. Its final database and GDS, without the ECO, pass ``signoff``'s size, IR drop, equivalence, gate-level
+  bench, crossing, grid and power checks. DRC has not run on it.
+- Top timing. On T31a's extracted route, before any ECO, setup misses by 198.4 ps at SS (the allocator's
+  grants to adapter 3's clock gates and read pointers, and the shared reset synchronizer to the adapters'
+  write pointers) and hold by 63.5 ps at FF (adapter 3's port registers). ``tm_out_data[273]`` misses its
+  output budget by 18.1 ps. The ECO on that route had not finished its incremental route at this writing.
+- Top electrical checks. On T31a 586 pins exceed the 320 ps slew limit at SS, worst 408.6 ps in adapter 3,
+  because no repair has seen the routed wires before the ECO. The clock slew check has not judged T31a yet.
+- Top IR drop. T31a gives 2.37% on ``VDD`` and 1.82% on ``VSS`` at 113 mW, against the top's share of 2.5%.
+- Fabric clock. The clock table on T31a's extracted route gives 478.6 to 649.0 ps at SS and 170.3 ps of skew
+  across the hierarchy, against 600 ps and 100 ps. The top's own registers spread from 519.9 to 649.0 ps,
+  the SRAMs lead by 50 ps for their hold, and ``u_pipe6`` and ``u_pipe7``'s registers reach 623.6 and
+  629.1 ps. The pipe trees pass in both rate modes (201.0 to 232.7 ps, skew 30.3 ps).
+- Flat timing on T31a with R12's partition misses setup by 198.4 ps at SS in both rate modes and hold by
+  63.5 ps at FF. Inside the partitions setup has +20.1 ps, and the bus outputs have +333.7 ps against
+  ``pipeN_clk_out``.
 - ``pipeN_bus_ready`` against ``pipeN_clk_out``. The partition samples it on its own pipe clock, which leads
   the forwarded clock, so your receiver has 200 ps after ``pipeN_clk_out`` at 1.0 GHz (see doc/interface.rst).
 - Surviving mutants: ``signoff`` reports partition mutant 101 and top mutants 8, 103, 104 and 111 as survivors.

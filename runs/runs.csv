@@ -61,3 +61,4 @@ R13,mmf_pipe,GDS,1deebca,10.7,0,6.5,,,,R12 rebuilt from a clean build on a new m
 T30,mmf_top,placement,1deebca,,,,,,,per-adapter reset synchronizers; timing-driven global placement stopped with RSZ-2008 (wire6962 on three threads; wire6960 on eight threads on the partition's early views); change taken out (1f14ed3)
 T30b,mmf_top,placement,1deebca,,,,,,,T30 with set_opt_config -disable_buffer_pruning before global placement (not committed); global placement passed; placement repair stopped with a segmentation fault in repair_timing
 T31,mmf_top,global route,7942014,-131.6,,-55.4,1,,,fenced units on one tap each; placement as T29 (-125.5 ps with ideal clocks); before balance -136.4 ps TNS -8174 ps hold -27.3 ps; balance left groups at 511.8 to 671.4 ps; after it -131.6 ps (grants to adapter 3's clock gates) and hold -55.4 ps (route report); fresh global route -135.4 ps TNS -18394 ps; detailed route stopped in its first minute
+T31a,mmf_top,GDS,7942014,-198.4,-45833,-67.8,1,5,,T31's global route; detailed route 53058 to 5 violations in 40 rounds (2 h 32 min on 12 threads; 2 M4 spacing and 3 M6 shorts at one SRAM edge); final and GDS without ECO; signoff without drc: size ir equiv gatesim rtl crossings grid power pass; lvs fails on the 3 shorts; clock table fabric 478.6 to 649.0 ps skew 170.3 ps

@@ -18,11 +18,12 @@ south-west.
 
 ## Status
 
-The partition is signed off. The top is not signed off yet: no top of the current outline has been routed in
-detail to its end, and runs T26 and T31 below say what they have and have not passed. Each figure names its run,
-and runs/runs.csv gives each run's commit: the partition's figures come from commit adfd6af (R12b; its rebuild R13 gave the same
-flow report), the top's from commits 7942014 (T31), 5f5f532 (T26) and 174da3a (T24), and
-the function figures from the tests of commit 74bebfa and, for CI, of 7ce9aeb.
+The partition is signed off. The top is not signed off yet: its first detailed route on the current outline
+(T31a) misses setup by 198.4 ps and hold by 67.8 ps before any ECO, and runs T31a, T31 and T26 below say what
+they have and have not passed. Each figure names its run, and runs/runs.csv gives each run's commit: the
+partition's figures come from commit adfd6af (R12b; its rebuild R13 gave the same flow report), the top's from
+commits 7942014 (T31 and T31a), 5f5f532 (T26) and 174da3a (T24), and the function figures from the tests of
+commit 74bebfa and, for CI and the mutants, of b7aaa86.
 
 - The partition `mmf_pipe` signs off on run R12: `signoff run --record` from clean checkouts of commit
   f3ebe10 and, with the current tests, of commit adfd6af gave SIGNOFF PASS in all three modes, with 26 checks
@@ -35,11 +36,13 @@ the function figures from the tests of commit 74bebfa and, for CI, of 7ce9aeb.
   runs/T31_top_fence_taps.rst) is rebuilt on the new outline, 323.8 x 433.4 um (140,312 um2 against 146,000),
   with the pass-through register at mid-height beside the allocator and the crossbar between the upper adapters
   and that row. Its fabric tree is a trunk of equal buffered stages to a hub found from the allocator's fence,
-  with one tap for each fenced unit, balanced on estimated wires and again on global routes. T26's detailed
-  route reached 11 violations in round 32 and wrote no routed database. T31, on the current RTL and flow, was
-  stopped after its global route, because setup there read −131.6 ps after a clock balance that did not
-  converge (groups at 511.8 to 671.4 ps). No top of the new outline has an ECO, GDS or `signoff` run yet. The
-  last top with a GDS and a `signoff` run is T23a (runs/T23_top_rebuild_signoff.rst), on the old outline.
+  with one tap for each fenced unit, balanced on estimated wires and again on global routes. T31, on the
+  current RTL and flow, read −131.6 ps on its global routes after a clock balance that did not converge
+  (groups at 511.8 to 671.4 ps). Its detailed route (T31a, runs/T31a_top_first_route.rst) ended after its 40
+  rounds with 5 violations at one SRAM edge, and its final database and GDS, without the ECO, went through
+  `signoff` without drc: size, IR drop (2.37% against 2.5%), equivalence, the gate-level bench, crossings,
+  grid and power pass; timing, slew, clocks and LVS (the route's 3 M6 shorts) do not. The ECO stage on that
+  route (T31e) had not finished its incremental route at this writing.
 - The testbench and mutants pass at both levels on the current tests (runs tests3_top_final and
   tests3_pipe_final), and coverage passes in CI on the same tests, figures below.
 
@@ -60,30 +63,34 @@ the function figures from the tests of commit 74bebfa and, for CI, of 7ce9aeb.
 | Top outline | 146,000 um2, about 1.3 to 1 | 323.8 x 433.4 um, 140,312 um2, 1.34 to 1 | T24 |
 | Pass-through register | at mid-height | centred at 216.7 um of 433.4 um | T24 |
 | Top global route overflow | none | 1 on M6 (T29 0, T26 1, T24 5) | T31 |
-| Top detailed route | no violation | 11 from round 32 on (9 shorts on M6, 2 spacing on M4), 8 after round 51, stopped in round 52 (T24: 42; T23: 0 after 21 rounds) | T26 |
-| Fabric clock insertion and skew across levels | 600 ps, 100 ps | groups 511.8 to 671.4 ps on global routes after the balance, partitions' registers 563.5 to 640.4 ps (T26: 522.7 to 601.1 ps and 572.9 to 589.9 ps); 608.7 ps at SS on T24's tree with estimated wires (clock table) | T31 and T26 route stage, `make clock-table` on T24's tree |
-| Top setup (SS) and hold (FF) | not negative | global routes after the balance, before any ECO: −131.6 ps and −55.4 ps (T26: −123.0 ps and −26.3 ps) (open) | T31 |
-| Gray pointer arrival spread | at most 500 ps, both rate modes | at most 9.4 ps on all 40 buses | `make gray-spread` on T24's tree with R12 |
-| SLVT share, channels, partition utilization | 35%, 12 um, 58% | block-stats 20 of 20 pass | `make block-stats` on T24's tree with R12 |
-| Flat timing, every mode | not negative | on T24's tree with estimated wires: reduced-rate setup −63.6 ps; scan shift setup +660.3 ps and hold +5.2 ps with every register timed (open) | `make flat-timing` |
+| Top detailed route | no violation | 5 after 40 rounds (3 shorts on M6, 2 spacing on M4, at one SRAM edge); T26: 8, stopped in round 52 | T31a |
+| Top cell count | 144,000 | 68,499 logic cells (72,247 synthesized) | T31a (`signoff` size) |
+| Top static IR drop | 2.5% (the top's share of 3%) | 2.37% VDD, 1.82% VSS at 113 mW | T31a (`signoff` ir) |
+| Fabric clock insertion and skew across levels | 600 ps, 100 ps | 478.6 to 649.0 ps at SS, skew 170.3 ps (fail); top registers 519.9 to 649.0 ps, SRAMs 478.6 to 500.5 ps, u_pipe6 and u_pipe7 up to 623.6 and 629.1 ps | `make clock-table` on T31a with R12 |
+| Pipe clock insertion and skew at the top | 420 ps, 80 ps, both rate modes | 201.0 to 232.7 ps, 30.3 ps | `make clock-table` on T31a with R12 |
+| Top setup (SS) and hold (FF) | not negative | extracted route before any ECO: −198.4 ps (981 endpoints) and −63.5 ps at FF, −67.8 ps at SS (open); T31's global routes −131.6 ps and −55.4 ps | T31a (`signoff` corners) |
+| Gray pointer arrival spread | at most 500 ps, both rate modes | pass in both rate modes | `make gray-spread` on T31a with R12 |
+| SLVT share, channels, partition utilization | 35%, 12 um, 58% | block-stats 20 of 20 pass (SLVT 0.0%, channels 4.93 to 11.66 um, 57.6%) | `make block-stats` on T31a with R12 |
+| Flat timing, every mode | not negative | setup −198.4 ps at SS in both rate modes, hold −63.5 ps at FF; inside the partitions +20.1 ps; bus outputs +333.7 ps and `bus_ready` +29.3 ps against `pipeN_clk_out` (open) | `make flat-timing` on T31a with R12 |
 | Gate-level scan shift, partition | every chain | 5 of 5 chains, 6,708 flops, longest 1,633 | `make scan-sim-pipe`, R12 |
 | Mux output pulses, partition | none under 500 ps | pass | `make rate-switch-sim-pipe`, R12 |
 | No control output unknown after reset | none | 56 outputs, 21,905 checks, none unknown | `make four-state` |
 
 Open, each in signoff/pending where `signoff` shows it:
 
-- The top's sign-off (T31 and T26, above). The detailed route must end, which the route stage now bounds at 40
-  rounds, and the ECO stage must run on it for the first time on this outline. Repair on global routes stopped
-  with EST-0104 on T24, so slew, setup and hold repair is left to the ECO on the extracted route. On T31's global
-  routes after the balance, setup reads −131.6 ps at SS, from the allocator's grants to the clock gates of
-  adapter 3 nine gates away, with the allocator's leaf padded to 625 ps, and hold −55.4 ps at FF on adapter 3's
-  port registers. The adapters' reset paths from the shared synchronizer at the clock root miss by up to about
-  94 ps. A synchronizer in each adapter (T30) stopped global placement in the resizer (RSZ-2008), and with the
+- The top's sign-off (T31a, above). On the extracted route before the ECO, setup reads −198.4 ps at SS, from
+  the allocator's grants to the clock gates and read pointers of adapter 3 (−180 ps over 50 endpoints), and from
+  the shared reset synchronizer at the clock root to the adapters' write pointers (−172.6 ps over 111). Hold
+  reads −63.5 ps at FF on adapter 3's port registers, and 586 pins exceed the slew limit at SS. The ECO stage
+  (T31e) repairs slew, setup and hold on that route and routes the 5,048 nets that it changed. Its first run
+  had not ended at this writing, and its own timing (setup +0.3 ps, hold +5.0 ps) counts the changed nets
+  without wires, so it is no result until the final stage extracts them. A synchronizer in each adapter (T30) stopped global placement in the resizer (RSZ-2008), and with the
   resizer's full buffer list its placement repair crashed, so that change was taken out. The next step is the
   clock balance, whose rounds on global routes moved the latest groups from 643.1 to 671.4 ps (T31).
-- The fabric clock's insertion. The partitions are its latest sinks, about 443 um of tree from the root plus
-  their own 183 to 229 ps. On T26's global routes the groups arrive at 522.7 to 601.1 ps after the balance,
-  and on T31's at 511.8 to 671.4 ps, with u_pipe6 and u_pipe7's registers at 633.4 and 640.4 ps, against 600 ps. The clock table on the final databases gives the figure of record.
+- The fabric clock's insertion and skew. The clock table on T31a's extracted route gives 478.6 to 649.0 ps at
+  SS and 170.3 ps of skew against 600 ps and 100 ps. The top's own registers spread from 519.9 to 649.0 ps, the
+  SRAMs lead by the 50 ps that the tree keeps for their hold, and u_pipe6 and u_pipe7's registers reach 623.6
+  and 629.1 ps, the other partitions 559.4 to 566.2 ps.
 - `pipeN_bus_ready` against `pipeN_clk_out`: the partition samples it on its own pipe clock, which leads the
   forwarded clock by about 280 ps at SS, so the window allows the receiver only 200 ps after `pipeN_clk_out`
   at 1.0 GHz (500 ps at 750 MHz). A window of 500 ps missed by 274.0 ps in the flat run on T24's tree. The bus
@@ -120,8 +127,9 @@ Open, each in signoff/pending where `signoff` shows it:
   no netlist was at hand.
 - The kit's flop models race under Verilator (a two-flop chain acts as one), so the gate-level simulations use
   the flop and latch models in tb/gate/cell_state.v. `signoff` takes its cells from Liberty and is not affected.
-- CI: `make test`, which `.ci/run` calls, passed its 13 steps in 18 min 9 s from a clean clone of 7ce9aeb with
-  an empty HOME, beside the top's tree stage (T31), within the 20 minutes that it aims at. `.ci/run` itself,
+- CI: `make test`, which `.ci/run` calls, passed its 13 steps in about 22 minutes from a clean clone of
+  7fc67e7 with an empty HOME, beside the top's ECO route and a `signoff` run, over the 20 minutes that it aims
+  at (18 min 9 s on 7ce9aeb beside a tree stage). Mutants on b7aaa86: 29 of 30 and 17 of 20, as before. `.ci/run` itself,
   with its package installs, last passed in 13 min 8 s on 74bebfa.
 - A release run of `make signoff` from a clean checkout has not been made: it takes both levels through the
   whole flow, several hours on this machine.
