@@ -7,14 +7,14 @@ in front. The top `mmf_top` holds the source adapters with eight 256x128 SRAMs, 
 64x256 session memory and the AHB-Lite register file. The partition `mmf_pipe` crosses each pipe's two lines to
 its pipe clock and restores packet order; it is hardened once and placed eight times.
 
-![Placed top level](doc/images/mmf_top_place.png)
+![Routed top level](doc/images/mmf_top_route.png)
 
-The picture is the placed top of run T31, drawn by flow/image.py. The partitions and SRAMs are grey, and each
-unit of the top has a colour of its own: the four adapters between their SRAMs, with the upper pairs at the north
-edge and the lower pairs below mid-height, the crossbar (pink) between the upper adapters and the middle row,
-the allocator (violet) in the middle row at mid-height with the pass-through register's two halves (cyan) beside
-it, the session unit (dark blue) beside its SRAM in the south-east, and the register file (olive) in the
-south-west.
+The picture is the routed top of run T31a, its GDS drawn on M2 to M7 by flow/image_gds.py (`make image-top`
+draws the flow's own final GDS) in KLayout's default layer colours. The dense band in the middle is the spine:
+the adapters between their SRAMs, the crossbar, the allocator and pass-through register at mid-height, and the
+register file and session unit in the south. The eight partitions fill the two side columns, and their own
+wiring shows as the regular grid beside the spine. The placement of run T31, with a colour for each unit, is
+in doc/images/mmf_top_place.png.
 
 ## Status
 
