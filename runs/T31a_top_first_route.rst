@@ -112,3 +112,13 @@ Its setup figure jumped in one step from −14.7 ps over 854 endpoints to −9.3
 warned ``EST-0027 no estimated parasitics``, so both end figures count the changed nets without wires and
 are not the routed result. The incremental route of the 5,048 nets started from 42,039 violations and was
 still running at this writing (87 in its eighth round).
+
+What was not run
+----------------
+
+At landing the ``signoff`` run of T31a was in its timing audits (routing, clocks, electrical, sdc,
+constrained, exceptions, levels, goals and faults had not reported yet), so those checks have no verdict on
+T31a, and ``drc`` was left out. The slew figures above are the corner timing's. The ECO's incremental route
+stood at 67 violations after about 12 of its 30 rounds, and its final database, extraction and timing
+report follow it in the same chain, after this record. The top's own scan-shift and rate-switch gate
+simulations and the hand-off views were not run on T31a.

@@ -71,7 +71,7 @@ commit 74bebfa and, for CI and the mutants, of b7aaa86.
 | Top setup (SS) and hold (FF) | not negative | extracted route before any ECO: −198.4 ps (981 endpoints) and −63.5 ps at FF, −67.8 ps at SS (open); T31's global routes −131.6 ps and −55.4 ps | T31a (`signoff` corners) |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | pass in both rate modes | `make gray-spread` on T31a with R12 |
 | SLVT share, channels, partition utilization | 35%, 12 um, 58% | block-stats 20 of 20 pass (SLVT 0.0%, channels 4.93 to 11.66 um, 57.6%) | `make block-stats` on T31a with R12 |
-| Flat timing, every mode | not negative | setup −198.4 ps at SS in both rate modes, hold −63.5 ps at FF; inside the partitions +20.1 ps; bus outputs +333.7 ps and `bus_ready` +29.3 ps against `pipeN_clk_out` (open) | `make flat-timing` on T31a with R12 |
+| Flat timing, every mode | not negative | setup −198.4 ps at SS in both rate modes, hold −63.5 ps at FF in every mode, scan shift setup +660.1 ps; inside the partitions +20.1 ps; bus outputs +333.7 ps and `bus_ready` +29.3 ps against `pipeN_clk_out` (open) | `make flat-timing` on T31a with R12 |
 | Gate-level scan shift, partition | every chain | 5 of 5 chains, 6,708 flops, longest 1,633 | `make scan-sim-pipe`, R12 |
 | Mux output pulses, partition | none under 500 ps | pass | `make rate-switch-sim-pipe`, R12 |
 | No control output unknown after reset | none | 56 outputs, 21,905 checks, none unknown | `make four-state` |
