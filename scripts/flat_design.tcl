@@ -339,39 +339,32 @@ proc pipe_chain_heads {} {
   return $chain_heads
 }
 
-# Free the clock gates' test enables where the mode holds scan_en at 1. OpenSTA drops the kit gate's only rising
-# CLK to GCLK arc once a test enable at 1 makes its conditional falling arc true, which would leave every gated
-# register untimed, and a combinational generated clock at each gate would start its rising edge there with no
-# insertion, for the same reason. The constant moves instead from the port to every other load, so that each
-# scan flop stays in shift, and the test enables' own setup and hold checks are cut, since the pin does not
-# change in the mode.
+# Check that the mode leaves the clock gates' test enables free and holds every scan flop in shift. OpenSTA drops
+# the kit gate's only rising CLK to GCLK arc once a test enable at 1 makes its conditional falling arc true,
+# which would leave every gated register untimed.
 set freed_enables {}
-set scan_enable [sta::find_pin scan_en]
-if {$scan_enable ne "NULL" && [sta::pin_case_logic_value $scan_enable] eq "1"} {
-  set gates {}
-  set held {0 {} 1 {}}
-  dict for {level pins} [buffered_loads [get_nets scan_en] 1] {
-    foreach pin $pins {
-      if {[string match ICG* [get_property [$pin instance] ref_name]] && [get_property $pin lib_pin_name] eq "SE"} {
-        lappend gates [$pin instance]
-      } else {
-        dict lappend held $level $pin
+if {$mode eq "scan_shift"} {
+  set gates 0
+  set held 0
+  foreach pin [get_pins -hierarchical */SE] {
+    set name [get_full_name $pin]
+    set value [sta::pin_sim_logic_value $pin]
+    if {[string match ICG* [get_property [$pin instance] ref_name]]} {
+      if {$value ne "X"} {
+        flat_fail "clock gate test enable $name is held at $value"
       }
+      lappend freed_enables $name
+      incr gates
+    } elseif {$value ne "1"} {
+      flat_fail "scan flop enable $name is not held at 1 but at $value"
+    } else {
+      incr held
     }
   }
-  if {![llength $gates]} {
-    flat_fail "scan_en reaches no clock gate test enable"
+  if {!$gates || !$held} {
+    flat_fail "found $gates clock gate test enables and $held scan flop enables"
   }
-  unset_case_analysis [get_ports scan_en]
-  dict for {level pins} $held {
-    if {[llength $pins]} {
-      set_case_analysis $level $pins
-    }
-  }
-  set_disable_timing -from CLK -to SE $gates
-  set freed_enables [lmap gate $gates {string cat [get_full_name $gate] /SE}]
-  flat_say "scan_en held at its [llength [dict get $held 1]] other loads at 1 and [llength [dict get $held 0]]\
-    behind inverters at 0, [llength $gates] clock gate test enables freed"
+  flat_say "$held scan flop enables held at 1, $gates clock gate test enables free"
 }
 
 # Read the top's parasitics again, because a port load set after read_spef is timed wrongly until then

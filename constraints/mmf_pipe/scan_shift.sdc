@@ -14,8 +14,24 @@ set_clock_uncertainty -hold 8 [get_clocks {pipe_clk_fast pipe_clk_slow}]
 
 # Put the tester clock on the pipe tree through the test mux
 set_case_analysis 1 [get_ports scan_mode]
-# Hold the chains in shift
-set_case_analysis 1 [get_ports scan_en]
+# Hold the chains in shift at each scan flop's SE pin, not at the scan_en port. A test enable held at 1 makes
+# OpenSTA drop the clock gate's only rising CLK to GCLK arc, which would leave every register behind a gate
+# untimed, so the gates' test enables stay free.
+set shift_enables {}
+set gate_cells {}
+foreach pin [get_pins -hierarchical */SE] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    lappend gate_cells $cell
+  } else {
+    lappend shift_enables $pin
+  }
+}
+if {[llength $shift_enables]} {
+  set_case_analysis 1 $shift_enables
+}
+# Cut the gates' test enable checks, because scan_en does not change in the mode and the gates pass the clock
+set_disable_timing -from CLK -to SE $gate_cells
 
 # Cut the glitch-free mux's arc into the test mux, because the clock network search ignores case analysis
 # and would count three clocks at every pipe register
@@ -40,7 +56,7 @@ source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 set scan_inputs [get_ports {line0_valid line0_first line0_last line0_header line0_bytes* line0_meta* line0_data*
                             line1_valid line1_first line1_last line1_header line1_bytes* line1_meta* line1_data*
-                            ctl_enable ctl_rate_sel ctl_rate_load cnt_req cnt_sel* scan_in* bus_ready}]
+                            ctl_enable ctl_rate_sel ctl_rate_load cnt_req cnt_sel* scan_en scan_in* bus_ready}]
 set scan_outputs [get_ports {line0_credit* line1_credit* ctl_rate_now ctl_drained ctl_pipe_reset cnt_ack cnt_value*
                              scan_out* bus_data* bus_valid bus_start bus_end bus_empty* bus_error}]
 set_input_delay {*}$scan -max 4000 $scan_inputs

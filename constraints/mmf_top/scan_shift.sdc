@@ -16,8 +16,28 @@ set_clock_uncertainty -hold 8 [get_clocks {pipe*_clk_fast pipe*_clk_slow}]
 
 # Put the tester clock on the fabric tree through the root test mux
 set_case_analysis 1 [get_ports scan_mode]
-# Hold the chains in shift
-set_case_analysis 1 [get_ports scan_en]
+# Hold the chains in shift at each scan flop's SE pin and each partition's scan_en pin, not at the scan_en port.
+# A test enable held at 1 makes OpenSTA drop the clock gate's only rising CLK to GCLK arc, which would leave
+# every register behind a gate untimed, so the gates' test enables stay free.
+set shift_enables {}
+set gate_cells {}
+foreach pin [get_pins -hierarchical */SE] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    lappend gate_cells $cell
+  } else {
+    lappend shift_enables $pin
+  }
+}
+# Hold the partitions' scan_en pins only where the partitions are timing views, not netlists
+foreach pin [get_pins u_pipe*/scan_en] {
+  if {![get_property [get_cells -of_objects $pin] is_hierarchical]} {
+    lappend shift_enables $pin
+  }
+}
+set_case_analysis 1 $shift_enables
+# Cut the gates' test enable checks, because scan_en does not change in the mode and the gates pass the clock
+set_disable_timing -from CLK -to SE $gate_cells
 
 # The partitions' views are functional. Their pipe-tree chains are timed inside the partition in scan shift,
 # so only the fast clock's arcs are kept here and the slow clock's are cut.
@@ -50,7 +70,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 set scan_inputs [get_ports {src*_tdata* src*_tkeep* src*_tlast src*_tuser* src*_tvalid tm_in_* ahb_hsel ahb_haddr*
-                            ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_in*}]
+                            ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_en scan_in*}]
 set scan_outputs [get_ports {src*_tready tm_out_* ahb_hreadyout ahb_hresp ahb_hrdata* scan_out*}]
 set_input_delay {*}$scan -max 4000 $scan_inputs
 set_input_delay {*}$scan -min 0 $scan_inputs
