@@ -161,10 +161,11 @@ pin rises.
 Reset             Effect when asserted alone
 ================= ==========================================================================================
 ``fab_rst_n``     Clears the adapters, allocator, crossbar, register file and every partition's receive
-                  side. ``srcN_tready`` and ``ahb_hreadyout`` are low. Every link closes, so a packet in
-                  progress on a pipe bus ends with ``bus_end`` and ``bus_error`` on its next word. Registers
-                  and the top's counters return to their reset values and the session table to invalid. The
-                  pipe clock selects and the pipe-side counters keep their values.
+                  side. ``srcN_tready`` and ``ahb_hreadyout`` are low. Every link closes. Each pipe bus
+                  still gives out the words in its output registers, up to two beyond the word presented,
+                  and ends a packet that is still open after them with ``bus_end`` and ``bus_error`` on one
+                  more word. Registers and the top's counters return to their reset values and the session
+                  table to invalid. The pipe clock selects and the pipe-side counters keep their values.
 ``pipeN_rst_n``   Clears the pipe side of partition N and its pipe-side counters. ``pipeN_bus_valid`` drops at
                   once. Link N closes, its FIFOs are cleared and their credits go back to the crossbar.
                   Packets for pipe N whose first beat arrives while the link is closed are dropped whole and

@@ -68,9 +68,18 @@ wait in the port registers. The port holds TREADY low while the fabric is in res
 0, and while the queue of the packet that is arriving has no free cell or, at a first beat, no free descriptor.
 A packet whose first two beats arrive without a gap is cut through: its queue requests a line once one beat pair
 is stored. After a gap in TVALID the packet waits until its last beat is stored, or until its ring is full for a
-packet over 1,024 bytes. If a packet that already holds a line then gets no beat for ``UNDERRUN.cycles`` fabric
-cycles, the adapter ends it on the line with one more beat that carries the error, sets ``FLAGS.underrun`` for
-the source, and discards the rest of the packet at the port up to its TLAST, with TREADY high.
+packet over 1,024 bytes.
+
+The underrun time-out counts the consecutive fabric cycles, from the packet's line grant on, in which the port
+registers hold no beat of the packet. When the count reaches ``UNDERRUN.cycles``, the adapter ends the packet on
+the line with one more beat that carries the error, sets ``FLAGS.underrun`` for the source, and discards the rest
+of the packet at the port up to its TLAST, with TREADY high. A beat that waits in the port registers for a free
+cell restarts the count, so backpressure never ends a packet. While ``CTRL.src_enable`` is 0 a packet in
+progress gets no beat, so the time-out ends it and the port discards its rest once TREADY returns.
+
+``fab_rst_n`` is also the AXI4-Stream reset of the source ports. A source must hold TVALID low while
+``fab_rst_n`` is low and start after it with the first beat of a packet, because the port takes its first beat
+after a reset as the first beat of a packet, even one that continues a packet that the reset cut off.
 
 Pass-through bus
 ~~~~~~~~~~~~~~~~
@@ -84,8 +93,8 @@ Port                 Dir   Width    Description
 ``tm_out_valid``     out   1        ``tm_in_valid`` one fabric cycle later, 0 in reset
 ==================== ===== ======== ==============================================================
 
-The data register loads only when ``tm_in_valid`` is high and is not reset, so ``tm_out_data`` holds the last
-valid cell.
+The data register has no reset and loads in every cycle in which ``tm_in_valid`` is high, in reset too, so
+``tm_out_data`` holds the last cell that arrived with ``tm_in_valid`` high.
 
 AHB-Lite
 ~~~~~~~~
@@ -150,7 +159,10 @@ values of the last valid word, and a pipe clock edge in pipe reset clears them t
 header, if it is a mirror copy, followed by its bytes. A mirror copy of session S carries the first
 ``header_length`` bytes of the template of S, then the packet cut to ``truncate_length`` bytes when that is not 0
 and the packet is longer. A packet ended by the underrun time-out or by a fabric reset leaves with ``bus_error``
-on its last word.
+on its last word, whose data is not defined. The time-out adds no bytes to the packet, so every word ahead of
+that last word carries packet bytes only. A mirror copy whose first ``truncate_length`` bytes had all been
+accepted at its source when the time-out ended it leaves cut to ``truncate_length`` bytes, without ``bus_error``.
+Any other copy ended by the time-out leaves with ``bus_error`` and is not counted in ``PIPE_TRUNCATED``.
 
 Packets from one source to one pipe leave in the order in which the source sent them. Packets of different
 sources may leave in any order.
@@ -222,10 +234,11 @@ Port                     Dir   Width    Description
 ``ctl_rate_now``         out   1        Rate of the pipe clock now selected
 ``ctl_drained``          out   1        Link open, both FIFOs and the order FIFO empty, no packet in progress
 ``ctl_pipe_reset``       out   1        Pipe side in reset
-``cnt_req``              in    1        Counter read request
-``cnt_sel``              in    2        Counter select
-``cnt_ack``              out   1        Counter value valid, one cycle after ``cnt_req``
-``cnt_value``            out   32       Counter value
+``cnt_req``              in    1        Counter read request, may be high in consecutive cycles
+``cnt_sel``              in    2        Counter select, 0 ``PIPE_SENT``, 1 ``PIPE_DROPPED``, 2 ``PIPE_TRUNCATED``,
+                                        3 ``PIPE_ERRORS``
+``cnt_ack``              out   1        Counter value valid, one cycle after each ``cnt_req``
+``cnt_value``            out   32       Value of the counter that ``cnt_sel`` selected in the request cycle
 ``scan_mode``            in    1        Test mode
 ``scan_en``              in    1        Scan shift enable
 ``scan_in``              in    5        Scan chain inputs
@@ -267,8 +280,9 @@ second header     [13:0]                       Truncation length in bytes, 0 for
 last              [15]                         Error, the packet ended early
 ================= ============================ ===================================================
 
-Other ``meta`` bits are 0. ``bytes`` is 0 except on a last beat. A mirror copy's header beats count as beats of
-the packet for pairing and credits.
+Other ``meta`` bits are 0. ``bytes`` is 0 except on a last beat. The last beat of a packet that ended early is an
+extra beat with the error bit set. It carries no packet bytes, and its ``bytes`` and data are 0. A mirror copy's
+header beats count as beats of the packet for pairing and credits.
 
 The receive side pairs a packet's beats into FIFO entries of two beats, the first beat of an entry in the low
 half. An odd last beat fills half an entry. A line starts with ``FIFO_DEPTH`` credits after a fabric reset. The
@@ -289,9 +303,17 @@ a clock that is stopped stays in progress, and the bus stays idle.
 
 ``ctl_drained`` is low while the link is closed, so a switch that meets a reset of either side waits until the
 link has opened again and the pipe side is empty. A ``ctl_rate_load`` of the select that the mux already holds
-changes nothing. The partition's clock mux switches without a pulse shorter than the fast clock's half period. Its select flops
-are reset only while both ``fab_rst_n`` and ``pipe_rst_n`` are low, so a reset of one domain alone never changes
+changes nothing. The partition's clock mux switches without a pulse shorter than the fast clock's half period. Its select flop
+is reset only while both ``fab_rst_n`` and ``pipe_rst_n`` are low, so a reset of one domain alone never changes
 the pipe clock. After a fabric reset, ``PIPE_CTRL.rate`` reads back the rate that the partition reports.
+
+A reset of both domains returns the mux to the fast clock through the same handover as a switch. The slow clock's
+enable closes on the second falling edge of the slow clock after both resets are low, and the fast clock's enable
+opens two or three falling edges of the fast clock later. If the slow clock is stopped while it is selected,
+``pipe_clk_out`` holds the slow clock's level and the handover completes only when the slow clock runs again. The
+enable flops have no reset, so their state is unknown at power-up until both clocks have run. You must therefore
+hold both resets low for at least 6 ns with both pipe clocks running at power-up (two slow and three fast
+periods).
 
 Resets
 ------
@@ -300,12 +322,14 @@ Resets
 Reset             Effect
 ================= ===================================================================================
 ``fab_rst_n``     Clears the source adapters, allocator, crossbar, register file and every partition's
-                  receive side. TREADY and ``ahb_hreadyout`` are low. Every link closes. A packet in
-                  progress on a pipe bus ends with ``bus_end`` and ``bus_error`` on its next word, and the
-                  bus is then idle until the link opens. The session table is cleared to invalid, registers
-                  return to their reset values, and the top's counters clear. Pipe clock selects and the
-                  pipe-side counters keep their values.
-``pipeN_rst_n``   Clears the pipe side of partition N, its pipe-side counters included. Its bus valid drops
+                  receive side. TREADY and ``ahb_hreadyout`` are low. Every link closes. Each pipe bus
+                  still gives out the words held in its output registers, ends a packet that is still open
+                  after them with ``bus_end`` and ``bus_error`` on one more word, and is then idle until
+                  the link opens. The session table is cleared to invalid and registers return to their
+                  reset values. The top's counters clear, and so do ``PIPE_DROPPED`` and
+                  ``PIPE_TRUNCATED``, which are counted on the receive side. Pipe clock selects keep their
+                  values, and so do ``PIPE_SENT`` and ``PIPE_ERRORS``, which are counted on the pipe side.
+``pipeN_rst_n``   Clears the pipe side of partition N with its ``PIPE_SENT`` and ``PIPE_ERRORS``. Its bus valid drops
                   at once. Link N closes: both FIFOs and the order FIFO are cleared, the credits of every
                   entry written and not yet returned go back to the crossbar, and every packet whose first
                   beat arrives while the link is closed is dropped whole and counted. Beats of a packet that
@@ -313,14 +337,24 @@ Reset             Effect
                   last beat. Other pipes and the sources are not affected.
 ================= ===================================================================================
 
+The pipe side learns of a fabric reset through the request synchronizer, about one fabric cycle and three pipe
+cycles after ``fab_rst_n`` falls, and its bus runs as before until then. It then discards every entry that has
+not yet become a bus word. The output registers keep their words, up to two beyond the word presented on the
+bus, and give them out whenever ``bus_ready`` takes them, however long it stays low. These words can complete a
+packet whose first beat arrived before the reset. A packet that is still open after them ends with ``bus_end``
+and ``bus_error`` on the next word. For example, if ``bus_ready`` is low across the reset while four 40-byte
+packets wait in the partition, the bus gives out, once ``bus_ready`` rises, the first packet whole, the first word
+of the second packet and an error word.
+
 The link of a partition opens again only when both of its sides are out of reset and the receive side has
-returned every credit of the cleared entries. Only packets whose first beat arrives after that are delivered.
+returned every credit of the cleared entries. Apart from the words that a pipe bus still gives out after a
+fabric reset, only packets whose first beat arrives after that are delivered.
 
 Registers
 ---------
 
 Every register is 32 bits at a word address. Reserved bits read 0 and ignore writes. W1C bits clear where 1 is
-written.
+written. RW and W1C registers reset to 0 unless their row gives another value.
 
 =========== ==================== ====== ================================================================
 Address     Name                 Access Contents
@@ -331,11 +365,13 @@ Address     Name                 Access Contents
 0x00C       ``STATUS``           RO     [7:0] switching, [15:8] pipe in reset, [23:16] drained,
                                         [31:24] current rate, one bit per pipe
 0x010       ``FLAGS``            W1C    [7:0] ``rate_ignored`` per pipe, [11:8] ``underrun`` per source
-0x020+8×S   ``SRC_PACKETS``      RO     Packets accepted at source S
+0x020+8×S   ``SRC_PACKETS``      RO     Packets accepted at source S, each counted when its first beat
+                                        is accepted
 0x024+8×S   ``SRC_SESSION_DROPS`` RO    Mirror copies of source S dropped for an invalid session
 0x040+4×K   ``SESS_TEMPLATE``    RW     Staging template word K = 0 to 7, bytes 4K to 4K+3
 0x060       ``SESS_STAGE``       RW     [13:0] ``truncate_length``, [21:16] ``header_length``, [31] ``valid``
-0x064       ``SESS_COMMIT``      WO     [5:0] session. Writes the staging template and lengths together
+0x064       ``SESS_COMMIT``      WO     [5:0] session. Writes the staging template and lengths together.
+                                        Reads 0
 0x068       ``SESS_SELECT``      RW     [5:0] session whose table entry ``SESS_ENTRY`` shows
 0x06C       ``SESS_ENTRY``       RO     The selected table entry, in the format of ``SESS_STAGE``
 0x100+32×P  ``PIPE_CTRL``        RW     [0] ``enable``, reset 1. [1] ``rate``, written as the target and
@@ -347,9 +383,9 @@ Address     Name                 Access Contents
 0x114+32×P  ``PIPE_ERRORS``      RO     Packets sent with ``bus_error``
 =========== ==================== ====== ================================================================
 
-``header_length`` values above 32 are stored as 32. The template is write-only, since the session SRAM has one
-port. Counters are 32 bits and wrap. A packet whose pipe has ``enable`` at 0 when its first beat reaches the
-partition is dropped whole and counted in ``PIPE_DROPPED``.
+A ``SESS_STAGE`` write stores a ``header_length`` above 32 as 32, which ``SESS_STAGE`` then reads back. The
+template is write-only, since the session SRAM has one port. Counters are 32 bits and wrap. A packet whose pipe
+has ``enable`` at 0 when its first beat reaches the partition is dropped whole and counted in ``PIPE_DROPPED``.
 
 Where requests meet
 -------------------
@@ -367,7 +403,10 @@ Rate write during a switch             Any ``PIPE_CTRL`` write while ``switching
 Flag event and W1C of that flag        The event wins and the flag stays set.
 Counter read and counter update        The read returns the fabric-side copy, which lags the event by at most
                                        16 fabric cycles plus 8 pipe cycles and is never torn. Which of two
-                                       close events it includes is free.
+                                       close events it includes is free. The copies of ``PIPE_SENT`` and
+                                       ``PIPE_ERRORS`` are not refreshed during a fabric reset, so a read
+                                       within that lag of its release may miss the events that occurred
+                                       during the reset and in the lag before it.
 Both lines start a packet in a cycle   The order FIFO records line 0 first. Their packets come from
                                        different sources, so their order on the bus is free.
 Two sources request a pipe             The higher class first, then round-robin among sources.

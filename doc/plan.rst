@@ -96,9 +96,9 @@ bound. The bench checks the bound on a lone packet at the start of every run, an
 sends one from every source to every pipe.
 
 The adapter's port inputs reach flops through at most three gates. Each of the two port registers loads the port
-on every edge while it is free, and only its valid bit depends on TVALID. TREADY is a register. It stays high
-only while the port registers could take both the beat that may arrive now and the next one, so once a condition
-that stops the port arises, the port can still take up to two beats, and the port registers hold them. All
+on every edge while it is free, and only its valid bit depends on TVALID. TREADY is a register, gated at
+the top by the fabric reset synchronizer's flop so that it falls with the pin. It stays high only while the port
+registers could take both the beat that may arrive now and the next one, so once a condition that stops the port arises, the port can still take up to two beats, and the port registers hold them. All
 store, descriptor and cut-through decisions are taken on the registered beats, which costs the cycle c2. By c5
 the pair register of a packet with three or more beats already holds pair 1. While the fetch side is idle, its
 free fetch buffer entry therefore copies the pair register and keeps the copy once it is the next unread pair of
@@ -274,7 +274,8 @@ by 16 ps between the partition's route and its ECO, which changed four cells.
 
 The glitch-free mux has a two-flop enable chain on the falling edge of each input clock, each enable released only
 after the other has closed, so no output pulse is shorter than the fast clock's 500 ps half period. Its select
-flop is reset only while both resets are asserted. The Gray pointer buses of every FIFO are bounded by a maximum
+flop is reset only while both resets are asserted. The enable flops have no reset, so that reset reaches the
+clocks through the same handover as a switch. The Gray pointer buses of every FIFO are bounded by a maximum
 delay with an arrival spread of at most 500 ps in both rate modes.
 
 Test

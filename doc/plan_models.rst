@@ -239,27 +239,15 @@ In the allocator, the second cycle checks the request, the source table, the gra
 as registered in that cycle, since the first cycle read them a cycle earlier. The pointers move only on an
 accepted grant, and the mirror grant of a cycle goes round-robin among sources.
 
-Changes needed in the interface
--------------------------------
-
-doc/interface.rst is left as it is, and these rule changes are still to be made there:
-
-* Rate switching. The sequencer waits until the link of the pipe is open, both lines are free and hold all
-  their credits, then for four fabric cycles and then for ``ctl_drained``.
-* Rate switching. A load of ``ctl_rate_sel`` equal to the select the mux already holds does not switch the
-  clock, and the switch completes when ``ctl_rate_now`` equals the new rate.
-* Resets. The interface does not say which counters a fabric reset clears inside a partition. The reference
-  model keeps ``PIPE_DROPPED`` and ``PIPE_TRUNCATED`` on the receive side, cleared by a fabric reset, and
-  ``PIPE_SENT`` and ``PIPE_ERRORS`` on the pipe side, cleared by that pipe's reset.
-
 Reference model
 ---------------
 
 ``model/mmf_model.py`` is a packet-level model of the whole block that uses only the Python standard library.
 You apply events in the order in which packets reach their partition: ``send`` for a packet accepted at a
 source port, ``commit_session``, ``set_enable``, ``switch_rate``, ``underrun``, ``fabric_reset`` and
-``pipe_reset``. ``settle`` marks every packet sent so far as gone from the block, which the testbench calls
-once the pipe buses have been idle for long enough.
+``pipe_reset``. ``underrun`` takes the number of packet bytes that the port accepted before the time-out,
+because a mirror copy that already holds every byte it keeps leaves whole. ``settle`` marks every packet sent so
+far as gone from the block, which the testbench calls once the pipe buses have been idle for long enough.
 
 Each packet gets the list of outcomes that the specification allows. A packet normally has one. A packet
 still in flight when an enable change, a session commit or a reset happens gets every outcome the event

@@ -139,6 +139,7 @@ class Outcome:
     output: bytes = b""
     truncated: bool = False
     error: bool = False
+    kept: int = 0
 
 
 @dataclass
@@ -236,11 +237,21 @@ class MmfModel:
         self.packets.append(packet)
         return packet
 
-    def underrun(self, packet):
-        """Apply the underrun time-out to a packet that stalled on its line."""
+    def underrun(self, packet, taken=0):
+        """Apply the underrun time-out to a packet that stalled on its line.
+
+        `taken` is the number of packet bytes the port accepted before the
+        time-out. A mirror copy that already holds every byte it keeps leaves
+        whole. Any other copy or packet leaves with bus_error and is not
+        counted as truncated.
+        """
         if packet.settled:
             raise ValueError("packet has already left")
-        packet.outcomes = [self._cut(outcome) for outcome in packet.outcomes]
+        packet.outcomes = [
+            outcome if outcome.fate == Fate.DELIVER and outcome.kept <= taken
+            else self._cut(outcome, truncated=False)
+            for outcome in packet.outcomes
+        ]
 
     def settle(self):
         """Mark every packet sent so far as gone from the block.
@@ -314,14 +325,17 @@ class MmfModel:
             return [Outcome(Fate.PIPE_DROP)]
         if fields.mirror:
             output, truncated = mirror_output(packet.payload, session)
-            return [Outcome(Fate.DELIVER, output, truncated)]
-        return [Outcome(Fate.DELIVER, packet.payload)]
+            kept = len(output) - session.header_length
+            return [Outcome(Fate.DELIVER, output, truncated, kept=kept)]
+        return [Outcome(Fate.DELIVER, packet.payload, kept=len(packet.payload))]
 
     @staticmethod
-    def _cut(outcome):
+    def _cut(outcome, truncated=None):
         if outcome.fate != Fate.DELIVER:
             return outcome
-        return Outcome(Fate.DELIVER, outcome.output, outcome.truncated, error=True)
+        if truncated is None:
+            truncated = outcome.truncated
+        return Outcome(Fate.DELIVER, outcome.output, truncated, error=True, kept=outcome.kept)
 
     @staticmethod
     def _widen(packet, outcomes):

@@ -30,7 +30,7 @@ module mmf_pipe_clock (
   logic tested;
   logic [1:0] enable_view;
 
-  // Reset the select and enable flops only while both domains are in reset
+  // Return the select to fast only while both domains are in reset
   OR2x2_ASAP7_75t_R u_select_reset (
     .A (fab_rst_n),
     .B (pipe_rst_n),
@@ -59,10 +59,12 @@ module mmf_pipe_clock (
     .Y (slow_clk_n)
   );
 
+  // Leave the enable flops unreset, so that a reset of the select hands over to the fast clock as a switch does.
+  // Their reset pins are tied off because the flow would swap a plain flop for a scan flop.
   DFFASRHQNx1_ASAP7_75t_R u_fast_enable_first (
     .CLK    (fast_clk_n),
     .D      (select || slow_enable),
-    .RESETN (both_rst_n),
+    .RESETN (1'b1),
     .SETN   (1'b1),
     .QN     (fast_request)
   );
@@ -70,7 +72,7 @@ module mmf_pipe_clock (
   DFFASRHQNx1_ASAP7_75t_R u_fast_enable_second (
     .CLK    (fast_clk_n),
     .D      (!fast_request),
-    .RESETN (both_rst_n),
+    .RESETN (1'b1),
     .SETN   (1'b1),
     .QN     (fast_enable)
   );
@@ -79,7 +81,7 @@ module mmf_pipe_clock (
     .CLK    (slow_clk_n),
     .D      (!select || fast_enable),
     .RESETN (1'b1),
-    .SETN   (both_rst_n),
+    .SETN   (1'b1),
     .QN     (slow_request)
   );
 
@@ -87,7 +89,7 @@ module mmf_pipe_clock (
     .CLK    (slow_clk_n),
     .D      (!slow_request),
     .RESETN (1'b1),
-    .SETN   (both_rst_n),
+    .SETN   (1'b1),
     .QN     (slow_enable)
   );
 

@@ -147,6 +147,7 @@ module mmf_pipe_rx (
 
     logic        take;
     logic        low_half;
+    logic        error_beat;
     logic [4:0]  beat_bytes;
     logic        cut;
     logic        cut_short;
@@ -164,9 +165,12 @@ module mmf_pipe_rx (
     assign low_half = in_first[line] || !half;
     assign drop_credit = in_valid[line] && !take && low_half;
 
-    // Find the truncation point
-    assign beat_bytes = (in_last[line] && in_bytes[line] != 4'd0) ? {1'b0, in_bytes[line]} : 5'd16;
-    assign cut = truncate_active && !in_first[line] && !in_header[line]
+    // Find the truncation point. The error beat carries no packet bytes, so it never completes a cut, and a
+    // copy that ends before its truncation length keeps the error.
+    assign error_beat = in_last[line] && in_meta[line][15];
+    assign beat_bytes = error_beat ? 5'd0
+                      : (in_last[line] && in_bytes[line] != 4'd0) ? {1'b0, in_bytes[line]} : 5'd16;
+    assign cut = truncate_active && !in_first[line] && !in_header[line] && !error_beat
                  && remaining[13:5] == 9'd0 && remaining[4:0] <= beat_bytes;
     assign cut_short = cut && (!in_last[line] || remaining[4:0] != beat_bytes);
     assign entry_end = in_last[line] || cut;
@@ -176,7 +180,7 @@ module mmf_pipe_rx (
     assign complete = take && (!low_half || entry_end);
     assign sideband_first = low_half ? in_first[line] : entry_first;
     assign sideband_header = low_half ? in_header[line] : entry_header;
-    assign sideband_error = in_last[line] && in_meta[line][15] && !cut_short;
+    assign sideband_error = error_beat;
 
     always_comb begin
       if (sideband_header) begin

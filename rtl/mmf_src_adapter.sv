@@ -79,6 +79,7 @@ module mmf_src_adapter (
   logic         port_nogap [2];
   logic         tready_q;
   logic         run_q;
+  logic         expect_first;
 
   // oldest beat of the port registers
   logic         head_valid;
@@ -603,6 +604,7 @@ module mmf_src_adapter (
       port_out <= 1'b0;
       tready_q <= 1'b0;
       run_q <= 1'b0;
+      expect_first <= 1'b1;
     end else begin
       for (int i = 0; i < 2; i++) begin
         port_full[i] <= (port_full[i] & ~(take & (port_out == 1'(i)))) | (accept & (port_in == 1'(i)));
@@ -611,6 +613,9 @@ module mmf_src_adapter (
       port_out <= port_out ^ take;
       tready_q <= src_enable & ((held == 2'd0) | ((held == 2'd1) & ~tready_q));
       run_q <= accept | (run_q & tvalid);
+      if (accept) begin
+        expect_first <= tlast;
+      end
     end
   end
 
@@ -650,7 +655,9 @@ module mmf_src_adapter (
       end else if (write_now) begin
         p_pend <= 1'b0;
       end
-      packet_event <= consume_store & b_first;
+
+      // packet count, at the handshake of a first beat
+      packet_event <= accept & expect_first;
 
       // underrun, counting from 1 so that the time-out compares without an adder
       if (fire) begin

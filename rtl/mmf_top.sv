@@ -151,7 +151,12 @@ module mmf_top (
   // fabric clock and reset
   logic          clk;
   logic          rst_n_sync;
+  logic          rst_n_flop;
   logic          rst;
+
+  // port outputs ahead of their reset gate
+  logic          hreadyout;
+  logic          tm_valid;
 
   // register file
   logic          src_enable;
@@ -263,10 +268,15 @@ module mmf_top (
     .rst_n      (fab_rst_n),
     .scan_mode  (scan_mode),
     .rst_n_sync (rst_n_sync),
-    .rst_n_flop ()
+    .rst_n_flop (rst_n_flop)
   );
 
   assign rst = ~rst_n_sync;
+
+  // Drop the handshake outputs as soon as the pin falls. Their registers reset only at the next edge, and a
+  // transfer taken at that edge would be lost in logic that is already in reset.
+  assign ahb_hreadyout = hreadyout & rst_n_flop;
+  assign tm_out_valid = tm_valid & rst_n_flop;
 
   // Registers
   mmf_ahb_regs u_regs (
@@ -279,7 +289,7 @@ module mmf_top (
     .hsize                (ahb_hsize),
     .hwdata               (ahb_hwdata),
     .hready               (ahb_hready),
-    .hreadyout            (ahb_hreadyout),
+    .hreadyout            (hreadyout),
     .hresp                (ahb_hresp),
     .hrdata               (ahb_hrdata),
     .src_enable           (src_enable),
@@ -320,7 +330,7 @@ module mmf_top (
     .in_data   (tm_in_data),
     .in_valid  (tm_in_valid),
     .out_data  (tm_out_data),
-    .out_valid (tm_out_valid)
+    .out_valid (tm_valid)
   );
 
   // Gather the source ports
@@ -329,25 +339,25 @@ module mmf_top (
   assign src_tlast[0] = src0_tlast;
   assign src_tuser[11:0] = src0_tuser;
   assign src_tvalid[0] = src0_tvalid;
-  assign src0_tready = src_tready[0];
+  assign src0_tready = src_tready[0] & rst_n_flop;
   assign src_tdata[255:128] = src1_tdata;
   assign src_tkeep[31:16] = src1_tkeep;
   assign src_tlast[1] = src1_tlast;
   assign src_tuser[23:12] = src1_tuser;
   assign src_tvalid[1] = src1_tvalid;
-  assign src1_tready = src_tready[1];
+  assign src1_tready = src_tready[1] & rst_n_flop;
   assign src_tdata[383:256] = src2_tdata;
   assign src_tkeep[47:32] = src2_tkeep;
   assign src_tlast[2] = src2_tlast;
   assign src_tuser[35:24] = src2_tuser;
   assign src_tvalid[2] = src2_tvalid;
-  assign src2_tready = src_tready[2];
+  assign src2_tready = src_tready[2] & rst_n_flop;
   assign src_tdata[511:384] = src3_tdata;
   assign src_tkeep[63:48] = src3_tkeep;
   assign src_tlast[3] = src3_tlast;
   assign src_tuser[47:36] = src3_tuser;
   assign src_tvalid[3] = src3_tvalid;
-  assign src3_tready = src_tready[3];
+  assign src3_tready = src_tready[3] & rst_n_flop;
 
   // Source adapters and their SRAM pairs
   for (genvar s = 0; s < 4; s++) begin : g_source

@@ -132,8 +132,8 @@ reason = "the counter snapshots are loaded while the copy handshake holds them s
 [[crossing]]
 scheme = "other"
 from = ["fab_rst_n", "pipe_rst_n"]
-to = ["u_clock.*"]
-reason = "the select and enable flops of the glitch-free mux are reset asynchronously only while both resets are low, and the enable chains on each clock's falling edge retime the release"
+to = ["u_clock.u_select"]
+reason = "the glitch-free mux's select flop is set to the fast clock asynchronously while both resets are low. Its enable flops take no reset and see the new select as they see a rate load, through each clock's two-flop chain on its falling edge, so one clock closes before the other opens. The release leaves the select unchanged, because no rate load comes while either side is in reset"
 
 [[crossing]]
 scheme = "other"
