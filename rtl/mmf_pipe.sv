@@ -115,6 +115,7 @@ module mmf_pipe #(
   logic                         aligner_idle;
   logic                         out_idle;
   logic                         drained;
+  logic                         drained_view;
 
   // Synchronize the fabric reset
   mmf_reset_sync u_fab_reset (
@@ -166,7 +167,7 @@ module mmf_pipe #(
     .ctl_enable      (ctl_enable),
     .link_request    (link_request),
     .link_ack_view   (link_state_view[0]),
-    .link_alive_view (link_state_view[1]),
+    .link_alive_view (link_state_view[1] && !ctl_pipe_reset),
     .fifo_clear      (write_clear),
     .fifo_lane       (write_lane),
     .fifo_data       (write_data),
@@ -184,6 +185,8 @@ module mmf_pipe #(
 
   // Cross the link handshake. The acknowledge view resets high so that a fabric reset waits for the pipe
   // side to close, and the request view resets high so that a pipe reset waits for the request to fall.
+  // The receive side takes the pipe side as dead while it sees the pipe reset, because the pipe side's
+  // flops reset only on a pipe clock edge, which a stopped clock or the mux's handover withholds.
   mmf_sync #(
     .WIDTH       (2),
     .RESET_VALUE (2'b01)
@@ -355,7 +358,7 @@ module mmf_pipe #(
     .clk (fab_clk),
     .rst (1'b0),
     .d   (drained),
-    .q   (ctl_drained)
+    .q   (drained_view)
   );
 
   mmf_sync u_pipe_reset_sync (
@@ -364,6 +367,16 @@ module mmf_pipe #(
     .d   (!pipe_rst_n_sync),
     .q   (ctl_pipe_reset)
   );
+
+  // Qualify drained on the fabric side. The pipe side's flag leads the receive side's open and can hold a
+  // stale value in a pipe reset, so it counts only with the link open and no pipe reset in view.
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n_sync) begin
+      ctl_drained <= 1'b0;
+    end else begin
+      ctl_drained <= drained_view && write_open && !ctl_pipe_reset;
+    end
+  end
 
   // Count packets
   mmf_pipe_counters u_counters (

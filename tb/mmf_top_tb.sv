@@ -191,6 +191,9 @@ module mmf_top_tb;
   int stream_session_high [SOURCES];
   int stream_beat_gap [SOURCES];
   int stream_class [SOURCES];
+  int stream_focus_pipe [SOURCES];
+  int stream_focus_percent [SOURCES];
+  logic [PIPES-1:0] dropping_pipes = '0;
 
   // scoreboard
   Packet expected_queue [SOURCES][PIPES][$];
@@ -295,10 +298,10 @@ module mmf_top_tb;
       fabric_reset_hold <= fabric_reset_hold - 1;
   end
 
-  // Check the ports that must be closed in reset
+  // Check the ports that must be closed in reset, which starts when the pin falls
   always @(negedge fab_clk) begin
     if (checks_armed) begin
-      if (fabric_reset_hold >= 2) begin
+      if (fabric_reset_hold >= 2 || fab_rst_n !== 1'b1) begin
         if (src_tready !== '0)
           fail($sformatf("TREADY %b high while the fabric is in reset", src_tready));
         if (ahb_hreadyout !== 1'b0)
@@ -333,7 +336,7 @@ module mmf_top_tb;
 
   always @(negedge fab_clk) begin
     if (checks_armed && fabric_reset_hold == 0) begin
-      if (tm_out_valid !== tm_expected_valid)
+      if (fab_rst_n === 1'b1 && tm_out_valid !== tm_expected_valid)
         fail($sformatf("tm_out_valid %b, expected %b", tm_out_valid, tm_expected_valid));
       if (tm_data_known && tm_out_data !== tm_expected_data)
         fail("tm_out_data is not the last valid tm_in_data");
@@ -413,18 +416,26 @@ module mmf_top_tb;
   endfunction
 
   function automatic Packet make_stream_packet(int source);
-    int pipe;
+    int pipe = -1;
     bit mirror;
     int session;
     int priority_class;
-    do
-      pipe = $urandom_range(0, PIPES - 1);
-    while (!stream_pipes[source][pipe]);
+
+    // Draw the focus only where a stream has one, so that other streams keep their random sequence
+    if (stream_focus_percent[source] > 0)
+      if ($urandom_range(0, 99) < stream_focus_percent[source])
+        pipe = stream_focus_pipe[source];
+    if (pipe < 0) begin
+      do
+        pipe = $urandom_range(0, PIPES - 1);
+      while (!stream_pipes[source][pipe]);
+    end
     mirror = ($urandom_range(0, 99) < stream_mirror_percent[source]);
     session = $urandom_range(stream_session_low[source], stream_session_high[source]);
     priority_class = (stream_class[source] < 0) ? $urandom_range(0, 3) : stream_class[source];
     make_stream_packet = make_packet(source, pipe, pick_length(source), mirror, session, priority_class);
     make_stream_packet.beat_gap = stream_beat_gap[source];
+    make_stream_packet.drop_expected = dropping_pipes[pipe];
   endfunction
 
   function automatic void set_stream(int source, logic [PIPES-1:0] pipes, int length_mode, int length_min, int length_max,
@@ -439,7 +450,14 @@ module mmf_top_tb;
     stream_session_high[source] = 0;
     stream_beat_gap[source] = 0;
     stream_class[source] = -1;
+    stream_focus_percent[source] = 0;
     stream_on[source] = 1'b1;
+  endfunction
+
+  // Send a share of a stream's packets to one pipe, which need not be among the stream's pipes
+  function automatic void set_stream_focus(int source, int pipe, int percent);
+    stream_focus_pipe[source] = pipe;
+    stream_focus_percent[source] = percent;
   endfunction
 
   function automatic void set_stream_mirror(int source, int percent, int session_low, int session_high);
@@ -653,7 +671,8 @@ module mmf_top_tb;
     session_candidates(packet, $time, found);
     foreach (found[index]) begin
       if (found[index].valid && compare_packet(packet, found[index], pipe, error)) begin
-        if (found[index].truncate_length != 0 && packet.payload.size() > found[index].truncate_length)
+        // A copy ended with bus_error was not cut, so it does not count as truncated
+        if (!error && found[index].truncate_length != 0 && packet.payload.size() > found[index].truncate_length)
           return 2;
         return 1;
       end
@@ -1527,7 +1546,111 @@ module mmf_top_tb;
     $display("session commits that met a dispatch read: %0d", commits_with_wait);
     if (session_drops[1] + session_drops[3] == 0)
       fail("no copy met an invalid session during the rewrites");
+    test_copy_underrun();
     check_counters(1'b1);
+  endtask
+
+  // Count the negative fabric edges at which TREADY of a source is still high after a CTRL write of
+  // src_enable 0 that starts 2 ps after a rising edge
+  task automatic time_enable_write(int source, output int edges);
+    @(posedge fab_clk);
+    #2;
+    fork
+      ahb_write(REG_CTRL, 32'h0);
+    join_none
+    edges = 0;
+    while (edges < 20) begin
+      @(negedge fab_clk);
+      if (src_tready[source] !== 1'b1)
+        break;
+      edges++;
+    end
+    ahb_write(REG_CTRL, 32'h1);
+    wait_cycles(4);
+  endtask
+
+  // Copies of source 1 ended by the underrun time-out, with 20-byte headers. Session 5 cuts at 40 bytes
+  // and session 6 at 32. A copy that has not brought its truncation length when the time-out ends it must
+  // leave with bus_error, and one that has leaves whole without it.
+  task automatic test_copy_underrun();
+    Packet stopped;
+    Packet paused;
+    Packet exact;
+    Packet past;
+    int edges;
+    int lead;
+    longint beats_before;
+    $display("mirror: copies ended by the underrun time-out");
+    drain("before the copy time-outs");
+    program_session(5, 1'b1, 20, 40);
+    program_session(6, 1'b1, 20, 32);
+    ahb_write(REG_UNDERRUN, 32'd60);
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      ready_percent[pipe] = 100;
+
+    // Time the CTRL write so that the port takes the first two beats of the copy, 32 bytes, and then holds
+    // TREADY low. The copy keeps TVALID high throughout.
+    time_enable_write(1, edges);
+    lead = edges - 3;
+    stopped = make_packet(1, 2, 234, 1'b1, 5, 0);
+    stopped.may_error = 1'b1;
+    beats_before = accepted_beats[1];
+    @(posedge fab_clk);
+    #2;
+    if (lead < 0) begin
+      send_queue[1].push_back(stopped);
+      repeat (-lead) @(posedge fab_clk);
+      #2;
+    end
+    fork
+      ahb_write(REG_CTRL, 32'h0);
+    join_none
+    if (lead >= 0) begin
+      repeat (lead) @(posedge fab_clk);
+      #2;
+      send_queue[1].push_back(stopped);
+    end
+
+    // Hold src_enable at 0 for 150 cycles, well past UNDERRUN.cycles
+    wait_cycles(100);
+    $display("mirror: port took %0d beats of %s before TREADY fell", accepted_beats[1] - beats_before,
+             describe(stopped));
+    if (accepted_beats[1] - beats_before != 2)
+      fail($sformatf("port took %0d beats of %s before CTRL.src_enable fell, not the 2 that the case needs",
+                     accepted_beats[1] - beats_before, describe(stopped)));
+    wait_cycles(50);
+    ahb_write(REG_CTRL, 32'h1);
+    wait_delivered(stopped, 1000);
+    if (stopped.delivered && !stopped.delivered_error)
+      fail($sformatf("copy %s stopped by CTRL.src_enable after 32 bytes left without bus_error", describe(stopped)));
+
+    // The same cut by a TVALID gap after the second beat
+    paused = make_packet(1, 3, 234, 1'b1, 5, 0);
+    paused.stall_beat = 2;
+    paused.stall_cycles = 200;
+    paused.may_error = 1'b1;
+    send_queue[1].push_back(paused);
+    wait_delivered(paused, 1000);
+    if (paused.delivered && !paused.delivered_error)
+      fail($sformatf("copy %s paused after 32 bytes left without bus_error", describe(paused)));
+
+    // Copies whose truncation length arrived before the time-out, exactly and with bytes to spare
+    exact = make_packet(1, 5, 234, 1'b1, 6, 0);
+    exact.stall_beat = 2;
+    exact.stall_cycles = 200;
+    past = make_packet(1, 6, 234, 1'b1, 5, 0);
+    past.stall_beat = 3;
+    past.stall_cycles = 200;
+    send_queue[1].push_back(exact);
+    send_queue[1].push_back(past);
+    wait_delivered(exact, 1000);
+    wait_delivered(past, 1000);
+    drain("copies ended by the underrun time-out");
+    if (exact.delivered_error || past.delivered_error)
+      fail("copy that had brought its truncation length before the time-out left with bus_error");
+    check_register(REG_FLAGS, 32'h200, "FLAGS after copies of source 1 timed out");
+    ahb_write(REG_FLAGS, 32'h200);
+    ahb_write(REG_UNDERRUN, 32'd512);
   endtask
 
   // Rate switch fast, slow, fast under traffic
@@ -1840,6 +1963,67 @@ module mmf_top_tb;
     start_random_streams(300, 30);
     drain("traffic after the fabric reset");
     check_counters(1'b0);
+    test_reset_closes_ports();
+  endtask
+
+  function automatic void check_ports_closed(int offset_ps, string moment);
+    if (src_tready !== '0)
+      fail($sformatf("TREADY %b high %s, after fab_rst_n fell %0d ps into the cycle", src_tready, moment, offset_ps));
+    if (ahb_hreadyout !== 1'b0)
+      fail($sformatf("ahb_hreadyout high %s, after fab_rst_n fell %0d ps into the cycle", moment, offset_ps));
+    if (tm_out_valid !== 1'b0)
+      fail($sformatf("tm_out_valid high %s, after fab_rst_n fell %0d ps into the cycle", moment, offset_ps));
+  endfunction
+
+  // Pull fab_rst_n low at points across an idle fabric cycle in which TREADY, ahb_hreadyout and tm_out_valid are
+  // high. All three must fall with the pin, so that the next edge completes no transfer. Where the pin falls
+  // ahead of the falling edge, a register write is in its address phase, and it must then be taken in the
+  // first ready cycle after the reset.
+  task automatic test_reset_closes_ports();
+    int offsets [6] = '{150, 300, 450, 650, 800, 950};
+    longint period_ps = clock_period_fs[0] / 1000;
+    longint start_cycle;
+    bit ready;
+    bit with_write;
+    $display("fabric reset: ports close as the pin falls");
+    foreach (offsets[index]) begin
+      with_write = (offsets[index] < period_ps / 2 - 50);
+
+      // Find a cycle in which all three will be high
+      start_cycle = fabric_cycle;
+      do begin
+        @(posedge fab_clk);
+        #2;
+        ready = (src_tready === '1 && ahb_hreadyout === 1'b1 && tm_in_valid === 1'b1 && !ahb_busy);
+      end while (!ready && fabric_cycle - start_cycle < 200);
+      if (with_write)
+        fork
+          ahb_write(REG_UNDERRUN, 32'(100 + index));
+        join_none
+      @(posedge fab_clk);
+      #(offsets[index]);
+      if (!(src_tready === '1 && ahb_hreadyout === 1'b1 && tm_out_valid === 1'b1))
+        fail($sformatf("TREADY %b, ahb_hreadyout %b, tm_out_valid %b before the reset, not all high", src_tready,
+                       ahb_hreadyout, tm_out_valid));
+
+      // Check at once and just ahead of the next rising edge
+      mark_fabric_reset();
+      fab_rst_n = 1'b0;
+      #1;
+      check_ports_closed(offsets[index], "as the pin falls");
+      #(period_ps - offsets[index] - 2);
+      check_ports_closed(offsets[index], "at the next rising edge");
+      wait_cycles(3);
+      #300;
+      fab_rst_n = 1'b1;
+      fabric_reset_active = 1'b0;
+      fabric_drop_until = fabric_cycle + 150;
+      if (with_write)
+        check_register(REG_UNDERRUN, 32'(100 + index), "UNDERRUN written in its address phase as the reset began");
+      wait_cycles(10);
+    end
+    ahb_write(REG_UNDERRUN, 32'd512);
+    send_lone(0, 1, 64, 1'b0, 0);
   endtask
 
   // Pipe reset alone in mid-traffic, counter reads of a pipe in reset, a switch across a reset
@@ -1955,6 +2139,100 @@ module mmf_top_tb;
     drain("pipe resets");
     check_counters(1'b0);
     test_reset_without_credits();
+    test_reset_with_clocks_stopped();
+  endtask
+
+  // Stop both clocks of pipe 4 low and reset it ten cycles later, while every source sends about 30% of its
+  // packets to pipe 4 and the rest to the other pipes. Without a pipe clock edge the link must still close, so
+  // the sources and the other pipes carry on, and the packets for pipe 4 are dropped and counted.
+  task automatic test_reset_with_clocks_stopped();
+    int stopped_pipe = 4;
+    int window = 1000;
+    logic [31:0] value;
+    longint words_before [PIPES];
+    longint beats_before [SOURCES];
+    longint start_cycle;
+    int dropped_before;
+    int marked_before;
+    int marked;
+    int unmarked;
+    int counted;
+    $display("pipe reset: pipe %0d reset with its clocks stopped under traffic", stopped_pipe);
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      ready_percent[pipe] = 100;
+    for (int source = 0; source < SOURCES; source++) begin
+      set_stream(source, 8'hFF & ~(8'h1 << stopped_pipe), LENGTH_RANGE, 1, 400, -1);
+      set_stream_focus(source, stopped_pipe, 30);
+    end
+    wait_cycles(300);
+    ahb_read(reg_pipe(stopped_pipe, PIPE_DROPPED), value);
+    dropped_before = int'(value);
+
+    // Stop the clocks, then reset the pipe
+    clock_running[fast_index(stopped_pipe)] = 1'b0;
+    clock_running[slow_index(stopped_pipe)] = 1'b0;
+    rate_known[stopped_pipe] = 1'b0;
+    wait_cycles(10);
+    @(posedge fab_clk);
+    #100;
+    pipe_reset_begin(stopped_pipe);
+
+    // Packets that the sources start once the link has had time to close must be dropped
+    wait_cycles(8);
+    dropping_pipes[stopped_pipe] = 1'b1;
+    marked_before = expected_pipe_drops[stopped_pipe];
+    words_before = pipe_words;
+    beats_before = accepted_beats;
+    wait_cycles(window);
+    ahb_read(REG_STATUS, value);
+    if (!value[8 + stopped_pipe])
+      fail($sformatf("STATUS 0x%08x does not show pipe %0d in reset with its clocks stopped", value, stopped_pipe));
+    for (int source = 0; source < SOURCES; source++) begin
+      $display("pipe reset: source %0d took %0d beats in %0d cycles with pipe %0d stopped in reset", source,
+               accepted_beats[source] - beats_before[source], window, stopped_pipe);
+      if (accepted_beats[source] - beats_before[source] < window / 2)
+        fail($sformatf("source %0d took %0d beats in %0d cycles while pipe %0d was in reset with its clocks stopped",
+                       source, accepted_beats[source] - beats_before[source], window, stopped_pipe));
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      if (pipe != stopped_pipe && pipe_words[pipe] - words_before[pipe] < window / 20)
+        fail($sformatf("pipe %0d carried %0d words in %0d cycles while pipe %0d was in reset with its clocks stopped",
+                       pipe, pipe_words[pipe] - words_before[pipe], window, stopped_pipe));
+
+    // Let the sources finish, then count the drops with the clocks still stopped. Every marked packet is
+    // dropped, and so can be any unmarked one for pipe 4 that has not left.
+    stop_streams();
+    start_cycle = fabric_cycle;
+    while (!sources_idle() && fabric_cycle - start_cycle < 2000)
+      @(posedge fab_clk);
+    if (!sources_idle())
+      fail($sformatf("sources still busy 2000 cycles after their streams stopped, pipe %0d in reset with its clocks stopped",
+                     stopped_pipe));
+    wait_cycles(300);
+    ahb_read(reg_pipe(stopped_pipe, PIPE_DROPPED), value);
+    counted = int'(value) - dropped_before;
+    marked = expected_pipe_drops[stopped_pipe] - marked_before;
+    unmarked = 0;
+    for (int source = 0; source < SOURCES; source++)
+      unmarked += expected_queue[source][stopped_pipe].size();
+    $display("pipe reset: pipe %0d counts %0d drops, %0d packets sent after the link closed and %0d before", stopped_pipe,
+             counted, marked, unmarked);
+    if (counted < marked || counted > marked + unmarked)
+      fail($sformatf("pipe %0d counts %0d drops with its clocks stopped, expected %0d to %0d", stopped_pipe, counted,
+                     marked, marked + unmarked));
+    dropping_pipes[stopped_pipe] = 1'b0;
+
+    // Restart the clocks and release the reset
+    clock_running[fast_index(stopped_pipe)] = 1'b1;
+    clock_running[slow_index(stopped_pipe)] = 1'b1;
+    wait_cycles(100);
+    @(posedge fab_clk);
+    #100;
+    pipe_reset_end(stopped_pipe);
+    wait_cycles(20);
+    rate_known[stopped_pipe] = 1'b1;
+    drain("pipe reset with its clocks stopped");
+    check_counters(1'b0);
   endtask
 
   // Reset pipe 0 alone for 20 cycles while source 0's line to it has spent every credit on a
@@ -2337,6 +2615,7 @@ module mmf_top_tb;
       fail("class 0 packet left pipe 5 before the class 3 packet that waited with it");
     drain("class order");
     check_counters(1'b1);
+    test_packets_in_port();
 
     // A fabric reset returns every register to its reset value; a write goes in the first ready cycle
     $display("registers: fabric reset");
@@ -2353,6 +2632,51 @@ module mmf_top_tb;
     check_register(reg_src_packets(1), 32'h0, "SRC_PACKETS after the fabric reset");
     check_session_invalid(9, "session 9 valid after the fabric reset");
     send_lone(0, 3, 64, 1'b0, 0);
+  endtask
+
+  // Stop pipe 4 and fill it with a 600-byte packet from each other source, then send eight one-beat packets from
+  // source 2. Its port stops taking them once its queue and its port registers are full, and SRC_PACKETS must
+  // count every packet whose first beat it has accepted.
+  task automatic test_packets_in_port();
+    Packet waiting [8];
+    longint beats_before;
+    longint last_beats;
+    longint start_cycle;
+    int quiet;
+    int taken;
+    $display("registers: packets waiting in the port registers");
+    ready_percent[4] = 0;
+    for (int source = 0; source < SOURCES; source++)
+      if (source != 2)
+        send_queue[source].push_back(make_packet(source, 4, 600, 1'b0, 0, 0));
+    wait_cycles(100);
+    beats_before = accepted_beats[2];
+    foreach (waiting[index]) begin
+      waiting[index] = make_packet(2, 4, $urandom_range(1, 16), 1'b0, 0, 0);
+      send_queue[2].push_back(waiting[index]);
+    end
+
+    // Wait until the port has taken no beat for 50 cycles, longer than a counter copy lags
+    last_beats = beats_before;
+    quiet = 0;
+    start_cycle = fabric_cycle;
+    while (quiet < 50 && fabric_cycle - start_cycle < 1000) begin
+      @(posedge fab_clk);
+      if (accepted_beats[2] != last_beats) begin
+        last_beats = accepted_beats[2];
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    taken = int'(accepted_beats[2] - beats_before);
+    $display("registers: source 2 took %0d of 8 one-beat packets for stopped pipe 4", taken);
+    if (taken == 0 || taken == 8)
+      fail($sformatf("source 2 took %0d of 8 packets for stopped pipe 4, so no packet waits in its port", taken));
+    for (int source = 0; source < SOURCES; source++)
+      check_counter(reg_src_packets(source), source_packets[source], "SRC_PACKETS with pipe 4 stopped, source", source);
+    ready_percent[4] = 100;
+    drain("packets waiting in the port registers");
   endtask
 
   // Measure source 0's accepted beats over a window, in percent of its fabric cycles
@@ -2547,6 +2871,8 @@ module mmf_top_tb;
       stream_session_high[source] = 0;
       stream_beat_gap[source] = 0;
       stream_class[source] = -1;
+      stream_focus_pipe[source] = 0;
+      stream_focus_percent[source] = 0;
       source_packets[source] = 0;
       session_drops[source] = 0;
       src_tdata[source] = '0;
