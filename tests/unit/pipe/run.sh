@@ -3,9 +3,12 @@
 set -u
 cd "$(dirname "$0")/../../.."
 
+# Take the combinational cells from the kit and the sequential ones from tests/unit/models. Under Verilator a
+# kit flop writes its output at once, so a value can pass two flops on one clock edge.
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
-cells="$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v $kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
-cells="$cells $kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v $kit/asap7sc7p5t_AO_RVT_TT_201020.v"
+cells="tests/unit/models/DFFASRHQNx1_ASAP7_75t_R.sv tests/unit/models/ICGx1_ASAP7_75t_R.sv"
+cells="$cells $kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+cells="$cells $kit/asap7sc7p5t_AO_RVT_TT_201020.v"
 rtl="rtl/mmf_pkg.sv rtl/mmf_sync.sv rtl/mmf_reset_sync.sv rtl/mmf_clock_gate.sv rtl/mmf_cdc_fifo.sv"
 rtl="$rtl rtl/mmf_pipe_rx.sv rtl/mmf_pipe_order.sv rtl/mmf_pipe_aligner.sv rtl/mmf_pipe_out.sv"
 rtl="$rtl rtl/mmf_pipe_clock.sv rtl/mmf_pipe_counters.sv rtl/mmf_pipe.sv"
@@ -83,6 +86,14 @@ default_runs=(
   "+test=random +seed=15 +beat_gap=30"
   "+test=double_drop"
   "+test=header_wait"
+  "+test=held_reset +seed=21"
+  "+test=held_reset +seed=22"
+  "+test=drained_fab +seed=23"
+  "+test=drained_fab +seed=24"
+  "+test=drained_pipe +seed=25"
+  "+test=drained_pipe +seed=26"
+  "+test=drained_rate +seed=27"
+  "+test=drained_rate +seed=28"
 )
 if build pipe tb_mmf_pipe tests/unit/pipe/tb_mmf_pipe.sv; then
   for args in "${default_runs[@]}"; do
@@ -94,7 +105,7 @@ else
 fi
 
 # Partition at the largest depth
-largest_runs=("+test=throughput" "+test=random +seed=11" "+test=pipe_reset +seed=12")
+largest_runs=("+test=throughput" "+test=random +seed=11" "+test=pipe_reset +seed=12" "+test=held_reset +seed=29")
 if build pipe12 tb_mmf_pipe tests/unit/pipe/tb_mmf_pipe.sv -GFIFO_DEPTH=12; then
   for args in "${largest_runs[@]}"; do
     # shellcheck disable=SC2086
@@ -102,6 +113,25 @@ if build pipe12 tb_mmf_pipe tests/unit/pipe/tb_mmf_pipe.sv -GFIFO_DEPTH=12; then
   done
 else
   failed=$((failed + 1))
+fi
+
+# Pipe clock mux with the second reset swept across the slow clock's period
+if build clock tb_mmf_pipe_clock tests/unit/pipe/tb_mmf_pipe_clock.sv; then
+  run clock pass +step=5
+else
+  failed=$((failed + 1))
+fi
+
+# Repeat the sweep in an event-driven simulator, which also shows pulses of zero width
+echo "build clock_event"
+mkdir -p $out/clock_event
+# shellcheck disable=SC2086
+if iverilog -g2012 -o $out/clock_event/sim -s tb_mmf_pipe_clock -I . rtl/mmf_sync.sv rtl/mmf_reset_sync.sv \
+     rtl/mmf_pipe_clock.sv $cells tests/unit/pipe/tb_mmf_pipe_clock.sv > $out/clock_event.build.log 2>&1; then
+  run clock_event pass +step=5
+else
+  failed=$((failed + 1))
+  echo "  build failed, see $out/clock_event.build.log"
 fi
 
 # Each mutant in mutants.txt must fail its run: the edit is applied to a copy of the RTL

@@ -10,6 +10,10 @@ module tb_mmf_cdc_fifo;
   real write_half = 500.0;
   real read_half = 500.0;
 
+  // Drive the pins from test code this long after a clock edge. Verilator runs a nonblocking assignment in an
+  // initial block as a blocking one, so the FIFO could take the new value at that same edge.
+  real drive_delay = 0.001;
+
   logic write_clk = 1'b0;
   logic read_clk = 1'b0;
 
@@ -118,18 +122,18 @@ module tb_mmf_cdc_fifo;
 
     // Clear both sides, then open the write side
     repeat (3) @(posedge write_clk);
-    write_rst_n <= 1'b1;
-    read_rst_n <= 1'b1;
-    write_clear <= 1'b1;
+    write_rst_n <= #(drive_delay) 1'b1;
+    read_rst_n <= #(drive_delay) 1'b1;
+    write_clear <= #(drive_delay) 1'b1;
     @(posedge read_clk);
-    read_clear <= 1'b1;
+    read_clear <= #(drive_delay) 1'b1;
     @(posedge read_clk);
-    read_clear <= 1'b0;
+    read_clear <= #(drive_delay) 1'b0;
     @(posedge write_clk);
-    write_clear <= 1'b0;
+    write_clear <= #(drive_delay) 1'b0;
     repeat (4) @(posedge write_clk);
-    write_open <= 1'b1;
-    reading = 1'b1;
+    write_open <= #(drive_delay) 1'b1;
+    reading <= #(drive_delay) 1'b1;
 
     // Move a pointer by two codes at once when asked, as a double read would
     if (bad != 0) begin

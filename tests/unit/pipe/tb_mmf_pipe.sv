@@ -15,12 +15,17 @@ module tb_mmf_pipe;
   logic pipe_clk_fast = 1'b0;
   logic pipe_clk_slow = 1'b0;
 
-  // Stop the fast clock low on request
+  // Stop either pipe clock low on request
   bit fast_stopped = 1'b0;
+  bit slow_stopped = 1'b0;
+
+  // Drive the pins from test code this long after a clock edge. Verilator runs a nonblocking assignment in an
+  // initial block or task as a blocking one, so the partition could take the new value at that same edge.
+  real drive_delay = 0.001;
 
   always #(fab_half) fab_clk = !fab_clk;
   always #(fast_half) pipe_clk_fast = !pipe_clk_fast && !fast_stopped;
-  always #(slow_half) pipe_clk_slow = !pipe_clk_slow;
+  always #(slow_half) pipe_clk_slow = !pipe_clk_slow && !slow_stopped;
 
   logic         fab_rst_n = 1'b0;
   logic         pipe_rst_n = 1'b0;
@@ -130,11 +135,15 @@ module tb_mmf_pipe;
     return 8'((id * 91 + index * 5 + 128) & 255);
   endfunction
 
+  // A copy that ended early is cut as well once its line has carried the truncation length
+  function automatic bit expected_cut(int id);
+    return packet_mirror[id] && packet_truncate[id] != 0
+           && (packet_length[id] > packet_truncate[id]
+               || (packet_error[id] && packet_length[id] == packet_truncate[id]));
+  endfunction
+
   function automatic int unsigned payload_kept(int id);
-    if (packet_mirror[id] && packet_truncate[id] != 0 && packet_length[id] > packet_truncate[id]) begin
-      return packet_truncate[id];
-    end
-    return packet_length[id];
+    return expected_cut(id) ? packet_truncate[id] : packet_length[id];
   endfunction
 
   function automatic int unsigned expected_length(int id);
@@ -151,11 +160,7 @@ module tb_mmf_pipe;
   endfunction
 
   function automatic bit expected_error(int id);
-    return packet_error[id] && payload_kept(id) == packet_length[id];
-  endfunction
-
-  function automatic bit expected_cut(int id);
-    return payload_kept(id) != packet_length[id];
+    return packet_error[id] && !expected_cut(id);
   endfunction
 
   // ------------------------------------------------------------------
@@ -180,9 +185,12 @@ module tb_mmf_pipe;
   int   header_hold [2] = '{0, 0};
   bit   header_waiting [2] = '{1'b0, 1'b0};
   int   header_credit_waits = 0;
+  bit   dropping = 1'b0;
+  int   credit_waits = 0;
+  int   beats_sent = 0;
 
   function automatic int beat_count(int id);
-    return (packet_mirror[id] ? 2 : 0) + (int'(packet_length[id]) + 15) / 16;
+    return (packet_mirror[id] ? 2 : 0) + (int'(packet_length[id]) + 15) / 16 + (packet_error[id] ? 1 : 0);
   endfunction
 
   task automatic drive_beat(int line, int id, int index);
@@ -206,6 +214,8 @@ module tb_mmf_pipe;
       end else begin
         meta[13:0] = 14'(packet_truncate[id]);
       end
+    end else if (last && packet_error[id]) begin
+      meta[15] = 1'b1;
     end else begin
       payload_index = index - (packet_mirror[id] ? 2 : 0);
       for (int k = 0; k < 16; k++) begin
@@ -218,7 +228,6 @@ module tb_mmf_pipe;
       end
       if (last) begin
         bytes = int'(packet_length[id]) - 16 * payload_index;
-        meta[15] = packet_error[id];
       end
     end
     line_valid[line] <= 1'b1;
@@ -256,6 +265,11 @@ module tb_mmf_pipe;
           header_credit_waits++;
         end
 
+        // Count the cycles in which a beat that opens an entry waits for a credit
+        if (busy[line] && beat[line] % 2 == 0 && credits[line] == 0) begin
+          credit_waits++;
+        end
+
         // Idle cycles inside a packet are allowed anywhere, between the two header beats too
         if (header_hold[line] > 0) begin
           header_hold[line]--;
@@ -271,19 +285,20 @@ module tb_mmf_pipe;
             end
             header_waiting[line] = 1'b0;
             sent_packets++;
-            if (ctl_enable && !relaxed) begin
+            if (ctl_enable && !dropping && !relaxed) begin
               expected.push_back(current[line]);
-            end else if (ctl_enable) begin
+            end else if (ctl_enable && !dropping) begin
               packet_relaxed[current[line]] = 1'b1;
               expected.push_back(current[line]);
             end else begin
               sent_dropped++;
             end
-            if (ctl_enable && expected_cut(current[line])) begin
+            if (ctl_enable && !dropping && expected_cut(current[line])) begin
               sent_truncated++;
             end
           end
           sending = 1'b1;
+          beats_sent++;
           beat[line]++;
           if (beat[line] == beats[line]) begin
             busy[line] = 1'b0;
@@ -314,6 +329,7 @@ module tb_mmf_pipe;
   task automatic check_packet(bit with_error);
     int id;
     int found;
+    bit length_ok;
     found = -1;
     for (int candidate = 0; candidate < expected.size(); candidate++) begin
       bit match;
@@ -342,10 +358,13 @@ module tb_mmf_pipe;
       void'(expected.pop_front());
     end
     id = expected.pop_front();
-    if (with_error && packet_relaxed[id] && !expected_error(id)) begin
+
+    // Take an error word after fewer words than the packet fills as a cut by a reset
+    if (with_error && packet_relaxed[id]
+        && (!expected_error(id) || received.size() + 32 < int'(expected_length(id)))) begin
       aborted++;
-      for (int k = 0; k + 32 < received.size() && k < int'(expected_length(id)); k++) begin
-        if (received[k] != expected_byte(id, k)) begin
+      for (int k = 0; k < received.size(); k++) begin
+        if (k >= int'(expected_length(id)) || received[k] != expected_byte(id, k)) begin
           $display("ERROR packet %0d cut by a reset has byte %0d wrong", id, k);
           errors++;
           break;
@@ -353,7 +372,15 @@ module tb_mmf_pipe;
       end
       return;
     end
-    if (received.size() != int'(expected_length(id)) || with_error != expected_error(id)) begin
+
+    // Expect the error word within one word of the packet's end. Its data is not defined, so only the bytes
+    // ahead of it are kept and checked.
+    if (with_error) begin
+      length_ok = received.size() <= int'(expected_length(id)) && received.size() + 32 >= int'(expected_length(id));
+    end else begin
+      length_ok = received.size() == int'(expected_length(id));
+    end
+    if (!length_ok || with_error != expected_error(id)) begin
       $display("ERROR %0t packet %0d: %0d bytes error %0d, expected %0d bytes error %0d (length %0d mirror %0d header %0d truncate %0d)",
                $time, id, received.size(), with_error, expected_length(id), expected_error(id), packet_length[id],
                packet_mirror[id], packet_header_length[id], packet_truncate[id]);
@@ -397,7 +424,13 @@ module tb_mmf_pipe;
         received.delete();
       end
       in_packet = !bus_end;
-      count = bus_end ? 32 - int'(bus_empty) : 32;
+
+      // Keep no bytes of an error word
+      if (bus_end && bus_error) begin
+        count = 0;
+      end else begin
+        count = bus_end ? 32 - int'(bus_empty) : 32;
+      end
       for (int k = 0; k < count; k++) begin
         received.push_back(byte'(bus_data[8 * k +: 8]));
       end
@@ -440,6 +473,47 @@ module tb_mmf_pipe;
     end
   end
 
+  // Check that ctl_drained is low from the third fabric edge after a reset asserts until the link has closed and
+  // opened again. The link state is not at the ports, so the receive side's open flag is used. Edges are counted
+  // from the latest assertion, -1 when none is pending.
+  bit drained_watch = 1'b0;
+  int drained_edges = -1;
+  int drained_high = 0;
+  bit drained_closed = 1'b0;
+
+  always @(negedge fab_rst_n or negedge pipe_rst_n) begin
+    if (drained_watch) begin
+      drained_edges = 0;
+      drained_closed = 1'b0;
+    end
+  end
+
+  always @(posedge fab_clk) begin
+    if (drained_edges >= 0) begin
+      drained_edges++;
+    end
+  end
+
+  always @(negedge fab_clk) begin
+    if (drained_edges >= 3) begin
+      if (!dut.write_open) begin
+        drained_closed = 1'b1;
+      end
+      if (ctl_drained) begin
+        if (drained_high < 10) begin
+          $display("ERROR %0t ctl_drained high %0d fabric edges after a reset asserted (pins %b%b, pipe reset %b, link %0s)",
+                   $time, drained_edges, fab_rst_n, pipe_rst_n, ctl_pipe_reset,
+                   drained_closed ? "closed" : "not yet closed");
+        end
+        drained_high++;
+        errors++;
+      end
+      if (fab_rst_n && pipe_rst_n && !ctl_pipe_reset && drained_closed && dut.write_open) begin
+        drained_edges = -1;
+      end
+    end
+  end
+
   // Check that the bus holds its word while ready is low
   logic [255:0] held_data;
   logic         held = 1'b0;
@@ -478,6 +552,11 @@ module tb_mmf_pipe;
     int id;
     id = next_packet;
     next_packet++;
+
+    // Round a packet that ends early up to whole beats, because every beat ahead of its error beat is full
+    if (error) begin
+      length = (length + 15) / 16 * 16;
+    end
     packet_length[id] = length;
     packet_mirror[id] = mirror;
     packet_header_length[id] = header_length;
@@ -574,10 +653,10 @@ module tb_mmf_pipe;
       errors++;
     end
     @(posedge fab_clk);
-    ctl_rate_sel <= slow;
-    ctl_rate_load <= 1'b1;
+    ctl_rate_sel <= #(drive_delay) slow;
+    ctl_rate_load <= #(drive_delay) 1'b1;
     @(posedge fab_clk);
-    ctl_rate_load <= 1'b0;
+    ctl_rate_load <= #(drive_delay) 1'b0;
     cycles = 0;
     while (ctl_rate_now != slow && cycles < 200) begin
       @(posedge fab_clk);
@@ -594,14 +673,14 @@ module tb_mmf_pipe;
   // Reset the fabric side for three cycles, dropping what the lines still had to send
   task automatic reset_fabric();
     @(posedge fab_clk);
-    fab_rst_n <= 1'b0;
+    fab_rst_n <= #(drive_delay) 1'b0;
     if (trace) $display("%0t fabric reset", $time);
     line_queue[0].delete();
     line_queue[1].delete();
     busy[0] = 1'b0;
     busy[1] = 1'b0;
     wait_fab(3);
-    fab_rst_n <= 1'b1;
+    fab_rst_n <= #(drive_delay) 1'b1;
     credits[0] = FIFO_DEPTH;
     credits[1] = FIFO_DEPTH;
     credit_pipe[0].delete();
@@ -614,6 +693,66 @@ module tb_mmf_pipe;
     foreach (expected[k]) begin
       packet_relaxed[expected[k]] = 1'b1;
     end
+  endtask
+
+  // Wait for ctl_drained, send one packet DELAY fabric cycles after it is seen high, and check that it arrives
+  int probes = 0;
+  int probes_lost = 0;
+
+  task automatic probe_after_drained(int delay, int line);
+    int cycles;
+    int delivered_before;
+    cycles = 0;
+    @(negedge fab_clk);
+    while (!ctl_drained && cycles < 2000) begin
+      @(negedge fab_clk);
+      cycles++;
+    end
+    if (!ctl_drained) begin
+      $display("ERROR %0t ctl_drained did not rise after the reset", $time);
+      errors++;
+      return;
+    end
+    repeat (delay) @(negedge fab_clk);
+    delivered_before = delivered;
+    line_queue[line].push_back(random_packet());
+    probes++;
+    cycles = 0;
+    while (delivered == delivered_before && cycles < 2000) begin
+      @(posedge fab_clk);
+      cycles++;
+    end
+    if (delivered == delivered_before) begin
+      if (probes_lost < 10) begin
+        $display("ERROR %0t packet sent %0d fabric cycles after ctl_drained was seen high was not delivered", $time,
+                 delay);
+      end
+      probes_lost++;
+      errors++;
+      expected.delete();
+    end
+    wait_quiet(2000);
+  endtask
+
+  // Pull a reset pin low for WIDTH picoseconds at a random phase of the fabric clock. Return no earlier than the
+  // third fabric edge after the assertion, because until then ctl_drained can still show the state from before
+  // the reset.
+  task automatic pulse_reset(bit fabric, realtime width);
+    @(posedge fab_clk);
+    #($urandom_range(999) + drive_delay);
+    if (fabric) begin
+      fab_rst_n = 1'b0;
+    end else begin
+      pipe_rst_n = 1'b0;
+    end
+    fork
+      begin
+        #(width);
+        fab_rst_n = 1'b1;
+        pipe_rst_n = 1'b1;
+      end
+      repeat (3) @(posedge fab_clk);
+    join
   endtask
 
   task automatic queue_random(int count);
@@ -659,8 +798,8 @@ module tb_mmf_pipe;
 
     // Reset both sides
     wait_fab(5);
-    fab_rst_n <= 1'b1;
-    pipe_rst_n <= 1'b1;
+    fab_rst_n <= #(drive_delay) 1'b1;
+    pipe_rst_n <= #(drive_delay) 1'b1;
     wait_fab(30);
     pulses_on = 1'b1;
 
@@ -701,9 +840,9 @@ module tb_mmf_pipe;
           begin
             for (int k = 0; k < 3000; k++) begin
               @(posedge pipe_clk_out);
-              bus_ready <= $urandom_range(3) != 0;
+              bus_ready <= #(drive_delay) $urandom_range(3) != 0;
             end
-            bus_ready <= 1'b1;
+            bus_ready <= #(drive_delay) 1'b1;
           end
         join_none
         line_gap_percent = 20;
@@ -757,7 +896,7 @@ module tb_mmf_pipe;
         // first header beats wait for a credit, and each second header beat follows three idle cycles later.
         int header_lengths [7] = '{0, 1, 7, 16, 17, 31, 32};
         header_gap = 3;
-        bus_ready <= 1'b0;
+        bus_ready <= #(drive_delay) 1'b0;
         for (int line = 0; line < 2; line++) begin
           for (int k = 0; k < 12; k++) begin
             line_queue[line].push_back(new_packet(32, 1'b0, 0, 0, 1'b0));
@@ -777,9 +916,9 @@ module tb_mmf_pipe;
           begin
             while (line_queue[0].size() != 0 || line_queue[1].size() != 0 || busy[0] || busy[1]) begin
               @(posedge pipe_clk_out);
-              bus_ready <= $urandom_range(3) == 0;
+              bus_ready <= #(drive_delay) $urandom_range(3) == 0;
             end
-            bus_ready <= 1'b1;
+            bus_ready <= #(drive_delay) 1'b1;
           end
         join_none
         wait_quiet(20000);
@@ -798,7 +937,7 @@ module tb_mmf_pipe;
         wait_fab(600);
         relax_expected();
         @(posedge pipe_clk_out);
-        pipe_rst_n <= 1'b0;
+        pipe_rst_n <= #(drive_delay) 1'b0;
         if (bus_valid) begin
           #1;
           if (bus_valid) begin
@@ -807,7 +946,7 @@ module tb_mmf_pipe;
           end
         end
         repeat (4) @(posedge pipe_clk_out);
-        pipe_rst_n <= 1'b1;
+        pipe_rst_n <= #(drive_delay) 1'b1;
         start_delivered = delivered;
         @(posedge fab_clk);
         read_counter(0, value);
@@ -829,7 +968,7 @@ module tb_mmf_pipe;
         wait_fab(600);
         relax_expected();
         @(posedge pipe_clk_out);
-        bus_ready <= 1'b0;
+        bus_ready <= #(drive_delay) 1'b0;
         repeat (8) @(posedge pipe_clk_out);
         fast_stopped = 1'b1;
         wait_fab(10);
@@ -837,7 +976,7 @@ module tb_mmf_pipe;
           $display("ERROR no word held on the bus when the clock stopped");
           errors++;
         end
-        pipe_rst_n = 1'b0;
+        pipe_rst_n <= #(drive_delay) 1'b0;
         #1;
         if (bus_valid) begin
           $display("ERROR bus valid stayed high in a pipe reset with the clock stopped");
@@ -847,9 +986,9 @@ module tb_mmf_pipe;
         // Release the reset before the clock runs again, then restart it
         valid_barred = 1'b1;
         wait_fab(20);
-        pipe_rst_n = 1'b1;
+        pipe_rst_n <= #(drive_delay) 1'b1;
         wait_fab(20);
-        bus_ready <= 1'b1;
+        bus_ready <= #(drive_delay) 1'b1;
         fast_stopped = 1'b0;
         repeat (20) @(posedge pipe_clk_out);
         valid_barred = 1'b0;
@@ -921,9 +1060,9 @@ module tb_mmf_pipe;
         wait_fab(300);
         relax_expected();
         @(posedge pipe_clk_out);
-        pipe_rst_n <= 1'b0;
+        pipe_rst_n <= #(drive_delay) 1'b0;
         repeat (3) @(posedge pipe_clk_out);
-        pipe_rst_n <= 1'b1;
+        pipe_rst_n <= #(drive_delay) 1'b1;
         wait_fab(300);
         relaxed = 1'b0;
         queue_random(60);
@@ -934,6 +1073,161 @@ module tb_mmf_pipe;
           errors++;
         end
         switch_rate(1'b0);
+      end
+
+      "held_reset": begin
+        // Stop both pipe clocks low with the traffic settled, and ten fabric cycles later hold the pipe side in
+        // reset
+        int line_beats [2];
+        int cycles;
+        int start_beats;
+        bit stalled;
+        queue_random(40);
+        wait_quiet(40000);
+        fast_stopped = 1'b1;
+        slow_stopped = 1'b1;
+        wait_fab(10);
+        pipe_rst_n <= #(drive_delay) 1'b0;
+        valid_barred = 1'b1;
+        cycles = 0;
+        while (!ctl_pipe_reset && cycles < 10) begin
+          @(posedge fab_clk);
+          cycles++;
+        end
+        if (!ctl_pipe_reset) begin
+          $display("ERROR pipe reset not reported with the clocks stopped");
+          errors++;
+        end
+        wait_fab(4);
+
+        // Send packets of 1 to 400 bytes back to back on both lines, which must all be dropped at once
+        dropping = 1'b1;
+        credit_waits = 0;
+        start_beats = beats_sent;
+        line_beats = '{0, 0};
+        for (int k = 0; k < 200; k++) begin
+          int id;
+          id = new_packet($urandom_range(1, 400), $urandom_range(3) == 0, $urandom_range(32), 0, 1'b0);
+          line_queue[k % 2].push_back(id);
+          line_beats[k % 2] += beat_count(id);
+        end
+        cycles = 0;
+        while ((line_queue[0].size() != 0 || line_queue[1].size() != 0 || busy[0] || busy[1])
+               && cycles < 3000) begin
+          @(posedge fab_clk);
+          cycles++;
+        end
+        stalled = cycles >= 3000;
+        $display("%0d packets, %0d beats (%0d and %0d a line) sent in %0d fabric cycles, %0d cycles waited for a credit",
+                 sent_dropped, beats_sent - start_beats, line_beats[0], line_beats[1], cycles, credit_waits);
+        if (stalled) begin
+          $display("ERROR lines stalled with the pipe held in reset: %0d packets still queued", line_queue[0].size()
+                   + line_queue[1].size());
+          errors++;
+        end else if (credit_waits != 0) begin
+          $display("ERROR lines waited %0d cycles for a credit with the pipe held in reset", credit_waits);
+          errors++;
+        end
+        wait_fab(10);
+        if (credits[0] != FIFO_DEPTH || credits[1] != FIFO_DEPTH) begin
+          $display("ERROR lines hold %0d and %0d credits with the pipe held in reset", credits[0], credits[1]);
+          errors++;
+        end
+        if (!ctl_pipe_reset) begin
+          $display("ERROR pipe reset no longer reported while held");
+          errors++;
+        end
+        expect_counter(1, "PIPE_DROPPED with the pipe held in reset", sent_dropped);
+
+        // Restart the clocks, release the reset and check that traffic resumes
+        if (!stalled) begin
+          dropping = 1'b0;
+          fast_stopped = 1'b0;
+          slow_stopped = 1'b0;
+          repeat (20) @(posedge pipe_clk_out);
+          valid_barred = 1'b0;
+          pipe_rst_n <= #(drive_delay) 1'b1;
+          start_delivered = delivered;
+          resume_after_reset(start_delivered);
+          expect_counter(1, "PIPE_DROPPED after the reset", sent_dropped);
+        end
+      end
+
+      "drained_fab": begin
+        // Pulse the fabric reset for 0.2 to 9 ns at random phases of an idle partition
+        drained_watch = 1'b1;
+        for (int k = 0; k < 24; k++) begin
+          pulse_reset(1'b1, $urandom_range(200, 9000));
+          probe_after_drained(k % 3, k % 2);
+        end
+        $display("%0d packets sent after ctl_drained rose, %0d lost, %0d samples of ctl_drained high in reset",
+                 probes, probes_lost, drained_high);
+      end
+
+      "drained_pipe": begin
+        // Pulse the pipe reset for 1 to 6 ns at full rate and random phases of an idle partition
+        drained_watch = 1'b1;
+        for (int k = 0; k < 24; k++) begin
+          pulse_reset(1'b0, $urandom_range(1000, 6000));
+          probe_after_drained(k % 3, k % 2);
+        end
+        $display("%0d packets sent after ctl_drained rose, %0d lost, %0d samples of ctl_drained high in reset",
+                 probes, probes_lost, drained_high);
+      end
+
+      "drained_rate": begin
+        // Load a rate in each direction, towards a running or a stopped clock, and pull the pipe reset 0.8 to
+        // 1.8 ns after the fabric edge that takes the load
+        drained_watch = 1'b1;
+        for (int k = 0; k < 16; k++) begin
+          bit slow;
+          bit stopped;
+          int cycles;
+          slow = k % 2 == 0;
+          stopped = k % 4 >= 2;
+          cycles = 0;
+          while (!ctl_drained && cycles < 2000) begin
+            @(posedge fab_clk);
+            cycles++;
+          end
+          if (!ctl_drained) begin
+            $display("ERROR partition not drained before the rate load");
+            errors++;
+          end
+          if (stopped && slow) begin
+            slow_stopped = 1'b1;
+          end else if (stopped) begin
+            fast_stopped = 1'b1;
+          end
+          @(posedge fab_clk);
+          ctl_rate_sel <= #(drive_delay) slow;
+          ctl_rate_load <= #(drive_delay) 1'b1;
+          @(posedge fab_clk);
+          ctl_rate_load <= #(drive_delay) 1'b0;
+          #($urandom_range(800, 1800) + drive_delay);
+          pipe_rst_n = 1'b0;
+
+          // Keep a stopped clock stopped for 100 cycles, then release the reset after it has run a while
+          if (stopped) begin
+            wait_fab(100);
+            slow_stopped = 1'b0;
+            fast_stopped = 1'b0;
+          end
+          wait_fab($urandom_range(10, 30));
+          pipe_rst_n <= #(drive_delay) 1'b1;
+          cycles = 0;
+          while (ctl_rate_now != slow && cycles < 200) begin
+            @(posedge fab_clk);
+            cycles++;
+          end
+          if (ctl_rate_now != slow) begin
+            $display("ERROR rate now %0d after a load of %0d and a pipe reset", ctl_rate_now, slow);
+            errors++;
+          end
+          probe_after_drained(k % 3, k % 2);
+        end
+        $display("%0d packets sent after ctl_drained rose, %0d lost, %0d samples of ctl_drained high in reset",
+                 probes, probes_lost, drained_high);
       end
 
       default: begin
