@@ -232,7 +232,8 @@ Port                     Dir   Width    Description
 ``ctl_rate_sel``         in    1        Requested rate, 1 for reduced rate
 ``ctl_rate_load``        in    1        One-cycle strobe that loads ``ctl_rate_sel``
 ``ctl_rate_now``         out   1        Rate of the pipe clock now selected
-``ctl_drained``          out   1        Link open, both FIFOs and the order FIFO empty, no packet in progress
+``ctl_drained``          out   1        Link open, pipe side out of reset, both FIFOs and the order FIFO empty,
+                                        no packet in progress
 ``ctl_pipe_reset``       out   1        Pipe side in reset
 ``cnt_req``              in    1        Counter read request, may be high in consecutive cycles
 ``cnt_sel``              in    2        Counter select, 0 ``PIPE_SENT``, 1 ``PIPE_DROPPED``, 2 ``PIPE_TRUNCATED``,
@@ -245,8 +246,11 @@ Port                     Dir   Width    Description
 ``scan_out``             out   5        Scan chain outputs
 ======================== ===== ======== ==========================================================
 
-All outputs of the inner edge are registers on ``fab_clk``. ``ctl_rate_now``, ``ctl_drained`` and
-``ctl_pipe_reset`` come from the pipe side through two-flop synchronizers.
+All outputs of the inner edge are registers on ``fab_clk``. ``ctl_rate_now`` and ``ctl_pipe_reset`` come from
+the pipe side through two-flop synchronizers. ``ctl_drained`` registers the pipe side's drained flag, after its
+own two-flop synchronizer, together with the receive side's link-open state and the inverse of
+``ctl_pipe_reset``. It falls within three fabric cycles after either reset asserts and stays low until the link
+has opened again, also while the pipe clock is stopped or the clock mux is switching.
 
 Outer edge, pipe clock
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -258,7 +262,7 @@ Port                     Dir   Width    Description
 ``pipe_clk_slow``        in    1        Reduced-rate pipe clock
 ``pipe_rst_n``           in    1        Pipe reset
 ``pipe_clk_out``         out   1        Selected pipe clock
-``bus_*``                              As ``pipeN_bus_*`` above
+``bus_*``                               As ``pipeN_bus_*`` above
 ======================== ===== ======== ==========================================================
 
 Line protocol
@@ -301,11 +305,13 @@ clears. Packets for the pipe wait in their queues meanwhile. A write of the curr
 does nothing. A rate write during a switch is ignored and sets ``FLAGS.rate_ignored`` for the pipe. A switch to
 a clock that is stopped stays in progress, and the bus stays idle.
 
-``ctl_drained`` is low while the link is closed, so a switch that meets a reset of either side waits until the
-link has opened again and the pipe side is empty. A ``ctl_rate_load`` of the select that the mux already holds
-changes nothing. The partition's clock mux switches without a pulse shorter than the fast clock's half period. Its select flop
-is reset only while both ``fab_rst_n`` and ``pipe_rst_n`` are low, so a reset of one domain alone never changes
-the pipe clock. After a fabric reset, ``PIPE_CTRL.rate`` reads back the rate that the partition reports.
+``ctl_drained`` is low while the link is closed and while ``ctl_pipe_reset`` is high, so a switch that meets a
+reset of either side waits until the link has opened again and the pipe side is empty. A pipe reset that asserts
+during the mux's handover, or while the selected clock is stopped, holds it low as well. A ``ctl_rate_load`` of the
+select that the mux already holds changes nothing. The partition's clock mux switches without a pulse shorter than
+the fast clock's half period. Its select flop is reset only while both ``fab_rst_n`` and ``pipe_rst_n`` are low,
+so a reset of one domain alone never changes the pipe clock. After a fabric reset, ``PIPE_CTRL.rate`` reads back
+the rate that the partition reports.
 
 A reset of both domains returns the mux to the fast clock through the same handover as a switch. The slow clock's
 enable closes on the second falling edge of the slow clock after both resets are low, and the fast clock's enable
@@ -330,7 +336,8 @@ Reset             Effect
                   ``PIPE_TRUNCATED``, which are counted on the receive side. Pipe clock selects keep their
                   values, and so do ``PIPE_SENT`` and ``PIPE_ERRORS``, which are counted on the pipe side.
 ``pipeN_rst_n``   Clears the pipe side of partition N with its ``PIPE_SENT`` and ``PIPE_ERRORS``. Its bus valid drops
-                  at once. Link N closes: both FIFOs and the order FIFO are cleared, the credits of every
+                  at once. Link N closes within four fabric cycles, with the pipe clocks running or
+                  stopped: both FIFOs and the order FIFO are cleared, the credits of every
                   entry written and not yet returned go back to the crossbar, and every packet whose first
                   beat arrives while the link is closed is dropped whole and counted. Beats of a packet that
                   was in progress when the link closed are discarded, with their credits returned, up to its
@@ -346,8 +353,8 @@ and ``bus_error`` on the next word. For example, if ``bus_ready`` is low across 
 packets wait in the partition, the bus gives out, once ``bus_ready`` rises, the first packet whole, the first word
 of the second packet and an error word.
 
-The link of a partition opens again only when both of its sides are out of reset and the receive side has
-returned every credit of the cleared entries. Apart from the words that a pipe bus still gives out after a
+The link of a partition opens again only when both of its sides are out of reset, ``ctl_pipe_reset`` is low and
+the receive side has returned every credit of the cleared entries. Apart from the words that a pipe bus still gives out after a
 fabric reset, only packets whose first beat arrives after that are delivered.
 
 Registers
@@ -356,32 +363,32 @@ Registers
 Every register is 32 bits at a word address. Reserved bits read 0 and ignore writes. W1C bits clear where 1 is
 written. RW and W1C registers reset to 0 unless their row gives another value.
 
-=========== ==================== ====== ================================================================
-Address     Name                 Access Contents
-=========== ==================== ====== ================================================================
-0x000       ``ID``               RO     0x4D4D4601
-0x004       ``CTRL``             RW     [0] ``src_enable``, reset 1. When 0 every source port holds TREADY low
-0x008       ``UNDERRUN``         RW     [15:0] ``cycles``, reset 512. 0 turns the time-out off
-0x00C       ``STATUS``           RO     [7:0] switching, [15:8] pipe in reset, [23:16] drained,
-                                        [31:24] current rate, one bit per pipe
-0x010       ``FLAGS``            W1C    [7:0] ``rate_ignored`` per pipe, [11:8] ``underrun`` per source
-0x020+8×S   ``SRC_PACKETS``      RO     Packets accepted at source S, each counted when its first beat
-                                        is accepted
-0x024+8×S   ``SRC_SESSION_DROPS`` RO    Mirror copies of source S dropped for an invalid session
-0x040+4×K   ``SESS_TEMPLATE``    RW     Staging template word K = 0 to 7, bytes 4K to 4K+3
-0x060       ``SESS_STAGE``       RW     [13:0] ``truncate_length``, [21:16] ``header_length``, [31] ``valid``
-0x064       ``SESS_COMMIT``      WO     [5:0] session. Writes the staging template and lengths together.
-                                        Reads 0
-0x068       ``SESS_SELECT``      RW     [5:0] session whose table entry ``SESS_ENTRY`` shows
-0x06C       ``SESS_ENTRY``       RO     The selected table entry, in the format of ``SESS_STAGE``
-0x100+32×P  ``PIPE_CTRL``        RW     [0] ``enable``, reset 1. [1] ``rate``, written as the target and
-                                        read as the current rate
-0x104+32×P  ``PIPE_STATUS``      RO     [0] switching, [1] drained, [2] pipe in reset, [3] current rate
-0x108+32×P  ``PIPE_SENT``        RO     Packets sent on the pipe bus
-0x10C+32×P  ``PIPE_DROPPED``     RO     Packets dropped whole by the partition
-0x110+32×P  ``PIPE_TRUNCATED``   RO     Mirror copies truncated
-0x114+32×P  ``PIPE_ERRORS``      RO     Packets sent with ``bus_error``
-=========== ==================== ====== ================================================================
+=========== ===================== ====== ================================================================
+Address     Name                  Access Contents
+=========== ===================== ====== ================================================================
+0x000       ``ID``                RO     0x4D4D4601
+0x004       ``CTRL``              RW     [0] ``src_enable``, reset 1. When 0 every source port holds TREADY low
+0x008       ``UNDERRUN``          RW     [15:0] ``cycles``, reset 512. 0 turns the time-out off
+0x00C       ``STATUS``            RO     [7:0] switching, [15:8] pipe in reset, [23:16] drained,
+                                         [31:24] current rate, one bit per pipe
+0x010       ``FLAGS``             W1C    [7:0] ``rate_ignored`` per pipe, [11:8] ``underrun`` per source
+0x020+8×S   ``SRC_PACKETS``       RO     Packets accepted at source S, each counted when its first beat
+                                         is accepted
+0x024+8×S   ``SRC_SESSION_DROPS`` RO     Mirror copies of source S dropped for an invalid session
+0x040+4×K   ``SESS_TEMPLATE``     RW     Staging template word K = 0 to 7, bytes 4K to 4K+3
+0x060       ``SESS_STAGE``        RW     [13:0] ``truncate_length``, [21:16] ``header_length``, [31] ``valid``
+0x064       ``SESS_COMMIT``       WO     [5:0] session. Writes the staging template and lengths together.
+                                         Reads 0
+0x068       ``SESS_SELECT``       RW     [5:0] session whose table entry ``SESS_ENTRY`` shows
+0x06C       ``SESS_ENTRY``        RO     The selected table entry, in the format of ``SESS_STAGE``
+0x100+32×P  ``PIPE_CTRL``         RW     [0] ``enable``, reset 1. [1] ``rate``, written as the target and
+                                         read as the current rate
+0x104+32×P  ``PIPE_STATUS``       RO     [0] switching, [1] drained, [2] pipe in reset, [3] current rate
+0x108+32×P  ``PIPE_SENT``         RO     Packets sent on the pipe bus
+0x10C+32×P  ``PIPE_DROPPED``      RO     Packets dropped whole by the partition
+0x110+32×P  ``PIPE_TRUNCATED``    RO     Mirror copies truncated
+0x114+32×P  ``PIPE_ERRORS``       RO     Packets sent with ``bus_error``
+=========== ===================== ====== ================================================================
 
 A ``SESS_STAGE`` write stores a ``header_length`` above 32 as 32, which ``SESS_STAGE`` then reads back. The
 template is write-only, since the session SRAM has one port. Counters are 32 bits and wrap. A packet whose pipe

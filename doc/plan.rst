@@ -202,14 +202,14 @@ partitions route M1 to M5, and the top routes up to M7 with M8 and M9 for power.
 Clocks
 ------
 
-================ ============ ================ ========================================================
-Clock            Period       Uncertainty      Drives
-================ ============ ================ ========================================================
-``fab_clk``      1.000 ns     30 ps setup      Top, SRAMs, crossbar, partition receive sides, AHB
-``pipeN_clk_fast`` 1.000 ns   30 ps setup      Pipe side of partition N at full rate
-``pipeN_clk_slow`` 1.3333 ns  40 ps setup      Pipe side of partition N at reduced rate
-``scan_clk``     10 ns        40 ps setup      Every scan register, shift only
-================ ============ ================ ========================================================
+=================== ============ ================ ========================================================
+Clock               Period       Uncertainty      Drives
+=================== ============ ================ ========================================================
+``fab_clk``         1.000 ns     30 ps setup      Top, SRAMs, crossbar, partition receive sides, AHB
+``pipeN_clk_fast``  1.000 ns     30 ps setup      Pipe side of partition N at full rate
+``pipeN_clk_slow``  1.3333 ns    40 ps setup      Pipe side of partition N at reduced rate
+``scan_clk``        10 ns        40 ps setup      Every scan register, shift only
+=================== ============ ================ ========================================================
 
 Hold uncertainty is 8 ps for every clock. All clocks are asynchronous to each other. Inside the partition the
 pipe clocks are ``pipe_clk_fast`` and ``pipe_clk_slow``, and in ``scan_shift`` the partition's ``fab_clk`` port
@@ -317,14 +317,18 @@ Run                             What it checks
 ``test=random`` (two seeds)     Every source and pipe, lengths 1 to 1,500 bytes, classes, mirror copies, bus
                                 backpressure, and with ``+mixed`` four pipes at reduced rate
 ``test=mirror``                 Header and truncation lengths, 16,383-byte packets, the R5 mix and the R7 session
-                                rewrites
+                                rewrites, copies ended by the underrun time-out before and after their truncation
+                                length
 ``test=rate``                   Fast, slow and fast on every pipe under traffic, an ignored second write, a switch
                                 towards a stopped clock, the receiver on ``pipeN_clk_out``
-``test=fabric_reset``           A fabric reset alone in mid-traffic, the access in the first ready cycle
+``test=fabric_reset``           A fabric reset alone in mid-traffic, the access in the first ready cycle, TREADY,
+                                ``ahb_hreadyout`` and ``tm_out_valid`` low as the pin falls
 ``test=pipe_reset``             A pipe reset alone in mid-traffic, counter reads of a pipe held in reset with its
-                                clocks stopped, a reset while the link reopens, unread entries on both lines
+                                clocks stopped, a reset while the link reopens, unread entries on both lines,
+                                traffic past a pipe held in reset with its clocks stopped
 ``test=registers``              Every register, W1C, ERROR responses, enables, the underrun time-out, drops on
-                                both lines of a disabled pipe in one cycle, two order records at one pipe edge
+                                both lines of a disabled pipe in one cycle, two order records at one pipe edge,
+                                ``SRC_PACKETS`` of packets held in the port registers
 ``test=review``                 R6 (a slow CPU port beside the generator) and R8 (a fabric reset at reduced rate)
 ``test=latency``                A lone packet from every source to every pipe against the latency bound
 =============================== ================================================================================

@@ -41,13 +41,19 @@ The model holds these tables and messages:
 * the FIFO entries and order records, each with the source and entry number of the packet it holds,
 * the pipe side with its read pointers, its synchronized copies of the write pointers and the order unit's
   packet in progress,
-* the link handshake between the two sides and the rate-switch sequencer with the pipe clock mux.
+* the link handshake between the two sides, the fabric side's view of the pipe reset and the rate-switch
+  sequencer with the pipe clock mux.
 
 Each synchronizer is a separate rule that copies the current value of one signal or pointer into the other
 domain at any time. This allows any delay and any skew between two synchronized buses, and a sampled
-value is never older than one sampled before it, as with Gray-coded pointers. A reset of either side is an
-assertion step that clears that side and a release step, with any number of the other side's steps in
-between.
+value is never older than one sampled before it, as with Gray-coded pointers. A fabric reset is an assertion
+step that clears the fabric side and a release step, with any number of the other side's steps in between. A
+pipe reset drops the bus valid at its assertion. The pipe side's flops reset only on a pipe clock edge, so in
+the runs with a reset edge they are cleared in a later step of their own, no such edge falls while the mux
+switches, and the fabric side sees the reset through its own synchronizer. The other runs clear the pipe side
+with the assertion and leave that view out, since ``pipe_alive`` then closes the link by itself. The release is
+a step of its own in both cases. In the runs with a clock stop the pipe clocks can stop for good at any point
+of a pipe reset, which then never ends.
 
 A message that a state does not expect is an error. The receive side refuses a first beat inside a packet, a
 later beat outside one and an odd beat without its pair. The pipe side refuses a record or entry that was not
@@ -72,26 +78,32 @@ Drained switch                       The mux select changes, and the mux switche
                                      record or packet in progress in the pipe side. No grant while stopped.
 Deadlock                             Sources and events can stop for good. From then on the verifier
                                      runs with stuck-state detection and only the state with both sides
-                                     open, every credit back and nothing stored has a rule left.
+                                     open, every credit back and nothing stored has a rule left. With the
+                                     pipe clocks stopped in a pipe reset, the state with the link closed,
+                                     every line free and every credit back takes its place.
 ==================================== ===================================================================
 
 Runs
 ~~~~
 
-The figures come from ``make model`` on the 15-core development machine with four verifier threads.
+The figures come from ``make model`` on the 15-core development machine. The times are with four verifier
+threads, except those of ``reset_pipe``, ``reset_twice``, ``reset_positions``, ``switch`` and
+``switch_reset``, which are with three.
 
 =============== ========================================================= ============ ======
 Run             Content                                                   States       Time
 =============== ========================================================= ============ ======
 order           1 and 3 beats, order marks, pipe enable changes           35,534,940   235 s
-reset_pipe      1 and 3 beats, one source, one pipe reset                 5,638,166    27 s
+reset_pipe      1 and 3 beats, one source, one pipe reset, reset edge,    13,978,942   100 s
+                clock stop
 reset_fabric    1 and 3 beats, one fabric reset                           18,178,892   123 s
 reset_order     1 beat, order marks, one reset of either side             26,334,904   189 s
-reset_twice     1 beat, two resets of either side in any order            7,483,950    54 s
-reset_positions 1 beat, one source, one reset of either side, no          6,466,492    36 s
-                position merging
-switch          1 and 3 beats, rate switches and enable changes           15,091,128   93 s
-switch_reset    1 beat, rate switches and one reset of either side        30,180,452   204 s
+reset_twice     1 beat, two resets of either side in any order, reset     29,412,696   253 s
+                edge, clock stop
+reset_positions 1 beat, one source, one reset of either side, reset       11,770,994   91 s
+                edge, no position merging
+switch          1 and 3 beats, rate switches and enable changes           15,091,272   125 s
+switch_reset    1 beat, rate switches and one reset of either side        30,888,068   280 s
 =============== ========================================================= ============ ======
 
 Two reductions keep the runs small. A packet carries only a mark instead of a number, since the free choice
@@ -109,6 +121,10 @@ What the link model leaves out
 * A pipe reset with three-beat packets from two sources, which runs past 300 s. It is checked with one
   source, whose current and queued packets still use both lines.
 * More than two resets, and a rate switch together with three-beat packets and resets.
+* A pipe reset edge, with the fabric side's view of the pipe reset, or a clock stop together with order
+  marks or rate switches, each of which runs past 300 s. ``reset_pipe``, ``reset_twice`` and
+  ``reset_positions`` check the reset edge, and the first two the clock stop.
+* Pipe clocks that stop outside a pipe reset. The link then waits for them, as the interface allows.
 * Mirror header beats, truncation and the underrun time-out. Their credits return through the same
   immediate-drop path as a packet dropped at its first beat. The Python model covers their bytes.
 * The byte aligner and the bus output register. An entry goes to the bus receiver in the step that reads it,
@@ -174,9 +190,9 @@ packet, so the testbench can drive the same case on the RTL.
 ================================================ ================================================================
 Counterexample                                   Rule that removes it
 ================================================ ================================================================
-After a fabric reset the credits are full while  The sequencer waits for the link to be open as well as for free
-the pipe side still holds entries it has not     lines and full credits (``link_rate_after_fabric_reset``).
-seen, so the clock select changed with a packet  
+After a fabric reset the credits are full while  ``ctl_drained`` counts only while the receive side has the link
+the pipe side still holds entries it has not     open, so the sequencer loads the rate only with the link open
+seen, so the clock select changed with a packet  (``link_rate_after_fabric_reset``).
 in the pipe.                                     
 The pipe side sampled a low request, acted on it The pipe side acts on each synchronized request value in the
 later, closed and opened again unseen, and lost  cycle it arrives (``link_missed_request_low``).
@@ -192,36 +208,43 @@ already switching to.                            (``link_mux_select_unchanged``)
 
 The seeded faults of ``make model-faults`` are the rules that the models confirmed. Each is reported by its run.
 
-======================================= ============== ==========================================================
-Seeded fault                            Run            Report
-======================================= ============== ==========================================================
-pipe reset clears the read pointers     reset_positions more entries read than written
-fabric reset clears the write pointers  reset_twice    order record read before it was written
-acknowledge copy resets to 0            reset_twice    deadlock (the pipe side keeps the old link open)
-open with stale read pointer copies     reset_twice    deadlock (a credit is never returned)
-close keeps the credits of its entries  reset_twice    credits and outstanding entries do not add up
-switch ignores the link state           switch_reset   pipe clock select changed with a packet in the pipe
-accept skips the source table           class          source granted a third packet
-accept skips the grant stop             class          grant to a stopped pipe
-accept skips the line table             class          line granted while held by another packet
-two mirror grants in a cycle            mirror         two mirror packets granted in one cycle
-======================================= ============== ==========================================================
+======================================= ================ ==========================================================
+Seeded fault                            Run              Report
+======================================= ================ ==========================================================
+pipe reset clears the read pointers     reset_positions  more entries read than written
+fabric reset clears the write pointers  reset_twice      order record read before it was written
+acknowledge copy resets to 0            reset_twice      deadlock (the pipe side keeps the old link open)
+open with stale read pointer copies     reset_twice      deadlock (a credit is never returned)
+close keeps the credits of its entries  reset_twice      credits and outstanding entries do not add up
+switch ignores the link state           switch_reset     pipe clock select changed with a packet in the pipe
+close ignores the pipe reset            reset_pipe       deadlock (the receive side keeps the link open)
+accept skips the source table           class            source granted a third packet
+accept skips the grant stop             class            grant to a stopped pipe
+accept skips the line table             class            line granted while held by another packet
+two mirror grants in a cycle            mirror           two mirror packets granted in one cycle
+======================================= ================ ==========================================================
 
 Rules for the RTL
 -----------------
 
-The models settle these choices, which the plan leaves open. The RTL of ``mmf_pipe_rx``, ``mmf_pipe_order``
-and ``mmf_allocator`` must follow them.
+The models settle these choices, which the plan leaves open. The RTL of ``mmf_pipe``, ``mmf_pipe_rx``,
+``mmf_pipe_order`` and ``mmf_allocator`` must follow them.
 
 The link handshake uses three levels. The receive side drives ``open_request``. The pipe side drives
 ``pipe_alive``, which is 0 from a pipe reset until the pipe side has seen the request low, and
 ``pipe_ack``. Each crosses on its own two-flop synchronizer.
 
+* The receive side takes ``pipe_alive`` as low while it sees the pipe reset (``ctl_pipe_reset``). The pipe
+  side's flops reset only on a pipe clock edge, which a stopped clock or the mux's handover withholds, and a
+  pipe side held in reset must still close the link.
 * The receive side closes when it sees ``pipe_alive`` low, or ``pipe_ack`` low with the link open. It then
   returns the credit of every entry written and not yet returned, the half-filled pairing entry included,
   discards the rest of a cut packet to its last beat and drops ``open_request``.
 * The receive side clears its write pointers and raises ``open_request`` only when it sees ``pipe_ack`` low
   and ``pipe_alive`` high. It opens when it sees both high and every read pointer copy reads 0.
+* ``ctl_drained`` is the pipe side's drained flag after its synchronizer, taken only while the receive side has
+  the link open and does not see the pipe reset. The flag alone rises before the link opens and keeps its
+  value in a pipe reset until a pipe clock edge.
 * The pipe side acts on a low request in the cycle it arrives. It ends a packet in progress with
   ``bus_error``, clears its read pointers and raises ``pipe_alive`` with ``pipe_ack`` low. It raises
   ``pipe_ack`` only when the request is high and every write pointer copy reads 0.

@@ -6,15 +6,15 @@ MODEL_THREADS := 4
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuck
 
 # Link model runs as LONG_PACKETS ORDER_MARKS RESETS RESET_SIDES RATE_SWITCH ENABLE_CHANGES
-# MERGE_POSITIONS SOURCES
-LINK_order := 1 1 0 3 0 1 1 2
-LINK_reset_pipe := 1 0 1 1 0 0 1 1
-LINK_reset_fabric := 1 0 1 2 0 0 1 2
-LINK_reset_order := 0 1 1 3 0 0 1 2
-LINK_reset_twice := 0 0 2 3 0 0 1 2
-LINK_reset_positions := 0 0 1 3 0 0 0 1
-LINK_switch := 1 0 0 3 1 1 1 2
-LINK_switch_reset := 0 0 1 3 1 0 1 2
+# MERGE_POSITIONS SOURCES RESET_EDGE CLOCK_STOP
+LINK_order := 1 1 0 3 0 1 1 2 0 0
+LINK_reset_pipe := 1 0 1 1 0 0 1 1 1 1
+LINK_reset_fabric := 1 0 1 2 0 0 1 2 0 0
+LINK_reset_order := 0 1 1 3 0 0 1 2 0 0
+LINK_reset_twice := 0 0 2 3 0 0 1 2 1 1
+LINK_reset_positions := 0 0 1 3 0 0 0 1 1 0
+LINK_switch := 1 0 0 3 1 1 1 2 0 0
+LINK_switch_reset := 0 0 1 3 1 0 1 2 0 0
 
 # Allocator model runs as CLASSES MIRRORS
 ALLOC_class := 2 0
@@ -42,7 +42,8 @@ $(MODEL_BUILD)/link_%.m: model/murphi/mmf_link.m mk/model.mk
 	sed $(call link_setting,LONG_PACKETS,1,$*) $(call link_setting,ORDER_MARKS,2,$*) \
 	    $(call link_setting,RESETS,3,$*) $(call link_setting,RESET_SIDES,4,$*) \
 	    $(call link_setting,RATE_SWITCH,5,$*) $(call link_setting,ENABLE_CHANGES,6,$*) \
-	    $(call link_setting,MERGE_POSITIONS,7,$*) $(call link_setting,SOURCES,8,$*) $< > $@
+	    $(call link_setting,MERGE_POSITIONS,7,$*) $(call link_setting,SOURCES,8,$*) \
+	    $(call link_setting,RESET_EDGE,9,$*) $(call link_setting,CLOCK_STOP,10,$*) $< > $@
 
 $(MODEL_BUILD)/alloc_%.m: model/murphi/mmf_alloc.m mk/model.mk
 	@mkdir -p $(@D)
@@ -78,7 +79,9 @@ FAULT_link_ack_view_resets_low := reset_twice \
 FAULT_link_open_ignores_views := reset_twice \
   -e '/& forall line : line_t do receive\[line\].read_pointer_view = 0 end$$/d'
 FAULT_link_switch_ignores_link := switch_reset \
-  -e 's/sequencer = SEQ_STOP & receive_link = R_OPEN$$/sequencer = SEQ_STOP/'
+  -e 's/^  return drained_view & receive_link = R_OPEN & !pipe_reset_view;$$/  return drained_view \& !pipe_reset_view;/'
+FAULT_link_close_ignores_pipe_reset := reset_pipe \
+  -e 's/^  return alive_view & !pipe_reset_view;$$/  return alive_view;/'
 FAULT_link_close_keeps_credits := reset_twice \
   -e 's/lines\[line\].credit := lines\[line\].credit + outstanding(line);/lines[line].credit := lines[line].credit;/'
 FAULT_alloc_accept_skips_source := class \

@@ -137,7 +137,7 @@ reason = "the glitch-free mux's select flop is set to the fast clock asynchronou
 
 [[crossing]]
 scheme = "other"
-from = ["u_aligner.*"]
+from = ["u_order_fifo.*", "u_out.*"]
 to = ["scan_out"]
 reason = "the pipe-tree scan chains end at scan_out ports, which the tester samples only in scan shift, when both trees run on scan_clk; which bit of these registers ends a chain follows from placement"
 

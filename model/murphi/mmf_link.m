@@ -7,7 +7,9 @@ const
   RECORD_POINTERS : 8;
   MAX_BEATS : 3;
 
-  -- configuration, set per run by mk/model.mk (RESET_SIDES 1 pipe, 2 fabric, 3 both)
+  -- configuration, set per run by mk/model.mk (RESET_SIDES 1 pipe, 2 fabric, 3 both; RESET_EDGE 1 lets
+  -- a pipe reset reach the pipe side's flops in a later step and the fabric side see it on its own
+  -- synchronizer, 0 clears the pipe side with the assertion and leaves that view out)
   LONG_PACKETS : 1;
   ORDER_MARKS : 1;
   RESETS : 2;
@@ -16,6 +18,8 @@ const
   ENABLE_CHANGES : 1;
   MERGE_POSITIONS : 1;
   SOURCES : 2;
+  RESET_EDGE : 1;
+  CLOCK_STOP : 1;
 
 type
   source_t : scalarset(SOURCES);
@@ -90,6 +94,7 @@ var
   open_request : boolean;
   ack_view : boolean;
   alive_view : boolean;
+  pipe_reset_view : boolean;
   order_write_pointer : record_pointer_t;
   enable : boolean;
   sequencer : sequencer_t;
@@ -104,6 +109,8 @@ var
 
   -- pipe side
   pipe_in_reset : boolean;
+  pipe_reset_pending : boolean;
+  pipe_clock_stopped : boolean;
   pipe_link : pipe_link_t;
   pipe_alive : boolean;
   pipe_ack : boolean;
@@ -149,7 +156,7 @@ end;
 
 function pipe_drained() : boolean;
 begin
-  if pipe_in_reset | !pipe_alive | in_packet then
+  if !pipe_alive | in_packet then
     return false;
   end;
   if order_read_pointer != order_write_pointer_view then
@@ -161,6 +168,20 @@ begin
     end;
   end;
   return true;
+end;
+
+-- Fabric-side views of the pipe side
+
+-- The receive side takes the pipe side as dead while it sees the pipe reset,
+-- because the pipe side's flops keep their values until a pipe clock edge.
+function alive_seen() : boolean;
+begin
+  return alive_view & !pipe_reset_view;
+end;
+
+function drained_seen() : boolean;
+begin
+  return drained_view & receive_link = R_OPEN & !pipe_reset_view;
 end;
 
 function nothing_stored() : boolean;
@@ -501,11 +522,21 @@ end;
 
 -- Pipe reset
 
--- The read pointers keep their values, because the receive side may still be
--- following them. They clear once the pipe side sees the request low.
+-- The reset asserts at once, and the bus valid drops with it. The pipe side's
+-- flops keep their values until a pipe clock edge reaches them.
 procedure reset_pipe();
 begin
   pipe_in_reset := true;
+  pipe_reset_pending := true;
+  bus_open := false;
+  undefine bus_source;
+end;
+
+-- The read pointers keep their values, because the receive side may still be
+-- following them. They clear once the pipe side sees the request low.
+procedure clear_pipe();
+begin
+  pipe_reset_pending := false;
   pipe_link := P_WAIT_LOW;
   pipe_alive := false;
   pipe_ack := false;
@@ -515,8 +546,6 @@ begin
   end;
   order_write_pointer_view := 0;
   clear_pipe_packet();
-  bus_open := false;
-  undefine bus_source;
 end;
 
 startstate
@@ -538,8 +567,11 @@ begin
   clear_storage();
   reset_fabric();
   reset_pipe();
+  clear_pipe();
   fabric_in_reset := false;
   pipe_in_reset := false;
+  pipe_reset_view := RESET_EDGE = 1;
+  pipe_clock_stopped := false;
 end;
 
 -- Allocator grants a line
@@ -636,7 +668,7 @@ end;
 
 rule "receive closes the link"
   !fabric_in_reset & (receive_link = R_OPEN | receive_link = R_OPENING)
-  & (!alive_view | (receive_link = R_OPEN & !ack_view))
+  & (!alive_seen() | (receive_link = R_OPEN & !ack_view))
 ==>
 begin
   -- Return the credits of every entry written and not yet returned
@@ -663,7 +695,7 @@ begin
 end;
 
 rule "receive requests the link"
-  !fabric_in_reset & receive_link = R_CLOSED & !ack_view & alive_view
+  !fabric_in_reset & receive_link = R_CLOSED & !ack_view & alive_seen()
 ==>
 begin
   -- Clear the write pointers now that the pipe side reads no more
@@ -677,7 +709,7 @@ begin
 end;
 
 rule "receive opens the link"
-  !fabric_in_reset & receive_link = R_OPENING & ack_view & alive_view
+  !fabric_in_reset & receive_link = R_OPENING & ack_view & alive_seen()
   & forall line : line_t do receive[line].read_pointer_view = 0 end
 ==>
 begin
@@ -705,7 +737,7 @@ begin
 end;
 
 rule "lines free and credits back"
-  !fabric_in_reset & sequencer = SEQ_STOP & receive_link = R_OPEN
+  !fabric_in_reset & sequencer = SEQ_STOP
   & forall line : line_t do !lines[line].busy & lines[line].credit = DEPTH end
 ==>
 begin
@@ -715,7 +747,7 @@ begin
 end;
 
 rule "load rate"
-  !fabric_in_reset & sequencer = SEQ_SAMPLE & drained_view
+  !fabric_in_reset & sequencer = SEQ_SAMPLE & drained_seen()
 ==>
 begin
   if in_packet | !nothing_stored() then
@@ -727,7 +759,7 @@ begin
 end;
 
 rule "mux switches"
-  mux_switching
+  mux_switching & !pipe_clock_stopped
 ==>
 begin
   if in_packet | !nothing_stored() then
@@ -774,6 +806,14 @@ rule "sync rate"
 ==>
 begin
   rate_view := rate_now;
+end;
+
+-- The pipe reset view has no reset of its own
+rule "sync pipe reset"
+  RESET_EDGE = 1 & pipe_reset_view != pipe_in_reset
+==>
+begin
+  pipe_reset_view := pipe_in_reset;
 end;
 
 -- Synchronizers into the pipe clock
@@ -926,13 +966,31 @@ rule "pipe reset"
 begin
   resets_left := resets_left - 1;
   reset_pipe();
+  if RESET_EDGE = 0 then
+    clear_pipe();
+  end;
+end;
+
+rule "pipe clock edge in reset"
+  pipe_in_reset & pipe_reset_pending & !mux_switching & !pipe_clock_stopped
+==>
+begin
+  clear_pipe();
 end;
 
 rule "pipe reset ends"
-  pipe_in_reset
+  pipe_in_reset & !pipe_reset_pending & !mux_switching & !pipe_clock_stopped
 ==>
 begin
   pipe_in_reset := false;
+end;
+
+-- Stop the pipe clocks for good during a pipe reset, which then never ends
+rule "pipe clocks stop"
+  CLOCK_STOP = 1 & pipe_in_reset & !pipe_clock_stopped
+==>
+begin
+  pipe_clock_stopped := true;
 end;
 
 -- Stop enable changes and rate writes for good
@@ -956,6 +1014,13 @@ rule "link idle and open"
   !fabric_in_reset & !pipe_in_reset & !mux_switching
   & receive_link = R_OPEN & pipe_link = P_OPEN & sequencer = SEQ_IDLE
   & !in_packet & nothing_stored()
+  & forall line : line_t do !lines[line].busy & lines[line].credit = DEPTH end
+==>
+begin
+end;
+
+rule "link closed with the pipe held in reset"
+  !fabric_in_reset & pipe_clock_stopped & receive_link = R_CLOSED
   & forall line : line_t do !lines[line].busy & lines[line].credit = DEPTH end
 ==>
 begin
