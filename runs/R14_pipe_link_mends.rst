@@ -1,0 +1,53 @@
+R14: partition with the link, drained, error-beat and mux mends and shift timing behind the clock gates
+=====================================================================================================
+
+R14 is the partition rebuilt from synthesis on the RTL of commit b524ddb and the scan-shift constraints of
+commit 31c36ca, with the flow unchanged. Four RTL mends reach the partition. The receive side closes the link
+while it sees the pipe reset (``ctl_pipe_reset``), so a pipe held in reset with its clocks stopped no longer
+stalls the sources. ``ctl_drained`` is a fabric register of the synchronized drained flag, the link-open state
+and not ``ctl_pipe_reset``. The error beat of a packet that ended early counts no bytes in the truncation cut.
+The clock mux resets only its select flop, and its enable chains hand over as in a rate switch.
+
+The scan-shift mode used to hold ``scan_en`` at 1 on the port, which made OpenSTA drop the clock gates' rising
+CLK to GCLK arc, so the 4,256 registers behind gates went untimed in shift. The mode now holds each scan flop's
+SE pin instead, so those registers' scan links are timed, and the scan-stage hold repair sees them::
+
+    [INFO RSZ-0046] Found 1030 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1043 hold buffers.
+
+The same stage inserted 393 buffers on R12. The flow ran from synthesis to the views in 32 min 44 s on its own
+thread counts. A first run of the flow on the earlier RTL with the new constraints (same day, not kept) showed
+the shift timing alone: its scan-stage repair went from −10.6 ps to +13.4 ps.
+
+========================================== ======================= =======================
+Figure                                     R12                     R14
+========================================== ======================= =======================
+Scan-shift hold buffers                    393                     1,043
+Registers on ``scan_clk`` in shift (flow)  not counted             6,714
+Detailed-route violations, final           0                       0
+Cell area of the final database            4,732 µm²               4,810 µm² (58.6% of the core)
+Setup at SS, flow report                   +10.7 ps                +15.8 ps (full rate), +28.5 ps (reduced)
+Hold at FF, flow report                    +6.5 ps                 +8.7 ps, +0.2 ps in scan shift
+``signoff`` setup, worst mode              +10.7 ps                +11.1 ps
+``signoff`` hold, worst mode               pass                    +0.18 ps
+Static IR drop                             0.23% VDD, 0.22% VSS    0.20% VDD, 0.18% VSS
+Pipe clock insertion, skew (SS)            200.8 to 231.1, 30.3    201.4 to 234.8, 33.5 ps
+Fabric clock insertion (SS)                217.3 to 245.3 ps       227.4 to 258.0 ps
+========================================== ======================= =======================
+
+``signoff run --record`` from a clean checkout of commit f21cd79 gave SIGNOFF PASS with 26 checks passing (its
+figures are in runs/signoff.csv). Before it, a first run on the working tree passed 26 checks and failed two. The crossings check found the
+pipe-tree scan chains ending in ``u_order_fifo`` and ``u_out`` on this placement, where the entry for chain ends
+named ``u_aligner``; the entry now names the new registers and the check passes (12 of 12). The record check
+failed because runs/signoff.csv held R12's figures (wire length, power, exceptions, a bench figure). The cell
+area exceeds the 58% that the figure of the final cells had on R12 by 0.6 points because of the shift hold
+buffers. block-stats judges the partition's final cells against 58%, so that target now fails (58.6%).
+
+The shift hold repair works to a 15 ps margin, which the flow keeps because routing takes that much off a few
+scan links into the synchronizer stages (the worst scan-shift hold after the route is +0.2 ps, on
+``u_order_fifo/u_write_sync``). Before that repair only 6 endpoints miss at 0 ps (all D pins, none a scan input), so most of
+the 1,043 buffers buy margin, not slack. A margin kept for the links that lose it in routing, or a chain order
+that keeps those links short, is the fix at the cause. It is not made yet.
+
+``make scan-sim-pipe`` and ``make rate-switch-sim-pipe`` on R14's netlist: SCAN SHIFT PASS and RATE SWITCH PASS.
+The hold-cell census of runs/R12_hold_classes.rst was not repeated.
