@@ -33,9 +33,10 @@ repair_design -max_wire_length 80 -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports scan_mode]
 report_check_types -max_slew -max_capacitance -violators -format end
 
-# Repair setup, then hold with a margin for the routed wires
+# Repair setup, then hold with a margin for the routed wires. Setup repair skips the threshold-voltage swap
+# moves, because setting them up stops the resizer with a segmentation fault on the top (run T32).
 set step_start [clock seconds]
-repair_timing -setup -setup_margin 5 -max_passes 4 -verbose
+repair_timing -setup -setup_margin 5 -max_passes 4 -skip_vt_swap -skip_crit_vt_swap -verbose
 puts "cts_legalise_top: setup repair [expr {[clock seconds] - $step_start}] s"
 report_worst_slack -max
 report_tns -max

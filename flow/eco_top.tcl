@@ -53,8 +53,10 @@ report_check_types -max_slew -max_capacitance -violators -format end
 # Repair setup, then hold
 set step_start [clock seconds]
 
-# Keep existing buffers: the unbuffer move crashed here, recursing without end in its slew estimate
-repair_timing -setup -setup_margin 0 -max_passes 4 -repair_tns 100 -skip_buffer_removal -verbose
+# Keep existing buffers: the unbuffer move crashed here, recursing without end in its slew estimate. Skip the
+# threshold-voltage swap moves, because setting them up stops the resizer with a segmentation fault (run T32).
+repair_timing -setup -setup_margin 0 -max_passes 4 -repair_tns 100 -skip_buffer_removal -skip_vt_swap \
+  -skip_crit_vt_swap -verbose
 puts "eco_top: setup repair [expr {[clock seconds] - $step_start}] s"
 set step_start [clock seconds]
 # Bound the hold repair: on the T7 route it stalled on a few endpoints and then added a buffer every few

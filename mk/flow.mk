@@ -183,19 +183,20 @@ $(TOP_DIR)/stamps/3_pdn: $(TOP_DIR)/2_floorplan.odb flow/kit.tcl flow/pdn_top.tc
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/stamps/3_pdn
 	$(TOP_ENV) $(OPENROAD) -log $(@D)/logs/3_pdn.log flow/pdn_top.tcl
 
-$(TOP_DIR)/stamps/4_place: $(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/kit.tcl flow/place_global.tcl flow/place_spread.tcl \
-                           flow/scan_stitch.py flow/fences.tcl flow/place_repair.tcl FORCE
+$(TOP_DIR)/stamps/4_place: $(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/kit.tcl flow/place_global.tcl flow/place_global_top.tcl \
+                           flow/place_spread.tcl flow/scan_stitch.py flow/fences.tcl flow/place_repair.tcl \
+                           flow/place_repair_top.tcl FORCE
 	$(call stamp_inputs,density=$(TOP_DENSITY) spread=$(TOP_SPREAD) chains=$(TOP_CHAIN_LIMIT))
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/stamps/4_place
 	$(TOP_ENV) FLOW_SDC=constraints/mmf_top/flow.sdc PLACE_DENSITY=$(TOP_DENSITY) \
-	  $(OPENROAD) -log $(@D)/logs/4_1_global.log flow/place_global.tcl
+	  $(OPENROAD) -log $(@D)/logs/4_1_global.log flow/place_global_top.tcl
 	$(TOP_ENV) FLOW_SDC=constraints/mmf_top/flow.sdc PLACE_SPREAD="$(TOP_SPREAD)" \
 	  $(OPENROAD) -log $(@D)/logs/4_1_spread.log flow/place_spread.tcl
 	$(OPENROAD_PYTHON) flow/scan_stitch.py $(@D)/stage/4_1_spread.odb $(@D)/stage/4_2_stitched.odb \
 	  $(TOP_CHAIN_LIMIT)
 	$(TOP_ENV) FLOW_SDC=constraints/mmf_top/flow.sdc \
-	  $(OPENROAD) -log $(@D)/logs/4_3_repair.log flow/place_repair.tcl
+	  $(OPENROAD) -log $(@D)/logs/4_3_repair.log flow/place_repair_top.tcl
 
 $(TOP_DIR)/stamps/4_place_reports: $(TOP_DIR)/4_place.odb $(TOP_MODES:%=constraints/mmf_top/%.sdc) \
                                    /opt/signoff/sdc.tcl flow/kit.tcl flow/report_modes.tcl \
