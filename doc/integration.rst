@@ -202,6 +202,9 @@ Shift runs on ``scan_clk`` alone, with ``scan_mode`` and ``scan_en`` at 1. In ``
 (``u_clk_mux``) puts ``scan_clk`` on the fabric tree and on every partition's ``fab_clk`` pin, each partition's
 pipe tree takes its ``fab_clk`` input in place of the pipe clock, and the reset synchronizers pass the reset
 pins straight through. The clock gates take their test enable from ``scan_en``, so they are open during shift.
+The ``scan_shift`` constraints hold ``scan_en`` at 1 on each scan flop's SE pin rather than on the port, so the
+registers behind the clock gates are timed in shift. In them ``scan_en`` has the tester clock's input budget and
+the gates' checks on their test enable are cut, because ``scan_en`` does not change in the mode.
 The root test mux is a plain AND-OR cell, so change ``scan_mode`` only while ``fab_clk`` and ``scan_clk`` are
 both low. Change ``scan_en`` only with the clocks stopped, because it is not timed for setup in the functional
 modes. No chain leaves its clock tree or ends on a synchronizer's first stage, so there are no lockup
@@ -231,19 +234,18 @@ for the top's grid and 0.5% inside a partition, computed at the typical corner a
 ============================ ================================ =========================================
 Figure                       Measured                         Run
 ============================ ================================ =========================================
-Partition static drop        0.23% on ``VDD`` at 12.98 mW     R9, ``signoff`` ir (82 × 88 µm outline)
-Top static drop              2.402% on ``VSS``, 2.212% on     T23a, ``signoff`` ir (310.3 × 404.2 µm
-                             ``VDD``, worst over ``u_pipe0``  outline), judged then against 2%
-Partition workload power     12.98 mW                         R9, ``signoff`` ir
+Partition static drop        0.20% on ``VDD``, 0.18% on       R14, ``signoff`` ir
+                             ``VSS``
+Top static drop              2.37% on ``VDD``, 1.82% on       T31a, ``signoff`` ir (323.8 × 433.4 µm
+                             ``VSS`` at 113 mW                outline, RTL before c5d5b02)
+Partition workload power     13.45 mW                         R14, ``signoff`` ir
 Each ``fakeram_256x128``     3 mW                             Counted by the specification
 ``fakeram7_64x256``          2 mW                             Counted by the specification
 ============================ ================================ =========================================
 
 The workload is the bench's ``test=workload`` run, in which sources 0 and 1 stream back-to-back 64- and
 128-byte packets into pipe 0 and sources 2 and 3 into pipe 7, with every bus ready. The partition's power is
-that of ``u_pipe0`` in this run. The power of the whole macro on this workload, and both drops on the current
-outline (partition 88.45 × 95.04 µm, top 323.8 × 433.4 µm), will come from ``signoff`` power and ir on the
-first routed top of the current outline and the routed partition of run R12.
+that of ``u_pipe0`` in this run. The top's figures will be taken again on its first route of the current RTL.
 
 Pin orders and partition placement
 ----------------------------------
@@ -289,6 +291,11 @@ Open items
 The items below are open on the macro as it stands. Each figure names the run that gave it, and
 ``signoff/pending`` lists the open ``signoff`` checks.
 
+- Top layout on the current RTL. Run T31a below was routed on the RTL before commits c5d5b02 and b524ddb, whose
+  mends change the adapters, the port gating at a fabric reset and every partition, and before the scan-shift
+  constraints of commit 31c36ca. The top on the current RTL (T32) had not been routed at this writing.
+- Partition utilization. The partition of run R14 signs off, but its final cells fill 58.6% of its core against
+  58%, because the shift hold repair for the registers behind clock gates added 1,043 buffers.
 - Top sign-off. The first detailed route of the current outline (323.8 × 433.4 µm), run T31a, ended after
   its 40 rounds with 5 violations at the edge of ``g_source[3].u_sram_even``, 3 of them M6 shorts that fail
   LVS. Its final database and GDS, without the ECO, pass ``signoff``'s size, IR drop, equivalence, gate-level

@@ -9,7 +9,7 @@ its pipe clock and restores packet order; it is hardened once and placed eight t
 
 ![Routed top level](doc/images/mmf_top_route.png)
 
-The picture is the routed top of run T31a, its GDS drawn on M2 to M7 by flow/image_gds.py (`make image-top`
+The picture is the routed top of run T31a (RTL of commit 7942014, before the current mends), its GDS drawn on M2 to M7 by flow/image_gds.py (`make image-top`
 draws the flow's own final GDS) in KLayout's default layer colours. The dense band in the middle is the spine:
 the adapters between their SRAMs, the crossbar, the allocator and pass-through register at mid-height, and the
 register file and session unit in the south. The eight partitions fill the two side columns, and their own
@@ -18,48 +18,50 @@ in doc/images/mmf_top_place.png.
 
 ## Status
 
-The partition is signed off. The top is not signed off yet: its first detailed route on the current outline
-(T31a) misses setup by 198.4 ps and hold by 67.8 ps before any ECO, and runs T31a, T31 and T26 below say what
-they have and have not passed. Each figure names its run, and runs/runs.csv gives each run's commit: the
-partition's figures come from commit adfd6af (R12b; its rebuild R13 gave the same flow report), the top's from
-commits 7942014 (T31 and T31a), 5f5f532 (T26) and 174da3a (T24), and the function figures from the tests of
-commit 74bebfa and, for CI and the mutants, of b7aaa86.
+The partition is signed off on the current RTL (run R14); its final cells fill 58.6% of its core against the 58%
+target. The top is not signed off: its last detailed route (T31a) predates the RTL mends and scan-shift
+constraints of commits 31c36ca to b524ddb, and its layout on the current RTL (T32) had not been routed at this
+writing. Each figure names its run, and runs/runs.csv gives each run's commit: the partition's figures come from
+commit f21cd79 (R14, same RTL and constraints as b524ddb), the top's from commits 7942014 (T31 and T31a),
+5f5f532 (T26) and 174da3a (T24), and the function figures from the tests of commit 24cb2ec.
 
-- The partition `mmf_pipe` signs off on run R12: `signoff run --record` from clean checkouts of commit
-  f3ebe10 and, with the current tests, of commit adfd6af gave SIGNOFF PASS in all three modes, with 26 checks
-  passing and 8 not applicable
-  (runs/R12_pipe_fanout_split.rst). Its core is sized for 57% of its final cells at the plan's aspect, and the
-  final cells fill 57.6% of it (88.45 x 95.04 um, 8,406 um2 against 8,500). The tree stage splits nets of more
-  than 32 loads before its slew repair, so the route is clean and the ECO changed nothing. Setup +10.7 ps and
-  hold +6.5 ps (flow report), static IR drop 0.23% against its 0.5%.
+- The partition `mmf_pipe` signs off on run R14 (runs/R14_pipe_link_mends.rst): `signoff run --record` from a
+  clean checkout of commit f21cd79 gave SIGNOFF PASS in all three modes, with 26 checks passing and 8 not
+  applicable. Setup +11.1 ps, hold +0.18 ps, static IR drop 0.20% against its 0.5%. Scan shift now times the
+  4,256 registers behind clock gates, and the shift hold repair that this needs (1,043 buffers) takes the final
+  cells to 58.6% of the core (88.5 x 95.1 um, 8,412 um2 against 8,500), over the 58% target.
 - The top `mmf_top` (runs T24, T26 and T31, runs/T24_top_mid_height.rst, runs/T26_top_tree_unpad.rst and
   runs/T31_top_fence_taps.rst) is rebuilt on the new outline, 323.8 x 433.4 um (140,312 um2 against 146,000),
   with the pass-through register at mid-height beside the allocator and the crossbar between the upper adapters
   and that row. Its fabric tree is a trunk of equal buffered stages to a hub found from the allocator's fence,
-  with one tap for each fenced unit, balanced on estimated wires and again on global routes. T31, on the
-  current RTL and flow, read −131.6 ps on its global routes after a clock balance that did not converge
-  (groups at 511.8 to 671.4 ps). Its detailed route (T31a, runs/T31a_top_first_route.rst) ended after its 40
-  rounds with 5 violations at one SRAM edge, and its final database and GDS, without the ECO, went through
-  `signoff` without drc: size, IR drop (2.37% against 2.5%), equivalence, the gate-level bench, crossings,
-  grid and power pass; timing, slew, clocks and LVS (the route's 3 M6 shorts) do not. The ECO stage on that
-  route (T31e) had not finished its incremental route at this writing.
-- The testbench and mutants pass at both levels on the current tests (runs tests3_top_final and
-  tests3_pipe_final), and coverage passes in CI on the same tests, figures below.
+  with one tap for each fenced unit, balanced on estimated wires and again on global routes. T31 read −131.6 ps
+  on its global routes after a clock balance that did not converge (groups at 511.8 to 671.4 ps). Its detailed
+  route (T31a, runs/T31a_top_first_route.rst) ended after its 40 rounds with 5 violations at one SRAM edge, and
+  its final database and GDS, without the ECO, went through `signoff` without drc: size, IR drop (2.37% against
+  2.5%), equivalence, the gate-level bench, crossings, grid and power pass; timing, slew, clocks and LVS (the
+  route's 3 M6 shorts) do not. T31a's scan-shift figures come from the former scan-shift mode, which left the
+  registers behind clock gates untimed.
+- T32 is the top on the current RTL and flow (runs/T32_top_mended_rtl.rst). Its timing-driven global placement
+  and its placement repair each stopped in the resizer (RSZ-2008, and a segmentation fault in
+  `setupMoveSequence`), so the top's placement now keeps the resizer's full buffer list and its setup repairs skip
+  the threshold-voltage swap moves.
+- The testbench and mutants pass at both levels on the current tests (bench 30 of 30 on 24cb2ec; mutants of the
+  partition on R14), and coverage passes in CI on the same tests, figures below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained workload, `pipe_word_pct` | at least 95 | 99 | `signoff` bench, tests3_top_final |
 | Latency, first beat to first word | 12 fabric + 8 pipe cycles (19,992 ps) | at most 16,749 ps | `signoff` bench, tests3_top_final |
-| Testbench | at most 12 runs and 40 s | 10 runs pass in 8.47 s of simulation | `signoff` bench, tests3_top_final |
+| Testbench | at most 12 runs and 40 s | 10 runs pass in about 8.8 s of simulation | `signoff` bench, main_bench1 (b524ddb) |
 | Coverage, lines and branches | 90% | 100% of lines and branches at the top | `signoff` coverage, CI on 74bebfa |
-| Mutants | 26 of 30, 14 of 20 | partition 30 of 30, 19 of 20; top 29 of 30, 17 of 20 | `signoff` mutants, tests3_pipe_final and tests3_top_final |
-| Partition sign-off, every mode | SIGNOFF PASS | PASS, 26 checks | R12 |
-| Partition utilization | 58% | 57.6% (4,732 um2 of cells in an 8,209 um2 core) | R12 |
-| Partition outline | 8,500 um2 | 88.45 x 95.04 um, 8,406 um2 | R12 (`signoff` goals) |
-| Partition static IR drop | 0.5% (its share of 3%) | 0.23% (VDD), 0.22% (VSS) at 13.13 mW | R12 (`signoff` ir) |
-| Pipe clock insertion and skew | 420 ps, 80 ps, both rate modes | 200.8 to 231.1 ps, 30.3 ps | R12 (flow report) |
-| Pipe bus output branch | at most 240 ps at SS | 201.9 to 225.1 ps | R12 (flow report) |
-| Partition fabric insertion | (inside the 600 ps) | 217.3 to 245.3 ps at SS | R12 (flow report) |
+| Mutants | 26 of 30, 14 of 20 | partition 30 of 30, 19 of 20 (R14 record run); top 29 of 30, 17 of 20 (tests3_top_final, RTL before the mends) | `signoff` mutants |
+| Partition sign-off, every mode | SIGNOFF PASS | PASS, 26 checks | R14 |
+| Partition utilization | 58% | 58.6% (4,810 um2 of cells in an 8,215 um2 core) (fail) | R14 |
+| Partition outline | 8,500 um2 | 8,412 um2 | R14 (`signoff` goals) |
+| Partition static IR drop | 0.5% (its share of 3%) | 0.20% (VDD), 0.18% (VSS) at 13.45 mW | R14 (`signoff` ir) |
+| Pipe clock insertion and skew | 420 ps, 80 ps, both rate modes | 200.7 to 234.8 ps, 33.5 ps | R14 (flow report) |
+| Pipe bus output branch | at most 240 ps at SS | 204.8 to 231.8 ps | R14 (flow report) |
+| Partition fabric insertion | (inside the 600 ps) | 227.4 to 258.0 ps at SS | R14 (flow report) |
 | Top outline | 146,000 um2, about 1.3 to 1 | 323.8 x 433.4 um, 140,312 um2, 1.34 to 1 | T24 |
 | Pass-through register | at mid-height | centred at 216.7 um of 433.4 um | T24 |
 | Top global route overflow | none | 1 on M6 (T29 0, T26 1, T24 5) | T31 |
@@ -70,23 +72,28 @@ commit 74bebfa and, for CI and the mutants, of b7aaa86.
 | Pipe clock insertion and skew at the top | 420 ps, 80 ps, both rate modes | 201.0 to 232.7 ps, 30.3 ps | `make clock-table` on T31a with R12 |
 | Top setup (SS) and hold (FF) | not negative | extracted route before any ECO: −198.4 ps (981 endpoints) and −63.5 ps at FF, −67.8 ps at SS (open); T31's global routes −131.6 ps and −55.4 ps | T31a (`signoff` corners) |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | pass in both rate modes | `make gray-spread` on T31a with R12 |
-| SLVT share, channels, partition utilization | 35%, 12 um, 58% | block-stats 20 of 20 pass (SLVT 0.0%, channels 4.93 to 11.66 um, 57.6%) | `make block-stats` on T31a with R12 |
+| SLVT share, channels, partition utilization | 35%, 12 um, 58% | block-stats 20 of 20 pass (SLVT 0.0%, channels 4.93 to 11.66 um, 57.6%); the partition's final cells on R14 fill 58.6% of its core by the same count (fail; block-stats needs a routed top and was not run on R14) | `make block-stats` on T31a with R12 |
 | Flat timing, every mode | not negative | setup −198.4 ps at SS in both rate modes, hold −63.5 ps at FF in every mode, scan shift setup +660.1 ps; inside the partitions +20.1 ps; bus outputs +333.7 ps and `bus_ready` +29.3 ps against `pipeN_clk_out` (open) | `make flat-timing` on T31a with R12 |
-| Gate-level scan shift, partition | every chain | 5 of 5 chains, 6,708 flops, longest 1,633 | `make scan-sim-pipe`, R12 |
-| Mux output pulses, partition | none under 500 ps | pass | `make rate-switch-sim-pipe`, R12 |
+| Gate-level scan shift, partition | every chain | 5 of 5 chains, 6,709 flops, longest 1,633 | `make scan-sim-pipe`, R14 |
+| Mux output pulses, partition | none under 500 ps | pass | `make rate-switch-sim-pipe`, R14 |
 | No control output unknown after reset | none | 56 outputs, 21,905 checks, none unknown | `make four-state` |
 
 Open, each in signoff/pending where `signoff` shows it:
 
-- The top's sign-off (T31a, above). On the extracted route before the ECO, setup reads −198.4 ps at SS, from
-  the allocator's grants to the clock gates and read pointers of adapter 3 (−180 ps over 50 endpoints), and from
-  the shared reset synchronizer at the clock root to the adapters' write pointers (−172.6 ps over 111). Hold
-  reads −63.5 ps at FF on adapter 3's port registers, and 586 pins exceed the slew limit at SS. The ECO stage
-  (T31e) repairs slew, setup and hold on that route and routes the 5,048 nets that it changed. Its first run
-  had not ended at this writing, and its own timing (setup +0.3 ps, hold +5.0 ps) counts the changed nets
-  without wires, so it is no result until the final stage extracts them. A synchronizer in each adapter (T30) stopped global placement in the resizer (RSZ-2008), and with the
-  resizer's full buffer list its placement repair crashed, so that change was taken out. The next step is the
-  clock balance, whose rounds on global routes moved the latest groups from 643.1 to 671.4 ps (T31).
+- The top's sign-off. T31a (above) is the last routed top, on the RTL before the current mends. On its extracted
+  route before any ECO, setup reads −198.4 ps at SS, from the allocator's grants to the clock gates and read
+  pointers of adapter 3 (−180 ps over 50 endpoints), and from the shared reset synchronizer at the clock root to
+  the adapters' write pointers (−172.6 ps over 111). Hold reads −63.5 ps at FF on adapter 3's port registers, and
+  586 pins exceed the slew limit at SS. Its ECO stage (T31e) never reported a result: the machine that ran it was
+  replaced before the run ended. T32, on the current RTL, needs two resizer work-rounds to place (above) and had
+  not reached its detailed route at this writing. A synchronizer in each adapter (T30) stopped global placement in
+  the same RSZ-2008 fault and was taken out; with the full buffer list it may now be tried again. The next step
+  on the tree is the clock balance, whose rounds on global routes moved the latest groups from 643.1 to 671.4 ps
+  (T31).
+- The partition's utilization: R14's final cells fill 58.6% of its core against 58%, because its shift hold
+  repair works to a 15 ps margin on every scan link, which 1,043 buffers buy, while only 6 endpoints miss at
+  0 ps before it (runs/R14_pipe_link_mends.rst). A margin kept for the few links that lose it in routing, or a
+  chain order that keeps them short, is the fix at the cause and is not made yet.
 - The fabric clock's insertion and skew. The clock table on T31a's extracted route gives 478.6 to 649.0 ps at
   SS and 170.3 ps of skew against 600 ps and 100 ps. The top's own registers spread from 519.9 to 649.0 ps, the
   SRAMs lead by the 50 ps that the tree keeps for their hold, and u_pipe6 and u_pipe7's registers reach 623.6
@@ -126,7 +133,29 @@ Open, each in signoff/pending where `signoff` shows it:
   The gate benches have only been linted against the RTL since their shared code moved into headers, because
   no netlist was at hand.
 - The kit's flop models race under Verilator (a two-flop chain acts as one), so the gate-level simulations use
-  the flop and latch models in tb/gate/cell_state.v. `signoff` takes its cells from Liberty and is not affected.
+  the flop and latch models in tb/gate/cell_state.v and the partition's unit benches a race-free model of
+  DFFASRHQNx1 in tests/unit/models, with their pin drives 1 fs after a clock edge. `signoff` takes its cells
+  from Liberty and is not affected.
+- Weaknesses of the newest tests. The top bench does not compare the bytes of a word that carries `bus_error`,
+  checks the port levels alone for a fabric reset in the second half of a cycle, and holds a pipe in reset with
+  fixed pass levels (half the cycles per source, 50 words per other pipe). The partition bench accepts the error
+  flag on the word that holds a copy's last 32 bytes as well as on a word of its own, has no seeded run of an
+  early-ended copy whose length equals its truncation length, and ends its `ctl_drained` window on the internal
+  `write_open`. Its clock-stop flags still change at fabric edges, which the fast clock meets every 2.5 us.
+  tests/unit/top/tb_datapath.sv still reads a line's error beat as 16 zero bytes, which the adapter's beat
+  matches but the line protocol no longer states.
+- Behaviour that the specification allows and a user may not expect. `ctl_drained` can be high in the first
+  two fabric cycles after a pipe reset asserts, from the state before it. The fabric-side copies of
+  `PIPE_SENT` and `PIPE_ERRORS` are not refreshed during a pipe reset or while a pipe clock is stopped, so they
+  read their old values until one lag after the release. The mux's enable flops have no reset and are unknown at
+  power-up until both pipe clocks have run (doc/interface.rst, Rate switching, asks for 6 ns of reset with both
+  clocks running), and with the selected slow clock stopped during a reset of both domains the pipe side gets no
+  clock until it runs again.
+- Models and proofs. At three threads `make model` ran 8 of its 10 runs within the 300 s limit on a loaded
+  machine; `link_order` passed alone in 296 s and `alloc_mirror` (unchanged) was not run again. With the pipe
+  reset edge and the clock stop both on, `reset_order` and `switch_reset` run past 300 s, so they run without
+  them (doc/plan_models.rst). The formal link proof `read_sync_reset` timed out twice at 900 s on a loaded machine
+  and is unproven on the current RTL.
 - CI: `make test`, which `.ci/run` calls, passed its 13 steps in about 22 minutes from a clean clone of
   7fc67e7 with an empty HOME, beside the top's ECO route and a `signoff` run, over the 20 minutes that it aims
   at (18 min 9 s on 7ce9aeb beside a tree stage). Mutants on b7aaa86: 29 of 30 and 17 of 20, as before. `.ci/run` itself,
@@ -143,7 +172,10 @@ grant stop and mirror block from copies beside it, loaded from the register file
 setup paths from the south band (run T29). The copies hold the register file's values in every cycle. A third,
 1deebca, gave each source adapter a reset synchronizer of its own, and was taken out again because the top's
 global placement stopped with RSZ-2008 on it (run T30). The bench and mutants gave the same results after each
-change. The outlines, the top's cell count and
+change. Two later commits mend faults that failing tests showed: c5d5b02 (the error beat in the truncation
+cut, the port outputs at a fabric reset, `SRC_PACKETS` at the handshake, and the clock mux's reset) and b524ddb
+(the link close on the fabric-side view of a pipe reset, and `ctl_drained`). Each has a test in tb/ or
+tests/unit that failed before it and passes after it. The outlines, the top's cell count and
 the IR split between the levels joined the limits at the freeze (signoff/mmf_pipe.limits.toml and
 signoff/mmf_top.limits.toml). The requirements estimated about 227,000 placed cells for the block. The top is
 over it because the storage that the plan fixes (line registers, descriptors, adapter port and pair registers,
