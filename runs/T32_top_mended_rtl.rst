@@ -1,0 +1,39 @@
+T32: top on the mended RTL, placed round two resizer faults
+===========================================================
+
+T32 builds the top from synthesis on the RTL of commit b524ddb, with R14's routed partition views and the
+scan-shift constraints of commit 31c36ca. The RTL mends that reach the top are the port gating at a fabric
+reset (``srcN_tready``, ``ahb_hreadyout`` and ``tm_out_valid`` ANDed with the reset synchronizer's flop) and the
+adapters' ``SRC_PACKETS`` event at the handshake of a first beat. The partition's mends reach it through the
+views.
+
+The first run stopped in the timing-driven global placement, in its first timing-driven round, as T30 had::
+
+    [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
+    [DEBUG RSZ-rebuffer] [iter 72300] buffering pin g_source\[1\].u_adapter/_14701_/Y max_fanout=1e+30 ...
+    [DEBUG RSZ-rebuffer] [iter 72303] buffering pin wire7125/Y max_fanout=1e+30 max_slew=256.000
+    [CRITICAL RSZ-2008] buffering pin wire7125/Y: wire step options empty
+
+``_14701_`` is the inverter of an adapter's ``tvalid`` input, as on T30, and ``wire7125`` a long-wire buffer of
+the same round. With the resizer's full buffer list (``set_opt_config -disable_buffer_pruning true``) the
+round passes and the placement finishes, as T30b had found. The placement repair then stopped at the start of
+its setup repair, with and without the full buffer list::
+
+    Signal 11 received
+     2# rsz::RepairSetup::setupMoveSequence(...)
+
+With ``-skip_vt_swap -skip_crit_vt_swap`` it runs. The top's placement now keeps the full buffer list through
+flow/place_global_top.tcl, and every setup repair of the top skips the threshold-voltage swap moves
+(flow/place_repair_top.tcl, flow/cts_legalise_top.tcl, flow/eco_top.tcl). The shared placement scripts are
+unchanged, so the partition's layout is not affected. Both are faults of the resizer, and neither setting
+changes what the RTL asks of the layout.
+
+========================================== ======================= =======================
+Figure (ideal clocks, placement)           T31                     T32
+========================================== ======================= =======================
+Worst setup slack                          −125.5 ps               −123.3 ps
+Setup TNS                                  −1,003.6 ps             −1,218.6 ps (22 endpoints)
+Failing endpoints                          the eight bus_ready     the partitions' bus_ready inputs
+                                           inputs
+Buffers from the placement repair          not in T31's record     2,151 in 1,383 nets
+========================================== ======================= =======================

@@ -109,9 +109,8 @@ Open, each in signoff/pending where `signoff` shows it:
   clock-to-output, `bus_ready` bounded from `pipeN_clk_out`, chains ordered by gated entry, a hold margin on the
   chain heads alone, and a repair with the fast corner alone) are not made yet. The partition meets 58%
   with the cells in.
-- Surviving mutants: `signoff` still reports partition mutant 101 and top mutants 8, 103, 104 and 111 as
-  survivors (runs tests3_pipe_final and tests3_top_final), because its own proofs do not decide them within a
-  minute. `make formal-mutants` proves 8, 101, 103, 104 and 111 equivalent, each group with a control that the proof
+- Surviving mutants: `signoff` still reports partition mutant 101 (R14) and top mutants 8, 103, 104 and 111
+  (CI on 24cb2ec) as survivors, because its own proofs do not decide them within a minute. `make formal-mutants` proves 8, 101, 103, 104 and 111 equivalent, each group with a control that the proof
   must refute. Mutant 8 is proved with one source per line, as the allocator grants them. For 101, 103 and 111
   the unchanged partition logic runs beside the mutated part, with the other clock domain free and one bit of
   each data lane. The proofs take up to about 7 minutes each, so they run outside CI. Top mutant 104
@@ -156,10 +155,11 @@ Open, each in signoff/pending where `signoff` shows it:
   reset edge and the clock stop both on, `reset_order` and `switch_reset` run past 300 s, so they run without
   them (doc/plan_models.rst). The formal link proof `read_sync_reset` timed out twice at 900 s on a loaded machine
   and is unproven on the current RTL.
-- CI: `make test`, which `.ci/run` calls, passed its 13 steps in about 22 minutes from a clean clone of
-  7fc67e7 with an empty HOME, beside the top's ECO route and a `signoff` run, over the 20 minutes that it aims
-  at (18 min 9 s on 7ce9aeb beside a tree stage). Mutants on b7aaa86: 29 of 30 and 17 of 20, as before. `.ci/run` itself,
-  with its package installs, last passed in 13 min 8 s on 74bebfa.
+- CI: `make test`, which `.ci/run` calls, passed its 13 steps in 16 min 10 s from a clean clone of 24cb2ec
+  with an empty HOME, beside the top's placement and tree stages. Its top mutants on that commit: 29 of 30 and
+  17 of 20, with the same survivors as before (8, 103, 104 and 111); `make formal-mutants` has not been run on
+  the current RTL, whose receive side changed. `.ci/run` itself, with its package installs, last passed in
+  13 min 8 s on 74bebfa.
 - A release run of `make signoff` from a clean checkout has not been made: it takes both levels through the
   whole flow, several hours on this machine.
 
