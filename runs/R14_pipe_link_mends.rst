@@ -43,11 +43,14 @@ failed because runs/signoff.csv held R12's figures (wire length, power, exceptio
 area exceeds the 58% that the figure of the final cells had on R12 by 0.6 points because of the shift hold
 buffers. block-stats judges the partition's final cells against 58%, so that target now fails (58.6%).
 
-The shift hold repair works to a 15 ps margin, which the flow keeps because routing takes that much off a few
-scan links into the synchronizer stages (the worst scan-shift hold after the route is +0.2 ps, on
-``u_order_fifo/u_write_sync``). Before that repair only 6 endpoints miss at 0 ps (all D pins, none a scan input), so most of
-the 1,043 buffers buy margin, not slack. A margin kept for the links that lose it in routing, or a chain order
-that keeps those links short, is the fix at the cause. It is not made yet.
+The shift hold repair works to a 15 ps margin, which the flow keeps because routing takes up to that much off
+some paths. The worst scan-shift hold after the route is +0.2 ps at FF, on the D pin of
+``u_order_fifo/u_write_sync.stage[0][1]`` from the write-pointer register ``u_write_sync.d[1]``: a crossing in the
+functional modes, where it has no hold check, that shift puts on ``scan_clk`` at both ends (137.1 ps of clock
+at the launch, 196.0 ps at the capture), with two of the shift repair's hold buffers on it. Before that repair
+only 6 endpoints miss at 0 ps (all D pins, none a scan input), so most of the 1,043 buffers buy margin, not
+slack. Where the margin is needed, and whether a chain order or a margin kept for those paths alone would do, is
+not worked out yet.
 
 ``make scan-sim-pipe`` and ``make rate-switch-sim-pipe`` on R14's netlist: SCAN SHIFT PASS and RATE SWITCH PASS.
 The hold-cell census of runs/R12_hold_classes.rst was not repeated.
