@@ -37,3 +37,24 @@ Failing endpoints                          the eight bus_ready     the partition
                                            inputs
 Buffers from the placement repair          not in T31's record     2,151 in 1,383 nets
 ========================================== ======================= =======================
+
+The tree stage and the global route ran with the flow's settings. The tree stage's timing (flow report, placement
+parasitics) and the route stage's figures after its clock balance on global routes:
+
+========================================== ======================= =======================
+Figure                                     T31                     T32
+========================================== ======================= =======================
+Tree stage, setup at SS (full rate)        −136.4 ps before the    −157.2 ps, TNS −1,066.5 ps
+                                           balance
+Tree stage, hold at FF                     −27.3 ps                +5.4 ps
+Tree stage, scan shift (SS, FF)            not judged              setup +39.2 ps, hold +5.5 ps
+Global route overflow                      1                       0
+Balance groups after the last round        511.8 to 671.4 ps       511.8 to 621.4 ps
+Global routes, setup                       −131.6 ps               −161.1 ps, TNS −7,343.8 ps
+Global routes, hold                        −55.4 ps                −5.7 ps, TNS −42.5 ps
+========================================== ======================= =======================
+
+In scan shift the top now times 16,633 registers on ``scan_clk``, the gated ones included. Its worst setup path
+in the mode is a pipe bus output against its fast pipe clock, which the mode times as at full rate. The
+detailed route started after this stage and had not ended at this writing, so T32 has no extracted timing,
+DRC or ``signoff`` result yet.

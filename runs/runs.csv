@@ -63,3 +63,4 @@ T30b,mmf_top,placement,1deebca,,,,,,,T30 with set_opt_config -disable_buffer_pru
 T31,mmf_top,global route,7942014,-131.6,,-55.4,1,,,fenced units on one tap each; placement as T29 (-125.5 ps with ideal clocks); before balance -136.4 ps TNS -8174 ps hold -27.3 ps; balance left groups at 511.8 to 671.4 ps; after it -131.6 ps (grants to adapter 3's clock gates) and hold -55.4 ps (route report); fresh global route -135.4 ps TNS -18394 ps; detailed route stopped in its first minute
 T31a,mmf_top,GDS,7942014,-198.4,-45833,-67.8,1,5,,T31's global route; detailed route 53058 to 5 violations in 40 rounds (2 h 32 min on 12 threads; 2 M4 spacing and 3 M6 shorts at one SRAM edge); final and GDS without ECO; signoff without drc: size ir equiv gatesim rtl crossings grid power pass; lvs fails on the 3 shorts; clock table fabric 478.6 to 649.0 ps skew 170.3 ps
 R14,mmf_pipe,GDS,b524ddb,11.1,0,0.2,0,0,4810,RTL mends (link close on ctl_pipe_reset; ctl_drained registered; error beat; mux reset) and scan shift timed behind the clock gates (1043 shift hold buffers against 393); SIGNOFF PASS (26 checks; --record from a clean checkout of f21cd79); IR 0.20% VDD 0.18% VSS; final cells 58.6% of the core against 58% (block-stats fail)
+T32,mmf_top,global route,24cb2ec,-161.1,-7344,-5.7,0,,,RTL of b524ddb on R14 views; placement only with the full buffer list and setup repair without threshold-voltage swap moves (two resizer faults); placement -123.3 ps with ideal clocks; tree stage -157.2 ps and hold +5.4 ps; scan shift +39.2 ps and +5.5 ps; balance groups 511.8 to 621.4 ps; detailed route not finished at landing
