@@ -22,7 +22,8 @@ The partition is signed off on the current RTL (run R14); its final cells fill 5
 target. The top is not signed off: its last detailed route (T31a) predates the RTL mends and scan-shift
 constraints of commits 31c36ca to b524ddb, and its layout on the current RTL (T32) had not been routed at this
 writing. Each figure names its run, and runs/runs.csv gives each run's commit: the partition's figures come from
-commit f21cd79 (R14, same RTL and constraints as b524ddb), the top's from commits 7942014 (T31 and T31a),
+commit f21cd79 (R14, same RTL and constraints as b524ddb), the top's from commits 24cb2ec (T32, to its global
+route), 7942014 (T31 and T31a),
 5f5f532 (T26) and 174da3a (T24), and the function figures from the tests of commit 24cb2ec.
 
 - The partition `mmf_pipe` signs off on run R14 (runs/R14_pipe_link_mends.rst): `signoff run --record` from a
@@ -150,15 +151,14 @@ Open, each in signoff/pending where `signoff` shows it:
   power-up until both pipe clocks have run (doc/interface.rst, Rate switching, asks for 6 ns of reset with both
   clocks running), and with the selected slow clock stopped during a reset of both domains the pipe side gets no
   clock until it runs again.
-- Models and proofs. At three threads `make model` ran 8 of its 10 runs within the 300 s limit on a loaded
-  machine; `link_order` passed alone in 296 s and `alloc_mirror` (unchanged) was not run again. With the pipe
-  reset edge and the clock stop both on, `reset_order` and `switch_reset` run past 300 s, so they run without
-  them (doc/plan_models.rst). The formal link proof `read_sync_reset` timed out twice at 900 s on a loaded machine
-  and is unproven on the current RTL.
+- Models and proofs. On the current RTL and models, `make model` at four threads passed all 10 runs within the
+  300 s limit (the longest, `alloc_mirror`, in 238 s), and `make formal-mutants` passed its 4 crossbar and 6 link
+  proofs. With the pipe reset edge and the clock stop both on, `reset_order` and `switch_reset` run past 300 s,
+  so they run without them (doc/plan_models.rst).
 - CI: `make test`, which `.ci/run` calls, passed its 13 steps in 16 min 10 s from a clean clone of 24cb2ec
   with an empty HOME, beside the top's placement and tree stages. Its top mutants on that commit: 29 of 30 and
-  17 of 20, with the same survivors as before (8, 103, 104 and 111); `make formal-mutants` has not been run on
-  the current RTL, whose receive side changed. `.ci/run` itself, with its package installs, last passed in
+  17 of 20, with the same survivors as before (8, 103, 104 and 111), which `make formal-mutants` proves
+  equivalent on the current RTL. `.ci/run` itself, with its package installs, last passed in
   13 min 8 s on 74bebfa.
 - A release run of `make signoff` from a clean checkout has not been made: it takes both levels through the
   whole flow, several hours on this machine.
