@@ -49,8 +49,12 @@ some paths. The worst scan-shift hold after the route is +0.2 ps at FF, on the D
 functional modes, where it has no hold check, that shift puts on ``scan_clk`` at both ends (137.1 ps of clock
 at the launch, 196.0 ps at the capture), with two of the shift repair's hold buffers on it. Before that repair
 only 6 endpoints miss at 0 ps (all D pins, none a scan input), so most of the 1,043 buffers buy margin, not
-slack. Where the margin is needed, and whether a chain order or a margin kept for those paths alone would do, is
-not worked out yet.
+slack. Of the 1,043 buffers (the cells that are in the tree stage's database and not in the stage before the
+shift repair), 846 sit in chains that end on a scan input and most of the rest on D paths into logic. The chain
+order (``scan_reorder::run 8`` in flow/cts_pipe.tcl) aims each link at the functional repair's 8 ps plus 4 ps,
+while the shift repair asks for 15 ps, so every link that the order leaves between 12 and 15 ps takes a buffer.
+Ordering the chains for the shift repair's margin, or keeping that margin for the paths that lose it in routing,
+are the fixes to try; neither is made yet.
 
 ``make scan-sim-pipe`` and ``make rate-switch-sim-pipe`` on R14's netlist: SCAN SHIFT PASS and RATE SWITCH PASS.
 The hold-cell census of runs/R12_hold_classes.rst was not repeated.

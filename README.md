@@ -93,8 +93,9 @@ Open, each in signoff/pending where `signoff` shows it:
   (T31).
 - The partition's utilization: R14's final cells fill 58.6% of its core against 58%, because its shift hold
   repair works to a 15 ps margin on every path in shift, which 1,043 buffers buy, while only 6 endpoints miss at
-  0 ps before it (runs/R14_pipe_link_mends.rst). A margin kept for the few paths that lose it in routing, or a
-  chain order that keeps them short, may be the fix at the cause; neither is worked out yet.
+  0 ps before it. 846 of those buffers sit on scan links, which the chain order aims at 12 ps of hold slack
+  while the shift repair asks for 15 ps (runs/R14_pipe_link_mends.rst). Ordering the chains for the shift
+  repair's margin is the first fix to try; it is not made yet.
 - The fabric clock's insertion and skew. The clock table on T31a's extracted route gives 478.6 to 649.0 ps at
   SS and 170.3 ps of skew against 600 ps and 100 ps. The top's own registers spread from 519.9 to 649.0 ps, the
   SRAMs lead by the 50 ps that the tree keeps for their hold, and u_pipe6 and u_pipe7's registers reach 623.6
