@@ -58,3 +58,28 @@ In scan shift the top now times 16,633 registers on ``scan_clk``, the gated ones
 in the mode is a pipe bus output against its fast pipe clock, which the mode times as at full rate. The
 detailed route started after this stage and had not ended at this writing, so T32 has no extracted timing,
 DRC or ``signoff`` result yet.
+
+A fresh global route of the balanced database (same layer settings, three threads) gives −178.3 ps; its
+failing endpoints by unit:
+
+========================================================= ========= ===========
+Start to end                                              Endpoints Worst
+========================================================= ========= ===========
+``scan_in`` port to ``u_pipe0`` (pipe-tree chain head)    2         −178.3 ps
+``allocator_mirror_block`` to ``u_allocator``             14        −128.4 ps
+adapter 3 to its own data clock gates (``ENA``)           2         −68.4 ps
+adapter 2 to its own data clock gates                     6         −51.6 ps
+``u_reset_sync.u_second`` to ``u_regs``                   111       −40.0 ps
+``allocator_stop[7]`` to ``u_allocator``                  3         −38.2 ps
+``u_reset_sync.u_second`` to adapters 0 to 3              57        −31.5 ps
+``src3_tvalid`` to adapter 3's ``packet_event``           1         −28.2 ps
+``scan_in`` port to ``u_pipe1``                           2         −17.2 ps
+others (crossbar, ``ctl_rate_now``, AHB, allocator)       9         −9.6 ps
+========================================================= ========= ===========
+
+The worst is a bound of the constraints, not of the function. In the functional modes ``scan_in[13]`` reaches
+``u_pipe0``'s chain head on its pipe tree, a crossing that ``set_max_delay 1000 -ignore_clock_latency`` bounds.
+The port's input delay counts from the mean fabric register (632 ps of clock at SS, on a register behind an
+adapter's data clock gate), so 368 ps remain for the port's 100 ps and about 450 ps of buffered wire from the
+south edge to the partition in the north-west. The new ``packet_event`` term (``src3_tvalid`` at the handshake of
+a first beat) adds a port-to-register path of its own.
