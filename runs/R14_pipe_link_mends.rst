@@ -58,3 +58,32 @@ are the fixes to try; neither is made yet.
 
 ``make scan-sim-pipe`` and ``make rate-switch-sim-pipe`` on R14's netlist: SCAN SHIFT PASS and RATE SWITCH PASS.
 The hold-cell census of runs/R12_hold_classes.rst was not repeated.
+
+Two trials after R14
+--------------------
+
+Both ran from synthesis in scratch folders on the commit after R14's record (053812a) with uncommitted flow
+changes, and neither went through ``signoff``.
+
+R15 orders the chains for the shift repair's margin (``scan_reorder::run 15`` in flow/cts_pipe.tcl). R16 adds a
+core sized for 57.8% of final cells grown by 18.1% from the scan netlist (``growth 1.181``, ``utilization 0.578``
+in flow/floorplan_pipe.tcl), 87.858 × 94.230 µm of core, about 8,477 µm² of die.
+
+========================================== ================ ================ ================
+Figure (flow reports)                      R14              R15              R16
+========================================== ================ ================ ================
+Core                                       8,214.5 µm²      8,214.5 µm²      8,278.9 µm²
+Tree-stage hold buffers                    1,183            1,122            703
+Shift hold buffers                         1,043            726              667
+Final cells, share of the core             4,810 µm², 58.6% 4,781 µm², 58.2% 4,746 µm², 57.3%
+Setup at SS, worst mode                    +15.8 ps         +14.5 ps         +6.5 ps
+Hold at FF, functional                     +8.7 ps          +6.3 ps          +5.6 ps
+Hold at FF, scan shift                     +0.2 ps          +1.3 ps          −6.5 ps
+========================================== ================ ================ ================
+
+Ordering for the shift margin takes 317 buffers off, but not enough for 58% in R14's core. R16 meets 58% with
+room to spare, and loses shift hold on the route: its worst path is the scan input ``scan_in[3]`` into the chain
+head ``u_out/bus_data[37]`` on the pipe tree (−6.5 ps, three hold buffers on it, 123.7 ps of clock at the launch
+and 185.7 ps at the capture), the chain-head loss that the 15 ps margin was set for. The partition's ECO stage
+repairs hold only in the functional modes, so nothing mends it after the route. A shift hold repair in the ECO
+stage on the extracted wires, with R16's two changes, is the next run to make; R14 stays the partition of record.

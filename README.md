@@ -95,7 +95,9 @@ Open, each in signoff/pending where `signoff` shows it:
   repair works to a 15 ps margin on every path in shift, which 1,043 buffers buy, while only 6 endpoints miss at
   0 ps before it. 846 of those buffers sit on scan links, which the chain order aims at 12 ps of hold slack
   while the shift repair asks for 15 ps (runs/R14_pipe_link_mends.rst). Ordering the chains for the shift
-  repair's margin is the first fix to try; it is not made yet.
+  repair's margin takes 317 of them off (trial R15, 58.2%), and a core sized for 57.8% as well reaches 57.3% but
+  loses 6.5 ps of shift hold at a chain head on the route (trial R16), which the ECO stage does not repair in
+  scan shift. Neither trial is committed; a shift hold repair in the partition's ECO stage is the next step.
 - The fabric clock's insertion and skew. The clock table on T31a's extracted route gives 478.6 to 649.0 ps at
   SS and 170.3 ps of skew against 600 ps and 100 ps. The top's own registers spread from 519.9 to 649.0 ps, the
   SRAMs lead by the 50 ps that the tree keeps for their hold, and u_pipe6 and u_pipe7's registers reach 623.6
