@@ -1,5 +1,5 @@
 R14: partition with the link, drained, error-beat and mux mends and shift timing behind the clock gates
-=====================================================================================================
+=======================================================================================================
 
 R14 is the partition rebuilt from synthesis on the RTL of commit b524ddb and the scan-shift constraints of
 commit 31c36ca, with the flow unchanged. Four RTL mends reach the partition. The receive side closes the link
