@@ -45,7 +45,8 @@ route), 7942014 (T31 and T31a),
 - T32 is the top on the current RTL and flow (runs/T32_top_mended_rtl.rst). Its timing-driven global placement
   and its placement repair each stopped in the resizer (RSZ-2008, and a segmentation fault in
   `setupMoveSequence`), so the top's placement now keeps the resizer's full buffer list and its setup repairs skip
-  the threshold-voltage swap moves.
+  the threshold-voltage swap moves. It places at −123.3 ps with ideal clocks and reads −161.1 ps and −5.7 ps of
+  hold on its global routes after the clock balance; its detailed route was running at this writing.
 - The testbench and mutants pass at both levels on the current tests (bench 30 of 30 on 24cb2ec; mutants of the
   partition on R14), and coverage passes in CI on the same tests, figures below.
 
@@ -87,7 +88,8 @@ Open, each in signoff/pending where `signoff` shows it:
   the adapters' write pointers (−172.6 ps over 111). Hold reads −63.5 ps at FF on adapter 3's port registers, and
   586 pins exceed the slew limit at SS. Its ECO stage (T31e) never reported a result: the machine that ran it was
   replaced before the run ended. T32, on the current RTL, needs two resizer work-rounds to place (above) and had
-  not reached its detailed route at this writing. A synchronizer in each adapter (T30) stopped global placement in
+  not finished its detailed route at this writing; on its global routes it reads −161.1 ps, with a scan input's
+  bound into `u_pipe0` and the allocator's mirror block first (runs/T32_top_mended_rtl.rst). A synchronizer in each adapter (T30) stopped global placement in
   the same RSZ-2008 fault and was taken out; with the full buffer list it may now be tried again. The next step
   on the tree is the clock balance, whose rounds on global routes moved the latest groups from 643.1 to 671.4 ps
   (T31).
