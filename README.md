@@ -66,13 +66,13 @@ route), 7942014 (T31 and T31a),
 | Partition fabric insertion | (inside the 600 ps) | 227.4 to 258.0 ps at SS | R14 (flow report) |
 | Top outline | 146,000 um2, about 1.3 to 1 | 323.8 x 433.4 um, 140,312 um2, 1.34 to 1 | T24 |
 | Pass-through register | at mid-height | centred at 216.7 um of 433.4 um | T24 |
-| Top global route overflow | none | 1 on M6 (T29 0, T26 1, T24 5) | T31 |
+| Top global route overflow | none | 0 (T31 1 on M6, T29 0, T26 1) | T32 |
 | Top detailed route | no violation | 5 after 40 rounds (3 shorts on M6, 2 spacing on M4, at one SRAM edge); T26: 8, stopped in round 52 | T31a |
 | Top cell count | 144,000 | 68,499 logic cells (72,247 synthesized) | T31a (`signoff` size) |
 | Top static IR drop | 2.5% (the top's share of 3%) | 2.37% VDD, 1.82% VSS at 113 mW | T31a (`signoff` ir) |
 | Fabric clock insertion and skew across levels | 600 ps, 100 ps | 478.6 to 649.0 ps at SS, skew 170.3 ps (fail); top registers 519.9 to 649.0 ps, SRAMs 478.6 to 500.5 ps, u_pipe6 and u_pipe7 up to 623.6 and 629.1 ps | `make clock-table` on T31a with R12 |
 | Pipe clock insertion and skew at the top | 420 ps, 80 ps, both rate modes | 201.0 to 232.7 ps, 30.3 ps | `make clock-table` on T31a with R12 |
-| Top setup (SS) and hold (FF) | not negative | extracted route before any ECO: −198.4 ps (981 endpoints) and −63.5 ps at FF, −67.8 ps at SS (open); T31's global routes −131.6 ps and −55.4 ps | T31a (`signoff` corners) |
+| Top setup (SS) and hold (FF) | not negative | T32 (current RTL) on global routes: −161.1 ps and −5.7 ps (open); T31a (earlier RTL), extracted route before any ECO: −198.4 ps (981 endpoints) and −63.5 ps at FF, −67.8 ps at SS | T32 (flow report), T31a (`signoff` corners) |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | pass in both rate modes | `make gray-spread` on T31a with R12 |
 | SLVT share, channels, partition utilization | 35%, 12 um, 58% | block-stats 20 of 20 pass (SLVT 0.0%, channels 4.93 to 11.66 um, 57.6%); the partition's final cells on R14 fill 58.6% of its core by the same count (fail; block-stats needs a routed top and was not run on R14) | `make block-stats` on T31a with R12 |
 | Flat timing, every mode | not negative | setup −198.4 ps at SS in both rate modes, hold −63.5 ps at FF in every mode, scan shift setup +660.1 ps; inside the partitions +20.1 ps; bus outputs +333.7 ps and `bus_ready` +29.3 ps against `pipeN_clk_out` (open) | `make flat-timing` on T31a with R12 |
