@@ -56,8 +56,25 @@ Global routes, hold                        −55.4 ps                −5.7 ps, 
 
 In scan shift the top now times 16,633 registers on ``scan_clk``, the gated ones included. Its worst setup path
 in the mode is a pipe bus output against its fast pipe clock, which the mode times as at full rate. The
-detailed route started after this stage and had not ended at this writing, so T32 has no extracted timing,
-DRC or ``signoff`` result yet.
+detailed route that followed ran its 40 rounds in 4,986 s on twelve threads (T31a: 9,142 s) and ended with one
+violation, an M4 short between ``VDD`` and ``net1360`` (a pass-through inverter to a repair buffer) at
+(126.02, 214.66) µm, with 1,732,376 µm of wire::
+
+    [INFO DRT-0199]   Number of violations = 1.
+    droute_top: stage took 4986 s
+
+The final stage, run on the routed database without the ECO in a scratch folder, extracted the wires and read
+the flow constraints at SS::
+
+    worst slack max -173.87
+    tns max -17362.52
+
+The flow's report on the same extracted wires gives hold −8.9 ps at FF in full rate (TNS −502.9 ps), against
+−63.5 ps on T31a before its ECO.
+
+The flow's ECO stage (extraction, slew, setup and hold repair on the extracted wires, incremental route) was
+running on the routed database at this writing, so T32 has no final database from the flow, and no DRC or
+``signoff`` result.
 
 A fresh global route of the balanced database (same layer settings, three threads) gives −178.3 ps; its
 failing endpoints by unit:

@@ -63,6 +63,6 @@ T30b,mmf_top,placement,1deebca,,,,,,,T30 with set_opt_config -disable_buffer_pru
 T31,mmf_top,global route,7942014,-131.6,,-55.4,1,,,fenced units on one tap each; placement as T29 (-125.5 ps with ideal clocks); before balance -136.4 ps TNS -8174 ps hold -27.3 ps; balance left groups at 511.8 to 671.4 ps; after it -131.6 ps (grants to adapter 3's clock gates) and hold -55.4 ps (route report); fresh global route -135.4 ps TNS -18394 ps; detailed route stopped in its first minute
 T31a,mmf_top,GDS,7942014,-198.4,-45833,-67.8,1,5,,T31's global route; detailed route 53058 to 5 violations in 40 rounds (2 h 32 min on 12 threads; 2 M4 spacing and 3 M6 shorts at one SRAM edge); final and GDS without ECO; signoff without drc: size ir equiv gatesim rtl crossings grid power pass; lvs fails on the 3 shorts; clock table fabric 478.6 to 649.0 ps skew 170.3 ps
 R14,mmf_pipe,GDS,b524ddb,11.1,0,0.2,0,0,4810,RTL mends (link close on ctl_pipe_reset; ctl_drained registered; error beat; mux reset) and scan shift timed behind the clock gates (1043 shift hold buffers against 393); SIGNOFF PASS (26 checks; --record from a clean checkout of f21cd79); IR 0.20% VDD 0.18% VSS; final cells 58.6% of the core against 58% (block-stats fail)
-T32,mmf_top,global route,24cb2ec,-161.1,-7344,-5.7,0,,,RTL of b524ddb on R14 views; placement only with the full buffer list and setup repair without threshold-voltage swap moves (two resizer faults); placement -123.3 ps with ideal clocks; tree stage -157.2 ps and hold +5.4 ps; scan shift +39.2 ps and +5.5 ps; balance groups 511.8 to 621.4 ps; detailed route not finished at landing
+T32,mmf_top,detailed route,24cb2ec,-173.9,-17363,-8.9,0,1,,RTL of b524ddb on R14 views; placement only with the full buffer list and setup repair without threshold-voltage swap moves (two resizer faults); placement -123.3 ps with ideal clocks; global routes after balance -161.1 ps hold -5.7 ps; detailed route 40 rounds in 4986 s to 1 M4 short; extracted before ECO -173.9 ps (TNS -17363) and hold -8.9 ps at FF (scratch final); ECO stage running at landing
 R15,mmf_pipe,GDS,053812a,14.5,0,1.3,0,0,4781,trial: chains ordered for the 15 ps shift hold margin (scan_reorder::run 15; uncommitted); 726 shift hold buffers against 1043; final cells 58.2% of R14 core; signoff not run
 R16,mmf_pipe,GDS,053812a,6.5,0,-6.5,0,0,4746,trial: R15 with a core for 57.8% of cells grown 18.1% (uncommitted); 57.3%; scan shift hold -6.5 ps at FF from scan_in[3] to a pipe-tree chain head after the route (the ECO repairs functional hold only); signoff not run

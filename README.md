@@ -22,7 +22,7 @@ The partition is signed off on the current RTL (run R14); its final cells fill 5
 target. The top is not signed off: its last detailed route (T31a) predates the RTL mends and scan-shift
 constraints of commits 31c36ca to b524ddb, and its layout on the current RTL (T32) had not been routed at this
 writing. Each figure names its run, and runs/runs.csv gives each run's commit: the partition's figures come from
-commit f21cd79 (R14, same RTL and constraints as b524ddb), the top's from commits 24cb2ec (T32, to its global
+commit f21cd79 (R14, same RTL and constraints as b524ddb), the top's from commits 24cb2ec (T32, to its detailed
 route), 7942014 (T31 and T31a),
 5f5f532 (T26) and 174da3a (T24), and the function figures from the tests of commit 24cb2ec.
 
@@ -46,7 +46,9 @@ route), 7942014 (T31 and T31a),
   and its placement repair each stopped in the resizer (RSZ-2008, and a segmentation fault in
   `setupMoveSequence`), so the top's placement now keeps the resizer's full buffer list and its setup repairs skip
   the threshold-voltage swap moves. It places at −123.3 ps with ideal clocks and reads −161.1 ps and −5.7 ps of
-  hold on its global routes after the clock balance; its detailed route was running at this writing.
+  hold on its global routes after the clock balance. Its detailed route ended after 40 rounds with one M4
+  short, and its extracted wires before the ECO read −173.9 ps at SS and −8.9 ps of hold at FF; the ECO stage
+  was running at this writing.
 - The testbench and mutants pass at both levels on the current tests (bench 30 of 30 on 24cb2ec; mutants of the
   partition on R14), and coverage passes in CI on the same tests, figures below.
 
@@ -67,12 +69,12 @@ route), 7942014 (T31 and T31a),
 | Top outline | 146,000 um2, about 1.3 to 1 | 323.8 x 433.4 um, 140,312 um2, 1.34 to 1 | T24 |
 | Pass-through register | at mid-height | centred at 216.7 um of 433.4 um | T24 |
 | Top global route overflow | none | 0 (T31 1 on M6, T29 0, T26 1) | T32 |
-| Top detailed route | no violation | 5 after 40 rounds (3 shorts on M6, 2 spacing on M4, at one SRAM edge); T26: 8, stopped in round 52 | T31a |
+| Top detailed route | no violation | 1 after 40 rounds (an M4 short to VDD beside the pass-through register); T31a: 5 (3 shorts on M6, 2 spacing on M4, at one SRAM edge) | T32 |
 | Top cell count | 144,000 | 68,499 logic cells (72,247 synthesized) | T31a (`signoff` size) |
 | Top static IR drop | 2.5% (the top's share of 3%) | 2.37% VDD, 1.82% VSS at 113 mW | T31a (`signoff` ir) |
 | Fabric clock insertion and skew across levels | 600 ps, 100 ps | 478.6 to 649.0 ps at SS, skew 170.3 ps (fail); top registers 519.9 to 649.0 ps, SRAMs 478.6 to 500.5 ps, u_pipe6 and u_pipe7 up to 623.6 and 629.1 ps | `make clock-table` on T31a with R12 |
 | Pipe clock insertion and skew at the top | 420 ps, 80 ps, both rate modes | 201.0 to 232.7 ps, 30.3 ps | `make clock-table` on T31a with R12 |
-| Top setup (SS) and hold (FF) | not negative | T32 (current RTL) on global routes: −161.1 ps and −5.7 ps (open); T31a (earlier RTL), extracted route before any ECO: −198.4 ps (981 endpoints) and −63.5 ps at FF, −67.8 ps at SS | T32 (flow report), T31a (`signoff` corners) |
+| Top setup (SS) and hold (FF) | not negative | T32 (current RTL), extracted route before the ECO: −173.9 ps and −8.9 ps (open); T31a (earlier RTL), extracted route before any ECO: −198.4 ps (981 endpoints) and −63.5 ps at FF, −67.8 ps at SS | T32 (flow report, final stage without the ECO), T31a (`signoff` corners) |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | pass in both rate modes | `make gray-spread` on T31a with R12 |
 | SLVT share, channels, partition utilization | 35%, 12 um, 58% | block-stats 20 of 20 pass (SLVT 0.0%, channels 4.93 to 11.66 um, 57.6%); the partition's final cells on R14 fill 58.6% of its core by the same count (fail; block-stats needs a routed top and was not run on R14) | `make block-stats` on T31a with R12 |
 | Flat timing, every mode | not negative | setup −198.4 ps at SS in both rate modes, hold −63.5 ps at FF in every mode, scan shift setup +660.1 ps; inside the partitions +20.1 ps; bus outputs +333.7 ps and `bus_ready` +29.3 ps against `pipeN_clk_out` (open) | `make flat-timing` on T31a with R12 |
@@ -88,8 +90,9 @@ Open, each in signoff/pending where `signoff` shows it:
   the adapters' write pointers (−172.6 ps over 111). Hold reads −63.5 ps at FF on adapter 3's port registers, and
   586 pins exceed the slew limit at SS. Its ECO stage (T31e) never reported a result: the machine that ran it was
   replaced before the run ended. T32, on the current RTL, needs two resizer work-rounds to place (above) and had
-  not finished its detailed route at this writing; on its global routes it reads −161.1 ps, with a scan input's
-  bound into `u_pipe0` and the allocator's mirror block first (runs/T32_top_mended_rtl.rst). A synchronizer in each adapter (T30) stopped global placement in
+  not finished its ECO stage at this writing; on its global routes it reads −161.1 ps, with a scan input's bound
+  into `u_pipe0` and the allocator's mirror block first, and −173.9 ps on its extracted route before the ECO
+  (runs/T32_top_mended_rtl.rst). A synchronizer in each adapter (T30) stopped global placement in
   the same RSZ-2008 fault and was taken out; with the full buffer list it may now be tried again. The next step
   on the tree is the clock balance, whose rounds on global routes moved the latest groups from 643.1 to 671.4 ps
   (T31).
