@@ -76,9 +76,14 @@ set_output_delay {*}$fabric -max 550 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Scan chain starts get 100 ps outside the block in the functional modes, because the tester drives them only
-# in scan shift. The chains on partitions' pipe trees cross and take the bound below.
+# in scan shift
 set_input_delay {*}$fabric -max 100 [get_ports scan_in*]
 set_input_delay {*}$fabric -min 0 [get_ports scan_in*]
+# Drop setup from the chain starts in the functional modes. The tester holds scan_in still outside scan shift,
+# where scan_shift.sdc times it against scan_clk. A partition's view cannot see its scan_en held at 0, so without
+# this the pipe-tree chain heads took the crossing bound from a port whose delay already counts the fabric
+# tree's insertion (run T32). Hold stays timed.
+set_false_path -setup -from [get_ports scan_in*]
 set_output_delay {*}$fabric -max 100 [get_ports scan_out*]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out*]
 # Drop setup to the chain ends in the functional modes. The tester samples scan_out only in scan shift, where
