@@ -182,9 +182,12 @@ that reached over it sent the unit's wires round its corner (run T13). The regis
 the test pins are in the south.
 
 The register file's grant stop and session commit flags start the allocator's deepest paths, about 200 µm
-from the south band (run T26). The top therefore holds a copy of each flag next to the allocator, loaded from
-the register file's own next-state logic, so that copy and original hold the same value in every cycle. Only
-the next-state wire crosses the spine, with a whole cycle and a few gates.
+from the south band (run T26). The allocator therefore takes the register file's next-state outputs and holds
+its own copy of each flag, so that copy and original hold the same value in every cycle. Only the next-state
+wire crosses the spine, with a whole cycle and a few gates. The first stage reads the copies. The second stage
+reads neither, because each offer register also holds its pipe's stop and mirror block, loaded from the same
+next-state outputs when the offer is made. A path through the second stage therefore starts at a flop of the
+offer's own pipe, not at a flag that fans out to every offer.
 
 ============ =========================================================================================
 Edge         Ports

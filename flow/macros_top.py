@@ -201,10 +201,6 @@ if session_unit_area * fence_density < unit_area("u_session/"):
     sys.exit(f"macros_top: {session_unit_area:.0f} um2 for the session unit is under {fence_density:.0%} density")
 fences["u_session/"] = (session_unit_boxes, [])
 
-# Put the top's copies of the register file's stop and commit flags in the allocator's fence, since they feed
-# only the allocator. Outside it they sat at its south-west corner, 100 um from its median cell (run T29).
-fence_members = {"u_allocator/": ("u_allocator/", "allocator_")}
-
 # Fence each unit: its cells stay inside, and every other cell stays out. An adapter's SRAM pair joins its
 # group, because the global placer sees only the fixed cells of a group inside the fence's bounding box. The
 # partition columns get no placement blockage, because the global placer counts every blockage against the
@@ -216,8 +212,7 @@ for prefix, (boxes, srams) in fences.items():
     for box in boxes:
         odb.dbBox_create(region, *box)
     group = odb.dbGroup_create(region, name)
-    prefixes = fence_members.get(prefix, (prefix,))
-    members = [i for i in block.getInsts() if i.getName().replace("\\", "").startswith(prefixes)]
+    members = [i for i in block.getInsts() if i.getName().replace("\\", "").startswith(prefix)]
     for instance in members + srams:
         group.addInst(instance)
     area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in boxes) / scale / scale

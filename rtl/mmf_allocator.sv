@@ -10,9 +10,9 @@ module mmf_allocator (
   input  logic [31:0]  req_mirror,
   input  logic [191:0] req_session,
 
-  // control
-  input  logic [7:0]   grant_stop,
-  input  logic         mirror_block,
+  // control, the stop and commit flags in their next state
+  input  logic [7:0]   grant_stop_next,
+  input  logic         mirror_block_next,
   input  logic [15:0]  credit_one,
 
   // line release, one per source
@@ -80,6 +80,10 @@ module mmf_allocator (
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // stop and commit flags
+  logic [PIPES-1:0] grant_stop;
+  logic             mirror_block;
+
   // line state, counts of packets of one source, taken lines added a cycle after the grant
   logic [1:0]       line_count [LINES];
   logic [1:0]       line_owner [LINES];
@@ -97,6 +101,7 @@ module mmf_allocator (
   logic             pg_mirror [PIPES];
   logic             pg_line [PIPES];
   logic [5:0]       pg_session [PIPES];
+  logic [PIPES-1:0] pg_blocked;
 
   // round-robin pointers
   logic [1:0]       pipe_pointer [PIPES];
@@ -226,8 +231,7 @@ module mmf_allocator (
       logic [3:1] any_class;
       logic [7:0] chosen;
       for (int p = 0; p < PIPES; p++) begin
-        offered[p] = pg_valid[p] & pg_source[p][s] & ~grant_valid[s] & ~grant_stop[p]
-                   & ~(pg_mirror[p] & mirror_block);
+        offered[p] = pg_valid[p] & pg_source[p][s] & ~grant_valid[s] & ~pg_blocked[p];
       end
       for (int c = 0; c < 4; c++) begin
         for (int p = 0; p < PIPES; p++) begin
@@ -258,14 +262,33 @@ module mmf_allocator (
     end
   end
 
+  // Copy the stop and commit flags
+  // The register file sits about 200 um away in the south band, so only its next-state wires come here, and
+  // these copies hold the same values as its flops in every cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_stop <= '0;
+      mirror_block <= 1'b0;
+    end else begin
+      grant_stop <= grant_stop_next;
+      mirror_block <= mirror_block_next;
+    end
+  end
+
   // Offer registers
+  // pg_blocked is stage 2's stop and mirror block of each offer, taken from the next-state flags a cycle early,
+  // so that the flags' fanout starts no stage 2 path. It equals grant_stop | (pg_mirror & mirror_block).
   always_ff @(posedge clk) begin
     if (rst) begin
       pg_valid <= '0;
+      pg_blocked <= '0;
       mirror_turn <= 2'd0;
       mirror_pointer <= 2'd0;
     end else begin
       pg_valid <= s1_valid;
+      for (int p = 0; p < PIPES; p++) begin
+        pg_blocked[p] <= grant_stop_next[p] | (s1_mirror[p] & mirror_block_next);
+      end
       mirror_turn <= turn_next;
       if (turn_any) begin
         mirror_pointer <= turn_next + 2'd1;

@@ -427,42 +427,25 @@ module mmf_top (
     );
   end
 
-  // Copy the stop and commit flags for the allocator
-  // The register file sits in the south band, about 200 um from the allocator, and these two flags
-  // start the allocator's deepest paths. The allocator therefore takes its own copies, loaded from the
-  // register file's next-state logic, so that they match the register file's flops in every cycle.
-  logic [7:0] allocator_stop;
-  logic       allocator_mirror_block;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      allocator_stop <= '0;
-      allocator_mirror_block <= 1'b0;
-    end else begin
-      allocator_stop <= grant_stop_next;
-      allocator_mirror_block <= sess_commit_next;
-    end
-  end
-
-  // Allocator
+  // Allocator, on the register file's next-state flags
   mmf_allocator u_allocator (
-    .clk              (clk),
-    .rst              (rst),
-    .req              (req),
-    .req_class        (req_class),
-    .req_mirror       (req_mirror),
-    .req_session      (req_session),
-    .grant_stop       (allocator_stop),
-    .mirror_block     (allocator_mirror_block),
-    .credit_one       (credit_one),
-    .release_valid    (release_valid),
-    .release_line     (release_line),
-    .grant_valid      (grant_valid),
-    .grant_pipe       (grant_pipe),
-    .grant_line       (grant_line),
-    .dispatch_valid   (dispatch_valid),
-    .dispatch_session (dispatch_session),
-    .line_held        (line_held)
+    .clk               (clk),
+    .rst               (rst),
+    .req               (req),
+    .req_class         (req_class),
+    .req_mirror        (req_mirror),
+    .req_session       (req_session),
+    .grant_stop_next   (grant_stop_next),
+    .mirror_block_next (sess_commit_next),
+    .credit_one        (credit_one),
+    .release_valid     (release_valid),
+    .release_line      (release_line),
+    .grant_valid       (grant_valid),
+    .grant_pipe        (grant_pipe),
+    .grant_line        (grant_line),
+    .dispatch_valid    (dispatch_valid),
+    .dispatch_session  (dispatch_session),
+    .line_held         (line_held)
   );
 
   // Session templates

@@ -53,7 +53,7 @@ module receive_header_proof (
   // set in both cycles and out_first in the first (mmf_src_adapter.sv, lines 540 to 548, 959 and 963 to
   // 967). Only a start reloads hdr_count or hdr_line (lines 542 and 843). A mirror request needs an idle
   // adapter (lines 572 and 581), and the allocator gives a source no offer or grant while its grant is high
-  // (mmf_allocator.sv, lines 181 and 229). The copy therefore starts from its grant with pend low, pend stays
+  // (mmf_allocator.sv, lines 186 and 234). The copy therefore starts from its grant with pend low, pend stays
   // low (lines 422 and 527 to 533), and no start comes between the two beats. The second beat follows the
   // first in the next cycle on the same line, and never comes without it. The crossbar registers the beat
   // of the one source that holds the line (mmf_crossbar.sv, lines 101 to 118). Every reset synchronizer is

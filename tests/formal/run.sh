@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence proofs of surviving mutants
+# Equivalence proofs of surviving mutants and of the allocator's retiming
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -19,21 +19,22 @@ for tool in sby yosys yosys-abc python3 timeout; do
 done
 mkdir -p "$out"
 
-# Copy one RTL file, apply one edit and give its module a _mutant suffix
+# Copy one RTL file, apply its edit unless FROM is empty, and add the suffix to its module's name
 make_mutant() {
   local dir=$1 file=$2 from=$3 to=$4
   mkdir -p "$dir"
-  python3 - "$root/rtl/$file" "$dir/mutant_$file" "$from" "$to" <<'EDIT'
+  python3 - "$root/rtl/$file" "$dir/mutant_$file" "$from" "$to" "$suffix" <<'EDIT'
 import re
 import sys
-source, target, old, new = sys.argv[1:5]
+source, target, old, new, suffix = sys.argv[1:6]
 old = old.replace("\\n", "\n")
 new = new.replace("\\n", "\n")
 text = open(source).read()
-if text.count(old) != 1:
-    sys.exit(f"the edit does not match exactly once in {source}")
-text = text.replace(old, new)
-text, count = re.subn(r"^module (\w+)", r"module \1_mutant", text, count=1, flags=re.M)
+if old:
+    if text.count(old) != 1:
+        sys.exit(f"the edit does not match exactly once in {source}")
+    text = text.replace(old, new)
+text, count = re.subn(r"^module (\w+)", r"module \1" + suffix, text, count=1, flags=re.M)
 if count != 1:
     sys.exit(f"no module in {source}")
 open(target, "w").write(text)
@@ -43,7 +44,8 @@ EDIT
 # use_proof PROOF CLOCKS TOPS FILE...: settings of the proofs that follow. PROOF is the proof top file in
 # this folder, whose module is named after it, CLOCKS is "multiclock" for designs on more than one clock,
 # TOPS the modules of the files that the proof top instantiates, and FILE the RTL and side files, to which
-# the mutated copy is added. Set defines, the macros for read_slang, after it.
+# the mutated copy is added. Set defines, the macros for read_slang, and suffix, the one added to the copy's
+# module name, after it.
 use_proof() {
   proof=$1
   top=${1%.sv}_proof
@@ -52,14 +54,15 @@ use_proof() {
   shift 3
   rtl="$*"
   defines=""
+  suffix=_mutant
 }
 
 # Headers that the harnesses and proof tops include
 headers="tests/formal/ports.svh tests/formal/receive_copies.svh"
 
 # prove NAME EXPECT FILE FROM TO, with the settings of use_proof. EXPECT is pass for a mutant that must be
-# equivalent, or fail for a control that must not be. The RTL and the sides go through read_slang without
-# the RTL's own assertions, and the proof top through the Verilog reader.
+# equivalent, or fail for a control that must not be. Empty FROM and TO prove the file as it is. The RTL and
+# the sides go through read_slang without the RTL's own assertions, and the proof top through the Verilog reader.
 prove() {
   local name=$1 expect=$2 file=$3 from=$4 to=$5
   local dir=$out/$name
@@ -198,6 +201,26 @@ prove read_sync_reset pass mmf_cdc_fifo.sv '.rst (!write_rst_n),' '.rst (1'"'"'b
 # control: the released pointer out of the link clear
 prove released_clear fail mmf_cdc_fifo.sv \
   '      if (write_clear) begin\n        released <= GRAY_ZERO;' '      if (1'"'"'b0) begin\n        released <= GRAY_ZERO;'
+
+fi
+
+# Retimed allocator against its reference, which takes registered copies of the stop and commit flags. The
+# copy of the current file keeps its module name.
+if [ "$group" = allocator ]; then
+use_proof allocator_retime.sv "" "mmf_allocator_before mmf_allocator" tests/formal/allocator_before.sv
+suffix=""
+
+# the allocator as it is
+prove allocator_retime pass mmf_allocator.sv '' ''
+
+# control: the stop flag left out of the stage 2 block
+prove allocator_block_stop fail mmf_allocator.sv \
+  'pg_blocked[p] <= grant_stop_next[p] | (s1_mirror[p] & mirror_block_next);' \
+  'pg_blocked[p] <= s1_mirror[p] & mirror_block_next;'
+
+# control: the commit flag's copy set by the reset
+prove allocator_block_reset fail mmf_allocator.sv \
+  "      mirror_block <= 1'b0;" "      mirror_block <= 1'b1;"
 
 fi
 

@@ -367,7 +367,7 @@ module tb_ahb_regs;
     end
   end
 
-  // Check that the next-state outputs load the flags one cycle later, as the top's copies do
+  // Check that the next-state outputs load the flags one cycle later, as the allocator's copies do
   logic [7:0] stop_copy = '0;
   logic       commit_copy = 1'b0;
 

@@ -16,8 +16,8 @@ module tb_allocator;
   logic [63:0]  req_class = '0;
   logic [31:0]  req_mirror = '0;
   logic [191:0] req_session = '0;
-  logic [7:0]   grant_stop = '0;
-  logic         mirror_block = 1'b0;
+  logic [7:0]   grant_stop_next = '0;
+  logic         mirror_block_next = 1'b0;
   logic [15:0]  credit_one = '1;
   logic [3:0]   release_valid = '0;
   logic [15:0]  release_line = '0;
@@ -29,6 +29,15 @@ module tb_allocator;
   logic [15:0]  line_held;
 
   mmf_allocator u_allocator (.*);
+
+  // stop and commit flags as the register file holds them, one cycle after their next state
+  logic [7:0]   grant_stop;
+  logic         mirror_block;
+
+  always @(posedge clk) begin
+    grant_stop <= rst ? 8'd0 : grant_stop_next;
+    mirror_block <= rst ? 1'b0 : mirror_block_next;
+  end
 
   // source model: requests while free, holds its line for a while after a grant, then releases it
   bit  random_mode = 1'b0;
@@ -260,13 +269,13 @@ module tb_allocator;
     random_mode = 1'b1;
     for (int k = 0; k < 20000; k++) begin
       @(posedge clk);
-      if ($urandom % 50 == 0) grant_stop <= 8'($urandom) & 8'($urandom);
-      if ($urandom % 20 == 0) mirror_block <= ($urandom % 3 == 0);
+      if ($urandom % 50 == 0) grant_stop_next <= 8'($urandom) & 8'($urandom);
+      if ($urandom % 20 == 0) mirror_block_next <= ($urandom % 3 == 0);
       if ($urandom % 10 == 0) credit_one <= 16'($urandom) | 16'($urandom);
     end
     random_mode = 1'b0;
-    grant_stop <= '0;
-    mirror_block <= 1'b0;
+    grant_stop_next <= '0;
+    mirror_block_next <= 1'b0;
     credit_one <= '1;
     req <= '0;
     repeat (40) @(posedge clk);

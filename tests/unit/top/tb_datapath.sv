@@ -26,14 +26,17 @@ module tb_datapath;
   // control
   logic         src_enable = 1'b1;
   logic [15:0]  underrun_cycles = 16'd512;
-  logic [7:0]   grant_stop = 8'd0;
+  logic [7:0]   grant_stop_next = 8'd0;
+  logic [7:0]   grant_stop;
 
   // session staging
   logic [255:0] stage_template = '0;
   logic [13:0]  stage_truncate = '0;
   logic [5:0]   stage_header_length = '0;
   logic         stage_valid = 1'b0;
-  logic         commit = 1'b0;
+  logic         commit_start = 1'b0;
+  logic         commit_next;
+  logic         commit;
   logic [5:0]   commit_index = '0;
   logic         commit_done;
   logic [5:0]   sess_select = '0;
@@ -127,9 +130,17 @@ module tb_datapath;
     );
   end
 
+  // Hold the stop and commit flags as the register file does, because the allocator takes their next state
+  assign commit_next = commit_start | (commit & ~commit_done);
+
+  always @(posedge clk) begin
+    grant_stop <= rst ? 8'd0 : grant_stop_next;
+    commit <= rst ? 1'b0 : commit_next;
+  end
+
   mmf_allocator u_allocator (
     .clk (clk), .rst (rst), .req (req), .req_class (req_class), .req_mirror (req_mirror),
-    .req_session (req_session), .grant_stop (grant_stop), .mirror_block (commit),
+    .req_session (req_session), .grant_stop_next (grant_stop_next), .mirror_block_next (commit_next),
     .credit_one (credit_one), .release_valid (release_valid), .release_line (release_line),
     .grant_valid (grant_valid), .grant_pipe (grant_pipe), .grant_line (grant_line),
     .dispatch_valid (dispatch_valid), .dispatch_session (dispatch_session), .line_held (line_held)
@@ -574,15 +585,16 @@ module tb_datapath;
   task automatic commit_session(int session, logic [255:0] template, int header, int truncate, bit valid);
     int waited;
 
-    // Drive the commit on the falling edge and sample its done pulse just after, because a task resumed on
-    // the rising edge races the clock gates and the SRAM model that sample the commit on that edge
+    // Start the commit on a falling edge, then sample its done pulse between the edges
     @(negedge clk);
     stage_template <= template;
     stage_header_length <= 6'(header);
     stage_truncate <= 14'(truncate);
     stage_valid <= valid;
     commit_index <= 6'(session);
-    commit <= 1'b1;
+    commit_start <= 1'b1;
+    @(negedge clk);
+    commit_start <= 1'b0;
     waited = 0;
     #0.1;
     while (!commit_done) begin
@@ -591,7 +603,6 @@ module tb_datapath;
     end
     @(negedge clk);
     if (waited > 1) fail($sformatf("commit waited %0d cycles", waited));
-    commit <= 1'b0;
     sess_template_ref[session].push_back(template);
     sess_header_ref[session].push_back(header > 32 ? 32 : header);
     sess_truncate_ref[session].push_back(truncate);
@@ -809,13 +820,13 @@ module tb_datapath;
       void'(add_packet(k % SOURCES, 4, 64 + 16 * (k % 5), 1, 1'b0, 0, 0));
     end
     repeat (30) @(posedge clk);
-    grant_stop <= 8'h10;
+    grant_stop_next <= 8'h10;
     stop_cycle = cycle;
     repeat (200) @(posedge clk);
     if (!line_idle[8] || !line_idle[9]) begin
       fail("stopped pipe's lines not idle");
     end
-    grant_stop <= 8'h00;
+    grant_stop_next <= 8'h00;
     wait_idle(5000);
   endtask
 
@@ -837,7 +848,7 @@ module tb_datapath;
     int accepted;
     bit low_seen;
     $display("full: descriptors and ring of pipe 2 fill while it is stopped, then drain");
-    grant_stop <= 8'h04;
+    grant_stop_next <= 8'h04;
     repeat (2) @(posedge clk);
     for (int k = 0; k < 10; k++) begin
       void'(add_packet(0, 2, 16, 1, 1'b0, 0, 0));
@@ -857,7 +868,7 @@ module tb_datapath;
     if (pk_first_accept[packet_count - 2] < 0 || pk_last_accept[packet_count - 2] >= 0) begin
       fail("third long packet should stop in the middle on the full ring");
     end
-    grant_stop <= 8'h00;
+    grant_stop_next <= 8'h00;
     wait_idle(5000);
     check_idle_lines();
 

@@ -208,6 +208,7 @@ cells and the block to about 280,000 (8 x 26,000 + 72,000).
 | `make handoff` | Hand-off views of both levels from their routed final databases into build/handoff/: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists with and without physical cells, each mode's SDC at each corner (doc/integration.rst) |
 | `make pin-order-tables`, `make check-pin-order-top` | Pin order tables of both levels (flow/pin_order_*.csv) from their floorplans, and the top's table compared with its floorplan (CI compares the partition's) |
 | `make formal-mutants` | The equivalence proofs of top mutants 8, 103, 104 and 111 and partition mutant 101, each group with a control |
+| `make formal-allocator` | The proof that the allocator matches its reference before the retiming of its stop and commit flags (tests/formal/allocator_before.sv) at every output, with two controls |
 | `make unit`, `make pytest`, `make bench` | Unit benches, reference model tests, signoff's bench at both levels |
 
 Required tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off),
