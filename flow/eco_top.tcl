@@ -32,12 +32,10 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Route on the layers and with the adjustments of the route stage. Without them the incremental route took the
-# global router's default layers.
+# Route on the layers and with the adjustments of the route stage
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.20
 set_global_routing_layer_adjustment M6-M7 0.10
-global_route -start_incremental
 
 # Repair slew and capacitance on the routed wires, with the scan mode input freed for the moment, because
 # its net spans the die and repair skips an input under case analysis. The new nets are timed with estimated
@@ -65,47 +63,21 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_iterations 1000 -v
 puts "eco_top: hold repair [expr {[clock seconds] - $step_start}] s"
 write_db $build_dir/stage/5_3_repaired.odb
 
-# Count the violations in a detailed-route report
-proc drc_count {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set file [open $report]
-  set count [regexp -all {violation type} [read $file]]
-  close $file
-  return $count
-}
-
 # Legalise the changes
 eco_legalise $state 45
 
-# Route the changed nets. If the router stops, as T23's incremental route did with DRT-0206 after it had
-# torn up the whole die, or leaves 100 violations more than the route stage did, take every signal wire off and
-# route the repaired netlist afresh, so that the stage still ends in a routed database. A full route of the top
-# takes over an hour, so a few violations more are left in the report rather than rerouted.
+# Route every signal net of the repaired netlist afresh. The incremental route of the repair's nets did not
+# converge on the top: on T32e it restarted four times on DRT-1231 and then stood at 42,806 violations, mostly
+# shorts on M2 to M7, from its fourth round to its eleventh, because the rerouted nets had no room beside the
+# unchanged ones in the spine. A full route takes about as long as thirty incremental rounds, and the route
+# stage's own 40 rounds had ended with one violation on T32.
 file delete -force $build_dir/reports/5_3_eco_drc.rpt
-
-# Bound the detailed route at 30 rounds. T26's route stage reached its last 11 violations in round 32 and then
-# spent about 90 s a round on them up to the router's 64.
-rename detailed_route detailed_route_unbounded
-proc detailed_route {args} {
-  detailed_route_unbounded {*}$args -droute_end_iter 30
-}
-set route_violations [drc_count $build_dir/reports/5_route_drc.rpt]
-set failed [catch {eco_reroute $state $build_dir/reports/5_3_eco_drc.rpt} message]
-if {!$failed && [drc_count $build_dir/reports/5_3_eco_drc.rpt] > $route_violations + 100} {
-  set failed 1
-  set message "[drc_count $build_dir/reports/5_3_eco_drc.rpt] violations left, against $route_violations after the route"
-}
-if {$failed} {
-  puts "eco_top: the ECO route stopped ($message), so every signal net is routed again"
-  set step_start [clock seconds]
-  set signal_nets [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
-  eco_destroy_wires $signal_nets
-  global_route -guide_file $build_dir/stage/5_3_eco.guide -allow_congestion -congestion_iterations 10
-  detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
-  puts "eco_top: full route [expr {[clock seconds] - $step_start}] s"
-}
+set step_start [clock seconds]
+set signal_nets [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
+eco_destroy_wires $signal_nets
+global_route -guide_file $build_dir/stage/5_3_eco.guide -allow_congestion -congestion_iterations 10
+detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1 -droute_end_iter 40
+puts "eco_top: full route [expr {[clock seconds] - $step_start}] s"
 check_antennas -report_file $build_dir/reports/5_3_eco_antenna.rpt
 write_db $build_dir/5_eco.odb
 puts "eco_top: stage took [expr {[clock seconds] - $stage_start}] s"

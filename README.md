@@ -184,7 +184,10 @@ global placement stopped with RSZ-2008 on it (run T30). The bench and mutants ga
 change. Two later commits mend faults that failing tests showed: c5d5b02 (the error beat in the truncation
 cut, the port outputs at a fabric reset, `SRC_PACKETS` at the handshake, and the clock mux's reset) and b524ddb
 (the link close on the fabric-side view of a pipe reset, and `ctl_drained`). Each has a test in tb/ or
-tests/unit that failed before it and passes after it. The outlines, the top's cell count and
+tests/unit that failed before it and passes after it. e01d397 moves the flag copies into the allocator and
+loads each offer register with its pipe's stop and mirror block a cycle early, for run T32's worst path from
+the commit flag's copy into the allocator's second stage (−129.7 ps on global routes). `make formal-allocator`
+proves every allocator output unchanged against the allocator before it. The outlines, the top's cell count and
 the IR split between the levels joined the limits at the freeze (signoff/mmf_pipe.limits.toml and
 signoff/mmf_top.limits.toml). The requirements estimated about 227,000 placed cells for the block. The top is
 over it because the storage that the plan fixes (line registers, descriptors, adapter port and pair registers,
