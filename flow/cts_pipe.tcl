@@ -138,10 +138,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# Order the scan chains again against the built tree. Stitched by location before it, 4,248 scan inputs were
-# within the 8 ps hold margin, most of them from clock derating where two linked flops part near the root.
+# Order the scan chains again against the built tree, aiming at 15 ps of shift hold on every link so that few
+# links need the scan shift repair's buffers. Stitched by location before it, 4,248 scan inputs were within
+# 8 ps, most of them from clock derating where two linked flops part near the root.
 source flow/scan_reorder.tcl
-scan_reorder::run 8
+scan_reorder::run 15
 report_clock_latency -include_internal_latency
 report_worst_slack -max
 report_worst_slack -min

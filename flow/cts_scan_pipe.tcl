@@ -16,9 +16,9 @@ set_kit_dont_use
 estimate_parasitics -placement
 report_worst_slack -min
 
-# Repair hold with 15 ps of margin, because routing takes about 7 ps off the scan-in paths into the pipe-tree
-# chain heads.
-repair_timing -hold -hold_margin 15
+# Repair hold with 5 ps of margin. The ECO stage repairs shift hold again on the extracted wires, which took
+# up to 21 ps off the scan-in paths into the pipe-tree chain heads.
+repair_timing -hold -hold_margin 5
 
 # Legalise the new buffers and connect their supplies
 detailed_placement

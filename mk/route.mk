@@ -53,16 +53,25 @@ $(PIPE_DIR)/5_route.odb: $(PIPE_DIR)/stamps/5_route
 	$(PIPE_ENV) FLOW_SDC=constraints/mmf_pipe/flow.sdc \
 	  $(ROUTE_OPENROAD) -log $(@D)/logs/5_route.log flow/route_pipe.tcl
 
-# Timing ECO on the routed partition, from its extracted wires
+# Timing ECO on the routed partition, from its extracted wires. The scan shift hold ECO runs twice, because a
+# pass times its own buffers' nets without extracted wires, and on R17 the routed buffers left two synchronizer
+# inputs 2.6 ps under the hold check after a pass that had reached +3.1 ps.
 $(PIPE_DIR)/stamps/5_eco: $(PIPE_DIR)/5_route.odb $(PIPE_SDC) flow/kit.tcl flow/corners_pipe.tcl flow/eco.tcl \
-                          flow/extract.tcl flow/eco_pipe.tcl FORCE
-	$(call stamp_inputs,threads=6)
+                          flow/extract.tcl flow/eco_pipe.tcl constraints/mmf_pipe/scan_shift.sdc \
+                          flow/eco_scan_pipe.tcl FORCE
+	$(call stamp_inputs,threads=6 scan_eco_passes=2)
 
 $(PIPE_DIR)/5_eco.odb: $(PIPE_DIR)/stamps/5_eco
 	$(PIPE_ENV) STAGE_ODB=$(@D)/5_route.odb SPEF_OUT=$(@D)/stage/5_3_routed.spef \
 	  $(ROUTE_OPENROAD) -log $(@D)/logs/5_3_extract.log flow/extract.tcl
 	$(PIPE_ENV) FLOW_SDC=constraints/mmf_pipe/flow.sdc \
 	  $(ROUTE_OPENROAD) -log $(@D)/logs/5_3_eco.log flow/eco_pipe.tcl
+	for pass in 1 2; do \
+	  $(PIPE_ENV) STAGE_ODB=$(@D)/5_eco.odb SPEF_OUT=$(@D)/stage/5_4_eco.spef \
+	    $(ROUTE_OPENROAD) -log $(@D)/logs/5_4_extract_$$pass.log flow/extract.tcl || exit 1; \
+	  $(PIPE_ENV) SCAN_SDC=constraints/mmf_pipe/scan_shift.sdc \
+	    $(ROUTE_OPENROAD) -log $(@D)/logs/5_4_scan_eco_$$pass.log flow/eco_scan_pipe.tcl || exit 1; \
+	done
 
 # Fill, the final database and its extracted parasitics
 $(PIPE_DIR)/stamps/6_final: $(PIPE_DIR)/5_eco.odb $(PIPE_SDC) flow/kit.tcl flow/final_pipe.tcl FORCE

@@ -76,6 +76,10 @@ set_input_delay {*}$fabric -max 500 [get_ports scan_in*]
 set_input_delay {*}$fabric -min 0 [get_ports scan_in*]
 set_output_delay {*}$fabric -max 500 [get_ports scan_out*]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out*]
+# Bound the chain heads on the pipe tree at two fabric periods from scan_in. The tester holds scan_in still
+# outside scan shift, and the port's delay already counts the fabric tree's insertion, so the crossing bound
+# below left these heads no room for the shift hold repair's buffers (run R17, -9.3 ps at sign-off).
+set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {pipe_clk_fast pipe_clk_slow}]
 
 # Crossings between the fabric and pipe clocks end in a synchronizer, or in data held while a synchronized
 # pointer or handshake qualifies it. Each keeps a bound of one fast pipe period and has no hold check.

@@ -79,11 +79,10 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 # in scan shift
 set_input_delay {*}$fabric -max 100 [get_ports scan_in*]
 set_input_delay {*}$fabric -min 0 [get_ports scan_in*]
-# Drop setup from the chain starts in the functional modes. The tester holds scan_in still outside scan shift,
-# where scan_shift.sdc times it against scan_clk. A partition's view cannot see its scan_en held at 0, so without
-# this the pipe-tree chain heads took the crossing bound from a port whose delay already counts the fabric
-# tree's insertion (run T32). Hold stays timed.
-set_false_path -setup -from [get_ports scan_in*]
+# Bound the chain heads on the partitions' pipe trees at two fabric periods from scan_in. The tester holds
+# scan_in still outside scan shift, where scan_shift.sdc times it against scan_clk, and the port's delay already
+# counts the fabric tree's insertion of about 630 ps, which the crossing bound below would also count (run T32).
+set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks pipe*_clk_slow]
 set_output_delay {*}$fabric -max 100 [get_ports scan_out*]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out*]
 # Drop setup to the chain ends in the functional modes. The tester samples scan_out only in scan shift, where
