@@ -66,3 +66,5 @@ R14,mmf_pipe,GDS,b524ddb,11.1,0,0.2,0,0,4810,RTL mends (link close on ctl_pipe_r
 T32,mmf_top,detailed route,24cb2ec,-173.9,-17363,-8.9,0,1,,RTL of b524ddb on R14 views; placement only with the full buffer list and setup repair without threshold-voltage swap moves (two resizer faults); placement -123.3 ps with ideal clocks; global routes after balance -161.1 ps hold -5.7 ps; detailed route 40 rounds in 4986 s to 1 M4 short; extracted before ECO -173.9 ps (TNS -17363) and hold -8.9 ps at FF (scratch final); ECO stage running at landing
 R15,mmf_pipe,GDS,053812a,14.5,0,1.3,0,0,4781,trial: chains ordered for the 15 ps shift hold margin (scan_reorder::run 15; uncommitted); 726 shift hold buffers against 1043; final cells 58.2% of R14 core; signoff not run
 R16,mmf_pipe,GDS,053812a,6.5,0,-6.5,0,0,4746,trial: R15 with a core for 57.8% of cells grown 18.1% (uncommitted); 57.3%; scan shift hold -6.5 ps at FF from scan_in[3] to a pipe-tree chain head after the route (the ECO repairs functional hold only); signoff not run
+R17,mmf_pipe,GDS,c3eb96d,-9.3,-9.3,5.2,0,0,4731,R14's placement; chains ordered for 15 ps of shift hold; tree-stage shift repair at 5 ps (16 buffers against 1043); shift hold ECO on extracted wires in the fast corner alone (22 buffers); 57.6% of the core; signoff on the working tree 25 pass and slack fails by 9.3 ps on scan_in[4] to a pipe-tree chain head (crossing bound)
+R18,mmf_pipe,GDS,cd88949,14.4,0,3.2,0,0,4731,R17 with scan_in bounded at two periods to the pipe clocks (c3eb96d); SIGNOFF PASS (27 checks; --record from a clean checkout of cd88949); 33 shift hold buffers; block-stats 20 of 20 with T32e's top (57.6%); IR 0.20% VDD 0.18% VSS
