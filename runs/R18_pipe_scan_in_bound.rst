@@ -29,6 +29,6 @@ Fabric clock insertion (SS)             227.4 to 258.0 ps            222.2 to 25
 ======================================= ============================ ============================
 
 block-stats was run by hand (scripts/block_stats.py) on R18's final database and run T32e's final top, which
-was built on R14's views with the same core and pins: 20 of 20 items pass. Gate-level scan shift and the rate
-switch simulation of R18's netlist (``make scan-sim-pipe``, ``make rate-switch-sim-pipe``) were not run; the
-sign-off's own gate-level bench passed 20 of 20.
+was built on R14's views with the same core and pins: 20 of 20 items pass. ``make scan-sim-pipe`` and
+``make rate-switch-sim-pipe`` on R18's netlist, from the same checkout: SCAN SHIFT PASS (5 of 5 chains, 6,709
+flops, longest 1,633) and RATE SWITCH PASS.
