@@ -1,5 +1,5 @@
 R6: the pipe reset synchronizer anchored at its pin
-==================================================
+===================================================
 
 Run R5 missed setup by 23.4 ps on ``bus_valid`` from ``u_pipe_reset.u_second``. That flop gates ``bus_valid``
 through one AND gate, so that the output drops at once with the pipe reset, but the global placer had pulled

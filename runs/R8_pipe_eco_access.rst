@@ -1,5 +1,5 @@
 R8: chain ends kept, chain heads timed, and the ECO's pin access
-===============================================================
+================================================================
 
 Run R8 built the partition from synthesis on a new machine, with the stitcher's chain ends kept by the order
 after the tree (841ec8a) and the pipe-tree chain heads timed for hold in the flow constraints (959de77). Full

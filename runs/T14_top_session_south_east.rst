@@ -7,15 +7,15 @@ keeps T13's crossbar at 50% and gives the session unit one fence between the reg
 the SRAM's pin edge. To make room the SRAM moved to 6 µm from the east channel and the register file's fence
 went to 55%.
 
-=============================================== ============== ============== ==============
-Figure                                          T12            T13            T14
-=============================================== ============== ============== ==============
-Setup at placement, reduced rate                +4.1 ps        −44.8 ps       −75.2 ps
-Setup and hold after the tree's repairs         −27.1, −7.1 ps −71.9, −3.5 ps −16.7, +5.4 ps
-Hold buffers after the tree                     about 11,000   about 12,000   411
-Global-route overflows                          2,964          2,982          44
-Setup and hold on the global routes             −530.4, −203.9 −1,267.4, −49.3 −343.7, −47.5
-=============================================== ============== ============== ==============
+======================================= ============== =============== ==============
+Figure                                  T12            T13             T14
+======================================= ============== =============== ==============
+Setup at placement, reduced rate        +4.1 ps        −44.8 ps        −75.2 ps
+Setup and hold after the tree's repairs −27.1, −7.1 ps −71.9, −3.5 ps  −16.7, +5.4 ps
+Hold buffers after the tree             about 11,000   about 12,000    411
+Global-route overflows                  2,964          2,982           44
+Setup and hold on the global routes     −530.4, −203.9 −1,267.4, −49.3 −343.7, −47.5
+======================================= ============== =============== ==============
 
 Global routing now ends with 44 overflows, none above 2 on a layer::
 

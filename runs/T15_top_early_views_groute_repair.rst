@@ -1,5 +1,5 @@
 T15: the top on the partition's early views, and repair on global routes
-=======================================================================
+========================================================================
 
 Run T15 built the top of commit 7a5f6a5 from synthesis on a new machine with T14's floorplan. To start before
 the partition was routed, it was placed, given its tree and routed globally on the placed partition's early

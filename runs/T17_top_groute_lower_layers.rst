@@ -6,15 +6,15 @@ T16's detailed route crowded M2 and M3 in the crossbar fence while M6 and M7 sta
 adjustments raised on the lower layers, so that the global router would leave room for pin access there and
 lift long wires. Only the global-route stage ran, from a copy of flow/route_top.tcl outside the checkout.
 
-=============================================== ====================== ======================
-Setting or figure                               T16                    T17
-=============================================== ====================== ======================
+================================================= ========================= =========================
+Setting or figure                                 T16                       T17
+================================================= ========================= =========================
 Layer adjustment, M2 / M3 / M4 and M5 / M6 and M7 0.20 / 0.20 / 0.20 / 0.10 0.50 / 0.45 / 0.25 / 0.10
-Global-route time                               992 s                  2,288 s
-Overflows                                       44                     2,890
-M6 and M7 usage                                 13.5%, 15.8%           21.9%, 24.0%
-Setup and hold on the global routes             −392.9, −41.5 ps       −441.8, −226.7 ps
-=============================================== ====================== ======================
+Global-route time                                 992 s                     2,288 s
+Overflows                                         44                        2,890
+M6 and M7 usage                                   13.5%, 15.8%              21.9%, 24.0%
+Setup and hold on the global routes               −392.9, −41.5 ps          −441.8, −226.7 ps
+================================================= ========================= =========================
 
 The overflows lie where T16's detailed-route violations did, in the crossbar fence::
 

@@ -1,5 +1,5 @@
 T19: the top's first pass to GDS and sign-off, with the detailed route cut short
-==============================================================================
+================================================================================
 
 T19 takes T16's global route (commit b0a1b29, routed partition views of R8) through the initial detailed
 route and one optimisation round (``DROUTE_END_ITER=1``, commit b656cc2), then the final database, extraction

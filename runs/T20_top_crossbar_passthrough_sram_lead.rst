@@ -1,5 +1,5 @@
 T20: the crossbar at 35%, the pass-through register beside the allocator, and SRAM clocks ahead
-=============================================================================================
+===============================================================================================
 
 Run T16's detailed route did not converge, with 46% of its violations in the crossbar's box and 41% round
 the adapters' SRAM rows. T20 changed three things on the routed partition views of R9 (commit 00a54a5):
@@ -41,7 +41,7 @@ Global placement                 timing      plain       timing      timing and 
 Setup after placement repair     −118.5 ps   −181.6 ps   −116.0 ps   −115.9 ps
 Congestion check overflows       6,151       16,242      4,735       4,282
   of them at y 60 to 120 µm      4,801       2,278       3,832       3,446
-  of them at y 120 to 140 µm     0           12,530      2          2
+  of them at y 120 to 140 µm     0           12,530      2           2
   of them at y 180 to 240 µm     1,341       436         846         762
 ================================ =========== =========== =========== ===========
 

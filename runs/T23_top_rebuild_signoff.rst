@@ -1,5 +1,5 @@
 T23: the top rebuilt from a clean build, its ECO, and sign-off without it (T23a)
-===============================================================================
+================================================================================
 
 T23 is ``make route-top`` at commit 76553e3 on a new machine, from an empty build folder: the partition (R10)
 and then the top, with T22's spread fences. The partition repeated R9 exactly. The top repeated T22 up to the

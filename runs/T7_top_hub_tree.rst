@@ -1,5 +1,5 @@
 T7: the top's hub tree, repairs and full route
-=============================================
+==============================================
 
 The top was placed again (commit 5dce6e1, the scan_out change below) and given a new fabric clock tree, built
 from a hub at mid-height as the plan intends, before timing repair and a detailed route without a bound on its
