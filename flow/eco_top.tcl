@@ -66,14 +66,18 @@ write_db $build_dir/stage/5_3_repaired.odb
 # Legalise the changes
 eco_legalise $state 45
 
-# Route every signal net of the repaired netlist afresh. The incremental route of the repair's nets did not
+# Route every data net of the repaired netlist afresh. The incremental route of the repair's nets did not
 # converge on the top: on T32e it restarted four times on DRT-1231 and then stood at 42,806 violations, mostly
 # shorts on M2 to M7, from its fourth round to its eleventh, because the rerouted nets had no room beside the
 # unchanged ones in the spine. A full route takes about as long as thirty incremental rounds, and the route
 # stage's own 40 rounds had ended with one violation on T32.
 file delete -force $build_dir/reports/5_3_eco_drc.rpt
 set step_start [clock seconds]
-set signal_nets [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
+# Keep the clock nets' wires, which the route stage balanced. Rerouted with the rest on T33, the fabric tree's
+# registers spread from 335.6 to 584.3 ps at SS, against 516.4 to 599.9 ps balanced on the global routes.
+set signal_nets [lmap net [$block getNets] {
+  expr {[$net isSpecial] || [$net getSigType] eq "CLOCK" ? [continue] : $net}
+}]
 eco_destroy_wires $signal_nets
 global_route -guide_file $build_dir/stage/5_3_eco.guide -allow_congestion -congestion_iterations 10
 detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1 -droute_end_iter 40
