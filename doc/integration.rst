@@ -234,11 +234,11 @@ for the top's grid and 0.5% inside a partition, computed at the typical corner a
 ============================ ================================ =========================================
 Figure                       Measured                         Run
 ============================ ================================ =========================================
-Partition static drop        0.20% on ``VDD``, 0.18% on       R14, ``signoff`` ir
+Partition static drop        0.20% on ``VDD``, 0.18% on       R18, ``signoff`` ir
                              ``VSS``
-Top static drop              2.37% on ``VDD``, 1.82% on       T31a, ``signoff`` ir (323.8 × 433.4 µm
-                             ``VSS`` at 113 mW                outline, RTL before c5d5b02)
-Partition workload power     13.45 mW                         R14, ``signoff`` ir
+Top static drop              2.50% on ``VDD``, 2.35% on       T32e, ``signoff`` ir (RTL before the
+                             ``VSS`` at 222.6 mW              allocator retiming of e01d397)
+Partition workload power     13.29 mW                         R18, ``signoff`` ir
 Each ``fakeram_256x128``     3 mW                             Counted by the specification
 ``fakeram7_64x256``          2 mW                             Counted by the specification
 ============================ ================================ =========================================
@@ -291,29 +291,20 @@ Open items
 The items below are open on the macro as it stands. Each figure names the run that gave it, and
 ``signoff/pending`` lists the open ``signoff`` checks.
 
-- Top layout on the current RTL. Run T31a below was routed on the RTL before commits c5d5b02 and b524ddb, whose
-  mends change the adapters, the port gating at a fabric reset and every partition, and before the scan-shift
-  constraints of commit 31c36ca. The top on the current RTL (T32) had not been routed at this writing.
-- Partition utilization. The partition of run R14 signs off, but its final cells fill 58.6% of its core against
-  58%, because the shift hold repair for the registers behind clock gates added 1,043 buffers.
-- Top sign-off. The first detailed route of the current outline (323.8 × 433.4 µm), run T31a, ended after
-  its 40 rounds with 5 violations at the edge of ``g_source[3].u_sram_even``, 3 of them M6 shorts that fail
-  LVS. Its final database and GDS, without the ECO, pass ``signoff``'s size, IR drop, equivalence, gate-level
-  bench, crossing, grid and power checks. DRC has not run on it.
-- Top timing. On T31a's extracted route, before any ECO, setup misses by 198.4 ps at SS (the allocator's
-  grants to adapter 3's clock gates and read pointers, and the shared reset synchronizer to the adapters'
-  write pointers) and hold by 63.5 ps at FF (adapter 3's port registers). ``tm_out_data[273]`` misses its
-  output budget by 18.1 ps. The ECO on that route had not finished its incremental route at this writing.
-- Top electrical checks. On T31a 586 pins exceed the 320 ps slew limit at SS, worst 408.6 ps in adapter 3,
-  because no repair has seen the routed wires before the ECO. The clock slew check has not judged T31a yet.
-- Top IR drop. T31a gives 2.37% on ``VDD`` and 1.82% on ``VSS`` at 113 mW, against the top's share of 2.5%.
-- Fabric clock. The clock table on T31a's extracted route gives 478.6 to 649.0 ps at SS and 170.3 ps of skew
-  across the hierarchy, against 600 ps and 100 ps. The top's own registers spread from 519.9 to 649.0 ps,
-  the SRAMs lead by 50 ps for their hold, and ``u_pipe6`` and ``u_pipe7``'s registers reach 623.6 and
-  629.1 ps. The pipe trees pass in both rate modes (201.0 to 232.7 ps, skew 30.3 ps).
-- Flat timing on T31a with R12's partition misses setup by 198.4 ps at SS in both rate modes and hold by
-  63.5 ps at FF. Inside the partitions setup has +20.1 ps, and the bus outputs have +333.7 ps against
-  ``pipeN_clk_out``.
+- Top sign-off. Run T33 is the top on the current RTL and R18's partition, through its final database and
+  GDS, but not through ``signoff``. Its ECO routed the clock nets again with the rest and lost the clock
+  balance (final setup −146.7 ps at SS, hold −6.1 ps at FF). Run T32e, the ECO of the layout before the
+  allocator retiming, went through ``signoff``: size, equivalence, both benches, crossings, grid, power, IR drop
+  and LVS pass; setup misses by 123.9 ps at SS on the reset synchronizer's fan-out into the adapters, 12 pins
+  exceed the 320 ps slew limit at SS, and DRC reports 4 M6 width markers on the clock trunk.
+- Top IR drop. T32e gives 2.4957% on ``VDD`` and 2.35% on ``VSS`` at 222.6 mW, against the top's share of
+  2.5%.
+- Fabric clock. The clock table on T32e's extracted wires gives 478.2 to 598.4 ps at SS, inside the 600 ps
+  insertion, and 120.3 ps of skew across the hierarchy against 100 ps. The SRAMs lead by 50 ps for their hold
+  (478.2 to 518.0 ps); the registers of both levels span 519.9 to 598.4 ps. The pipe trees pass in both rate
+  modes (202.7 to 236.4 ps, skew 33.5 ps).
+- Flat timing has not been run on T32e or T33. On T31a with R12's partition it missed setup by 198.4 ps at SS
+  and hold by 63.5 ps at FF.
 - ``pipeN_bus_ready`` against ``pipeN_clk_out``. The partition samples it on its own pipe clock, which leads
   the forwarded clock, so your receiver has 200 ps after ``pipeN_clk_out`` at 1.0 GHz (see doc/interface.rst).
 - Surviving mutants: ``signoff`` reports partition mutant 101 and top mutants 8, 103, 104 and 111 as survivors.

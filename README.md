@@ -19,19 +19,20 @@ in doc/images/mmf_top_place.png.
 
 ## Status
 
-The partition is signed off on the current RTL (run R14); its final cells fill 58.6% of its core against the 58%
-target. The top is not signed off: its last detailed route (T31a) predates the RTL mends and scan-shift
-constraints of commits 31c36ca to b524ddb, and its layout on the current RTL (T32) had not been routed at this
-writing. Each figure names its run, and runs/runs.csv gives each run's commit: the partition's figures come from
-commit f21cd79 (R14, same RTL and constraints as b524ddb), the top's from commits 24cb2ec (T32, to its detailed
-route), 7942014 (T31 and T31a),
-5f5f532 (T26) and 174da3a (T24), and the function figures from the tests of commit 24cb2ec.
+The partition is signed off on the current RTL (run R18), with its final cells at 57.6% of its core. The top
+is not signed off. Its newest layouts are T32e (the ECO of T32's route, RTL before the allocator retiming of
+commit e01d397), which went through `signoff`, and T33 (the whole flow on the current RTL and R18's views),
+which reached its final database and GDS but not `signoff`. Each figure names its run, and runs/runs.csv gives
+each run's commit: the partition's figures come from commit cd88949 (R18), the top's from commits d169e68 and
+cd88949 (T32e and T33, runs/T33_top_allocator_retime.rst), 24cb2ec (T32), 7942014 (T31 and T31a), 5f5f532
+(T26) and 174da3a (T24), and the function figures from the tests of commit 7ceefbf.
 
-- The partition `mmf_pipe` signs off on run R14 (runs/R14_pipe_link_mends.rst): `signoff run --record` from a
-  clean checkout of commit f21cd79 gave SIGNOFF PASS in all three modes, with 26 checks passing and 8 not
-  applicable. Setup +11.1 ps, hold +0.18 ps, static IR drop 0.20% against its 0.5%. Scan shift now times the
-  4,256 registers behind clock gates, and the shift hold repair that this needs (1,043 buffers) takes the final
-  cells to 58.6% of the core (88.5 x 95.1 um, 8,412 um2 against 8,500), over the 58% target.
+- The partition `mmf_pipe` signs off on run R18 (runs/R18_pipe_scan_in_bound.rst): `signoff run --record` from a
+  clean checkout of commit cd88949 gave SIGNOFF PASS in all three modes, with 27 checks passing and 7 not
+  applicable. Setup +14.4 ps, hold +3.2 ps, static IR drop 0.20% against its 0.5%. Scan shift times the 4,256
+  registers behind clock gates; its hold is repaired on the extracted wires in the ECO stage (R17,
+  runs/R17_pipe_shift_hold_eco.rst), so the shift repairs insert 33 buffers where R14's inserted 1,043, and the
+  final cells fill 57.6% of the core (88.5 x 95.1 um, 8,412 um2 against 8,500).
 - The top `mmf_top` (runs T24, T26 and T31, runs/T24_top_mid_height.rst, runs/T26_top_tree_unpad.rst and
   runs/T31_top_fence_taps.rst) is rebuilt on the new outline, 323.8 x 433.4 um (140,312 um2 against 146,000),
   with the pass-through register at mid-height beside the allocator and the crossbar between the upper adapters
@@ -43,13 +44,17 @@ route), 7942014 (T31 and T31a),
   2.5%), equivalence, the gate-level bench, crossings, grid and power pass; timing, slew, clocks and LVS (the
   route's 3 M6 shorts) do not. T31a's scan-shift figures come from the former scan-shift mode, which left the
   registers behind clock gates untimed.
-- T32 is the top on the current RTL and flow (runs/T32_top_mended_rtl.rst). Its timing-driven global placement
-  and its placement repair each stopped in the resizer (RSZ-2008, and a segmentation fault in
-  `setupMoveSequence`), so the top's placement now keeps the resizer's full buffer list and its setup repairs skip
-  the threshold-voltage swap moves. It places at −123.3 ps with ideal clocks and reads −161.1 ps and −5.7 ps of
-  hold on its global routes after the clock balance. Its detailed route ended after 40 rounds with one M4
-  short, and its extracted wires before the ECO read −173.9 ps at SS and −8.9 ps of hold at FF; the ECO stage
-  was running at this writing.
+- T32 (runs/T32_top_mended_rtl.rst) needed two resizer work-rounds to place: the top keeps the resizer's full
+  buffer list, and its setup repairs skip the threshold-voltage swap moves. T32e is its ECO: the repairs
+  reached −43.3 ps on estimated new nets, the incremental route of the repaired nets stuck at 42,816
+  violations, and a full route of the repaired netlist reached 0. `signoff` on T32e passed 21 checks, the bench,
+  gate-level bench, equivalence, crossings, grid, power and IR drop among them. Setup reads −123.9 ps at SS
+  (788 endpoints, the reset synchronizer's fan-out into the adapters), 12 pins exceed the slew limit at SS,
+  and DRC finds 4 M6 width markers on the clock trunk. T33 on the retimed allocator read −77.7 ps on its global
+  routes (T32: −161.1 ps) with the allocator no longer among the worst paths, and its route stage ended with 0
+  violations. Both final databases read worse than their ECO repairs, because the ECO's full route also
+  rerouted the clock nets: T33's fabric tree spread from 335.6 to 584.3 ps against 516.4 to 599.9 ps as
+  balanced (final −146.7 ps, hold −6.1 ps). Commit 76d2325 keeps the clock wires in that route; it has not run.
 - The testbench and mutants pass at both levels on the current tests (bench 30 of 30 on 24cb2ec; mutants of the
   partition on R14), and coverage passes in CI on the same tests, figures below.
 
@@ -57,57 +62,47 @@ route), 7942014 (T31 and T31a),
 |---|---|---|---|
 | Sustained workload, `pipe_word_pct` | at least 95 | 99 | `signoff` bench, tests3_top_final |
 | Latency, first beat to first word | 12 fabric + 8 pipe cycles (19,992 ps) | at most 16,749 ps | `signoff` bench, tests3_top_final |
-| Testbench | at most 12 runs and 40 s | 10 runs pass in about 8.8 s of simulation | `signoff` bench, main_bench1 (b524ddb) |
+| Testbench | at most 12 runs and 40 s | 10 runs pass in about 8.8 s of simulation | `signoff` bench, main_bench1 (b524ddb); 30 of 30 on T32e's run |
 | Coverage, lines and branches | 90% | 100% of lines and branches at the top | `signoff` coverage, CI on 74bebfa |
-| Mutants | 26 of 30, 14 of 20 | partition 30 of 30, 19 of 20 (R14 record run); top 29 of 30, 17 of 20 (tests3_top_final, RTL before the mends) | `signoff` mutants |
-| Partition sign-off, every mode | SIGNOFF PASS | PASS, 26 checks | R14 |
-| Partition utilization | 58% | 58.6% (4,810 um2 of cells in an 8,215 um2 core) (fail) | R14 |
-| Partition outline | 8,500 um2 | 8,412 um2 | R14 (`signoff` goals) |
-| Partition static IR drop | 0.5% (its share of 3%) | 0.20% (VDD), 0.18% (VSS) at 13.45 mW | R14 (`signoff` ir) |
-| Pipe clock insertion and skew | 420 ps, 80 ps, both rate modes | 200.7 to 234.8 ps, 33.5 ps | R14 (flow report) |
-| Pipe bus output branch | at most 240 ps at SS | 204.8 to 231.8 ps | R14 (flow report) |
-| Partition fabric insertion | (inside the 600 ps) | 227.4 to 258.0 ps at SS | R14 (flow report) |
+| Mutants | 26 of 30, 14 of 20 | partition 30 of 30, 19 of 20 (R18 record run); top 29 of 30, 17 of 20 (tests3_top_final, RTL before the mends) | `signoff` mutants |
+| Partition sign-off, every mode | SIGNOFF PASS | PASS, 27 checks | R18 |
+| Partition utilization | 58% | 57.6% (4,731 um2 of cells in an 8,215 um2 core) | R18 (`signoff`, block-stats by hand) |
+| Partition outline | 8,500 um2 | 8,412 um2 | R18 (`signoff` goals) |
+| Partition static IR drop | 0.5% (its share of 3%) | 0.20% (VDD), 0.18% (VSS) at 13.29 mW | R18 (`signoff` ir) |
+| Pipe clock insertion and skew | 420 ps, 80 ps, both rate modes | 196.7 to 233.3 ps, 34.8 ps | R18 (flow report) |
+| Pipe bus output branch | at most 240 ps at SS | 200.3 to 229.6 ps | R18 (flow report) |
+| Partition fabric insertion | (inside the 600 ps) | 222.2 to 253.4 ps at SS | R18 (flow report) |
 | Top outline | 146,000 um2, about 1.3 to 1 | 323.8 x 433.4 um, 140,312 um2, 1.34 to 1 | T24 |
 | Pass-through register | at mid-height | centred at 216.7 um of 433.4 um | T24 |
-| Top global route overflow | none | 0 (T31 1 on M6, T29 0, T26 1) | T32 |
-| Top detailed route | no violation | 1 after 40 rounds (an M4 short to VDD beside the pass-through register); T31a: 5 (3 shorts on M6, 2 spacing on M4, at one SRAM edge) | T32 |
-| Top cell count | 144,000 | 68,499 logic cells (72,247 synthesized) | T31a (`signoff` size) |
-| Top static IR drop | 2.5% (the top's share of 3%) | 2.37% VDD, 1.82% VSS at 113 mW | T31a (`signoff` ir) |
-| Fabric clock insertion and skew across levels | 600 ps, 100 ps | 478.6 to 649.0 ps at SS, skew 170.3 ps (fail); top registers 519.9 to 649.0 ps, SRAMs 478.6 to 500.5 ps, u_pipe6 and u_pipe7 up to 623.6 and 629.1 ps | `make clock-table` on T31a with R12 |
-| Pipe clock insertion and skew at the top | 420 ps, 80 ps, both rate modes | 201.0 to 232.7 ps, 30.3 ps | `make clock-table` on T31a with R12 |
-| Top setup (SS) and hold (FF) | not negative | T32 (current RTL), extracted route before the ECO: −173.9 ps and −8.9 ps (open); T31a (earlier RTL), extracted route before any ECO: −198.4 ps (981 endpoints) and −63.5 ps at FF, −67.8 ps at SS | T32 (flow report, final stage without the ECO), T31a (`signoff` corners) |
+| Top global route overflow | none | 0 (T32 0, T31 1 on M6) | T33 |
+| Top detailed route | no violation | 0 after the route stage and after the ECO's full route (T33); `signoff` drc on T32e: 4 M6.W.3 width markers on the clock trunk | T33, T32e |
+| Top cell count | 144,000 | 68,282 logic cells (72,006 synthesized) | T32e (`signoff` size) |
+| Top static IR drop | 2.5% (the top's share of 3%) | 2.50% VDD (2.4957%, 17.5 mV beside an upper SRAM's clock buffer), 2.35% VSS at 222.6 mW, a margin of 0.004 points | T32e (`signoff` ir) |
+| Fabric clock insertion and skew across levels | 600 ps, 100 ps | 478.2 to 598.4 ps at SS, skew 120.3 ps (fail); top registers 519.9 to 593.2 ps, partitions 543.0 to 598.4 ps, SRAMs 478.2 to 518.0 ps (50 ps lead for their hold) | `make clock-table` on T32e with R14 |
+| Pipe clock insertion and skew at the top | 420 ps, 80 ps, both rate modes | 202.7 to 236.4 ps, 33.5 ps | `make clock-table` on T32e with R14 |
+| Top setup (SS) and hold (FF) | not negative | T32e: −123.9 ps (788 endpoints), hold figure −10.4 ps (open); T33: −146.7 ps and −6.1 ps in the flow report after its ECO rerouted the clock nets (open) | T32e (`signoff` slack), T33 (flow report) |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | pass in both rate modes | `make gray-spread` on T31a with R12 |
-| SLVT share, channels, partition utilization | 35%, 12 um, 58% | block-stats 20 of 20 pass (SLVT 0.0%, channels 4.93 to 11.66 um, 57.6%); the partition's final cells on R14 fill 58.6% of its core by the same count (fail; block-stats needs a routed top and was not run on R14) | `make block-stats` on T31a with R12 |
+| SLVT share, channels, partition utilization | 35%, 12 um, 58% | block-stats 20 of 20 pass (SLVT 0.0%, channels at most 11.66 um, partition 57.6%) | scripts/block_stats.py on R18 with T32e's top |
 | Flat timing, every mode | not negative | setup −198.4 ps at SS in both rate modes, hold −63.5 ps at FF in every mode, scan shift setup +660.1 ps; inside the partitions +20.1 ps; bus outputs +333.7 ps and `bus_ready` +29.3 ps against `pipeN_clk_out` (open) | `make flat-timing` on T31a with R12 |
-| Gate-level scan shift, partition | every chain | 5 of 5 chains, 6,709 flops, longest 1,633 | `make scan-sim-pipe`, R14 |
-| Mux output pulses, partition | none under 500 ps | pass | `make rate-switch-sim-pipe`, R14 |
+| Gate-level scan shift, partition | every chain | 5 of 5 chains, 6,709 flops, longest 1,633 | `make scan-sim-pipe`, R18 |
+| Mux output pulses, partition | none under 500 ps | pass | `make rate-switch-sim-pipe`, R18 |
 | No control output unknown after reset | none | 56 outputs, 21,905 checks, none unknown | `make four-state` |
 
 Open, each in signoff/pending where `signoff` shows it:
 
-- The top's sign-off. T31a (above) is the last routed top, on the RTL before the current mends. On its extracted
-  route before any ECO, setup reads −198.4 ps at SS, from the allocator's grants to the clock gates and read
-  pointers of adapter 3 (−180 ps over 50 endpoints), and from the shared reset synchronizer at the clock root to
-  the adapters' write pointers (−172.6 ps over 111). Hold reads −63.5 ps at FF on adapter 3's port registers, and
-  586 pins exceed the slew limit at SS. Its ECO stage (T31e) never reported a result: the machine that ran it was
-  replaced before the run ended. T32, on the current RTL, needs two resizer work-rounds to place (above) and had
-  not finished its ECO stage at this writing; on its global routes it reads −161.1 ps, with a scan input's bound
-  into `u_pipe0` and the allocator's mirror block first, and −173.9 ps on its extracted route before the ECO
-  (runs/T32_top_mended_rtl.rst). A synchronizer in each adapter (T30) stopped global placement in
-  the same RSZ-2008 fault and was taken out; with the full buffer list it may now be tried again. The next step
-  on the tree is the clock balance, whose rounds on global routes moved the latest groups from 643.1 to 671.4 ps
-  (T31).
-- The partition's utilization: R14's final cells fill 58.6% of its core against 58%, because its shift hold
-  repair works to a 15 ps margin on every path in shift, which 1,043 buffers buy, while only 6 endpoints miss at
-  0 ps before it. 846 of those buffers sit on scan links, which the chain order aims at 12 ps of hold slack
-  while the shift repair asks for 15 ps (runs/R14_pipe_link_mends.rst). Ordering the chains for the shift
-  repair's margin takes 317 of them off (trial R15, 58.2%), and a core sized for 57.8% as well reaches 57.3% but
-  loses 6.5 ps of shift hold at a chain head on the route (trial R16), which the ECO stage does not repair in
-  scan shift. Neither trial is committed; a shift hold repair in the partition's ECO stage is the next step.
-- The fabric clock's insertion and skew. The clock table on T31a's extracted route gives 478.6 to 649.0 ps at
-  SS and 170.3 ps of skew against 600 ps and 100 ps. The top's own registers spread from 519.9 to 649.0 ps, the
-  SRAMs lead by the 50 ps that the tree keeps for their hold, and u_pipe6 and u_pipe7's registers reach 623.6
-  and 629.1 ps, the other partitions 559.4 to 566.2 ps.
+- The top's sign-off. T32e, the last top through `signoff`, misses setup by 123.9 ps at SS on the reset
+  synchronizer's fan-out into the adapters (788 endpoints) and has 12 pins over the slew limit and 4 M6 width
+  markers; its `rtl` and `levels` items fail because its netlist predates the allocator retiming that the
+  checkout holds. T33 carries that retiming and reads −77.7 ps on its global routes, but its ECO's full route
+  rerouted the clock nets and spoilt the balance (final −146.7 ps). The next run is T33's ECO again with the
+  clock wires kept (commit 76d2325), then `signoff` on it. The reset synchronizer's fan-out to the adapters
+  and `u_regs` is the next cause to take apart; an adapter synchronizer (T30) stopped global placement in
+  RSZ-2008 and may be tried again now that the top keeps the full buffer list.
+- The fabric clock's skew. On T32e's extracted wires the clock table gives 478.2 to 598.4 ps at SS, inside the
+  600 ps insertion, with 120.3 ps of skew against 100 ps. Without the SRAMs the spread is 78.5 ps; the SRAMs
+  are clocked 50 ps ahead because the kit's SRAM model needs 50 ps of hold (run T16), so a smaller lead with
+  hold repair on the SRAM inputs is the fix to try.
+- The top's static IR drop meets its 2.5% share by 0.004 points on T32e (2.4957% on VDD).
 - `pipeN_bus_ready` against `pipeN_clk_out`: the partition samples it on its own pipe clock, which leads the
   forwarded clock by about 280 ps at SS, so the window allows the receiver only 200 ps after `pipeN_clk_out`
   at 1.0 GHz (500 ps at 750 MHz). A window of 500 ps missed by 274.0 ps in the flat run on T24's tree. The bus
@@ -164,11 +159,11 @@ Open, each in signoff/pending where `signoff` shows it:
   300 s limit (the longest, `alloc_mirror`, in 238 s), and `make formal-mutants` passed its 4 crossbar and 6 link
   proofs. With the pipe reset edge and the clock stop both on, `reset_order` and `switch_reset` run past 300 s,
   so they run without them (doc/plan_models.rst).
-- CI: `make test`, which `.ci/run` calls, passed its 13 steps in 16 min 10 s from a clean clone of 24cb2ec
-  with an empty HOME, beside the top's placement and tree stages. Its top mutants on that commit: 29 of 30 and
-  17 of 20, with the same survivors as before (8, 103, 104 and 111), which `make formal-mutants` proves
-  equivalent on the current RTL. `.ci/run` itself, with its package installs, last passed in
-  13 min 8 s on 74bebfa.
+- CI: `make test`, which `.ci/run` calls, passed its 13 steps in 23 min 10 s from a clean clone of 7ceefbf
+  with an empty HOME, while the top's detailed route and `signoff` ran beside it (16 min 10 s on an idle
+  machine at 24cb2ec). `.ci/run` itself, with its package installs, last passed in 13 min 8 s on 74bebfa.
+  `make formal-allocator` passed (the proof in 371 s, its two controls refuted); `make model` ran only its two
+  allocator models on the retimed RTL, which do not read the RTL.
 - A release run of `make signoff` from a clean checkout has not been made: it takes both levels through the
   whole flow, several hours on this machine.
 
