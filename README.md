@@ -9,9 +9,8 @@ its pipe clock and restores packet order; it is hardened once and placed eight t
 
 ![Routed top level](doc/images/mmf_top_route.png)
 
-The picture is the routed top of run T32 on the current RTL, before its ECO (a final stage run on the routed
-database in a scratch folder), its GDS drawn on M2 to M7 by flow/image_gds.py (`make image-top`
-draws the flow's own final GDS) in KLayout's default layer colours. The dense band in the middle is the spine:
+The picture is the final top of run T33 on the current RTL and R18's partition (runs/T33_top_allocator_retime.rst),
+its GDS drawn on M2 to M7 by flow/image_gds.py (`make image-top`) in KLayout's default layer colours. The dense band in the middle is the spine:
 the adapters between their SRAMs, the crossbar, the allocator and pass-through register at mid-height, and the
 register file and session unit in the south. The eight partitions fill the two side columns, and their own
 wiring shows as the regular grid beside the spine. The placement of run T31, with a colour for each unit, is
