@@ -161,6 +161,7 @@ Open, each in signoff/pending where `signoff` shows it:
 - CI: `make test`, which `.ci/run` calls, passed its 13 steps in 23 min 10 s from a clean clone of 7ceefbf
   with an empty HOME, while the top's detailed route and `signoff` ran beside it (16 min 10 s on an idle
   machine at 24cb2ec). `.ci/run` itself, with its package installs, last passed in 13 min 8 s on 74bebfa.
+  `make handoff-pipe` on R18 passed (every view, each mode's SDC from the current constraints).
   `make formal-allocator` passed (the proof in 371 s, its two controls refuted); `make model` ran only its two
   allocator models on the retimed RTL, which do not read the RTL.
 - A release run of `make signoff` from a clean checkout has not been made: it takes both levels through the
