@@ -54,8 +54,9 @@ cd88949 (T32e and T33, runs/T33_top_allocator_retime.rst), 24cb2ec (T32), 794201
   violations. Both final databases read worse than their ECO repairs, because the ECO's full route also
   rerouted the clock nets: T33's fabric tree spread from 335.6 to 584.3 ps against 516.4 to 599.9 ps as
   balanced (final −146.7 ps, hold −6.1 ps). Commit 76d2325 keeps the clock wires in that route; it has not run.
-- The testbench and mutants pass at both levels on the current tests (bench 30 of 30 on 24cb2ec; mutants of the
-  partition on R14), and coverage passes in CI on the same tests, figures below.
+- The testbench and mutants pass at both levels on the current tests (bench 30 of 30 on cd88949 in T32e's
+  run; partition mutants 30 of 30 and 19 of 20 in R18's record run), and coverage passes in CI on the same
+  tests, figures below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -113,7 +114,7 @@ Open, each in signoff/pending where `signoff` shows it:
   clock-to-output, `bus_ready` bounded from `pipeN_clk_out`, chains ordered by gated entry, a hold margin on the
   chain heads alone, and a repair with the fast corner alone) are not made yet. The partition meets 58%
   with the cells in.
-- Surviving mutants: `signoff` still reports partition mutant 101 (R14) and top mutants 8, 103, 104 and 111
+- Surviving mutants: `signoff` still reports partition mutant 101 (R18) and top mutants 8, 103, 104 and 111
   (CI on 24cb2ec) as survivors, because its own proofs do not decide them within a minute. `make formal-mutants` proves 8, 101, 103, 104 and 111 equivalent, each group with a control that the proof
   must refute. Mutant 8 is proved with one source per line, as the allocator grants them. For 101, 103 and 111
   the unchanged partition logic runs beside the mutated part, with the other clock domain free and one bit of
