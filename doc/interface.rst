@@ -335,9 +335,10 @@ Reset             Effect
                   reset values. The top's counters clear, and so do ``PIPE_DROPPED`` and
                   ``PIPE_TRUNCATED``, which are counted on the receive side. Pipe clock selects keep their
                   values, and so do ``PIPE_SENT`` and ``PIPE_ERRORS``, which are counted on the pipe side.
-``pipeN_rst_n``   Clears the pipe side of partition N with its ``PIPE_SENT`` and ``PIPE_ERRORS``. Its bus valid drops
-                  at once. Link N closes within four fabric cycles, with the pipe clocks running or
-                  stopped: both FIFOs and the order FIFO are cleared, the credits of every
+``pipeN_rst_n``   Clears the pipe side of partition N with its ``PIPE_SENT`` and ``PIPE_ERRORS``, whose cleared
+                  values a register read returns only after the release (see the counter read under Where
+                  requests meet). Its bus valid drops at once. Link N closes within four fabric cycles, with
+                  the pipe clocks running or stopped: both FIFOs and the order FIFO are cleared, the credits of every
                   entry written and not yet returned go back to the crossbar, and every packet whose first
                   beat arrives while the link is closed is dropped whole and counted. Beats of a packet that
                   was in progress when the link closed are discarded, with their credits returned, up to its
@@ -413,7 +414,10 @@ Counter read and counter update        The read returns the fabric-side copy, wh
                                        close events it includes is free. The copies of ``PIPE_SENT`` and
                                        ``PIPE_ERRORS`` are not refreshed during a fabric reset, so a read
                                        within that lag of its release may miss the events that occurred
-                                       during the reset and in the lag before it.
+                                       during the reset and in the lag before it. They also keep their last
+                                       values during a reset of pipe N and while its pipe clock is stopped,
+                                       so a read returns the count from before the pipe reset until one lag
+                                       after its release.
 Both lines start a packet in a cycle   The order FIFO records line 0 first. Their packets come from
                                        different sources, so their order on the bus is free.
 Two sources request a pipe             The higher class first, then round-robin among sources.

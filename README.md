@@ -149,9 +149,7 @@ Open, each in signoff/pending where `signoff` shows it:
   tests/unit/top/tb_datapath.sv still reads a line's error beat as 16 zero bytes, which the adapter's beat
   matches but the line protocol no longer states.
 - Behaviour that the specification allows and a user may not expect. `ctl_drained` can be high in the first
-  two fabric cycles after a pipe reset asserts, from the state before it. The fabric-side copies of
-  `PIPE_SENT` and `PIPE_ERRORS` are not refreshed during a pipe reset or while a pipe clock is stopped, so they
-  read their old values until one lag after the release. The mux's enable flops have no reset and are unknown at
+  two fabric cycles after a pipe reset asserts, from the state before it. The mux's enable flops have no reset and are unknown at
   power-up until both pipe clocks have run (doc/interface.rst, Rate switching, asks for 6 ns of reset with both
   clocks running), and with the selected slow clock stopped during a reset of both domains the pipe side gets no
   clock until it runs again.
