@@ -4,6 +4,7 @@
   "rtl/mmf_pkg.sv",
   "rtl/mmf_sync.sv",
   "rtl/mmf_reset_sync.sv",
+  "rtl/mmf_reset_tree.sv",
   "rtl/mmf_clock_gate.sv",
   "rtl/mmf_cdc_fifo.sv",
   "rtl/mmf_pipe_rx.sv",

@@ -56,6 +56,7 @@
    "rtl/mmf_ahb_regs.sv",
    "rtl/mmf_passthrough.sv",
    "rtl/mmf_clk_mux.sv",
+   "rtl/mmf_reset_tree.sv",
    "rtl/mmf_top.sv",
    "tb/mmf_top_tb.sv"
   ],

@@ -11,7 +11,8 @@ Conventions
 All buses are little-endian in bytes. Byte 0 of a packet is ``tdata[7:0]`` of its first beat and byte 0 of a
 pipe bus word is ``bus_data[7:0]``. Resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in every unit that uses them. A port is said to be in reset while the synchronized reset of
-the logic behind it is asserted, which lasts two to three cycles of its clock after the pin is released.
+the logic behind it is asserted, which lasts two to three cycles of its clock after the pin is released. The
+top's units take the fabric reset one flop later, three to four fabric cycles after the pin.
 
 The clock-crossing FIFO depth ``FIFO_DEPTH`` is a package parameter (``mmf_pkg``) shared by the top and the
 partition. It is 8 to 12, and its value is recorded in doc/plan.rst.

@@ -35,6 +35,7 @@ mmf_pipe_clock     pipe    Glitch-free mux of the two pipe clocks and the test m
 mmf_pipe_counters  pipe    Packet counters and their fabric-side copies
 mmf_sync           both    Two-flop synchronizer
 mmf_reset_sync     both    Reset synchronizer, asynchronous assertion and synchronized release
+mmf_reset_tree     top     Fabric reset synchronizer with one release flop per top unit
 mmf_clock_gate     both    Integrated clock gate with its test enable on ``scan_en``
 ================== ======= ==================================================================================
 
@@ -97,7 +98,7 @@ sends one from every source to every pipe.
 
 The adapter's port inputs reach flops through at most three gates. Each of the two port registers loads the port
 on every edge while it is free, and only its valid bit depends on TVALID. TREADY is a register, gated at
-the top by the fabric reset synchronizer's flop so that it falls with the pin. It stays high only while the port
+the top by its adapter's reset release flop so that it falls with the pin. It stays high only while the port
 registers could take both the beat that may arrive now and the next one, so once a condition that stops the port arises, the port can still take up to two beats, and the port registers hold them. All
 store, descriptor and cut-through decisions are taken on the registered beats, which costs the cycle c2. By c5
 the pair register of a packet with three or more beats already holds pair 1. While the fetch side is idle, its
@@ -188,6 +189,12 @@ wire crosses the spine, with a whole cycle and a few gates. The first stage read
 reads neither, because each offer register also holds its pipe's stop and mirror block, loaded from the same
 next-state outputs when the offer is made. A path through the second stage therefore starts at a flop of the
 offer's own pipe, not at a flag that fans out to every offer.
+
+The fabric reset reaches about 2,200 synchronous-reset flops in the top, 675 of them in the register file and
+311 in each adapter. From the synchronizer in the south, one net to all of them took a whole fabric cycle and
+missed by 74 ps at the adapters of the north corners (run T33). The synchronizer's second stage therefore feeds
+one release flop per unit (``mmf_reset_tree``), which is placed among its unit's loads. The top's units leave
+reset one fabric cycle later than the partitions' receive sides, which the link opening already allows for.
 
 ============ =========================================================================================
 Edge         Ports
@@ -284,7 +291,8 @@ delay with an arrival spread of at most 500 ps in both rate modes.
 Test
 ----
 
-Every register is a mux-scan flop except the reset synchronizers and the flops of the glitch-free mux. All
+Every register is a mux-scan flop except the reset synchronizers, the top's reset release flops and the flops
+of the glitch-free mux. All
 other resets are synchronous, because ASAP7 scan flops have no asynchronous reset. Clock gates are
 ``mmf_clock_gate`` with their test enable on ``scan_en``. In ``scan_mode`` the reset synchronizers pass the reset
 pins straight through, the top's root mux selects ``scan_clk``, and each partition's pipe root takes its

@@ -126,7 +126,7 @@ TOP_DIR := build/mmf_top
 TOP_RTL := rtl/mmf_pkg.sv rtl/mmf_top.sv rtl/mmf_src_adapter.sv rtl/mmf_allocator.sv rtl/mmf_crossbar.sv \
            rtl/mmf_session.sv rtl/mmf_ahb_regs.sv rtl/mmf_passthrough.sv rtl/mmf_clk_mux.sv \
            rtl/mmf_sram_256x128.sv rtl/mmf_sram_64x256.sv rtl/mmf_sync.sv \
-           rtl/mmf_reset_sync.sv rtl/mmf_clock_gate.sv
+           rtl/mmf_reset_sync.sv rtl/mmf_reset_tree.sv rtl/mmf_clock_gate.sv
 TOP_KEEP := mmf_src_adapter mmf_allocator mmf_crossbar mmf_session mmf_ahb_regs mmf_passthrough
 TOP_MODES := full_rate reduced_rate scan_shift
 TOP_SDC := constraints/mmf_top/flow.sdc constraints/mmf_top/full_rate.sdc /opt/signoff/sdc.tcl

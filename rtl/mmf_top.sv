@@ -148,11 +148,18 @@ module mmf_top (
 );
 
 
-  // fabric clock and reset
-  logic          clk;
-  logic          rst_n_sync;
-  logic          rst_n_flop;
-  logic          rst;
+  // fabric clock and reset, one release flop per unit
+  localparam int RESET_REGS = 0;
+  localparam int RESET_PASS = 1;
+  localparam int RESET_SOURCE = 2;
+  localparam int RESET_ALLOCATOR = 6;
+  localparam int RESET_SESSION = 7;
+  localparam int RESET_CROSSBAR = 8;
+  localparam int RESET_UNITS = 9;
+
+  logic                   clk;
+  logic [RESET_UNITS-1:0] rst;
+  logic [RESET_UNITS-1:0] rst_flop;
 
   // port outputs ahead of their reset gate
   logic          hreadyout;
@@ -263,25 +270,25 @@ module mmf_top (
     .clk_out   (clk)
   );
 
-  mmf_reset_sync u_reset_sync (
-    .clk        (clk),
-    .rst_n      (fab_rst_n),
-    .scan_mode  (scan_mode),
-    .rst_n_sync (rst_n_sync),
-    .rst_n_flop (rst_n_flop)
+  mmf_reset_tree #(
+    .UNITS (RESET_UNITS)
+  ) u_reset (
+    .clk       (clk),
+    .rst_n     (fab_rst_n),
+    .scan_mode (scan_mode),
+    .rst       (rst),
+    .rst_flop  (rst_flop)
   );
-
-  assign rst = ~rst_n_sync;
 
   // Drop the handshake outputs as soon as the pin falls. Their registers reset only at the next edge, and a
   // transfer taken at that edge would be lost in logic that is already in reset.
-  assign ahb_hreadyout = hreadyout & rst_n_flop;
-  assign tm_out_valid = tm_valid & rst_n_flop;
+  assign ahb_hreadyout = hreadyout & ~rst_flop[RESET_REGS];
+  assign tm_out_valid = tm_valid & ~rst_flop[RESET_PASS];
 
   // Registers
   mmf_ahb_regs u_regs (
     .clk                  (clk),
-    .rst                  (rst),
+    .rst                  (rst[RESET_REGS]),
     .hsel                 (ahb_hsel),
     .haddr                (ahb_haddr),
     .htrans               (ahb_htrans),
@@ -325,7 +332,7 @@ module mmf_top (
   // Pass-through register
   mmf_passthrough u_passthrough (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (rst[RESET_PASS]),
     .scan_en   (scan_en),
     .in_data   (tm_in_data),
     .in_valid  (tm_in_valid),
@@ -339,31 +346,31 @@ module mmf_top (
   assign src_tlast[0] = src0_tlast;
   assign src_tuser[11:0] = src0_tuser;
   assign src_tvalid[0] = src0_tvalid;
-  assign src0_tready = src_tready[0] & rst_n_flop;
+  assign src0_tready = src_tready[0] & ~rst_flop[RESET_SOURCE + 0];
   assign src_tdata[255:128] = src1_tdata;
   assign src_tkeep[31:16] = src1_tkeep;
   assign src_tlast[1] = src1_tlast;
   assign src_tuser[23:12] = src1_tuser;
   assign src_tvalid[1] = src1_tvalid;
-  assign src1_tready = src_tready[1] & rst_n_flop;
+  assign src1_tready = src_tready[1] & ~rst_flop[RESET_SOURCE + 1];
   assign src_tdata[383:256] = src2_tdata;
   assign src_tkeep[47:32] = src2_tkeep;
   assign src_tlast[2] = src2_tlast;
   assign src_tuser[35:24] = src2_tuser;
   assign src_tvalid[2] = src2_tvalid;
-  assign src2_tready = src_tready[2] & rst_n_flop;
+  assign src2_tready = src_tready[2] & ~rst_flop[RESET_SOURCE + 2];
   assign src_tdata[511:384] = src3_tdata;
   assign src_tkeep[63:48] = src3_tkeep;
   assign src_tlast[3] = src3_tlast;
   assign src_tuser[47:36] = src3_tuser;
   assign src_tvalid[3] = src3_tvalid;
-  assign src3_tready = src_tready[3] & rst_n_flop;
+  assign src3_tready = src_tready[3] & ~rst_flop[RESET_SOURCE + 3];
 
   // Source adapters and their SRAM pairs
   for (genvar s = 0; s < 4; s++) begin : g_source
     mmf_src_adapter u_adapter (
       .clk                (clk),
-      .rst                (rst),
+      .rst                (rst[RESET_SOURCE + s]),
       .scan_en            (scan_en),
       .tdata              (src_tdata[128*s +: 128]),
       .tkeep              (src_tkeep[16*s +: 16]),
@@ -430,7 +437,7 @@ module mmf_top (
   // Allocator, on the register file's next-state flags
   mmf_allocator u_allocator (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst[RESET_ALLOCATOR]),
     .req               (req),
     .req_class         (req_class),
     .req_mirror        (req_mirror),
@@ -451,7 +458,7 @@ module mmf_top (
   // Session templates
   mmf_session u_session (
     .clk                 (clk),
-    .rst                 (rst),
+    .rst                 (rst[RESET_SESSION]),
     .scan_en             (scan_en),
     .stage_template      (sess_template),
     .stage_truncate      (sess_truncate_length),
@@ -488,7 +495,7 @@ module mmf_top (
   // Crossbar
   mmf_crossbar u_crossbar (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst[RESET_CROSSBAR]),
     .in_valid        (read_valid),
     .in_line         (read_line),
     .in_first        (read_first),

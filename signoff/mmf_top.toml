@@ -90,8 +90,8 @@ reason = "scan flops are swapped in at the floorplan and the chains are stitched
 [[crossing]]
 scheme = "reset"
 from = ["fab_rst_n"]
-to = ["u_reset_sync.u_first", "u_reset_sync.u_second"]
-reason = "the fabric reset asserts asynchronously and is released through the top's two-flop mmf_reset_sync"
+to = ["u_reset.u_sync.u_first", "u_reset.u_sync.u_second", "u_reset.g_unit*.u_release"]
+reason = "the fabric reset asserts asynchronously and is released through the top's two-flop mmf_reset_sync, whose second flop feeds one release flop per unit in mmf_reset_tree"
 
 [[crossing]]
 scheme = "other"
