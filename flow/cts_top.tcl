@@ -89,10 +89,11 @@ set upper_net [add_clock_stages clkbuf_upper $root_x $hub_y $upper_y $hub_net]
 puts [format "cts_top: hub at %.1f um, branches at %.1f and %.1f um" [expr {double($hub_y) / $dbu}] \
   [expr {double($lower_y) / $dbu}] [expr {double($upper_y) / $dbu}]]
 
-# Route the trunk and branches at double spacing for less coupling, and at double width on M6 and M7 only for
-# lower resistance. With double width on M4 to M7, T24's detailed route kept 42 rectangle-only violations on M4
-# and M5 through 30 rounds, and T23 without the rule had none. M7 showed none and M6 cleared its own.
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M6:M7 *2}
+# Route the trunk and branches at double spacing for less coupling, at the default width. The kit forbids a
+# width of an even multiple of the minimum on M4 to M7 (rules M4.W.3 to M7.W.3): double width on M4 to M7 left
+# T24's detailed route 42 rectangle-only violations on M4 and M5 through 30 rounds, and double width on M6 and
+# M7 left four M6.W.3 markers at the ends of two M6 trunk wires on T32e.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach net [$block getNets] {
   if {[regexp {^(clknet_clkbuf_root|clknet_clkbuf_trunk_|clknet_clkbuf_lower_|clknet_clkbuf_upper_)} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
