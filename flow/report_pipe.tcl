@@ -32,9 +32,11 @@ report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -fie
 report_clock_latency -include_internal_latency > $report_dir/${stage}_${mode}_${corner}_latency.rpt
 
 # Summarise each clock's register arrivals, midway between early and late as the port budgets take them. The
-# glitch-free mux's own enable flops sit ahead of the tree and are listed apart.
+# glitch-free mux's own enable flops sit ahead of the tree and are listed apart. Macro clock pins are left out,
+# because a partition's pin takes the clock earlier by the partition's own insertion (T33's summary read 335.6 ps
+# for them). The flat clock table (make clock-table) times the SRAMs and the partitions' registers.
 set lines {}
-dict for {clock pins} [::clock_arrival::latencies] {
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   set tree {}
   set bus {}
   set mux {}
