@@ -65,7 +65,10 @@ The worst ends after T33's global route were the reset synchronizer's fan-out in
 ``underrun_event``, −74.4 ps), ``tm_out_valid`` and ``srcN_tready`` through the reset gating (−34.3 ps), and the
 adapters' data clock gates (−29.0 ps). The allocator's second stage is no longer among them.
 
-The ECO's full route took the clock nets off with every other net and routed them again, and the fabric tree,
-balanced on the global routes to 516.4 to 599.9 ps, spread from 335.6 to 584.3 ps on the final wires. That
-explains why both final databases read worse than their repairs. Commit 76d2325 keeps the clock nets' wires
-in the ECO's route; it has not been run. ``signoff``, the clock table and flat timing were not run on T33.
+The ECO's full route took the clock nets off with every other net and routed them again. The final report's
+register summary read 335.6 to 584.3 ps for the fabric clock, which was taken for a spread caused by that
+reroute, and commit 76d2325 keeps the clock nets' wires in the ECO's route. Run T33b (record T34) showed the
+reading to be wrong: the summary counted the partitions' ``fab_clk`` pins, which take the clock earlier by the
+partition's own insertion, and the top's registers on T33b's final wires span 528.3 to about 600 ps. The final
+slack is lost on the reset synchronizer's paths to the adapters. ``signoff``, the clock table and flat timing
+were not run on T33.

@@ -69,4 +69,4 @@ R16,mmf_pipe,GDS,053812a,6.5,0,-6.5,0,0,4746,trial: R15 with a core for 57.8% of
 R17,mmf_pipe,GDS,c3eb96d,-9.3,-9.3,5.2,0,0,4731,R14's placement; chains ordered for 15 ps of shift hold; tree-stage shift repair at 5 ps (16 buffers against 1043); shift hold ECO on extracted wires in the fast corner alone (22 buffers); 57.6% of the core; signoff on the working tree 25 pass and slack fails by 9.3 ps on scan_in[4] to a pipe-tree chain head (crossing bound)
 R18,mmf_pipe,GDS,cd88949,14.4,0,3.2,0,0,4731,R17 with scan_in bounded at two periods to the pipe clocks (c3eb96d); SIGNOFF PASS (27 checks; --record from a clean checkout of cd88949); 33 shift hold buffers; block-stats 20 of 20 with T32e's top (57.6%); IR 0.20% VDD 0.18% VSS
 T32e,mmf_top,GDS,d169e68,-123.9,-22317,-10.4,0,4,,T32's route with the scan_in constraint; ECO repairs to -43.3 ps on estimated new nets; incremental route stuck at 42816 violations and stopped; full route of the repaired netlist 12 rounds to 0 violations (4983 s on 8 threads); signoff from cd88949: 21 pass; slack -123.9 ps (788 endpoints; reset synchronizer to adapters); 12 slew pins at SS; drc 4 M6.W.3 markers; rtl and levels fail on the newer allocator RTL of the checkout; clock table 478.2 to 598.4 ps skew 120.3 ps (SRAM lead)
-T33,mmf_top,GDS,cd88949,-146.7,-43313,-6.1,0,0,,retimed allocator (e01d397) and R18 views; placement -117.5 ps (bus_ready); global routes -77.7 ps before balance and arrivals 516.4 to 599.9 ps after; route stage 0 violations; ECO repair -34.5 ps; the ECO's full route rerouted the clock nets and the fabric tree spread 335.6 to 584.3 ps; final -146.7 ps hold -6.1 ps; signoff not run
+T33,mmf_top,GDS,cd88949,-146.7,-43313,-6.1,0,0,,retimed allocator (e01d397) and R18 views; placement -117.5 ps (bus_ready); global routes -77.7 ps before balance and arrivals 516.4 to 599.9 ps after; route stage 0 violations; ECO repair -34.5 ps; ECO's full route of every net; final -146.7 ps (reset synchronizer to the adapters) hold -6.1 ps; the report's 335.6 ps register arrival was a partition pin (see T34); signoff not run
