@@ -73,10 +73,28 @@ eco_legalise $state 45
 # stage's own 40 rounds had ended with one violation on T32.
 file delete -force $build_dir/reports/5_3_eco_drc.rpt
 set step_start [clock seconds]
-# Keep the clock nets' wires, which the route stage balanced. Rerouted with the rest on T33, the fabric tree's
-# registers spread from 335.6 to 584.3 ps at SS, against 516.4 to 599.9 ps balanced on the global routes.
+# Keep the wires of the clock nets, which the route stage balanced, except where a clock net reaches a new,
+# resized or moved cell. The router takes a kept wire as complete, so T33b's LVS found 8 clock nets whose wire
+# no longer reached a resized register's pin.
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set changed 0
+  foreach iterm [$net getITerms] {
+    if {![eco_unchanged $state [$iterm getInst]]} {
+      set changed 1
+      break
+    }
+  }
+  if {!$changed} {
+    dict set held $net 1
+  }
+}
+puts "eco_top: [dict size $held] clock nets keep their wires"
 set signal_nets [lmap net [$block getNets] {
-  expr {[$net isSpecial] || [$net getSigType] eq "CLOCK" ? [continue] : $net}
+  expr {[$net isSpecial] || [dict exists $held $net] ? [continue] : $net}
 }]
 eco_destroy_wires $signal_nets
 global_route -guide_file $build_dir/stage/5_3_eco.guide -allow_congestion -congestion_iterations 10
