@@ -291,14 +291,15 @@ Open items
 The items below are open on the macro as it stands. Each figure names the run that gave it, and
 ``signoff/pending`` lists the open ``signoff`` checks.
 
-- Top sign-off. Run T33 is the top on the current RTL and R18's partition, through its final database and
-  GDS, but not through ``signoff``. Its ECO routed the clock nets again with the rest and lost the clock
-  balance (final setup −146.7 ps at SS, hold −6.1 ps at FF). Run T32e, the ECO of the layout before the
-  allocator retiming, went through ``signoff``: size, equivalence, both benches, crossings, grid, power, IR drop
-  and LVS pass; setup misses by 123.9 ps at SS on the reset synchronizer's fan-out into the adapters, 12 pins
-  exceed the 320 ps slew limit at SS, and DRC reports 4 M6 width markers on the clock trunk.
-- Top IR drop. T32e gives 2.4957% on ``VDD`` and 2.35% on ``VSS`` at 222.6 mW, against the top's share of
-  2.5%.
+- Top sign-off. Run T34 is the top on the current RTL and R18's partition, through its final database and
+  GDS. Its flow report reads −58.4 ps of setup at SS (from the partitions' ``ctl_rate_now`` through the
+  register file's rate compare to the allocator) and +0.4 ps of hold at FF, and ``signoff`` LVS passes on it.
+  The rest of ``signoff`` has not run on T34. Run T33b, on the RTL before the reset release flops, went
+  through ``signoff``: both benches, equivalence, crossings, grid, power and placement pass; setup misses by
+  141.0 ps on the reset synchronizer's fan-out, 5 pins exceed the 320 ps slew limit, and DRC reports 8 M6
+  width markers on the double-width clock trunk, which T34 no longer draws.
+- Top IR drop. T33b gives 3.21% on ``VSS`` and 2.61% on ``VDD`` against the top's share of 2.5% (T32e: 2.4957%
+  and 2.35%).
 - Fabric clock. The clock table on T32e's extracted wires gives 478.2 to 598.4 ps at SS, inside the 600 ps
   insertion, and 120.3 ps of skew across the hierarchy against 100 ps. The SRAMs lead by 50 ps for their hold
   (478.2 to 518.0 ps); the registers of both levels span 519.9 to 598.4 ps. The pipe trees pass in both rate

@@ -1,0 +1,93 @@
+T33b and T34: the ECO with the clock wires kept, and one reset release flop per unit
+====================================================================================
+
+T33b
+----
+
+T33b is T33's ECO stage again, at commit 76d2325, which keeps every clock net's wires in the ECO's full route
+(T33's database otherwise, RTL e01d397, R18's views). Before it ran, a probe on R18's routed partition took
+the wires off every data net, kept those of the 973 clock nets, and ran the global route and one round of
+detailed routing: one clock net changed (496 to 503 um of wire), so the router does keep the wires it is
+given.
+
+The ECO's repair reached −34.5 ps on estimated new nets, as on T33, and the full route ended with 0
+violations in 3,688 s. The final flow report read −141.0 ps at SS (TNS −42,006 ps) and −0.7 ps at FF, so
+keeping the clock wires made no difference to setup. The report's register summary read 335.6 to 582.4 ps
+for the fabric clock, the figure that T33's record had taken for a clock spread. Timed again with the macros
+left out of the summary (flow/report_pipe.tcl since commit 002b2b8), the top's registers span 528.3 to about
+600 ps: the 335.6 ps was a partition's ``fab_clk`` pin, which takes the clock earlier by the partition's own
+insertion.
+
+The final slack is lost on the reset synchronizer's fan-out::
+
+    Startpoint: u_reset_sync.u_second
+    Endpoint: g_source[0].u_adapter/copy_valid$_SDFFE_PP0P_
+                          587.1  587.1   clock network delay (propagated)
+       ... 14 buffers from the south band to adapter 0 ...
+                               1615.5   data arrival time
+                          500.6 1500.6   clock network delay (propagated)
+                                -141.0   slack (VIOLATED)
+
+``signoff run`` from a clean checkout of commit 5734445 with ``top_build`` on T33b:
+
+=============== ========================================================================================
+Check           Result on T33b
+=============== ========================================================================================
+passed          lock, size, design, structure, equiv, bench (30 of 30), coverage, crossings, gatesim,
+                placement, power, grid, mutants, corners, macros
+slack           setup −141.0 ps at SS (780 of 37,495 endpoints, the reset synchronizer to the adapters),
+                ``src2_tready`` −97.7 ps through the reset gate, hold −2.6 ps at FF (10 endpoints, source
+                data inputs to the adapters' port registers)
+electrical      5 pins over the slew limit at SS, worst 488.3 ps in adapter 3 (``_11489_/B1``), 2 at TT
+lvs             8 of 102,483 nets open, each a clock leaf net whose kept wire no longer reaches a register
+                that the ECO resized or moved
+rtl             fails only because its pending row lists nothing that fails: the checkout's RTL is the
+                netlist's
+=============== ========================================================================================
+
+The router takes a kept wire as complete and does not reach a pin that moved. Commit 021161c keeps the wires
+of only those clock nets whose cells are all unchanged, and routes the rest with the data nets.
+
+T34
+---
+
+T34 is the whole top flow from synthesis at commit 021161c: one reset release flop per unit (commit c452325,
+``mmf_reset_tree``), the clock trunk at double spacing and default width (ade719e), and the ECO that reroutes
+only the clock nets of changed cells (021161c), on R18's views.
+
+The synchronizer's second stage now feeds nine release flops, one each for the register file, pass-through,
+four adapters, allocator, session unit and crossbar, and each unit and its port gate take their own. On the
+global routes no path starts at the reset flops any more. The worst ends there moved to the allocator
+(``pg_valid`` to ``take_q``, −89.6 ps), whose launching leaf of the register file's east tap arrived at
+617.0 ps after three pad buffers, against 531.8 ps at the capture.
+
+=========================================== ================================ ================================
+Figure                                      T33 (T33b for final)             T34
+=========================================== ================================ ================================
+Placement, ideal clocks                     −117.5 ps, TNS −973 ps           −117.5 ps, TNS −3,626 ps
+                                                                             (adapters' ``rcell``, −76.0 ps)
+Tree stage after hold repair                −56.8 ps                         −50.0 ps, 3,785 hold buffers
+Global routes, worst 30 ends after balance  −74.4 ps, sum −831.8 ps          −89.6 ps, sum −1,302.5 ps
+Global route overflow                       0                                1 (M2), before the balance
+Detailed route, route stage                 0 violations                     0 violations after 31 rounds
+Extracted route, before the ECO             −103.3 ps                        −113.8 ps
+ECO setup repair (estimated new nets)       −34.5 ps                         −14.1 ps, 282 hold buffers
+ECO full route                              0 violations, 3,688 s            0 violations, 3,376 s
+Final setup at SS (flow report)             −141.0 ps, TNS −42,006 ps        −58.4 ps, TNS −521.9 ps
+Final hold at FF, scan shift hold           −0.7 ps, −0.7 ps                 +0.4 ps, −0.4 ps
+Top registers, fabric clock at SS           528.3 to about 600 ps            519.6 to 568.5 ps
+=========================================== ================================ ================================
+
+The worst final paths of T34 at SS::
+
+    u_pipe4/ctl_rate_now -> u_regs (grant stop) -> u_allocator/pg_blocked[4]     -58.4 ps
+    u_session/header_low[57] -> u_crossbar/line_data[313]                         -53.1 ps
+    src3_tvalid -> g_source[3].u_adapter/packet_event                             -34.8 ps
+    u_passthrough/out_data[279] -> tm_out_data[279]                               -32.2 ps
+    g_source[3].u_adapter/p_queue[0] -> g_buffer[1].u_data_gate clock gate        -22.9 ps
+
+The first starts at the partition's ``ctl_rate_now`` (373.7 ps from its ``fab_clk`` pin in R18's view), runs
+to the register file in the south band, where the rate compare forms the grant stop's next state, and back
+up the spine to the allocator's offer register. That compare wants a register of its own on
+``ctl_rate_now``, which changes the stop's timing during a rate switch and needs the switch sequence checked
+again. The session template reaches the crossbar lines over about 250 um of spine.

@@ -9,7 +9,7 @@ its pipe clock and restores packet order; it is hardened once and placed eight t
 
 ![Routed top level](doc/images/mmf_top_route.png)
 
-The picture is the final top of run T33 on the current RTL and R18's partition (runs/T33_top_allocator_retime.rst),
+The picture is the final top of run T34 on the current RTL and R18's partition (runs/T34_top_reset_release.rst),
 its GDS drawn on M2 to M7 by flow/image_gds.py (`make image-top`) in KLayout's default layer colours. The dense band in the middle is the spine:
 the adapters between their SRAMs, the crossbar, the allocator and pass-through register at mid-height, and the
 register file and session unit in the south. The eight partitions fill the two side columns, and their own
@@ -19,12 +19,13 @@ in doc/images/mmf_top_place.png.
 ## Status
 
 The partition is signed off on the current RTL (run R18), with its final cells at 57.6% of its core. The top
-is not signed off. Its newest layouts are T32e (the ECO of T32's route, RTL before the allocator retiming of
-commit e01d397), which went through `signoff`, and T33 (the whole flow on the current RTL and R18's views),
-which reached its final database and GDS but not `signoff`. Each figure names its run, and runs/runs.csv gives
-each run's commit: the partition's figures come from commit cd88949 (R18), the top's from commits d169e68 and
-cd88949 (T32e and T33, runs/T33_top_allocator_retime.rst), 24cb2ec (T32), 7942014 (T31 and T31a), 5f5f532
-(T26) and 174da3a (T24), and the function figures from the tests of commit 7ceefbf.
+is not signed off. Its newest layouts are T33b (T33's route and ECO again, RTL e01d397), which went through
+`signoff`, and T34 (the whole flow on the current RTL, with one reset release flop per unit), which reached
+its final database and GDS, passed `signoff` LVS and has its timing figures from the flow report and a partial
+`signoff` run. Each figure names its run, and runs/runs.csv gives each run's commit: the partition's figures
+come from commit cd88949 (R18), the top's from commits 021161c (T34), 5734445 (T33b), d169e68 and cd88949
+(T32e and T33), 24cb2ec (T32), 7942014 (T31 and T31a), 5f5f532 (T26) and 174da3a (T24), and the function
+figures from the tests of commit 7ceefbf and the bench run on c452325.
 
 - The partition `mmf_pipe` signs off on run R18 (runs/R18_pipe_scan_in_bound.rst): `signoff run --record` from a
   clean checkout of commit cd88949 gave SIGNOFF PASS in all three modes, with 27 checks passing and 7 not
@@ -51,9 +52,15 @@ cd88949 (T32e and T33, runs/T33_top_allocator_retime.rst), 24cb2ec (T32), 794201
   (788 endpoints, the reset synchronizer's fan-out into the adapters), 12 pins exceed the slew limit at SS,
   and DRC finds 4 M6 width markers on the clock trunk. T33 on the retimed allocator read −77.7 ps on its global
   routes (T32: −161.1 ps) with the allocator no longer among the worst paths, and its route stage ended with 0
-  violations. Both final databases read worse than their ECO repairs, because the ECO's full route also
-  rerouted the clock nets: T33's fabric tree spread from 335.6 to 584.3 ps against 516.4 to 599.9 ps as
-  balanced (final −146.7 ps, hold −6.1 ps). Commit 76d2325 keeps the clock wires in that route; it has not run.
+  violations. Its final setup (−146.7 ps, and −141.0 ps on T33b) is lost on the reset synchronizer's one net
+  to about 2,200 reset flops. T33b's `signoff` (runs/T34_top_reset_release.rst) found 8 clock leaf nets open
+  where the ECO kept a clock wire to a register that it resized, IR drop over the 2.5% share (3.21% VSS),
+  8 M6.W.3 markers on the double-width trunk and 5 slew pins.
+- T34 gives each top unit a reset release flop behind the synchronizer (`mmf_reset_tree`), routes the clock
+  trunk at the default width, and reroutes in the ECO only the clock nets of changed cells. Its final flow
+  report reads −58.4 ps at SS (TNS −521.9 ps, from −42,006 ps on T33b) and +0.4 ps hold at FF; the worst path
+  runs from a partition's `ctl_rate_now` through the register file's grant stop to the allocator. `signoff`
+  LVS passes on it; its full `signoff` has not run.
 - The testbench and mutants pass at both levels on the current tests (bench 30 of 30 on cd88949 in T32e's
   run; partition mutants 30 of 30 and 19 of 20 in R18's record run), and coverage passes in CI on the same
   tests, figures below.
@@ -74,13 +81,13 @@ cd88949 (T32e and T33, runs/T33_top_allocator_retime.rst), 24cb2ec (T32), 794201
 | Partition fabric insertion | (inside the 600 ps) | 222.2 to 253.4 ps at SS | R18 (flow report) |
 | Top outline | 146,000 um2, about 1.3 to 1 | 323.8 x 433.4 um, 140,312 um2, 1.34 to 1 | T24 |
 | Pass-through register | at mid-height | centred at 216.7 um of 433.4 um | T24 |
-| Top global route overflow | none | 0 (T32 0, T31 1 on M6) | T33 |
-| Top detailed route | no violation | 0 after the route stage and after the ECO's full route (T33); `signoff` drc on T32e: 4 M6.W.3 width markers on the clock trunk | T33, T32e |
+| Top global route overflow | none | 1 on M2 before the clock balance's incremental rounds (T33 0) | T34 |
+| Top detailed route | no violation | 0 after the route stage and after the ECO's full route (T34); `signoff` drc on T33b: 8 M6.W.3 width markers on the double-width clock trunk, which T34 no longer draws (drc not run on T34) | T34, T33b |
 | Top cell count | 144,000 | 68,282 logic cells (72,006 synthesized) | T32e (`signoff` size) |
-| Top static IR drop | 2.5% (the top's share of 3%) | 2.50% VDD (2.4957%, 17.5 mV beside an upper SRAM's clock buffer), 2.35% VSS at 222.6 mW, a margin of 0.004 points | T32e (`signoff` ir) |
+| Top static IR drop | 2.5% (the top's share of 3%) | 3.21% VSS (22.5 mV in the crossbar), 2.61% VDD (fail); T32e read 2.4957% and 2.35% at 222.6 mW | T33b (`signoff` ir) |
 | Fabric clock insertion and skew across levels | 600 ps, 100 ps | 478.2 to 598.4 ps at SS, skew 120.3 ps (fail); top registers 519.9 to 593.2 ps, partitions 543.0 to 598.4 ps, SRAMs 478.2 to 518.0 ps (50 ps lead for their hold) | `make clock-table` on T32e with R14 |
 | Pipe clock insertion and skew at the top | 420 ps, 80 ps, both rate modes | 202.7 to 236.4 ps, 33.5 ps | `make clock-table` on T32e with R14 |
-| Top setup (SS) and hold (FF) | not negative | T32e: −123.9 ps (788 endpoints), hold figure −10.4 ps (open); T33: −146.7 ps and −6.1 ps in the flow report after its ECO rerouted the clock nets (open) | T32e (`signoff` slack), T33 (flow report) |
+| Top setup (SS) and hold (FF) | not negative | T34: −58.4 ps (TNS −521.9 ps), hold +0.4 ps in the flow report (open); T33b: −141.0 ps (780 endpoints), hold −2.6 ps (open) | T34 (flow report), T33b (`signoff` slack) |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | pass in both rate modes | `make gray-spread` on T31a with R12 |
 | SLVT share, channels, partition utilization | 35%, 12 um, 58% | block-stats 20 of 20 pass (SLVT 0.0%, channels at most 11.66 um, partition 57.6%) | scripts/block_stats.py on R18 with T32e's top |
 | Flat timing, every mode | not negative | setup −198.4 ps at SS in both rate modes, hold −63.5 ps at FF in every mode, scan shift setup +660.1 ps; inside the partitions +20.1 ps; bus outputs +333.7 ps and `bus_ready` +29.3 ps against `pipeN_clk_out` (open) | `make flat-timing` on T31a with R12 |
@@ -90,19 +97,19 @@ cd88949 (T32e and T33, runs/T33_top_allocator_retime.rst), 24cb2ec (T32), 794201
 
 Open, each in signoff/pending where `signoff` shows it:
 
-- The top's sign-off. T32e, the last top through `signoff`, misses setup by 123.9 ps at SS on the reset
-  synchronizer's fan-out into the adapters (788 endpoints) and has 12 pins over the slew limit and 4 M6 width
-  markers; its `rtl` and `levels` items fail because its netlist predates the allocator retiming that the
-  checkout holds. T33 carries that retiming and reads −77.7 ps on its global routes, but its ECO's full route
-  rerouted the clock nets and spoilt the balance (final −146.7 ps). The next run is T33's ECO again with the
-  clock wires kept (commit 76d2325), then `signoff` on it. The reset synchronizer's fan-out to the adapters
-  and `u_regs` is the next cause to take apart; an adapter synchronizer (T30) stopped global placement in
-  RSZ-2008 and may be tried again now that the top keeps the full buffer list.
+- The top's sign-off. T34 reads −58.4 ps at SS in its flow report. Its worst paths are the partitions'
+  `ctl_rate_now` through the register file's rate compare to the allocator's offer registers (−58.4 ps), the
+  session template to the crossbar lines (−53.1 ps), `src3_tvalid` to adapter 3's packet count (−34.8 ps),
+  the pass-through outputs (−32.2 ps) and the adapters' data clock gates (−22.9 ps). A register on
+  `ctl_rate_now` ahead of the compare is the next change, with the rate switch checked again. T34 has not been
+  through the whole `signoff`; T33b, the last top that was, also fails IR drop (3.21% on VSS against 2.5%),
+  slew (5 pins) and DRC (8 M6.W.3 markers on the trunk, which T34 routes at the default width).
+- The top's static IR drop. T33b reads 3.21% on VSS and 2.61% on VDD against the top's 2.5% share, where T32e
+  read 2.4957% and 2.35%; the cause has not been read yet.
 - The fabric clock's skew. On T32e's extracted wires the clock table gives 478.2 to 598.4 ps at SS, inside the
   600 ps insertion, with 120.3 ps of skew against 100 ps. Without the SRAMs the spread is 78.5 ps; the SRAMs
   are clocked 50 ps ahead because the kit's SRAM model needs 50 ps of hold (run T16), so a smaller lead with
   hold repair on the SRAM inputs is the fix to try.
-- The top's static IR drop meets its 2.5% share by 0.004 points on T32e (2.4957% on VDD).
 - `pipeN_bus_ready` against `pipeN_clk_out`: the partition samples it on its own pipe clock, which leads the
   forwarded clock by about 280 ps at SS, so the window allows the receiver only 200 ps after `pipeN_clk_out`
   at 1.0 GHz (500 ps at 750 MHz). A window of 500 ps missed by 274.0 ps in the flat run on T24's tree. The bus
