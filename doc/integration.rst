@@ -293,8 +293,8 @@ The items below are open on the macro as it stands. Each figure names the run th
 
 - Top sign-off. Run T34 is the top on the current RTL and R18's partition, through its final database and
   GDS. Its flow report reads −58.4 ps of setup at SS (from the partitions' ``ctl_rate_now`` through the
-  register file's rate compare to the allocator) and +0.4 ps of hold at FF, and ``signoff`` LVS passes on it.
-  The rest of ``signoff`` has not run on T34. Run T33b, on the RTL before the reset release flops, went
+  register file's rate compare to the allocator) and hold is met. ``signoff`` on its slack, electrical and LVS checks gives the same setup figure over 39
+  endpoints, 2 pins 13 ps over the slew limit, and a clean LVS. The rest of ``signoff`` has not run on T34. Run T33b, on the RTL before the reset release flops, went
   through ``signoff``: both benches, equivalence, crossings, grid, power and placement pass; setup misses by
   141.0 ps on the reset synchronizer's fan-out, 5 pins exceed the 320 ps slew limit, and DRC reports 8 M6
   width markers on the double-width clock trunk, which T34 no longer draws.

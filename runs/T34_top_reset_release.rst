@@ -91,3 +91,17 @@ to the register file in the south band, where the rate compare forms the grant s
 up the spine to the allocator's offer register. That compare wants a register of its own on
 ``ctl_rate_now``, which changes the stop's timing during a rate switch and needs the switch sequence checked
 again. The session template reaches the crossbar lines over about 250 um of spine.
+
+``signoff run --only slack,electrical,lvs`` from a clean checkout of commit 021161c with ``top_build`` on T34:
+
+=============== ========================================================================================
+Check           Result on T34
+=============== ========================================================================================
+lvs             pass (7 of 7): the clock nets of the resized registers were routed again
+slack           setup −58.4 ps at SS over 39 of 37,505 endpoints (−573.8 ps in all), ``tm_out_data[279]``
+                −11.4 ps; hold met in every mode at FF
+electrical      2 pins at 333.3 ps against the 320 ps slew limit at SS in adapter 3, none at TT or FF
+=============== ========================================================================================
+
+DRC, IR drop, the clock checks and the function checks were not run on T34, nor the clock table and flat
+timing.

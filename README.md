@@ -21,8 +21,7 @@ in doc/images/mmf_top_place.png.
 The partition is signed off on the current RTL (run R18), with its final cells at 57.6% of its core. The top
 is not signed off. Its newest layouts are T33b (T33's route and ECO again, RTL e01d397), which went through
 `signoff`, and T34 (the whole flow on the current RTL, with one reset release flop per unit), which reached
-its final database and GDS, passed `signoff` LVS and has its timing figures from the flow report and a partial
-`signoff` run. Each figure names its run, and runs/runs.csv gives each run's commit: the partition's figures
+its final database and GDS and went through `signoff`'s slack, electrical and LVS checks. Each figure names its run, and runs/runs.csv gives each run's commit: the partition's figures
 come from commit cd88949 (R18), the top's from commits 021161c (T34), 5734445 (T33b), d169e68 and cd88949
 (T32e and T33), 24cb2ec (T32), 7942014 (T31 and T31a), 5f5f532 (T26) and 174da3a (T24), and the function
 figures from the tests of commit 7ceefbf and the bench run on c452325.
@@ -59,8 +58,9 @@ figures from the tests of commit 7ceefbf and the bench run on c452325.
 - T34 gives each top unit a reset release flop behind the synchronizer (`mmf_reset_tree`), routes the clock
   trunk at the default width, and reroutes in the ECO only the clock nets of changed cells. Its final flow
   report reads −58.4 ps at SS (TNS −521.9 ps, from −42,006 ps on T33b) and +0.4 ps hold at FF; the worst path
-  runs from a partition's `ctl_rate_now` through the register file's grant stop to the allocator. `signoff`
-  LVS passes on it; its full `signoff` has not run.
+  runs from a partition's `ctl_rate_now` through the register file's grant stop to the allocator. `signoff` run
+  on its slack, electrical and LVS checks gives the same −58.4 ps (39 endpoints), hold met in every mode, 2
+  pins 13 ps over the slew limit and LVS clean; the rest of `signoff` has not run on it.
 - The testbench and mutants pass at both levels on the current tests (bench 30 of 30 on cd88949 in T32e's
   run; partition mutants 30 of 30 and 19 of 20 in R18's record run), and coverage passes in CI on the same
   tests, figures below.
@@ -87,7 +87,7 @@ figures from the tests of commit 7ceefbf and the bench run on c452325.
 | Top static IR drop | 2.5% (the top's share of 3%) | 3.21% VSS (22.5 mV in the crossbar), 2.61% VDD (fail); T32e read 2.4957% and 2.35% at 222.6 mW | T33b (`signoff` ir) |
 | Fabric clock insertion and skew across levels | 600 ps, 100 ps | 478.2 to 598.4 ps at SS, skew 120.3 ps (fail); top registers 519.9 to 593.2 ps, partitions 543.0 to 598.4 ps, SRAMs 478.2 to 518.0 ps (50 ps lead for their hold) | `make clock-table` on T32e with R14 |
 | Pipe clock insertion and skew at the top | 420 ps, 80 ps, both rate modes | 202.7 to 236.4 ps, 33.5 ps | `make clock-table` on T32e with R14 |
-| Top setup (SS) and hold (FF) | not negative | T34: −58.4 ps (TNS −521.9 ps), hold +0.4 ps in the flow report (open); T33b: −141.0 ps (780 endpoints), hold −2.6 ps (open) | T34 (flow report), T33b (`signoff` slack) |
+| Top setup (SS) and hold (FF) | not negative | T34: −58.4 ps over 39 endpoints, `tm_out_data` −11.4 ps, hold met in every mode (open); T33b: −141.0 ps (780 endpoints), hold −2.6 ps | T34 and T33b (`signoff` slack) |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | pass in both rate modes | `make gray-spread` on T31a with R12 |
 | SLVT share, channels, partition utilization | 35%, 12 um, 58% | block-stats 20 of 20 pass (SLVT 0.0%, channels at most 11.66 um, partition 57.6%) | scripts/block_stats.py on R18 with T32e's top |
 | Flat timing, every mode | not negative | setup −198.4 ps at SS in both rate modes, hold −63.5 ps at FF in every mode, scan shift setup +660.1 ps; inside the partitions +20.1 ps; bus outputs +333.7 ps and `bus_ready` +29.3 ps against `pipeN_clk_out` (open) | `make flat-timing` on T31a with R12 |
