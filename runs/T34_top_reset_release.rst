@@ -45,6 +45,10 @@ rtl             fails only because its pending row lists nothing that fails: the
                 netlist's
 =============== ========================================================================================
 
+IR drop failed at 3.21% on VSS and 2.61% on VDD, DRC reported 8 M6.W.3 markers at the ends of double-width M6
+trunk wires, and clocks, constrained, exceptions and sdc passed. The routing, goals, levels and faults checks
+had not finished after 3.5 hours when this record was written, and their results are not recorded here.
+
 The router takes a kept wire as complete and does not reach a pin that moved. Commit 021161c keeps the wires
 of only those clock nets whose cells are all unchanged, and routes the rest with the data nets.
 
