@@ -155,7 +155,9 @@ Resets
 
 Each reset pin is active low. It asserts asynchronously and is released through a two-flop synchronizer in
 every unit that uses it, so the logic behind it stays in reset for two to three cycles of its clock after the
-pin rises.
+pin rises. The top's units (adapters, allocator, crossbar, session unit, register file and pass-through) take
+the fabric reset from a release flop after that synchronizer, so they stay in reset for three to four fabric
+cycles after ``fab_rst_n`` rises.
 
 ================= ==========================================================================================
 Reset             Effect when asserted alone
@@ -182,8 +184,8 @@ cleared entries has returned.
 Scan
 ----
 
-Every register is a mux-scan flop except the reset synchronizers and the flops of the partitions' glitch-free
-clock muxes. The macro has 50 chains, each with its own ``scan_in`` and ``scan_out`` bit.
+Every register is a mux-scan flop except the reset synchronizers, the top's reset release flops and the flops
+of the partitions' glitch-free clock muxes. The macro has 50 chains, each with its own ``scan_in`` and ``scan_out`` bit.
 
 ============================ =========== ===================================================================
 Chains                       Level       Flops
