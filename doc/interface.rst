@@ -301,8 +301,8 @@ Rate switching
 A write of ``PIPE_CTRL.rate`` that differs from the current rate starts a switch, and ``PIPE_STATUS.switching``
 is set. The allocator stops granting lines of that pipe. The sequencer waits until both lines of the pipe are
 free and hold all their credits, then for four fabric cycles, and then for ``ctl_drained`` to be high. Only then
-does it pulse ``ctl_rate_load``. When ``ctl_rate_now`` equals the new rate, grants resume and ``switching``
-clears. Packets for the pipe wait in their queues meanwhile. A write of the current rate while no switch runs
+does it pulse ``ctl_rate_load``. One fabric cycle after ``ctl_rate_now`` shows the new rate, grants resume and
+``switching`` clears. Packets for the pipe wait in their queues meanwhile. A write of the current rate while no switch runs
 does nothing. A rate write during a switch is ignored and sets ``FLAGS.rate_ignored`` for the pipe. A switch to
 a clock that is stopped stays in progress, and the bus stays idle.
 

@@ -114,6 +114,7 @@ module mmf_ahb_regs (
   logic [1:0]  settle_q [NUM_PIPES];
   logic [7:0]  target_q;
   logic [7:0]  load_q;
+  logic [7:0]  rate_now_q;
 
   // next values
   logic        src_enable_next;
@@ -260,6 +261,12 @@ module mmf_ahb_regs (
     end
   end
 
+  // Register the partitions' rate reports before the sequencers compare them. Each comes from deep inside its
+  // partition and reached the allocator's stop flags through the compare in one cycle, 58 ps short on run T34.
+  always_ff @(posedge clk) begin
+    rate_now_q <= rate_now;
+  end
+
   // step the rate-switch sequencers
   always_comb begin
     for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
@@ -272,7 +279,7 @@ module mmf_ahb_regs (
       load_next[pipe] = 1'b0;
       rate_ignored_set[pipe] = write_pipe_ctrl_q[pipe] & switching_q[pipe];
       if (!switching_q[pipe]) begin
-        if (write_pipe_ctrl_q[pipe] & (wdata_q[1] != rate_now[pipe])) begin
+        if (write_pipe_ctrl_q[pipe] & (wdata_q[1] != rate_now_q[pipe])) begin
           switching_next[pipe] = 1'b1;
           phase_next[pipe] = PHASE_LINES;
           target_next[pipe] = wdata_q[1];
@@ -301,7 +308,7 @@ module mmf_ahb_regs (
             end
           end
           default: begin
-            if (rate_now[pipe] == target_q[pipe]) begin
+            if (rate_now_q[pipe] == target_q[pipe]) begin
               switching_next[pipe] = 1'b0;
             end
           end
@@ -381,7 +388,7 @@ module mmf_ahb_regs (
         WORD_ID: read_value = ID_VALUE;
         WORD_CTRL: read_value[0] = src_enable_q;
         WORD_UNDERRUN: read_value[15:0] = underrun_q;
-        WORD_STATUS: read_value = {rate_now, drained, pipe_reset, switching_q};
+        WORD_STATUS: read_value = {rate_now_q, drained, pipe_reset, switching_q};
         WORD_FLAGS: read_value[11:0] = flags_q;
         6'd16, 6'd17, 6'd18, 6'd19, 6'd20, 6'd21, 6'd22, 6'd23: read_value = template_q[global_word[2:0]];
         WORD_STAGE: begin
@@ -399,8 +406,8 @@ module mmf_ahb_regs (
       endcase
     end else if (pipe_page) begin
       case (pipe_word)
-        PIPE_WORD_CTRL: read_value[1:0] = {rate_now[pipe_index], enable_q[pipe_index]};
-        PIPE_WORD_STATUS: read_value[3:0] = {rate_now[pipe_index], pipe_reset[pipe_index],
+        PIPE_WORD_CTRL: read_value[1:0] = {rate_now_q[pipe_index], enable_q[pipe_index]};
+        PIPE_WORD_STATUS: read_value[3:0] = {rate_now_q[pipe_index], pipe_reset[pipe_index],
                                              drained[pipe_index], switching_q[pipe_index]};
         default: read_value = '0;
       endcase
