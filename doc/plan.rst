@@ -260,7 +260,9 @@ The SRAM and partition clock pins are held off while the local trees are built, 
 otherwise put them on one macro tree and delay every register to match the partitions' own latency. The stage
 then times the whole tree, with the partition's pin-to-register latency read from its slow view, and pads each
 early group (the registers below one clock gate or one free leaf buffer, an SRAM or a partition) with small
-buffers ahead of its driver until it arrives within about 14 ps of the latest group. The route stage balances
+buffers ahead of its driver until it arrives within about 14 ps of the latest group. The SRAMs are padded to
+35 ps ahead of that group, which eases the hold of their inputs and keeps the skew across the hierarchy within
+100 ps. The route stage balances
 the groups again in the same way on global-route parasitics, before any detailed route, because on T23a the
 groups balanced on estimated wires spread from 269.6 to 539.5 ps on routed ones. The gated registers come out latest, because they
 sit one clock gate and its local tree below a tap, so the free leaves and the partitions are padded up to them.

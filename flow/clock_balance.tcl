@@ -127,17 +127,18 @@ proc fabric_arrivals {parasitics partition_latency} {
 # estimated wires can leave a group late on the routed ones (T25: the register file at 640 ps, the allocator
 # at 559 ps).
 #
-# The SRAMs are clocked 50 ps ahead of the target. The kit's SRAM model needs 50 ps of hold, and with 5% OCV on
+# The SRAMs are clocked 35 ps ahead of the target. The kit's SRAM model needs 50 ps of hold, and with 5% OCV on
 # a tree that splits at the taps, balanced SRAM clocks left each of the 1,024 SRAM inputs a chain of hold buffers
 # (three on the path read) in the adapters' channels (run T16), where the detailed router then failed. Paths into
-# and out of the SRAMs had 660 ps of setup slack or more, so the lead costs nothing there.
+# and out of the SRAMs had 660 ps of setup slack or more, so the lead costs nothing there. A lead of 50 ps put
+# the SRAMs at 487.5 ps on run T34, and the fabric clock's skew across the hierarchy at 109.7 ps against 100.
 #
 # On global routes the arrivals are measured before each round, and the pads are added inside an incremental
 # route, which routes their nets and those of the cells that legalisation moves.
 proc balance_fabric_clock {parasitics rounds target} {
   set partition_latency [partition_view_latency]
   set pad_delay 28.0
-  set sram_lead 50.0
+  set sram_lead 35.0
   set given [expr {$target ne ""}]
   for {set round 0} {$round < $rounds} {incr round} {
     set arrivals [fabric_arrivals $parasitics $partition_latency]

@@ -28,11 +28,13 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Reach the partitions' M5 straps from M6, and the SRAMs' M4 pins from M5
+# Reach the partitions' M5 straps from M6, and the SRAMs' M4 pins from M5. The SRAMs' halo stays inside the
+# 2 um that the fences and taps keep free of cells, because a rail within the halo gets no via to M5: on run
+# T33b a row of cells 2.0 um above the lower SRAMs sat on such a rail, fed from 40 um away, and dropped 22.5 mV.
 define_pdn_grid -name partitions -macro -cells mmf_pipe -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid partitions -layers {M5 M6}
 define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_64x256} -voltage_domains CORE \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid srams -layers {M4 M5}
 pdngen
 check_power_grid -net VDD
