@@ -107,5 +107,42 @@ slack           setup −58.4 ps at SS over 39 of 37,505 endpoints (−573.8 ps 
 electrical      2 pins at 333.3 ps against the 320 ps slew limit at SS in adapter 3, none at TT or FF
 =============== ========================================================================================
 
-DRC, IR drop, the clock checks and the function checks were not run on T34, nor the clock table and flat
-timing.
+The whole ``signoff run --record`` then ran on T34 from a clean checkout of commit a29e90c, which has the same
+design files, and was stopped after 6,443 s, because with a new top route beside it the machine ran out of
+memory. Checks that had finished:
+
+=============== ========================================================================================
+Check           Result on T34
+=============== ========================================================================================
+pass            lock, size, design, structure, equiv, bench (30/30), coverage, crossings, gatesim, rtl,
+                lvs, mutants, placement, grid, power, parasitics, corners
+drc             the deck passes on its 291 windows (the M6.W.3 markers of T33b are gone); the check fails
+                only on the pending row that no longer applies, which is removed
+ir              VSS passes; VDD 2.5147 % (17.6 mV) at ``clkbuf_sram_g_source_0__u_sram_even_u_macro``
+slack           as above, −58.4 ps; ``tm_out_data[279]`` −11.4 ps
+electrical      as above, 2 pins at 333.3 ps
+not finished    routing, clocks, sdc, constrained, exceptions, levels, goals, faults, record
+=============== ========================================================================================
+
+The IR drop hot spots of T33b and T34 sit on rails beside or above an SRAM. The solver's current listing of
+T33b shows no via between M2 and M3 on the VSS rail at y = 163.62 um over the lower SRAMs (its cells read
+22.5 mV, the next rail up 8 mV), and none at x 100 to 126 um beside the upper SRAMs, where T34's VDD spot lies.
+The grid gives no via to a rail inside the SRAM grid's 2 um halo, and the fences and taps place cells from
+exactly 2 um out, so the first row of cells could sit on a rail fed from tens of micrometres away. The halo is
+now 0.5 um (f22d860).
+
+``make clock-table`` and ``make flat-timing`` (own scripts, extracted wires at both levels, R18):
+
+========================================= ====================================================================
+Figure                                    T34
+========================================= ====================================================================
+Fabric clock at SS                        487.5 to 597.2 ps, skew 109.7 ps against 100 ps (fail)
+Top registers, SRAMs, partitions at SS    519.6 to 568.5, 487.5 to 502.5, 540.9 to 597.2 ps
+Pipe trees at SS, both rates              199.9 to 234.9 ps, skew 34.8 ps (pass)
+Flat setup at SS, full and reduced rate   −77.9 ps over 60 endpoints (``ctl_rate_now`` to the allocator),
+                                          ``u_regs/addr_q[9]`` to ``u_pipe0/u_counters/cnt_ack`` −15.4 ps
+Flat hold at FF, every mode               +2.3 ps
+========================================= ====================================================================
+
+The SRAMs' 50 ps clock lead alone takes the skew over 100 ps, so the lead is now 35 ps (f22d860). The
+register file now registers ``ctl_rate_now`` before the compare (75ca5ba). Run T35 takes all three changes.
