@@ -72,3 +72,5 @@ T32e,mmf_top,GDS,d169e68,-123.9,-22317,-10.4,0,4,,T32's route with the scan_in c
 T33,mmf_top,GDS,cd88949,-146.7,-43313,-6.1,0,0,,retimed allocator (e01d397) and R18 views; placement -117.5 ps (bus_ready); global routes -77.7 ps before balance and arrivals 516.4 to 599.9 ps after; route stage 0 violations; ECO repair -34.5 ps; ECO's full route of every net; final -146.7 ps (reset synchronizer to the adapters) hold -6.1 ps; the report's 335.6 ps register arrival was a partition pin (see T34); signoff not run
 T33b,mmf_top,GDS,5734445,-141.0,-42006,-2.6,0,8,,T33's route with the ECO keeping every clock net's wires (76d2325); ECO repair -34.5 ps; full route 0 violations; final -141.0 ps on the reset synchronizer to the adapters; signoff from 5734445: lvs 8 clock leaf nets open at resized or moved registers; drc 8 M6.W.3 markers on the trunk; IR 3.21% VSS 2.61% VDD; 5 slew pins at SS; hold -2.6 ps at FF
 T34,mmf_top,GDS,021161c,-58.4,-521.9,0.4,1,0,,one reset release flop per unit (c452325); trunk at default width; ECO reroutes the clock nets of changed cells; placement -117.5 ps; global routes -89.6 ps (allocator take_q) with 1 overflow on M2 before the balance; route 0 violations in 31 rounds; ECO repair -14.1 ps; final -58.4 ps (ctl_rate_now to the allocator's pg_blocked) hold +0.4 ps; top registers 519.6 to 568.5 ps; signoff lvs passes; full signoff not run
+T34b,mmf_top,ECO,021161c,-48.5,,,,1879,,second setup ECO on T34's ECO database (script outside the repository); repair -5.8 ps on estimated nets (75 resized; 2 clones; 38 hold buffers); incremental route of 244 nets stuck at 1879 violations for 60 rounds; discarded
+T34c,mmf_top,final,021161c,-50.3,-309.9,,,0,,as T34b with every data net routed again on the kept guides; 0 violations in 5744 s; final -50.3 ps on the session template to the crossbar lines; signoff not run
