@@ -293,21 +293,21 @@ Open items
 The items below are open on the macro as it stands. Each figure names the run that gave it, and
 ``signoff/pending`` lists the open ``signoff`` checks.
 
-- Top sign-off. Run T34 is the top on the current RTL and R18's partition, through its final database and
-  GDS. Its flow report reads −58.4 ps of setup at SS (from the partitions' ``ctl_rate_now`` through the
-  register file's rate compare to the allocator) and hold is met. ``signoff`` on its slack, electrical and LVS checks gives the same setup figure over 39
-  endpoints, 2 pins 13 ps over the slew limit, and a clean LVS. The rest of ``signoff`` has not run on T34. Run T33b, on the RTL before the reset release flops, went
-  through ``signoff``: both benches, equivalence, crossings, grid, power and placement pass; setup misses by
-  141.0 ps on the reset synchronizer's fan-out, 5 pins exceed the 320 ps slew limit, and DRC reports 8 M6
-  width markers on the double-width clock trunk, which T34 no longer draws.
-- Top IR drop. T33b gives 3.21% on ``VSS`` and 2.61% on ``VDD`` against the top's share of 2.5% (T32e: 2.4957%
-  and 2.35%).
-- Fabric clock. The clock table on T32e's extracted wires gives 478.2 to 598.4 ps at SS, inside the 600 ps
-  insertion, and 120.3 ps of skew across the hierarchy against 100 ps. The SRAMs lead by 50 ps for their hold
-  (478.2 to 518.0 ps); the registers of both levels span 519.9 to 598.4 ps. The pipe trees pass in both rate
-  modes (202.7 to 236.4 ps, skew 33.5 ps).
-- Flat timing has not been run on T32e or T33. On T31a with R12's partition it missed setup by 198.4 ps at SS
-  and hold by 63.5 ps at FF.
+- Top sign-off. Run T34 is the newest top with a final database and GDS. Its flow report reads −58.4 ps of
+  setup at SS (from the partitions' ``ctl_rate_now`` through the register file's rate compare to the
+  allocator), and hold is met. ``signoff`` on T34 gives the same setup figure over 39 endpoints, 2 pins 13 ps
+  over the slew limit, and passes LVS, DRC and 17 other checks. Run T35 registers ``ctl_rate_now`` in the
+  register file and has been routed to 0 violations, but has no final figures yet. The session template's
+  path to the crossbar lines misses by about 50 ps on T34 and is the next change.
+- Top IR drop. T34 gives 2.5147% on ``VDD`` beside an upper SRAM against the top's share of 2.5%, and passes
+  on ``VSS``. T35's grid puts vias on the rails beside the SRAMs that T34's 2 um SRAM halo left without.
+- Fabric clock. The clock table on T34's extracted wires gives 487.5 to 597.2 ps at SS, inside the 600 ps
+  insertion, and 109.7 ps of skew across the hierarchy against 100 ps. The SRAMs lead by 50 ps for their hold
+  (487.5 to 502.5 ps), 35 ps from T35 on. The pipe trees pass in both rate modes (199.9 to 234.9 ps, skew
+  34.8 ps).
+- Flat timing on T34 with R18's partition misses setup by 77.9 ps at SS on ``ctl_rate_now``, which T35
+  registers, and by 15.4 ps from the register file's address to a partition's counter acknowledge. Hold is met
+  at FF (+2.3 ps).
 - ``pipeN_bus_ready`` against ``pipeN_clk_out``. The partition samples it on its own pipe clock, which leads
   the forwarded clock, so your receiver has 200 ps after ``pipeN_clk_out`` at 1.0 GHz (see doc/interface.rst).
 - Surviving mutants: ``signoff`` reports partition mutant 101 and top mutants 8, 103, 104 and 111 as survivors.

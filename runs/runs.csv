@@ -74,3 +74,4 @@ T33b,mmf_top,GDS,5734445,-141.0,-42006,-2.6,0,8,,T33's route with the ECO keepin
 T34,mmf_top,GDS,021161c,-58.4,-521.9,0.4,1,0,,one reset release flop per unit (c452325); trunk at default width; ECO reroutes the clock nets of changed cells; placement -117.5 ps; global routes -89.6 ps (allocator take_q) with 1 overflow on M2 before the balance; route 0 violations in 31 rounds; ECO repair -14.1 ps; final -58.4 ps (ctl_rate_now to the allocator's pg_blocked) hold +0.4 ps; top registers 519.6 to 568.5 ps; signoff lvs passes; full signoff not run
 T34b,mmf_top,ECO,021161c,-48.5,,,,1879,,second setup ECO on T34's ECO database (script outside the repository); repair -5.8 ps on estimated nets (75 resized; 2 clones; 38 hold buffers); incremental route of 244 nets stuck at 1879 violations for 60 rounds; discarded
 T34c,mmf_top,final,021161c,-50.3,-309.9,,,0,,as T34b with every data net routed again on the kept guides; 0 violations in 5744 s; final -50.3 ps on the session template to the crossbar lines; signoff not run
+T35,mmf_top,ECO route,f22d860,-131.4,-4599.3,-12.4,0,0,,ctl_rate_now registered in the register file (75ca5ba); SRAM grid halo 0.5 um and SRAM clock lead 35 ps (f22d860); placement -117.5 ps; tree stage -50.0 ps with 4354 hold buffers; global routes -114.1 ps (allocator take_q) with 0 overflow; route 0 violations; figures of the extracted route before the ECO; ECO repair -7.6 ps on estimated nets and full route 0 violations; ECO database lost when make deleted it after its script was edited mid-run; ECO running again

@@ -19,10 +19,12 @@ in doc/images/mmf_top_place.png.
 ## Status
 
 The partition is signed off on the current RTL (run R18), with its final cells at 57.6% of its core. The top
-is not signed off. Its newest layouts are T33b (T33's route and ECO again, RTL e01d397), which went through
-`signoff`, and T34 (the whole flow on the current RTL, with one reset release flop per unit), which reached
-its final database and GDS and went through `signoff`'s slack, electrical and LVS checks. Each figure names its run, and runs/runs.csv gives each run's commit: the partition's figures
-come from commit cd88949 (R18), the top's from commits 021161c (T34), 5734445 (T33b), d169e68 and cd88949
+is not signed off. Its newest final layout is T34 (one reset release flop per unit, RTL of commit 021161c),
+which went through most of `signoff`, the clock table and flat timing. T35, the whole flow on the current RTL
+and grid (commit f22d860), was routed and its ECO routed to 0 violations, but its final database was not
+written in time, so it has no final figures. Each figure names its run, and runs/runs.csv gives each run's
+commit: the partition's figures come from commit cd88949 (R18, whose record run was made again on a29e90c),
+the top's from commits f22d860 (T35), 021161c (T34 and T34c), 5734445 (T33b), d169e68 and cd88949
 (T32e and T33), 24cb2ec (T32), 7942014 (T31 and T31a), 5f5f532 (T26) and 174da3a (T24), and the function
 figures from the tests of commit 7ceefbf and the bench run on c452325.
 
@@ -60,7 +62,14 @@ figures from the tests of commit 7ceefbf and the bench run on c452325.
   report reads −58.4 ps at SS (TNS −521.9 ps, from −42,006 ps on T33b) and +0.4 ps hold at FF; the worst path
   runs from a partition's `ctl_rate_now` through the register file's grant stop to the allocator. `signoff` run
   on its slack, electrical and LVS checks gives the same −58.4 ps (39 endpoints), hold met in every mode, 2
-  pins 13 ps over the slew limit and LVS clean; the rest of `signoff` has not run on it.
+  pins 13 ps over the slew limit and LVS clean. The rest of `signoff`, stopped at 6,443 s, passed DRC and 17
+  other checks and read 2.5147% of IR drop on VDD beside an upper SRAM (runs/T34_top_reset_release.rst). A
+  second setup ECO on T34's ECO route (T34c, runs/T34c_top_second_eco.rst) read −5.8 ps on estimated wires and
+  −50.3 ps once routed, on the session template's path to the crossbar lines, so it did not join the flow.
+- T35 (runs/T35_top_rate_register.rst) registers `ctl_rate_now` in the register file, gives the SRAM grid a
+  0.5 um halo so that the first rails beside the SRAMs get their vias, and clocks the SRAMs 35 ps ahead in
+  place of 50 ps. Its global routes had no overflow and −114.1 ps inside the allocator, its route stage ended
+  with 0 violations, and its ECO repaired to −7.6 ps on estimated wires and routed to 0 violations.
 - The testbench and mutants pass at both levels on the current tests (bench 30 of 30 on cd88949 in T32e's
   run; partition mutants 30 of 30 and 19 of 20 in R18's record run), and coverage passes in CI on the same
   tests, figures below.
@@ -82,34 +91,35 @@ figures from the tests of commit 7ceefbf and the bench run on c452325.
 | Top outline | 146,000 um2, about 1.3 to 1 | 323.8 x 433.4 um, 140,312 um2, 1.34 to 1 | T24 |
 | Pass-through register | at mid-height | centred at 216.7 um of 433.4 um | T24 |
 | Top global route overflow | none | 1 on M2 before the clock balance's incremental rounds (T33 0) | T34 |
-| Top detailed route | no violation | 0 after the route stage and after the ECO's full route (T34); `signoff` drc on T33b: 8 M6.W.3 width markers on the double-width clock trunk, which T34 no longer draws (drc not run on T34) | T34, T33b |
+| Top detailed route | no violation | 0 after the route stage and after the ECO's full route (T34, T35); `signoff` drc passes on T34 | T34, T35 |
 | Top cell count | 144,000 | 68,282 logic cells (72,006 synthesized) | T32e (`signoff` size) |
-| Top static IR drop | 2.5% (the top's share of 3%) | 3.21% VSS (22.5 mV in the crossbar), 2.61% VDD (fail); T32e read 2.4957% and 2.35% at 222.6 mW | T33b (`signoff` ir) |
-| Fabric clock insertion and skew across levels | 600 ps, 100 ps | 478.2 to 598.4 ps at SS, skew 120.3 ps (fail); top registers 519.9 to 593.2 ps, partitions 543.0 to 598.4 ps, SRAMs 478.2 to 518.0 ps (50 ps lead for their hold) | `make clock-table` on T32e with R14 |
-| Pipe clock insertion and skew at the top | 420 ps, 80 ps, both rate modes | 202.7 to 236.4 ps, 33.5 ps | `make clock-table` on T32e with R14 |
-| Top setup (SS) and hold (FF) | not negative | T34: −58.4 ps over 39 endpoints, `tm_out_data` −11.4 ps, hold met in every mode (open); T33b: −141.0 ps (780 endpoints), hold −2.6 ps | T34 and T33b (`signoff` slack) |
+| Top static IR drop | 2.5% (the top's share of 3%) | VSS passes, VDD 2.5147% (17.6 mV beside an upper SRAM, fail); T33b read 3.21% VSS | T34 (`signoff` ir) |
+| Fabric clock insertion and skew across levels | 600 ps, 100 ps | 487.5 to 597.2 ps at SS, skew 109.7 ps (fail); top registers 519.6 to 568.5 ps, partitions 540.9 to 597.2 ps, SRAMs 487.5 to 502.5 ps (50 ps lead, 35 ps from T35) | `make clock-table` on T34 with R18 |
+| Pipe clock insertion and skew at the top | 420 ps, 80 ps, both rate modes | 199.9 to 234.9 ps, 34.8 ps | `make clock-table` on T34 with R18 |
+| Top setup (SS) and hold (FF) | not negative | T34: −58.4 ps over 39 endpoints, `tm_out_data` −11.4 ps, hold met in every mode (open); T34c: −50.3 ps in the flow report | T34 (`signoff` slack), T34c |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | pass in both rate modes | `make gray-spread` on T31a with R12 |
 | SLVT share, channels, partition utilization | 35%, 12 um, 58% | block-stats 20 of 20 pass (SLVT 0.0%, channels at most 11.66 um, partition 57.6%) | scripts/block_stats.py on R18 with T32e's top |
-| Flat timing, every mode | not negative | setup −198.4 ps at SS in both rate modes, hold −63.5 ps at FF in every mode, scan shift setup +660.1 ps; inside the partitions +20.1 ps; bus outputs +333.7 ps and `bus_ready` +29.3 ps against `pipeN_clk_out` (open) | `make flat-timing` on T31a with R12 |
+| Flat timing, every mode | not negative | setup −77.9 ps at SS in both rate modes (`ctl_rate_now`), hold +2.3 ps at FF, scan shift setup +661.4 ps; inside the partitions +27.7 ps; bus outputs +336.4 ps and `bus_ready` +38.3 ps against `pipeN_clk_out` (open) | `make flat-timing` on T34 with R18 |
 | Gate-level scan shift, partition | every chain | 5 of 5 chains, 6,709 flops, longest 1,633 | `make scan-sim-pipe`, R18 |
 | Mux output pulses, partition | none under 500 ps | pass | `make rate-switch-sim-pipe`, R18 |
 | No control output unknown after reset | none | 56 outputs, 21,905 checks, none unknown | `make four-state` |
 
 Open, each in signoff/pending where `signoff` shows it:
 
-- The top's sign-off. T34 reads −58.4 ps at SS in its flow report. Its worst paths are the partitions'
-  `ctl_rate_now` through the register file's rate compare to the allocator's offer registers (−58.4 ps), the
-  session template to the crossbar lines (−53.1 ps), `src3_tvalid` to adapter 3's packet count (−34.8 ps),
-  the pass-through outputs (−32.2 ps) and the adapters' data clock gates (−22.9 ps). A register on
-  `ctl_rate_now` ahead of the compare is the next change, with the rate switch checked again. T34 has not been
-  through the whole `signoff`; T33b, the last top that was, also fails IR drop (3.21% on VSS against 2.5%),
-  slew (5 pins) and DRC (8 M6.W.3 markers on the trunk, which T34 routes at the default width).
-- The top's static IR drop. T33b reads 3.21% on VSS and 2.61% on VDD against the top's 2.5% share, where T32e
-  read 2.4957% and 2.35%; the cause has not been read yet.
-- The fabric clock's skew. On T32e's extracted wires the clock table gives 478.2 to 598.4 ps at SS, inside the
-  600 ps insertion, with 120.3 ps of skew against 100 ps. Without the SRAMs the spread is 78.5 ps; the SRAMs
-  are clocked 50 ps ahead because the kit's SRAM model needs 50 ps of hold (run T16), so a smaller lead with
-  hold repair on the SRAM inputs is the fix to try.
+- The top's sign-off. T34 reads −58.4 ps at SS; T35 carries the register on `ctl_rate_now` that removes its
+  worst path, and its ECO is to run again to its final database, GDS and `signoff`. The session template's
+  path to the crossbar lines (−53.1 ps on T34, −50.3 ps after a second ECO on T34c) is structural: the
+  template registers sit beside the session SRAM in the south band, about 250 um from the lines, and must move
+  towards the crossbar (into its fence) or be presented a cycle earlier. `src3_tvalid` into adapter 3
+  (−26.7 ps on T34c) and the adapters' data clock gate enables (−12.8 ps) remain after it.
+- The top's static IR drop. T34 reads 2.5147% on VDD beside an upper SRAM, on a rail that had no via inside
+  the SRAM grid's 2 um halo; T35's grid (0.5 um halo) gives those rails their vias, and has not been through
+  `signoff` ir yet.
+- The fabric clock's skew. On T34 the clock table gives 487.5 to 597.2 ps at SS, skew 109.7 ps against 100 ps,
+  from the SRAMs' 50 ps lead. T35 leads them by 35 ps. Its partitions' registers read 570.5 to 586.7 ps on
+  global routes against the balance's 575 ps target, so the 600 ps insertion has little margin.
+- Flat timing on T34 also finds `u_regs/addr_q` to `u_pipe0/u_counters/cnt_ack` at −15.4 ps, which the top's
+  ECO does not see, because it times the partition by its view.
 - `pipeN_bus_ready` against `pipeN_clk_out`: the partition samples it on its own pipe clock, which leads the
   forwarded clock by about 280 ps at SS, so the window allows the receiver only 200 ps after `pipeN_clk_out`
   at 1.0 GHz (500 ps at 750 MHz). A window of 500 ps missed by 274.0 ps in the flat run on T24's tree. The bus
