@@ -293,12 +293,12 @@ Open items
 The items below are open on the macro as it stands. Each figure names the run that gave it, and
 ``signoff/pending`` lists the open ``signoff`` checks.
 
-- Top sign-off. Run T34 is the newest top with a final database and GDS. Its flow report reads −58.4 ps of
-  setup at SS (from the partitions' ``ctl_rate_now`` through the register file's rate compare to the
-  allocator), and hold is met. ``signoff`` on T34 gives the same setup figure over 39 endpoints, 2 pins 13 ps
-  over the slew limit, and passes LVS, DRC and 17 other checks. Run T35 registers ``ctl_rate_now`` in the
-  register file and has been routed to 0 violations, but has no final figures yet. The session template's
-  path to the crossbar lines misses by about 50 ps on T34 and is the next change.
+- Top sign-off. Run T36 is the newest top with a final database and GDS, on the current RTL and flow.
+  ``signoff`` on it reads −51.5 ps of setup at SS over 74 endpoints, on the session template's path to the
+  crossbar lines, with hold met in every mode, and 6 pins up to 16 ps over the slew limit at SS.
+  Its register clock pins read at most 40.4 ps of slew at TT against 60 ps, where T35 read 63.5 ps, but
+  ``signoff``'s clock check had not finished on T36.
+  The rest of ``signoff`` last ran on T34, which passed LVS, DRC and 17 other checks.
 - Top IR drop. T34 gives 2.5147% on ``VDD`` beside an upper SRAM against the top's share of 2.5%, and passes
   on ``VSS``. T35's grid puts vias on the rails beside the SRAMs that T34's 2 um SRAM halo left without.
 - Fabric clock. The clock table on T34's extracted wires gives 487.5 to 597.2 ps at SS, inside the 600 ps

@@ -19,12 +19,12 @@ in doc/images/mmf_top_place.png.
 ## Status
 
 The partition is signed off on the current RTL (run R18), with its final cells at 57.6% of its core. The top
-is not signed off. Its newest final layout is T34 (one reset release flop per unit, RTL of commit 021161c),
-which went through most of `signoff`, the clock table and flat timing. T35, the whole flow on the current RTL
-and grid (commit f22d860), was routed and its ECO routed to 0 violations, but its final database was not
-written in time, so it has no final figures. Each figure names its run, and runs/runs.csv gives each run's
+is not signed off. Its newest final layout is T36, the whole top flow on the current RTL, grid and fence
+script (commit 43a7b20), which went through `signoff`'s clocks, slack and electrical checks. T34 (one reset
+release flop per unit, RTL of commit 021161c) is the newest top that went through most of `signoff`, the clock
+table and flat timing. Each figure names its run, and runs/runs.csv gives each run's
 commit: the partition's figures come from commit cd88949 (R18, whose record run was made again on a29e90c),
-the top's from commits f22d860 (T35), 021161c (T34 and T34c), 5734445 (T33b), d169e68 and cd88949
+the top's from commits 43a7b20 (T36), f22d860 (T35), 021161c (T34 and T34c), 5734445 (T33b), d169e68 and cd88949
 (T32e and T33), 24cb2ec (T32), 7942014 (T31 and T31a), 5f5f532 (T26) and 174da3a (T24), and the function
 figures from the tests of commit 7ceefbf and the bench run on c452325.
 
@@ -70,6 +70,15 @@ figures from the tests of commit 7ceefbf and the bench run on c452325.
   0.5 um halo so that the first rails beside the SRAMs get their vias, and clocks the SRAMs 35 ps ahead in
   place of 50 ps. Its global routes had no overflow and −114.1 ps inside the allocator, its route stage ended
   with 0 violations, and its ECO repaired to −7.6 ps on estimated wires and routed to 0 violations.
+  `make signoff` on its flow failed `signoff`'s clock check: 10 allocator clock pins read up to 63.5 ps of
+  slew at TT against 60 ps.
+- T36 (runs/T36_top_fence_boxes.rst) puts each new cell of the tree and repair stages into the fence of the box
+  that holds it. The bounding box of the pass-through's two boxes spans the allocator, so the allocator's leaf
+  clock buffers had joined the pass-through and were legalised 20 to 32 um from their registers. T36's tree
+  stage reads −4.3 ps (T35 −50.0 ps), its global routes −51.6 ps with no overflow, and its route and ECO route
+  end with 0 violations. `signoff` on T36 reads −51.5 ps of setup at SS. Its own timing run at TT puts the
+  worst register clock pin at 40.4 ps (T35 63.5 ps), but its clock check had not finished when these figures
+  were written, so that item is not yet judged on T36.
 - The testbench and mutants pass at both levels on the current tests (bench 30 of 30 on cd88949 in T32e's
   run; partition mutants 30 of 30 and 19 of 20 in R18's record run), and coverage passes in CI on the same
   tests, figures below.
@@ -91,12 +100,13 @@ figures from the tests of commit 7ceefbf and the bench run on c452325.
 | Top outline | 146,000 um2, about 1.3 to 1 | 323.8 x 433.4 um, 140,312 um2, 1.34 to 1 | T24 |
 | Pass-through register | at mid-height | centred at 216.7 um of 433.4 um | T24 |
 | Top global route overflow | none | 1 on M2 before the clock balance's incremental rounds (T33 0) | T34 |
-| Top detailed route | no violation | 0 after the route stage and after the ECO's full route (T34, T35); `signoff` drc passes on T34 | T34, T35 |
+| Top detailed route | no violation | 0 after the route stage and after the ECO's full route (T34, T35, T36); `signoff` drc passes on T34 | T34, T35, T36 |
 | Top cell count | 144,000 | 68,282 logic cells (72,006 synthesized) | T32e (`signoff` size) |
 | Top static IR drop | 2.5% (the top's share of 3%) | VSS passes, VDD 2.5147% (17.6 mV beside an upper SRAM, fail); T33b read 3.21% VSS | T34 (`signoff` ir) |
 | Fabric clock insertion and skew across levels | 600 ps, 100 ps | 487.5 to 597.2 ps at SS, skew 109.7 ps (fail); top registers 519.6 to 568.5 ps, partitions 540.9 to 597.2 ps, SRAMs 487.5 to 502.5 ps (50 ps lead, 35 ps from T35) | `make clock-table` on T34 with R18 |
 | Pipe clock insertion and skew at the top | 420 ps, 80 ps, both rate modes | 199.9 to 234.9 ps, 34.8 ps | `make clock-table` on T34 with R18 |
-| Top setup (SS) and hold (FF) | not negative | T34: −58.4 ps over 39 endpoints, `tm_out_data` −11.4 ps, hold met in every mode (open); T34c: −50.3 ps in the flow report | T34 (`signoff` slack), T34c |
+| Top setup (SS) and hold (FF) | not negative | T36: −51.5 ps over 74 endpoints (session template to the crossbar lines), hold met in every mode (open); T34: −58.4 ps over 39 endpoints | T36, T34 (`signoff` slack) |
+| Top clock pin slew at TT | at most 60 ps | T36: 40.4 ps on `g_source[2].u_adapter/rpp[7][0]` in `signoff`'s timing run at TT, check not finished; T35: 63.5 ps, 10 of 16,641 pins over (fail) | T36 (`signoff` TT timing), T35 (`make signoff` on 009afe3) |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | pass in both rate modes | `make gray-spread` on T31a with R12 |
 | SLVT share, channels, partition utilization | 35%, 12 um, 58% | block-stats 20 of 20 pass (SLVT 0.0%, channels at most 11.66 um, partition 57.6%) | scripts/block_stats.py on R18 with T32e's top |
 | Flat timing, every mode | not negative | setup −77.9 ps at SS in both rate modes (`ctl_rate_now`), hold +2.3 ps at FF, scan shift setup +661.4 ps; inside the partitions +27.7 ps; bus outputs +336.4 ps and `bus_ready` +38.3 ps against `pipeN_clk_out` (open) | `make flat-timing` on T34 with R18 |
@@ -106,9 +116,9 @@ figures from the tests of commit 7ceefbf and the bench run on c452325.
 
 Open, each in signoff/pending where `signoff` shows it:
 
-- The top's sign-off. T34 reads −58.4 ps at SS; T35 carries the register on `ctl_rate_now` that removes its
-  worst path, and its ECO is to run again to its final database, GDS and `signoff`. The session template's
-  path to the crossbar lines (−53.1 ps on T34, −50.3 ps after a second ECO on T34c) is structural: the
+- The top's sign-off. T36 reads −51.5 ps at SS over 74 endpoints and 6 pins over the slew limit at SS
+  (335.6 ps against 320 ps); the rest of `signoff` has not run on it. The session template's
+  path to the crossbar lines (−51.5 ps on T36, −50.3 ps after a second ECO on T34c) is structural: the
   template registers sit beside the session SRAM in the south band, about 250 um from the lines, and must move
   towards the crossbar (into its fence) or be presented a cycle earlier. `src3_tvalid` into adapter 3
   (−26.7 ps on T34c) and the adapters' data clock gate enables (−12.8 ps) remain after it.
@@ -116,8 +126,13 @@ Open, each in signoff/pending where `signoff` shows it:
   the SRAM grid's 2 um halo; T35's grid (0.5 um halo) gives those rails their vias, and has not been through
   `signoff` ir yet.
 - The fabric clock's skew. On T34 the clock table gives 487.5 to 597.2 ps at SS, skew 109.7 ps against 100 ps,
-  from the SRAMs' 50 ps lead. T35 leads them by 35 ps. Its partitions' registers read 570.5 to 586.7 ps on
-  global routes against the balance's 575 ps target, so the 600 ps insertion has little margin.
+  from the SRAMs' 50 ps lead. T35 and T36 lead them by 35 ps. T36's partitions' registers read 564.6 to
+  579.4 ps on global routes against the balance's 575 ps target, so the 600 ps insertion has little margin. The
+  clock table has not run on T36.
+- The partitions' `fab_clk` pins. On T36's final wires a probe that times every clock pin at TT reads 58.0 to
+  85.1 ps at the eight partition pins, each driven by one BUFx12 about 50 um away. `signoff`'s clock check
+  counts the top's registers and not these macro pins, and the partition's view gives its pin-to-register
+  latency as one figure, independent of that slew, so only flat timing sees its effect.
 - Flat timing on T34 also finds `u_regs/addr_q` to `u_pipe0/u_counters/cnt_ack` at −15.4 ps, which the top's
   ECO does not see, because it times the partition by its view.
 - `pipeN_bus_ready` against `pipeN_clk_out`: the partition samples it on its own pipe clock, which leads the
