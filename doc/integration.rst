@@ -296,8 +296,8 @@ The items below are open on the macro as it stands. Each figure names the run th
 - Top sign-off. Run T36 is the newest top with a final database and GDS, on the current RTL and flow.
   ``signoff`` on it reads −51.5 ps of setup at SS over 74 endpoints, on the session template's path to the
   crossbar lines, with hold met in every mode, and 6 pins up to 16 ps over the slew limit at SS.
-  Its register clock pins read at most 40.4 ps of slew at TT against 60 ps, where T35 read 63.5 ps, but
-  ``signoff``'s clock check had not finished on T36.
+  ``signoff``'s clock check passes on T36 in all three modes, with at most 40.4 ps of clock pin slew at TT
+  against 60 ps and the port registers within 24.6 ps of the mean arrival at every corner.
   The rest of ``signoff`` last ran on T34, which passed LVS, DRC and 17 other checks.
 - Top IR drop. T34 gives 2.5147% on ``VDD`` beside an upper SRAM against the top's share of 2.5%, and passes
   on ``VSS``. T35's grid puts vias on the rails beside the SRAMs that T34's 2 um SRAM halo left without.

@@ -49,7 +49,8 @@ Final flow report, setup at SS                       not written                
 Final flow report, hold at FF                        not written                      +4.3 ps (scan shift +3.4 ps)
 Top registers' fabric insertion, SS (flow report)    not written                      526.3 to 576.9 ps, skew 50.6 ps
 Register clock pin slew at TT                        46.4 ps, tree stage estimate     40.4 ps on the final wires
-``signoff`` clocks, slew at TT                       63.5 ps, 10 of 16,641 pins over  40.4 ps (TT timing run)
+``signoff`` clocks, slew at TT                       63.5 ps, 10 of 16,641 pins over  40.4 ps, 0 pins over (pass)
+``signoff`` clocks, port registers from the mean     not recorded                     at most 24.6 ps of 50 (pass)
 ==================================================== ================================ ================================
 
 ``signoff run signoff/mmf_top.toml --only clocks,slack,electrical`` from a clean checkout of commit 43a7b20
@@ -61,11 +62,21 @@ on T36's database::
     OPEN  electrical   16 of 19 items passed, 2531 s
             fail slew/full_rate/SS: 6 pins over; worst g_source[3].u_adapter/_09627_/B 0.3356 ns (at most 0.32)
 
-The clock check's audits run one mode at a time, about 20 minutes each, and had not finished when this record
-was written, so the ``clocks`` item has no verdict on T36 yet. The run's timing at TT, which the check reads,
-records the register clock pins' slew. Its worst is 40.4 ps, on ``g_source[2].u_adapter/rpp[7][0]``, driven by
-``clkbuf_leaf_20_clknet_clkbuf_tap_1_west_regs`` (20 sinks); no register pin is over 60 ps. The allocator's
-registers are no longer among the 60 worst pins.
+``signoff run signoff/mmf_top.toml --only clocks`` from a clean checkout of commit a4d2424 (the flow of
+43a7b20, with documents and pending rows only added) on the same database, to its verdict in all three modes::
+
+    PASS  clocks       15 of 15 items passed, 10148 s
+      tree/full_rate: 16674 clock pins
+      slew/full_rate/TT: 40.416 ps (at most 60), g_source[2].u_adapter/rpp[7][0]$_SDFFE_PP0P_/CLK; 0 of 16641 pins over
+      port_skew/full_rate/SS/fab_clk: 0.018912 ns (at most 0.05), g_source[1].u_adapter/g_port[0].data_q[126]$_DFF_P_/CLK at 0.5275, mean 0.5464; 0 of 1961 port registers over
+      port_skew/full_rate/FF/fab_clk: 0.02462 ns (at most 0.05), g_source[3].u_adapter/g_port[1].keep_q[8]$_DFF_P_/CLK at 0.372, mean 0.3474; 0 of 1961 port registers over
+      port_skew/scan_shift/SS/scan_clk: 0.018912 ns (at most 0.5), ...; 0 of 1970 port registers over
+
+Every mode gives the same tree, slew and ``fab_clk`` port figures (``reduced_rate`` times the same fabric
+tree), and ``scan_shift`` counts 1,970 port registers on ``scan_clk`` against 500 ps. The worst register clock
+pin, 40.4 ps, is driven by ``clkbuf_leaf_20_clknet_clkbuf_tap_1_west_regs`` (20 sinks), and the allocator's
+registers are no longer among the 60 worst pins. The port registers sit at most 24.6 ps (FF) from the mean
+arrival, which is 546.4 ps at SS, 419.2 ps at TT and 347.4 ps at FF. No pending row covers ``clocks``.
 
 The same timing run, and the probe, read 58.0 to 85.1 ps at the eight partitions' ``fab_clk`` pins, each fed by
 one ``BUFx12`` at the mouth of its channel about 50 um away. The clock check counts the 16,641 register sinks

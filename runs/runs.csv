@@ -75,4 +75,4 @@ T34,mmf_top,GDS,021161c,-58.4,-521.9,0.4,1,0,,one reset release flop per unit (c
 T34b,mmf_top,ECO,021161c,-48.5,,,,1879,,second setup ECO on T34's ECO database (script outside the repository); repair -5.8 ps on estimated nets (75 resized; 2 clones; 38 hold buffers); incremental route of 244 nets stuck at 1879 violations for 60 rounds; discarded
 T34c,mmf_top,final,021161c,-50.3,-309.9,,,0,,as T34b with every data net routed again on the kept guides; 0 violations in 5744 s; final -50.3 ps on the session template to the crossbar lines; signoff not run
 T35,mmf_top,ECO route,f22d860,-131.4,-4599.3,-12.4,0,0,,ctl_rate_now registered in the register file (75ca5ba); SRAM grid halo 0.5 um and SRAM clock lead 35 ps (f22d860); placement -117.5 ps; tree stage -50.0 ps with 4354 hold buffers; global routes -114.1 ps (allocator take_q) with 0 overflow; route 0 violations; figures of the extracted route before the ECO; ECO repair -7.6 ps on estimated nets and full route 0 violations; ECO database lost when make deleted it after its script was edited mid-run; ECO running again
-T36,mmf_top,GDS,43a7b20,-51.5,-1311.8,4.3,0,0,,a new cell joins the fence whose box holds it (43a7b20); placement -117.5 ps; tree stage -4.3 ps with 4245 hold buffers; global routes -51.6 ps with 0 overflow; route 0 violations; extracted route -108.8 ps hold -14.8 ps before the ECO; ECO repair -4.0 ps and full route 0 violations; signoff setup -51.5 ps over 74 endpoints (session template to the crossbar lines); 6 slew pins at SS; register clock pin slew 40.4 ps at TT in the signoff timing run (clocks check not finished)
+T36,mmf_top,GDS,43a7b20,-51.5,-1311.8,4.3,0,0,,a new cell joins the fence whose box holds it (43a7b20); placement -117.5 ps; tree stage -4.3 ps with 4245 hold buffers; global routes -51.6 ps with 0 overflow; route 0 violations; extracted route -108.8 ps hold -14.8 ps before the ECO; ECO repair -4.0 ps and full route 0 violations; signoff setup -51.5 ps over 74 endpoints (session template to the crossbar lines); 6 slew pins at SS; signoff clocks pass in every mode (slew 40.4 ps at TT; port registers within 24.6 ps of the mean; run from a4d2424)

@@ -20,13 +20,14 @@ in doc/images/mmf_top_place.png.
 
 The partition is signed off on the current RTL (run R18), with its final cells at 57.6% of its core. The top
 is not signed off. Its newest final layout is T36, the whole top flow on the current RTL, grid and fence
-script (commit 43a7b20), which went through `signoff`'s clocks, slack and electrical checks. T34 (one reset
-release flop per unit, RTL of commit 021161c) is the newest top that went through most of `signoff`, the clock
-table and flat timing. Each figure names its run, and runs/runs.csv gives each run's
-commit: the partition's figures come from commit cd88949 (R18, whose record run was made again on a29e90c),
-the top's from commits 43a7b20 (T36), f22d860 (T35), 021161c (T34 and T34c), 5734445 (T33b), d169e68 and cd88949
-(T32e and T33), 24cb2ec (T32), 7942014 (T31 and T31a), 5f5f532 (T26) and 174da3a (T24), and the function
-figures from the tests of commit 7ceefbf and the bench run on c452325.
+script (commit 43a7b20). `signoff`'s clocks check passes on T36 in all three modes (15 of 15 items), and its
+slack and electrical checks are open on it. T34 (one reset release flop per unit, RTL of commit 021161c) is
+the newest top that went through most of `signoff`, the clock table and flat timing. Each figure names its
+run, and runs/runs.csv gives each run's commit: the partition's figures come from commit cd88949 (R18, whose
+record run was made again on a29e90c), the top's from commits 43a7b20 (T36, its clocks verdict from a4d2424),
+f22d860 (T35), 021161c (T34 and T34c), 5734445 (T33b), d169e68 and cd88949 (T32e and T33), 24cb2ec (T32),
+7942014 (T31 and T31a), 5f5f532 (T26) and 174da3a (T24), and the function figures from the tests of commit
+7ceefbf and the bench run on c452325.
 
 - The partition `mmf_pipe` signs off on run R18 (runs/R18_pipe_scan_in_bound.rst): `signoff run --record` from a
   clean checkout of commit cd88949 gave SIGNOFF PASS in all three modes, with 27 checks passing and 7 not
@@ -76,9 +77,8 @@ figures from the tests of commit 7ceefbf and the bench run on c452325.
   that holds it. The bounding box of the pass-through's two boxes spans the allocator, so the allocator's leaf
   clock buffers had joined the pass-through and were legalised 20 to 32 um from their registers. T36's tree
   stage reads −4.3 ps (T35 −50.0 ps), its global routes −51.6 ps with no overflow, and its route and ECO route
-  end with 0 violations. `signoff` on T36 reads −51.5 ps of setup at SS. Its own timing run at TT puts the
-  worst register clock pin at 40.4 ps (T35 63.5 ps), but its clock check had not finished when these figures
-  were written, so that item is not yet judged on T36.
+  end with 0 violations. `signoff` on T36 reads −51.5 ps of setup at SS, and 40.4 ps at the worst register
+  clock pin at TT (T35 63.5 ps).
 - The testbench and mutants pass at both levels on the current tests (bench 30 of 30 on cd88949 in T32e's
   run; partition mutants 30 of 30 and 19 of 20 in R18's record run), and coverage passes in CI on the same
   tests, figures below.
@@ -106,7 +106,8 @@ figures from the tests of commit 7ceefbf and the bench run on c452325.
 | Fabric clock insertion and skew across levels | 600 ps, 100 ps | 487.5 to 597.2 ps at SS, skew 109.7 ps (fail); top registers 519.6 to 568.5 ps, partitions 540.9 to 597.2 ps, SRAMs 487.5 to 502.5 ps (50 ps lead, 35 ps from T35) | `make clock-table` on T34 with R18 |
 | Pipe clock insertion and skew at the top | 420 ps, 80 ps, both rate modes | 199.9 to 234.9 ps, 34.8 ps | `make clock-table` on T34 with R18 |
 | Top setup (SS) and hold (FF) | not negative | T36: −51.5 ps over 74 endpoints (session template to the crossbar lines), hold met in every mode (open); T34: −58.4 ps over 39 endpoints | T36, T34 (`signoff` slack) |
-| Top clock pin slew at TT | at most 60 ps | T36: 40.4 ps on `g_source[2].u_adapter/rpp[7][0]` in `signoff`'s timing run at TT, check not finished; T35: 63.5 ps, 10 of 16,641 pins over (fail) | T36 (`signoff` TT timing), T35 (`make signoff` on 009afe3) |
+| Top clock pin slew at TT | at most 60 ps | 40.4 ps on `g_source[2].u_adapter/rpp[7][0]`, 0 of 16,641 pins over (pass) | T36 (`signoff` clocks) |
+| Top port registers' fabric clock arrival | within 50 ps of the mean (500 ps in scan shift), every mode and corner | at most 24.6 ps (FF), 1,961 port registers (1,970 in scan shift) (pass) | T36 (`signoff` clocks) |
 | Gray pointer arrival spread | at most 500 ps, both rate modes | pass in both rate modes | `make gray-spread` on T31a with R12 |
 | SLVT share, channels, partition utilization | 35%, 12 um, 58% | block-stats 20 of 20 pass (SLVT 0.0%, channels at most 11.66 um, partition 57.6%) | scripts/block_stats.py on R18 with T32e's top |
 | Flat timing, every mode | not negative | setup −77.9 ps at SS in both rate modes (`ctl_rate_now`), hold +2.3 ps at FF, scan shift setup +661.4 ps; inside the partitions +27.7 ps; bus outputs +336.4 ps and `bus_ready` +38.3 ps against `pipeN_clk_out` (open) | `make flat-timing` on T34 with R18 |
